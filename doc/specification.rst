@@ -277,3 +277,212 @@ expected version becomes ``E + 1`` at once, and the place of ``E + 1``
 stays busy until its last beat has been read. A beat that already sits in
 D1 when the replay starts passes D2 first. A replay read that meets a hold
 buffer write of that beat in the same bank waits one cycle.
+
+Latency
+-------
+
+The engine's latency is counted from the handshake of an update's last
+ingress beat to the first cycle in which ``cpl_valid`` shows its record,
+with ``cpl_ready`` high and nothing else in the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - plain update
+   * - 0
+     - handshake into the top's ingress register
+   * - 1
+     - spine register beside the slice pair
+   * - 2
+     - slice input register
+   * - 3, 4
+     - ordering decision (D1, D2) on the first beat; later beats follow it
+   * - 5
+     - accumulator read address and multiply stage 1 (A0)
+   * - 6
+     - read data registered and multiply stage 2 (A1)
+   * - 7
+     - XOR, line written, record built (A2)
+   * - 8
+     - record in the slice's output register
+   * - 9, 10
+     - completion queue, ``cpl_valid`` output register
+
+A plain update so completes in 10 cycles, against the limit of 14. A
+commit's last beat leaves the pipeline ``L`` times. Its last write reaches
+``mem_w`` two cycles after leaving the slice, and the record follows the
+last accepted write. The time spent waiting for read data and the ``L - 1``
+serial transfers on the one write channel are memory port time, which the
+limit excludes. That leaves 12 cycles of engine latency for a commit.
+
+The read-modify-write of one accumulator line takes 3 cycles from read to
+write, against the limit of 6. The ordering compare of the 40-bit tag
+against 16 slots and of the 16-bit version takes the one cycle D2.
+
+Throughput
+----------
+
+Plain updates are applied at one 64-byte beat per cycle as long as
+``NUM_COLUMNS`` is at least the number of local fragments. Beats cross
+from the top to the slices against credits for the 8-entry input FIFO, and
+the credit loop (top register, spine, slice input, FIFO pop, credit
+register, spine, top counter) takes 6 cycles, so 8 credits keep the stream
+full.
+
+A commit beat leaves the decision stage once per local fragment, so a
+commit runs at one beat per ``L`` cycles and write-back drains one fragment
+beat per cycle. Fold reads are issued against read credits for the slices'
+16-entry read FIFO, and fold passes leave the decision stage only against
+write credits for the top's 10-entry write queue, whose depth is the write
+credit loop (A0 to A2, slice output, spine, queue, accept, credit, spine,
+slice counter). With a read latency up to about 8 cycles the read FIFO
+keeps the fold at one pass per cycle. A longer read latency stalls the
+in-order pipeline for the difference at each commit.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, with the SDC clock named ``clk`` in every
+mode. There are no other clocks and no clock-domain crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - held by case analysis
+   * - ``func``
+     - 1.0 ns
+     - MBIST active register 0, ``scan_en`` 0
+   * - ``mbist``
+     - 1.0 ns
+     - MBIST active register 1, ``scan_en`` 0
+   * - ``shift``
+     - 10 ns
+     - ``scan_en`` 1
+
+Timing is signed off at SS (0.63 V, 100 C) with maximum RC for setup and
+at FF with minimum RC for hold, with 30 ps setup and 8 ps hold uncertainty,
+5% derates early and late on cells and nets, and 10% on the macros, whose
+Liberty views are typical only. Every figure that rests on those views is
+an estimate.
+
+Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``eca_clock_gate``, with the test enable on ``scan_en``. The clock tree of
+each slice is built inside the slice. The top's tree runs down the spine
+and is balanced against the slices' insertion delay from their timing
+views.
+
+``rst_n`` is asserted asynchronously and released by ``eca_reset_sync``,
+a two-stage synchronizer. The synchronous reset then passes one spine
+register to the slices, which register it once more at their pins. The
+minimum reset pulse of 16 cycles covers the two synchronizer stages, the
+spine and slice reset registers and the deepest handshake that reset must
+clear (the 8-beat slice input FIFO and the credit loop), with margin. Only
+control registers are reset. Data registers are qualified by reset valid
+bits.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - input delay
+     - output delay
+   * - ingress, completion
+     - north
+     - 0.40 ns
+     - 0.40 ns
+   * - memory port (``mem_*``)
+     - south
+     - 0.50 ns
+     - 0.55 ns
+   * - scan, in ``shift``
+     - north
+     - 4.0 ns
+     - 4.0 ns
+
+Budgets count from the mean clock arrival at the registers. Every port is
+driven by ``BUFx2_ASAP7_75t_R``, with a load of 4 fF, and 8 fF on
+``mem_*``. Every top port is registered next to its pin. At the slice
+boundary the top is given 0.45 ns of each cycle at a slice input, and the
+slice takes 0.45 ns at a slice output, which leaves 0.55 ns for the wire
+and the top's side of every slice path. Since every slice port is
+registered next to its pin, a slice path is a register, up to 0.45 ns
+inside the slice and the remainder in the top.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - slice core
+     - 109 x 163 um (2:3)
+   * - die
+     - 265 x 354 um (3:4)
+   * - spine
+     - 47 um wide, full height
+   * - channels
+     - 10 um along the north and south edges, 8 um between the pairs
+
+The die width is two slices and the spine (2 x 109 + 47 = 265 um). Its
+height is two slices, the two edge channels and the channel between the
+pairs (2 x 163 + 2 x 10 + 8 = 354 um). ``u_slice0`` sits north-west in R0,
+``u_slice1`` north-east in MY, ``u_slice2`` south-west in R0 and
+``u_slice3`` south-east in MY, so every slice has its pin edge on the
+spine. The slice's pins run north to south in the order ingress,
+configuration and MBIST, scan, completion, memory, which suits both pairs.
+
+A slice holds 5,758 um2 of macros (2 x 1,404.5 for the hold buffer, 702.2
+for the window and 8 x 280.9 for the accumulators). At 56% of its
+17,767 um2 core that leaves about 4,190 um2 for cells, taps, the clock tree
+and repair. The macros stand in columns along the west edge with their pins
+facing east: hold buffer 0 with the window, hold buffer 1, then two columns
+of four accumulators next to the logic, with collar channels of about 5 um.
+Logic fills the 44 um next to the pin edge.
+
+The top owns the die edges only over the spine and the edge channels. The
+1,158 memory pins are spread along the south edge and reach the spine
+through the south channel, and the 760 north pins do the same through the
+north channel. The spine carries about 1,080 vertical signals at
+mid-height against about 2,600 vertical tracks on M3, M5 and M7 over its
+47 um.
+
+Layers: slices use M1 to M6, with their pins on M6. The top routes signals
+up to M7 and uses M8 and M9 for power.
+
+Power
+-----
+
+The slice grid uses M1 rails, M2 and M3 stripes, and M5 and M6 straps. The
+top grid uses M7, M8 and M9, with supply bumps on a 40 um pitch on M9 as
+the sources. The static drop limit of 3% is shared as 2% in the top and 1%
+in a slice, since the drops add. Macro power is taken as 6 mW for each
+256x128, 4 mW for each 256x64 and 3 mW for each 128x64 macro, so 40 mW per
+slice before logic. These are estimates.
+
+Test
+----
+
+MBIST runs March C- (10 operations per word) from one sequencer in the
+top over the selected macros of all four slices in parallel. A 256-word
+pass takes 2,560 cycles, the final walk 256, so a run over all 44 macros
+takes about 2,840 cycles from its start packet to its record, against the
+limit of 4,000. The accumulators (128 words) take part only in operations
+below address 128. Each slice compares read data after the functional read
+register.
+
+Scan replaces every flop except the reset synchronizer's with an
+``SDFHx*`` flop after the floorplan, and stitches chains by location after
+global placement. Each level has ``ceil(flops / 550)`` chains of at most
+600 flops. Slice chains pass straight to top ports, so no chain crosses a
+level and all four slices have the same order. ``SDFHx*`` has only an
+inverted output, so a chain inverts the data at every flop that it passes
+through that inverter.

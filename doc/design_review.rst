@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show. A second review
+of the plan added the cases marked R2. Each row gives the failing case, its
+severity, the fix, and the testbench run (``+test=NAME``) or flow run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A coefficient table write reached each slice only as its own lane,
+       so three slices multiplied with wrong rows while the record said
+       applied.
+     - high
+     - Configuration is copied into all four lanes. The table goes to the
+       slices as four beats of four rows.
+     - ``config``: all rows different, every source index, every lane
+   * - DR2
+     - A separate fold pass raced the next version of its stripe on the
+       accumulator lines, losing one delta or folding one twice.
+     - high
+     - A commit folds in its own pass through the one in-order pipeline
+       and writes zero back.
+     - ``design_review``: commit then next version, from ingress and from
+       a replay
+   * - DR3
+     - Back-to-back commits of one stripe read a fragment beat before the
+       earlier fold's write to it.
+     - high
+     - A fold issues its reads only after every earlier fold write has
+       been accepted.
+     - ``backpressure`` and ``design_review``: two commits, 20 to 40
+       cycle ``mem_w_ready`` stalls
+   * - DR4
+     - The latency budget left out the two-cycle ordering decision.
+     - medium
+     - The decision runs in step with the multiply stages. The budget is
+       10 cycles.
+     - ``workload``: ``completion_latency_max``
+   * - DR5
+     - A commit's record came 17 to 20 cycles after its last beat.
+     - medium
+     - Reads are issued at the commit's first-beat decision and each line
+       is folded in the beat's own pass.
+     - ``workload``: ``commit_latency_engine_max``
+   * - DR6
+     - At depth 4, version ``E+5`` could overwrite the place of ``E+1``
+       during its replay.
+     - high
+     - Depth is 1 to 3, and each place is busy until its replay has read
+       it.
+     - ``design_review``: depth 3, ``E+3, E+2, E+1, E``, then ``E+4``
+   * - DR7
+     - With two columns, the second pass overwrote a held version and
+       broke the latency bound.
+     - high
+     - The second pass runs from a register in the next cycle and never
+       uses the hold buffer.
+     - trial build at ``NUM_COLUMNS`` = 2, ordering and workload runs
+   * - DR8
+     - An update of the wrong length was partly applied before its length
+       was known.
+     - high
+     - First-beat checks reject before any beat is applied. A length error
+       is fatal and sticky until reset.
+     - ``malformed``
+   * - DR9
+     - Reads outstanding at a reset returned after it and shifted every
+       later fold by eight beats.
+     - high
+     - Read data during the initialisation walk is discarded. The memory
+       read channel is reset with the engine or drains within the walk.
+     - ``resets``: reset in each cycle of a fold
+   * - DR10
+     - Every MBIST run reset every stripe's expected version to 0.
+     - medium
+     - The final walk clears only the tested macros. A start needs an idle
+       engine, and window entry writes restore versions.
+     - ``mbist``
+   * - DR11
+     - A configuration write took effect under open stripes and folds.
+     - high
+     - Every configuration write needs an idle engine, else it completes
+       busy and changes nothing.
+     - ``config``
+   * - DR12
+     - The slices reached the die edges, leaving 34 um of south edge for
+       1,158 memory pins.
+     - high
+     - 10 um channels along the north and south edges, a 47 um spine and a
+       die of about 265 x 354 um.
+     - top floorplan run and its global route
+   * - DR13
+     - The top's planned flops already exceeded its cell estimate.
+     - medium
+     - Spine registers only where distance needs them, write credits that
+       size the queue, and a size taken from the first synthesis.
+     - first synthesis, cells and flops per unit
+   * - R2-1
+     - A repeated copy of a held version waited for a place that clears
+       only after the version ahead of it, which stood behind the copy, so
+       ingress stopped until reset.
+     - high
+     - The copy completes at once as duplicate. With the expected version
+       advanced in the decision stage, a busy place can only hold that same
+       version, so no wait remains.
+     - ``ordering``: repeated held version
+   * - R2-2
+     - Every commit holds the in-order pipeline for the memory read
+       latency, so long read latencies cut commit and update throughput.
+     - high
+     - Open. The read FIFO of 16 beats per slice covers the read latency
+       up to about 16 cycles less the credit loop. Longer latencies stall
+       the pipeline.
+     - ``backpressure`` measures it; listed in the pending items
+   * - R2-3
+     - A slot that closes between the two decision cycles of the next
+       version's first beat gave a wrong expected version.
+     - high
+     - Tags are compared in the second decision cycle against the updated
+       table. A closing window write takes the port and a first-beat read
+       in that cycle waits.
+     - ``design_review``: commit then next version back to back
+   * - R2-4
+     - An MBIST run over one slice's window macro left that slice at
+       version 0 and the others at their old versions.
+     - high
+     - When the mask selects any window macro, the final walk zeroes the
+       window macros of all four slices.
+     - ``mbist``: slice 2 window only, then every lane checked
