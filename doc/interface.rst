@@ -91,8 +91,8 @@ Ports
      - scan shift enable, low in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 70
-     - scan chains (18 of the top, 13 for each slice)
+     - 99
+     - scan chains (19 of the top, 20 for each slice)
 
 Packets
 -------

@@ -211,7 +211,7 @@ slices receive the same values on their inputs in the same cycle, except
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 13
+     - 20
      - scan chains, tied low in RTL and stitched after placement
 
 The top sends a configuration packet to the slices as a one-beat slice
@@ -409,11 +409,11 @@ Port budgets
 Budgets count from the mean clock arrival at the registers. Every port is
 driven by ``BUFx2_ASAP7_75t_R``, with a load of 4 fF, and 8 fF on
 ``mem_*``. Every top port is registered next to its pin. At the slice
-boundary the top is given 0.45 ns of each cycle at a slice input, and the
-slice takes 0.45 ns at a slice output, which leaves 0.55 ns for the wire
-and the top's side of every slice path. Since every slice port is
-registered next to its pin, a slice path is a register, up to 0.45 ns
-inside the slice and the remainder in the top.
+boundary the top is given 0.45 ns of each cycle ahead of a slice input and
+0.45 ns behind a slice output, so the slice's own side of a port path has
+0.55 ns. Every slice port is registered next to its pin, so that side is
+a register and a short wire, and the top's side is a register, a spine
+wire and at most one register stage of the spine.
 
 Floorplan
 ---------

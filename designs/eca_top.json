@@ -1,0 +1,88 @@
+{
+  "top": "eca_top",
+  "files": [
+    "rtl/eca_pkg.sv",
+    "rtl/eca_clock_gate.sv",
+    "rtl/eca_sram_256x64.sv",
+    "rtl/eca_sram_256x128.sv",
+    "rtl/eca_rf_128x64.sv",
+    "rtl/eca_gf_mul.sv",
+    "rtl/eca_gf_array.sv",
+    "rtl/eca_slice_in.sv",
+    "rtl/eca_order.sv",
+    "rtl/eca_hold.sv",
+    "rtl/eca_accum.sv",
+    "rtl/eca_slice_out.sv",
+    "rtl/eca_bist_collar.sv",
+    "rtl/eca_slice.sv",
+    "rtl/eca_reset_sync.sv",
+    "rtl/eca_spine.sv",
+    "rtl/eca_ingress.sv",
+    "rtl/eca_completion.sv",
+    "rtl/eca_mem_stage.sv",
+    "rtl/eca_mbist_ctrl.sv",
+    "rtl/eca_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "eca_tb",
+    "files": [
+      "tb/eca_tb_pkg.sv",
+      "tb/eca_memory_pkg.sv",
+      "tb/eca_scoreboard_pkg.sv",
+      "tb/eca_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ordering +seed=2",
+      "+test=rejections +seed=3",
+      "+test=config +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=mbist +seed=6",
+      "+test=resets +seed=7",
+      "+test=design_review +seed=8",
+      "+test=malformed +seed=9",
+      "+test=model_cases +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/eca_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "eca_slice"
+  ],
+  "flow": {
+    "config": "flow/eca_top.cfg.tcl",
+    "sdc": [
+      "constraints/eca_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_completion_latency_max",
+    "claimed": null
+  }
+}

@@ -1,0 +1,173 @@
+Timing constraints
+==================
+
+Feodosia-ECA has one clock, ``clk``, at both levels. Each level has one
+constraint file, ``constraints/eca_top.sdc`` and
+``constraints/eca_slice.sdc``, which serves all three modes and is read by
+synthesis, layout and sign-off alike. Times are in ps and loads in fF, the
+units of the ASAP7 Liberty.
+
+Modes
+-----
+
+The mode is taken from the Tcl variable ``SIGNOFF_MODE``, else from the
+environment variable of that name, else it is ``func``. Any other value
+stops the file with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - ``scan_en``
+     - MBIST state
+   * - ``func``
+     - 1,000 ps
+     - 0
+     - idle
+   * - ``mbist``
+     - 1,000 ps
+     - 0
+     - active
+   * - ``shift``
+     - 10,000 ps
+     - 1
+     - free
+
+Every mode has a setup uncertainty of 30 ps and a hold uncertainty of
+8 ps on ``clk``, the least that the limits allow. Cells and nets are
+derated by 5% early and late. The macros ``fakeram_256x64``,
+``fakeram_256x128`` and ``fakeregfile_128x64`` have typical Liberty only,
+and their cell delays are derated by 10% instead. No slew, capacitance or
+fanout limit is set beyond the Liberty's own.
+
+The MBIST state is held by case analysis on a register, since sign-off
+reads the layout flat and a module pin does not survive there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register
+     - pin
+   * - ``eca_top``
+     - ``bist_active`` copies in the two spine registers beside the slice
+       pairs
+     - ``u_spine_north.control_q[1]$_DFF_PN0_/QN``,
+       ``u_spine_south.control_q[1]$_DFF_PN0_/QN``
+   * - ``eca_slice``
+     - the pin register of ``bist_active``
+     - ``bist_active_q$_SDFF_PP0_/QN``
+
+The kit's flops have only an inverted output, so the case value on ``QN``
+is 1 in ``func`` and 0 in ``mbist``. The names are those of the
+synthesized netlist, and they must follow when the RTL changes the
+register's reset or enable. ``eca_mbist_ctrl`` decodes ``bist_active``
+from its phase register and has no register of its own for it, so the
+spine copies, which drive every slice's ``bist_active`` pin, take the case
+analysis at the top.
+
+Top ports
+---------
+
+Port budgets count from the mean clock arrival at the registers. Before
+the clock tree is built the delays are given against ``clk``, and after
+it against the register closest to the mean arrival, as the sign-off
+helper ``at_mean_arrival`` chooses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - input delay
+     - output delay
+     - load
+   * - ``mem_*``
+     - ``func``, ``mbist``
+     - 0 to 500 ps
+     - 0 to 550 ps
+     - 8 fF
+   * - ``in_*``, ``cpl_*``, ``rst_n``, ``scan_*``
+     - ``func``, ``mbist``
+     - 0 to 400 ps
+     - 0 to 400 ps
+     - 4 fF
+   * - all
+     - ``shift``
+     - 0 to 4,000 ps
+     - 0 to 4,000 ps
+     - as above
+
+Every input, ``clk`` included, is driven by ``BUFx2_ASAP7_75t_R``. The
+figures are the locked limits of ``eca_top``. A delay of 0 as the least
+value leaves each register next to its pin its full hold check.
+
+Slice ports
+-----------
+
+The top's side of every path across the slice boundary has 0.45 ns of the
+cycle, as the slice's input and output delay, and the slice's side has the
+other 0.55 ns. Every slice port is registered next to its pin, so the
+slice's side holds only that register and the port's buffer, and keeps
+most of its share as margin. The same 45% of the period holds in
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - input delay
+     - output delay
+     - load
+   * - all
+     - ``func``, ``mbist``
+     - 0 to 450 ps
+     - 0 to 450 ps
+     - 4 fF
+   * - all
+     - ``shift``
+     - 0 to 4,500 ps
+     - 0 to 4,500 ps
+     - 4 fF
+
+The slice's ``rst_n`` comes from a spine register of the top and is
+synchronous, so it is timed like any other input.
+
+The slice's timing views for the top must be written without the input
+drivers, because a view counts the clock port's driver into every arc,
+which hides hold misses at the top. With the environment variable
+``SDC_WITHOUT_DRIVERS`` set to 1 the slice's file leaves them out.
+
+Until the slice's own timing views exist, the top's synthesis sees the
+slice through a view made from these budgets. Its inputs are due at
+450 ps, and its outputs arrive at 550 ps. The scan ports pass from a slice
+straight to top ports with no register at the top, where the two budgets
+together would exceed the cycle, so the view gives them 100 ps, the
+figure of a pin register. That view is for synthesis alone. Sign-off
+times the top with the slice's views from layout.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - reason
+   * - ``eca_top``
+     - ``set_max_delay`` of one period from ``rst_n``, with
+       ``-ignore_clock_latency``, and ``set_false_path -hold`` from it
+     - ``rst_n`` is asserted asynchronously and reaches only the clear
+       pins of the two synchronizer flops in ``eca_reset_sync``. Its
+       release is synchronized there, so it keeps a plain bound in place
+       of recovery and removal checks. The bound counts from the clock
+       edge, so the input delay of 400 ps (4,000 ps in ``shift``) is part
+       of it.
+   * - both
+     - case analysis on ``scan_en`` and on the MBIST state register
+     - the modes above
+
+No multicycle or false path lies inside the clock.

@@ -1,0 +1,55 @@
+include = "signoff/eca_slice.limits.toml"
+design = "designs/eca_slice.json"
+
+[files]
+synth = "build/synth/eca_slice/synth.v"
+def = "build/layout/eca_slice/final.def"
+gds = "build/layout/eca_slice/final.gds"
+
+# slice budgets: the top has 0.45 ns ahead of every input and behind every output
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eca_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/eca_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eca_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
