@@ -486,3 +486,23 @@ global placement. Each level has ``ceil(flops / 550)`` chains of at most
 level and all four slices have the same order. ``SDFHx*`` has only an
 inverted output, so a chain inverts the data at every flop that it passes
 through that inverter.
+
+Replay rules
+------------
+
+The ordering models (see the ordering models document) fixed the replay
+rules that the plan left open. The ordering unit follows them.
+
+#. D2 acts once, in the first cycle a beat sits there. A beat that then
+   waits in D2 for credits or read data changes no state again.
+#. A replay request is a due bit in its slot. While any slot is due,
+   ingress waits at a packet boundary, so an ingress packet is never split
+   around a replay.
+#. The slot keeps a replaying bit from the replay's first read until its
+   first beat is decided, and a copy of that version completes as
+   duplicate.
+#. A replay read that waits for a hold buffer write leaves S0 empty for
+   that cycle.
+#. A slot closes when D2 applies the last beat of a commit and no place of
+   the slot is busy. A replayed commit requests its fold when its first
+   beat is decided.
