@@ -42,24 +42,28 @@
       "tb/eca_tb_pkg.sv",
       "tb/eca_memory_pkg.sv",
       "tb/eca_scoreboard_pkg.sv",
+      "tb/eca_if.sv",
+      "tb/eca_bench_pkg.sv",
       "tb/eca_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 32,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=ordering +seed=1",
       "+test=ordering +seed=2",
-      "+test=rejections +seed=3",
-      "+test=config +seed=4",
-      "+test=backpressure +seed=5",
-      "+test=mbist +seed=6",
-      "+test=resets +seed=7",
-      "+test=design_review +seed=8",
-      "+test=malformed +seed=9",
-      "+test=model_cases +seed=10"
+      "+test=rejections +seed=1",
+      "+test=config +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=mbist +seed=1",
+      "+test=resets +seed=1",
+      "+test=design_review +seed=1",
+      "+test=malformed +seed=1",
+      "+test=model_cases +seed=1"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1,0 +1,263 @@
+Verification
+============
+
+The top level ``eca_top`` is verified by one self-checking testbench,
+``eca_tb`` (``tb/eca_tb.sv``), at the ports alone. The design under test is
+instantiated once as ``dut`` with its default parameters. The bench drives
+the ingress port and the far sides of the completion and memory ports,
+watches every handshake, and checks each one against its own scoreboard,
+which implements the rules of the interface document. A packet-level model
+in Python (``model/eca_model.py``) implements the same rules independently
+and supplies the expected results of the ``model_cases`` run.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/eca_tb.sv``
+     - top module, clock, DUT (``ECA_DUT``, default ``eca_top``), calls
+       of the bench on each clock edge
+   * - ``tb/eca_if.sv``
+     - the port signals as one interface
+   * - ``tb/eca_bench_pkg.sv``
+     - class ``eca_bench``: port monitor, drivers, reset, and the runs
+   * - ``tb/eca_scoreboard_pkg.sv``
+     - class ``eca_scoreboard``: registers, window, slots, held versions,
+       accumulated sums, owed records and folds
+   * - ``tb/eca_memory_pkg.sv``
+     - class ``eca_memory``: memory contents, in-order read queue, ready
+       and latency behaviour
+   * - ``tb/eca_tb_pkg.sv``
+     - GF(2^8) arithmetic, packet builders, initial memory contents
+   * - ``tests/gen_cases.py``
+     - writes the case files in ``tests/cases/`` from the Python model
+   * - ``tests/eca_cols2_top.sv``, ``scripts/run_cols2.sh``
+     - trial build at ``NUM_COLUMNS`` = 2
+
+Inputs change on the falling edge of ``clk`` and outputs are sampled on the
+rising edge, so the bench is free of races with gated clocks and with
+zero-delay netlists. The bench reads the clock period from
+``+period_ns``. Memory that was never written returns a hash of its
+address (``initial_beat``), which the Python model computes in the same way.
+
+Scoreboard
+----------
+
+The scoreboard decides every packet when its last beat is accepted, in
+stream order, and takes held versions at once when the version before them
+is applied. A commit's fold is known from its first beat, because the
+engine issues its reads then. Each decision adds the records and folds the
+engine then owes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - record
+     - must equal an owed record. Records of different packets may come in
+       any order, but applied plain updates of one stripe come in version
+       order
+   * - commit record
+     - first shown after the last write of its fold has been accepted
+   * - read address
+     - the next beat of a fold in the order beat, then fragment, and a
+       fold reads only after every write of the fold before it
+   * - write
+     - the next beat of its fold, after its read data, with data equal to
+       that read data XOR the accumulated sum
+   * - stream protocol
+     - valid and data of ``cpl``, ``mem_ar`` and ``mem_w`` held until the
+       transfer, control outputs never unknown after reset
+   * - reset
+     - ``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
+       ``mem_r_ready`` low at every edge while ``rst_n`` is low, no beat
+       taken in the 256 cycles after its release, and only records and
+       writes of packets sent after it
+   * - malformed packet
+     - its record, then no beat taken until reset
+   * - MBIST
+     - no beat taken from the second cycle after the start packet until
+       its record
+   * - end of run
+     - nothing owed, and nothing more seen for 64 cycles
+
+The outcome of some packets depends on when a replay or a fold write ends
+inside the engine: an update of a stripe whose replay is still running, an
+update that needs a slot while a replayed commit may still hold one, a
+configuration write or a ``STATUS`` read while a fold may be finishing, and
+a ``WINDOW_ENTRY`` read during a replay. The bench sends such a packet only
+once the engine owes nothing. A ``WINDOW_ENTRY`` read of an open stripe
+may return the window entry or the slot's expected version.
+
+Runs
+----
+
+Each run is one entry of the design's plusargs and ends with ``BENCH PASS``
+or with ``BENCH ERROR`` and the first failing check, then ``BENCH FAIL``. A
+watchdog ends a run after 200,000 cycles, and every wait for the engine has
+its own limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - content
+   * - ``+test=workload +seed=1``
+     - two rounds of 128 plain updates to 16 stripes back to back, then 16
+       commits, against a memory that is always ready with a read latency
+       of 4 cycles. Prints the workload figures
+   * - ``+test=ordering +seed=1``, ``+seed=2``
+     - the counterexamples of the ordering models, versions in random order
+       at depths 1, 2 and 3, repeated held versions, replay chains with
+       commits against ingress, then random traffic
+   * - ``+test=rejections +seed=1``
+     - stale (both sides of the half range), beyond window at every depth,
+       outside window for each tag bit, table full with 16 open stripes,
+       busy and bad register of every kind, followed by register reads
+   * - ``+test=config +seed=1``
+     - every register written and read back, every source row in every
+       lane and fragment, a fragment base that wraps, each configuration
+       write against an open stripe, a held version and a held-back fold
+   * - ``+test=backpressure +seed=1``, ``+seed=2``
+     - random traffic with configuration changes, with random
+       ``cpl_ready``, ``mem_ar_ready``, read data gaps, read latency 1 to
+       14, and ``mem_w_ready`` stalls of 20 to 40 cycles
+   * - ``+test=mbist +seed=1``
+     - all 44 macros, one accumulator macro followed by updates of stripes
+       at version 9, slice 2's window macro alone followed by version 0
+       with folds in every lane, ``MBIST_RESULT`` reads
+   * - ``+test=resets +seed=1``
+     - resets of 16 cycles during traffic (also with records queued and
+       one of 40 cycles), in every cycle of a fold with reads returned
+       after the reset in every second case, with fold writes held back,
+       and during MBIST, with a packet offered throughout the reset
+   * - ``+test=design_review +seed=1``
+     - the design review cases DR1 to DR11 and R2-1 to R2-4 (below)
+   * - ``+test=malformed +seed=1``
+     - early ``in_last`` on beats 1, 4 and 7, a missing ``in_last``, two
+       bad opcodes and a configuration packet of two beats, each followed by
+       a reset and normal service
+   * - ``+test=model_cases +seed=1``
+     - the three case files, with moderate backpressure, compared with the
+       Python model's records and writes
+
+Design review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - test
+   * - DR1
+     - all coefficient rows different, every source index folded in every
+       lane and fragment (``design_review``, ``config``)
+   * - DR2, R2-3
+     - a commit followed at once by the next version, from ingress, after
+       another stripe, and from a held replay, at 1 to 4 fragments
+   * - DR3
+     - two commits of one stripe against 20 to 40 cycle write stalls
+       (``design_review``, ``backpressure``)
+   * - DR4, DR5
+     - isolated updates and commits at 1 to 4 fragments, limit 14 cycles
+       each (``design_review``), and the workload figures
+   * - DR6
+     - ``E+3``, ``E+2``, ``E+1`` held, ``E+4`` beyond window, then ``E``
+       and ``E+4`` during the replay of ``E+1``
+   * - DR7
+     - ``scripts/run_cols2.sh``
+   * - DR8
+     - a short and a long update (``design_review``, ``malformed``)
+   * - DR9
+     - resets during a fold (``design_review``), in every cycle of a fold
+       (``resets``)
+   * - DR10, R2-4
+     - the window macro of slice 0 with restores through ``WINDOW_ENTRY``
+       (``design_review``), an accumulator macro and slice 2's window
+       macro (``mbist``)
+   * - DR11
+     - every configuration write against an open stripe and a held
+       version, and two against a fold (``design_review``), all seven
+       against a fold (``config``)
+   * - R2-1
+     - a repeated held version completes as duplicate while other stripes
+       complete, at each depth
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``accum_beats_per_cycle``
+     - beats accepted over the cycles from the first to the last beat of a
+       round of back-to-back plain updates (1,024 beats), the lower round
+     - 1.0
+   * - ``writeback_beats_per_cycle``
+     - a fold's writes over the cycles from its first to its last accepted
+       write, the lowest fold
+     - 1.0
+   * - ``completion_latency_max``
+     - cycles from a plain update's last beat to the first cycle
+       ``cpl_valid`` shows its record, the highest
+     - 14
+   * - ``commit_latency_engine_max``
+     - the same for a commit, counted from its last beat or from the last
+       read data of its fold, whichever is later, less ``L - 1``
+     - 14
+   * - ``mbist_cycles``
+     - cycles from the start packet to its record
+     - 4,000
+
+The commit figure leaves out the time the engine waits for read data and
+the ``L - 1`` transfers of the last beat's writes on the one write channel.
+
+Model cases
+-----------
+
+``tests/gen_cases.py`` drives the Python model with random traffic and
+writes the stimulus, sync points and the model's records and writes. The
+first line of each file gives the command that wrote it. Lines are ``P``
+(header), ``D`` (``in_last`` and data of one beat), ``S`` (wait until the
+engine owes nothing), ``R`` (record) and ``W`` (address and data), with
+numbers in hexadecimal. A sync point is placed before every packet whose
+outcome could depend on the engine's timing. The bench compares records as
+a set and writes in the model's order for each address.
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py --seed 11 --frags 4 --depth 3 --packets 50 --out tests/cases/mixed_l4_d3.txt
+   python3 tests/gen_cases.py --seed 12 --frags 2 --depth 1 --packets 50 --out tests/cases/mixed_l2_d1.txt
+   python3 tests/gen_cases.py --seed 13 --frags 1 --depth 2 --packets 50 --out tests/cases/mixed_l1_d2.txt
+
+Rules taken where the documents are open
+-----------------------------------------
+
+* A record that is not applied carries value 0. A malformed configuration
+  packet's record may take the configuration layout or the header's bits
+  59:0.
+* Register values are taken from the low bits named in the register table,
+  and the bench writes no other bits.
+* After a malformed packet the memory port is not checked until reset,
+  because beats of that packet may already have been applied.
+* ``in_ready`` is a registered output, so one beat in the cycle after an
+  ``MBIST_START`` packet may be taken. It waits for the record.
+* A fragment base that makes two fragments of one fold overlap gives
+  undefined data, and the bench uses bases far apart.
+
+Trial build with two columns
+----------------------------
+
+``scripts/run_cols2.sh`` builds the bench with ``-DECA_DUT=eca_cols2_top``,
+a wrapper that sets ``NUM_COLUMNS`` to 2, and runs the ordering, workload
+and design review runs. The design review run holds the latency limits on
+isolated packets. The workload runs at half rate with four local
+fragments, so its figures are reported only.

@@ -1,0 +1,35 @@
+#!/bin/bash
+# Trial build of eca_top with NUM_COLUMNS = 2 (design review DR7): the ordering, workload and
+# design review runs. The design review run checks the latency limits on isolated packets; the
+# workload runs at half rate for four local fragments, so its figures are only reported.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/bench/cols2
+mkdir -p "$out"
+cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+{
+    echo "-v $cell_models"
+    ls rtl/macros/*.sv
+    python3 scripts/design_files.py eca_top files
+    echo tests/eca_cols2_top.sv
+    python3 scripts/design_files.py eca_top bench
+} > "$out/files.f"
+
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    -DECA_DUT=eca_cols2_top --top-module eca_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1
+
+status=0
+for run in "+test=ordering +seed=1" "+test=ordering +seed=2" "+test=workload +seed=1" "+test=design_review +seed=1"; do
+    name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    # shellcheck disable=SC2086
+    "$out/obj/Veca_tb" $run +period_ns=1 > "$out/$name.log" 2>&1 || true
+    last=$(grep -v '^- ' "$out/$name.log" | tail -1)
+    echo "$name: $last"
+    grep -E '^FIGURE|^BENCH ERROR|^design review' "$out/$name.log" || true
+    if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$out/$name.log"; then
+        status=1
+    fi
+done
+exit $status
