@@ -1,0 +1,317 @@
+module eca_completion
+  import eca_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic walk_done,
+
+  input  logic slice_cpl_valid,
+  input  logic [63:0] slice_cpl_data,
+  input  logic slice_cpl_commit,
+  output logic cpl_credit,
+
+  output logic cpl_valid,
+  input  logic cpl_ready,
+  output logic [63:0] cpl_data,
+
+  input  logic cfg_sent,
+  input  logic [3:0] cfg_opcode,
+  input  logic [15:0] cfg_index,
+  input  logic [63:0] cfg_value,
+  output logic cfg_release,
+
+  input  logic bad_valid,
+  input  logic [63:0] bad_record,
+  output logic own_busy,
+
+  input  logic write_push,
+  input  logic write_taken,
+
+  input  logic slice_idle,
+  input  logic [NUM_SLICES*16-1:0] slice_lockstep,
+
+  output logic [MAX_FRAGMENTS*64-1:0] frag_base,
+
+  output logic mbist_start,
+  output logic [NUM_MACROS-1:0] mbist_mask,
+  input  logic mbist_done,
+  input  logic [5:0] mbist_failures,
+  output logic [7:0] result_index,
+  input  logic [15:0] result_value
+);
+
+  localparam int DEPTH = CPL_QUEUE_DEPTH;
+  localparam int POINTER_BITS = 3;
+  localparam int COUNT_BITS = 4;
+  localparam int WRITE_COUNT_BITS = 6;
+
+  logic [63:0] queue_record [DEPTH];
+  logic [DEPTH-1:0] queue_wait;
+  logic [DEPTH-1:0] queue_drop;
+  logic [WRITE_COUNT_BITS-1:0] queue_target [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_count_next;
+  logic [WRITE_COUNT_BITS-1:0] push_count;
+  logic [WRITE_COUNT_BITS-1:0] accept_count;
+
+  logic arrival_valid;
+  logic [63:0] arrival_record;
+  logic arrival_commit;
+  logic [WRITE_COUNT_BITS-1:0] arrival_target;
+  logic arrival_applied;
+  logic status_fits;
+  logic arrival_match;
+  logic arrival_ready;
+  logic [63:0] arrival_filled;
+  logic swallow;
+  logic bypass;
+  logic [63:0] head_record;
+  logic head_ready;
+  logic head_out;
+  logic head_drop;
+  logic push;
+  logic pop;
+  logic out_free;
+  logic own_valid;
+  logic own_first;
+  logic own_out;
+  logic own_mbist;
+  logic [63:0] own_record;
+  logic [COUNT_BITS-1:0] own_ahead;
+
+  logic cfg_pending;
+  logic [63:0] cfg_value_q;
+  logic [3:0] cfg_opcode_q;
+  logic [15:0] cfg_index_q;
+  logic cfg_write;
+  logic index_base_low;
+  logic index_base_high;
+  logic index_mbist_start;
+  logic index_status;
+  logic index_result;
+  logic fill_enable;
+  logic [31:0] read_value;
+  logic [31:0] fill_value;
+  logic [63:0] base [MAX_FRAGMENTS];
+
+  logic lockstep_mismatch;
+  logic lockstep_differ;
+  logic lockstep_error;
+  logic idle;
+
+  // pending configuration packet
+  always_ff @(posedge clk) begin
+    if (cfg_sent) begin
+      cfg_opcode_q <= cfg_opcode;
+      cfg_index_q <= cfg_index;
+      cfg_value_q <= cfg_value;
+    end
+  end
+
+  assign cfg_write = cfg_opcode_q == OP_CFG_WRITE;
+  assign index_base_low = cfg_index_q[15:2] == REG_FRAG_BASE_LO[15:2];
+  assign index_base_high = cfg_index_q[15:2] == REG_FRAG_BASE_HI[15:2];
+  assign index_mbist_start = cfg_index_q == REG_MBIST_START;
+  assign index_status = cfg_index_q == REG_STATUS;
+  assign index_result = cfg_index_q[15:8] == REG_MBIST_RESULT[15:8];
+  assign fill_enable = !cfg_write && (index_base_low || index_base_high || index_status || index_result);
+  assign result_index = cfg_index_q[7:0];
+
+  // top register values, settled long before the record returns
+  always_comb begin
+    read_value = 32'd0;
+    if (index_base_low) begin
+      read_value = base[cfg_index_q[1:0]][31:0];
+    end else if (index_base_high) begin
+      read_value = base[cfg_index_q[1:0]][63:32];
+    end else if (index_status) begin
+      read_value = {30'd0, idle, lockstep_error};
+    end else if (index_result) begin
+      read_value = {16'd0, result_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_value <= read_value;
+  end
+
+  // arrival register: the configuration record is recognised here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= slice_cpl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_record <= slice_cpl_data;
+    arrival_commit <= slice_cpl_commit;
+    arrival_target <= push_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_push};
+  end
+
+  assign arrival_applied = arrival_record[63:60] == ST_APPLIED;
+  assign status_fits = arrival_applied || arrival_record[63:60] == ST_BUSY || arrival_record[63:60] == ST_BAD_REGISTER;
+
+  // The slice marks no record as a configuration record, so the pending
+  // packet's record is recognised by its fields. A write's value is 0.
+  assign arrival_match = arrival_valid && cfg_pending && status_fits
+                         && arrival_record[59:32] == {cfg_opcode_q, 8'h00, cfg_index_q}
+                         && !(cfg_write && arrival_record[31:0] != 32'd0);
+
+  assign swallow = arrival_match && arrival_applied && cfg_write && index_mbist_start;
+  assign arrival_filled[63:32] = arrival_record[63:32];
+  assign arrival_filled[31:0] = arrival_match && arrival_applied && fill_enable ? fill_value : arrival_record[31:0];
+  assign arrival_ready = !arrival_commit || arrival_target == accept_count;
+
+  // A commit record waits until the write count taken at its arrival,
+  // which includes a write arriving beside it, has been accepted.
+  assign head_record = queue_record[read_pointer];
+  assign head_ready = queue_count != '0 && (!queue_wait[read_pointer] || queue_target[read_pointer] == accept_count);
+
+  // Records leave in order: own record, queue, then a record passing an
+  // empty queue. The MBIST start record is queued as a drop entry, so that
+  // its credit returns in order with the others.
+  assign out_free = !cpl_valid || cpl_ready;
+  assign own_first = own_valid && own_ahead == '0;
+  assign own_out = own_first && out_free;
+  assign head_drop = head_ready && queue_drop[read_pointer];
+  assign head_out = head_ready && !queue_drop[read_pointer] && out_free && !own_first;
+  assign bypass = arrival_valid && !swallow && arrival_ready && queue_count == '0 && out_free && !own_first;
+  assign push = arrival_valid && !bypass;
+  assign pop = head_out || head_drop;
+  assign queue_count_next = queue_count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+      push_count <= '0;
+      accept_count <= '0;
+      cpl_credit <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      queue_count <= queue_count_next;
+      push_count <= push_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_push};
+      accept_count <= accept_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_taken};
+      cpl_credit <= pop || bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && write_pointer == POINTER_BITS'(entry)) begin
+        queue_record[entry] <= arrival_filled;
+        queue_drop[entry] <= swallow;
+        queue_wait[entry] <= !arrival_ready;
+        queue_target[entry] <= arrival_target;
+      end else if (queue_target[entry] == accept_count) begin
+        queue_wait[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // own records: malformed packet, MBIST run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+      own_mbist <= 1'b0;
+      own_ahead <= '0;
+    end else if (bad_valid || mbist_done) begin
+      own_valid <= 1'b1;
+      own_mbist <= mbist_done;
+      own_ahead <= queue_count_next;
+    end else begin
+      if (own_out) begin
+        own_valid <= 1'b0;
+      end
+      if (pop && own_ahead != '0) begin
+        own_ahead <= own_ahead - 1'b1;
+      end
+    end
+  end
+
+  // Both sources hold still while the record waits: the malformed packet
+  // stays in the ingress, and ingress stays held until the MBIST record leaves.
+  assign own_record = own_mbist ? {ST_APPLIED, OP_CFG_WRITE, 8'h00, REG_MBIST_START, 26'd0, mbist_failures}
+                                : bad_record;
+
+  assign own_busy = own_valid;
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+    end else if (out_free) begin
+      cpl_valid <= own_first || (head_ready && !queue_drop[read_pointer]) || bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_out) begin
+      cpl_data <= own_record;
+    end else if (head_out) begin
+      cpl_data <= head_record;
+    end else if (bypass) begin
+      cpl_data <= arrival_filled;
+    end
+  end
+
+  // configuration results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pending <= 1'b0;
+      for (int fragment = 0; fragment < MAX_FRAGMENTS; fragment++) begin
+        base[fragment] <= 64'd0;
+      end
+    end else begin
+      if (cfg_sent) begin
+        cfg_pending <= 1'b1;
+      end else if (arrival_match) begin
+        cfg_pending <= 1'b0;
+      end
+      if (arrival_match && arrival_applied && cfg_write && index_base_low) begin
+        base[cfg_index_q[1:0]] <= cfg_value_q;
+      end
+    end
+  end
+
+  assign cfg_release = (arrival_match && !swallow) || (own_out && own_mbist);
+  assign mbist_start = swallow;
+  assign mbist_mask = cfg_value_q[NUM_MACROS-1:0];
+
+  always_comb begin
+    for (int fragment = 0; fragment < MAX_FRAGMENTS; fragment++) begin
+      frag_base[fragment*64 +: 64] = base[fragment];
+    end
+  end
+
+  // status: lockstep compare and idle
+  always_comb begin
+    lockstep_mismatch = 1'b0;
+    for (int slice = 1; slice < NUM_SLICES; slice++) begin
+      lockstep_mismatch = lockstep_mismatch || slice_lockstep[slice*16 +: 16] != slice_lockstep[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lockstep_differ <= 1'b0;
+      lockstep_error <= 1'b0;
+      idle <= 1'b0;
+    end else begin
+      lockstep_differ <= lockstep_mismatch;
+      lockstep_error <= lockstep_error || (walk_done && lockstep_differ);
+      idle <= slice_idle;
+    end
+  end
+
+endmodule

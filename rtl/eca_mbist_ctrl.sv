@@ -1,0 +1,201 @@
+module eca_mbist_ctrl
+  import eca_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic start,
+  input  logic [NUM_MACROS-1:0] mask,
+  output logic done,
+  output logic [5:0] failures,
+
+  output logic bist_active,
+  output logic bist_valid,
+  output logic bist_write,
+  output logic [7:0] bist_addr,
+  output logic bist_data,
+  output logic [NUM_MACROS-1:0] bist_select,
+  input  logic [NUM_MACROS-1:0] bist_fail,
+
+  input  logic [7:0] result_index,
+  output logic [15:0] result_value
+);
+
+  // An operation leaves here in cycle t, is at the slice pins in t + 1 and
+  // its fail bits are at the slice pins in t + 7.
+  localparam int FAIL_DELAY = 7;
+  localparam int WALK_ELEMENT = 6;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    SETTLE,
+    MARCH,
+    DRAIN
+  } phase_t;
+
+  phase_t phase;
+  logic [3:0] wait_count;
+  logic [2:0] element;
+  logic [7:0] address;
+  logic second;
+  logic two_ops;
+  logic downward;
+  logic address_end;
+  logic next_downward;
+
+  logic [NUM_MACROS-1:0] tested;
+  logic [NUM_MACROS-1:0] window_macros;
+  logic [NUM_MACROS-1:0] walked;
+
+  logic [FAIL_DELAY-1:0] check_read;
+  logic [7:0] check_address [FAIL_DELAY];
+  logic [NUM_MACROS-1:0] result_done;
+  logic [NUM_MACROS-1:0] result_fail;
+  logic [7:0] result_address [NUM_MACROS];
+  logic [5:0] failing;
+
+  // March C- elements 0 to 5, then the zero walk as element 6
+  assign two_ops = element >= 3'd1 && element <= 3'd4;
+  assign downward = element == 3'd3 || element == 3'd4;
+  assign next_downward = element == 3'd2 || element == 3'd3;
+  assign address_end = downward ? address == 8'd0 : address == 8'd255;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      wait_count <= '0;
+      element <= '0;
+      address <= '0;
+      second <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= SETTLE;
+            wait_count <= '0;
+          end
+        end
+        SETTLE: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 4'd7) begin
+            phase <= MARCH;
+            element <= '0;
+            address <= '0;
+            second <= 1'b0;
+          end
+        end
+        MARCH: begin
+          if (two_ops && !second) begin
+            second <= 1'b1;
+          end else begin
+            second <= 1'b0;
+            if (!address_end) begin
+              address <= downward ? address - 1'b1 : address + 1'b1;
+            end else if (element == 3'(WALK_ELEMENT)) begin
+              phase <= DRAIN;
+              wait_count <= '0;
+            end else begin
+              element <= element + 1'b1;
+              address <= next_downward ? 8'd255 : 8'd0;
+            end
+          end
+        end
+        default: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 4'd15) begin
+            phase <= IDLE;
+            done <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    window_macros = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      window_macros[slice*MACROS_PER_SLICE + MACRO_WINDOW] = 1'b1;
+    end
+  end
+
+  assign walked = |(tested & window_macros) ? tested | window_macros : tested;
+
+  always_ff @(posedge clk) begin
+    if (start && phase == IDLE) begin
+      tested <= mask;
+    end
+  end
+
+  assign bist_active = phase != IDLE;
+  assign bist_valid = phase == MARCH;
+  assign bist_write = element == 3'd0 || element == 3'(WALK_ELEMENT) || second;
+  assign bist_data = (element == 3'd1 || element == 3'd3) ? second
+                   : (element == 3'd2 || element == 3'd4) ? !second
+                   : 1'b0;
+  assign bist_addr = address;
+  assign bist_select = element == 3'(WALK_ELEMENT) ? walked : tested;
+
+  // fail bits against the delayed operation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_read <= '0;
+    end else begin
+      check_read <= {check_read[FAIL_DELAY-2:0], bist_valid && !bist_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_address[0] <= address;
+    for (int stage = 1; stage < FAIL_DELAY; stage++) begin
+      check_address[stage] <= check_address[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_done <= '0;
+      result_fail <= '0;
+    end else if (start && phase == IDLE) begin
+      result_done <= result_done & ~mask;
+      result_fail <= result_fail & ~mask;
+    end else if (done) begin
+      result_done <= result_done | tested;
+    end else if (check_read[FAIL_DELAY-1]) begin
+      result_fail <= result_fail | (bist_fail & tested);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < NUM_MACROS; macro++) begin
+      if (check_read[FAIL_DELAY-1] && bist_fail[macro] && tested[macro] && !result_fail[macro]) begin
+        result_address[macro] <= check_address[FAIL_DELAY-1];
+      end
+    end
+  end
+
+  // failure count for the record
+  always_comb begin
+    failing = '0;
+    for (int macro = 0; macro < NUM_MACROS; macro++) begin
+      failing = failing + {5'd0, result_fail[macro] && tested[macro]};
+    end
+  end
+
+  // stable long before the record: the final walk makes no reads
+  always_ff @(posedge clk) begin
+    failures <= failing;
+  end
+
+  // The address is shown only with the fail bit, so it needs no reset.
+  always_comb begin
+    result_value = '0;
+    for (int macro = 0; macro < NUM_MACROS; macro++) begin
+      if (result_index == 8'(macro)) begin
+        result_value = {result_fail[macro] ? result_address[macro] : 8'd0, 6'd0, result_fail[macro], result_done[macro]};
+      end
+    end
+  end
+
+endmodule

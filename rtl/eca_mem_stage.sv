@@ -1,0 +1,291 @@
+module eca_mem_stage
+  import eca_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  output logic walk_done,
+
+  output logic mem_ar_valid,
+  input  logic mem_ar_ready,
+  output logic [63:0] mem_ar_addr,
+  input  logic mem_r_valid,
+  output logic mem_r_ready,
+  input  logic [NUM_SLICES*LANE_BITS-1:0] mem_r_data,
+  output logic mem_w_valid,
+  input  logic mem_w_ready,
+  output logic [63:0] mem_w_addr,
+  output logic [NUM_SLICES*LANE_BITS-1:0] mem_w_data,
+
+  input  logic fold_valid,
+  input  logic [39:0] fold_tag,
+  input  logic [2:0] fold_frags,
+  input  logic read_credit,
+  output logic read_valid,
+  output logic [NUM_SLICES*LANE_BITS-1:0] read_data,
+  input  logic write_valid,
+  input  logic [NUM_SLICES*LANE_BITS-1:0] write_data,
+  input  logic [39:0] write_tag,
+  input  logic [1:0] write_frag,
+  input  logic [2:0] write_beat,
+  output logic write_accept,
+  output logic write_taken,
+
+  input  logic [MAX_FRAGMENTS*64-1:0] frag_base
+);
+
+  // The slices start their walk two cycles after the top, behind the spine
+  // and their pin register, so the top counts a few cycles more.
+  localparam int WALK_CYCLES = 264;
+
+  // A fold is requested only after every pass of the fold before it has
+  // left the decision stage, so one request at most waits behind the fold
+  // being read.
+  localparam int FOLD_DEPTH = 2;
+
+  localparam int STORE_DEPTH = WRITE_QUEUE_DEPTH - 2;
+
+  typedef struct packed {
+    logic [1:0] frag;
+    logic [2:0] beat;
+  } place_t;
+
+  logic [8:0] walk_count;
+  logic [63:0] base [MAX_FRAGMENTS];
+
+  logic [39:0] fold_tags [FOLD_DEPTH];
+  logic [2:0] fold_counts [FOLD_DEPTH];
+  logic fold_write;
+  logic fold_read;
+  logic [1:0] fold_count;
+  logic [39:0] active_tag;
+  logic [2:0] active_frags;
+  logic [2:0] issue_beat;
+  logic [1:0] issue_frag;
+  logic fold_started;
+  logic frag_last;
+  logic fold_last;
+  logic [4:0] read_credits;
+  logic [5:0] outstanding;
+  logic issue;
+
+  logic gen_valid;
+  logic gen_move;
+  logic [63:0] gen_base;
+  logic [42:0] gen_offset;
+  logic [63:0] gen_sum;
+  logic ar_tail_valid;
+  logic [63:0] ar_tail_addr;
+  logic ar_accept;
+  logic ar_head_take;
+
+  place_t store_place [STORE_DEPTH];
+  logic [2:0] store_write;
+  logic [2:0] store_read;
+  logic [3:0] store_count;
+  logic store_push;
+  logic store_pop;
+  logic store_full;
+  place_t incoming;
+  logic [39:0] queue_tag;
+  place_t stage;
+  logic [NUM_SLICES*LANE_BITS-1:0] stage_data;
+  logic stage_valid;
+  logic stage_move;
+  logic stage_free;
+  logic stage_from_store;
+  logic stage_from_input;
+  logic out_free;
+
+  always_comb begin
+    for (int fragment = 0; fragment < MAX_FRAGMENTS; fragment++) begin
+      base[fragment] = frag_base[fragment*64 +: 64];
+    end
+  end
+
+  // initialisation walk
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_count <= '0;
+      walk_done <= 1'b0;
+    end else if (!walk_done) begin
+      walk_count <= walk_count + 1'b1;
+      walk_done <= walk_count == 9'(WALK_CYCLES - 1);
+    end
+  end
+
+  // read data, dropped during the walk
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_r_ready <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      mem_r_ready <= 1'b1;
+      read_valid <= mem_r_valid && mem_r_ready && walk_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= mem_r_data;
+  end
+
+  // fold requests
+  assign active_tag = fold_tags[fold_read];
+  assign active_frags = fold_counts[fold_read];
+  assign frag_last = {1'b0, issue_frag} + 3'd1 >= active_frags;
+  assign fold_last = frag_last && issue_beat == 3'd7;
+
+  // A fold starts reading only when every read issued so far has had its
+  // write accepted, so it never reads ahead of an earlier fold's write.
+  assign issue = fold_count != '0 && read_credits != '0
+                 && (fold_started || outstanding == '0)
+                 && !(gen_valid && mem_ar_valid && ar_tail_valid);
+
+  always_ff @(posedge clk) begin
+    if (fold_valid) begin
+      fold_tags[fold_write] <= fold_tag;
+      fold_counts[fold_write] <= fold_frags;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_write <= '0;
+      fold_read <= '0;
+      fold_count <= '0;
+      issue_beat <= '0;
+      issue_frag <= '0;
+      fold_started <= 1'b0;
+      read_credits <= 5'(READ_FIFO_DEPTH);
+      outstanding <= '0;
+    end else begin
+      if (fold_valid) begin
+        fold_write <= fold_write + 1'b1;
+      end
+      if (issue && fold_last) begin
+        fold_read <= fold_read + 1'b1;
+      end
+      fold_count <= fold_count + {1'b0, fold_valid} - {1'b0, issue && fold_last};
+      if (issue) begin
+        fold_started <= !fold_last;
+        issue_frag <= frag_last ? 2'd0 : issue_frag + 2'd1;
+        if (frag_last) begin
+          issue_beat <= issue_beat + 3'd1;
+        end
+      end
+      read_credits <= read_credits + {4'd0, read_credit} - {4'd0, issue};
+      outstanding <= outstanding + {5'd0, issue} - {5'd0, write_accept};
+    end
+  end
+
+  // read address: base select, add, two-entry output queue
+  assign ar_accept = mem_ar_valid && mem_ar_ready;
+  assign ar_head_take = !mem_ar_valid || ar_accept;
+  assign gen_move = gen_valid && (!(mem_ar_valid && ar_tail_valid) || ar_accept);
+  assign gen_sum = gen_base + {15'd0, gen_offset, 6'd0};
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      gen_base <= base[issue_frag];
+      gen_offset <= {active_tag, issue_beat};
+    end
+    if (ar_head_take && ar_tail_valid) begin
+      mem_ar_addr <= ar_tail_addr;
+    end else if (ar_head_take && gen_move) begin
+      mem_ar_addr <= gen_sum;
+    end
+    if (gen_move && (ar_tail_valid || !ar_head_take)) begin
+      ar_tail_addr <= gen_sum;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gen_valid <= 1'b0;
+      mem_ar_valid <= 1'b0;
+      ar_tail_valid <= 1'b0;
+    end else begin
+      gen_valid <= issue || (gen_valid && !gen_move);
+      if (ar_head_take) begin
+        mem_ar_valid <= ar_tail_valid || gen_move;
+        ar_tail_valid <= ar_tail_valid && gen_move;
+      end else begin
+        ar_tail_valid <= ar_tail_valid || gen_move;
+      end
+    end
+  end
+
+  // write queue: store, head stage, output register
+  assign incoming.frag = write_frag;
+  assign incoming.beat = write_beat;
+
+  assign out_free = !mem_w_valid || mem_w_ready;
+  assign write_taken = mem_w_valid && mem_w_ready;
+  assign stage_move = stage_valid && out_free;
+  assign stage_free = !stage_valid || stage_move;
+  assign stage_from_store = stage_free && store_count != '0;
+  assign stage_from_input = stage_free && store_count == '0 && write_valid;
+  assign store_push = write_valid && !stage_from_input;
+  assign store_pop = stage_from_store;
+  assign store_full = store_count == 4'(STORE_DEPTH);
+
+  // A fold reads only after every earlier write has been accepted, so the
+  // queue holds writes of one fold at a time and keeps one tag for them.
+  // The free store entry and a free stage take the slice pins in every
+  // cycle, so that the slices' write valid drives no load enable. A full
+  // store leaves the slices no write credit, so nothing is lost there.
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      queue_tag <= write_tag;
+    end
+    if (!store_full) begin
+      store_place[store_write] <= incoming;
+    end
+    if (stage_free) begin
+      stage <= store_count != '0 ? store_place[store_read] : incoming;
+    end
+    if (stage_move) begin
+      mem_w_addr <= base[stage.frag] + {15'd0, queue_tag, stage.beat, 6'd0};
+      mem_w_data <= stage_data;
+    end
+  end
+
+  // write data, stored per slice lane
+  for (genvar lane = 0; lane < NUM_SLICES; lane++) begin : gen_lane
+    logic [LANE_BITS-1:0] store_data [STORE_DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (!store_full) begin
+        store_data[store_write] <= write_data[lane*LANE_BITS +: LANE_BITS];
+      end
+      if (stage_free) begin
+        stage_data[lane*LANE_BITS +: LANE_BITS] <= store_count != '0 ? store_data[store_read]
+                                                                     : write_data[lane*LANE_BITS +: LANE_BITS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= '0;
+      store_read <= '0;
+      store_count <= '0;
+      stage_valid <= 1'b0;
+      mem_w_valid <= 1'b0;
+      write_accept <= 1'b0;
+    end else begin
+      if (store_push) begin
+        store_write <= store_write == 3'(STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
+      end
+      if (store_pop) begin
+        store_read <= store_read == 3'(STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
+      end
+      store_count <= store_count + {3'd0, store_push} - {3'd0, store_pop};
+      stage_valid <= stage_from_store || stage_from_input || !stage_free;
+      if (out_free) begin
+        mem_w_valid <= stage_valid;
+      end
+      write_accept <= write_taken;
+    end
+  end
+
+endmodule
