@@ -1,0 +1,306 @@
+module eca_accum #(
+  parameter int NUM_COLUMNS = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  // initialisation walk
+  input  logic                       init_busy,
+  input  logic [6:0]                 init_addr,
+  // pass leaving D2
+  input  logic                       pass_valid,
+  input  logic [3:0]                 pass_slot,
+  input  logic [2:0]                 pass_beat,
+  input  logic [3:0]                 pass_mask,
+  input  logic                       pass_fold,
+  // the same pass in A0
+  input  logic                       a0_valid,
+  input  logic [3:0]                 a0_slot,
+  input  logic [2:0]                 a0_beat,
+  input  logic [3:0]                 a0_mask,
+  input  logic                       a0_fold,
+  input  logic [1:0]                 a0_fold_fragment,
+  input  logic [1:0]                 a0_base,
+  input  logic [39:0]                a0_tag,
+  input  logic [NUM_COLUMNS*128-1:0] product,
+  // credits toward D2
+  output logic                       read_ready,
+  output logic                       write_ready,
+  output logic                       writes_returned,
+  // memory pins
+  input  logic                       mem_r_valid,
+  input  logic [127:0]               mem_r_data,
+  output logic                       mem_r_credit,
+  output logic                       mem_w_valid,
+  output logic [127:0]               mem_w_data,
+  output logic [39:0]                mem_w_tag,
+  output logic [1:0]                 mem_w_frag,
+  output logic [2:0]                 mem_w_beat,
+  input  logic                       mem_w_credit,
+  // memory test
+  input  logic                       bist_active,
+  input  logic                       bist_valid,
+  input  logic                       bist_write,
+  input  logic [7:0]                 bist_addr,
+  input  logic                       bist_data,
+  input  logic [7:0]                 bist_select,
+  output logic [7:0]                 bist_fail
+);
+
+  localparam int RFIFO_DEPTH = eca_pkg::READ_FIFO_DEPTH;
+  localparam int WQ_DEPTH = eca_pkg::WRITE_QUEUE_DEPTH;
+
+  // memory pin registers
+  logic         r_valid_q;
+  logic [127:0] r_data_q;
+  logic         w_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid_q <= 1'b0;
+      w_credit_q <= 1'b0;
+    end else begin
+      r_valid_q <= mem_r_valid;
+      w_credit_q <= mem_w_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_data_q <= mem_r_data;
+  end
+
+  // A1 and A2 pipeline
+  logic        a1_valid;
+  logic [3:0]  a1_slot;
+  logic [2:0]  a1_beat;
+  logic [3:0]  a1_mask;
+  logic        a1_fold;
+  logic [1:0]  a1_fold_fragment;
+  logic [1:0]  a1_base;
+  logic [39:0] a1_tag;
+  logic        a2_valid;
+  logic [3:0]  a2_slot;
+  logic [2:0]  a2_beat;
+  logic [3:0]  a2_mask;
+  logic        a2_fold;
+  logic [1:0]  a2_fold_fragment;
+  logic [1:0]  a2_base;
+  logic [39:0] a2_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a1_valid <= 1'b0;
+      a2_valid <= 1'b0;
+    end else begin
+      a1_valid <= a0_valid;
+      a2_valid <= a1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a1_slot <= a0_slot;
+    a1_beat <= a0_beat;
+    a1_mask <= a0_mask;
+    a1_fold <= a0_fold;
+    a1_fold_fragment <= a0_fold_fragment;
+    a1_base <= a0_base;
+    a1_tag <= a0_tag;
+    a2_slot <= a1_slot;
+    a2_beat <= a1_beat;
+    a2_mask <= a1_mask;
+    a2_fold <= a1_fold;
+    a2_fold_fragment <= a1_fold_fragment;
+    a2_base <= a1_base;
+    a2_tag <= a1_tag;
+  end
+
+  // read FIFO
+  logic [127:0] rfifo [RFIFO_DEPTH];
+  logic [3:0]   rfifo_wr_ptr;
+  logic [3:0]   rfifo_rd_ptr;
+  logic [4:0]   rfifo_unclaimed;
+  logic         rfifo_push;
+  logic         rfifo_pop;
+  logic         rfifo_claim;
+  logic [127:0] rfifo_data_q;
+
+  // read data that arrives during the initialisation walk is dropped
+  assign rfifo_push = r_valid_q & ~init_busy;
+  assign rfifo_pop = a1_valid & a1_fold;
+  assign rfifo_claim = pass_valid & pass_fold;
+
+  for (genvar i = 0; i < RFIFO_DEPTH; i++) begin : g_rfifo
+    logic entry_clk;
+
+    eca_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rfifo_push && (rfifo_wr_ptr == 4'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [127:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= r_data_q;
+    end
+
+    assign rfifo[i] = entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rfifo_wr_ptr <= '0;
+      rfifo_rd_ptr <= '0;
+      rfifo_unclaimed <= '0;
+      mem_r_credit <= 1'b0;
+    end else begin
+      if (rfifo_push) begin
+        rfifo_wr_ptr <= rfifo_wr_ptr + 4'd1;
+      end
+      if (rfifo_pop) begin
+        rfifo_rd_ptr <= rfifo_rd_ptr + 4'd1;
+      end
+      rfifo_unclaimed <= rfifo_unclaimed + 5'(rfifo_push) - 5'(rfifo_claim);
+      mem_r_credit <= rfifo_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rfifo_pop) begin
+      rfifo_data_q <= rfifo[rfifo_rd_ptr];
+    end
+  end
+
+  assign read_ready = rfifo_unclaimed != '0;
+
+  // write credits
+  logic [3:0] write_credits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_credits <= 4'(WQ_DEPTH);
+    end else begin
+      write_credits <= write_credits + 4'(w_credit_q) - 4'(rfifo_claim);
+    end
+  end
+
+  assign write_ready = write_credits != '0;
+  assign writes_returned = write_credits == 4'(WQ_DEPTH);
+
+  // accumulator macros, fragment j half h at index 2j+h
+  logic [63:0]  acc_rd [8];
+  logic [63:0]  acc_new [8];
+  logic [127:0] column_product [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    if (c < NUM_COLUMNS) begin : g_used
+      assign column_product[c] = product[128*c +: 128];
+    end else begin : g_unused
+      assign column_product[c] = '0;
+    end
+  end
+
+  // fragment f takes column f - base, or column 0 in a fold
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      logic [1:0]   column;
+      logic [127:0] fragment_product;
+      column = a2_fold ? 2'd0 : 2'(f) - a2_base;
+      fragment_product = column_product[column];
+      acc_new[2*f] = acc_rd[2*f] ^ fragment_product[63:0];
+      acc_new[2*f+1] = acc_rd[2*f+1] ^ fragment_product[127:64];
+    end
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_macro
+    logic        func_ren;
+    logic        func_wen;
+    logic [6:0]  func_raddr;
+    logic [6:0]  func_waddr;
+    logic [63:0] func_wdata;
+    logic        macro_ren;
+    logic        macro_wen;
+    logic [6:0]  macro_raddr;
+    logic [6:0]  macro_waddr;
+    logic [63:0] macro_wdata;
+
+    // a fold writes zero back
+    always_comb begin
+      if (init_busy) begin
+        func_ren = 1'b0;
+        func_raddr = {pass_slot, pass_beat};
+        func_wen = 1'b1;
+        func_waddr = init_addr;
+        func_wdata = '0;
+      end else begin
+        func_ren = pass_valid & pass_mask[m/2];
+        func_raddr = {pass_slot, pass_beat};
+        func_wen = a2_valid & a2_mask[m/2];
+        func_waddr = {a2_slot, a2_beat};
+        func_wdata = a2_fold ? '0 : acc_new[m];
+      end
+    end
+
+    eca_bist_collar #(
+      .WIDTH     (64),
+      .ADDR_BITS (7),
+      .TWO_PORT  (1'b1)
+    ) u_collar (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .bist_active (bist_active),
+      .bist_valid  (bist_valid),
+      .bist_write  (bist_write),
+      .bist_addr   (bist_addr),
+      .bist_data   (bist_data),
+      .bist_select (bist_select[m]),
+      .func_ce     (func_ren),
+      .func_we     (func_wen),
+      .func_addr   (func_raddr),
+      .func_waddr  (func_waddr),
+      .func_wdata  (func_wdata),
+      .macro_ce    (macro_ren),
+      .macro_we    (macro_wen),
+      .macro_addr  (macro_raddr),
+      .macro_waddr (macro_waddr),
+      .macro_wdata (macro_wdata),
+      .rd_data     (acc_rd[m]),
+      .fail        (bist_fail[m])
+    );
+
+    eca_rf_128x64 u_rf (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .req_ren   (macro_ren),
+      .req_raddr (macro_raddr),
+      .req_wen   (macro_wen),
+      .req_waddr (macro_waddr),
+      .req_wdata (macro_wdata),
+      .rd_data   (acc_rd[m])
+    );
+  end
+
+  // fold write, fused with the zero write-back of its pass
+  logic [127:0] fold_acc;
+  logic [127:0] fold_product;
+
+  assign fold_acc = {acc_rd[2*a2_fold_fragment+1], acc_rd[2*a2_fold_fragment]};
+  assign fold_product = column_product[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_w_valid <= 1'b0;
+    end else begin
+      mem_w_valid <= a2_valid & a2_fold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_w_data <= fold_acc ^ fold_product ^ rfifo_data_q;
+    mem_w_tag <= a2_tag;
+    mem_w_frag <= a2_fold_fragment;
+    mem_w_beat <= a2_beat;
+  end
+
+endmodule

@@ -1,0 +1,950 @@
+module eca_order #(
+  parameter int NUM_COLUMNS = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  // ingress head
+  input  logic         head_valid,
+  input  logic         head_last,
+  input  logic [63:0]  head_header,
+  input  logic [127:0] head_data,
+  output logic         head_take,
+  input  logic         stay_valid,
+  input  logic [63:0]  stay_header,
+  input  logic         taken_valid,
+  input  logic [63:0]  taken_header,
+  output logic         credit_grant,
+  input  logic         cpl_credit,
+  // hold buffer
+  output logic         hold_write_valid,
+  output logic         hold_write_bank,
+  output logic [7:0]   hold_write_addr,
+  output logic [127:0] hold_write_data,
+  output logic         hold_read_request,
+  output logic         hold_read_bank,
+  output logic [7:0]   hold_read_addr,
+  input  logic         hold_read_grant,
+  input  logic [127:0] hold_read_data,
+  // accumulators
+  output logic         init_busy,
+  output logic [6:0]   init_addr,
+  output logic         pass_valid,
+  output logic [3:0]   pass_slot,
+  output logic [2:0]   pass_beat,
+  output logic [3:0]   pass_mask,
+  output logic         pass_fold,
+  output logic [1:0]   pass_fold_fragment,
+  output logic [1:0]   pass_base,
+  output logic [3:0]   pass_source,
+  output logic         a0_valid,
+  output logic [3:0]   a0_slot,
+  output logic [2:0]   a0_beat,
+  output logic [3:0]   a0_mask,
+  output logic         a0_fold,
+  output logic [1:0]   a0_fold_fragment,
+  output logic [1:0]   a0_base,
+  output logic [39:0]  a0_tag,
+  output logic [127:0] a0_data,
+  output logic [3:0]   a0_source,
+  output logic         a0_record,
+  output logic         a0_config,
+  output logic         a0_commit,
+  output logic [3:0]   a0_status,
+  output logic [15:0]  a0_version,
+  output logic [3:0]   a0_opcode,
+  output logic [15:0]  a0_index,
+  output logic [31:0]  a0_value,
+  input  logic         read_ready,
+  input  logic         write_ready,
+  input  logic         writes_returned,
+  // coefficient table
+  output logic         table_write,
+  output logic [1:0]   table_group,
+  output logic [127:0] table_data,
+  output logic [3:0]   row_select,
+  input  logic [31:0]  row_value,
+  // toward the output pins
+  output logic         fold_request,
+  output logic [39:0]  fold_tag,
+  output logic [2:0]   fold_frags,
+  output logic [15:0]  lockstep,
+  output logic         idle,
+  // memory test of the window macro
+  input  logic         bist_active,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_select,
+  output logic         bist_fail
+);
+
+  import eca_pkg::*;
+
+  localparam logic [1:0] ACT_APPLY = 2'd0;
+  localparam logic [1:0] ACT_HOLD = 2'd1;
+  localparam logic [1:0] ACT_REJECT = 2'd2;
+
+  // where a beat's late field is: in its stage register, arriving next
+  // cycle, or in the macro read register this cycle
+  localparam logic [1:0] LATE_READY = 2'd0;
+  localparam logic [1:0] LATE_PENDING = 2'd1;
+  localparam logic [1:0] LATE_IN_REG = 2'd2;
+
+  // configuration registers
+  logic [31:0] window_base;
+  logic [1:0]  window_depth;
+  logic [2:0]  local_frags;
+  logic        double_pass;
+  logic [1:0]  fold_last;
+
+  // initialisation walk
+  logic [8:0] init_count;
+
+  assign init_busy = ~init_count[8];
+  assign init_addr = init_count[6:0];
+  assign credit_grant = init_count == 9'd255;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_count <= '0;
+    end else if (init_busy) begin
+      init_count <= init_count + 9'd1;
+    end
+  end
+
+  // slot table
+  logic        slot_valid [16];
+  logic [39:0] slot_tag [16];
+  logic [15:0] slot_expected [16];
+  logic [3:0]  slot_busy [16];
+  logic        slot_due [16];
+  logic [3:0]  slot_source [16][4];
+  logic [3:0]  slot_commit [16];
+  logic [15:0] valid_vector;
+  logic [15:0] due_vector;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      valid_vector[s] = slot_valid[s];
+      due_vector[s] = slot_due[s];
+    end
+  end
+
+  // replay entry
+  logic        replay_active;
+  logic [3:0]  replay_taken;
+  logic [3:0]  replay_slot;
+  logic [1:0]  replay_place;
+  logic [15:0] replay_version;
+  logic [3:0]  replay_source;
+  logic        replay_commit;
+  logic [39:0] replay_tag;
+  logic        replay_read_q;
+  logic [2:0]  replay_read_beat;
+
+  // ingress packet position and window port
+  logic [2:0]  in_beat;
+  logic        mid_packet;
+  logic        window_read_q;
+  logic [63:0] window_rd;
+
+  assign mid_packet = in_beat != '0;
+
+  // stage registers
+  logic         d1_valid;
+  logic         d1_replay;
+  logic         d1_first;
+  logic         d1_last;
+  logic [2:0]   d1_beat;
+  logic [63:0]  d1_header;
+  logic [127:0] d1_data;
+  logic [3:0]   d1_slot;
+  logic [7:0]   d1_window_addr;
+  logic [1:0]   d1_late;
+  logic [15:0]  d1_window;
+  logic         d2_valid;
+  logic         d2_replay;
+  logic         d2_first;
+  logic         d2_last;
+  logic [2:0]   d2_beat;
+  logic [63:0]  d2_header;
+  logic [127:0] d2_data;
+  logic [3:0]   d2_slot;
+  logic [15:0]  d2_match;
+  logic         d2_outside;
+  logic [1:0]   d2_late;
+  logic [15:0]  d2_window;
+  logic         d2_acted;
+  logic [1:0]   d2_pass;
+
+  // packet context of the ingress packet in D2
+  logic [1:0]  context_action;
+  logic [3:0]  context_status;
+  logic [3:0]  context_slot;
+  logic        context_accept;
+
+  // completion credits
+  logic       cpl_credit_q;
+  logic [3:0] cpl_credits;
+
+  // S0: a replay beat first, else the ingress head
+  logic [3:0] head_opcode;
+  logic       head_first;
+  logic       head_needs_window;
+  logic [7:0] head_window_addr;
+  logic       window_ok;
+  logic       ingress_open;
+  logic       d1_advance;
+  logic       d1_accept;
+  logic       take_replay;
+  logic       take_ingress;
+
+  assign head_opcode = head_header[63:60];
+  assign head_first = ~mid_packet;
+  assign head_window_addr = (head_opcode == OP_CFG_READ) ? head_header[47:40] : head_header[7:0];
+
+  // the window was read for exactly this head unless the port was taken
+  assign window_ok = ~head_needs_window | window_read_q;
+
+  // a due replay takes S0 before the next ingress packet starts
+  assign ingress_open = ~init_busy & (mid_packet | (~(|due_vector) & ~replay_active));
+
+  assign d1_accept = ~d1_valid | d1_advance;
+  assign take_replay = replay_read_q & d1_accept;
+  assign take_ingress = ~replay_read_q & head_valid & ingress_open & window_ok & d1_accept;
+  assign head_take = take_ingress;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_beat <= '0;
+    end else if (take_ingress) begin
+      in_beat <= head_last ? 3'd0 : in_beat + 3'd1;
+    end
+  end
+
+  // D2 decision inputs
+  logic [3:0]  d2_opcode;
+  logic [15:0] d2_version;
+  logic [3:0]  d2_source;
+  logic [39:0] d2_tag;
+  logic [15:0] d2_index;
+  logic [1:0]  d2_place;
+  logic        d2_update;
+  logic        d2_commit;
+  logic        d2_cfg_write;
+  logic        d2_cfg_read;
+  logic        d2_config;
+  logic [15:0] d2_window_value;
+  logic [127:0] d2_data_value;
+
+  assign d2_opcode = d2_header[63:60];
+  assign d2_version = d2_header[55:40];
+  assign d2_source = d2_header[59:56];
+  assign d2_tag = d2_header[39:0];
+  assign d2_index = d2_header[55:40];
+  assign d2_place = d2_version[1:0];
+  assign d2_update = (d2_opcode == OP_UPDATE) | (d2_opcode == OP_COMMIT);
+  assign d2_commit = d2_opcode == OP_COMMIT;
+  assign d2_cfg_write = d2_opcode == OP_CFG_WRITE;
+  assign d2_cfg_read = d2_opcode == OP_CFG_READ;
+  assign d2_config = d2_cfg_write | d2_cfg_read;
+  assign d2_window_value = ((d2_late == LATE_IN_REG) & ~d2_replay) ? window_rd[15:0] : d2_window;
+  assign d2_data_value = ((d2_late == LATE_IN_REG) & d2_replay) ? hold_read_data : d2_data;
+
+  // expected version from the slot of the tag, else the window entry
+  logic        hit;
+  logic [3:0]  hit_slot;
+  logic [15:0] slot_version;
+  logic        place_busy;
+  logic [15:0] expected;
+  logic [15:0] distance;
+  logic [3:0]  free_slot;
+  logic        table_full;
+
+  always_comb begin
+    hit_slot = '0;
+    slot_version = '0;
+    place_busy = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      if (d2_match[s]) begin
+        hit_slot = hit_slot | 4'(s);
+      end
+      slot_version = slot_version | (slot_expected[s] & {16{d2_match[s]}});
+      place_busy = place_busy | (d2_match[s] & slot_busy[s][d2_place]);
+    end
+  end
+
+  always_comb begin
+    free_slot = '0;
+    for (int s = 15; s >= 0; s--) begin
+      if (!slot_valid[s]) begin
+        free_slot = 4'(s);
+      end
+    end
+  end
+
+  assign hit = |d2_match;
+  assign table_full = &valid_vector;
+  assign expected = hit ? slot_version : d2_window_value;
+  assign distance = d2_version - expected;
+
+  // decision checks, in their normative order
+  logic [1:0] decide_action;
+  logic [3:0] decide_status;
+  logic [3:0] decide_slot;
+
+  always_comb begin
+    decide_action = ACT_REJECT;
+    if (!d2_update) begin
+      decide_status = ST_MALFORMED;
+    end else if (d2_outside) begin
+      decide_status = ST_OUTSIDE_WINDOW;
+    end else if (distance[15]) begin
+      decide_status = ST_STALE;
+    end else if ((distance[14:2] != '0) || (distance[1:0] > window_depth)) begin
+      decide_status = ST_BEYOND_WINDOW;
+    end else if (place_busy) begin
+      decide_status = ST_DUPLICATE;
+    end else if (!hit && table_full) begin
+      decide_status = ST_TABLE_FULL;
+    end else begin
+      decide_status = ST_APPLIED;
+      decide_action = (distance[1:0] == 2'd0) ? ACT_APPLY : ACT_HOLD;
+    end
+  end
+
+  assign decide_slot = hit ? hit_slot : free_slot;
+
+  // configuration packets: bad register first, then busy
+  logic        cfg_known;
+  logic        cfg_writable;
+  logic        cfg_readable;
+  logic        cfg_range_ok;
+  logic        cfg_bad;
+  logic        cfg_accept;
+  logic [3:0]  cfg_status;
+  logic [31:0] cfg_value;
+  logic [63:0] cfg_data;
+
+  assign cfg_data = d2_data[63:0];
+
+  always_comb begin
+    cfg_known = 1'b1;
+    cfg_writable = 1'b0;
+    cfg_readable = 1'b1;
+    cfg_range_ok = 1'b1;
+    cfg_value = '0;
+    if (d2_index == REG_COEF_TABLE) begin
+      cfg_writable = 1'b1;
+      cfg_readable = 1'b0;
+    end else if (d2_index == REG_WINDOW_BASE) begin
+      cfg_writable = 1'b1;
+      cfg_value = window_base;
+    end else if (d2_index == REG_WINDOW_DEPTH) begin
+      cfg_writable = 1'b1;
+      cfg_range_ok = cfg_data[1:0] != 2'd0;
+      cfg_value = {30'd0, window_depth};
+    end else if (d2_index == REG_LOCAL_FRAGMENTS) begin
+      cfg_writable = 1'b1;
+      cfg_range_ok = (cfg_data[2:0] != 3'd0) && (cfg_data[2:0] <= 3'd4);
+      cfg_value = {29'd0, local_frags};
+    end else if (d2_index[15:2] == REG_FRAG_BASE_LO[15:2]) begin
+      cfg_writable = 1'b1;
+    end else if (d2_index[15:2] == REG_FRAG_BASE_HI[15:2]) begin
+      cfg_writable = 1'b0;
+    end else if (d2_index == REG_MBIST_START) begin
+      cfg_writable = 1'b1;
+      cfg_readable = 1'b0;
+      cfg_range_ok = cfg_data[43:0] != '0;
+    end else if (d2_index == REG_STATUS) begin
+      cfg_writable = 1'b0;
+    end else if (d2_index[15:4] == REG_COEF_ROW[15:4]) begin
+      cfg_writable = 1'b0;
+      cfg_value = row_value;
+    end else if (d2_index[15:8] == REG_WINDOW_ENTRY[15:8]) begin
+      cfg_writable = 1'b1;
+      cfg_value = {16'd0, expected};
+    end else if ((d2_index[15:8] == REG_MBIST_RESULT[15:8]) && (d2_index[7:0] < 8'(NUM_MACROS))) begin
+      cfg_writable = 1'b0;
+    end else begin
+      cfg_known = 1'b0;
+    end
+  end
+
+  // top-held registers read as 0 here, and the top fills in the value
+  assign cfg_bad = ~cfg_known
+                   | (d2_cfg_write & (~cfg_writable | ~cfg_range_ok))
+                   | (d2_cfg_read & ~cfg_readable);
+  assign cfg_accept = d2_cfg_write & ~cfg_bad & idle;
+  assign cfg_status = cfg_bad ? ST_BAD_REGISTER : (d2_cfg_write & ~idle) ? ST_BUSY : ST_APPLIED;
+  assign row_select = d2_index[3:0];
+
+  // passes of the beat in D2
+  logic       decide_now;
+  logic       decision_only;
+  logic [1:0] action;
+  logic       apply_beat;
+  logic       fold_beat;
+  logic       double_beat;
+  logic [1:0] last_pass_index;
+  logic       last_pass;
+  logic       fold_pass;
+  logic       accumulate_pass;
+  logic       hold_pass;
+  logic       record_pass;
+  logic       record_reserve;
+  logic       issue;
+  logic       act;
+  logic       d2_leave;
+  logic [3:0] beat_slot;
+
+  // a commit's first beat spends its first D2 cycle on the decision alone,
+  // so that no resource check waits on the decision
+  assign decide_now = d2_valid & d2_first & ~d2_acted;
+  assign decision_only = decide_now & d2_commit;
+  assign action = d2_replay ? ACT_APPLY : (decide_now ? decide_action : context_action);
+  assign apply_beat = d2_update & (action == ACT_APPLY);
+
+  // pass counts come from registers only
+  assign fold_beat = d2_update & d2_commit & (d2_replay | (context_action == ACT_APPLY));
+  assign double_beat = d2_update & ~d2_commit & double_pass
+                       & (d2_replay | d2_first | (context_action == ACT_APPLY));
+  assign last_pass_index = fold_beat ? fold_last : {1'b0, double_beat};
+  assign last_pass = d2_pass == last_pass_index;
+
+  assign fold_pass = apply_beat & d2_commit & ~decision_only;
+  assign accumulate_pass = apply_beat & ~d2_commit;
+  assign hold_pass = d2_update & ~d2_replay & (action == ACT_HOLD) & (d2_pass == 2'd0) & ~decision_only;
+  assign record_pass = d2_last & last_pass & (~d2_update | d2_replay | (action != ACT_HOLD));
+  assign record_reserve = d2_last & last_pass
+                          & (~d2_update | d2_replay | d2_first | (context_action != ACT_HOLD));
+
+  assign issue = d2_valid & ~decision_only
+                 & (~fold_beat | (read_ready & write_ready))
+                 & (~record_reserve | (cpl_credits != '0));
+  assign act = decide_now & (decision_only | issue);
+  assign d2_leave = issue & last_pass;
+  assign d1_advance = d1_valid & (~d2_valid | d2_leave);
+  assign beat_slot = d2_replay ? d2_slot : (decide_now ? decide_slot : context_slot);
+
+  // last beat of an applied version: replay the next one, or close on a commit
+  logic       finish;
+  logic       next_held;
+  logic       close;
+  logic [3:0] finish_slot;
+  logic [15:0] finish_expected;
+
+  assign finish = d2_leave & d2_last & apply_beat;
+  assign finish_slot = d2_replay ? d2_slot : context_slot;
+  assign finish_expected = slot_expected[finish_slot];
+  assign next_held = slot_busy[finish_slot][finish_expected[1:0]];
+  assign close = finish & d2_commit & (slot_busy[finish_slot] == '0);
+
+  // window port: the walk, then D2 writes, then the read for the next head
+  logic        window_write;
+  logic [7:0]  window_write_addr;
+  logic [15:0] window_write_data;
+  logic        window_write_q;
+  logic [7:0]  window_write_addr_q;
+  logic [15:0] window_write_data_q;
+  logic        cfg_entry_write;
+  logic [7:0]  stay_window_addr;
+  logic [7:0]  taken_window_addr;
+  logic        next_valid;
+  logic [7:0]  next_window_addr;
+  logic        window_ce;
+  logic        window_we;
+  logic [7:0]  window_addr;
+  logic [63:0] window_wdata;
+
+  assign cfg_entry_write = act & d2_cfg_write & cfg_accept & (d2_index[15:8] == REG_WINDOW_ENTRY[15:8]);
+  assign window_write = close | cfg_entry_write;
+  assign window_write_addr = close ? d2_tag[7:0] : d2_index[7:0];
+  assign window_write_data = close ? finish_expected : cfg_data[15:0];
+  assign stay_window_addr = (stay_header[63:60] == OP_CFG_READ) ? stay_header[47:40] : stay_header[7:0];
+  assign taken_window_addr = (taken_header[63:60] == OP_CFG_READ) ? taken_header[47:40] : taken_header[7:0];
+  assign next_valid = take_ingress ? taken_valid : stay_valid;
+  assign next_window_addr = take_ingress ? taken_window_addr : stay_window_addr;
+
+  // whether the next head needs the window, kept in a register so that the
+  // take does not wait on the FIFO read
+  function automatic logic window_reader(logic [63:0] header);
+    return (header[63:60] == OP_UPDATE) | (header[63:60] == OP_COMMIT)
+           | ((header[63:60] == OP_CFG_READ) & (header[55:48] == 8'h01));
+  endfunction
+
+  logic stay_needs_window;
+  logic taken_needs_window;
+
+  assign stay_needs_window = head_first & window_reader(stay_header);
+  assign taken_needs_window = (head_last | (in_beat == 3'd7)) & window_reader(taken_header);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_needs_window <= 1'b0;
+    end else begin
+      head_needs_window <= take_ingress ? taken_needs_window : stay_needs_window;
+    end
+  end
+
+  // a D2 write reaches the port one cycle later, from a register; the reads
+  // it overtakes are corrected in D1 and D2 below
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_write_q <= 1'b0;
+    end else begin
+      window_write_q <= window_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_write_addr_q <= window_write_addr;
+    window_write_data_q <= window_write_data;
+  end
+
+  always_comb begin
+    if (init_busy) begin
+      window_ce = 1'b1;
+      window_we = 1'b1;
+      window_addr = init_count[7:0];
+      window_wdata = '0;
+    end else if (window_write_q) begin
+      window_ce = 1'b1;
+      window_we = 1'b1;
+      window_addr = window_write_addr_q;
+      window_wdata = {48'd0, window_write_data_q};
+    end else begin
+      window_ce = next_valid;
+      window_we = 1'b0;
+      window_addr = next_window_addr;
+      window_wdata = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_read_q <= 1'b0;
+    end else begin
+      window_read_q <= window_ce & ~window_we & ~bist_active;
+    end
+  end
+
+  logic       window_macro_ce;
+  logic       window_macro_we;
+  logic [7:0] window_macro_addr;
+  logic [7:0] window_macro_waddr;
+  logic [63:0] window_macro_wdata;
+
+  eca_bist_collar #(
+    .WIDTH     (64),
+    .ADDR_BITS (8),
+    .TWO_PORT  (1'b0)
+  ) u_collar (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .bist_active (bist_active),
+    .bist_valid  (bist_valid),
+    .bist_write  (bist_write),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_select (bist_select),
+    .func_ce     (window_ce),
+    .func_we     (window_we),
+    .func_addr   (window_addr),
+    .func_waddr  (window_addr),
+    .func_wdata  (window_wdata),
+    .macro_ce    (window_macro_ce),
+    .macro_we    (window_macro_we),
+    .macro_addr  (window_macro_addr),
+    .macro_waddr (window_macro_waddr),
+    .macro_wdata (window_macro_wdata),
+    .rd_data     (window_rd),
+    .fail        (bist_fail)
+  );
+
+  eca_sram_256x64 u_window (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_ce    (window_macro_ce),
+    .req_we    (window_macro_we),
+    .req_addr  (window_macro_addr),
+    .req_wdata (window_macro_wdata),
+    .rd_data   (window_rd)
+  );
+
+  // D1: tag compare against the slots, corrected by this cycle's D2 changes
+  logic [3:0]  d1_opcode;
+  logic        d1_config;
+  logic [39:0] d1_tag;
+  logic [15:0] d1_match;
+  logic        d1_same_tag;
+  logic        d1_outside;
+  logic        base_write;
+  logic        allocate;
+  logic [15:0] d1_match_next;
+
+  assign d1_opcode = d1_header[63:60];
+  assign d1_config = (d1_opcode == OP_CFG_WRITE) | (d1_opcode == OP_CFG_READ);
+  assign d1_tag = d1_config ? {window_base, d1_header[47:40]} : d1_header[39:0];
+  assign d1_same_tag = d1_tag == d2_tag;
+  assign base_write = act & d2_cfg_write & cfg_accept & (d2_index == REG_WINDOW_BASE);
+  assign allocate = act & d2_update & ~d2_replay & ~hit & (decide_action != ACT_REJECT);
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      d1_match[s] = slot_valid[s] & (slot_tag[s] == d1_tag);
+      d1_match_next[s] = (d1_match[s] & ~(close & (finish_slot == 4'(s))))
+                         | (allocate & (decide_slot == 4'(s)) & d1_same_tag);
+    end
+  end
+
+  assign d1_outside = base_write ? (d1_header[39:8] != cfg_data[31:0]) : (d1_header[39:8] != window_base);
+
+  // S0 fields of a replay beat
+  logic [63:0] replay_header;
+
+  assign replay_header = {replay_commit ? OP_COMMIT : OP_UPDATE, replay_source, replay_version, replay_tag};
+
+  // stage moves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
+      d2_acted <= 1'b0;
+      d2_pass <= '0;
+    end else begin
+      if (d1_accept) begin
+        d1_valid <= take_replay | take_ingress;
+      end
+      if (d1_advance) begin
+        d2_valid <= 1'b1;
+        d2_acted <= 1'b0;
+        d2_pass <= '0;
+      end else begin
+        if (d2_leave) begin
+          d2_valid <= 1'b0;
+        end
+        if (act) begin
+          d2_acted <= 1'b1;
+        end
+        if (issue && !last_pass) begin
+          d2_pass <= d2_pass + 2'd1;
+        end
+      end
+    end
+  end
+
+  // late fields: the window entry of a first beat and the hold data of a
+  // replay beat reach their read register while the beat is in D1 or D2
+  always_ff @(posedge clk) begin
+    if (take_replay || take_ingress) begin
+      d1_replay <= take_replay;
+      d1_beat <= take_replay ? replay_read_beat : in_beat;
+      d1_first <= take_replay ? (replay_read_beat == 3'd0) : head_first;
+      d1_last <= take_replay ? (replay_read_beat == 3'd7) : head_last;
+      d1_header <= take_replay ? replay_header : head_header;
+      d1_slot <= replay_slot;
+      d1_window_addr <= head_window_addr;
+      if (take_replay) begin
+        d1_late <= LATE_PENDING;
+      end else if (window_write && head_needs_window && (head_window_addr == window_write_addr)) begin
+        d1_late <= LATE_READY;
+        d1_window <= window_write_data;
+      end else if (window_write_q && head_needs_window && (head_window_addr == window_write_addr_q)) begin
+        d1_late <= LATE_READY;
+        d1_window <= window_write_data_q;
+      end else begin
+        d1_late <= head_needs_window ? LATE_PENDING : LATE_READY;
+      end
+      d1_data <= head_data;
+    end else if (d1_late == LATE_PENDING) begin
+      d1_late <= LATE_IN_REG;
+    end else if (d1_late == LATE_IN_REG) begin
+      d1_late <= LATE_READY;
+      if (d1_replay) begin
+        d1_data <= hold_read_data;
+      end else begin
+        d1_window <= window_rd[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d1_advance) begin
+      d2_replay <= d1_replay;
+      d2_first <= d1_first;
+      d2_last <= d1_last;
+      d2_beat <= d1_beat;
+      d2_header <= d1_header;
+      d2_slot <= d1_slot;
+      d2_match <= d1_match_next;
+      d2_outside <= d1_outside;
+      d2_data <= ((d1_late == LATE_IN_REG) && d1_replay) ? hold_read_data : d1_data;
+      if (!d1_replay && window_write && (d1_window_addr == window_write_addr)) begin
+        d2_late <= LATE_READY;
+        d2_window <= window_write_data;
+      end else if (d1_late == LATE_PENDING) begin
+        d2_late <= LATE_IN_REG;
+      end else begin
+        d2_late <= LATE_READY;
+        d2_window <= ((d1_late == LATE_IN_REG) && !d1_replay) ? window_rd[15:0] : d1_window;
+      end
+    end else if (d2_late == LATE_IN_REG) begin
+      d2_late <= LATE_READY;
+      d2_data <= d2_data_value;
+      d2_window <= d2_window_value;
+    end
+  end
+
+  // packet context
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_action <= ACT_REJECT;
+      context_status <= ST_MALFORMED;
+      context_slot <= '0;
+      context_accept <= 1'b0;
+    end else if (act && !d2_replay) begin
+      context_action <= decide_action;
+      context_status <= d2_config ? cfg_status : decide_status;
+      context_slot <= decide_slot;
+      context_accept <= cfg_accept;
+    end
+  end
+
+  // configuration writes; the pass counts of L are kept ready in registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_base <= '0;
+      window_depth <= 2'd3;
+      local_frags <= 3'd4;
+      double_pass <= 3'd4 > 3'(NUM_COLUMNS);
+      fold_last <= 2'd3;
+    end else if (act && d2_cfg_write && cfg_accept) begin
+      if (d2_index == REG_WINDOW_BASE) begin
+        window_base <= cfg_data[31:0];
+      end
+      if (d2_index == REG_WINDOW_DEPTH) begin
+        window_depth <= cfg_data[1:0];
+      end
+      if (d2_index == REG_LOCAL_FRAGMENTS) begin
+        local_frags <= cfg_data[2:0];
+        double_pass <= cfg_data[2:0] > 3'(NUM_COLUMNS);
+        fold_last <= cfg_data[1:0] - 2'd1;
+      end
+    end
+  end
+
+  assign table_write = issue & d2_cfg_write & (d2_index == REG_COEF_TABLE)
+                       & (decide_now ? cfg_accept : context_accept);
+  assign table_group = d2_beat[1:0];
+  assign table_data = d2_data;
+
+  // replay entry: start on a due slot between ingress packets
+  logic [3:0] due_slot;
+  logic [3:0] replay_next;
+  logic       replay_start;
+
+  always_comb begin
+    due_slot = '0;
+    for (int s = 15; s >= 0; s--) begin
+      if (slot_due[s]) begin
+        due_slot = 4'(s);
+      end
+    end
+  end
+
+  assign replay_start = ~replay_active & (|due_vector) & ~mid_packet & ~init_busy;
+  assign replay_next = replay_taken + 4'(take_replay);
+  assign hold_read_request = replay_active & ~replay_next[3];
+  assign hold_read_bank = replay_place[0];
+  assign hold_read_addr = {replay_slot, replay_place[1], replay_next[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_active <= 1'b0;
+      replay_taken <= '0;
+      replay_read_q <= 1'b0;
+    end else begin
+      replay_read_q <= hold_read_request & hold_read_grant;
+      if (replay_start) begin
+        replay_active <= 1'b1;
+        replay_taken <= '0;
+      end else if (replay_active) begin
+        replay_taken <= replay_next;
+        if (replay_next[3]) begin
+          replay_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_read_beat <= replay_next[2:0];
+    if (replay_start) begin
+      replay_slot <= due_slot;
+      replay_place <= slot_expected[due_slot][1:0];
+      replay_version <= slot_expected[due_slot];
+      replay_source <= slot_source[due_slot][slot_expected[due_slot][1:0]];
+      replay_commit <= slot_commit[due_slot][slot_expected[due_slot][1:0]];
+      replay_tag <= slot_tag[due_slot];
+    end
+  end
+
+  // slot table updates, all made by D2 but the freeing of a replayed place
+  // once its last beat has been read
+  logic replay_freed;
+
+  assign replay_freed = take_replay & (replay_read_beat == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 16; s++) begin
+        slot_valid[s] <= 1'b0;
+        slot_busy[s] <= '0;
+        slot_due[s] <= 1'b0;
+      end
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (act && d2_update && !d2_replay && (decide_slot == 4'(s))) begin
+          if (allocate) begin
+            slot_valid[s] <= 1'b1;
+            slot_due[s] <= 1'b0;
+          end
+          if (decide_action == ACT_HOLD) begin
+            slot_busy[s] <= (allocate ? 4'd0 : slot_busy[s]) | (4'd1 << d2_place);
+          end else if (allocate) begin
+            slot_busy[s] <= '0;
+          end
+        end
+        if (replay_freed && (replay_slot == 4'(s))) begin
+          slot_busy[s][replay_place] <= 1'b0;
+        end
+        if (finish && (finish_slot == 4'(s))) begin
+          if (next_held) begin
+            slot_due[s] <= 1'b1;
+          end
+          if (close) begin
+            slot_valid[s] <= 1'b0;
+          end
+        end
+        if (replay_start && (due_slot == 4'(s))) begin
+          slot_due[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the expected version advances when a first beat is applied
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (act && d2_update && (beat_slot == 4'(s))) begin
+        if (d2_replay || (decide_action == ACT_APPLY)) begin
+          slot_expected[s] <= d2_version + 16'd1;
+        end else if (allocate) begin
+          slot_expected[s] <= expected;
+        end
+        if (allocate) begin
+          slot_tag[s] <= d2_tag;
+        end
+        if (!d2_replay && (decide_action == ACT_HOLD)) begin
+          slot_source[s][d2_place] <= d2_source;
+          slot_commit[s][d2_place] <= d2_commit;
+        end
+      end
+    end
+  end
+
+  // hold write of a held beat, bank v[0] at {slot, v[1], beat}
+  assign hold_write_valid = issue & hold_pass;
+  assign hold_write_bank = d2_version[0];
+  assign hold_write_addr = {beat_slot, d2_version[1], d2_beat};
+  assign hold_write_data = d2_data_value;
+
+  // fragments of a pass
+  logic [3:0] pass_fragments;
+
+  always_comb begin
+    pass_base = 2'd0;
+    if (fold_pass) begin
+      pass_fragments = 4'd1 << d2_pass;
+    end else if (double_beat && (d2_pass == 2'd1)) begin
+      pass_base = 2'd2;
+      pass_fragments = (local_frags == 3'd3) ? 4'b0100 : 4'b1100;
+    end else if (double_beat) begin
+      pass_fragments = 4'b0011;
+    end else begin
+      pass_fragments = 4'((5'd1 << local_frags) - 5'd1);
+    end
+  end
+
+  assign pass_valid = issue & (fold_pass | accumulate_pass);
+  assign pass_slot = beat_slot;
+  assign pass_beat = d2_beat;
+  assign pass_mask = pass_fragments;
+  assign pass_fold = fold_pass;
+  assign pass_fold_fragment = d2_pass;
+  assign pass_source = d2_source;
+
+  // A0 registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a0_valid <= 1'b0;
+      a0_record <= 1'b0;
+    end else begin
+      a0_valid <= pass_valid;
+      a0_record <= issue & record_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a0_slot <= beat_slot;
+    a0_beat <= d2_beat;
+    a0_mask <= pass_fragments;
+    a0_fold <= fold_pass;
+    a0_fold_fragment <= d2_pass;
+    a0_base <= pass_base;
+    a0_tag <= d2_tag;
+    a0_data <= d2_data_value;
+    a0_source <= d2_source;
+    a0_config <= d2_config;
+    a0_commit <= d2_commit & apply_beat;
+    a0_version <= d2_version;
+    a0_opcode <= d2_opcode;
+    a0_index <= d2_index;
+    a0_value <= (d2_cfg_read && !cfg_bad) ? cfg_value : 32'd0;
+    if (d2_replay) begin
+      a0_status <= ST_APPLIED;
+    end else if (decide_now) begin
+      a0_status <= d2_config ? cfg_status : decide_status;
+    end else begin
+      a0_status <= context_status;
+    end
+  end
+
+  // completion credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_credit_q <= 1'b0;
+      cpl_credits <= 4'(CPL_QUEUE_DEPTH);
+    end else begin
+      cpl_credit_q <= cpl_credit;
+      cpl_credits <= cpl_credits + 4'(cpl_credit_q) - 4'(issue & record_pass);
+    end
+  end
+
+  // fold request at the decision of a commit's first beat
+  assign fold_request = act & d2_commit & (d2_replay | (decide_action == ACT_APPLY));
+  assign fold_tag = d2_tag;
+  assign fold_frags = local_frags;
+
+  assign idle = (valid_vector == '0) & writes_returned;
+
+  // lockstep signature of the D2 decision: bit 0 pass issued, 1 beat leaves,
+  // 2 decision taken, 3 replay beat, 7:4 status, 11:8 slot, 12 hold write,
+  // 13 window write, 14 fold request, 15 record
+  assign lockstep = {issue & record_pass, fold_request, window_write, hold_write_valid,
+                     beat_slot, (decide_now ? (d2_config ? cfg_status : decide_status) : context_status),
+                     d2_valid & d2_replay, act, d2_leave, issue};
+
+endmodule

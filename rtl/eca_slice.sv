@@ -1,0 +1,351 @@
+module eca_slice #(
+  parameter int NUM_COLUMNS = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 in_valid,
+  input  logic                                 in_last,
+  input  logic [63:0]                          in_header,
+  input  logic [127:0]                         in_data,
+  output logic                                 in_credit,
+  output logic                                 cpl_valid,
+  output logic [63:0]                          cpl_data,
+  output logic                                 cpl_commit,
+  input  logic                                 cpl_credit,
+  output logic                                 mem_fold_valid,
+  output logic [39:0]                          mem_fold_tag,
+  output logic [2:0]                           mem_fold_frags,
+  input  logic                                 mem_r_valid,
+  input  logic [127:0]                         mem_r_data,
+  output logic                                 mem_r_credit,
+  output logic                                 mem_w_valid,
+  output logic [127:0]                         mem_w_data,
+  output logic [39:0]                          mem_w_tag,
+  output logic [1:0]                           mem_w_frag,
+  output logic [2:0]                           mem_w_beat,
+  input  logic                                 mem_w_credit,
+  output logic [15:0]                          cfg_lockstep,
+  output logic                                 cfg_idle,
+  input  logic                                 bist_active,
+  input  logic                                 bist_valid,
+  input  logic                                 bist_write,
+  input  logic [7:0]                           bist_addr,
+  input  logic                                 bist_data,
+  input  logic [10:0]                          bist_select,
+  output logic [10:0]                          bist_fail,
+  input  logic                                 scan_en,
+  input  logic [eca_pkg::SLICE_SCAN_CHAINS-1:0] scan_in,
+  output logic [eca_pkg::SLICE_SCAN_CHAINS-1:0] scan_out
+);
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // memory test pin registers
+  logic        bist_active_q;
+  logic        bist_valid_q;
+  logic        bist_write_q;
+  logic [7:0]  bist_addr_q;
+  logic        bist_data_q;
+  logic [10:0] bist_select_q;
+  logic [10:0] bist_fail_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active_q <= 1'b0;
+      bist_valid_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_select_q <= '0;
+    end else begin
+      bist_active_q <= bist_active;
+      bist_valid_q <= bist_valid;
+      bist_write_q <= bist_write;
+      bist_select_q <= bist_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+  end
+
+  // input side
+  logic         head_valid;
+  logic         head_last;
+  logic [63:0]  head_header;
+  logic [127:0] head_data;
+  logic         head_take;
+  logic         stay_valid;
+  logic [63:0]  stay_header;
+  logic         taken_valid;
+  logic [63:0]  taken_header;
+  logic         credit_grant;
+
+  eca_slice_in u_in (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (in_valid),
+    .in_last      (in_last),
+    .in_header    (in_header),
+    .in_data      (in_data),
+    .in_credit    (in_credit),
+    .credit_grant (credit_grant),
+    .head_valid   (head_valid),
+    .head_last    (head_last),
+    .head_header  (head_header),
+    .head_data    (head_data),
+    .take         (head_take),
+    .stay_valid   (stay_valid),
+    .stay_header  (stay_header),
+    .taken_valid  (taken_valid),
+    .taken_header (taken_header)
+  );
+
+  // ordering
+  logic                       hold_write_valid;
+  logic                       hold_write_bank;
+  logic [7:0]                 hold_write_addr;
+  logic [127:0]               hold_write_data;
+  logic                       hold_read_request;
+  logic                       hold_read_bank;
+  logic [7:0]                 hold_read_addr;
+  logic                       hold_read_grant;
+  logic [127:0]               hold_read_data;
+  logic                       init_busy;
+  logic [6:0]                 init_addr;
+  logic                       pass_valid;
+  logic [3:0]                 pass_slot;
+  logic [2:0]                 pass_beat;
+  logic [3:0]                 pass_mask;
+  logic                       pass_fold;
+  logic [1:0]                 pass_fold_fragment;
+  logic [1:0]                 pass_base;
+  logic [3:0]                 pass_source;
+  logic                       a0_valid;
+  logic [3:0]                 a0_slot;
+  logic [2:0]                 a0_beat;
+  logic [3:0]                 a0_mask;
+  logic                       a0_fold;
+  logic [1:0]                 a0_fold_fragment;
+  logic [1:0]                 a0_base;
+  logic [39:0]                a0_tag;
+  logic [127:0]               a0_data;
+  logic [3:0]                 a0_source;
+  logic                       a0_record;
+  logic                       a0_config;
+  logic                       a0_commit;
+  logic [3:0]                 a0_status;
+  logic [15:0]                a0_version;
+  logic [3:0]                 a0_opcode;
+  logic [15:0]                a0_index;
+  logic [31:0]                a0_value;
+  logic                       read_ready;
+  logic                       write_ready;
+  logic                       writes_returned;
+  logic                       table_write;
+  logic [1:0]                 table_group;
+  logic [127:0]               table_data;
+  logic [3:0]                 row_select;
+  logic [31:0]                row_value;
+  logic                       fold_request;
+  logic [39:0]                fold_tag;
+  logic [2:0]                 fold_frags;
+  logic [15:0]                lockstep;
+  logic                       idle;
+  logic [NUM_COLUMNS*128-1:0] product;
+
+  eca_order #(
+    .NUM_COLUMNS (NUM_COLUMNS)
+  ) u_order (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .head_valid         (head_valid),
+    .head_last          (head_last),
+    .head_header        (head_header),
+    .head_data          (head_data),
+    .head_take          (head_take),
+    .stay_valid         (stay_valid),
+    .stay_header        (stay_header),
+    .taken_valid        (taken_valid),
+    .taken_header       (taken_header),
+    .credit_grant       (credit_grant),
+    .cpl_credit         (cpl_credit),
+    .hold_write_valid   (hold_write_valid),
+    .hold_write_bank    (hold_write_bank),
+    .hold_write_addr    (hold_write_addr),
+    .hold_write_data    (hold_write_data),
+    .hold_read_request  (hold_read_request),
+    .hold_read_bank     (hold_read_bank),
+    .hold_read_addr     (hold_read_addr),
+    .hold_read_grant    (hold_read_grant),
+    .hold_read_data     (hold_read_data),
+    .init_busy          (init_busy),
+    .init_addr          (init_addr),
+    .pass_valid         (pass_valid),
+    .pass_slot          (pass_slot),
+    .pass_beat          (pass_beat),
+    .pass_mask          (pass_mask),
+    .pass_fold          (pass_fold),
+    .pass_fold_fragment (pass_fold_fragment),
+    .pass_base          (pass_base),
+    .pass_source        (pass_source),
+    .a0_valid           (a0_valid),
+    .a0_slot            (a0_slot),
+    .a0_beat            (a0_beat),
+    .a0_mask            (a0_mask),
+    .a0_fold            (a0_fold),
+    .a0_fold_fragment   (a0_fold_fragment),
+    .a0_base            (a0_base),
+    .a0_tag             (a0_tag),
+    .a0_data            (a0_data),
+    .a0_source          (a0_source),
+    .a0_record          (a0_record),
+    .a0_config          (a0_config),
+    .a0_commit          (a0_commit),
+    .a0_status          (a0_status),
+    .a0_version         (a0_version),
+    .a0_opcode          (a0_opcode),
+    .a0_index           (a0_index),
+    .a0_value           (a0_value),
+    .read_ready         (read_ready),
+    .write_ready        (write_ready),
+    .writes_returned    (writes_returned),
+    .table_write        (table_write),
+    .table_group        (table_group),
+    .table_data         (table_data),
+    .row_select         (row_select),
+    .row_value          (row_value),
+    .fold_request       (fold_request),
+    .fold_tag           (fold_tag),
+    .fold_frags         (fold_frags),
+    .lockstep           (lockstep),
+    .idle               (idle),
+    .bist_active        (bist_active_q),
+    .bist_valid         (bist_valid_q),
+    .bist_write         (bist_write_q),
+    .bist_addr          (bist_addr_q),
+    .bist_data          (bist_data_q),
+    .bist_select        (bist_select_q[eca_pkg::MACRO_WINDOW]),
+    .bist_fail          (bist_fail_d[eca_pkg::MACRO_WINDOW])
+  );
+
+  // hold buffer
+  eca_hold u_hold (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .write_valid  (hold_write_valid),
+    .write_bank   (hold_write_bank),
+    .write_addr   (hold_write_addr),
+    .write_data   (hold_write_data),
+    .read_request (hold_read_request),
+    .read_bank    (hold_read_bank),
+    .read_addr    (hold_read_addr),
+    .read_grant   (hold_read_grant),
+    .read_data    (hold_read_data),
+    .bist_active  (bist_active_q),
+    .bist_valid   (bist_valid_q),
+    .bist_write   (bist_write_q),
+    .bist_addr    (bist_addr_q),
+    .bist_data    (bist_data_q),
+    .bist_select  (bist_select_q[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0]),
+    .bist_fail    (bist_fail_d[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0])
+  );
+
+  // multipliers
+  eca_gf_array #(
+    .NUM_COLUMNS (NUM_COLUMNS)
+  ) u_gf (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .table_write        (table_write),
+    .table_group        (table_group),
+    .table_data         (table_data),
+    .row_select         (row_select),
+    .row_value          (row_value),
+    .pass_valid         (pass_valid),
+    .pass_source        (pass_source),
+    .pass_base          (pass_base),
+    .pass_fold          (pass_fold),
+    .pass_fold_fragment (pass_fold_fragment),
+    .a0_data            (a0_data),
+    .product            (product)
+  );
+
+  // accumulators, read FIFO and fold writes
+  eca_accum #(
+    .NUM_COLUMNS (NUM_COLUMNS)
+  ) u_accum (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .init_busy        (init_busy),
+    .init_addr        (init_addr),
+    .pass_valid       (pass_valid),
+    .pass_slot        (pass_slot),
+    .pass_beat        (pass_beat),
+    .pass_mask        (pass_mask),
+    .pass_fold        (pass_fold),
+    .a0_valid         (a0_valid),
+    .a0_slot          (a0_slot),
+    .a0_beat          (a0_beat),
+    .a0_mask          (a0_mask),
+    .a0_fold          (a0_fold),
+    .a0_fold_fragment (a0_fold_fragment),
+    .a0_base          (a0_base),
+    .a0_tag           (a0_tag),
+    .product          (product),
+    .read_ready       (read_ready),
+    .write_ready      (write_ready),
+    .writes_returned  (writes_returned),
+    .mem_r_valid      (mem_r_valid),
+    .mem_r_data       (mem_r_data),
+    .mem_r_credit     (mem_r_credit),
+    .mem_w_valid      (mem_w_valid),
+    .mem_w_data       (mem_w_data),
+    .mem_w_tag        (mem_w_tag),
+    .mem_w_frag       (mem_w_frag),
+    .mem_w_beat       (mem_w_beat),
+    .mem_w_credit     (mem_w_credit),
+    .bist_active      (bist_active_q),
+    .bist_valid       (bist_valid_q),
+    .bist_write       (bist_write_q),
+    .bist_addr        (bist_addr_q),
+    .bist_data        (bist_data_q),
+    .bist_select      (bist_select_q[10:eca_pkg::MACRO_ACCUM0]),
+    .bist_fail        (bist_fail_d[10:eca_pkg::MACRO_ACCUM0])
+  );
+
+  // records and output pins
+  eca_slice_out u_out (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .a0_record      (a0_record),
+    .a0_config      (a0_config),
+    .a0_commit      (a0_commit),
+    .a0_status      (a0_status),
+    .a0_tag         (a0_tag),
+    .a0_version     (a0_version),
+    .a0_source      (a0_source),
+    .a0_opcode      (a0_opcode),
+    .a0_index       (a0_index),
+    .a0_value       (a0_value),
+    .fold_request   (fold_request),
+    .fold_tag       (fold_tag),
+    .fold_frags     (fold_frags),
+    .lockstep       (lockstep),
+    .idle           (idle),
+    .bist_fail_in   (bist_fail_d),
+    .cpl_valid      (cpl_valid),
+    .cpl_data       (cpl_data),
+    .cpl_commit     (cpl_commit),
+    .mem_fold_valid (mem_fold_valid),
+    .mem_fold_tag   (mem_fold_tag),
+    .mem_fold_frags (mem_fold_frags),
+    .cfg_lockstep   (cfg_lockstep),
+    .cfg_idle       (cfg_idle),
+    .bist_fail      (bist_fail)
+  );
+
+endmodule
