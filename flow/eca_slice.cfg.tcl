@@ -1,0 +1,54 @@
+set thread_count 4
+
+# design
+set cell_flavors {R L SL}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+set extra_lefs {}
+set extra_libs {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set layer_rc {}
+
+# floorplan
+set site asap7sc7p5t
+set die_width 109.08
+set die_height 163.08
+set macro_channel 5.0
+set macro_halo 1.0
+set logic_width 44.0
+set utilization_basis core
+set target_utilization 56
+set utilization_limit 75
+set pin_layer M6
+set pin_edges {east}
+set pin_margin 2.0
+set pin_length 0.4
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+
+# power grid
+set supply_layers {M1 M2 M3 M5 M6}
+set grid_pin_layer M6
+set rail_width 0.018
+set m3_stripe {width 0.090 spacing 4.230 pitch 8.64 offset 2.16}
+set m5_strap {width 0.120 spacing 0.072 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 1.632}
+set ir_share_pct 1.0
+
+# scan
+set scan_flop_target 550
+set scan_flop_limit 600
+set scan_exclude {}
+set synchronizer_first_stages {}
+set scan_fanout 16
+set scan_tree_fanout_limit 64
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.60
+set place_seed 1
+set pad_sites 0

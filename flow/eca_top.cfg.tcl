@@ -1,0 +1,56 @@
+set thread_count 4
+
+# design
+set cell_flavors {R L SL}
+set macro_masters {}
+set extra_lefs {build/layout/eca_slice/eca_slice.lef}
+set extra_libs {build/layout/eca_slice/eca_slice.lib}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# floorplan
+set site asap7sc7p5t
+set spine_width 46.98
+set edge_channel 10.0
+set middle_channel 8.0
+set macro_halo 1.0
+set utilization_basis free
+set target_utilization 40
+set utilization_limit 70
+set pin_layers {M5 M7}
+set pin_track_share 0.5
+set pin_margin 2.0
+set pin_length 0.4
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# power grid
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+set grid_pin_layer M9
+set rail_width 0.018
+set m5_strap {width 0.120 spacing 0.072 pitch 4.32 offset 1.08}
+set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 1.632}
+set m7_strap {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set m8_strap {width 1.600 spacing 8.400 pitch 20.0 offset 5.0}
+set m9_strap {width 1.600 spacing 18.400 pitch 40.0 offset 10.0}
+set bump_pitch 40.0
+set ir_share_pct 2.0
+
+# scan
+set scan_flop_target 550
+set scan_flop_limit 600
+set scan_exclude {u_reset_sync.*}
+set synchronizer_first_stages {u_reset_sync.*}
+set scan_fanout 16
+set scan_tree_fanout_limit 64
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.55
+set place_seed 1
+set pad_sites 0
