@@ -24,7 +24,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # test controls
 # the pin register of bist_active stores the port's value, and its only
 # output is QN, so QN carries the inverse of the MBIST state
-set bist_state_pin [get_pins {bist_active_q$_SDFF_PP0_/QN}]
+set bist_state_pin [get_pins {bist_active_q*/QN}]
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 } else {

@@ -22,11 +22,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test controls
-# the spine registers that drive the slices' bist_active store its value,
-# and their only output is QN, so QN carries the inverse of the MBIST state
+# the MBIST active register and its spine copies toward the slices hold
+# the mode; the kit's flops have only QN, so QN carries the inverse
 set bist_state_pins [get_pins {
-    {u_spine_north.control_q[1]$_DFF_PN0_/QN}
-    {u_spine_south.control_q[1]$_DFF_PN0_/QN}
+    u_mbist_ctrl.active_q*/QN
+    u_spine_north.control_q?1?*/QN
+    u_spine_south.control_q?1?*/QN
 }]
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
@@ -81,8 +82,9 @@ if {$mode eq "shift"} {
 }
 
 # reset
-# rst_n is asynchronous and only clears the two synchronizer flops, so its
-# path gets a plain bound of one cycle, input delay included, and no hold
-# check
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
+# rst_n is asynchronous. It clears the two synchronizer flops, whose output
+# also masks the port handshakes at once, so its paths get a bound of two
+# cycles (port delays included) and no hold check; the 16-cycle minimum
+# pulse leaves every register time to see it
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $period}]
 set_false_path -hold -from [get_ports rst_n]

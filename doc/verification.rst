@@ -35,7 +35,7 @@ Structure
      - GF(2^8) arithmetic, packet builders, initial memory contents
    * - ``tests/gen_cases.py``
      - writes the case files in ``tests/cases/`` from the Python model
-   * - ``tests/eca_cols2_top.sv``, ``scripts/run_cols2.sh``
+   * - ``scripts/run_cols2.sh``
      - trial build at ``NUM_COLUMNS`` = 2
 
 Inputs change on the falling edge of ``clk`` and outputs are sampled on the
@@ -256,8 +256,8 @@ Rules taken where the documents are open
 Trial build with two columns
 ----------------------------
 
-``scripts/run_cols2.sh`` builds the bench with ``-DECA_DUT=eca_cols2_top``,
-a wrapper that sets ``NUM_COLUMNS`` to 2, and runs the ordering, workload
+``scripts/run_cols2.sh`` builds the bench against a copy of the package
+with ``NUM_COLUMNS`` set to 2, and runs the ordering, workload
 and design review runs. The design review run holds the latency limits on
 isolated packets. The workload runs at half rate with four local
 fragments, so its figures are reported only.

@@ -96,6 +96,7 @@ module eca_completion
   logic [31:0] fill_value;
   logic [63:0] base [MAX_FRAGMENTS];
 
+  logic lockstep_event;
   logic lockstep_mismatch;
   logic lockstep_differ;
   logic lockstep_error;
@@ -138,7 +139,7 @@ module eca_completion
   end
 
   // arrival register: the configuration record is recognised here
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid <= 1'b0;
     end else begin
@@ -184,7 +185,7 @@ module eca_completion
   assign pop = head_out || head_drop;
   assign queue_count_next = queue_count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -206,9 +207,12 @@ module eca_completion
     end
   end
 
+  // The entry at the write pointer is free whenever a record arrives, since
+  // the slices hold a credit for it. It takes every arrival, also one that
+  // bypasses, so that cpl_ready drives no load enable.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (push && write_pointer == POINTER_BITS'(entry)) begin
+      if (arrival_valid && write_pointer == POINTER_BITS'(entry)) begin
         queue_record[entry] <= arrival_filled;
         queue_drop[entry] <= swallow;
         queue_wait[entry] <= !arrival_ready;
@@ -220,7 +224,7 @@ module eca_completion
   end
 
   // own records: malformed packet, MBIST run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_valid <= 1'b0;
       own_mbist <= 1'b0;
@@ -247,7 +251,7 @@ module eca_completion
   assign own_busy = own_valid;
 
   // output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid <= 1'b0;
     end else if (out_free) begin
@@ -266,7 +270,7 @@ module eca_completion
   end
 
   // configuration results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_pending <= 1'b0;
       for (int fragment = 0; fragment < MAX_FRAGMENTS; fragment++) begin
@@ -295,14 +299,22 @@ module eca_completion
   end
 
   // status: lockstep compare and idle
+  // Bits 11:4 of a signature (slot and status) repeat the last decision's
+  // context, which is unset until the first decision after reset, so they
+  // are compared only in a cycle where slice 0 shows an event bit.
+  assign lockstep_event = |{slice_lockstep[15:12], slice_lockstep[3:0]};
+
   always_comb begin
     lockstep_mismatch = 1'b0;
     for (int slice = 1; slice < NUM_SLICES; slice++) begin
-      lockstep_mismatch = lockstep_mismatch || slice_lockstep[slice*16 +: 16] != slice_lockstep[15:0];
+      lockstep_mismatch = lockstep_mismatch
+                          || slice_lockstep[slice*16+12 +: 4] != slice_lockstep[15:12]
+                          || slice_lockstep[slice*16 +: 4] != slice_lockstep[3:0]
+                          || (lockstep_event && slice_lockstep[slice*16+4 +: 8] != slice_lockstep[11:4]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       lockstep_differ <= 1'b0;
       lockstep_error <= 1'b0;

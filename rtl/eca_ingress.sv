@@ -85,7 +85,7 @@ module eca_ingress
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_first <= 1'b1;
       beat_count <= 3'd0;
@@ -116,7 +116,7 @@ module eca_ingress
   assign head_free = !head_valid || head_pop;
   assign skid_valid_next = !head_free && (skid_valid || accept);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -152,7 +152,7 @@ module eca_ingress
   // serves the record.
   assign bad_take = head_valid && head.bad && !own_busy && !bad_sent;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'd0;
       table_beat <= 2'd0;

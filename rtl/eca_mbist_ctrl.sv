@@ -34,6 +34,7 @@ module eca_mbist_ctrl
   } phase_t;
 
   phase_t phase;
+  logic active_q;
   logic [3:0] wait_count;
   logic [2:0] element;
   logic [7:0] address;
@@ -60,7 +61,7 @@ module eca_mbist_ctrl
   assign next_downward = element == 3'd2 || element == 3'd3;
   assign address_end = downward ? address == 8'd0 : address == 8'd255;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       wait_count <= '0;
@@ -113,6 +114,17 @@ module eca_mbist_ctrl
     end
   end
 
+  // MBIST active register, held by case analysis in the func and mbist modes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else if (start && !active_q) begin
+      active_q <= 1'b1;
+    end else if (phase == DRAIN && wait_count == 4'd15) begin
+      active_q <= 1'b0;
+    end
+  end
+
   always_comb begin
     window_macros = '0;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
@@ -123,12 +135,12 @@ module eca_mbist_ctrl
   assign walked = |(tested & window_macros) ? tested | window_macros : tested;
 
   always_ff @(posedge clk) begin
-    if (start && phase == IDLE) begin
+    if (start && !active_q) begin
       tested <= mask;
     end
   end
 
-  assign bist_active = phase != IDLE;
+  assign bist_active = active_q;
   assign bist_valid = phase == MARCH;
   assign bist_write = element == 3'd0 || element == 3'(WALK_ELEMENT) || second;
   assign bist_data = (element == 3'd1 || element == 3'd3) ? second
@@ -138,7 +150,7 @@ module eca_mbist_ctrl
   assign bist_select = element == 3'(WALK_ELEMENT) ? walked : tested;
 
   // fail bits against the delayed operation
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_read <= '0;
     end else begin
@@ -153,11 +165,11 @@ module eca_mbist_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_done <= '0;
       result_fail <= '0;
-    end else if (start && phase == IDLE) begin
+    end else if (start && !active_q) begin
       result_done <= result_done & ~mask;
       result_fail <= result_fail & ~mask;
     end else if (done) begin

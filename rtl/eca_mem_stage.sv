@@ -30,12 +30,14 @@ module eca_mem_stage
   output logic write_accept,
   output logic write_taken,
 
-  input  logic [MAX_FRAGMENTS*64-1:0] frag_base
+  input  logic [MAX_FRAGMENTS*64-1:0] frag_base,
+
+  input  logic scan_en
 );
 
-  // The slices start their walk two cycles after the top, behind the spine
+  // The slices start their walk one cycle after this unit, behind the spine
   // and their pin register, so the top counts a few cycles more.
-  localparam int WALK_CYCLES = 264;
+  localparam int WALK_CYCLES = 263;
 
   // A fold is requested only after every pass of the fold before it has
   // left the decision stage, so one request at most waits behind the fold
@@ -79,13 +81,17 @@ module eca_mem_stage
   logic ar_head_take;
 
   place_t store_place [STORE_DEPTH];
-  logic [2:0] store_write;
-  logic [2:0] store_read;
+  logic [NUM_SLICES*LANE_BITS-1:0] store_data [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0] store_write;
+  logic [STORE_DEPTH-1:0] store_read;
   logic [3:0] store_count;
   logic store_push;
   logic store_pop;
   logic store_full;
+  logic store_empty;
   place_t incoming;
+  place_t head_place;
+  logic [NUM_SLICES*LANE_BITS-1:0] head_data;
   logic [39:0] queue_tag;
   place_t stage;
   logic [NUM_SLICES*LANE_BITS-1:0] stage_data;
@@ -94,6 +100,8 @@ module eca_mem_stage
   logic stage_free;
   logic stage_from_store;
   logic stage_from_input;
+  logic stage_clk;
+  logic out_clk;
   logic out_free;
 
   always_comb begin
@@ -103,7 +111,7 @@ module eca_mem_stage
   end
 
   // initialisation walk
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_count <= '0;
       walk_done <= 1'b0;
@@ -114,7 +122,7 @@ module eca_mem_stage
   end
 
   // read data, dropped during the walk
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_r_ready <= 1'b0;
       read_valid <= 1'b0;
@@ -147,7 +155,7 @@ module eca_mem_stage
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fold_write <= '0;
       fold_read <= '0;
@@ -198,7 +206,7 @@ module eca_mem_stage
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       gen_valid <= 1'b0;
       mem_ar_valid <= 1'b0;
@@ -222,62 +230,96 @@ module eca_mem_stage
   assign write_taken = mem_w_valid && mem_w_ready;
   assign stage_move = stage_valid && out_free;
   assign stage_free = !stage_valid || stage_move;
-  assign stage_from_store = stage_free && store_count != '0;
-  assign stage_from_input = stage_free && store_count == '0 && write_valid;
+  assign store_empty = store_count == '0;
+  assign stage_from_store = stage_free && !store_empty;
+  assign stage_from_input = stage_free && store_empty && write_valid;
   assign store_push = write_valid && !stage_from_input;
   assign store_pop = stage_from_store;
   assign store_full = store_count == 4'(STORE_DEPTH);
 
   // A fold reads only after every earlier write has been accepted, so the
   // queue holds writes of one fold at a time and keeps one tag for them.
-  // The free store entry and a free stage take the slice pins in every
-  // cycle, so that the slices' write valid drives no load enable. A full
-  // store leaves the slices no write credit, so nothing is lost there.
   always_ff @(posedge clk) begin
     if (write_valid) begin
       queue_tag <= write_tag;
     end
-    if (!store_full) begin
-      store_place[store_write] <= incoming;
+  end
+
+  // Store entries are written in place under their own clock gate. The
+  // entry at the write pointer takes the slice pins in every cycle while the
+  // store has room, so that the slices' write valid drives no gate enable. A
+  // full store leaves the slices no write credit, so nothing is lost there.
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : gen_store
+    logic entry_clk;
+
+    eca_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (store_write[entry] && !store_full),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    place_t entry_place;
+    logic [NUM_SLICES*LANE_BITS-1:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_place <= incoming;
+      entry_data <= write_data;
     end
-    if (stage_free) begin
-      stage <= store_count != '0 ? store_place[store_read] : incoming;
-    end
-    if (stage_move) begin
-      mem_w_addr <= base[stage.frag] + {15'd0, queue_tag, stage.beat, 6'd0};
-      mem_w_data <= stage_data;
+
+    assign store_place[entry] = entry_place;
+    assign store_data[entry] = entry_data;
+  end
+
+  // store head through the one-hot read pointer
+  always_comb begin
+    head_place = '0;
+    head_data = '0;
+    for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+      head_place = head_place | (store_place[entry] & {$bits(place_t){store_read[entry]}});
+      head_data = head_data | (store_data[entry] & {(NUM_SLICES*LANE_BITS){store_read[entry]}});
     end
   end
 
-  // write data, stored per slice lane
-  for (genvar lane = 0; lane < NUM_SLICES; lane++) begin : gen_lane
-    logic [LANE_BITS-1:0] store_data [STORE_DEPTH];
+  // head stage and output register
+  eca_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_free),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
 
-    always_ff @(posedge clk) begin
-      if (!store_full) begin
-        store_data[store_write] <= write_data[lane*LANE_BITS +: LANE_BITS];
-      end
-      if (stage_free) begin
-        stage_data[lane*LANE_BITS +: LANE_BITS] <= store_count != '0 ? store_data[store_read]
-                                                                     : write_data[lane*LANE_BITS +: LANE_BITS];
-      end
-    end
+  always_ff @(posedge stage_clk) begin
+    stage <= store_empty ? incoming : head_place;
+    stage_data <= store_empty ? write_data : head_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  eca_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (stage_move),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    mem_w_addr <= base[stage.frag] + {15'd0, queue_tag, stage.beat, 6'd0};
+    mem_w_data <= stage_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_write <= '0;
-      store_read <= '0;
+      store_write <= STORE_DEPTH'(1);
+      store_read <= STORE_DEPTH'(1);
       store_count <= '0;
       stage_valid <= 1'b0;
       mem_w_valid <= 1'b0;
       write_accept <= 1'b0;
     end else begin
       if (store_push) begin
-        store_write <= store_write == 3'(STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
+        store_write <= {store_write[STORE_DEPTH-2:0], store_write[STORE_DEPTH-1]};
       end
       if (store_pop) begin
-        store_read <= store_read == 3'(STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
+        store_read <= {store_read[STORE_DEPTH-2:0], store_read[STORE_DEPTH-1]};
       end
       store_count <= store_count + {3'd0, store_push} - {3'd0, store_pop};
       stage_valid <= stage_from_store || stage_from_input || !stage_free;

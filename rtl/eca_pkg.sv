@@ -2,6 +2,7 @@ package eca_pkg;
 
   // sizing
   localparam int NUM_SLICES = 4;
+  localparam int NUM_COLUMNS = 4;
   localparam int LANE_BYTES = 16;
   localparam int LANE_BITS = 128;
   localparam int BEATS_PER_UPDATE = 8;

@@ -1,5 +1,5 @@
 module eca_slice #(
-  parameter int NUM_COLUMNS = 4
+  parameter int NUM_COLUMNS = eca_pkg::NUM_COLUMNS
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,

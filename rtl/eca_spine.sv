@@ -12,7 +12,7 @@ module eca_spine #(
 );
 
   // reset and valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_rst_n <= 1'b0;
       control_q <= '0;

@@ -1,8 +1,6 @@
 module eca_top
   import eca_pkg::*;
-#(
-  parameter int NUM_COLUMNS = 4
-) (
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -69,7 +67,13 @@ module eca_top
   } pair_t;
 
   logic rst_sync_n;
+  logic unit_rst_n;
   logic walk_done;
+  logic ingress_ready;
+  logic completion_valid;
+  logic read_address_valid;
+  logic read_data_ready;
+  logic memory_write_valid;
 
   logic ingress_valid;
   logic ingress_last;
@@ -146,12 +150,22 @@ module eca_top
     .rst_sync_n (rst_sync_n)
   );
 
+  // The units take the reset one register after the synchronizer, so that
+  // its own output only drives the spine and the port masks below.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      unit_rst_n <= 1'b0;
+    end else begin
+      unit_rst_n <= 1'b1;
+    end
+  end
+
   eca_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (unit_rst_n),
     .walk_done    (walk_done),
     .in_valid     (in_valid),
-    .in_ready     (in_ready),
+    .in_ready     (ingress_ready),
     .in_last      (in_last),
     .in_header    (in_header),
     .in_data      (in_data),
@@ -172,13 +186,13 @@ module eca_top
 
   eca_completion u_completion (
     .clk              (clk),
-    .rst_n            (rst_sync_n),
+    .rst_n            (unit_rst_n),
     .walk_done        (walk_done),
     .slice_cpl_valid  (slice_cpl_valid[0]),
     .slice_cpl_data   (slice_cpl_data[0]),
     .slice_cpl_commit (slice_cpl_commit[0]),
     .cpl_credit       (cpl_credit),
-    .cpl_valid        (cpl_valid),
+    .cpl_valid        (completion_valid),
     .cpl_ready        (cpl_ready),
     .cpl_data         (cpl_data),
     .cfg_sent         (cfg_sent),
@@ -204,15 +218,15 @@ module eca_top
 
   eca_mem_stage u_mem_stage (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (unit_rst_n),
     .walk_done    (walk_done),
-    .mem_ar_valid (mem_ar_valid),
+    .mem_ar_valid (read_address_valid),
     .mem_ar_ready (mem_ar_ready),
     .mem_ar_addr  (mem_ar_addr),
     .mem_r_valid  (mem_r_valid),
-    .mem_r_ready  (mem_r_ready),
+    .mem_r_ready  (read_data_ready),
     .mem_r_data   (mem_r_data),
-    .mem_w_valid  (mem_w_valid),
+    .mem_w_valid  (memory_write_valid),
     .mem_w_ready  (mem_w_ready),
     .mem_w_addr   (mem_w_addr),
     .mem_w_data   (mem_w_data),
@@ -229,12 +243,13 @@ module eca_top
     .write_beat   (slice_w_beat[0]),
     .write_accept (write_accept),
     .write_taken  (write_taken),
-    .frag_base    (frag_base)
+    .frag_base    (frag_base),
+    .scan_en      (scan_en)
   );
 
   eca_mbist_ctrl u_mbist_ctrl (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (unit_rst_n),
     .start        (mbist_start),
     .mask         (mbist_mask),
     .done         (mbist_done),
@@ -249,6 +264,15 @@ module eca_top
     .result_index (result_index),
     .result_value (result_value)
   );
+
+  // Every flop but the synchronizer's clears only at a clock edge, so the
+  // port handshakes are masked with the synchronizer's output, which falls
+  // as soon as rst_n is asserted.
+  assign in_ready = ingress_ready && rst_sync_n;
+  assign cpl_valid = completion_valid && rst_sync_n;
+  assign mem_ar_valid = read_address_valid && rst_sync_n;
+  assign mem_r_ready = read_data_ready && rst_sync_n;
+  assign mem_w_valid = memory_write_valid && rst_sync_n;
 
   // spine: one register stage beside each slice pair
   assign control_d.in_valid = ingress_valid;
@@ -312,7 +336,7 @@ module eca_top
   // top chains are stitched after placement
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
-  eca_slice #(.NUM_COLUMNS(NUM_COLUMNS)) u_slice0 (
+  eca_slice u_slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
     .in_valid       (slice_control[0].in_valid),
@@ -350,7 +374,7 @@ module eca_top
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
-  eca_slice #(.NUM_COLUMNS(NUM_COLUMNS)) u_slice1 (
+  eca_slice u_slice1 (
     .clk            (clk),
     .rst_n          (slice_rst_n[1]),
     .in_valid       (slice_control[1].in_valid),
@@ -388,7 +412,7 @@ module eca_top
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
-  eca_slice #(.NUM_COLUMNS(NUM_COLUMNS)) u_slice2 (
+  eca_slice u_slice2 (
     .clk            (clk),
     .rst_n          (slice_rst_n[2]),
     .in_valid       (slice_control[2].in_valid),
@@ -426,7 +450,7 @@ module eca_top
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
-  eca_slice #(.NUM_COLUMNS(NUM_COLUMNS)) u_slice3 (
+  eca_slice u_slice3 (
     .clk            (clk),
     .rst_n          (slice_rst_n[3]),
     .in_valid       (slice_control[3].in_valid),

@@ -7,18 +7,21 @@ cd "$(dirname "$0")/.."
 
 out=build/bench/cols2
 mkdir -p "$out"
+# the column count is a package constant, so the trial builds a copy of
+# the package with two columns
+sed 's/localparam int NUM_COLUMNS = 4;/localparam int NUM_COLUMNS = 2;/' rtl/eca_pkg.sv > "$out/eca_pkg.sv"
+grep -q 'NUM_COLUMNS = 2;' "$out/eca_pkg.sv"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 {
     echo "-v $cell_models"
     ls rtl/macros/*.sv
-    python3 scripts/design_files.py eca_top files
-    echo tests/eca_cols2_top.sv
+    python3 scripts/design_files.py eca_top files | sed "s|^rtl/eca_pkg.sv$|$out/eca_pkg.sv|"
     python3 scripts/design_files.py eca_top bench
 } > "$out/files.f"
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    -DECA_DUT=eca_cols2_top --top-module eca_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1
+    --top-module eca_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1
 
 status=0
 for run in "+test=ordering +seed=1" "+test=ordering +seed=2" "+test=workload +seed=1" "+test=design_review +seed=1"; do
