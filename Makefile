@@ -3,12 +3,21 @@ LAYOUT_DIR := build/layout
 HANDOFF_DIR := build/handoff
 SYNTH_DIR := build/synth
 
+# stamps: a recipe runs only when the content of its prerequisites or its
+# key changed since its last good run, so dates never decide
+stage_stamp = python3 scripts/stage_stamp.py $@ $(filter-out FORCE,$^) --key '$(strip $(1))' \
+	$(if $(strip $(2)),--outputs $(2))
+stage_current = $(stage_stamp)
+stage_record = $(stage_stamp) --write
+
 -include tools/tools.mk
 include tools/layout.mk
 -include formal/model.mk
+include ci.mk
 
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \
-	slice-check top-check slice-picture top-picture ci-flow ci
+	slice-check top-check slice-picture top-picture slice-cts slice-route slice-final \
+	slice-gds slice-final-check slice-final-picture ci-flow ci FORCE
 .DELETE_ON_ERROR:
 
 synth: synth-slice synth-top
@@ -22,78 +31,132 @@ SDC_eca_top ?= constraints/eca_top.sdc
 MODES := func mbist shift
 FLOW_COMMON := flow/common.tcl
 
-SLICE_VIEWS := $(LAYOUT_DIR)/eca_slice/eca_slice.lef $(LAYOUT_DIR)/eca_slice/eca_slice.lib
+SLICE_VIEW_DIR := $(LAYOUT_DIR)/eca_slice/views
+SLICE_VIEWS := $(SLICE_VIEW_DIR)/eca_slice.lef $(SLICE_VIEW_DIR)/eca_slice_ss.lib
 EXTRA_eca_slice :=
 EXTRA_eca_top := $(SLICE_VIEWS) flow/eca_slice.cfg.tcl
 
 # stages of a level, each saving a database and a DEF
 define level_rules
-$(LAYOUT_DIR)/$(1)/plan.tcl: $(NETLIST_$(1)) scripts/floorplan.py flow/$(1).cfg.tcl $(EXTRA_$(1))
-	@mkdir -p $(LAYOUT_DIR)/$(1) $(HANDOFF_DIR)
-	python3 scripts/floorplan.py $(1) --netlist $(NETLIST_$(1)) --platform $(PLATFORM_DIR) \
-		--tcl $$@ --pins $(HANDOFF_DIR)/$(1).pins
+STAGE_INPUTS_$(1) := $(FLOW_COMMON) flow/$(1).cfg.tcl
 
-$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(LAYOUT_DIR)/$(1)/plan.tcl flow/floorplan.tcl $(FLOW_COMMON) \
-		flow/$(1).cfg.tcl $(SDC_$(1))
+$(LAYOUT_DIR)/$(1)/plan.tcl: $(NETLIST_$(1)) scripts/floorplan.py flow/$(1).cfg.tcl $(EXTRA_$(1)) FORCE
+	@mkdir -p $(LAYOUT_DIR)/$(1) $(HANDOFF_DIR)
+	@$$(call stage_current,floorplan.py) || { \
+		python3 scripts/floorplan.py $(1) --netlist $(NETLIST_$(1)) --platform $(PLATFORM_DIR) \
+			--tcl $$@ --pins $(HANDOFF_DIR)/$(1).pins && $$(call stage_record,floorplan.py); }
+
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(LAYOUT_DIR)/$(1)/plan.tcl flow/floorplan.tcl \
+		$$(STAGE_INPUTS_$(1)) $(SDC_$(1)) FORCE
 	$$(call layout_stage,$(1),floorplan)
 
-$(LAYOUT_DIR)/$(1)/2_pdn.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb flow/pdn.tcl flow/$(1).pdn.tcl
+$(LAYOUT_DIR)/$(1)/2_pdn.odb: $(LAYOUT_DIR)/$(1)/1_floorplan.odb flow/pdn.tcl flow/$(1).pdn.tcl \
+		$$(STAGE_INPUTS_$(1)) FORCE
 	$$(call layout_stage,$(1),pdn)
 
-$(LAYOUT_DIR)/$(1)/3_scan_swap.odb: $(LAYOUT_DIR)/$(1)/2_pdn.odb flow/scan_swap.tcl
+$(LAYOUT_DIR)/$(1)/3_scan_swap.odb: $(LAYOUT_DIR)/$(1)/2_pdn.odb flow/scan_swap.tcl \
+		$$(STAGE_INPUTS_$(1)) FORCE
 	$$(call layout_stage,$(1),scan_swap)
 
-$(LAYOUT_DIR)/$(1)/4_global_place.odb: $(LAYOUT_DIR)/$(1)/3_scan_swap.odb flow/global_place.tcl
+$(LAYOUT_DIR)/$(1)/4_global_place.odb: $(LAYOUT_DIR)/$(1)/3_scan_swap.odb flow/global_place.tcl \
+		$$(STAGE_INPUTS_$(1)) FORCE
 	$$(call layout_stage,$(1),global_place)
 
-$(LAYOUT_DIR)/$(1)/5_scan_stitch.odb: $(LAYOUT_DIR)/$(1)/4_global_place.odb flow/scan_stitch.tcl
+$(LAYOUT_DIR)/$(1)/5_scan_stitch.odb: $(LAYOUT_DIR)/$(1)/4_global_place.odb flow/scan_stitch.tcl \
+		$$(STAGE_INPUTS_$(1)) FORCE
 	$$(call layout_stage,$(1),scan_stitch)
 
-$(LAYOUT_DIR)/$(1)/6_detail_place.odb: $(LAYOUT_DIR)/$(1)/5_scan_stitch.odb flow/detail_place.tcl
+$(LAYOUT_DIR)/$(1)/6_detail_place.odb: $(LAYOUT_DIR)/$(1)/5_scan_stitch.odb flow/detail_place.tcl \
+		$$(STAGE_INPUTS_$(1)) $(SDC_$(1)) FORCE
 	$$(call layout_stage,$(1),detail_place)
 
-$(LAYOUT_DIR)/$(1)/timing_%.rpt: $(LAYOUT_DIR)/$(1)/6_detail_place.odb flow/timing.tcl
+$(LAYOUT_DIR)/$(1)/timing_%.rpt: $(LAYOUT_DIR)/$(1)/6_detail_place.odb flow/timing.tcl \
+		$$(STAGE_INPUTS_$(1)) $(SDC_$(1)) FORCE
 	$$(call layout_stage,$(1),timing,SIGNOFF_MODE=$$* MODE=$$*,timing_$$*)
 
 $(LAYOUT_DIR)/$(1)/timing.rpt: $(foreach mode,$(MODES),$(LAYOUT_DIR)/$(1)/timing_$(mode).rpt)
 	cat $$^ > $$@
 	@cat $$@
 
-$(LAYOUT_DIR)/$(1)/6_detail_place.png: $(LAYOUT_DIR)/$(1)/6_detail_place.odb scripts/picture.py
-	python3 scripts/picture.py $(LAYOUT_DIR)/$(1)/6_detail_place.def $$@ \
-		$$(addprefix --lef ,$$(shell LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl))
+$(LAYOUT_DIR)/$(1)/6_detail_place.png: $(LAYOUT_DIR)/$(1)/6_detail_place.odb scripts/picture.py FORCE
+	@$$(call stage_current,picture.py) || { \
+		python3 scripts/picture.py $(LAYOUT_DIR)/$(1)/6_detail_place.def $$@ \
+			$$(addprefix --lef ,$$(shell LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
+		&& $$(call stage_record,picture.py); }
 endef
 
 $(foreach level,eca_slice eca_top,$(eval $(call level_rules,$(level))))
 
-# slice views for the top, written from the placed slice until it is routed
-$(SLICE_VIEWS) &: $(LAYOUT_DIR)/eca_slice/6_detail_place.odb flow/views.tcl
-	$(call layout_stage,eca_slice,views,SDC_WITHOUT_DRIVERS=1)
+# the slice goes on to routing, its final layout and the views for the top
+SLICE := $(LAYOUT_DIR)/eca_slice
+SLICE_INPUTS := $(STAGE_INPUTS_eca_slice) $(SDC_eca_slice)
+
+$(SLICE)/7_cts.odb: $(SLICE)/6_detail_place.odb flow/cts.tcl $(SLICE_INPUTS) FORCE
+	$(call layout_stage,eca_slice,cts)
+
+$(SLICE)/8_global_route.odb: $(SLICE)/7_cts.odb flow/global_route.tcl $(SLICE_INPUTS) FORCE
+	$(call layout_stage,eca_slice,global_route)
+
+$(SLICE)/9_detail_route.odb: $(SLICE)/8_global_route.odb flow/detail_route.tcl $(SLICE_INPUTS) FORCE
+	$(call layout_stage,eca_slice,detail_route)
+
+$(SLICE)/10_final.odb: $(SLICE)/9_detail_route.odb flow/final.tcl $(SLICE_INPUTS) FORCE
+	$(call layout_stage,eca_slice,final)
+
+$(SLICE)/final.gds: $(SLICE)/10_final.odb scripts/gds_merge.py FORCE
+	@$(call stage_current,gds_merge.py) || { \
+		python3 scripts/gds_merge.py $(SLICE)/final.def $@ --platform $(PLATFORM_DIR) \
+			--allow-empty 'fake.*' $(addprefix --lef ,$(shell LEVEL=eca_slice PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
+		&& $(call stage_record,gds_merge.py); }
+
+# views, one corner a session, from the SDC without drivers
+VIEW_OUTPUTS_ss := $(addprefix $(SLICE_VIEW_DIR)/eca_slice,.lef .v .spef)
+
+$(SLICE_VIEW_DIR)/eca_slice_%.lib: $(SLICE)/10_final.odb flow/views.tcl $(SLICE_INPUTS) FORCE
+	$(call layout_stage,eca_slice,views,SDC_WITHOUT_DRIVERS=1 VIEW_CORNER=$*,views_$*,$(VIEW_OUTPUTS_$*))
+
+$(SLICE_VIEW_DIR)/eca_slice.lef: $(SLICE_VIEW_DIR)/eca_slice_ss.lib
+
+$(SLICE)/final.png: $(SLICE)/10_final.odb scripts/picture.py FORCE
+	@$(call stage_current,picture.py) || { \
+		python3 scripts/picture.py $(SLICE)/final.def $@ --layers OUTLINE,M2,M3,M4,M5,M6,M6.PIN \
+			$(addprefix --lef ,$(shell LEVEL=eca_slice PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
+		&& $(call stage_record,picture.py); }
 
 slice-place: $(LAYOUT_DIR)/eca_slice/6_detail_place.odb
 top-place: $(LAYOUT_DIR)/eca_top/6_detail_place.odb
-slice-views: $(SLICE_VIEWS)
+slice-cts: $(SLICE)/7_cts.odb
+slice-route: $(SLICE)/9_detail_route.odb
+slice-views: $(SLICE_VIEWS) $(foreach corner,tt ff,$(SLICE_VIEW_DIR)/eca_slice_$(corner).lib)
+slice-gds: $(SLICE)/final.gds
+slice-final: $(SLICE)/10_final.odb slice-gds slice-views slice-final-picture slice-final-check
 slice-timing: $(LAYOUT_DIR)/eca_slice/timing.rpt
 top-timing: $(LAYOUT_DIR)/eca_top/timing.rpt
 slice-picture: $(LAYOUT_DIR)/eca_slice/6_detail_place.png
+slice-final-picture: $(SLICE)/final.png
 top-picture: $(LAYOUT_DIR)/eca_top/6_detail_place.png
 
-# floorplan and scan targets of a placed level
+FORCE:
+
+# floorplan and scan targets of a placed or routed level
 check_floorplan = python3 scripts/check_floorplan.py $(1) --def $(2) --platform $(PLATFORM_DIR) \
 	--pins $(HANDOFF_DIR)/$(1).pins --chains $(LAYOUT_DIR)/$(1)/scan_chains.rpt $(3)
 
 slice-check: $(LAYOUT_DIR)/eca_slice/6_detail_place.odb scripts/check_floorplan.py
-	$(call check_floorplan,eca_slice,$(LAYOUT_DIR)/eca_slice/6_detail_place.def)
+	$(call check_floorplan,eca_slice,$(LAYOUT_DIR)/eca_slice/6_detail_place.def,--stage placed)
+
+slice-final-check: $(SLICE)/10_final.odb scripts/check_floorplan.py
+	$(call check_floorplan,eca_slice,$(SLICE)/final.def,--stage routed)
 
 top-check: $(LAYOUT_DIR)/eca_top/6_detail_place.odb scripts/check_floorplan.py
-	$(call check_floorplan,eca_top,$(LAYOUT_DIR)/eca_top/6_detail_place.def)
+	$(call check_floorplan,eca_top,$(LAYOUT_DIR)/eca_top/6_detail_place.def,--stage placed)
 
 # the check must also fail: one macro turned back to R0 faces its pins away
 # from the logic
 ci-flow: slice-check
 	sed -E '0,/ fakeram_256x128 \+ FIXED \( ([0-9]+) ([0-9]+) \) FN ;/s// fakeram_256x128 + FIXED ( \1 \2 ) N ;/' \
 		$(LAYOUT_DIR)/eca_slice/6_detail_place.def > $(LAYOUT_DIR)/eca_slice/broken.def
-	! $(call check_floorplan,eca_slice,$(LAYOUT_DIR)/eca_slice/broken.def,--quiet)
+	! $(call check_floorplan,eca_slice,$(LAYOUT_DIR)/eca_slice/broken.def,--stage placed --quiet)
 
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)
