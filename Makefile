@@ -13,6 +13,7 @@ stage_record = $(stage_stamp) --write
 -include tools/tools.mk
 include tools/layout.mk
 -include formal/model.mk
+-include tools/sim.mk
 include ci.mk
 
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \

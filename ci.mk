@@ -26,3 +26,4 @@ ci-early-top: $(SYNTH_DIR)/eca_top/synth.v
 		--out $(SIGNOFF_CI_DIR)/eca_top.early
 
 CI_TARGETS += ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
+CI_TARGETS += xcheck
