@@ -123,6 +123,10 @@ slices receive the same values on their inputs in the same cycle, except
      - 1
      - the record is a commit's, to be held until its fold's writes are
        accepted
+   * - ``cpl_config``
+     - out
+     - 1
+     - the record is a configuration packet's
    * - ``cpl_credit``
      - in
      - 1
@@ -211,7 +215,7 @@ slices receive the same values on their inputs in the same cycle, except
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 21
      - scan chains, tied low in RTL and stitched after placement
 
 The top sends a configuration packet to the slices as a one-beat slice

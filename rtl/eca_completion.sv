@@ -8,6 +8,7 @@ module eca_completion
   input  logic slice_cpl_valid,
   input  logic [63:0] slice_cpl_data,
   input  logic slice_cpl_commit,
+  input  logic slice_cpl_config,
   output logic cpl_credit,
 
   output logic cpl_valid,
@@ -59,9 +60,9 @@ module eca_completion
   logic arrival_valid;
   logic [63:0] arrival_record;
   logic arrival_commit;
+  logic arrival_config;
   logic [WRITE_COUNT_BITS-1:0] arrival_target;
   logic arrival_applied;
-  logic status_fits;
   logic arrival_match;
   logic arrival_ready;
   logic [63:0] arrival_filled;
@@ -150,17 +151,14 @@ module eca_completion
   always_ff @(posedge clk) begin
     arrival_record <= slice_cpl_data;
     arrival_commit <= slice_cpl_commit;
+    arrival_config <= slice_cpl_config;
     arrival_target <= push_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_push};
   end
 
   assign arrival_applied = arrival_record[63:60] == ST_APPLIED;
-  assign status_fits = arrival_applied || arrival_record[63:60] == ST_BUSY || arrival_record[63:60] == ST_BAD_REGISTER;
 
-  // The slice marks no record as a configuration record, so the pending
-  // packet's record is recognised by its fields. A write's value is 0.
-  assign arrival_match = arrival_valid && cfg_pending && status_fits
-                         && arrival_record[59:32] == {cfg_opcode_q, 8'h00, cfg_index_q}
-                         && !(cfg_write && arrival_record[31:0] != 32'd0);
+  // only one configuration packet is outstanding at a time
+  assign arrival_match = arrival_valid && arrival_config && cfg_pending;
 
   assign swallow = arrival_match && arrival_applied && cfg_write && index_mbist_start;
   assign arrival_filled[63:32] = arrival_record[63:32];

@@ -12,7 +12,7 @@ package eca_pkg;
   localparam int NUM_MACROS = 44;
 
   // scan chains, fixed at the first synthesis as ceil(flops / 550)
-  localparam int SLICE_SCAN_CHAINS = 20;
+  localparam int SLICE_SCAN_CHAINS = 21;
   localparam int TOP_SCAN_CHAINS = 19;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 

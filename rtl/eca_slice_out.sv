@@ -23,6 +23,7 @@ module eca_slice_out (
   output logic        cpl_valid,
   output logic [63:0] cpl_data,
   output logic        cpl_commit,
+  output logic        cpl_config,
   output logic        mem_fold_valid,
   output logic [39:0] mem_fold_tag,
   output logic [2:0]  mem_fold_frags,
@@ -100,6 +101,7 @@ module eca_slice_out (
     if (!rst_n) begin
       cpl_valid <= 1'b0;
       cpl_commit <= 1'b0;
+      cpl_config <= 1'b0;
       mem_fold_valid <= 1'b0;
       cfg_lockstep <= '0;
       cfg_idle <= 1'b0;
@@ -107,6 +109,7 @@ module eca_slice_out (
     end else begin
       cpl_valid <= a2_record;
       cpl_commit <= a2_record & a2_commit & ~a2_config;
+      cpl_config <= a2_record & a2_config;
       mem_fold_valid <= fold_request;
       cfg_lockstep <= lockstep;
       cfg_idle <= idle;

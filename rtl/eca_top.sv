@@ -133,6 +133,7 @@ module eca_top
   logic slice_cpl_valid [NUM_SLICES];
   logic [63:0] slice_cpl_data [NUM_SLICES];
   logic slice_cpl_commit [NUM_SLICES];
+  logic slice_cpl_config [NUM_SLICES];
   logic slice_fold_valid [NUM_SLICES];
   logic [39:0] slice_fold_tag [NUM_SLICES];
   logic [2:0] slice_fold_frags [NUM_SLICES];
@@ -191,6 +192,7 @@ module eca_top
     .slice_cpl_valid  (slice_cpl_valid[0]),
     .slice_cpl_data   (slice_cpl_data[0]),
     .slice_cpl_commit (slice_cpl_commit[0]),
+    .slice_cpl_config (slice_cpl_config[0]),
     .cpl_credit       (cpl_credit),
     .cpl_valid        (completion_valid),
     .cpl_ready        (cpl_ready),
@@ -347,6 +349,7 @@ module eca_top
     .cpl_valid      (slice_cpl_valid[0]),
     .cpl_data       (slice_cpl_data[0]),
     .cpl_commit     (slice_cpl_commit[0]),
+    .cpl_config     (slice_cpl_config[0]),
     .cpl_credit     (slice_control[0].cpl_credit),
     .mem_fold_valid (slice_fold_valid[0]),
     .mem_fold_tag   (slice_fold_tag[0]),
@@ -385,6 +388,7 @@ module eca_top
     .cpl_valid      (slice_cpl_valid[1]),
     .cpl_data       (slice_cpl_data[1]),
     .cpl_commit     (slice_cpl_commit[1]),
+    .cpl_config     (slice_cpl_config[1]),
     .cpl_credit     (slice_control[1].cpl_credit),
     .mem_fold_valid (slice_fold_valid[1]),
     .mem_fold_tag   (slice_fold_tag[1]),
@@ -423,6 +427,7 @@ module eca_top
     .cpl_valid      (slice_cpl_valid[2]),
     .cpl_data       (slice_cpl_data[2]),
     .cpl_commit     (slice_cpl_commit[2]),
+    .cpl_config     (slice_cpl_config[2]),
     .cpl_credit     (slice_control[2].cpl_credit),
     .mem_fold_valid (slice_fold_valid[2]),
     .mem_fold_tag   (slice_fold_tag[2]),
@@ -461,6 +466,7 @@ module eca_top
     .cpl_valid      (slice_cpl_valid[3]),
     .cpl_data       (slice_cpl_data[3]),
     .cpl_commit     (slice_cpl_commit[3]),
+    .cpl_config     (slice_cpl_config[3]),
     .cpl_credit     (slice_control[3].cpl_credit),
     .mem_fold_valid (slice_fold_valid[3]),
     .mem_fold_tag   (slice_fold_tag[3]),

@@ -1,0 +1,7 @@
+run,level,stage,corner,wns_func_ps,tns_func_ps,wns_mbist_ps,tns_mbist_ps,wns_shift_ps,hold_ps,overflow,drc,cells,area_note,record
+synth-1,eca_slice,synthesis,SS estimate,2,0,,,,,,,40539,,synthesis_first.rst
+synth-1,eca_top,synthesis,SS estimate,0,0,,,,,,,35949,,synthesis_first.rst
+cols2-1,eca_top,RTL simulation,,,,,,,,,,,NUM_COLUMNS=2 latency 19 cycles against 14,synthesis_first.rst
+place-1,eca_slice,detailed placement,SS,132.9,0,-29.5,-180.1,5080,-9.2 (ideal clock),,,40727,73.7% of a 109 x 163 um core,placement_first.rst
+place-1,eca_top,detailed placement,SS,20.0,0,20.0,0,5420,,,,,25.3% of spine and channels,placement_first.rst
+synth-2,eca_top,synthesis,SS estimate,-46,,,,,,,,25519,write queue written in place,synthesis_first.rst
