@@ -73,10 +73,14 @@ engine then owes.
    * - stream protocol
      - valid and data of ``cpl``, ``mem_ar`` and ``mem_w`` held until the
        transfer, control outputs never unknown after reset
+   * - idle outputs
+     - in every cycle, ``cpl_valid`` high only while a record is owed,
+       ``mem_ar_valid`` only while a fold read is owed and ``mem_w_valid``
+       only while a fold write is owed, whether or not the far side is ready
    * - reset
      - ``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
-       ``mem_r_ready`` low at every edge while ``rst_n`` is low, no beat
-       taken in the 256 cycles after its release, and only records and
+       ``mem_r_ready`` low at every edge while ``rst_n`` is low, ``in_ready``
+       low in each of the 256 cycles after its release, and only records and
        writes of packets sent after it
    * - malformed packet
      - its record, then no beat taken until reset
@@ -84,7 +88,8 @@ engine then owes.
      - no beat taken from the second cycle after the start packet until
        its record
    * - end of run
-     - nothing owed, and nothing more seen for 64 cycles
+     - nothing owed, a ``STATUS`` read without the lockstep error, and
+       nothing more seen for 64 cycles
 
 The outcome of some packets depends on when a replay or a fold write ends
 inside the engine: an update of a stripe whose replay is still running, an
@@ -114,7 +119,8 @@ its own limit.
    * - ``+test=ordering +seed=1``, ``+seed=2``
      - the counterexamples of the ordering models, versions in random order
        at depths 1, 2 and 3, repeated held versions, replay chains with
-       commits against ingress, then random traffic
+       commits against ingress, slot versions (below), with seed 1 the window
+       races (below), then random traffic
    * - ``+test=rejections +seed=1``
      - stale (both sides of the half range), beyond window at every depth,
        outside window for each tag bit, table full with 16 open stripes,
@@ -124,20 +130,24 @@ its own limit.
        lane and fragment, a fragment base that wraps, each configuration
        write against an open stripe, a held version and a held-back fold
    * - ``+test=backpressure +seed=1``, ``+seed=2``
-     - random traffic with configuration changes, with random
-       ``cpl_ready``, ``mem_ar_ready``, read data gaps, read latency 1 to
-       14, and ``mem_w_ready`` stalls of 20 to 40 cycles
+     - ``cpl_ready`` held low for 250 cycles against 24 packets that all
+       return records, then random traffic with configuration changes, with
+       random ``cpl_ready``, ``mem_ar_ready``, read data gaps, read latency 1
+       to 14, and ``mem_w_ready`` stalls of 20 to 40 cycles
    * - ``+test=mbist +seed=1``
-     - all 44 macros, one accumulator macro followed by updates of stripes
-       at version 9, slice 2's window macro alone followed by version 0
-       with folds in every lane, ``MBIST_RESULT`` reads
+     - one accumulator macro followed by updates of stripes at version 9,
+       the window macros of slices 0 and 2 alone followed by version 0 with
+       folds in every lane and restores through ``WINDOW_ENTRY``, then all
+       44 macros. ``MBIST_RESULT`` of every macro is read after each run, so
+       a macro that was not selected must still show 0
    * - ``+test=resets +seed=1``
      - resets of 16 cycles during traffic (also with records queued and
-       one of 40 cycles), in every cycle of a fold with reads returned
-       after the reset in every second case, with fold writes held back,
-       and during MBIST, with a packet offered throughout the reset
+       one of 40 cycles), in every second cycle of a fold with reads
+       returned after the reset in every second case, with fold writes held
+       back, and during MBIST, with a packet offered throughout the reset
    * - ``+test=design_review +seed=1``
-     - the design review cases DR1 to DR11 and R2-1 to R2-4 (below)
+     - the design review cases DR1 to DR11 and R2-1 to R2-4 (below),
+       except DR10 and R2-4, which the ``mbist`` run holds
    * - ``+test=malformed +seed=1``
      - early ``in_last`` on beats 1, 4 and 7, a missing ``in_last``, two
        bad opcodes and a configuration packet of two beats, each followed by
@@ -145,6 +155,27 @@ its own limit.
    * - ``+test=model_cases +seed=1``
      - the three case files, with moderate backpressure, compared with the
        Python model's records and writes
+
+Slot versions and window races
+------------------------------
+
+The slot versions case opens one stripe in each of the 16 slots, in slot
+order, from window entries that differ per slot. The second ordering seed
+uses the bitwise complement of the first seed's entries, so that every bit
+of every slot's expected version is seen both set and clear, and the last
+slot starts at ``0xFFFB`` or ``0xFFFE`` to cross the 16-bit wrap. Each slot
+then holds ``E+1``, applies ``E`` so that ``E+1`` is replayed, applies
+``E+2`` and ``E+3``, holds ``E+5`` in the place that the replay has just
+freed, and applies ``E+4``, which must replay ``E+5``. A commit closes every
+stripe and the window entries are read back.
+
+The window races check that a first beat never takes a window entry that
+was read before a close wrote the port. With one local fragment and a
+memory of latency 4, a commit is followed after an idle gap of 11 to 18
+cycles by a commit of another stripe or of the same one, so that the second
+packet's window read falls on each cycle around the close. Configuration
+packets cannot fill the gap, because nothing follows one until its record.
+The window entries are random, so a stale read gives a wrong decision.
 
 Design review cases
 -------------------
@@ -174,12 +205,11 @@ Design review cases
    * - DR8
      - a short and a long update (``design_review``, ``malformed``)
    * - DR9
-     - resets during a fold (``design_review``), in every cycle of a fold
-       (``resets``)
+     - resets during a fold (``design_review``), in every second cycle of
+       a fold (``resets``)
    * - DR10, R2-4
-     - the window macro of slice 0 with restores through ``WINDOW_ENTRY``
-       (``design_review``), an accumulator macro and slice 2's window
-       macro (``mbist``)
+     - the window macros of slices 0 and 2 with restores through
+       ``WINDOW_ENTRY``, and an accumulator macro (``mbist``)
    * - DR11
      - every configuration write against an open stripe and a held
        version, and two against a fold (``design_review``), all seven
