@@ -53,3 +53,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
+
+[[extra_bench]]
+top = "eca_slice_tb"
+files = ["tb/eca_slice_tb.sv"]
+plusargs = ["+test=march +seed=1", "+test=resets +seed=2", "+test=traffic +seed=1", "+test=traffic +seed=2"]
