@@ -6,7 +6,7 @@ SYNTH_DIR := build/synth
 # stamps: a recipe runs only when the content of its prerequisites or its
 # key changed since its last good run, so dates never decide
 stage_stamp = python3 scripts/stage_stamp.py $@ $(filter-out FORCE,$^) --key '$(strip $(1))' \
-	$(if $(strip $(2)),--outputs $(2))
+	--stamps $(LAYOUT_DIR)/stamps $(if $(strip $(2)),--outputs $(2))
 stage_current = $(stage_stamp)
 stage_record = $(stage_stamp) --write
 
@@ -102,7 +102,7 @@ $(SLICE)/9_detail_route.odb: $(SLICE)/8_global_route.odb flow/detail_route.tcl $
 	$(call layout_stage,eca_slice,detail_route)
 
 $(SLICE)/10_final.odb: $(SLICE)/9_detail_route.odb flow/final.tcl $(SLICE_INPUTS) FORCE
-	$(call layout_stage,eca_slice,final)
+	$(call layout_stage,eca_slice,final,,,$(addprefix $(SLICE)/final,.def .v .spef))
 
 $(SLICE)/final.gds: $(SLICE)/10_final.odb scripts/gds_merge.py FORCE
 	@$(call stage_current,gds_merge.py) || { \
@@ -120,7 +120,7 @@ $(SLICE_VIEW_DIR)/eca_slice.lef: $(SLICE_VIEW_DIR)/eca_slice_ss.lib
 
 $(SLICE)/final.png: $(SLICE)/10_final.odb scripts/picture.py FORCE
 	@$(call stage_current,picture.py) || { \
-		python3 scripts/picture.py $(SLICE)/final.def $@ --layers OUTLINE,M2,M3,M4,M5,M6,M6.PIN \
+		python3 scripts/picture.py $(SLICE)/final.def $@ --layers M5,M6 \
 			$(addprefix --lef ,$(shell LEVEL=eca_slice PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
 		&& $(call stage_record,picture.py); }
 

@@ -4,19 +4,63 @@ Floorplan
 The slice ``eca_slice`` is hardened once and placed four times in
 ``eca_top``. Both levels are built by the same flow stages, each of which
 saves a database and a DEF in ``build/layout/NAME``: floorplan, power grid,
-scan swap, global placement, scan stitch and detailed placement. The
-settings of each level are kept by stage in ``flow/NAME.cfg.tcl``. Macro
-slots and pin places are computed by ``scripts/floorplan.py`` from the
-level's netlist, its settings and the macros' LEF views. The floorplan
+scan swap, global placement, scan stitch and detailed placement. The slice
+goes on through the clock tree, global routing, detailed routing and the
+final stage, which fills the rows and writes the final DEF, netlist and
+parasitics, and then to its GDS and the timing views that the top reads.
+The settings of each level are kept by stage in ``flow/NAME.cfg.tcl``.
+Macro slots and pin places are computed by ``scripts/floorplan.py`` from
+the level's netlist, its settings and the macros' LEF views. The floorplan
 stage finds the macros by master name and the pins by port name, so no
 instance or pin is listed by hand.
 
 Slice floorplan
 ---------------
 
-The die and the core coincide at 109.08 x 163.08 um, which is 2020 sites
-of 0.054 um by 604 rows of 0.27 um and close to 2:3. The core holds
-17,789 um2, of which the eleven macros take 5,758 um2 (32%).
+The die and the core coincide at 127.44 x 191.16 um, which is 2360 sites
+of 0.054 um by 708 rows of 0.27 um, exactly 2:3. The core holds
+24,361 um2, of which the eleven macros take 5,758 um2 (23.6%).
+
+The core is sized for a utilization of 56% once the slice is routed,
+counting cells, taps, the clock tree and all repair buffers together with
+the macros. The synthesized slice came out at 40,700 cells against the
+plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
+The planned size was therefore corrected, keeping the macros, the pin edge
+and the aspect ratio, from the areas measured on the routed slice.
+
+.. list-table:: Slice area, measured on the last run
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - note
+   * - cells after placement repair
+     - 7,301
+     - port buffers and placement repair included
+   * - clock tree and hold repair
+     - 406
+     - 358 clock buffers, 4,532 hold buffers
+   * - repair on global routes
+     - 65
+     - 598 hold buffers
+   * - routed cells
+     - 7,772
+     - 6.5% over the placed cells
+   * - taps
+     - 147
+     -
+   * - macros
+     - 5,758
+     -
+   * - total
+     - 13,677
+     - 24,423 um2 of core at 56%
+
+The core was sized on an earlier run, whose cells grew by the same 6.5%
+from 7,257 to 7,732 um2. That asked for 24,346 um2 at 56%, which whole
+sites and rows at 2:3 round up to 24,361 um2. The last run places the
+slice at 54.2% and routes it at 56.1%. The floorplan check holds the routed
+slice within 3 points of 56% and the placed slice within 3 points of 54%.
 
 The macros stand in four columns along the west edge. Their pins lie on
 M4 along the west edge of each view, so every macro is placed mirrored
@@ -53,14 +97,14 @@ cycle and which therefore stand next to the logic.
 Each column starts on the site grid at least 5 um (the collar channel)
 east of the one before it. The channels hold the MBIST collar multiplexers
 and the hold buffers that the macro inputs need at the fast corner. The
-last column ends at 65.31 um, which leaves 43.77 um of rows between the
+last column ends at 65.31 um, which leaves 62.13 um of rows between the
 macros and the pin edge for the logic.
 
 Column 1 stacks the window (42.0 um) at the north edge over bank 0
-(84.0 um) at the south edge, leaving 37 um of rows between them. Bank 1
+(84.0 um) at the south edge, leaving 65.1 um of rows between them. Bank 1
 stands at the north edge of column 2. The four accumulators of a column
 (4 x 33.6 = 134.4 um) are spread over the full height with gaps of
-9.55 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
+18.91 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
 its pins stay on the routing tracks. The rows keep 1 um clear around every
 macro. Taps stand every 25 um along the rows, within the 30 um that the
 kit allows, and at both ends of every row piece, so the short rows in the
@@ -69,7 +113,7 @@ channels are tapped too.
 Slice pins
 ----------
 
-All 705 signal pins stand on the east edge on M6, the slice's top signal
+All 708 signal pins stand on the east edge on M6, the slice's top signal
 layer, where the top reaches them from its spine. The groups run north to
 south in the order of the interface, with one empty slot between groups.
 
@@ -87,18 +131,18 @@ south in the order of the interface, with one empty slot between groups.
      - 53
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - 41
+     - 43
    * - completion
      - ``cpl_*``
-     - 67
+     - 68
    * - memory
      - ``mem_fold_*``, ``mem_r_*``, ``mem_w_*``
      - 349
 
 The pins are spread evenly over the free M6 tracks between 2 um from the
-corners, which gives an average pitch of 0.225 um (3.5 tracks). Tracks
+corners, which gives an average pitch of 0.264 um (4.1 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
-configuration group and so lands at 104.8 um, near the middle of the edge.
+configuration group and so lands at 124.3 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
 serves both sides of the spine. The pin places are written to
 ``build/handoff/eca_slice.pins``.
@@ -145,23 +189,23 @@ Top floorplan
      - size (um)
      - derivation
    * - die width
-     - 265.14
-     - two slices and the spine, 2 x 109.08 + 46.98
+     - 301.86
+     - two slices and the spine, 2 x 127.44 + 46.98
    * - die height
-     - 354.51
+     - 410.40
      - two slices, the channels and rounding to whole rows
    * - spine
      - 46.98
-     - x from 109.08 to 156.06, full height
+     - x from 127.44 to 174.42, full height
    * - south channel
      - 10.05
      - slices 2 and 3 at y = 10.048
    * - middle channel
-     - 8.06
-     - slices 0 and 1 at y = 181.184
+     - 8.01
+     - slices 0 and 1 at y = 209.216
    * - north channel
-     - 10.25
-     - from 344.264 to the die edge
+     - 10.02
+     - from 400.376 to the die edge
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in
@@ -176,10 +220,10 @@ Top pins
 
 The top's pins alternate between the M5 and M7 tracks. A group of pins
 takes a span centred on the spine that is wide enough for its pins at half
-of the tracks of both layers, which is 36.5 tracks per um. The 846 north
+of the tracks of both layers, which is 36.5 tracks per um. The 854 north
 pins (ingress, ``clk`` and ``rst_n``, completion, then scan, from west to
-east) need 46 um and stand over the spine alone. The 1,158 memory pins
-need 63.5 um and stand on the south edge from 100.8 to 164.3 um, spilling
+east) need 46.8 um and stand over the spine alone. The 1,158 memory pins
+need 63.5 um and stand on the south edge from 119.2 to 182.7 um, spilling
 8 um into each channel. The pin places are written to
 ``build/handoff/eca_top.pins``.
 
@@ -253,21 +297,111 @@ Placement
 
 Global placement is timing-driven at the slow corner with the mode
 ``func`` of the level's constraints, at a target density of 0.60 in the
-slice and 0.55 in the top, and is followed by detailed placement and
-mirroring. Every run uses 4 threads and placement seed 1, so a run
-repeats exactly. Each stage stops with an error on a constraint that
-matches nothing, an unconstrained endpoint or an unclocked register, a
-macro that leaves the core, overlaps another or is off the grid, an
-illegal cell after detailed placement, and a supply pin without a net or
-a grid that is not connected.
+slice and 0.55 in the top. After the scan stitch, every port gets a buffer
+of its own, and the design is repaired on placement parasitics
+(``repair_design``, then ``repair_timing`` for setup with a margin of 20
+ps) in one session that times all three modes at SS, one scene for each
+mode. The timer gives a net that case analysis holds no slew, so
+``repair_design`` runs with the case analysis on ``scan_en`` lifted, since
+sign-off holds the ``scan_en`` tree to the slew limit in every mode. The
+constraints are read again after it. Detailed placement and mirroring
+follow. Every run uses 4 threads and placement seed 1, so a run repeats
+exactly. Each stage stops with an error on a constraint that matches
+nothing, an unconstrained endpoint or an unclocked register, a macro that
+leaves the core, overlaps another or is off the grid, an illegal cell
+after detailed placement, and a supply pin without a net or a grid that is
+not connected.
+
+Clock tree
+----------
+
+The slice builds its own tree from ``clk`` at SS and FF in all three
+modes, six scenes in one session. Clock wires are estimated with the
+resistance and capacitance of M5, on which the tree is routed. The tree is
+built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` with a ``BUFx12`` root,
+within 30 ps of skew and a slew of 60 ps at the register clock pins. Both
+limits are options of the tree builder and are set in the make include of
+the tools.
+
+The macros' clock pins are taken off ``clk`` while the tree is built, so
+that the builder gives them no tree of their own. Each macro then gets a
+``BUFx12`` of its own, placed at its clock pin and fed from the input of
+the nearest leaf buffer that clocks flops without a clock gate on its way.
+A macro clock pin (25 fF) loads a leaf as much as fifty flops do, and
+hung on a leaf directly two of them made that leaf 120 ps late at SS.
+
+Once the tree stands, the constraints are read again with
+``clock_tree_built`` set, so that the port delays count from the mean
+clock arrival at the registers. Setup is then repaired with a margin of
+20 ps and hold with a margin of 15 ps, at both corners, and the new cells
+are legalized. The hold margin leaves room for the 4 to 6 ps by which hold
+inside a block reads worse in the top's flat timing.
+
+Routing
+-------
+
+Signals are routed on M2 to M6, the clock trunks on M4 to M6, and M1
+serves only for pin access. After global routing, timing is read on the
+global routes, and setup (with a margin of 10 ps) and hold (15 ps) are
+repaired once more between the start and the end of an incremental global
+route. Detailed routing runs with up to 64 iterations. ASAP7 has no
+antenna rules, so the antenna check has nothing to find.
+
+Final layout and views
+----------------------
+
+The final stage fills every gap in the rows with ``FILLER`` and
+``FILLERxp5`` cells of the threshold voltage of their row, and writes
+``build/layout/eca_slice/final.def``, the netlist ``final.v`` without the
+fillers, and the database, all before extraction, which drops the
+router's patches. The parasitics are then extracted with the platform's
+rules into ``final.spef``.
+
+``scripts/gds_merge.py`` streams ``final.def`` to ``final.gds`` in
+KLayout, with the layer map of the platform's technology file. The cells
+keep the names of their LEF abstracts and are filled from the platform's
+GDS files, so every cell stays an instance. The fake macros have no layout
+and stay empty cells, which the script allows for names that match
+``fake.*`` alone.
+
+The views that the top reads are written to
+``build/layout/eca_slice/views``, each corner in a session of its own,
+since a session that holds several corners gives every view the slow
+corner's clock-to-output. Each session reads its corner's Liberty, the
+final database and ``final.spef``, and the constraints of the mode
+``func`` with ``clock_tree_built`` set and without the driving cells, since
+a view counts the clock port's driver into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``eca_slice.lef``
+     - abstract, every used layer blocked over the die
+   * - ``eca_slice_ss.lib``, ``eca_slice_tt.lib``, ``eca_slice_ff.lib``
+     - timing models at SS, TT and FF
+   * - ``eca_slice.v``, ``eca_slice.spef``
+     - final netlist and parasitics
+
+Builds
+------
+
+A stage runs only when the content of its inputs changed. Every rule keeps
+a stamp in ``build/layout/stamps`` with the SHA-256 of each prerequisite
+and the stage's command, and compares it before running, so neither dates
+nor a new checkout cause a run, and a stage whose inputs are the same
+bytes is skipped. An edit of a stage script reruns that stage, and its
+successors only as far as their inputs come out different.
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` holds a placed DEF to the floorplan, to the
-flow's settings and to the level's sign-off limits, and exits with 1 on
-any fault. CI runs it on the placed slice, and once more on a copy in
-which one macro is turned back to R0, which must fail.
+``scripts/check_floorplan.py`` holds a placed or routed DEF to the
+floorplan, to the flow's settings and to the level's sign-off limits, and
+exits with 1 on any fault. CI runs it on the placed slice, and once more on
+a copy in which one macro is turned back to R0, which must fail. The
+target ``slice-final-check`` runs it on the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +417,9 @@ which one macro is turned back to R0, which must fail.
    * - keep-outs
      - no cell within 1 um of a macro
    * - utilization
-     - cells, taps and macros over the core at most 75% in the slice,
-       cells and taps over the room left by the slices at most 70% in
-       the top
+     - cells, taps and macros over the core within 3 points of 54% in
+       the placed slice and of 56% in the routed slice, cells and taps
+       over the room left by the slices at most 70% in the top
    * - pins
      - every port on its planned edge, layer and place, with the groups
        in order and apart
@@ -306,46 +440,120 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-.. list-table:: Placed levels at SS, placement parasitics, ideal clocks
+.. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
 
-   * - level
-     - utilization
-     - mode
-     - setup WNS (ps)
-     - setup TNS (ps)
-   * - ``eca_slice``
-     - 73.7% of the core
-     - ``func``
-     - 132.9
-     - 0
-   * -
+   * - stage
+     - parasitics
+     - ``func`` SS
+     - ``mbist`` SS
+     - ``shift`` SS
+     - ``func`` FF
+     - ``mbist`` FF
+   * - global placement
+     - placement, ideal clock
+     - 47.2
+     - 34.2
+     - 5,057.2
      -
-     - ``mbist``
-     - -29.5
-     - -180.1
-   * -
      -
-     - ``shift``
-     - 5,079.8
-     - 0
-   * - ``eca_top``
-     - 25.3% of the spine and channels
-     - ``func``
-     - 20.0
-     - 0
-   * -
+   * - placement repair
+     - placement, ideal clock
+     - 77.1
+     - 77.1
+     - 5,052.4
      -
-     - ``mbist``
-     - 20.0
-     - 0
-   * -
      -
-     - ``shift``
-     - 5,420.0
+   * - clock tree, repaired
+     - placement
+     - 65.6
+     - 65.6
+     - 5,020.5
+     - 289.5
+     - 289.5
+   * - global route, repaired
+     - global routes
+     - 50.5
+     - 50.5
+     - 5,019.9
+     - 288.2
+     - 288.2
+   * - final
+     - extracted
+     - 70.6
+     - 70.6
+     - 5,036.5
+     - 298.8
+     - 298.8
+
+On the planned core, ``mbist`` missed by 29.5 ps at placement, where
+``bist_data_q`` fans out to the write data registers of both hold buffer
+banks. On the corrected core that path is still the worst of ``mbist``
+after global placement (34.2 ps), and placement repair buffers it to
+289 ps.
+
+.. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
+   :header-rows: 1
+
+   * - stage
+     - SS
+     - FF
+   * - clock tree, before repair
+     - -32.4
+     - -22.1
+   * - clock tree, repaired
+     - 27.1
+     - 14.9
+   * - global route, before repair
+     - 23.3
+     - 7.7
+   * - global route, repaired
+     - 36.3
+     - 15.0
+   * - final
+     - 36.1
+     - 11.4
+
+The routed slice has no overflow in global routing (19.3% of the tracks
+in use), no violation after detailed routing and no antenna fault, and its
+utilization is 56.1%. Every stage from the floorplan to the views takes
+under a minute on 4 threads.
+
+The final DEF passes sign-off's placement, macros, grid, routing, slack,
+clocks and electrical checks.
+
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack at SS (``func``, ``mbist``)
+     - 85.2 ps
+   * - setup slack at SS (``shift``)
+     - 5,041.4 ps
+   * - hold slack at FF, TT and SS
+     - 11.1, 22.2 and 37.5 ps
+   * - clock latency at SS, skew
+     - 214.8 ps, 20.4 ps
+   * - skew of the port registers from the mean
+     - 10.6 ps
+   * - clock slew at TT
+     - 41.5 ps
+   * - placed cells, cell area
+     - 49,685, 7,772 um2
+   * - signal wire, vias
+     - 377,506 um, 488,769
+   * - router violations
      - 0
 
-The slice holds 40,700 cells and 11,049 flops, against the plan's 56%
-utilization, which assumed about 4,190 um2 of cells. Its placed cells take
-7,227 um2, so the slice stands at 73.7%, with little room for the clock
-tree and repair.
+.. list-table:: Top, placed at SS on the slice's SS view
+   :header-rows: 1
+
+   * - utilization
+     - ``func`` WNS (ps)
+     - ``mbist`` WNS (ps)
+     - ``shift`` WNS (ps)
+   * - 21.8% of the spine and channels
+     - 57.1
+     - 57.1
+     - 5,459.6

@@ -8,8 +8,29 @@ source [file join $flow_dir $level.cfg.tcl]
 
 set_thread_count $thread_count
 
-proc read_libraries {} {
-  global platform cell_flavors macro_masters extra_lefs extra_libs
+# Liberty of each corner, by file name
+set corner_tags {slow SS typical TT fast FF}
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+proc corner_libraries {corner} {
+  global platform cell_flavors macro_masters extra_libs corner_tags library_dates
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach flavor $cell_flavors {
+    dict for {group date} $library_dates {
+      set name $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_${date}.lib
+      lappend files [lindex [glob $name $name.gz] 0]
+    }
+  }
+  # the macros have one typical view, which serves every corner
+  foreach master $macro_masters {
+    lappend files $platform/lib/NLDM/$master.lib
+  }
+  return [concat $files $extra_libs]
+}
+
+proc read_libraries {{corners slow}} {
+  global platform cell_flavors macro_masters extra_lefs
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor $cell_flavors {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -20,23 +41,19 @@ proc read_libraries {} {
   foreach lef $extra_lefs {
     read_lef $lef
   }
-  foreach flavor $cell_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*] {
+  set read {}
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      if {$lib ni $read} {
         read_liberty $lib
+        lappend read $lib
       }
     }
-  }
-  foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-  }
-  foreach lib $extra_libs {
-    read_liberty $lib
   }
 }
 
 # a constraint that matches nothing stops the run
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::strict_$command
     proc ::$command {args} [string map [list @ $command] {
@@ -47,7 +64,12 @@ proc read_constraints {sdc} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $sdc} message]
+  if {$mode eq ""} {
+    set failed [catch {read_sdc $sdc} message]
+  } else {
+    set ::SIGNOFF_MODE $mode
+    set failed [catch {read_sdc -mode $mode $sdc} message]
+  }
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command {}
     rename ::strict_$command ::$command
@@ -57,16 +79,84 @@ proc read_constraints {sdc} {
   }
 }
 
-proc load_stage {name} {
+# one scene for each mode and corner, named MODE_CORNER, where a stage
+# times more than one mode; else the mode of the environment
+proc load_stage {name {modes ""} {corners slow}} {
   global results sdc_file dont_use_cells
-  read_libraries
+  set ::stage_modes $modes
+  set ::stage_corners $corners
+  read_libraries $corners
   read_db $results/$name.odb
-  read_constraints $sdc_file
   source $::platform/setRC.tcl
   foreach {layer resistance} $::layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
   }
+  read_modes
   set_dont_use $dont_use_cells
+}
+
+proc read_modes {} {
+  if {$::stage_modes eq ""} {
+    read_constraints $::sdc_file
+    return
+  }
+  foreach mode $::stage_modes {
+    read_constraints $::sdc_file $mode
+  }
+  if {[info exists ::scenes_defined]} {
+    return
+  }
+  foreach mode $::stage_modes {
+    foreach corner $::stage_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  set ::scenes_defined 1
+}
+
+# port budgets follow the tree: the SDC is read again once the tree is
+# built, so that its delays count from the registers' mean clock arrival
+proc follow_tree {} {
+  set ::clock_tree_built 1
+  read_modes
+  foreach mode $::stage_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# the timer gives a net that case analysis holds no slew, so repair_design
+# leaves the scan_en tree as it is, while sign-off holds it to the slew
+# limit: the case analysis is lifted for the repair and then read again
+proc repair_limits {} {
+  foreach mode $::stage_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+  if {[info exists ::clock_tree_built]} {
+    follow_tree
+  } else {
+    read_modes
+  }
+}
+
+# setup and hold by mode and corner, in ps
+proc report_scenes {file} {
+  set report [open $file w]
+  puts $report [format "%-6s %-5s %10s %12s %10s %12s" mode corner setup_wns setup_tns hold_wns hold_tns]
+  foreach mode $::stage_modes {
+    foreach corner $::stage_corners {
+      set scene ${mode}_$corner
+      puts $report [format "%-6s %-5s %10.1f %12.1f %10.1f %12.1f" $mode $corner \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    }
+  }
+  close $report
+  set handle [open $file]
+  puts [read $handle]
+  close $handle
 }
 
 proc save_stage {name} {

@@ -10,14 +10,14 @@ set layer_rc {}
 
 # floorplan
 set site asap7sc7p5t
-set die_width 109.08
-set die_height 163.08
+set die_width 127.44
+set die_height 191.16
 set macro_channel 5.0
 set macro_halo 1.0
-set logic_width 44.0
 set utilization_basis core
 set target_utilization 56
-set utilization_limit 75
+set placed_utilization 54
+set utilization_tolerance 3
 set pin_layer M6
 set pin_edges {east}
 set pin_margin 2.0
@@ -52,3 +52,19 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 set place_seed 1
 set pad_sites 0
+set repair_modes {func mbist shift}
+set setup_margin 20
+
+# clock tree
+set tree_corners {slow fast}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set hold_margin 15
+
+# routing and fill
+set route_setup_margin 10
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}

@@ -3,8 +3,8 @@ set thread_count 4
 # design
 set cell_flavors {R L SL}
 set macro_masters {}
-set extra_lefs {build/layout/eca_slice/eca_slice.lef}
-set extra_libs {build/layout/eca_slice/eca_slice.lib}
+set extra_lefs {build/layout/eca_slice/views/eca_slice.lef}
+set extra_libs {build/layout/eca_slice/views/eca_slice_ss.lib}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set layer_rc {M8 8.4e-3 M9 8.9e-3}
 
@@ -54,3 +54,5 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
 set pad_sites 0
+set repair_modes {func mbist shift}
+set setup_margin 20

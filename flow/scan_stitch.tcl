@@ -143,7 +143,7 @@ global_connect
 # scan_en tree
 set_max_fanout $scan_fanout [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 
 check_supplies 0
 save_stage 5_scan_stitch

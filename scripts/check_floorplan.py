@@ -91,7 +91,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
         if not match:
             continue
-        nets[match.group(1)] = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", match.group(2))
+        # connections stand ahead of the first option, wiring after it
+        connections = match.group(2).split("+", 1)[0]
+        nets[match.group(1)] = re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", connections)
     supply_layers = set()
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if special:
@@ -142,6 +144,7 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--chains", help="the scan stitch stage's chain report")
     parser.add_argument("--limits", help="signoff limits of the level")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
 
@@ -225,11 +228,21 @@ def main():
         utilization = 100 * (cell_area + tap_area) / (core_area - macro_area)
     else:
         utilization = 100 * (cell_area + tap_area + macro_area) / core_area
-    checks.note(f"utilization {utilization:.1f}% (plan {settings['target_utilization']:.0f}%, "
-                f"limit {settings['utilization_limit']:.0f}%): cells {cell_area:.0f} um2, taps {tap_area:.0f}, "
-                f"macros {macro_area:.0f}, core {core_area:.0f}")
-    checks.expect(utilization <= settings["utilization_limit"],
-                  f"utilization {utilization:.1f}% over the limit of {settings['utilization_limit']:.0f}%")
+    parts = f"cells {cell_area:.0f} um2, taps {tap_area:.0f}, macros {macro_area:.0f}, core {core_area:.0f}"
+    # a level sized for its utilization is held to the plan at both stages,
+    # at placement to the share that grows into the plan through the tree
+    # and repair
+    if "utilization_tolerance" in settings:
+        aim = settings["target_utilization"] if args.stage == "routed" else settings["placed_utilization"]
+        tolerance = settings["utilization_tolerance"]
+        checks.note(f"utilization {utilization:.1f}% ({args.stage}: {aim:.0f} +- {tolerance:.0f}%): {parts}")
+        checks.expect(abs(utilization - aim) <= tolerance,
+                      f"utilization {utilization:.1f}% is off the {args.stage} aim of {aim:.0f} +- {tolerance:.0f}%")
+    else:
+        checks.note(f"utilization {utilization:.1f}% (plan {settings['target_utilization']:.0f}%, "
+                    f"limit {settings['utilization_limit']:.0f}%): {parts}")
+        checks.expect(utilization <= settings["utilization_limit"],
+                      f"utilization {utilization:.1f}% over the limit of {settings['utilization_limit']:.0f}%")
 
     # pins: on their planned edge, layer and place, groups in order
     planned = {}
