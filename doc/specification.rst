@@ -174,7 +174,11 @@ slices receive the same values on their inputs in the same cycle, except
    * - ``cfg_lockstep``
      - out
      - 16
-     - signature of the ordering decision, compared by the top
+     - signature of the ordering decision, compared by the top: bit 0 a
+       pass issued, 1 a beat leaves D2, 2 a decision taken, 3 a replay
+       beat, 7:4 status, 11:8 slot, 12 hold write, 13 window write, 14
+       fold request, 15 record. Bits 11:4 are compared only in cycles
+       where any of bits 15:12 and 3:0 of slice 0 is set
    * - ``cfg_idle``
      - out
      - 1
@@ -428,26 +432,31 @@ Floorplan
    * - item
      - size
    * - slice core
-     - 109 x 163 um (2:3)
+     - 127.44 x 191.16 um (2:3)
    * - die
-     - 265 x 354 um (3:4)
+     - 301.86 x 410.40 um (about 3:4)
    * - spine
      - 47 um wide, full height
    * - channels
      - 10 um along the north and south edges, 8 um between the pairs
 
-The die width is two slices and the spine (2 x 109 + 47 = 265 um). Its
-height is two slices, the two edge channels and the channel between the
-pairs (2 x 163 + 2 x 10 + 8 = 354 um). ``u_slice0`` sits north-west in R0,
+The die width is two slices and the spine (2 x 127.44 + 46.98 =
+301.86 um). Its height is two slices, the two edge channels and the
+channel between the pairs (2 x 191.16 + 2 x 10 + 8, rounded up to the row
+grid, 410.40 um). ``u_slice0`` sits north-west in R0,
 ``u_slice1`` north-east in MY, ``u_slice2`` south-west in R0 and
 ``u_slice3`` south-east in MY, so every slice has its pin edge on the
 spine. The slice's pins run north to south in the order ingress,
 configuration and MBIST, scan, completion, memory, which suits both pairs.
 
 A slice holds 5,758 um2 of macros (2 x 1,404.5 for the hold buffer, 702.2
-for the window and 8 x 280.9 for the accumulators). At 56% of its
-17,767 um2 core that leaves about 4,190 um2 for cells, taps, the clock tree
-and repair. The macros stand in columns along the west edge with their pins
+for the window and 8 x 280.9 for the accumulators). The plan's core of
+109 x 163 um left about 4,190 um2 for cells at 56%, sized for 24,000
+cells. The slice synthesizes to 40.7k cells, whose placed area is
+7,301 um2 and grows by 6.5% through the clock tree and repair. Following
+the plan's rule that a level off its estimate gets its planned size
+corrected, the core is 24,361 um2, which routes at 56.1% (the floorplan
+document has the derivation). The macros stand in columns along the west edge with their pins
 facing east: hold buffer 0 with the window, hold buffer 1, then two columns
 of four accumulators next to the logic, with collar channels of about 5 um.
 Logic fills the 44 um next to the pin edge.

@@ -291,3 +291,44 @@ with ``NUM_COLUMNS`` set to 2, and runs the ordering, workload
 and design review runs. The design review run holds the latency limits on
 isolated packets. The workload runs at half rate with four local
 fragments, so its figures are reported only.
+
+Slice bench
+-----------
+
+The slice is also tested on its own by ``tb/eca_slice_tb.sv``, an extra
+bench of the slice's sign-off configuration. It drives the slice's pins
+directly, which the top-level bench cannot: MBIST operations with gaps and
+random values on idle ``bist_`` pins, a model of each macro that predicts
+every ``bist_fail`` bit six cycles after its operation, resets while
+failing reads are in the compare pipe, and a short traffic run whose
+records, fold requests, fold writes and credits are checked. The traffic
+run is repeated after a reset with only the lane inputs changed, and
+``cfg_lockstep`` must match cycle for cycle, since the slices differ only
+in those inputs.
+
+Mutants
+-------
+
+.. list-table:: Mutants caught (sign-off's draw)
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - ``eca_top``
+     - 27
+     - 17
+   * - ``eca_slice``, top-level bench alone
+     - 25
+     - 14
+   * - ``eca_slice``, with the slice bench
+     - 28
+     - 16
+
+The survivors were each traced to the ports. None changes a top-level
+port: the clears of a slot's due and busy bits at allocation are redundant
+because a slot is freed only with every place idle, the hold buffer's chip
+enable stuck on only adds reads whose data is never used, the window read
+register loaded every cycle holds what the macro already shows, and a
+change of the lockstep signature that is equal in every slice is not
+visible to the compare.
