@@ -5,3 +5,7 @@ cols2-1,eca_top,RTL simulation,,,,,,,,,,,NUM_COLUMNS=2 latency 19 cycles against
 place-1,eca_slice,detailed placement,SS,132.9,0,-29.5,-180.1,5080,-9.2 (ideal clock),,,40727,73.7% of a 109 x 163 um core,placement_first.rst
 place-1,eca_top,detailed placement,SS,20.0,0,20.0,0,5420,,,,,25.3% of spine and channels,placement_first.rst
 synth-2,eca_top,synthesis,SS estimate,-46,,,,,,,,25519,write queue written in place,synthesis_first.rst
+place-2,eca_slice,detailed placement,SS,77.1,0,77.1,0,5052.4,15.1,,,,54.2% of a 127.44 x 191.16 um core,slice_route.rst
+route-1,eca_slice,final (extracted),SS/FF,61.4,0,61.4,0,5048.3,11.6 (FF),0,0,,56.4%; sign-off electrical failed on scan_en slew,slice_route.rst
+route-2,eca_slice,final (extracted),SS/FF,70.6,0,70.6,0,5036.5,11.4 (FF),0,0,,56.1%; sign-off layout and timing groups pass (setup 85.2 ps),slice_route.rst
+place-2,eca_top,detailed placement,SS,57.1,0,57.1,0,5459.6,,,,,die 301.86 x 410.40 um on the routed slice views,slice_route.rst
