@@ -1,0 +1,23 @@
+# the router's timer for the own checks in checks.mk
+
+SRAM_DB ?= $(LAYOUT_DIR)/eca_slice/10_final.odb
+SRAM_SPEF ?= $(LAYOUT_DIR)/eca_slice/final.spef
+SRAM_SDC ?= constraints/eca_slice.sdc
+SRAM_MIN_SLACK_PS ?= 30
+
+.PHONY: sram-slack
+
+# sram_slack: constraints, output folder; prints the report, else the
+# errors of the log
+sram_slack = mkdir -p $(2) && rm -f $(2)/eca_slice.rpt && \
+	LEVEL=eca_slice RESULTS=$(LAYOUT_DIR)/eca_slice PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(LAYOUT_DIR)/eca_slice/final.v SDC=$(1) FLOW_DIR=flow CHECK_DB=$(SRAM_DB) CHECK_SPEF=$(SRAM_SPEF) \
+	CHECK_REPORT=$(2)/eca_slice.rpt MIN_SLACK_PS=$(SRAM_MIN_SLACK_PS) LISTED_PATHS=20 \
+	$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2)/eca_slice.log scripts/sram_slack.tcl \
+		> /dev/null; \
+	status=$$?; echo "laypnr sram_slack.tcl: exit $$status, log $(2)/eca_slice.log"; \
+	if [ -s $(2)/eca_slice.rpt ]; then cat $(2)/eca_slice.rpt; else grep -E '^\[ERROR|^Error' $(2)/eca_slice.log; exit 1; fi; \
+	exit $$status
+
+sram-slack:
+	@$(call sram_slack,$(SRAM_SDC),$(CHECK_DIR)/sram_slack)
