@@ -41,7 +41,8 @@ Memories
 
 Every macro stands behind a wrapper, and every macro input is driven
 straight from a register. The MBIST collar multiplexer sits ahead of that
-register. Read data is registered with no logic ahead of its register.
+register. Read data is registered with no test logic ahead of its
+register. The register's own load enable is the only gate on that path.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,105 @@
+# the project's own checks beside sign-off, for the Makefile's include
+
+-include tools/checks.mk
+
+CHECK_DIR ?= build/checks
+BAD_DIR = $(CHECK_DIR)/bad
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+
+# inputs: the top's final layout once it exists, else its placement
+CHECK_SLICE_NETLIST ?= $(LAYOUT_DIR)/eca_slice/final.v
+CHECK_SLICE_CHAINS ?= $(LAYOUT_DIR)/eca_slice/scan_chains.rpt
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/eca_top/final.v) $(LAYOUT_DIR)/eca_top/eca_top.placed.v)
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/eca_top/final.def) $(LAYOUT_DIR)/eca_top/6_detail_place.def)
+CHECK_TOP_CHAINS ?= $(LAYOUT_DIR)/eca_top/scan_chains.rpt
+CHECK_SLICE_BLOCK_NETLIST ?= $(LAYOUT_DIR)/eca_slice/views/eca_slice.v
+CHECK_SLICE_BLOCK_LEF ?= $(LAYOUT_DIR)/eca_slice/views/eca_slice.lef
+IR_REPORT_eca_slice ?= build/signoff/eca_slice/report.json
+IR_REPORT_eca_top ?= build/signoff/eca_top/report.json
+
+# limits
+SLVT_MAX_PCT ?= 25
+EDGE_CHANNEL_UM ?= 10
+MIDDLE_CHANNEL_UM ?= 8
+CHANNEL_GRID_UM ?= 0.27
+SLICE_ASPECT ?= 2:3
+TOP_ASPECT ?= 3:4
+ASPECT_TOLERANCE_PCT ?= 3
+IR_TOTAL_PCT ?= 3
+
+.PHONY: checks scan-sim scan-sim-slice scan-sim-top slvt-share floor-geometry ir-share \
+	checks-fail scan-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail ir-share-fail
+
+checks: scan-sim sram-slack slvt-share floor-geometry ir-share
+
+# scan shift with scan_en high and clk at 10 ns
+scan_sim = python3 scripts/scan_sim.py --cells $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) \
+	$(CELL_MODEL_DIR)/empty.v --models $(wildcard rtl/macros/*.sv) --hold scan_en=1 --hold rst_n=1 $(1)
+
+scan-sim: scan-sim-slice scan-sim-top
+
+scan-sim-slice:
+	$(call scan_sim,--netlist $(CHECK_SLICE_NETLIST) --chains $(CHECK_SLICE_CHAINS) --out $(CHECK_DIR)/scan_sim/eca_slice)
+
+# the slices shift as chains of their reported lengths, and their scan
+# ports must reach the top's ports straight and in order
+scan-sim-top:
+	$(call scan_sim,--netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
+		--block eca_slice $(CHECK_SLICE_BLOCK_NETLIST) $(CHECK_SLICE_CHAINS) --out $(CHECK_DIR)/scan_sim/eca_top)
+
+slvt_share = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) eca_slice=$(1) eca_top=$(2)
+
+slvt-share:
+	$(call slvt_share,$(CHECK_SLICE_NETLIST),$(CHECK_TOP_NETLIST))
+
+floor_geometry = python3 scripts/check_geometry.py --def $(1) --block eca_slice --block-lef $(CHECK_SLICE_BLOCK_LEF) \
+	--edge-channel $(EDGE_CHANNEL_UM) --middle-channel $(MIDDLE_CHANNEL_UM) --grid $(CHANNEL_GRID_UM) \
+	--block-aspect $(SLICE_ASPECT) --top-aspect $(TOP_ASPECT) --aspect-tolerance $(ASPECT_TOLERANCE_PCT)
+
+floor-geometry:
+	$(call floor_geometry,$(CHECK_TOP_DEF))
+
+ir_share = python3 scripts/ir_share.py --total-pct $(IR_TOTAL_PCT) \
+	$(1)=signoff/eca_slice.limits.toml $(2)=signoff/eca_top.limits.toml
+
+ir-share:
+	$(call ir_share,$(IR_REPORT_eca_slice),$(IR_REPORT_eca_top))
+
+# each check must fail on a broken copy of its input
+checks-fail: scan-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail ir-share-fail
+
+# the first scan flop of the netlist shifts in scan_en, so its chain
+# shifts ones from there on
+scan-sim-fail:
+	@mkdir -p $(BAD_DIR)
+	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(CHECK_SLICE_NETLIST) > $(BAD_DIR)/eca_slice.v
+	! $(call scan_sim,--netlist $(BAD_DIR)/eca_slice.v --chains $(CHECK_SLICE_CHAINS) --out $(BAD_DIR)/scan_sim)
+
+# a setup uncertainty of a whole period leaves every path negative
+sram-slack-fail:
+	@mkdir -p $(BAD_DIR)
+	sed 's/set_clock_uncertainty -setup 30 /set_clock_uncertainty -setup 1000 /' $(SRAM_SDC) > $(BAD_DIR)/eca_slice.sdc
+	! ( $(call sram_slack,$(BAD_DIR)/eca_slice.sdc,$(BAD_DIR)/sram_slack) )
+
+# every cell of the slice turned to SLVT
+slvt-share-fail:
+	@mkdir -p $(BAD_DIR)
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(CHECK_SLICE_NETLIST) > $(BAD_DIR)/eca_slice_slvt.v
+	! $(call slvt_share,$(BAD_DIR)/eca_slice_slvt.v,$(CHECK_TOP_NETLIST))
+
+# the north pair moved up by 2 um widens the middle channel to 10 um
+floor-geometry-fail:
+	@mkdir -p $(BAD_DIR)
+	awk '$$2 ~ /^u_slice[01]$$/ && $$3 == "eca_slice" && $$5 == "FIXED" { $$8 += 2000 } 1' $(CHECK_TOP_DEF) \
+		> $(BAD_DIR)/eca_top.def
+	! $(call floor_geometry,$(BAD_DIR)/eca_top.def)
+
+# a slice drop of 1.4% and a top drop of 1.7%: one level over its share,
+# and 3.1% together
+ir-share-fail:
+	@mkdir -p $(BAD_DIR)
+	for level in eca_slice:1.4 eca_top:1.7; do \
+		printf '{"verdict": "PASS", "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": {"value": %s}}}}}\n' \
+			$${level#*:} > $(BAD_DIR)/$${level%:*}.report.json; \
+	done
+	! $(call ir_share,$(BAD_DIR)/eca_slice.report.json,$(BAD_DIR)/eca_top.report.json)

@@ -1,0 +1,217 @@
+Own checks
+==========
+
+The sign-off command judges each level against its limits. A few targets
+of the specification and the floorplan lie outside what it checks, and the
+project checks them itself. Each check is a make target in ``checks.mk``
+with its script in ``scripts/``. It writes to ``build/checks/`` and exits
+non-zero when its target is missed or when a file, a report section or a
+line cannot be read. ``make checks`` runs all five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - limit
+   * - ``scan-sim``
+     - final netlist and chain report of each level, the kit's cell
+       models, the macro models
+     - every ``scan_out`` bit as expected, slice scan ports straight and in
+       order at the top
+   * - ``sram-slack``
+     - final database, extracted parasitics and constraints of the slice
+     - setup slack of every SRAM path at least 30 ps (``func``, SS)
+   * - ``slvt-share``
+     - final netlist of each level
+     - at most 25% SLVT cells in each level
+   * - ``floor-geometry``
+     - the top's DEF, the slice's LEF view
+     - edge channels 10 um, middle channel 8 um, slice 2:3, die 3:4
+   * - ``ir-share``
+     - sign-off's ``report.json`` of each level, the limits files
+     - slice 1%, top 2%, both together 3%
+
+The slice is read from ``build/layout/eca_slice``. The top is read from
+its final layout in ``build/layout/eca_top`` once ``final.v`` and
+``final.def`` exist, and from its placement before that. Every input is a
+make variable (``CHECK_SLICE_NETLIST``, ``CHECK_TOP_NETLIST``,
+``CHECK_TOP_DEF``, ``SRAM_DB``, ``SRAM_SPEF``, ``SRAM_SDC``,
+``IR_REPORT_eca_slice``, ``IR_REPORT_eca_top`` and others in
+``checks.mk``), so a check can be pointed at another file.
+
+Scan shift
+----------
+
+``scripts/scan_sim.py`` builds a testbench around the level's netlist and
+runs it in Verilator with the kit's cell models and the macros' own
+models. ``scan_en`` is held at 1 and ``rst_n`` at 1, every other input at
+0, and ``clk`` runs at 10 ns. A random pattern is shifted into all chains
+at once for the longest chain plus 64 cycles, and every ``scan_out`` bit
+is recorded after each rising edge.
+
+``SDFH`` flops have only an inverted output, so the data inverts at every
+flop. After edge ``e``, ``scan_out[k]`` of a chain of ``L`` flops must
+show the bit shifted in at edge ``e - L + 1``, inverted when ``L`` is odd.
+``L`` is taken from the level's ``scan_chains.rpt``, so the check also
+holds the report to the netlist. Every bit from edge ``L`` on is compared,
+and a single wrong bit fails the check. The flops start from random
+values.
+
+The simulation uses copies of the kit's models made in the build folder,
+one for each threshold voltage. In these copies the kit's flop primitive
+is replaced by a register written on the clock edge with a non-blocking
+assignment, because Verilator evaluates the primitive as blocking logic
+and a chain then passes a bit through several flops in one edge. Clock
+gates keep the kit's model.
+
+At the top, the slices take part as a model of their chains alone, with
+the lengths from the slice's chain report, since the slice's own netlist
+is simulated at its own level. Before simulating, the check traces each
+slice instance's ``scan_in[j]`` and ``scan_out[j]`` through buffers to
+the top's ports. Instance ``u_sliceN`` must reach ports ``T + 21N + j``,
+where ``T`` is the number of the top's own chains, with no inversion.
+Since all four instances are the one hardened block, this gives all of
+them the same chain order at the top's ports.
+
+The slice takes about 75 s, almost all of it for the Verilator build.
+
+SRAM paths
+----------
+
+``scripts/sram_slack.tcl`` runs in the router's timer on the slice's
+``10_final.odb`` with ``final.spef``, the SS Liberty and the constraints
+of mode ``func``, with propagated clocks as in the views. It times the
+worst path to every data input of each macro and the worst path through
+every macro output to the read data registers. Clock pins are left out.
+A macro input without a timed path must be driven by a tie cell (the
+accumulators' write mask), and any other input without one fails the
+check. The report lists the 20 worst paths and fails when any path has
+less than 30 ps of setup slack, counted after the 30 ps setup
+uncertainty.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the kit cells with a function in the
+final netlist of each level by threshold voltage. Taps, fillers and decaps
+are left out, and so are the macros and, in the top, the slices, which
+count at their own level. The share is the number of SLVT cells over all
+counted cells, at most 25% in each level.
+
+Floorplan geometry
+------------------
+
+``scripts/check_geometry.py`` reads the die and the four slice instances
+from the top's DEF and the slice's size from its LEF view. It reuses the
+readers of ``scripts/check_floorplan.py``, which already holds the die and
+the slice places to the floorplan's own plan. This check holds that plan
+to the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured between
+     - planned
+     - limit
+   * - south channel
+     - die edge and the southern pair
+     - 10 um
+     - at most 10.27 um
+   * - middle channel
+     - the two pairs
+     - 8 um
+     - at most 8.27 um
+   * - north channel
+     - the northern pair and the die edge
+     - 10 um
+     - at most 10.27 um
+   * - slice
+     - width over height
+     - 2:3
+     - within 3%
+   * - die
+     - width over height
+     - 3:4
+     - within 3%
+
+A channel may exceed its planned width by one row (0.27 um), because the
+slices' y is rounded up to the M6 pitch and the die height to whole rows.
+Both slices of a pair must stand at the same y. The die ratio follows from
+the slices, the spine and the channels, so it is held loosely.
+
+Static drop shares
+------------------
+
+``scripts/ir_share.py`` reads ``ir_drop_pct`` of the ``ir`` check from
+sign-off's ``report.json`` of each level, by default in
+``build/signoff/NAME``, and each level's share from ``ir_drop_pct`` in
+``signoff/NAME.limits.toml``. It fails when a report is missing, holds no
+``ir`` check or no figure, when a level is over its share, and when the
+two levels add up to more than the 3% of the whole chip. The sign-off
+command holds each level to its own share already. The sum of the levels
+is this check's own.
+
+Failure demonstrations
+----------------------
+
+``make checks-fail`` makes a broken copy of each input in
+``build/checks/bad/`` and runs the check on it, and fails unless every
+check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - broken input
+     - result
+   * - ``scan-sim-fail``
+     - the first scan flop of the slice's ``final.v`` takes ``scan_en`` on
+       its SI pin
+     - ``FAIL scan_out[5]: 36 of 66 bits wrong, chain of 526 flops``
+   * - ``sram-slack-fail``
+     - the slice's constraints with a setup uncertainty of 1000 ps
+     - ``worst -411.2 ps, 1822 paths below 30.0 ps: FAIL``
+   * - ``slvt-share-fail``
+     - every cell of the slice's ``final.v`` turned to SLVT
+     - ``FAIL eca_slice: 100.00% SLVT cells, limit 25%``
+   * - ``floor-geometry-fail``
+     - the top's DEF with ``u_slice0`` and ``u_slice1`` 2 um further north
+     - ``FAIL middle channel 10.008 um, at most 8.27``
+   * - ``ir-share-fail``
+     - reports with a slice drop of 1.4% and a top drop of 1.7%
+     - ``FAIL eca_slice: drop 1.400% over its share of 1.00%`` and
+       ``FAIL levels add up to 3.100%, over 3.00%``
+
+Results
+-------
+
+.. list-table:: Own checks on the routed slice and the routed top
+   :header-rows: 1
+
+   * - target
+     - result
+     - figures
+   * - ``scan-sim``, slice
+     - pass
+     - 21 chains of 526 to 527 flops, 1,382 bits compared, none wrong
+   * - ``scan-sim``, top
+     - pass
+     - 103 chains of 526 to 544 flops, 8,201 bits compared, none wrong,
+       slices on ports 19 to 102 straight and in order
+   * - ``sram-slack``
+     - pass
+     - 990 paths to macro inputs (512 tied inputs), 832 read data paths,
+       worst 558.8 ps
+   * - ``slvt-share``
+     - pass
+     - slice 0.37% (185 of 49,685 cells), top 6.82% (3,168 of 46,430)
+   * - ``floor-geometry``
+     - pass
+     - channels 10.048, 8.008 and 10.024 um, slice 2:3 exactly, die
+       0.7355 (1.93% under 3:4)
+   * - ``ir-share``
+     - fail
+     - slice 1.022% over its 1% (7.16 mV at accumulator macro 0), top
+       report without an ``ir`` check yet
