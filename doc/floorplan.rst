@@ -4,10 +4,12 @@ Floorplan
 The slice ``eca_slice`` is hardened once and placed four times in
 ``eca_top``. Both levels are built by the same flow stages, each of which
 saves a database and a DEF in ``build/layout/NAME``: floorplan, power grid,
-scan swap, global placement, scan stitch and detailed placement. The slice
-goes on through the clock tree, global routing, detailed routing and the
-final stage, which fills the rows and writes the final DEF, netlist and
-parasitics, and then to its GDS and the timing views that the top reads.
+scan swap, global placement, scan stitch and detailed placement. Both
+levels go on through the clock tree, global routing, detailed routing and
+the final stage, which fills the rows and writes the final DEF, netlist and
+parasitics, and then to their GDS and timing views. The top's stages from
+the clock tree on have scripts of their own (``flow/top_*.tcl``), which
+time the slices by their view of each corner.
 The settings of each level are kept by stage in ``flow/NAME.cfg.tcl``.
 Macro slots and pin places are computed by ``scripts/floorplan.py`` from
 the level's netlist, its settings and the macros' LEF views. The floorplan
@@ -167,7 +169,7 @@ Slice power grid
      - 8.64
    * - M5
      - vertical straps in pairs
-     - 0.120
+     - 0.216
      - 4.32
    * - M6
      - horizontal straps in pairs, the block's supply pins
@@ -178,6 +180,10 @@ The M5 straps also cross every macro and join its M4 supply bars. The M3
 stripes sit between the M5 pairs and join the rails to the M6 straps, so
 that each rail has a via stack every 2.16 um. The top feeds the slice only
 through its M6 straps, and the slice's share of the static drop is 1%.
+With M5 straps of 0.120 um the drop was 1.022% at the north accumulator
+column, whose supply reaches its M4 bars through M5 alone, so the M5
+straps are 0.216 um wide, the next width that the kit's width table
+allows.
 
 Top floorplan
 -------------
@@ -192,26 +198,27 @@ Top floorplan
      - 301.86
      - two slices and the spine, 2 x 127.44 + 46.98
    * - die height
-     - 410.40
-     - two slices, the channels and rounding to whole rows
+     - 410.13
+     - two slices and the channels, rounded down to whole rows
    * - spine
      - 46.98
      - x from 127.44 to 174.42, full height
    * - south channel
-     - 10.05
-     - slices 2 and 3 at y = 10.048
+     - 9.98
+     - slices 2 and 3 at y = 9.984
    * - middle channel
-     - 8.01
-     - slices 0 and 1 at y = 209.216
+     - 7.94
+     - slices 0 and 1 at y = 209.088
    * - north channel
-     - 10.02
-     - from 400.376 to the die edge
+     - 9.88
+     - from 400.248 to the die edge
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in
 MY, ``u_slice2`` south-west in R0 and ``u_slice3`` south-east in MY, so
 every slice has its pin edge on the spine. Every slice's y is a multiple
-of the M6 pitch (0.064 um), so its pins meet the top's M6 tracks. The
+of the M6 pitch (0.064 um), so its pins meet the top's M6 tracks. Each
+position is rounded down, so that no channel is wider than planned. The
 slices block placement, so the top's own cells go only into the spine and
 the channels, with 1 um of rows kept clear around each slice.
 
@@ -241,6 +248,10 @@ Top power grid
      - rails in the spine and channels
      - 0.018
      - 0.54
+   * - M3
+     - vertical stripes in the spine and channels, as in the slice
+     - 0.090
+     - 8.64
    * - M5, M6
      - straps in the spine and channels, as in the slice
      - 0.120, 0.288
@@ -248,24 +259,36 @@ Top power grid
    * - M7
      - vertical straps in pairs, over the slices too
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
-     - horizontal straps, VDD and VSS 10 um apart
+     - horizontal straps, VDD and VSS 3 um apart
+     - 2.0
+     - 6
+   * - M9
+     - vertical straps, VDD and VSS 10 um apart, the supply pins
      - 1.6
      - 20
-   * - M9
-     - vertical straps, VDD and VSS 20 um apart, the supply pins
-     - 1.6
-     - 40
 
 The M7 straps land on the slices' M6 straps through a macro grid. The vias
 from M6 to M7 take a cut pitch of 0.34 by 0.08 um, and those from M8 to
 M9 a cut pitch of 0.114 um, because the default via arrays break the cut
-spacing rules. The supply bumps stand on the M9 straps on a 40 um pitch,
-the VDD bumps at x = 10 + 40i and y = 5 + 40j and the VSS bumps at
-x = 30 + 40i and y = 25 + 40j (um). These are the sources for the static
-drop, whose share in the top is 2%. M8 and M9 get a resistance (8.4e-3 and 8.9e-3 ohm per
-square) because the kit leaves them without one.
+spacing rules.
+
+The supply bumps stand on every other M9 strap of their net, on a 40 um
+pitch. The VDD bumps are at x = 20 + 40i and y = 5 + 40j and the VSS
+bumps at x = 10 + 40i and y = 25 + 40j (um). These are the sources for the
+static drop, whose share in the top is 2%. M8 and M9 get a resistance
+(8.4e-3 and 8.9e-3 ohm per square) from the extraction rules, because the
+kit leaves them without one.
+
+The grid is sized for sign-off, which takes the kit's 0.40 ohm per square
+on M7 to M9 and feeds each net over all of its M9 straps. Each slice draws
+113 mW, which reaches its M6 straps only from the top's M7, so the drop
+at a slice is set by the M8 span between M9 straps of a net and by the M7
+pitch. With M9 at 40 um, M8 at 1.6 um on 20 um and M7 at 10.8 um, the
+slices read 3.5% there, of which 1.0% is the slice's own. The M3 stripes
+keep the rows at the north edge, where the port buffers stand, within
+1.3% of the supply; without them they read 3.2%.
 
 Scan
 ----
@@ -383,6 +406,96 @@ a view counts the clock port's driver into every arc.
      - timing models at SS, TT and FF
    * - ``eca_slice.v``, ``eca_slice.spef``
      - final netlist and parasitics
+
+Top clock tree
+--------------
+
+The top builds one tree from the ``clk`` pin on the north edge down the
+spine, at SS and FF in all three modes. Its sinks are the top's own
+registers and the four slices' ``clk`` pins. The tree builder takes the
+insertion delay of each slice from the ``max_clock_tree_path`` arc of its
+timing view, so a slice pin is reached earlier than the top's registers by
+about the slice's own latency. The cells, the limits of 30 ps of skew and
+60 ps of slew and the M5 wire estimate are those of the slice. Setup and
+hold are then repaired as in the slice, with the constraints read again
+once the tree stands.
+
+.. list-table:: Clock arrival at SS, extracted, in ps
+   :header-rows: 1
+
+   * - sinks
+     - arrival
+   * - top registers (10,328), min, mean and max
+     - 388.4, 396.1, 414.6
+   * - slice ``clk`` pins
+     - 178.1 to 179.4
+
+Top routing and final layout
+----------------------------
+
+The top routes signals on M2 to M7 and the clock on M4 to M7. Over the
+slices, whose views block M1 to M6, only M7 is free, so the channels and
+the spine carry every horizontal wire. Global routing, repair on the global
+routes, detailed routing and the final stage follow the slice's steps and
+margins. The final stage also computes the static drop of each supply
+net from the bumps (16 um), at 0.7 V. The slices' views carry no power, so
+each slice is given the 113.2 mW of its own sign-off run.
+
+``final.gds`` is streamed from ``final.def`` as for the slice, with the
+slices left as empty cells. ``scripts/gds_blocks.py`` then fills them from
+the slice's own ``final.gds``. The library cells and vias that the slice
+brings replace those of the same name where their contents agree. A
+generated via that differs, such as one of another strap width, keeps the
+top's copy under the name ``NAME_eca_top``.
+
+Hand-off
+--------
+
+``make handoff`` copies the deliverables of both levels into
+``build/handoff``, beside the pin orders that the floorplan writes there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.gds``
+     - final layout, the top with the slices merged in
+   * - ``NAME.lef``
+     - abstract
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing views, each written in a session of its own corner
+   * - ``NAME.v``, ``NAME.spef``
+     - final netlist without fillers, extracted parasitics
+   * - ``NAME.sdc``
+     - constraints of all three modes
+   * - ``NAME.pins``
+     - pin order
+
+Flat timing
+-----------
+
+``make flat-timing`` runs ``scripts/flat_timing.tcl``, which links the
+top's final netlist with the slice's, reads the top's parasitics and the
+slice's once for each slice instance (``read_spef -path``), and times the
+top's constraints in every mode at SS and FF, six scenes in one session.
+The slice's own constraints hold its MBIST state by case analysis on the
+pin register of ``bist_active`` and derate its memories by 10%. The top's
+constraints can name neither, so the script repeats both for every slice.
+Without the case analysis, paths from that register into the hold buffer
+write data are timed in ``func`` and miss by 177 ps.
+
+The summary in ``build/flat/summary.txt`` gives setup and hold WNS and TNS
+by mode and corner. The target fails on a missing input, on a net with a
+load but without parasitics, on a scene without timed paths and on
+negative slack. Outputs that drive nothing, such as the unused carries of
+adders, have no net in the extraction and are not counted. A parasitics
+file that is named but missing, such as
+``make flat-timing SPEF_u_slice2=none.spef``, stops the run at once.
+
+Note that the port delays count from the mean clock arrival over all
+registers here, the slices' included, so the port budgets differ a little
+from those of the top alone.
 
 Builds
 ------
@@ -557,3 +670,117 @@ clocks and electrical checks.
      - 57.1
      - 57.1
      - 5,459.6
+
+.. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - ``func`` SS
+     - ``mbist`` SS
+     - ``shift`` SS
+     - ``func`` FF
+     - ``mbist`` FF
+   * - placement repair
+     - placement, ideal clock
+     - -7.0 (-7.0)
+     - -7.0 (-7.0)
+     - 5,393.0
+     -
+     -
+   * - detailed placement
+     - placement, ideal clock
+     - -3.5 (-3.5)
+     - -3.5 (-3.5)
+     - 5,396.5
+     -
+     -
+   * - clock tree, before repair
+     - placement
+     - -49.0 (-117.9)
+     - -49.0 (-117.9)
+     - 5,351.0
+     - 170.3
+     - 170.3
+   * - clock tree, repaired
+     - placement
+     - -46.4 (-80.1)
+     - -46.4 (-80.1)
+     - 5,353.6
+     - 187.3
+     - 187.3
+   * - global route, repaired
+     - global routes
+     - 33.1
+     - 33.1
+     - 5,433.1
+     - 197.5
+     - 197.5
+   * - final
+     - extracted
+     - 37.6
+     - 33.0
+     - 5,433.0
+     - 197.6
+     - 198.3
+
+The worst path after the tree ends at ``scan_out[76]``, whose output
+budget in ``func`` is 400 ps. Repair on the placement parasitics leaves it
+at -46.4 ps, and the repair on the global routes closes it.
+
+.. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
+   :header-rows: 1
+
+   * - stage
+     - SS
+     - FF
+   * - clock tree, before repair
+     - -52.7
+     - -34.0
+   * - clock tree, repaired
+     - 28.3
+     - 15.0
+   * - global route, before repair
+     - 13.1
+     - 3.7
+   * - global route, repaired
+     - 32.8
+     - 15.0
+   * - final
+     - 31.3
+     - 11.9
+
+The tree added 431 clock buffers, and hold repair 5,183 buffers after the
+tree and 2,915 on the global routes. Global routing ends without overflow
+(1,543 tracks short on the first routes, 13.7% of the tracks in use), and
+detailed routing without violations. The routed top fills 26.3% of the
+spine and channels. Its static drop from the bumps, slices included, is
+0.52% on VDD and 0.44% on VSS with the extraction rules' resistance on M8
+and M9.
+
+.. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``func``
+     - 32.2
+     - 31.3
+     - 200.2
+     - 11.9
+   * - ``mbist``
+     - 31.9
+     - 31.3
+     - 201.1
+     - 11.9
+   * - ``shift``
+     - 5,438.2
+     - 31.3
+     - 5,675.9
+     - 11.9
+
+The worst flat setup path ends at ``scan_out[76]``, and the worst hold
+paths end at scan inputs, in the top and in the slices alike.

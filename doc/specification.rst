@@ -435,7 +435,7 @@ Floorplan
    * - slice core
      - 127.44 x 191.16 um (2:3)
    * - die
-     - 301.86 x 410.40 um (about 3:4)
+     - 301.86 x 410.13 um (about 3:4)
    * - spine
      - 47 um wide, full height
    * - channels
@@ -443,8 +443,9 @@ Floorplan
 
 The die width is two slices and the spine (2 x 127.44 + 46.98 =
 301.86 um). Its height is two slices, the two edge channels and the
-channel between the pairs (2 x 191.16 + 2 x 10 + 8, rounded up to the row
-grid, 410.40 um). ``u_slice0`` sits north-west in R0,
+channel between the pairs (2 x 191.16 + 2 x 10 + 8 = 410.32 um), with
+each position rounded down to its grid, which gives 410.13 um and
+channels of 9.98, 7.94 and 9.88 um. ``u_slice0`` sits north-west in R0,
 ``u_slice1`` north-east in MY, ``u_slice2`` south-west in R0 and
 ``u_slice3`` south-east in MY, so every slice has its pin edge on the
 spine. The slice's pins run north to south in the order ingress,

@@ -238,9 +238,10 @@ def top_macros(settings, slice_settings):
     middle_channel = settings["middle_channel"]
     m6_pitch = 0.064
     width = snap(2 * slice_width + spine, 0.054, "up")
-    south_y = snap(edge_channel, m6_pitch, "up")
-    north_y = snap(south_y + slice_height + middle_channel, m6_pitch, "up")
-    height = snap(north_y + slice_height + edge_channel, 0.27, "up")
+    # channels round down to the grids, so none is wider than planned
+    south_y = snap(edge_channel, m6_pitch, "down")
+    north_y = snap(south_y + slice_height + middle_channel, m6_pitch, "down")
+    height = snap(north_y + slice_height + edge_channel, 0.27, "down")
     slots = []
     for row, side, orient in TOP_SLICES:
         x = 0.0 if side == "west" else round(width - slice_width, 4)

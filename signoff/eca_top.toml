@@ -41,3 +41,9 @@ name = "eca_slice"
 lef = "build/layout/eca_slice/views/eca_slice.lef"
 gds = "build/layout/eca_slice/final.gds"
 lib = { slow = "build/layout/eca_slice/views/eca_slice_ss.lib", typical = "build/layout/eca_slice/views/eca_slice_tt.lib", fast = "build/layout/eca_slice/views/eca_slice_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the asynchronous reset, released by the two-stage synchronizer eca_reset_sync"
