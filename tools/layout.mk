@@ -26,3 +26,16 @@ define layout_stage
 		echo "laypnr $(1) $(2): $$(( $$(date +%s) - start )) s"; \
 		$(call stage_record,$(LAYOUT_EXE) $(2) $(3) $(LAYOUT_OPTIONS)); }
 endef
+
+# flat_timing: output folder, top netlist and parasitics, slice netlist,
+# pairs of slice instance and parasitics, constraints
+define flat_timing
+	@mkdir -p $(1)
+	@echo "laypnr flat timing: $(1)/flat_timing.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLAT_DIR=$(1) TOP_NETLIST=$(word 1,$(2)) TOP_SPEF=$(word 2,$(2)) \
+		BLOCK_NETLIST=$(3) BLOCK_SPEFS="$(strip $(4))" SDC=$(5) \
+		$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(1)/flat_timing.log \
+			scripts/flat_timing.tcl > /dev/null \
+		|| { grep -E '^\[ERROR|^Error' $(1)/flat_timing.log; cat $(1)/summary.txt 2>/dev/null; exit 1; }
+	@cat $(1)/summary.txt
+endef
