@@ -15,10 +15,13 @@ include tools/layout.mk
 -include formal/model.mk
 -include tools/sim.mk
 include ci.mk
+-include signoff.mk
+-include checks.mk
 
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \
 	slice-check top-check slice-picture top-picture slice-cts slice-route slice-final \
-	slice-gds slice-final-check slice-final-picture ci-flow ci FORCE
+	slice-gds slice-final-check slice-final-picture top-cts top-route top-views top-gds top-final \
+	top-final-picture top-final-check handoff flat-timing ci-flow ci FORCE
 .DELETE_ON_ERROR:
 
 synth: synth-slice synth-top
@@ -124,6 +127,45 @@ $(SLICE)/final.png: $(SLICE)/10_final.odb scripts/picture.py FORCE
 			$(addprefix --lef ,$(shell LEVEL=eca_slice PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
 		&& $(call stage_record,picture.py); }
 
+# the top goes on in the same stages, timed by the slices' view of each
+# corner, and its GDS takes in the slice's own
+TOP := $(LAYOUT_DIR)/eca_top
+TOP_VIEW_DIR := $(TOP)/views
+TOP_INPUTS := $(STAGE_INPUTS_eca_top) flow/top_common.tcl $(SDC_eca_top) \
+	$(foreach corner,ss tt ff,$(SLICE_VIEW_DIR)/eca_slice_$(corner).lib)
+
+$(TOP)/7_cts.odb: $(TOP)/6_detail_place.odb flow/top_cts.tcl $(TOP_INPUTS) FORCE
+	$(call layout_stage,eca_top,top_cts,,cts)
+
+$(TOP)/8_global_route.odb: $(TOP)/7_cts.odb flow/top_global_route.tcl $(TOP_INPUTS) FORCE
+	$(call layout_stage,eca_top,top_global_route,,global_route)
+
+$(TOP)/9_detail_route.odb: $(TOP)/8_global_route.odb flow/top_detail_route.tcl $(TOP_INPUTS) FORCE
+	$(call layout_stage,eca_top,top_detail_route,,detail_route)
+
+$(TOP)/10_final.odb: $(TOP)/9_detail_route.odb flow/top_final.tcl $(TOP_INPUTS) FORCE
+	$(call layout_stage,eca_top,top_final,,final,$(addprefix $(TOP)/final,.def .v .spef))
+
+$(TOP)/final.gds: $(TOP)/10_final.odb $(SLICE)/final.gds scripts/gds_merge.py scripts/gds_blocks.py FORCE
+	@$(call stage_current,gds_merge.py gds_blocks.py) || { \
+		python3 scripts/gds_merge.py $(TOP)/final.def $(TOP)/cells.gds --platform $(PLATFORM_DIR) \
+			--allow-empty eca_slice $(addprefix --lef ,$(shell LEVEL=eca_top PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
+		&& python3 scripts/gds_blocks.py $(TOP)/cells.gds $@ --block $(SLICE)/final.gds \
+		&& $(call stage_record,gds_merge.py gds_blocks.py); }
+
+TOP_VIEW_OUTPUTS_ss := $(addprefix $(TOP_VIEW_DIR)/eca_top,.lef .v .spef)
+
+$(TOP_VIEW_DIR)/eca_top_%.lib: $(TOP)/10_final.odb flow/top_views.tcl $(TOP_INPUTS) FORCE
+	$(call layout_stage,eca_top,top_views,SDC_WITHOUT_DRIVERS=1 VIEW_CORNER=$*,views_$*,$(TOP_VIEW_OUTPUTS_$*))
+
+$(TOP_VIEW_DIR)/eca_top.lef: $(TOP_VIEW_DIR)/eca_top_ss.lib
+
+$(TOP)/final.png: $(TOP)/10_final.odb scripts/picture.py FORCE
+	@$(call stage_current,picture.py) || { \
+		python3 scripts/picture.py $(TOP)/final.def $@ --layers M6,M7 \
+			$(addprefix --lef ,$(shell LEVEL=eca_top PLATFORM_DIR=$(PLATFORM_DIR) tclsh flow/lefs.tcl)) \
+		&& $(call stage_record,picture.py); }
+
 slice-place: $(LAYOUT_DIR)/eca_slice/6_detail_place.odb
 top-place: $(LAYOUT_DIR)/eca_top/6_detail_place.odb
 slice-cts: $(SLICE)/7_cts.odb
@@ -136,8 +178,41 @@ top-timing: $(LAYOUT_DIR)/eca_top/timing.rpt
 slice-picture: $(LAYOUT_DIR)/eca_slice/6_detail_place.png
 slice-final-picture: $(SLICE)/final.png
 top-picture: $(LAYOUT_DIR)/eca_top/6_detail_place.png
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/9_detail_route.odb
+top-views: $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/eca_top_$(corner).lib)
+top-gds: $(TOP)/final.gds
+top-final: $(TOP)/10_final.odb top-gds top-views top-final-picture top-final-check
+top-final-picture: $(TOP)/final.png
 
 FORCE:
+
+# hand-off: layout, abstract, timing views, netlist, parasitics and
+# constraints of each level, beside the pin orders of the floorplan
+define handoff_level
+handoff-$(1): $(2)/final.gds $(foreach corner,ss tt ff,$(3)/$(1)_$(corner).lib) FORCE
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1).gds
+	cp $(3)/$(1).lef $(3)/$(1).v $(3)/$(1).spef $(foreach corner,ss tt ff,$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(SDC_$(1)) $(HANDOFF_DIR)/$(1).sdc
+	test -s $(HANDOFF_DIR)/$(1).pins
+endef
+
+$(eval $(call handoff_level,eca_slice,$(SLICE),$(SLICE_VIEW_DIR)))
+$(eval $(call handoff_level,eca_top,$(TOP),$(TOP_VIEW_DIR)))
+
+handoff: handoff-eca_slice handoff-eca_top
+	@ls -l $(HANDOFF_DIR)
+
+# flat timing of both levels: each slice instance takes its own
+# parasitics, which a make variable can point elsewhere
+FLAT_DIR := build/flat
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+$(foreach instance,$(SLICE_INSTANCES),$(eval SPEF_$(instance) ?= $(SLICE)/final.spef))
+
+flat-timing: $(TOP)/10_final.odb $(SLICE)/10_final.odb
+	$(call flat_timing,$(FLAT_DIR),$(TOP)/final.v $(TOP)/final.spef,$(SLICE)/final.v,\
+		$(foreach instance,$(SLICE_INSTANCES),$(instance) $(SPEF_$(instance))),$(SDC_eca_top))
 
 # floorplan and scan targets of a placed or routed level
 check_floorplan = python3 scripts/check_floorplan.py $(1) --def $(2) --platform $(PLATFORM_DIR) \
@@ -151,6 +226,9 @@ slice-final-check: $(SLICE)/10_final.odb scripts/check_floorplan.py
 
 top-check: $(LAYOUT_DIR)/eca_top/6_detail_place.odb scripts/check_floorplan.py
 	$(call check_floorplan,eca_top,$(LAYOUT_DIR)/eca_top/6_detail_place.def,--stage placed)
+
+top-final-check: $(TOP)/10_final.odb scripts/check_floorplan.py
+	$(call check_floorplan,eca_top,$(TOP)/final.def,--stage routed)
 
 # the check must also fail: one macro turned back to R0 faces its pins away
 # from the logic

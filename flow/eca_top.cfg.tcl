@@ -30,14 +30,15 @@ set clock_layers M4-M7
 set top_signal_layer M7
 
 # power grid
-set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+set supply_layers {M1 M2 M3 M5 M6 M7 M8 M9}
 set grid_pin_layer M9
 set rail_width 0.018
+set m3_stripe {width 0.090 spacing 4.230 pitch 8.64 offset 2.16}
 set m5_strap {width 0.120 spacing 0.072 pitch 4.32 offset 1.08}
 set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 1.632}
-set m7_strap {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
-set m8_strap {width 1.600 spacing 8.400 pitch 20.0 offset 5.0}
-set m9_strap {width 1.600 spacing 18.400 pitch 40.0 offset 10.0}
+set m7_strap {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
+set m8_strap {width 2.000 spacing 1.000 pitch 6.0 offset 1.0}
+set m9_strap {width 1.600 spacing 8.400 pitch 20.0 offset 10.0}
 set bump_pitch 40.0
 set ir_share_pct 2.0
 
@@ -56,3 +57,23 @@ set place_seed 1
 set pad_sites 0
 set repair_modes {func mbist shift}
 set setup_margin 20
+
+# clock tree
+set tree_corners {slow fast}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 15
+
+# routing and fill
+set route_setup_margin 10
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}
+
+# static drop: a bump on every other M9 strap of a net, each net's first
+# row of bumps at the given y (um), and the slices at the power of their
+# own sign-off run, since their views carry none
+set bump_size 16.0
+set bump_rows {VDD 5.0 VSS 25.0}
+set supply_voltage 0.7
+set block_power {eca_slice 0.1132}

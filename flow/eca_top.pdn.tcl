@@ -13,13 +13,16 @@ proc strap {layer settings} {
 define_pdn_grid -name core -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+strap M3 $m3_stripe
 strap M5 $m5_strap
 strap M6 $m6_strap
 strap M7 $m7_strap
 strap M8 $m8_strap
 strap M9 $m9_strap
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M5 M6}
 # default via arrays between these straps break the cut spacing rules
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}

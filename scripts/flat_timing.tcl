@@ -1,0 +1,135 @@
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLAT_DIR)
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set block_netlist $::env(BLOCK_NETLIST)
+set block_spefs $::env(BLOCK_SPEFS)
+set sdc_file $::env(SDC)
+set modes {func mbist shift}
+set corners {SS FF}
+set memories {fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
+
+file mkdir $out
+file delete -force $out/summary.txt
+
+# every input is there before anything is read
+foreach file [list $top_netlist $top_spef $block_netlist $sdc_file {*}[dict values $block_spefs]] {
+  if {![file exists $file]} {
+    error "flat timing: $file is missing"
+  }
+}
+
+# cells of every threshold voltage, and the memories' one typical view,
+# which serves every corner
+proc corner_libraries {tag} {
+  global platform memories
+  set files {}
+  foreach flavor {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_\[0-9\]*.lib*]
+    }
+  }
+  foreach memory $memories {
+    lappend files $platform/lib/NLDM/$memory.lib
+  }
+  return $files
+}
+
+foreach tag $corners {
+  foreach lib [corner_libraries $tag] {
+    read_liberty $lib
+  }
+}
+read_verilog $block_netlist
+read_verilog $top_netlist
+link_design eca_top
+
+# the slice's own constraints hold its MBIST state at the pin register of
+# bist_active and derate its memories, which have a typical view alone;
+# the top's constraints can name neither, so both are repeated here for
+# every slice, each mode as the slice's constraints set it
+proc read_modes {} {
+  foreach mode $::modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::sdc_file
+    set_mode $mode
+    set state_pins [get_pins u_slice*/bist_active_q*/QN]
+    if {$mode eq "func"} {
+      set_case_analysis 1 $state_pins
+    } elseif {$mode eq "mbist"} {
+      set_case_analysis 0 $state_pins
+    }
+    set memory_cells [get_lib_cells [lmap memory $::memories { string cat */ $memory }]]
+    set_timing_derate -early -cell_delay 0.90 $memory_cells
+    set_timing_derate -late -cell_delay 1.10 $memory_cells
+  }
+}
+read_modes
+foreach mode $modes {
+  foreach tag $corners {
+    define_scene ${mode}_$tag -mode $mode -liberty [corner_libraries $tag]
+  }
+}
+
+# one extraction serves both corners, as in the layout flow
+read_spef $top_spef
+dict for {instance spef} $block_spefs {
+  read_spef -path $instance $spef
+}
+
+# port delays count from the mean clock arrival once the tree is timed
+set ::clock_tree_built 1
+read_modes
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# every net with a load has parasitics; outputs that drive nothing, such
+# as the unused carries of adders, have no net in the extraction
+set faults {}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare 0
+foreach name [lrange [split $annotation \n] 1 end] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr bare
+  }
+}
+puts "[lindex [split $annotation \n] 0] $bare of them drive loads."
+if {$bare > 0} {
+  lappend faults "$bare driven nets without parasitics"
+}
+
+set summary [open $out/summary.txt w]
+puts $summary [format "%-6s %-6s %10s %12s %10s %12s" mode corner setup_wns setup_tns hold_wns hold_tns]
+foreach mode $modes {
+  foreach tag $corners {
+    set scene ${mode}_$tag
+    set values [list [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    foreach value $values {
+      if {abs($value) > 1e20} {
+        lappend faults "$scene has no timed path"
+      } elseif {$value < 0} {
+        lappend faults "$scene misses by [format %.1f $value] ps"
+      }
+    }
+    puts $summary [format "%-6s %-6s %10.1f %12.1f %10.1f %12.1f" $mode $tag {*}$values]
+    report_checks -scene $scene -path_delay max -format end -group_path_count 5 > $out/setup_$scene.rpt
+    report_checks -scene $scene -path_delay min -format end -group_path_count 5 > $out/hold_$scene.rpt
+  }
+}
+puts $summary [expr {[llength $faults] ? "FAIL: [join [lsort -unique $faults] {, }]" : "PASS"}]
+close $summary
+
+set handle [open $out/summary.txt]
+puts [read $handle]
+close $handle
+if {[llength $faults]} {
+  exit 1
+}
