@@ -9,3 +9,6 @@ place-2,eca_slice,detailed placement,SS,77.1,0,77.1,0,5052.4,15.1,,,,54.2% of a 
 route-1,eca_slice,final (extracted),SS/FF,61.4,0,61.4,0,5048.3,11.6 (FF),0,0,,56.4%; sign-off electrical failed on scan_en slew,slice_route.rst
 route-2,eca_slice,final (extracted),SS/FF,70.6,0,70.6,0,5036.5,11.4 (FF),0,0,,56.1%; sign-off layout and timing groups pass (setup 85.2 ps),slice_route.rst
 place-2,eca_top,detailed placement,SS,57.1,0,57.1,0,5459.6,,,,,die 301.86 x 410.40 um on the routed slice views,slice_route.rst
+route-3,eca_slice,sign-off (whole),SS/FF,80.5,0,82.4,0,5030.5,10.5 (FF),0,0 (sampled),40681,56.1%; SIGNOFF PASS; IR 0.71%,signoff_first.rst
+route-1,eca_top,sign-off (whole),SS/FF,47.3,0,47.3,0,5447.3,11.1 (FF),0,2177 M4.W.3 in slices,25517,die 301.86 x 410.13 um; IR 0.37%,signoff_first.rst
+flat-1,both,flat timing,SS/FF,31.9,0,31.9,0,5438.2,11.9 (FF),,,,make flat-timing,signoff_first.rst
