@@ -26,7 +26,15 @@ electrical, and failed:
     crossings  rst_n to u_reset_sync.meta_n has no [[crossing]] entry
     drc        M4.W.3, 2,177 markers inside the slices
 
-The crossing entry was added to the top's configuration. The M4.W.3
+The crossing entry was added to the top's configuration, and the third
+whole run (``--record``) passed 28 checks, crossings and levels among
+them, and failed only DRC:
+
+::
+
+    FAIL  drc  rule/M4.W.3: 2177 of 'M4 vertical width may not be an even
+               integer multiple of its minimum width' ... stock blocks have none
+ The M4.W.3
 markers are zero-width edges 0.096 um tall, 0.216 um apart, at the M4
 landings of the M4-M5 via arrays under the widened M5 straps, so the fix
 for the drop brought them. The slice's own DRC samples a fifth of its
