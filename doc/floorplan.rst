@@ -282,13 +282,15 @@ static drop, whose share in the top is 2%. M8 and M9 get a resistance
 kit leaves them without one.
 
 The grid is sized for sign-off, which takes the kit's 0.40 ohm per square
-on M7 to M9 and feeds each net over all of its M9 straps. Each slice draws
-113 mW, which reaches its M6 straps only from the top's M7, so the drop
-at a slice is set by the M8 span between M9 straps of a net and by the M7
-pitch. With M9 at 40 um, M8 at 1.6 um on 20 um and M7 at 10.8 um, the
-slices read 3.5% there, of which 1.0% is the slice's own. The M3 stripes
-keep the rows at the north edge, where the port buffers stand, within
-1.3% of the supply; without them they read 3.2%.
+on M7 to M9, feeds each net over all of its M9 straps and counts every
+slice at the power of its own run. Each slice draws 113 mW, which reaches
+its M6 straps only from the top's M7, so the drop at a slice is set by the
+M8 span between the M9 straps of a net and by the M7 pitch. M8 can be no
+wider than 2.0 um and M7 no wider than 0.544 um, so both are made denser
+instead. With M9 at 40 um, M8 at 1.6 um on 20 um, M7 at 10.8 um and no M3
+stripes, sign-off read 3.5% at the slices (1.0% of it the slice's own)
+and 3.2% in the rows at the north edge, where the port buffers stand. The
+M3 stripes give those rows a via stack every 2.16 um, as in the slice.
 
 Scan
 ----
@@ -784,3 +786,11 @@ and M9.
 
 The worst flat setup path ends at ``scan_out[76]``, and the worst hold
 paths end at scan inputs, in the top and in the slices alike.
+
+At sign-off the top's setup slack is 47.3 ps and its hold slack 11.1 ps,
+the skew of its port registers from the mean 14.3 ps and its clock slew
+at TT 43.3 ps, and its placement, grid, routing, slack, clocks, electrical, lvs and ir
+checks pass. Its drc check fails on M4.W.3 inside the slices, which the slice GDS
+did not show before its M5 straps went to 0.216 um, and its ir figure
+leaves out the slices' power until the slice's own run has judged the
+slice's GDS.
