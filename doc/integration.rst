@@ -24,11 +24,16 @@ data of the next fold.
 Memory port
 -----------
 
-Reads must return in the order of their addresses. A write is complete
-when it is accepted on ``mem_w``. The engine never reads a fragment beat
-before every earlier write of a fold has been accepted, so the memory
-system needs no ordering between its read and write channels beyond that.
-Addresses are 64-byte aligned whenever the fragment bases are.
+Reads must return in the order of their addresses. The engine keeps at
+most 48 reads outstanding and may hold ``mem_r_ready`` low, so the memory
+system must be able to keep up to 48 read beats until they are taken. The
+engine is sized for a read latency of 32 cycles from the ``mem_ar``
+handshake to the ``mem_r`` handshake, and holds full write-back rate up to
+about 48. A write is complete when it is accepted on ``mem_w``. The engine
+never reads a fragment beat before every earlier write to the same stripe
+has been accepted, so the memory system needs no ordering between its read
+and write channels beyond that. Addresses are 64-byte aligned whenever the
+fragment bases are.
 
 Port budgets and pins
 ---------------------

@@ -258,9 +258,33 @@ the same address. The accumulated sums of the stripe are then zero. The
 commit's record (applied) leaves only after its last write has been
 accepted on ``mem_w``.
 
-A commit reads memory only after every write of earlier commits has been
-accepted, so a fold never reads a fragment beat before an earlier write to
-it lands. The memory system must return read data in order.
+A commit does not hold up the stream while its memory data is on its way.
+Updates behind it, of other stripes, are decided and applied meanwhile, and
+their records can leave before the commit's. Later versions of the
+committed stripe are held until its fold has zeroed the sums, and are then
+applied in version order. Statuses do not depend on this timing: every
+update gets the status it would get if each commit were folded as soon as
+it is decided.
+
+A commit reads memory only after every write of the same stripe's earlier
+commit has been accepted, so a fold never reads a fragment beat before an
+earlier write to it lands. Folds of different stripes overlap. The reads
+of all folds are issued in the order in which the commits reach their
+fold (a commit when it is decided, a held commit when the version before
+it has been applied), and the memory system must return read data in the
+order of the reads.
+
+Memory port
+-----------
+
+Reads are issued at up to one per cycle, with at most 48 outstanding
+(accepted on ``mem_ar`` and not yet returned on ``mem_r``). ``mem_r_ready``
+can be low, and the memory system must then keep its read data until it is
+taken. Write-back runs at one beat per cycle up to a read latency of about
+48 cycles from the ``mem_ar`` handshake to the ``mem_r`` handshake, and at
+about 48 divided by the latency above that. The engine is designed for a
+latency of 32 cycles. ``mem_w_ready`` can be low for any time, and folds
+then wait.
 
 Requests that meet
 ------------------
@@ -277,8 +301,17 @@ Requests that meet
      - the replay takes the pipeline first. Ingress beats wait and are never
        reordered among themselves.
    * - commit followed by the next version of its stripe
-     - the next version accumulates into zeroed sums and never into the
-       folded ones.
+     - the next version is held until the fold has finished, then
+       accumulates into zeroed sums and never into the folded ones.
+   * - commit followed by updates of other stripes
+     - they are applied while the commit waits for its read data, and their
+       records can leave first.
+   * - two commits of one stripe in a row
+     - the second fold's reads wait until every write of the first has been
+       accepted. Folds of other stripes queued behind it wait too.
+   * - a copy of a commit that is being folded
+     - stale, since the expected version advanced when the commit was
+       decided.
    * - a second copy of a held version
      - completed at once as duplicate. The held copy is applied later.
    * - configuration write while any slot is open or a fold is in flight
@@ -290,8 +323,9 @@ Requests that meet
        packet's decision.
    * - completion stream stopped (``cpl_ready`` low)
      - the engine stops taking ingress before a record would be lost.
-   * - ``mem_w_ready`` or ``mem_ar_ready`` low
-     - folds wait. Nothing is lost or reordered.
+   * - ``mem_w_ready``, ``mem_ar_ready`` low, or read data late
+     - folds wait, and ingress waits only when the fold lane needs the
+       accumulators or 16 stripes are open. Nothing is lost or reordered.
    * - reset in mid-traffic
      - every open stripe, held version, fold and queued record is dropped
        without a record. Memory writes that were not accepted are not made.

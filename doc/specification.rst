@@ -57,11 +57,11 @@ register. The register's own load enable is the only gate on that path.
      - 1
      - ``eca_sram_256x64``
      - stripe tag bits 7:0; data bits 15:0 used
-   * - hold buffer, bank ``v[0]``
+   * - hold buffer, bank ``beat[0]``
      - ``fakeram_256x128``
      - 2
      - ``eca_sram_256x128``
-     - ``{slot, v[1], beat}``
+     - ``{slot, v[1:0], beat[2:1]}``
    * - accumulator, fragment ``j``, half ``h``
      - ``fakeregfile_128x64`` (two-port)
      - 8
@@ -135,7 +135,7 @@ slices receive the same values on their inputs in the same cycle, except
    * - ``mem_fold_valid``
      - out
      - 1
-     - a commit has been applied: issue its fold reads
+     - a commit has been parked: issue its fold reads
    * - ``mem_fold_tag``
      - out
      - 40
@@ -260,15 +260,15 @@ Slice pipeline
      - pin registers
 
 Stages S0 to D2 stall together. The A stages never stall, so an operation
-leaves D2 only with all it needs: for a fold pass a read FIFO entry and a
+enters A0 only with all it needs: for a fold pass a read FIFO entry and a
 write credit, and for an operation that ends a packet a completion credit.
-A commit beat leaves D2 once per local fragment, in consecutive cycles, and
-a plain beat leaves once, or twice when ``NUM_COLUMNS`` is below ``L``.
-Each pass reads the accumulator line, registers it, XORs the product (and
-for a fold the memory data) and writes the line back (zero for a fold)
-three cycles after the read. The next version of a stripe reaches a line
-at least 8 cycles after the last pass that touched it, so no forwarding is
-needed.
+A0 takes one pass per cycle, either from D2 or from the fold lane, and the
+fold lane goes first. A plain beat leaves D2 once, or twice when
+``NUM_COLUMNS`` is below ``L``. Each pass reads the accumulator line,
+registers it, XORs the product (and for a fold the memory data) and writes
+the line back (zero for a fold) three cycles after the read. The next
+version of a stripe reaches a line at least 8 cycles after the last pass
+that touched it, so no forwarding is needed.
 
 The coefficient table is read in A0, after the decision, so a table written
 by a configuration packet applies to every beat decided after it.
@@ -286,6 +286,67 @@ expected version becomes ``E + 1`` at once, and the place of ``E + 1``
 stays busy until its last beat has been read. A beat that already sits in
 D1 when the replay starts passes D2 first. A replay read that meets a hold
 buffer write of that beat in the same bank waits one cycle.
+
+Folds
+-----
+
+A commit does not wait in the pipeline for its memory data. When D2 applies
+the first beat of a commit of a stripe that is not folding, the commit is
+parked: its eight beats are written to the hold buffer at the place of its
+own version, as a held version's are, the stripe is marked folding, the
+slot joins the fold queue (16 entries of a slot number) and the fold is
+requested on ``mem_fold_valid``. Parking takes no accumulator pass, so
+ingress goes on at one beat per cycle.
+
+The fold lane serves the fold queue in order. It reads the head commit's
+beats from the hold buffer into a delta buffer of four entries, ahead of
+the read data, and issues one pass per local fragment and beat, beat-major,
+as read data arrives in the read FIFO. A pass multiplies the delta by the
+coefficient of its fragment, XORs it with the accumulator line and the read
+data, sends the result to ``mem_w`` and writes zero back. The place of the
+parked commit is free once its last beat has been read. The commit's record
+(applied) leaves with its last pass, and the top holds it until its last
+write has been accepted.
+
+The decision state follows the stream: the expected version of a stripe
+advances when its commit is parked, exactly as for a plain update, so every
+status is the one that an update would get if each commit were folded at
+once. The accumulator lines of a folding stripe must not take new products
+until the fold has zeroed them, so while the stripe is folding:
+
+#. A version that the rules apply is held instead, with status applied, and
+   replayed once the fold has finished.
+#. A version whose place holds the parked commit (distance equal to the
+   depth 3) waits in D2 until the fold lane has read that place.
+#. A held commit that becomes the next version after a fold is parked
+   directly from its place, with no replay.
+
+A fold finishes when its last pass enters A0. Its finish acts as a D2
+finish does: the next held version of the stripe becomes due, a held
+commit is parked, or the slot closes and writes its window entry. The
+finish is applied in a cycle in which D2 takes no update decision, does not
+finish a version and does not request a fold, no first beat waits
+undecided in D2, and D1 is empty or moves to D2. It waits in a register
+until then, which is at most a few cycles, so D2 stays the only writer of
+ordering state in any one cycle and the window bypasses of D1 and D2 apply
+unchanged.
+
+The hold buffer has one port per bank. Its banks are interleaved by beat,
+so a run of beats alternates banks. A D2 write wins its bank. The fold lane
+reads next, and a replay read last. A fold read that loses a bank tries
+again the next cycle, and the delta buffer covers the slip. The hold buffer
+read takes three cycles, so four entries keep the fold lane at one delta
+per cycle with one slip.
+
+The top keeps fold requests in a queue of 16 (one per slot, so it never
+fills) and issues each fold's reads in request order, at one per cycle,
+while fewer than 48 reads are outstanding (``mem_ar`` accepted, ``mem_r``
+not yet). A fold of a stripe whose earlier fold still has a write that
+``mem_w`` has not accepted waits, with every fold behind it, until that
+write has been accepted (DR3). The top keeps one bit per window entry for
+this, set at a fold's first read and cleared when its last write is
+accepted. ``mem_r_ready`` is high while the slices' read FIFOs have room
+for one more beat after the beats already accepted.
 
 Latency
 -------
@@ -319,11 +380,14 @@ with ``cpl_ready`` high and nothing else in the pipeline.
      - completion queue, ``cpl_valid`` output register
 
 A plain update so completes in 10 cycles, against the limit of 14. A
-commit's last beat leaves the pipeline ``L`` times. Its last write reaches
-``mem_w`` two cycles after leaving the slice, and the record follows the
-last accepted write. The time spent waiting for read data and the ``L - 1``
-serial transfers on the one write channel are memory port time, which the
-limit excludes. That leaves 12 cycles of engine latency for a commit.
+commit's engine latency is counted from the later of its last ingress beat
+and its last read beat (the ``mem_r`` handshake) to its record, less the
+cycles in which its writes wait for ``mem_w_ready`` and the ``L - 1``
+serial transfers of its last beat on the one write channel, which are
+memory port time. Its last read beat reaches the read FIFO four cycles
+after its handshake, the last pass enters A0 in that cycle, its write
+reaches ``mem_w`` six cycles later and the record follows the acceptance
+by two cycles, which is 12 cycles.
 
 The read-modify-write of one accumulator line takes 3 cycles from read to
 write, against the limit of 6. The ordering compare of the 40-bit tag
@@ -339,15 +403,23 @@ the credit loop (top register, spine, slice input, FIFO pop, credit
 register, spine, top counter) takes 6 cycles, so 8 credits keep the stream
 full.
 
-A commit beat leaves the decision stage once per local fragment, so a
-commit runs at one beat per ``L`` cycles and write-back drains one fragment
-beat per cycle. Fold reads are issued against read credits for the slices'
-16-entry read FIFO, and fold passes leave the decision stage only against
-write credits for the top's 10-entry write queue, whose depth is the write
-credit loop (A0 to A2, slice output, spine, queue, accept, credit, spine,
-slice counter). With a read latency up to about 8 cycles the read FIFO
-keeps the fold at one pass per cycle. A longer read latency stalls the
-in-order pipeline for the difference at each commit.
+Commits are parked in D2 at one beat per cycle and folded by the fold
+lane at one pass per cycle, so write-back drains one fragment beat per
+cycle once the read stream runs, for any ``L``, while the pipeline behind
+the commit goes on. A0 takes one pass per cycle in all, so plain beats and
+fold passes share it, and the fold lane goes first.
+
+The read latency ``R`` is counted from a read's ``mem_ar`` handshake to the
+``mem_r`` handshake of its data. The design point is ``R`` = 32 cycles.
+Reads are issued at one per cycle while fewer than 48 are outstanding, so
+the read stream runs at full rate up to ``R`` of about 48 cycles and at
+about 48 / ``R`` beats per cycle above it, with no deadlock and no lost or
+reordered fold. The read FIFO (16 beats per slice) only covers the credit
+loop between the top and the slices (about 8 cycles), because the memory
+system holds read data while ``mem_r_ready`` is low. Write credits for
+the top's 10-entry write queue gate each fold pass, and the queue depth is
+the write credit loop (A0 to A2, slice output, spine, queue, accept,
+credit, spine, slice counter).
 
 Clocking and reset
 ------------------
@@ -509,7 +581,8 @@ The ordering models (see the ordering models document) fixed the replay
 rules that the plan left open. The ordering unit follows them.
 
 #. D2 acts once, in the first cycle a beat sits there. A beat that then
-   waits in D2 for credits or read data changes no state again.
+   waits in D2 for credits, the fold lane or a hold buffer bank changes no
+   state again.
 #. A replay request is a due bit in its slot. While any slot is due,
    ingress waits at a packet boundary, so an ingress packet is never split
    around a replay.
@@ -518,6 +591,8 @@ rules that the plan left open. The ordering unit follows them.
    duplicate.
 #. A replay read that waits for a hold buffer write leaves S0 empty for
    that cycle.
-#. A slot closes when D2 applies the last beat of a commit and no place of
-   the slot is busy. A replayed commit requests its fold when its first
-   beat is decided.
+#. A slot closes when a commit's fold finishes and no place of the slot
+   is busy. A held commit requests its fold when it is parked from its
+   place.
+#. A parked commit keeps its place busy until the fold lane has read its
+   last beat, and its stripe folding until the fold's finish is applied.
