@@ -1,6 +1,6 @@
 # checks of every landing, run by .ci/run through 'make ci'
 
-SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_DIR := build/signoff_ci
 
 .PHONY: ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
