@@ -233,8 +233,11 @@ if ``T`` has no slot, and decides in this order:
 #. ``d = (V - E) mod 65536``. ``d >= 32768``: stale.
 #. ``d > WINDOW_DEPTH``: beyond window.
 #. The version ``V`` of ``T`` is held, or is being replayed: duplicate.
-#. ``T`` has no slot and all 16 slots are open: table full.
-#. ``d = 0``: the update is applied and ``E`` becomes ``V + 1``.
+#. ``T`` has no slot and all 16 slots are open: table full, unless a slot
+   is open only for a commit waiting for its fold, in which case the update
+   waits until that slot closes.
+#. ``d = 0``: the update is applied and ``E`` becomes ``V + 1``. A commit
+   is applied when its fold finishes, and until then ``E`` stays ``V``.
    ``d`` from 1 to ``WINDOW_DEPTH``: the update is held.
 
 A held version is applied as soon as the version before it has been
@@ -260,11 +263,15 @@ accepted on ``mem_w``.
 
 A commit does not hold up the stream while its memory data is on its way.
 Updates behind it, of other stripes, are decided and applied meanwhile, and
-their records can leave before the commit's. Later versions of the
-committed stripe are held until its fold has zeroed the sums, and are then
-applied in version order. Statuses do not depend on this timing: every
-update gets the status it would get if each commit were folded as soon as
-it is decided.
+their records can leave before the commit's. The commit itself is applied
+when its fold finishes, and its stripe's expected version stays at the
+commit's version until then. A later packet of the stripe is decided
+against that version: a copy of the commit is a duplicate, versions up to
+the window depth ahead are held, and a version beyond them is beyond
+window. The status of such a packet therefore depends on whether the fold
+has finished when the packet is decided. The fold finishes after the
+handshakes of its first ``6L`` read beats on ``mem_r`` and before its last
+write appears on ``mem_w``.
 
 A commit reads memory only after every write of the same stripe's earlier
 commit has been accepted, so a fold never reads a fragment beat before an
@@ -301,8 +308,9 @@ Requests that meet
      - the replay takes the pipeline first. Ingress beats wait and are never
        reordered among themselves.
    * - commit followed by the next version of its stripe
-     - the next version is held until the fold has finished, then
-       accumulates into zeroed sums and never into the folded ones.
+     - the next version is held while the fold runs (applied when it
+       finishes), or applied if the fold has finished. It accumulates into
+       zeroed sums and never into the folded ones.
    * - commit followed by updates of other stripes
      - they are applied while the commit waits for its read data, and their
        records can leave first.
@@ -310,8 +318,13 @@ Requests that meet
      - the second fold's reads wait until every write of the first has been
        accepted. Folds of other stripes queued behind it wait too.
    * - a copy of a commit that is being folded
-     - stale, since the expected version advanced when the commit was
-       decided.
+     - duplicate while its fold runs, stale once it has finished.
+   * - a version more than the window depth ahead of a commit being folded
+     - beyond window while the fold runs, held or applied once it has
+       finished.
+   * - a new stripe while 16 slots are open, some only for folds
+     - waits until one of those folds finishes, then is decided. Table full
+       only when every open slot holds more than a fold.
    * - a second copy of a held version
      - completed at once as duplicate. The held copy is applied later.
    * - configuration write while any slot is open or a fold is in flight

@@ -290,53 +290,61 @@ buffer write of that beat in the same bank waits one cycle.
 Folds
 -----
 
-A commit does not wait in the pipeline for its memory data. When D2 applies
-the first beat of a commit of a stripe that is not folding, the commit is
-parked: its eight beats are written to the hold buffer at the place of its
-own version, as a held version's are, the stripe is marked folding, the
-slot joins the fold queue (16 entries of a slot number) and the fold is
-requested on ``mem_fold_valid``. Parking takes no accumulator pass, so
-ingress goes on at one beat per cycle.
+A commit does not wait in the pipeline for its memory data. When D2 decides
+the first beat of a commit at distance 0 on a stripe that is not folding,
+the commit is parked: its eight beats are written to the hold buffer at the
+place of its own version, as a held version's are, the stripe is marked
+folding, the slot joins the fold queue (16 entries of a slot number) and
+the fold is requested on ``mem_fold_valid``. Parking takes no accumulator
+pass, so ingress goes on at one beat per cycle. A held commit that becomes
+the next version of its stripe, after D2 or a fold has applied the version
+before it, is parked in the same way straight from its place, with no
+replay.
+
+A parked commit is applied when its fold finishes. Until then the stripe's
+expected version stays at the commit's version, so a copy of the commit is
+a duplicate, later versions up to the window depth are held, and a version
+beyond them is rejected as beyond window. Nothing of a folding stripe is
+applied before its fold, so its accumulator lines keep their sums until the
+fold zeroes them. Its slot stays open. A first beat that needs a new slot
+while all 16 are open waits undecided in D2 if any open slot is only
+folding (no held version), since that slot closes when its fold finishes.
+It is rejected as table full only when no such slot exists.
 
 The fold lane serves the fold queue in order. It reads the head commit's
-beats from the hold buffer into a delta buffer of four entries, ahead of
-the read data, and issues one pass per local fragment and beat, beat-major,
-as read data arrives in the read FIFO. A pass multiplies the delta by the
-coefficient of its fragment, XORs it with the accumulator line and the read
-data, sends the result to ``mem_w`` and writes zero back. The place of the
-parked commit is free once its last beat has been read. The commit's record
-(applied) leaves with its last pass, and the top holds it until its last
-write has been accepted.
-
-The decision state follows the stream: the expected version of a stripe
-advances when its commit is parked, exactly as for a plain update, so every
-status is the one that an update would get if each commit were folded at
-once. The accumulator lines of a folding stripe must not take new products
-until the fold has zeroed them, so while the stripe is folding:
-
-#. A version that the rules apply is held instead, with status applied, and
-   replayed once the fold has finished.
-#. A version whose place holds the parked commit (distance equal to the
-   depth 3) waits in D2 until the fold lane has read that place.
-#. A held commit that becomes the next version after a fold is parked
-   directly from its place, with no replay.
+beats from the hold buffer into a delta buffer, ahead of need, and passes
+each beat once through A0, or twice when ``NUM_COLUMNS`` is below ``L``,
+like a plain beat: the pass reads the stripe's ``L`` accumulator lines of
+that beat, adds the products of all ``L`` columns and writes zero back. The
+``L`` sums of 128 bits go to a sum buffer of two beats. The write-out takes
+one sum per cycle, fragment by fragment within a beat, XORs it with the
+next read FIFO entry and sends it to ``mem_w`` against a write credit. A
+pass enters A0 only when the sum buffer has room for its beat. The place of
+the parked commit is free once its last beat has been read. The commit's
+record (applied) leaves with its last pass, and the top holds it until the
+fold's last write has been accepted. Commit records and fold writes come in
+the same order, so the top counts the folds whose last write has been
+accepted.
 
 A fold finishes when its last pass enters A0. Its finish acts as a D2
-finish does: the next held version of the stripe becomes due, a held
-commit is parked, or the slot closes and writes its window entry. The
-finish is applied in a cycle in which D2 takes no update decision, does not
-finish a version and does not request a fold, no first beat waits
-undecided in D2, and D1 is empty or moves to D2. It waits in a register
-until then, which is at most a few cycles, so D2 stays the only writer of
-ordering state in any one cycle and the window bypasses of D1 and D2 apply
-unchanged.
+finish of an applied version does: the expected version advances, the
+stripe stops folding, and the next held version becomes due, or is parked
+if it is a commit, or else the slot closes and writes its window entry. The
+finish waits in a register until a cycle in which D2 takes no update
+decision, does not finish a version and does not request a fold, no first
+beat of the same stripe waits undecided in D2, and D1 is empty or moves to
+D2. D2 stays the only writer of ordering state in any one cycle, and the
+window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
+takes A0 ahead of the fold lane, and the fold lane's next last pass waits
+until the register is free, so a finish waits about three cycles, or until
+D2 gets the completion credit that it waits for.
 
 The hold buffer has one port per bank. Its banks are interleaved by beat,
 so a run of beats alternates banks. A D2 write wins its bank. The fold lane
-reads next, and a replay read last. A fold read that loses a bank tries
-again the next cycle, and the delta buffer covers the slip. The hold buffer
-read takes three cycles, so four entries keep the fold lane at one delta
-per cycle with one slip.
+reads next, and a replay read last. A fold read that loses its bank tries
+again the next cycle. The hold buffer read takes three cycles, so the delta
+buffer holds four beats, which keeps the fold lane at one pass per cycle
+through one slip.
 
 The top keeps fold requests in a queue of 16 (one per slot, so it never
 fills) and issues each fold's reads in request order, at one per cycle,
@@ -346,7 +354,8 @@ not yet). A fold of a stripe whose earlier fold still has a write that
 write has been accepted (DR3). The top keeps one bit per window entry for
 this, set at a fold's first read and cleared when its last write is
 accepted. ``mem_r_ready`` is high while the slices' read FIFOs have room
-for one more beat after the beats already accepted.
+for one more beat after the beats already accepted, counting the beat
+accepted in the same cycle.
 
 Latency
 -------
@@ -384,10 +393,9 @@ commit's engine latency is counted from the later of its last ingress beat
 and its last read beat (the ``mem_r`` handshake) to its record, less the
 cycles in which its writes wait for ``mem_w_ready`` and the ``L - 1``
 serial transfers of its last beat on the one write channel, which are
-memory port time. Its last read beat reaches the read FIFO four cycles
-after its handshake, the last pass enters A0 in that cycle, its write
-reaches ``mem_w`` six cycles later and the record follows the acceptance
-by two cycles, which is 12 cycles.
+memory port time. Its budget is 12 cycles: four for the read beat to reach
+the read FIFO, six for its write to reach ``mem_w``, and two for the record
+to follow the acceptance.
 
 The read-modify-write of one accumulator line takes 3 cycles from read to
 write, against the limit of 6. The ordering compare of the 40-bit tag
@@ -404,17 +412,21 @@ register, spine, top counter) takes 6 cycles, so 8 credits keep the stream
 full.
 
 Commits are parked in D2 at one beat per cycle and folded by the fold
-lane at one pass per cycle, so write-back drains one fragment beat per
-cycle once the read stream runs, for any ``L``, while the pipeline behind
-the commit goes on. A0 takes one pass per cycle in all, so plain beats and
-fold passes share it, and the fold lane goes first.
+lane at one pass per beat, so every 8-beat update, commit or not, takes A0
+for 8 cycles (16 when ``NUM_COLUMNS`` is below ``L``), and write-back
+drains one fragment beat per cycle once the read stream runs, for any
+``L``. Plain beats and fold passes share A0, and the fold lane goes first.
+Back-to-back commits with ``L`` = 4 need 32 write cycles for 8 ingress
+beats, so they fill the slots, and new stripes then wait for a fold to
+finish: ingress follows the write channel.
 
 The read latency ``R`` is counted from a read's ``mem_ar`` handshake to the
 ``mem_r`` handshake of its data. The design point is ``R`` = 32 cycles.
 Reads are issued at one per cycle while fewer than 48 are outstanding, so
 the read stream runs at full rate up to ``R`` of about 48 cycles and at
 about 48 / ``R`` beats per cycle above it, with no deadlock and no lost or
-reordered fold. The read FIFO (16 beats per slice) only covers the credit
+reordered fold. A reset (DR9) needs every outstanding read back within the
+256-cycle walk, which holds for ``R`` up to about 200. The read FIFO (16 beats per slice) only covers the credit
 loop between the top and the slices (about 8 cycles), because the memory
 system holds read data while ``mem_r_ready`` is low. Write credits for
 the top's 10-entry write queue gate each fold pass, and the queue depth is
@@ -582,7 +594,8 @@ rules that the plan left open. The ordering unit follows them.
 
 #. D2 acts once, in the first cycle a beat sits there. A beat that then
    waits in D2 for credits, the fold lane or a hold buffer bank changes no
-   state again.
+   state again. A first beat that waits for a slot to close has not acted
+   yet.
 #. A replay request is a due bit in its slot. While any slot is due,
    ingress waits at a packet boundary, so an ingress packet is never split
    around a replay.
@@ -596,3 +609,7 @@ rules that the plan left open. The ordering unit follows them.
    place.
 #. A parked commit keeps its place busy until the fold lane has read its
    last beat, and its stripe folding until the fold's finish is applied.
+#. The completion queue in the top is in order, so a commit record that
+   waits for its last write holds the records behind it. A long stop of
+   ``mem_w_ready`` therefore stops ingress through the completion
+   credits.
