@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. A second review
-of the plan added the cases marked R2. Each row gives the failing case, its
+of the plan added the cases marked R2, and the review of the fold lane
+those marked R3. Each row gives the failing case, its
 severity, the fix, and the testbench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -119,10 +120,11 @@ covers it.
      - Every commit holds the in-order pipeline for the memory read
        latency, so long read latencies cut commit and update throughput.
      - high
-     - Open. The read FIFO of 16 beats per slice covers the read latency
-       up to about 16 cycles less the credit loop. Longer latencies stall
-       the pipeline.
-     - ``backpressure`` measures it; listed in the pending items
+     - Commits are parked in the hold buffer and folded by a fold lane
+       beside the pipeline. Reads are issued with up to 48 outstanding and
+       ``mem_r_ready`` covers the rest, so write-back holds one beat per
+       cycle up to a read latency of about 48 cycles (design point 32).
+     - ``workload`` at a read latency of 32, with 64 and 128 reported
    * - R2-3
      - A slot that closes between the two decision cycles of the next
        version's first beat gave a wrong expected version.
@@ -138,3 +140,50 @@ covers it.
      - When the mask selects any window macro, the final walk zeroes the
        window macros of all four slices.
      - ``mbist``: slice 2 window only, then every lane checked
+   * - R3-1
+     - With the expected version advanced when a commit was parked, later
+       versions held as applied were overtaken by a version decided after
+       the fold, and a stripe could need more than its four places.
+     - high
+     - A commit is applied when its fold finishes, and its stripe's
+       expected version stays at the commit's version until then. Nothing
+       of the stripe is applied out of order, and its places hold only the
+       window.
+     - ``design_review``: commit then the next versions of its stripe at
+       ``L`` = 1 and 4, read latency 32, every depth
+   * - R3-2
+     - A fold finish could wait without bound behind a stream of fold
+       passes, and a second finish then had nowhere to go, so a slot never
+       closed.
+     - high
+     - While a finish waits, D2 takes A0 ahead of the fold lane, and the
+       fold lane's next last pass waits until the finish register is free.
+     - ``workload``: queued commits with plain updates behind them, every
+       slot closes
+   * - R3-3
+     - Slots held open through the fold gave table full under a legal
+       load, and making the update wait instead deadlocked on the finish
+       condition.
+     - high
+     - A first beat that needs a slot waits while some open slot is only
+       folding, and the finish waits only for an undecided first beat of
+       its own stripe. Statuses of a folding stripe's later packets are
+       stated against the commit's version.
+     - ``design_review``: twenty back-to-back commits of different stripes
+       at ``L`` = 4, no table full
+   * - R3-4
+     - One fold pass per fragment took A0 for ``8L`` cycles per commit, so
+       plain updates behind ``L`` = 4 commits ran at about 0.6 beats per
+       cycle.
+     - high
+     - A fold passes each beat once, like a plain beat, into a sum buffer
+       of two beats, and the write-out sends one fragment per cycle.
+     - ``workload``: plain updates behind commits at ``L`` = 4
+   * - R3-5
+     - A held commit that became next after a plain version was replayed
+       and parked onto the place that the replay was still reading.
+     - medium
+     - Every held commit that becomes next is parked straight from its
+       place, with no replay.
+     - ``design_review``: held commit, then the version before it, then a
+       version that maps to the same place
