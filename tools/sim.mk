@@ -19,3 +19,7 @@ xcheck:
 		last=$$(tail -n 1 $$log); echo "poppy $$run: $$last"; \
 		[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log || status=1; \
 	done; exit $$status
+
+# gate-level simulation of the final netlists with the kit's cell models,
+# timing checks and paths off
+GATE_SIM ?= poppy sim --threads $(or $(CHECK_JOBS),4) -nospecify
