@@ -5,6 +5,9 @@
 CHECK_DIR ?= build/checks
 BAD_DIR = $(CHECK_DIR)/bad
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS ?= $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+CELL_LIBERTY ?= $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)
+CHECK_JOBS ?= 4
 
 # inputs: the top's final layout once it exists, else its placement
 CHECK_SLICE_NETLIST ?= $(LAYOUT_DIR)/eca_slice/final.v
@@ -28,13 +31,15 @@ ASPECT_TOLERANCE_PCT ?= 3
 IR_TOTAL_PCT ?= 3
 
 .PHONY: checks scan-sim scan-sim-slice scan-sim-top slvt-share floor-geometry ir-share \
-	checks-fail scan-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail ir-share-fail
+	checks-fail scan-sim-fail scan-capture-fail sram-slack-fail slvt-share-fail \
+	floor-geometry-fail ir-share-fail
 
 checks: scan-sim sram-slack slvt-share floor-geometry ir-share
 
-# scan shift with scan_en high and clk at 10 ns
-scan_sim = python3 scripts/scan_sim.py --cells $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) \
-	$(CELL_MODEL_DIR)/empty.v --models $(wildcard rtl/macros/*.sv) --hold scan_en=1 --hold rst_n=1 $(1)
+# scan shift with scan_en high and clk at 10 ns, and one capture edge with
+# scan_en low between the shift in and the shift out
+scan_sim = python3 scripts/scan_sim.py --cells $(or $(2),$(CELL_MODELS)) --models $(wildcard rtl/macros/*.sv) \
+	--hold scan_en=1 --hold rst_n=1 --capture scan_en --liberty $(CELL_LIBERTY) --jobs $(CHECK_JOBS) $(1)
 
 scan-sim: scan-sim-slice scan-sim-top
 
@@ -66,7 +71,8 @@ ir-share:
 	$(call ir_share,$(IR_REPORT_eca_slice),$(IR_REPORT_eca_top))
 
 # each check must fail on a broken copy of its input
-checks-fail: scan-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail ir-share-fail
+checks-fail: scan-sim-fail scan-capture-fail sram-slack-fail slvt-share-fail floor-geometry-fail \
+	ir-share-fail
 
 # the first scan flop of the netlist shifts in scan_en, so its chain
 # shifts ones from there on
@@ -74,6 +80,17 @@ scan-sim-fail:
 	@mkdir -p $(BAD_DIR)
 	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(CHECK_SLICE_NETLIST) > $(BAD_DIR)/eca_slice.v
 	! $(call scan_sim,--netlist $(BAD_DIR)/eca_slice.v --chains $(CHECK_SLICE_CHAINS) --out $(BAD_DIR)/scan_sim)
+
+# the AND2x2 model turned into an OR: shift passes no such gate, so only the
+# captured values go wrong
+scan-capture-fail:
+	@mkdir -p $(BAD_DIR)/cells
+	sed '/^module AND2x2_ASAP7_75t_R /,/^endmodule/s/and (Y, A, B);/or (Y, A, B);/' \
+		$(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > $(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+	! cmp -s $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+	! $(call scan_sim,--netlist $(CHECK_SLICE_NETLIST) --chains $(CHECK_SLICE_CHAINS) --out $(BAD_DIR)/scan_capture,\
+		$(filter-out %/asap7sc7p5t_SIMPLE_RVT_TT_201020.v,$(CELL_MODELS)) \
+		$(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 # a setup uncertainty of a whole period leaves every path negative
 sram-slack-fail:

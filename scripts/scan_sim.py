@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a netlist in Verilator; exit 1 on any wrong bit."""
+"""Shift a random pattern through every scan chain of a netlist in Verilator, optionally with one capture
+cycle between two shifts; exit 1 on any wrong bit."""
 import argparse
 import random
 import re
@@ -8,6 +9,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from capture_cones import Cones, read_liberty
 from netlist_connections import Netlist
 
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -27,6 +29,41 @@ def read_chains(path):
     if not lengths:
         raise ValueError(f"{path}: no chains")
     return dict(lengths)
+
+
+def read_chain_flops(path):
+    """Flop names of each chain, from scan input to scan output."""
+    chains = defaultdict(dict)
+    for line in Path(path).read_text().splitlines():
+        chain, position, flop = line.split()
+        chains[int(chain)][int(position)] = flop.replace("\\", "")
+    return {chain: [flops[p] for p in sorted(flops)] for chain, flops in chains.items()}
+
+
+def chain_inversions(top, driver, flops, chain, faults):
+    """Inverters ahead of each flop's SI and behind the last flop's QN, traced through the netlist."""
+
+    def back(net):
+        inversions = 0
+        for _ in range(100):
+            found = driver.get(net)
+            if found is None or not (BUFFER.match(found[1]) or INVERTER.match(found[1])):
+                return (found[0] if found else net), inversions
+            inversions += bool(INVERTER.match(found[1]))
+            net = top.pin_bit(found[0], "A", 0)
+        return None, inversions
+
+    inversions = []
+    for position, flop in enumerate(flops):
+        source, count = back(top.pin_bit(flop, "SI", 0))
+        expected = f"scan_in[{chain}]" if position == 0 else flops[position - 1]
+        if source != expected:
+            faults.append(f"chain {chain} position {position}: SI of {flop} comes from {source}, not {expected}")
+        inversions.append(count)
+    source, count = back(f"scan_out[{chain}]")
+    if source != flops[-1]:
+        faults.append(f"scan_out[{chain}] comes from {source}, not {flops[-1]}")
+    return inversions, count
 
 
 def cell_models(files, folder):
@@ -123,6 +160,85 @@ def block_ports(top, block_name, block_chains, top_chains, faults):
     return mapping
 
 
+def check_capture(args, top, rows, pattern, cycles, own_chains, holds):
+    """Compare the bits shifted out after the capture edge with the cones' values; returns the wrong bits.
+
+    Before the capture, position i of a chain holds the bit that entered at
+    edge cycles - i, passed through the inversions of the positions ahead
+    of it. After it, each flop with a known cone value holds that value,
+    and t edges later it shows at scan_out through the remaining positions."""
+    faults = []
+    chains = read_chain_flops(args.chains)
+    width = len(rows[0])
+    cones = Cones(top, read_liberty(args.liberty))
+    driver = {}
+    for name, (cell, pins) in top.instances.items():
+        for pin in ("Y", "QN"):
+            for net in pins.get(pin, []):
+                driver[net] = (name, cell)
+    state, order = {}, {}
+    for chain in range(own_chains):
+        flops = chains[chain]
+        inversions, after_last = chain_inversions(top, driver, flops, chain, faults)
+        order[chain] = (flops, inversions, after_last)
+        parity = 0
+        for position, flop in enumerate(flops):
+            parity ^= (inversions[position] & 1) ^ (position > 0)
+            state[flop] = pattern[cycles - 1 - position][chain] ^ parity
+    missing = set(cones.flops) - set(state)
+    if missing:
+        faults.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[:3]}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        return len(faults)
+
+    # ports as held through the capture edge
+    ports = {}
+    for port, (direction, port_width) in top.ports.items():
+        if direction != "input" or port == "clk":
+            continue
+        for index, net in enumerate(top.port_bits(port)):
+            if port == "scan_in":
+                ports[net] = pattern[cycles][index]
+            elif port == args.capture:
+                ports[net] = 0
+            else:
+                held = int(holds.get(port, "0"), 0)
+                ports[net] = (held >> index) & 1
+    shift_ports = dict(ports)
+    shift_ports.update({net: 1 for net in top.port_bits(args.capture)})
+    after = cones.capture(ports, state, shift_ports)
+
+    known = [flop for flop in after if after[flop] is not None]
+    changed = sum(1 for flop in known if after[flop] != state[flop])
+    compared = wrong = 0
+    for chain, (flops, inversions, after_last) in order.items():
+        length = len(flops)
+        chain_wrong = 0
+        for shift in range(length):
+            source = length - 1 - shift
+            bit = after[flops[source]]
+            if bit is None:
+                continue
+            passed = shift + sum(inversions[source + 1:]) + 1 + after_last
+            expected = bit ^ (passed & 1)
+            seen = rows[cycles + shift][width - 1 - chain]
+            compared += 1
+            if seen not in "01" or int(seen) != expected:
+                chain_wrong += 1
+        if chain_wrong:
+            print(f"FAIL capture on scan_out[{chain}]: {chain_wrong} bits wrong")
+        wrong += chain_wrong
+    print(f"{top.name}: capture with {args.capture} low for one edge, {len(known)} of {len(after)} flops with a "
+          f"known cone value ({changed} of them differ from the shifted-in value), {compared} bits compared, "
+          f"{wrong} wrong")
+    if not changed:
+        print("FAIL no compared flop captures a value other than the one shifted in")
+        return wrong + 1
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -133,6 +249,9 @@ def main():
                         help="hardened block, simulated as its chains alone")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift")
     parser.add_argument("--bits", type=int, default=64, help="bits compared on every chain")
+    parser.add_argument("--capture", metavar="PORT",
+                        help="scan enable, held low for one capture cycle after the shift")
+    parser.add_argument("--liberty", nargs="*", default=[], help="the kit's Liberty, for the cells' functions")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--out", required=True)
@@ -145,6 +264,7 @@ def main():
     # chains by scan port
     top = Netlist(args.netlist)
     lengths = read_chains(args.chains)
+    own_chains = len(lengths)
     sources = [Path(args.netlist).resolve()]
     if args.block:
         block_name, block_netlist, block_report = args.block
@@ -169,12 +289,13 @@ def main():
     # pattern and bench
     rng = random.Random(args.seed)
     cycles = max(lengths.values()) + args.bits
-    pattern = [[rng.getrandbits(1) for _ in range(width)] for _ in range(cycles)]
+    edges = cycles + 1 + max(lengths[port] for port in range(own_chains)) if args.capture else cycles
+    pattern = [[rng.getrandbits(1) for _ in range(width)] for _ in range(edges)]
     (out / "pattern.mem").write_text("".join("".join(str(row[port]) for port in reversed(range(width))) + "\n"
                                              for row in pattern))
     holds = dict(hold.split("=") for hold in args.hold)
     bench = ["`timescale 1ns/1ps", "module scan_bench;", "  logic clk = 1'b0;",
-             f"  logic [{width - 1}:0] pattern [{cycles}];", "  integer shifted;"]
+             f"  logic [{width - 1}:0] pattern [{edges}];", "  integer shifted;"]
     connections = []
     for port, (direction, port_width) in top.ports.items():
         range_text = f"[{port_width - 1}:0] " if port_width else ""
@@ -190,12 +311,14 @@ def main():
               f"    $readmemb(\"{out / 'pattern.mem'}\", pattern);",
               f"    shifted = $fopen(\"{out / 'shifted.txt'}\", \"w\");",
               "    scan_in = pattern[0];",
-              f"    for (int cycle = 1; cycle <= {cycles}; cycle++) begin",
+              f"    for (int cycle = 1; cycle <= {edges}; cycle++) begin",
               "      #5 clk = 1'b1;",
               "      #5 clk = 1'b0;",
               "      $fdisplay(shifted, \"%b\", scan_out);",
-              f"      if (cycle < {cycles}) scan_in = pattern[cycle];",
-              "    end",
+              f"      if (cycle < {edges}) scan_in = pattern[cycle];"]
+    if args.capture:
+        bench.append(f"      {args.capture} = cycle == {cycles} ? 1'b0 : 1'b1;")
+    bench += ["    end",
               "    $fclose(shifted);",
               "    $finish;",
               "  end",
@@ -223,8 +346,8 @@ def main():
     # compare: after edge e, scan_out[k] shows the bit shifted in at edge
     # e - L + 1, inverted once for each of the L flops
     rows = (out / "shifted.txt").read_text().split()
-    if len(rows) != cycles or any(len(row) != width for row in rows):
-        print(f"FAIL {out / 'shifted.txt'} holds {len(rows)} rows, {cycles} of {width} bits expected")
+    if len(rows) != edges or any(len(row) != width for row in rows):
+        print(f"FAIL {out / 'shifted.txt'} holds {len(rows)} rows, {edges} of {width} bits expected")
         return 1
     wrong = defaultdict(int)
     compared = 0
@@ -240,8 +363,10 @@ def main():
               f"chain of {lengths[port]} flops")
     print(f"{top.name}: {width} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
           f"{cycles} shift cycles at 10 ns, {compared} bits compared, {sum(wrong.values())} wrong")
-    print(f"{top.name}: {'FAIL' if wrong else 'PASS'}")
-    return 1 if wrong else 0
+    if args.capture:
+        wrong["capture"] = check_capture(args, top, rows, pattern, cycles, own_chains, holds)
+    print(f"{top.name}: {'FAIL' if any(wrong.values()) else 'PASS'}")
+    return 1 if any(wrong.values()) else 0
 
 
 if __name__ == "__main__":
