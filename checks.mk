@@ -19,6 +19,8 @@ CHECK_SLICE_BLOCK_NETLIST ?= $(LAYOUT_DIR)/eca_slice/views/eca_slice.v
 CHECK_SLICE_BLOCK_LEF ?= $(LAYOUT_DIR)/eca_slice/views/eca_slice.lef
 IR_REPORT_eca_slice ?= build/signoff/eca_slice/report.json
 IR_REPORT_eca_top ?= build/signoff/eca_top/report.json
+MBIST_TOP_NETLIST ?= $(LAYOUT_DIR)/eca_top/final.v
+MBIST_SLICE_NETLIST ?= $(LAYOUT_DIR)/eca_slice/final.v
 
 # limits
 SLVT_MAX_PCT ?= 25
@@ -29,12 +31,17 @@ SLICE_ASPECT ?= 2:3
 TOP_ASPECT ?= 3:4
 ASPECT_TOLERANCE_PCT ?= 3
 IR_TOTAL_PCT ?= 3
+MBIST_CYCLES ?= 4000
 
-.PHONY: checks scan-sim scan-sim-slice scan-sim-top slvt-share floor-geometry ir-share \
-	checks-fail scan-sim-fail scan-capture-fail sram-slack-fail slvt-share-fail \
+# planted faults: global macro, slice instance, macro instance, word, bit
+MBIST_STUCK_ACCUMULATOR ?= 30 u_slice2 'u_accum.g_macro[5].u_rf.u_macro' 69 17
+MBIST_STUCK_WINDOW ?= 11 u_slice1 u_order.u_window.u_macro 167 3
+
+.PHONY: checks scan-sim scan-sim-slice scan-sim-top mbist-sim slvt-share floor-geometry ir-share \
+	checks-fail scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail \
 	floor-geometry-fail ir-share-fail
 
-checks: scan-sim sram-slack slvt-share floor-geometry ir-share
+checks: scan-sim mbist-sim sram-slack slvt-share floor-geometry ir-share
 
 # scan shift with scan_en high and clk at 10 ns, and one capture edge with
 # scan_en low between the shift in and the shift out
@@ -51,6 +58,19 @@ scan-sim-slice:
 scan-sim-top:
 	$(call scan_sim,--netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
 		--block eca_slice $(CHECK_SLICE_BLOCK_NETLIST) $(CHECK_SLICE_CHAINS) --out $(CHECK_DIR)/scan_sim/eca_top)
+
+# MBIST over the final netlists of both levels: all 44 macros, then a stuck
+# bit in one accumulator and in one window macro, each of which must show in
+# its own result register and nowhere else
+mbist_sim = python3 scripts/mbist_sim.py --top-netlist $(MBIST_TOP_NETLIST) --block-netlist $(MBIST_SLICE_NETLIST) \
+	--cells $(CELL_MODELS) --models $(wildcard rtl/macros/*.sv) \
+	--bench rtl/eca_pkg.sv tb/eca_tb_pkg.sv tb/eca_mbist_gl_tb.sv \
+	--simulator "$(GATE_SIM)" --limit $(MBIST_CYCLES) $(1)
+
+mbist-sim:
+	$(call mbist_sim,--out $(CHECK_DIR)/mbist/all)
+	$(call mbist_sim,--stuck $(MBIST_STUCK_ACCUMULATOR) --out $(CHECK_DIR)/mbist/accumulator)
+	$(call mbist_sim,--stuck $(MBIST_STUCK_WINDOW) --out $(CHECK_DIR)/mbist/window)
 
 slvt_share = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) eca_slice=$(1) eca_top=$(2)
 
@@ -71,7 +91,7 @@ ir-share:
 	$(call ir_share,$(IR_REPORT_eca_slice),$(IR_REPORT_eca_top))
 
 # each check must fail on a broken copy of its input
-checks-fail: scan-sim-fail scan-capture-fail sram-slack-fail slvt-share-fail floor-geometry-fail \
+checks-fail: scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail \
 	ir-share-fail
 
 # the first scan flop of the netlist shifts in scan_en, so its chain
@@ -91,6 +111,10 @@ scan-capture-fail:
 	! $(call scan_sim,--netlist $(CHECK_SLICE_NETLIST) --chains $(CHECK_SLICE_CHAINS) --out $(BAD_DIR)/scan_capture,\
 		$(filter-out %/asap7sc7p5t_SIMPLE_RVT_TT_201020.v,$(CELL_MODELS)) \
 		$(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+
+# the accumulator's stuck bit with no failure expected
+mbist-sim-fail:
+	! $(call mbist_sim,--stuck $(MBIST_STUCK_ACCUMULATOR) --expect-clean --out $(BAD_DIR)/mbist)
 
 # a setup uncertainty of a whole period leaves every path negative
 sram-slack-fail:
