@@ -41,7 +41,11 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# timing views are written without drivers, since a view counts the clock
+# port's driver into every arc and the chip has its own
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)] || !$::env(SDC_WITHOUT_DRIVERS)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 8 [get_ports mem_* -filter "direction == output"]
 
