@@ -21,7 +21,7 @@ include ci.mk
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \
 	slice-check top-check slice-picture top-picture slice-cts slice-route slice-final \
 	slice-gds slice-final-check slice-final-picture top-cts top-route top-views top-gds top-final \
-	top-final-picture top-final-check handoff flat-timing ci-flow ci FORCE
+	top-final-picture top-final-check flat-timing ci-flow ci FORCE
 .DELETE_ON_ERROR:
 
 synth: synth-slice synth-top
@@ -187,22 +187,7 @@ top-final-picture: $(TOP)/final.png
 
 FORCE:
 
-# hand-off: layout, abstract, timing views, netlist, parasitics and
-# constraints of each level, beside the pin orders of the floorplan
-define handoff_level
-handoff-$(1): $(2)/final.gds $(foreach corner,ss tt ff,$(3)/$(1)_$(corner).lib) FORCE
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(2)/final.gds $(HANDOFF_DIR)/$(1).gds
-	cp $(3)/$(1).lef $(3)/$(1).v $(3)/$(1).spef $(foreach corner,ss tt ff,$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(SDC_$(1)) $(HANDOFF_DIR)/$(1).sdc
-	test -s $(HANDOFF_DIR)/$(1).pins
-endef
-
-$(eval $(call handoff_level,eca_slice,$(SLICE),$(SLICE_VIEW_DIR)))
-$(eval $(call handoff_level,eca_top,$(TOP),$(TOP_VIEW_DIR)))
-
-handoff: handoff-eca_slice handoff-eca_top
-	@ls -l $(HANDOFF_DIR)
+include handoff.mk
 
 # flat timing of both levels: each slice instance takes its own
 # parasitics, which a make variable can point elsewhere

@@ -1,0 +1,69 @@
+# hand-off of both levels: layout, abstract, timing views, netlist,
+# parasitics and stand-alone constraints, with the slice's budgets, the pin
+# orders and a manifest, all in build/handoff
+
+HANDOFF_CORNERS := ss tt ff
+PIN_ORDER_DIR := doc/pins
+
+.PHONY: handoff handoff-eca_slice handoff-eca_top pin-order
+
+# sessions on the final database, each with one mode and one corner: the
+# constraints of each mode written out at SS, then read back alone, which
+# must give the same slack, and the clock arrival at the registers at each
+# corner, timed like the views without the ports' drivers
+define handoff_sessions
+$(2)/handoff/$(1)_%.sdc: $(2)/10_final.odb flow/handoff.tcl $(3) FORCE
+	$$(call layout_stage,$(1),handoff,SIGNOFF_MODE=$$* HANDOFF_CORNER=ss HANDOFF_WRITE=sdc \
+		HANDOFF_OUT=$(2)/handoff,handoff_$$*,$(2)/handoff/$(1)_$$*_written.slack)
+
+$(2)/handoff/$(1)_%_read.slack: $(2)/handoff/$(1)_%.sdc $(2)/10_final.odb flow/handoff.tcl $(3) FORCE
+	$$(call layout_stage,$(1),handoff,SIGNOFF_MODE=$$* HANDOFF_CORNER=ss HANDOFF_WRITE=check \
+		HANDOFF_OUT=$(2)/handoff SDC=$(2)/handoff/$(1)_$$*.sdc,handoff_$$*_read)
+	cmp $(2)/handoff/$(1)_$$*_written.slack $$@
+
+$(2)/handoff/$(1)_clock_%.rpt: $(2)/10_final.odb flow/handoff.tcl $(3) FORCE
+	$$(call layout_stage,$(1),handoff,SIGNOFF_MODE=func SDC_WITHOUT_DRIVERS=1 HANDOFF_CORNER=$$* \
+		HANDOFF_WRITE=clock HANDOFF_OUT=$(2)/handoff,handoff_clock_$$*)
+endef
+
+$(eval $(call handoff_sessions,eca_slice,$(SLICE),$(SLICE_INPUTS)))
+$(eval $(call handoff_sessions,eca_top,$(TOP),$(TOP_INPUTS)))
+
+# views of each corner, written one corner a session by the views stage;
+# the kit has one set of extraction rules, so each corner's parasitics are
+# the one extraction of the final stage
+define handoff_level
+handoff-$(1): $(2)/final.gds $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib \
+		$(2)/handoff/$(1)_clock_$(corner).rpt) $(foreach mode,$(MODES),$(2)/handoff/$(1)_$(mode)_read.slack) FORCE
+	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/$(1).sdc $(HANDOFF_DIR)/$(1).spef
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1).gds
+	cp $(3)/$(1).lef $(3)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF_DIR)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/$(1).spef $(HANDOFF_DIR)/$(1)_$(corner).spef;)
+	$(foreach mode,$(MODES),cp $(2)/handoff/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)_$(mode).sdc;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/handoff/$(1)_clock_$(corner).rpt $(HANDOFF_DIR)/;)
+	test -s $(HANDOFF_DIR)/$(1).pins
+endef
+
+$(eval $(call handoff_level,eca_slice,$(SLICE),$(SLICE_VIEW_DIR)))
+$(eval $(call handoff_level,eca_top,$(TOP),$(TOP_VIEW_DIR)))
+
+# the views against their corners, the slice's budgets and insertion delay
+# beside the top's clock arrival at the slices, the manifest, and the
+# committed pin orders against the floorplan's
+handoff: handoff-eca_slice handoff-eca_top
+	python3 scripts/check_views.py eca_slice=$(HANDOFF_DIR) eca_top=$(HANDOFF_DIR)
+	python3 scripts/handoff_budgets.py --folder $(HANDOFF_DIR) --block eca_slice --top eca_top \
+		--csv $(HANDOFF_DIR)/eca_slice_budgets.csv --rst $(HANDOFF_DIR)/eca_slice_budgets.rst
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --levels eca_slice eca_top \
+		--corners $(HANDOFF_CORNERS) --modes $(MODES) --out $(HANDOFF_DIR)/manifest.csv
+	@for level in eca_slice eca_top; do \
+		cmp -s $(HANDOFF_DIR)/$$level.pins $(PIN_ORDER_DIR)/$$level.pins \
+		|| { echo "$(PIN_ORDER_DIR)/$$level.pins differs from the floorplan's, see make pin-order"; exit 1; }; \
+	done
+	@echo "hand-off in $(HANDOFF_DIR): $$(wc -l < $(HANDOFF_DIR)/manifest.csv) lines of manifest"
+
+# the committed pin orders, copied from the floorplan stage's output
+pin-order: $(LAYOUT_DIR)/eca_slice/plan.tcl $(LAYOUT_DIR)/eca_top/plan.tcl
+	@mkdir -p $(PIN_ORDER_DIR)
+	cp $(HANDOFF_DIR)/eca_slice.pins $(HANDOFF_DIR)/eca_top.pins $(PIN_ORDER_DIR)/
