@@ -6,7 +6,8 @@ of the specification and the floorplan lie outside what it checks, and the
 project checks them itself. Each check is a make target in ``checks.mk``
 with its script in ``scripts/``. It writes to ``build/checks/`` and exits
 non-zero when its target is missed or when a file, a report section or a
-line cannot be read. ``make checks`` runs all five.
+line cannot be read. ``make checks`` runs all six, and ``make signoff``
+runs ``make checks`` last.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +17,14 @@ line cannot be read. ``make checks`` runs all five.
      - limit
    * - ``scan-sim``
      - final netlist and chain report of each level, the kit's cell
-       models, the macro models
-     - every ``scan_out`` bit as expected, slice scan ports straight and in
-       order at the top
+       models and Liberty, the macro models
+     - every ``scan_out`` bit as expected after the shift and after one
+       capture, slice scan ports straight and in order at the top
+   * - ``mbist-sim``
+     - final netlists of both levels, the kit's cell models, the macro
+       models
+     - all 44 macros done without a fail within 4,000 cycles, and a
+       planted stuck bit reported by its own macro alone
    * - ``sram-slack``
      - final database, extracted parasitics and constraints of the slice
      - setup slack of every SRAM path at least 30 ps (``func``, SS)
@@ -74,7 +80,42 @@ where ``T`` is the number of the top's own chains, with no inversion.
 Since all four instances are the one hardened block, this gives all of
 them the same chain order at the top's ports.
 
-The slice takes about 75 s, almost all of it for the Verilator build.
+After the shift, ``scan_en`` drops for one edge and the chains are
+shifted out again. The expected capture comes from the netlist's logic
+cones (``scripts/capture_cones.py``): the flops' states follow from the
+pattern and from the chain order, which is traced through the netlist with
+its inverters, and each scan flop's D is evaluated in three-valued logic
+from the cells' functions in the kit's Liberty. The ports are held as in
+the shift with ``scan_en`` low, macro and slice outputs are unknown, the
+reset synchronizer is settled over a few cycles, and a clock gate whose
+enable is known 0 holds its flops. Every flop with a known value must show
+it at ``scan_out`` after the number of shifts that its position gives,
+inverted once for each flop it passes. The check fails when no compared
+flop captures a value other than the one shifted in. At the top, the
+slice model holds its chains in the capture cycle, so only the top's own
+chains are compared there.
+
+Each level takes about two minutes, almost all of it for the Verilator
+build.
+
+MBIST
+-----
+
+``scripts/mbist_sim.py`` runs the bench ``tb/eca_mbist_gl_tb.sv`` in the
+simulator on the top's final netlist with the slice's final netlist, the
+kit's cell models and the macros' own models, from an unknown state. The
+bench resets the engine, sends ``MBIST_START`` with the mask of all 44
+macros, checks the start packet's record against the limit of 4,000
+cycles and reads ``MBIST_RESULT`` of every macro. The check runs three
+times: with no fault, with bit 17 of word 69 stuck at 1 in accumulator
+macro 5 of ``u_slice2`` (macro 30), and with bit 3 of word 167 stuck at 1
+in the window macro of ``u_slice1`` (macro 11). The fault is planted in a
+copy of the macro's model and acts only in the instance whose hierarchical
+name ends in the given path. A planted macro must read done, fail and the
+planted word, every other macro done without a fail, and the start record
+must count exactly the planted macros. The macros and words are make
+variables (``MBIST_STUCK_ACCUMULATOR``, ``MBIST_STUCK_WINDOW``). A run
+takes about 3 s.
 
 SRAM paths
 ----------
@@ -170,6 +211,15 @@ check fails.
      - the first scan flop of the slice's ``final.v`` takes ``scan_en`` on
        its SI pin
      - ``FAIL scan_out[5]: 36 of 66 bits wrong, chain of 526 flops``
+   * - ``scan-capture-fail``
+     - the kit's ``AND2x2`` model turned into an OR, which no shift path
+       passes
+     - shift without a wrong bit, ``FAIL capture`` on all 21 chains, 911
+       bits wrong
+   * - ``mbist-sim-fail``
+     - the stuck bit in accumulator macro 5 of ``u_slice2`` with no fault
+       expected
+     - ``MBIST ERROR macro 30 fail 1, expected 0``, ``MBIST FAIL``
    * - ``sram-slack-fail``
      - the slice's constraints with a setup uncertainty of 1000 ps
      - ``worst -411.2 ps, 1822 paths below 30.0 ps: FAIL``
@@ -195,11 +245,18 @@ Results
      - figures
    * - ``scan-sim``, slice
      - pass
-     - 21 chains of 526 to 527 flops, 1,382 bits compared, none wrong
+     - 21 chains of 526 to 527 flops, 1,382 bits compared, none wrong;
+       capture 8,781 of 11,050 flops compared, 2,249 of them with a new
+       value, none wrong
    * - ``scan-sim``, top
      - pass
      - 103 chains of 526 to 544 flops, 8,201 bits compared, none wrong,
-       slices on ports 19 to 102 straight and in order
+       slices on ports 19 to 102 straight and in order; capture 5,361 of
+       10,326 flops compared, 1,643 with a new value, none wrong
+   * - ``mbist-sim``
+     - pass
+     - 44 macros done without a fail in 2,853 cycles; each planted bit
+       read as the fail of macro 30 (word 69) or 11 (word 167) alone
    * - ``sram-slack``
      - pass
      - 990 paths to macro inputs (512 tied inputs), 832 read data paths,

@@ -453,8 +453,10 @@ top's copy under the name ``NAME_eca_top``.
 Hand-off
 --------
 
-``make handoff`` copies the deliverables of both levels into
-``build/handoff``, beside the pin orders that the floorplan writes there.
+``make handoff`` (rules in ``handoff.mk``) copies the deliverables of both
+levels into ``build/handoff``, beside the pin orders that the floorplan
+writes there, and lists each in ``manifest.csv`` with its corner or mode,
+how it was made, its size and its digest.
 
 .. list-table::
    :header-rows: 1
@@ -466,13 +468,37 @@ Hand-off
    * - ``NAME.lef``
      - abstract
    * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
-     - timing views, each written in a session of its own corner
-   * - ``NAME.v``, ``NAME.spef``
-     - final netlist without fillers, extracted parasitics
-   * - ``NAME.sdc``
-     - constraints of all three modes
+     - timing views, each written in a session of its own corner from the
+       constraints without drivers
+   * - ``NAME.v``
+     - final netlist without fillers
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - extracted parasitics, one extraction, since the kit has one set of
+       rules
+   * - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode, written from the final database at SS
+   * - ``NAME_clock_ss.rpt`` and the others
+     - clock arrival at the registers at each corner, and at the top the
+       arrival at each slice's ``clk`` pin
+   * - ``eca_slice_budgets.rst``, ``eca_slice_budgets.csv``
+     - the slice's port budgets by pin group and mode, and its insertion
+       delay beside the top's arrival at the slice pins
    * - ``NAME.pins``
      - pin order
+
+The constraints are written by ``flow/handoff.tcl`` in one session for
+each mode, after the clock tree, so that every port delay is a number
+against a register of mean clock arrival and the file needs neither the
+sign-off helper nor an environment variable. A second session reads each
+file back alone and must give the same worst setup and hold slack. The
+clock arrivals come from one session for each corner, without drivers on
+the ports, as the views are written. ``scripts/check_views.py`` holds each
+view to its corner's voltage and requires every clock-to-output arc to be
+faster at each faster corner, ``scripts/handoff_manifest.py`` fails on a
+missing or empty file and on a constraints file that sources another file
+or names a path of this machine, and the target fails when
+``doc/pins/NAME.pins`` differ from the floorplan's. ``make pin-order``
+copies them there.
 
 Flat timing
 -----------

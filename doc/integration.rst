@@ -6,20 +6,81 @@ four instances of the hardened slice ``eca_slice``. This document lists
 what the chip must provide around it. Ports and behaviour are defined in
 the interface document.
 
-Clock and reset
----------------
+``make handoff`` writes the deliverables of both levels to
+``build/handoff``: the GDS (the top with the slices merged in), the LEF,
+Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
+stand-alone SDC for each mode, the clock arrival at each corner, the pin
+order and ``manifest.csv``, which lists every file with its corner or mode
+and how it was made. Figures below name the run they come from. **H** is
+``make handoff`` and **M** the MBIST and scan checks of the test results
+document, both on the layouts of commit ee59a81, **S** and **T** the
+whole sign-off runs of the slice and the top named in the README. The
+release will take its figures from the final runs.
+
+Clock
+-----
 
 ``clk`` runs at 1.0 GHz in functional use and in MBIST, and at 100 MHz
-during scan shift. ``rst_n`` may be asserted asynchronously and must stay
-low for at least 16 cycles of a running ``clk``. It is released inside the
-engine by a two-stage synchronizer.
+during scan shift. It is the only clock, and enters on the north edge.
+The top's tree runs down the spine and reaches the slices' ``clk`` pins
+ahead of its own registers by about the slices' own insertion delay, so
+that both levels' registers see the clock together.
 
-After release the engine spends 256 cycles on its initialisation walk with
-``in_ready`` low. During the walk ``mem_r_ready`` is high and any read data
-that arrives is discarded. The memory system must reset its read channel
-together with the engine, or return every read that was outstanding at the
-reset within the walk. A read returned after the walk would be taken as
-data of the next fold.
+.. list-table:: Clock arrival, mode ``func``, late, from the ``clk`` port without a driver (H)
+   :header-rows: 1
+
+   * - corner
+     - top registers, mean
+     - slice ``clk`` pins
+     - slice registers, mean, from the slice pin
+     - slice registers against the top's mean
+   * - SS
+     - 386.1 ps
+     - 168.1 to 169.4 ps
+     - 204.9 ps (193.9 to 220.2)
+     - -13.1 to -11.8 ps
+   * - TT
+     - 290.0 ps
+     - 132.3 to 133.6 ps
+     - 152.4 ps (142.8 to 163.5)
+     - -5.3 to -4.0 ps
+   * - FF
+     - 234.8 ps
+     - 111.4 to 112.8 ps
+     - 122.7 ps (112.6 to 132.2)
+     - -0.7 to 0.7 ps
+
+Clock skew at sign-off is 25.9 ps in the slice (S) and 37.8 ps in the top
+(T), and the port registers stand within 11.9 ps and 14.3 ps of their
+level's mean arrival. The timing views carry the insertion delay in their
+arcs: ``eca_top``'s clock to output reads 502.6 to 823.1 ps at SS and
+288.9 to 472.3 ps at FF (H). A chip tree that is balanced against the
+macro's registers must allow for the top's mean arrival of the table.
+
+Reset
+-----
+
+``rst_n`` may be asserted asynchronously and must stay low for at least
+16 cycles of a running ``clk``. It is released inside the engine by a
+two-stage synchronizer, whose flops are the only ones outside the scan
+chains.
+
+A reset returns every register of the interface document to its reset
+value, clears every MBIST result, and drops every open stripe, held
+version, fold and queued record without a record. While ``rst_n`` is low,
+``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
+``mem_r_ready`` are low. After release the engine zeroes every
+accumulator line and window entry in an initialisation walk of 256 cycles.
+The first packet can be sent once ``in_ready`` is high, which was 267
+cycles after the release in the gate-level run (M). Configuration writes
+are carried out only while the engine is idle, so the coefficient table,
+the window and the fragment bases are written before the first update.
+
+During the walk ``mem_r_ready`` is high and any read data that arrives is
+discarded. The memory system must reset its read channel together with
+the engine, or return every read that was outstanding at the reset within
+the walk. A read returned after the walk would be taken as data of the
+next fold.
 
 Memory port
 -----------
@@ -35,48 +96,133 @@ has been accepted, so the memory system needs no ordering between its read
 and write channels beyond that. Addresses are 64-byte aligned whenever the
 fragment bases are.
 
-Port budgets and pins
----------------------
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's registers. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF, and
+8 fF on the ``mem_*`` outputs. The minimum input and output delay is 0 in
+every mode. Every input and output is registered next to its pin, except
+``rst_n``, which goes to the synchronizer, and the scan ports.
+
+.. list-table:: Maximum input and output delay of ``eca_top``
+   :header-rows: 1
+
+   * - ports
+     - ``func``, ``mbist`` (1.0 ns)
+     - ``shift`` (10 ns)
+   * - ``in_*``, ``cpl_*``, ``scan_*``
+     - 0.40 ns in, 0.40 ns out
+     - 4.0 ns in, 4.0 ns out
+   * - ``mem_*``
+     - 0.50 ns in, 0.55 ns out
+     - 4.0 ns in, 4.0 ns out
+   * - ``rst_n``
+     - at most 2 cycles to the synchronizer, no hold check
+     - at most 2 cycles, no hold check
+
+The stand-alone SDC of each mode, ``eca_top_MODE.sdc``, holds these
+budgets as numbers, taken against a register of mean clock arrival
+(``-reference_pin``), with the mode's case analysis and derates. It was
+written from the final database and gave the same worst slack when read
+back alone (H).
+
+The slice is given 0.45 of the period on each side of its ports, with the
+same driver and a load of 4 fF, in every mode. ``eca_slice_budgets.rst``
+in the hand-off tables them by pin group and mode, with the slice's
+insertion delay at each corner beside the top's arrival at the slice
+pins, so that the two levels can be held to each other.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
-     - input budget
-     - output budget
-     - driver, load
-   * - ``in_*``, ``cpl_*``, ``clk``, ``rst_n``
-     - north
-     - 0.40 ns
-     - 0.40 ns
-     - ``BUFx2_ASAP7_75t_R``, 4 fF
-   * - ``mem_*``
-     - south
-     - 0.50 ns
-     - 0.55 ns
-     - ``BUFx2_ASAP7_75t_R``, 8 fF
-   * - ``scan_*`` (``shift``, 10 ns)
-     - north
-     - 4.0 ns
-     - 4.0 ns
-     - ``BUFx2_ASAP7_75t_R``, 4 fF
+   * - edge
+     - groups, west to east
+     - pins
+     - layers
+     - span
+   * - north
+     - ingress, ``clk`` and ``rst_n``, completion, scan
+     - 854
+     - M5, M7
+     - over the spine
+   * - south
+     - memory
+     - 1,158
+     - M5, M7
+     - 119.2 to 182.7 um
 
-Budgets count from the mean clock arrival at the port registers. Every
-input and output is registered next to its pin, except ``rst_n``, which
-goes to the synchronizer, and the scan ports. The pin order is written by
-the floorplan step to ``build/handoff/eca_top.pins`` and
-``build/handoff/eca_slice.pins``.
+The die is 301.86 by 410.13 um. The east and west edges carry no pins.
+The full pin order, with each pin's layer and centre, is in
+``doc/pins/eca_top.pins``, and that of the slice in
+``doc/pins/eca_slice.pins``. Both are written by the floorplan stage and
+held to the floorplan's by ``make handoff``.
+
+Power
+-----
+
+The macro has one supply, ``VDD`` at 0.7 V, and ``VSS``. Its supply pins
+are its vertical M9 straps (1.6 um on a 20 um pitch, ``VDD`` and
+``VSS`` 10 um apart). The bumps of 16 um stand on every other M9 strap of
+their net on a 40 um pitch: ``VDD`` at x = 20 + 40i and y = 5 + 40j, and
+``VSS`` at x = 10 + 40i and y = 25 + 40j (um), from the die's lower left
+corner.
+
+The static drop limit of 3% is shared as 2% in the top and 1% in each
+slice. The slice read 0.71% at its own sign-off (S), at 113.2 mW. The
+top read 0.37% on ``VDD`` and 0.32% on ``VSS`` at its sign-off (T), which
+counts only the top's own 19.21 mW, and 0.52% and 0.44% in the flow's own
+analysis with every slice at 113.2 mW (floorplan document, Results).
 
 Test
 ----
 
-``scan_en`` must be low in functional use and in MBIST. The scan chains
-are listed by the flow with their lengths. Shift data is inverted at every
-scan flop, because the kit's scan flop has only an inverted output, so a
-pattern's expected values follow the chain's parity.
+``scan_en`` must be low in functional use and in MBIST.
 
-MBIST is started and read through configuration packets (``MBIST_START``
-and ``MBIST_RESULT``). A run over a window macro returns every stripe to
+MBIST is started with a configuration write of ``MBIST_START`` (index
+0x0010) whose ``in_data`` bits 43:0 select the macros, and the start
+packet's record follows with status applied and bits 5:0 the number of
+failing macros. Each macro's result is then read at ``MBIST_RESULT(m)``
+(0x0200 + m): done, fail and the first failing word. A run over all 44
+macros took 2,853 cycles from the start packet to its record, against the
+limit of 4,000 (M). A run over a window macro returns every stripe to
 expected version 0 in all four slices, so the software must restore the
 window entries it needs with ``WINDOW_ENTRY`` writes after the run.
+
+Scan has 103 chains on ``scan_in`` and ``scan_out``: ports 0 to 18 are
+the top's own chains of 543 to 544 flops, and ports ``19 + 21N + j``
+carry chain ``j`` of ``u_sliceN``, 526 to 527 flops, in the same order in
+every slice. Data is inverted at every scan flop, because the kit's scan
+flop has only an inverted output, so a pattern's expected values follow
+the chain's length. Shift runs with ``scan_en`` high at 100 MHz with the
+budgets of mode ``shift``. A capture cycle lowers ``scan_en`` for one
+clock edge at the shift clock, and ``scan_en`` must settle within the
+same 4.0 ns input budget before that edge. Capture at 1.0 GHz is not
+timed. ``rst_n`` must be held high through shift and capture, since the
+synchronizer is not scanned.
+
+Open items
+----------
+
+- The top's DRC finds 2,177 markers of rule M4.W.3 inside the slices, on
+  the M4 landings under the slice's 0.216 um M5 straps (T). The planned
+  fix, straps of 0.120 um at half the pitch, changes the slice's GDS and
+  its drop.
+- The top's sign-off drop leaves out the slices' power until the slice's
+  own run has judged its current GDS.
+- Every figure in this document comes from the layouts of commit ee59a81.
+  The RTL still changes, and the release takes its figures from the final
+  runs.
+- The macros' Liberty views are typical only and are derated by 10%, so
+  timing through them is an estimate.
+- The kit has one set of extraction rules, so the three parasitics files
+  of a level are one extraction.
+- The MBIST done bits come from the top's sequencer. Only the two planted
+  faults of the test results document show the fail path of a macro to
+  its result register.
+- The scan capture check compares the flops whose value follows from the
+  netlist with macros and slices unknown: 8,781 of 11,050 in the slice and
+  5,361 of 10,326 in the top (M). Capture is not checked at speed.

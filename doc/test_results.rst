@@ -1,0 +1,180 @@
+Test results
+============
+
+Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
+and by scan over 103 chains, 19 of the top's own and 21 for each slice.
+Both are run here on the final netlists of both levels, as routed, with
+the kit's cell models and the macros' own models. The figures below come
+from the runs named under Runs, on the layouts of commit ee59a81.
+
+MBIST
+-----
+
+The bench ``tb/eca_mbist_gl_tb.sv`` resets the top, waits for the end of
+the initialisation walk, sends one ``MBIST_START`` packet with all 44 bits
+of the mask set and then reads ``MBIST_RESULT`` of every macro. It checks
+the start packet's record (status applied, failure count), the cycles from
+the start packet's handshake to its record against the limit of 4,000,
+and for every macro the done bit, the fail bit and, for a failing macro,
+the first failing word. The slices run in parallel, so every macro shares
+the run's cycle count. ``in_ready`` rose 267 cycles after ``rst_n`` was
+released.
+
+.. list-table:: All 44 macros, no fault planted
+   :header-rows: 1
+
+   * - local macro
+     - master
+     - macro numbers
+     - result
+     - cycles
+   * - 0, window
+     - ``fakeram_256x64``
+     - 0, 11, 22, 33
+     - done, no fail
+     - 2,853
+   * - 1 and 2, hold buffer banks
+     - ``fakeram_256x128``
+     - 1, 2, 12, 13, 23, 24, 34, 35
+     - done, no fail
+     - 2,853
+   * - 3 to 10, accumulators
+     - ``fakeregfile_128x64``
+     - 3 to 10, 14 to 21, 25 to 32, 36 to 43
+     - done, no fail
+     - 2,853
+
+A stuck bit is planted in a copy of the macro's model, in the one
+instance that its hierarchical name selects: the bit reads as 1 whatever
+was written. Each planted fault shows in its own macro's result and in
+the failure count of the start record, and in no other macro.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - fault
+     - macro
+     - readout
+     - failure count
+     - cycles
+   * - bit 17 of word 69 stuck at 1, accumulator 5 of ``u_slice2``
+     - 30
+     - done, fail, first failing word 69; 43 others done, no fail
+     - 1
+     - 2,853
+   * - bit 3 of word 167 stuck at 1, window of ``u_slice1``
+     - 11
+     - done, fail, first failing word 167; 43 others done, no fail
+     - 1
+     - 2,853
+
+Note that the done bits come from the top's sequencer, not from the
+slices. A slice whose collar never ran would read done without a fail, so
+only the two planted faults show that the fail path from a macro to its
+result register works, for those two macros.
+
+Scan
+----
+
+``make scan-sim`` shifts a random pattern into every chain at once with
+``scan_en`` high and the clock at 10 ns for the longest chain plus 64
+cycles, lowers ``scan_en`` for one edge, and shifts out again for the
+longest chain. During the first shift every ``scan_out`` bit is compared
+with the pattern, inverted once for each flop of the chain. At the top the
+slices take part as a model of their chains, and every slice scan port
+must reach its top port through buffers alone, in order.
+
+The capture is checked against the netlist's logic cones. The flops'
+states before the edge follow from the pattern and the chain order, which
+is traced through the netlist, inverters included. Each scan flop's D is
+then evaluated in three-valued logic from the cells' Liberty functions,
+with the ports as held (``rst_n`` high, every other input 0), macro and
+slice outputs unknown, the reset synchronizer settled, and a clock gate's
+enable deciding whether its flops capture or hold. Every flop with a known
+value must show it at ``scan_out`` after the right number of shifts.
+Flops fed from a macro or a slice, or from an unknown register, are not
+compared. The slices' own flops are checked in the slice's run, since
+their model at the top holds its chains in the capture cycle.
+
+.. list-table:: Chains and shift
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+     - bits compared in the shift
+     - wrong
+   * - ``eca_slice``
+     - 21
+     - 526 to 527
+     - 1,382
+     - 0
+   * - ``eca_top``
+     - 19 own, 84 of the slices
+     - 543 to 544 own, slices 526 to 527
+     - 8,201
+     - 0
+
+.. list-table:: Capture
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - with a known value
+     - of them captured a new value
+     - wrong
+   * - ``eca_slice``
+     - 11,050
+     - 8,781
+     - 2,249
+     - 0
+   * - ``eca_top``
+     - 10,326
+     - 5,361
+     - 1,643
+     - 0
+
+``u_slice0`` to ``u_slice3`` take scan ports 19 to 39, 40 to 60, 61 to 81
+and 82 to 102, each chain ``j`` of slice ``N`` straight on port
+``19 + 21N + j``. All four are the one hardened block, so the order of
+the flops in every slice chain is the same.
+
+Failure demonstrations
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - broken input
+     - result
+   * - ``mbist-sim-fail``
+     - the accumulator's stuck bit, with no failing macro expected
+     - ``MBIST ERROR macro 30 fail 1, expected 0``, ``MBIST FAIL``
+   * - ``scan-capture-fail``
+     - the kit's ``AND2x2`` model turned into an OR
+     - shift 0 of 1,382 bits wrong; capture 911 of 8,781 bits wrong on
+       all 21 chains, ``FAIL``
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - command
+     - date
+     - commit
+   * - MBIST, planted faults, ``mbist-sim-fail``
+     - ``make mbist-sim mbist-sim-fail``
+     - 2026-12-25
+     - 7182759
+   * - scan of both levels, ``scan-capture-fail``
+     - ``make scan-sim scan-capture-fail``
+     - 2026-12-25
+     - 7182759
+
+The layouts are those of commit ee59a81 in both runs. An MBIST run takes
+about 3 s in the simulator. The scan check takes about two minutes for
+each level, most of it for building the simulation.
