@@ -1,6 +1,4 @@
-# hand-off of both levels: layout, abstract, timing views, netlist,
-# parasitics and stand-alone constraints, with the slice's budgets, the pin
-# orders and a manifest, all in build/handoff
+# the hand-off views of both levels, for the Makefile's include
 
 HANDOFF_CORNERS := ss tt ff
 PIN_ORDER_DIR := doc/pins

@@ -3,7 +3,6 @@ import gzip
 import itertools
 import re
 import sys
-from pathlib import Path
 
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH")
