@@ -22,8 +22,9 @@ Levels and units
        ``eca_mem_stage``, ``eca_mbist_ctrl``, ``eca_reset_sync``
    * - ``eca_slice``
      - ``u_slice0`` to ``u_slice3``
-     - ``eca_slice_in``, ``eca_order``, ``eca_hold``, ``eca_gf_array``,
-       ``eca_accum``, ``eca_slice_out``, ``eca_bist_collar``
+     - ``eca_slice_in``, ``eca_order``, ``eca_hold``, ``eca_fold_lane``,
+       ``eca_gf_array``, ``eca_accum``, ``eca_slice_out``,
+       ``eca_bist_collar``
 
 Slice ``k`` owns bytes ``16k`` to ``16k+15`` of every beat (its lane). Every
 slice holds an identical ordering unit and takes the same decision in the
@@ -316,10 +317,12 @@ beats from the hold buffer into a delta buffer, ahead of need, and passes
 each beat once through A0, or twice when ``NUM_COLUMNS`` is below ``L``,
 like a plain beat: the pass reads the stripe's ``L`` accumulator lines of
 that beat, adds the products of all ``L`` columns and writes zero back. The
-``L`` sums of 128 bits go to a sum buffer of two beats. The write-out takes
-one sum per cycle, fragment by fragment within a beat, XORs it with the
-next read FIFO entry and sends it to ``mem_w`` against a write credit. A
-pass enters A0 only when the sum buffer has room for its beat. The place of
+``L`` sums of 128 bits go to a sum buffer, a ring of eight sums (two beats
+at ``L`` = 4). The write-out takes one sum per cycle, fragment by fragment
+within a beat, XORs it with the next read FIFO entry and sends it to
+``mem_w`` against a write credit. A pass enters A0 only when the ring has
+room for its beat's ``L`` sums, and a sum's room is free again once it has
+been written out, so the ring keeps one write per cycle for every ``L``. The place of
 the parked commit is free once its last beat has been read. The commit's
 record (applied) leaves with its last pass, and the top holds it until the
 fold's last write has been accepted. Commit records and fold writes come in
