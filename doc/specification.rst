@@ -333,10 +333,11 @@ A fold finishes when its last pass enters A0. Its finish acts as a D2
 finish of an applied version does: the expected version advances, the
 stripe stops folding, and the next held version becomes due, or is parked
 if it is a commit, or else the slot closes and writes its window entry. The
-finish waits in a register until a cycle in which D2 takes no update
-decision, does not finish a version and does not request a fold, no first
-beat of the same stripe waits undecided in D2, and D1 is empty or moves to
-D2. D2 stays the only writer of ordering state in any one cycle, and the
+finish waits in a register until a cycle in which D2 takes no decision,
+does not finish a version and does not request a fold, no first beat of
+the same stripe waits undecided in D2, and D1 is empty, moves to D2, or
+holds a beat that reads no window entry (a later beat of a packet or a
+replay beat). D2 stays the only writer of ordering state in any one cycle, and the
 window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
 takes A0 ahead of the fold lane, and the fold lane's next last pass waits
 until the register is free, so a finish waits about three cycles, or until
