@@ -597,8 +597,7 @@ The ordering models (see the ordering models document) fixed the replay
 rules that the plan left open. The ordering unit follows them.
 
 #. D2 acts once, in the first cycle a beat sits there. A beat that then
-   waits in D2 for credits, the fold lane or a hold buffer bank changes no
-   state again. A first beat that waits for a slot to close has not acted
+   waits in D2 for credits or the fold lane changes no state again. A first beat that waits for a slot to close has not acted
    yet.
 #. A replay request is a due bit in its slot. While any slot is due,
    ingress waits at a packet boundary, so an ingress packet is never split
