@@ -232,7 +232,8 @@ if ``T`` has no slot, and decides in this order:
 #. ``T[39:8] != WINDOW_BASE``: outside window.
 #. ``d = (V - E) mod 65536``. ``d >= 32768``: stale.
 #. ``d > WINDOW_DEPTH``: beyond window.
-#. The version ``V`` of ``T`` is held, or is being replayed: duplicate.
+#. The version ``V`` of ``T`` is held, is being replayed, or is a commit
+   waiting for its fold: duplicate.
 #. ``T`` has no slot and all 16 slots are open: table full, unless a slot
    is open only for a commit waiting for its fold, in which case the update
    waits until that slot closes.

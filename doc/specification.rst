@@ -261,8 +261,8 @@ Slice pipeline
      - pin registers
 
 Stages S0 to D2 stall together. The A stages never stall, so an operation
-enters A0 only with all it needs: for a fold pass a read FIFO entry and a
-write credit, and for an operation that ends a packet a completion credit.
+enters A0 only with all it needs: for a fold pass room in the sum buffer,
+and for an operation that ends a packet a completion credit.
 A0 takes one pass per cycle, either from D2 or from the fold lane, and the
 fold lane goes first. A plain beat leaves D2 once, or twice when
 ``NUM_COLUMNS`` is below ``L``. Each pass reads the accumulator line,
@@ -337,7 +337,8 @@ finish waits in a register until a cycle in which D2 takes no decision,
 does not finish a version and does not request a fold, no first beat of
 the same stripe waits undecided in D2, and D1 is empty, moves to D2, or
 holds a beat that reads no window entry (a later beat of a packet or a
-replay beat). D2 stays the only writer of ordering state in any one cycle, and the
+replay beat). A first beat that moves from D1 to D2 in the cycle of the
+close takes the written entry through the D2 bypass. D2 stays the only writer of ordering state in any one cycle, and the
 window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
 takes A0 ahead of the fold lane, and the fold lane's next last pass waits
 until the register is free, so a finish waits about three cycles, or until
@@ -350,10 +351,13 @@ again the next cycle. The hold buffer read takes three cycles, so the delta
 buffer holds four beats, which keeps the fold lane at one pass per cycle
 through one slip.
 
-The top keeps fold requests in a queue of 16 (one per slot, so it never
-fills) and issues each fold's reads in request order, at one per cycle,
-while fewer than 48 reads are outstanding (``mem_ar`` accepted, ``mem_r``
-not yet). A fold of a stripe whose earlier fold still has a write that
+The top keeps fold requests in a queue and issues each fold's reads in
+request order, at one per cycle, while fewer than 48 reads are outstanding
+(``mem_ar`` accepted, ``mem_r`` not yet). A slot folds once at a time, but
+a fold can finish before all its reads have been issued, and its slot's
+next commit is then requested too. Only one finished fold can have reads
+left, since the sum buffer holds at most one fold ahead of the write-out,
+so the queue has 17 entries. A fold of a stripe whose earlier fold still has a write that
 ``mem_w`` has not accepted waits, with every fold behind it, until that
 write has been accepted (DR3). The top keeps one bit per window entry for
 this, set at a fold's first read and cleared when its last write is
@@ -433,7 +437,8 @@ reordered fold. A reset (DR9) needs every outstanding read back within the
 256-cycle walk, which holds for ``R`` up to about 200. The read FIFO (16 beats per slice) only covers the credit
 loop between the top and the slices (about 8 cycles), because the memory
 system holds read data while ``mem_r_ready`` is low. Write credits for
-the top's 10-entry write queue gate each fold pass, and the queue depth is
+the top's 10-entry write queue gate each write of the write-out, and the
+queue depth is
 the write credit loop (A0 to A2, slice output, spine, queue, accept,
 credit, spine, slice counter).
 
