@@ -67,7 +67,15 @@ type
     open: boolean;
     stripe: stripe_t;
     expected: version_t;
+    folding: boolean;
     place: array [place_t] of place_entry_t;
+  end;
+
+  fold_t: record
+    slot: slot_t;
+    stripe: stripe_t;
+    version: version_t;
+    reference: data_t;
   end;
 
   replay_t: record
@@ -116,10 +124,17 @@ var
   line_used: array [slot_t] of boolean;
   line_owner: array [slot_t] of stripe_t;
 
-  -- memory stage and memory
-  fold_queue: array [0..FOLD_DEPTH-1] of stripe_t;
+  -- fold lane, finish register
+  fold_queue: array [0..FOLD_DEPTH-1] of fold_t;
   fold_count: 0..FOLD_DEPTH;
-  folds_open: 0..1;
+  finish_pending: boolean;
+  finish_slot: slot_t;
+  finish_version: version_t;
+
+  -- memory stage and memory
+  request_queue: array [0..FOLD_DEPTH-1] of stripe_t;
+  request_count: 0..FOLD_DEPTH;
+  writing: array [stripe_t] of boolean;
   read_request: memory_message_t;
   read_data: memory_message_t;
   write_request: memory_message_t;
@@ -150,10 +165,42 @@ begin
   return record_count + pipe_count < RECORD_DEPTH & pipe_count < PIPE_DEPTH;
 end;
 
+-- no open slot, and every fold write accepted
 function engine_idle(): boolean;
 begin
   return (forall k: slot_t do !slot[k].open endforall)
-       & fold_count = 0 & folds_open = 0 & !replay.active;
+       & fold_count = 0 & !finish_pending & request_count = 0
+       & (forall s: stripe_t do !writing[s] endforall)
+       & !replay.active;
+end;
+
+-- open only for a commit waiting for its fold
+function folding_only(k: slot_t): boolean;
+begin
+  return slot[k].open & slot[k].folding
+       & forall p: place_t do
+           !slot[k].place[p].busy | slot[k].place[p].version = slot[k].expected
+         endforall;
+end;
+
+-- a packet that needs a new slot while every slot is open waits if one of
+-- them only folds
+function waits_for_slot(packet: packet_t): boolean;
+begin
+  if packet.kind != UPDATE & packet.kind != COMMIT then
+    return false;
+  endif;
+  if exists k: slot_t do slot[k].open & slot[k].stripe = packet.stripe endexists then
+    return false;
+  endif;
+  if exists k: slot_t do !slot[k].open endexists then
+    return false;
+  endif;
+  if distance(packet.version, window[0][packet.stripe]) >= HALF
+     | distance(packet.version, window[0][packet.stripe]) > DEPTH then
+    return false;
+  endif;
+  return FAULT = 6 | exists k: slot_t do folding_only(k) endexists;
 end;
 
 function held_count(): 0..SLOT_COUNT*PLACE_COUNT;
@@ -187,7 +234,9 @@ end;
 function drained(): boolean;
 begin
   return ingress_count = 0 & pipe_count = 0 & record_count = 0
-       & fold_count = 0 & folds_open = 0 & !replay.active & !hold_reply.valid
+       & fold_count = 0 & !finish_pending & request_count = 0
+       & (forall s: stripe_t do !writing[s] endforall)
+       & !replay.active & !hold_reply.valid
        & !read_request.valid & !read_data.valid & !write_request.valid
        & !mbist_active;
 end;
@@ -209,6 +258,7 @@ begin
   slot[k].open := false;
   undefine slot[k].stripe;
   undefine slot[k].expected;
+  slot[k].folding := false;
   for p: place_t do
     slot[k].place[p].busy := false;
     undefine slot[k].place[p].version;
@@ -265,48 +315,75 @@ begin
   record_count := record_count + 1;
 end;
 
--- apply version of the stripe open in slot k, from ingress or a replay
-procedure apply(k: slot_t; version: version_t; commit: boolean);
+-- a commit at the head of its stripe is parked in its place and folded;
+-- the stripe keeps its expected version until the fold finishes
+procedure park(k: slot_t; version: version_t);
 var
   s: stripe_t;
-  following: version_t;
+begin
+  s := slot[k].stripe;
+  assert version = slot[k].expected "parked out of order";
+  decided[s] := (decided[s] + 1) % DATA_COUNT;
+  slot[k].folding := true;
+  slot[k].place[version % PLACE_COUNT].busy := true;
+  slot[k].place[version % PLACE_COUNT].version := version;
+  slot[k].place[version % PLACE_COUNT].commit := true;
+
+  assert fold_count < FOLD_DEPTH "fold queue overrun";
+  fold_queue[fold_count].slot := k;
+  fold_queue[fold_count].stripe := s;
+  fold_queue[fold_count].version := version;
+  fold_queue[fold_count].reference := decided[s];
+  fold_count := fold_count + 1;
+  assert request_count < FOLD_DEPTH "fold request queue overrun";
+  request_queue[request_count] := s;
+  request_count := request_count + 1;
+end;
+
+-- version E has been applied: E + 1 held is replayed, or parked straight
+-- from its place when it is a commit; a fold's finish closes the slot
+-- when nothing later is held
+procedure follow(k: slot_t; finish: boolean);
+var
+  s: stripe_t;
+  e: version_t;
   p: place_t;
-  any_held: boolean;
+begin
+  s := slot[k].stripe;
+  e := slot[k].expected;
+  p := e % PLACE_COUNT;
+  if slot[k].place[p].busy & slot[k].place[p].version = e then
+    if slot[k].place[p].commit then
+      slot[k].place[p].busy := false;
+      undefine slot[k].place[p].version;
+      undefine slot[k].place[p].commit;
+      park(k, e);
+    else
+      replay.active := true;
+      replay.requested := false;
+      replay.slot := k;
+      replay.version := e;
+      replay.commit := false;
+    endif;
+  elsif finish & !(exists q: place_t do slot[k].place[q].busy endexists) then
+    for c: slice_t do
+      window[c][s] := e;
+    endfor;
+    clear_slot(k);
+  endif;
+end;
+
+-- a plain update is applied when it is decided
+procedure apply(k: slot_t; version: version_t);
+var
+  s: stripe_t;
 begin
   s := slot[k].stripe;
   assert version = slot[k].expected "applied out of order";
   decided[s] := (decided[s] + 1) % DATA_COUNT;
-  following := next_version(version);
-  slot[k].expected := following;
-
-  if commit then
-    push_item(OP_FOLD, COMMIT, s, k, version, APPLIED, decided[s]);
-    assert fold_count < FOLD_DEPTH "fold queue overrun";
-    fold_queue[fold_count] := s;
-    fold_count := fold_count + 1;
-  else
-    push_item(OP_ACCUMULATE, UPDATE, s, k, version, APPLIED, decided[s]);
-  endif;
-
-  -- replay the next version if it is held
-  p := following % PLACE_COUNT;
-  if slot[k].place[p].busy & slot[k].place[p].version = following then
-    replay.active := true;
-    replay.requested := false;
-    replay.slot := k;
-    replay.version := following;
-    replay.commit := slot[k].place[p].commit;
-    return;
-  endif;
-
-  -- close after a commit when nothing later is held
-  any_held := exists q: place_t do slot[k].place[q].busy endexists;
-  if commit & !any_held then
-    for c: slice_t do
-      window[c][s] := following;
-    endfor;
-    clear_slot(k);
-  endif;
+  slot[k].expected := next_version(version);
+  push_item(OP_ACCUMULATE, UPDATE, s, k, version, APPLIED, decided[s]);
+  follow(k, false);
 end;
 
 procedure zero_windows(kind: kind_t);
@@ -365,7 +442,14 @@ begin
   pipe_count := 0;
   undefine fold_queue;
   fold_count := 0;
-  folds_open := 0;
+  finish_pending := false;
+  undefine finish_slot;
+  undefine finish_version;
+  undefine request_queue;
+  request_count := 0;
+  for s: stripe_t do
+    writing[s] := false;
+  endfor;
   undefine read_request;
   read_request.valid := false;
   undefine read_data;
@@ -509,7 +593,14 @@ begin
   pipe_count := 0;
   undefine fold_queue;
   fold_count := 0;
-  folds_open := 0;
+  finish_pending := false;
+  undefine finish_slot;
+  undefine finish_version;
+  undefine request_queue;
+  request_count := 0;
+  for s: stripe_t do
+    writing[s] := false;
+  endfor;
   undefine read_request;
   read_request.valid := false;
   undefine read_data;
@@ -525,6 +616,7 @@ end;
 rule "decide an ingress packet"
   ingress_count > 0 & !replay.active & !mbist_active & credit_available()
   & !(FAULT = 1 & copy_of_held(ingress[0]))
+  & !waits_for_slot(ingress[0])
 ==>
 var
   packet: packet_t;
@@ -578,6 +670,8 @@ begin
       push_record_item(packet.kind, DUPLICATE, packet);
     elsif found & replay.active & replay.slot = k & replay.version = packet.version then
       push_record_item(packet.kind, DUPLICATE, packet);
+    elsif found & slot[k].folding & d = 0 & FAULT != 5 then
+      push_record_item(packet.kind, DUPLICATE, packet);
     elsif !found & !free then
       push_record_item(packet.kind, FULL, packet);
     else
@@ -585,10 +679,16 @@ begin
         slot[f].open := true;
         slot[f].stripe := packet.stripe;
         slot[f].expected := e;
+        slot[f].folding := false;
         k := f;
       endif;
-      if d = 0 then
-        apply(k, packet.version, packet.kind = COMMIT);
+      if d = 0 & packet.kind = COMMIT then
+        if slot[k].place[p].busy then
+          error "hold place taken by another version";
+        endif;
+        park(k, packet.version);
+      elsif d = 0 then
+        apply(k, packet.version);
       else
         if slot[k].place[p].busy then
           error "hold place taken by another version";
@@ -669,17 +769,21 @@ begin
   undefine replay;
   replay.active := false;
 
+  if commit then
+    error "held commit replayed instead of parked";
+  endif;
+
   -- the place is free once its last beat has been read
   slot[k].place[v % PLACE_COUNT].busy := false;
   undefine slot[k].place[v % PLACE_COUNT].version;
   undefine slot[k].place[v % PLACE_COUNT].commit;
-  apply(k, v, commit);
+  apply(k, v);
 end;
 
 -- accumulator, in decision order
 
 rule "accumulate or return a record"
-  pipe_count > 0 & pipe[0].op != OP_FOLD
+  pipe_count > 0
 ==>
 var
   item: item_t;
@@ -712,65 +816,106 @@ begin
   endif;
 end;
 
--- a fold pass adds its own delta and the memory data, writes the result
--- and leaves the line zero
+-- fold lane: the head commit's pass reads its place, adds its own delta
+-- to the line, XORs the memory data, writes the result and leaves the
+-- line zero; it goes only after every accumulation of its stripe decided
+-- before it, and while the finish register is free
+
 rule "fold pass"
-  pipe_count > 0 & pipe[0].op = OP_FOLD & read_data.valid & !write_request.valid
+  fold_count > 0 & read_data.valid & !write_request.valid
+  & record_count + pipe_count < RECORD_DEPTH
+  & !finish_pending
+  & (FAULT = 7 | !exists i: 0..PIPE_DEPTH-1 do
+       i < pipe_count & pipe[i].op = OP_ACCUMULATE & pipe[i].stripe = fold_queue[0].stripe
+     endexists)
 ==>
 var
-  item: item_t;
+  fold: fold_t;
+  p: place_t;
 begin
-  item := pipe[0];
-  for i: 0..PIPE_DEPTH-2 do
-    if i + 1 < pipe_count then
-      pipe[i] := pipe[i+1];
-    else
-      undefine pipe[i];
-    endif;
-  endfor;
-  undefine pipe[PIPE_DEPTH-1];
-  pipe_count := pipe_count - 1;
-
-  if read_data.stripe != item.stripe then
-    error "read data of another stripe";
-  endif;
-  if line_used[item.slot] & line_owner[item.slot] != item.stripe then
-    error "accumulator line shared by two stripes";
-  endif;
-  assert item.version = accumulated_next[item.stripe] "accumulated out of version order";
-  accumulated_next[item.stripe] := next_version(item.version);
-
-  write_request.valid := true;
-  write_request.stripe := item.stripe;
-  write_request.value := (read_data.value + line[item.slot] + 1) % DATA_COUNT;
-  write_request.reference := item.reference;
-  undefine read_data;
-  read_data.valid := false;
-  line[item.slot] := 0;
-  line_used[item.slot] := false;
-  undefine line_owner[item.slot];
-  push_record(COMMIT, item.stripe, item.version, APPLIED, true);
-end;
-
--- memory stage: a fold reads only after every earlier fold write is accepted
-
-rule "issue fold read"
-  fold_count > 0 & !read_request.valid
-  & (folds_open = 0 | FAULT = 3 & !read_data.valid)
-==>
-begin
-  read_request.valid := true;
-  read_request.stripe := fold_queue[0];
-  for i: 0..FOLD_DEPTH-2 do
+  fold := fold_queue[0];
+  for i: 0..FOLD_DEPTH-1 do
     if i + 1 < fold_count then
       fold_queue[i] := fold_queue[i+1];
     else
       undefine fold_queue[i];
     endif;
   endfor;
-  undefine fold_queue[FOLD_DEPTH-1];
   fold_count := fold_count - 1;
-  folds_open := 1;
+
+  if read_data.stripe != fold.stripe then
+    error "read data of another stripe";
+  endif;
+  p := fold.version % PLACE_COUNT;
+  if !slot[fold.slot].open | slot[fold.slot].stripe != fold.stripe
+     | !slot[fold.slot].place[p].busy | slot[fold.slot].place[p].version != fold.version then
+    error "fold of a place that does not hold its commit";
+  endif;
+  if line_used[fold.slot] & line_owner[fold.slot] != fold.stripe then
+    error "accumulator line shared by two stripes";
+  endif;
+  assert fold.version = accumulated_next[fold.stripe] "accumulated out of version order";
+  accumulated_next[fold.stripe] := next_version(fold.version);
+
+  write_request.valid := true;
+  write_request.stripe := fold.stripe;
+  write_request.value := (read_data.value + line[fold.slot] + 1) % DATA_COUNT;
+  write_request.reference := fold.reference;
+  undefine read_data;
+  read_data.valid := false;
+  line[fold.slot] := 0;
+  line_used[fold.slot] := false;
+  undefine line_owner[fold.slot];
+  slot[fold.slot].place[p].busy := false;
+  undefine slot[fold.slot].place[p].version;
+  undefine slot[fold.slot].place[p].commit;
+  push_record(COMMIT, fold.stripe, fold.version, APPLIED, true);
+
+  finish_pending := true;
+  finish_slot := fold.slot;
+  finish_version := fold.version;
+end;
+
+-- the ordering unit takes the finish as it takes a decision: the commit
+-- is applied, then the next held version is replayed or parked, or the
+-- slot closes
+rule "fold finishes"
+  finish_pending
+==>
+var
+  k: slot_t;
+begin
+  k := finish_slot;
+  if !slot[k].open | !slot[k].folding | slot[k].expected != finish_version then
+    error "finish for a slot that is not folding that commit";
+  endif;
+  finish_pending := false;
+  undefine finish_slot;
+  undefine finish_version;
+  slot[k].folding := false;
+  slot[k].expected := next_version(slot[k].expected);
+  follow(k, true);
+end;
+
+-- memory stage: a fold reads only after every write of the same stripe's
+-- earlier fold is accepted; folds of other stripes overlap
+
+rule "issue fold read"
+  request_count > 0 & !read_request.valid
+  & (!writing[request_queue[0]] | FAULT = 3)
+==>
+begin
+  read_request.valid := true;
+  read_request.stripe := request_queue[0];
+  writing[request_queue[0]] := true;
+  for i: 0..FOLD_DEPTH-1 do
+    if i + 1 < request_count then
+      request_queue[i] := request_queue[i+1];
+    else
+      undefine request_queue[i];
+    endif;
+  endfor;
+  request_count := request_count - 1;
 end;
 
 rule "memory returns read data"
@@ -796,7 +941,7 @@ begin
     error "memory fragment differs from the sum of applied deltas";
   endif;
 
-  -- the commit record may leave now
+  -- the oldest commit record may leave now
   found := false;
   for i: 0..RECORD_DEPTH-1 do
     if i < record_count & !found then
@@ -812,9 +957,9 @@ begin
   if !found then
     error "fold write accepted with no commit waiting";
   endif;
+  writing[write_request.stripe] := false;
   undefine write_request;
   write_request.valid := false;
-  folds_open := 0;
 end;
 
 -- properties
@@ -831,6 +976,7 @@ invariant "a held place is within the window of its slot"
       & distance(slot[k].place[p].version, slot[k].expected) >= 1
       & distance(slot[k].place[p].version, slot[k].expected) <= DEPTH
     | replay.active & replay.slot = k & replay.version = slot[k].place[p].version
+    | slot[k].folding & slot[k].place[p].version = slot[k].expected
   endforall endforall;
 
 invariant "window copies of all slices agree"
