@@ -1,7 +1,7 @@
 MODEL_DIR ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
-MODELS := eca_messages eca_pipeline
+MODELS := eca_messages eca_pipeline eca_pipeline_live1 eca_pipeline_live2
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
@@ -14,6 +14,20 @@ $(MODEL_DIR)/%.c: formal/murphi/%.m
 	@mkdir -p $(MODEL_DIR)
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
+# the liveness runs of the pipeline model: two packets and two stripes, with
+# one slot or two, and no cover points, which need the larger run
+LIVE_SIZES := -e 's/^  BUDGET: 3;/  BUDGET: 2;/' -e 's/^  STRIPE_COUNT: 3;/  STRIPE_COUNT: 2;/' \
+  -e 's/^  CHECK_LIVENESS: 0;/  CHECK_LIVENESS: 1;/' -e '/cover "/d'
+LIVE_SIZES_1 := $(LIVE_SIZES) -e 's/^  SLOT_COUNT: 2;/  SLOT_COUNT: 1;/'
+LIVE_SIZES_2 := $(LIVE_SIZES)
+
+$(MODEL_DIR)/eca_pipeline_live%.m: formal/murphi/eca_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed $(LIVE_SIZES_$*) $< > $@
+
+$(MODEL_DIR)/eca_pipeline_live%.c: $(MODEL_DIR)/eca_pipeline_live%.m
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -std=gnu11 -O2 -mcx16 -o $@ $< -lpthread
 
@@ -24,16 +38,23 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 	@grep -E 'cover|states,' $@
 
 # every fault run must fail; see doc/ordering_model.rst
-MESSAGE_FAULTS := 1 3 4
-PIPELINE_FAULTS := 2 3 4 5
+MESSAGE_FAULTS := 1 3 4 5 6 7
+PIPELINE_FAULTS := 2 3 4 5 6 7 9 10 11 12 13 14 15 16
+PIPELINE_LIVE_FAULTS := 8 9
 
 model-faults:
 	@mkdir -p $(MODEL_DIR)/faults
-	@for model in eca_messages eca_pipeline; do \
-	  if [ $$model = eca_messages ]; then faults="$(MESSAGE_FAULTS)"; else faults="$(PIPELINE_FAULTS)"; fi; \
+	@for run in "eca_messages:$(MESSAGE_FAULTS)" "eca_pipeline:$(PIPELINE_FAULTS)" \
+	            "eca_pipeline_live1:$(PIPELINE_LIVE_FAULTS)"; do \
+	  model=$${run%%:*}; faults=$${run#*:}; \
+	  if [ $$model = eca_pipeline_live1 ]; then \
+	    source=formal/murphi/eca_pipeline.m; sizes="$(LIVE_SIZES_1)"; \
+	  else \
+	    source=formal/murphi/$$model.m; sizes=; \
+	  fi; \
 	  for fault in $$faults; do \
 	    base=$(MODEL_DIR)/faults/$$model-$$fault; \
-	    sed "s/^  FAULT: 0;/  FAULT: $$fault;/" formal/murphi/$$model.m > $$base.m || exit 1; \
+	    eval sed $$sizes -e "'s/^  FAULT: 0;/  FAULT: $$fault;/'" $$source > $$base.m || exit 1; \
 	    $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $$base.c $$base.m || exit 1; \
 	    $(MODEL_CC) -std=gnu11 -O2 -mcx16 -o $$base $$base.c -lpthread || exit 1; \
 	    timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; status=$$?; \
