@@ -42,19 +42,15 @@ MESSAGE_FAULTS := 1 3 4 5 6 7
 PIPELINE_FAULTS := 2 3 4 5 6 7 9 10 11 12 13 14 15 16
 PIPELINE_LIVE_FAULTS := 8 9
 
-model-faults:
+model-faults: $(MODEL_DIR)/eca_pipeline_live1.m
 	@mkdir -p $(MODEL_DIR)/faults
-	@for run in "eca_messages:$(MESSAGE_FAULTS)" "eca_pipeline:$(PIPELINE_FAULTS)" \
-	            "eca_pipeline_live1:$(PIPELINE_LIVE_FAULTS)"; do \
-	  model=$${run%%:*}; faults=$${run#*:}; \
-	  if [ $$model = eca_pipeline_live1 ]; then \
-	    source=formal/murphi/eca_pipeline.m; sizes="$(LIVE_SIZES_1)"; \
-	  else \
-	    source=formal/murphi/$$model.m; sizes=; \
-	  fi; \
+	@for run in "formal/murphi/eca_messages.m:$(MESSAGE_FAULTS)" \
+	            "formal/murphi/eca_pipeline.m:$(PIPELINE_FAULTS)" \
+	            "$(MODEL_DIR)/eca_pipeline_live1.m:$(PIPELINE_LIVE_FAULTS)"; do \
+	  source=$${run%%:*}; faults=$${run#*:}; model=$$(basename $$source .m); \
 	  for fault in $$faults; do \
 	    base=$(MODEL_DIR)/faults/$$model-$$fault; \
-	    eval sed $$sizes -e "'s/^  FAULT: 0;/  FAULT: $$fault;/'" $$source > $$base.m || exit 1; \
+	    sed "s/^  FAULT: 0;/  FAULT: $$fault;/" $$source > $$base.m || exit 1; \
 	    $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $$base.c $$base.m || exit 1; \
 	    $(MODEL_CC) -std=gnu11 -O2 -mcx16 -o $$base $$base.c -lpthread || exit 1; \
 	    timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1; status=$$?; \

@@ -1074,6 +1074,9 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
             else
               cover "held update due after a fold" true;
               slot[k].due := true;
+              if FAULT = 2 then
+                slot[k].expected := next_version(e);
+              endif;
             endif;
           endif;
         elsif closes then
