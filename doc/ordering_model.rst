@@ -1,28 +1,34 @@
 Ordering models
 ===============
 
-The ordering, hold, replay and commit rules of the interface document are
-checked with two Murphi models before the ordering unit is written. Both are
-explicit-state models checked by Rumur. The message model
+The ordering, hold, replay, fold and commit rules of the interface document
+are checked with two Murphi models before the ordering unit is written.
+Both are explicit-state models checked by Rumur. The message model
 (``formal/murphi/eca_messages.m``) treats every unit as a process that
 exchanges messages with the others, in any interleaving. The pipeline model
-(``formal/murphi/eca_pipeline.m``) steps the slice pipeline of the
-specification one clock cycle per rule, with the environment choosing the
-ingress beats and the memory and completion handshakes in every cycle.
+(``formal/murphi/eca_pipeline.m``) steps the slice pipeline, the fold lane
+and the top's fold and completion logic one clock cycle per rule, with the
+environment choosing the ingress beats and the memory and completion
+handshakes in every cycle.
 
-Both models are built and run by ``make -f formal/model.mk model`` into
-``build/model/``. Each run ends with ``No error found`` and the number of
-states explored, and the make target fails on any error or on a cover
-point that was never reached. ``make -f formal/model.mk model-faults``
-checks that each fault listed below is caught.
+``make -f formal/model.mk model`` builds and runs the message model once
+and the pipeline model three times into ``build/model/``: once at full model
+size for the safety properties and cover points, and twice cut down for the
+liveness properties (``eca_pipeline_live1`` and ``eca_pipeline_live2``).
+Each run ends with ``No error found`` and the number of states explored,
+and the make target fails on any error, on a cover point that was never
+reached and on a run longer than five minutes.
+``make -f formal/model.mk model-faults`` checks that each fault listed below
+is caught.
 
 Message model
 -------------
 
-The model contains the host, the ordering unit with its slots, hold places
+The model contains the host, the ordering unit with its slot, hold places
 and replay entry, the hold buffer, the in-order pipeline behind the
-decision, the accumulator lines, the memory stage, the memory with separate
-read and write channels, and the completion queue.
+decision, the fold lane with its finish register, the accumulator lines,
+the memory stage, the memory with separate read and write channels, and
+the completion queue.
 
 The host sends updates and commits of two stripes with versions from the
 expected version minus one to the expected version plus four, window entry
@@ -33,43 +39,85 @@ a commit, whenever the engine is otherwise empty, so every held version can
 drain. A reset can be given once at any point.
 
 The ordering unit decides a packet atomically in the order of the interface
-document and keeps one window copy per modelled slice. A held version is
-read back by the replay entry through a request to the hold buffer and a
-reply, and is applied when the reply arrives. A commit sends a fold request
-to the memory stage, which issues its read only after every write of
-earlier folds has been accepted. The fold pass in the accumulator needs the
-read data, adds the line and the commit's own delta, sends the write and
-leaves the line zero. The commit's record waits in the completion queue
-until memory has accepted that write.
+document and keeps one window copy per modelled slice. A plain update at
+distance 0 is applied and goes into the pipeline. A commit at distance 0 is
+parked in its place, its stripe is marked folding and keeps its expected
+version, and the fold is queued in the fold lane and requested from the
+memory stage. A held plain version is read back by the replay entry
+through a request to the hold buffer and a reply, and is applied when the
+reply arrives. A held commit is parked straight from its place when the
+version before it has been applied.
+
+The memory stage issues a fold's read only when no write of the same
+stripe's earlier fold is unaccepted, so folds of different stripes overlap.
+The fold lane takes the head fold once its read data is there, every
+accumulation of its stripe decided before it has left the pipeline, and the
+finish register is free. The pass reads the parked place, adds the line and
+the commit's own delta to the memory data, sends the write, leaves the line
+zero and puts the commit's record into the completion queue, where it waits
+until memory has accepted the write. The finish then reaches the ordering
+unit as a separate message, at any later point. It applies the commit and
+replays or parks the next held version, or closes the slot.
 
 A message that its receiver does not expect stops the check with an error.
-This covers hold data for a replay that was not requested, read data of
-another stripe than the waiting fold, a fold write with no commit waiting,
-and a record for a packet that the host has no record outstanding for.
+This covers hold data for a replay that was not requested, a held commit
+read back by the replay entry, read data of another stripe than the head
+fold, a fold of a place that does not hold its commit, a finish for a slot
+that is not folding that commit, a fold write with no commit waiting, and a
+record for a packet that the host has no record outstanding for.
 
 Pipeline model
 --------------
 
 The pipeline model has the stage registers S0, D1, D2, A0, A1 and A2 of one
-slice. The rule ``clock`` is one cycle, in which the environment chooses
-whether an ingress beat is offered, whether memory returns the oldest read,
-whether it accepts a write and whether the host takes a record. The host
-chooses the next packet between cycles.
+slice, the fold lane, and the top's fold request queue, read issue, write
+queue and completion queue. The rule ``clock`` is one cycle, in which the
+environment chooses whether an ingress beat is offered and whether
+``mem_ar_ready``, ``mem_r_valid``, ``mem_w_ready`` and ``cpl_ready`` are
+high. The host chooses the next packet between cycles.
 
-Within a cycle the model does the work of A2 (accumulator line, fold write,
-record), then D2, then the window read of D1, then moves the stages and
-fills S0. The other state is the slot table with expected versions, hold
-places and a replay-due bit per slot, the hold buffer as one word per slot,
-place and beat, the window macro, the replay entry, the accumulator lines,
-the memory stage with its fold queue and outstanding writes, a read FIFO, a
-write queue, the completion queue and the credits for all three.
+Within a cycle the model takes, in this order: the record handshake, the
+write handshake, the write-out of one fragment sum, the read handshake, the
+read issue, A2, the D2 decision, the A0 arbitration, the finish register,
+the fold lane's hold buffer read, the window read of D1, the stage moves
+and the S0 entry. Every step reads the registers as they stood at the
+start of the cycle wherever the order would otherwise matter. The finish
+in particular is decided from the slot table at the start of the cycle.
+
+The other state is the slot table with expected versions, hold places and a
+due, replaying and folding bit per slot, the hold buffer as one word per
+slot, place and beat, the window macro, the replay entry, the accumulator
+lines, the fold queue, the delta buffer, the sum buffer and the finish
+register, the read FIFO, the top's per-stripe bit of DR3, its outstanding
+reads and its counter of folds whose last write was accepted, and the
+credits for the write queue and the completion queue.
+
+The fold lane serves the fold queue in order. It reads the head commit's
+beats into the delta buffer, and a pass enters A0 with a delta and room in
+the sum buffer, and for the last pass also a completion credit and a free
+finish register. The pass reads the lines, adds the commit's delta and
+writes zero back in A2, where the sums go into the sum buffer. The
+write-out takes one sum per cycle against the head of the read FIFO and a
+write credit. A0 takes the fold lane first, and D2 first while a finish
+waits. The finish is applied in a cycle in which D2 takes no decision,
+finishes no version and requests no fold, no first beat of the stripe waits
+undecided in D2, and D1 holds no first beat that has already read the
+window (decision 10).
+
+The top issues the head request's reads, one per cycle, while fewer than
+the limit are outstanding, and a fold's first read waits while its stripe's
+DR3 bit is set. Read data is handed over only while the read FIFO has room,
+and otherwise stays with the memory. A commit record leaves the completion
+queue only when the top's fold counter is above zero.
 
 The macro ports follow one convention. A replay beat reads the hold buffer
-in the cycle it sits in S0. A first beat reads the window macro in the
-cycle it sits in D1. D2 writes the hold buffer and the window in the first
-cycle a beat sits in D2. A read and a write of one single-port macro (a
-hold bank, or the window) in the same cycle is a conflict, and the read
-waits.
+in the cycle it sits in S0, and the fold lane reads it in the cycle it
+takes a delta. A first beat reads the window macro in the cycle it sits in
+D1. D2 writes the hold buffer in the first cycle a beat sits in D2, and the
+finish writes the window when it closes a slot. The hold buffer bank is
+beat bit 0. A D2 write wins its bank, the fold lane reads next and a replay
+read last. A first beat that would read the window in the cycle of a close
+waits one cycle.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -79,17 +127,18 @@ waits.
      - pipeline model
    * - stripes in the window
      - 2 (symmetric)
-     - 2 (symmetric)
+     - 3 (symmetric), 2 in the liveness runs
    * - slots
-     - 1, so a second stripe meets table full and a closed slot is
-       reopened by the other stripe
-     - 2, so a slot closed by one stripe can be opened by the other
+     - 1, so a second stripe meets table full or waits for the fold, and
+       a closed slot is reopened by the other stripe
+     - 2, so a third stripe meets table full or waits for a fold. The
+       liveness runs have 1 (``live1``) and 2 (``live2``)
    * - versions
      - 3 bits, stale at distance 4 or more
      - 3 bits, stale at distance 4 or more
    * - window depth and hold places
      - 3, and 4 places per slot
-     - 3, and 4 places per slot in two banks by version bit 0
+     - 3, and 4 places per slot in two banks by beat bit 0
    * - beats per update
      - one message
      - 2
@@ -101,24 +150,31 @@ waits.
      - 1
    * - host packets, then the missing versions
      - 4
-     - 3
+     - 3, and 2 in the liveness runs
    * - queues and credits
      - 2 for ingress, pipeline, completion and folds
-     - 2 read FIFO entries, 2 write credits, 2 completion credits
+     - 2 completion credits, 1 write credit, 1 read FIFO entry, 2
+       outstanding reads, a delta buffer and a sum buffer of 1 beat, a
+       fold queue of 2 and a top fold request queue of 3
    * - delta
      - 1 for each applied version, modulo 8
      - 1 for each applied version and beat, modulo 4
    * - states explored
-     - 5.6 million
-     - 3.2 million
+     - 6.9 million
+     - 11.1 million, and 89,000 and 204,000 in the liveness runs
    * - time on 4 threads
-     - about 100 s
-     - about 30 s for the states and 150 s for the liveness check
+     - about 145 s, most of it the liveness check
+     - about 185 s, and 7 s and 16 s in the liveness runs
 
 The host's versions lie between the start value minus one and plus four in
 the message model, and plus five in the pipeline model, which reaches the
-distance-3 hold that meets the place of a version being replayed. Every
-window entry starts at version 6, so the versions wrap within a run.
+distance-3 hold that meets the place of a version being replayed or folded.
+Every window entry starts at version 6, so the versions wrap within a run.
+
+The liveness check of the full pipeline model runs far beyond the time
+limit (about 430 s for the check alone with one slot and two stripes, and
+more than 20 minutes at full size), so the full run checks safety and
+cover points only and the two smaller runs check liveness.
 
 Properties
 ----------
@@ -130,36 +186,50 @@ Properties
      - how it is checked
    * - a slot belongs to one stripe
      - invariant over all open slots
-   * - a hold place holds at most one version
-     - a hold into a busy place is an error, and a busy place holds a
-       version of its own slot with the place's low version bits
+   * - a hold place holds at most one version and is never overwritten
+       while busy
+     - a hold or park into a busy place is an error, a busy place holds a
+       version of its own open slot with the place's low version bits, and
+       the replay and the fold lane read a place only while it holds their
+       packet
+   * - hold data read back is the packet's and was written
+     - each hold word holds the packet's identity, and a read of another
+       packet's or an unwritten word is an error
    * - a line is touched only by its slot's stripe
      - every accumulator pass checks the owner of a used line
    * - versions of a stripe applied in order, each once
-     - every apply is checked against a ghost expected version per stripe,
-       kept apart from the slots and the window, and every accumulator pass
-       against the next version in decision order
+     - every apply, a commit's at its finish, is checked against a ghost
+       expected version per stripe, kept apart from the slots and the
+       window
+   * - accumulator passes in version order, and the next version never
+       accumulates into sums that are not yet folded
+     - pipeline model: every pass is checked against the next version in
+       decision order, and a ghost bit per stripe and beat marks the sums
+       a parked commit will fold until its pass has taken them
    * - a decision takes the expected version left by every earlier
        decision
      - pipeline model: a first beat decided from the window must read the
        ghost expected version
-   * - memory after a commit equals the initial value plus the applied
-       deltas
+   * - each fold writes exactly the accumulated sum XOR memory
      - every fold write carries the count of versions applied up to its
        commit, and memory must equal it when the write is accepted
-   * - a commit's writes land before the next commit's reads
-     - a read of old data fails the memory check above
-   * - replay data is the held packet's
-     - each hold word holds the packet's identity, and a replay read of
-       another packet's or an unwritten word is an error
-   * - every record exactly once
-     - the host keeps its outstanding packets and rejects any other record
+   * - read data is paired with its own sum
+     - pipeline model: the write-out checks that the read FIFO entry is of
+       the same fold, fragment and beat
+   * - a stripe's fold reads after its earlier fold's writes are accepted
+     - pipeline model: a ghost count of unaccepted writes per fold must be
+       zero for every other fold of the stripe at a fold's first read. The
+       memory check above catches it in both models
+   * - every record exactly once, a commit's after its fold's writes
+     - the host keeps its outstanding packets and rejects any other record,
+       and a commit record leaving the top must have no unaccepted write
    * - window copies of all slices agree
      - message model invariant
-   * - all accepted work completes
+   * - all accepted work completes, every fold finishes, no finish is
+       lost
      - liveness: from every state the engine can reach a state with every
-       stage and queue empty and a record returned for every packet that
-       is not held
+       stage, queue and buffer empty, no slot folding, the finish register
+       empty and a record returned for every packet that is not held
    * - held versions drain
      - liveness: from every state a state with no held version and no
        outstanding packet is reachable
@@ -167,81 +237,114 @@ Properties
 Rumur checks a liveness property as reachability from every explored
 state. The memory and the host take their handshakes in some cycle but may
 wait for any time, which is the meaning of "if the environment keeps
-accepting". A repeated copy of a held version that blocked ingress would
-fail the first liveness property.
+accepting".
 
-The pipeline model has cover points that must be reached: a copy of a held
-version, a first beat waiting for the window port because a close wrote it,
-an ingress beat in D1 when a replay starts, and a replay read waiting for a
-hold buffer write in its bank.
+The pipeline model has cover points that must be reached, among them: a
+copy of a held version, a copy of a folding commit after the fold lane has
+read its place, a first beat waiting for a folding slot, table full, a
+version held while its stripe folds, a held commit parked after a D2 finish
+and after a fold, a held update due after a fold, the fold lane taking A0
+ahead of D2, a fold pass waiting for the version before it in D2, the
+finish waiting in its register and waiting for a first beat in D1, a fold
+read waiting for its beat to be written and losing its bank, a replay read
+waiting for its beat to be written, for a hold write and for a fold read, a
+first beat waiting for the window port, a fold waiting for the earlier
+fold's writes, read data waiting for ``mem_r_ready``, the write-out waiting
+for read data, and a slot with two fold requests in the top.
 
 Decisions
 ---------
 
-The interface and the specification leave the following open. The models
-use the rule given here, and the ordering RTL must follow it.
+The interface and the specification leave the following open, or state a
+rule that the models found wrong (see Findings). The models use the rule
+given here, and the ordering RTL must follow it.
 
 #. D2 acts once, in the first cycle a beat sits there: decision, table
-   update, hold buffer write, close with its window write, replay request
-   and fold request. The beat then stays in D2 until it has its read FIFO
-   entry, write credit and completion credit. A close made when the beat
-   leaves D2 after a stall would come after the next first beat's window
-   read, which the one-cycle port wait does not cover.
+   update, hold buffer write, park, replay request and fold request. The
+   beat then stays in D2 until it has its A0 slot and completion credit.
+   A first beat that waits for a slot to close has not acted.
 #. While version ``E + 1`` is replayed, the expected version of its slot is
    ``E + 1`` until the replay's first beat is decided in D2, where it
    becomes ``E + 2``.
 #. An update of that stripe decided in between with version ``E + 1``
    completes as duplicate. The slot keeps a replaying bit from the replay's
-   first read until its first beat is decided, and the decision compares
-   against it as well as against the busy places.
+   first read until its first beat is decided.
 #. A replay waits until the ingress packet that has begun to enter S0 has
-   entered completely. Every beat of that packet passes D2 ahead of the
-   replay, so an ingress packet is never split around a replay. The beat in
-   D1 that the specification names is one of them.
+   entered completely, so an ingress packet is never split around a
+   replay.
 #. A replay request is a due bit in its slot. The replay entry serves the
    due slots one at a time, and ingress waits at a packet boundary while
-   any slot is due. The request steers the S0 entry in the cycle D2 makes
-   it.
-#. A replay read that waits for a hold buffer write leaves S0 empty for
-   that cycle. No ingress beat takes its place.
-#. A slot closes when D2 applies the last beat of a commit and no place of
-   the slot is busy. A commit whose next version is held replays it
-   instead and stays open.
-#. The fold of a replayed commit is requested when the replay's first beat
-   is decided, as for a commit from ingress.
-#. A held beat leaves D2 without credits, and a held packet's record is
-   returned by its replay.
+   any slot is due.
+#. A replay read that waits for a hold buffer bank or for its beat leaves
+   S0 empty for that cycle. No ingress beat takes its place.
+#. A packet at distance 0 on a folding stripe is a duplicate, also after
+   the fold lane has read the parked commit's place.
+#. The fold lane and the replay read a hold buffer beat only after D2 has
+   written it. A read that waits takes no bank.
+#. A commit that D2 parks after applying the version before it is not
+   passed to A0 while that version's last beat is still in D2.
+#. The finish waits while D1 holds a first beat that has already read the
+   window, instead of waiting until D1 is empty or moves to D2. A first
+   beat in its first D1 cycle then waits one cycle for the window port.
+#. The top's fold request queue holds one entry per slot plus one.
+#. Held and parked beats leave D2 without credits. A held plain version's
+   record is returned by its replay, and a commit's by its fold's last
+   pass.
 
 Findings
 --------
 
-The specification's replay rule, taken as written, applies a held version
-with data that was never written. When an ingress packet's first beats
-have passed D2 and been held as the version after the one being replayed,
-its remaining beats wait behind the replay. The replay's last beat then
-starts the replay of that packet, which reads hold buffer words that its
-own later beats have not yet written (fault 5). The same split breaks the
-folds when both packets are commits. An ingress commit of stripe B whose
-first beat passes ahead of a replayed commit of stripe A issues its reads
-first, but its last beat reaches D2 after the replay's beats, which then
-take B's read data from the in-order read FIFO. Decision 4 removes both
-cases, and the pipeline model passes with it.
+The specification's finish condition "D1 is empty or moves to D2" is
+wrong in two ways. A first beat that has read the window in an earlier
+cycle and moves to D2 in the finish cycle is decided the next cycle from a
+window entry that the finish has just rewritten (fault 9, "decision took a
+stale window entry"). A first beat that waits in D2 for a folding slot
+keeps its packet's next beat in D1, so D1 neither empties nor moves, the
+finish never comes and the slot never closes (fault 9 in ``live1``,
+deadlock). Decision 10 removes both.
 
-Advancing the expected version to ``E + 2`` when the replay of ``E + 1``
-starts lets the beat that passes ahead of the replay apply ``E + 2`` before
-``E + 1`` (fault 2). Decision 2 keeps ``E + 1`` until the replay's first
-beat is decided.
+No rule keeps the fold lane and the replay from reading a hold buffer word
+before D2 has written it. The fold lane reads ahead of need, so it reaches
+a parked commit's later beats while they are still on their way (fault
+10). The finish can make a held version due while that version's own later
+beats are still in S0 or D1, and the replay then overtakes them (fault 11).
+Under the earlier rules a replay was only requested behind the held
+version's last beat. Decision 8 removes both.
 
-The window port wait, the rule that a fold reads only after the earlier
-fold's writes are accepted, the hold bank wait, the duplicate answer for a
-copy of a held version and the zeroing of every slice's window after MBIST
-are each needed. Removing any one of them fails a check (faults 1, 3 and 4
-of the message model, 3 and 4 of the pipeline model).
+A held commit that D2 parks on the last beat of the version before it can
+be folded while that beat still waits in D2 for its completion credit, since
+the fold lane goes first in A0. The fold then misses the last beat's delta,
+which lands in zeroed lines (fault 16). Decision 9 removes it.
 
-A replay request arriving while another replay runs was not reached at
-this size. It needs held versions in two stripes and at least four host
-packets, which makes the pipeline model too large for the time limit. The
-due bits of decision 5 serve it, but the case is unchecked.
+The top's fold request queue of one entry per slot overflows. A fold can
+finish before its last reads are issued (its finish needs the reads of all
+but the last sum buffer's beats), and its slot then parks the next held
+commit, so one slot has two requests in the queue while every other slot
+can have one (fault 14). At most one such fold exists at a time, because
+reads are issued in request order, so one more entry is enough
+(decision 11).
+
+The interface's decision order names a held version and a version being
+replayed as duplicates, but not a commit being folded once the fold lane
+has read its place. A copy then meets distance 0 and an empty place and is
+applied a second time (fault 12). Decision 7 follows the specification's
+statement that a copy of a folding commit is a duplicate.
+
+The specification's Slice pipeline section says that a fold pass enters A0
+with a read FIFO entry and a write credit. In the Folds section those gate
+the write-out, and the pass needs room in the sum buffer. The models follow
+the Folds section.
+
+The finish condition "no first beat of the same stripe waits undecided in
+D2" never holds back a finish. A first beat waits only when its stripe has
+no slot, and the finishing stripe has one. The model keeps the condition.
+
+Two rules were not exercised at this size: the last fold pass waiting for
+a full finish register, and D2 going first in A0 while a finish waits. Both
+need a finish held for three cycles or more while the next fold is ready,
+which takes a fourth host packet. A run with four packets and two stripes
+did not finish its states in three minutes. Putting back the register wait
+therefore fails no check of these runs, and it is not a listed fault.
 
 Fault runs
 ----------
@@ -250,6 +353,7 @@ The constant ``FAULT`` in each model puts back one fault. Each trace below
 is written as a testbench case. Versions are those of the model (3 bits,
 every stripe at expected version 6 at the start and 0 after a reset). A
 testbench at full size uses 8 beats and ``E = 6`` for the same order.
+Faults 8 and 9 of the pipeline model also run in ``live1``.
 
 .. list-table::
    :header-rows: 1
@@ -261,24 +365,67 @@ testbench at full size uses 8 beats and ``E = 6`` for the same order.
      - 1: a copy of a held version waits for its place (R2-1)
      - liveness "all accepted work completes"
    * - message
-     - 3: a fold reads before the earlier fold's write is accepted (DR3)
-     - memory after a commit
+     - 3: a fold reads before the earlier fold's write of its stripe is
+       accepted (DR3)
+     - memory after a fold
    * - message
      - 4: MBIST zeroes only the selected slice's window (R2-4)
      - window copies agree
+   * - message
+     - 5: a copy of a folding commit is decided by its place only
+     - accumulated out of version order
+   * - message
+     - 6: a new stripe waits for a slot with no folding-only slot
+     - liveness "all accepted work completes"
+   * - message
+     - 7: a fold pass goes ahead of an accumulation of its stripe
+     - accumulated out of version order
    * - pipeline
-     - 2: the expected version advances when a replay starts
+     - 2: the expected version advances when a replay is requested
      - version applied out of order
    * - pipeline
      - 3: a first beat reads the window in the cycle of a close (R2-3)
      - decision took a stale window entry
    * - pipeline
-     - 4: the replay read ignores the hold write in its bank
+     - 4: the replay read ignores a hold write or fold read in its bank
      - hold data not expected
    * - pipeline
      - 5: a replay starts in the middle of an ingress packet
-     - replay read of a hold beat that was never written, or read data of
-       another fragment beat
+     - replay read of a hold beat that was never written
+   * - pipeline
+     - 6: the finish is applied in a cycle with a D2 decision
+     - a busy place holds a version of its place
+   * - pipeline
+     - 7: the top ignores the DR3 bit
+     - fold read before the earlier fold's writes were accepted
+   * - pipeline (``live1``)
+     - 8: a first beat waits for a slot with no folding-only slot
+     - liveness "all accepted work completes"
+   * - pipeline
+     - 9: the finish waits only until D1 is empty or moves to D2
+     - decision took a stale window entry, and liveness in ``live1``
+   * - pipeline
+     - 10: the fold lane reads a beat before D2 has written it
+     - fold read of a hold beat that was never written
+   * - pipeline
+     - 11: a replay reads a beat before D2 has written it
+     - replay read of a hold beat that was never written
+   * - pipeline
+     - 12: a copy of a folding commit is decided by its place only
+     - version applied out of order
+   * - pipeline
+     - 13: a fold finishes when its first pass enters A0
+     - accumulated out of version order
+   * - pipeline
+     - 14: the top's fold request queue has one entry per slot
+     - fold request queue of one entry per slot overrun
+   * - pipeline
+     - 15: the expected version advances when a commit is parked
+     - hold place taken by another version
+   * - pipeline
+     - 16: the fold lane passes a commit ahead of the last beat of the
+       version before it
+     - accumulated out of version order
 
 Message fault 1, repeated held version:
 
@@ -287,17 +434,17 @@ Message fault 1, repeated held version:
 #. Send a second copy of version 1 of stripe A, then version 0.
 #. The copy must complete at once as duplicate, and versions 0, 1 and 2
    must then be applied. With the fault the copy waits for place 1, which
-   only the replay started by version 0 frees, and version 0 stands behind
-   the copy.
+   only version 0's apply frees, and version 0 stands behind the copy.
 
-Message fault 3, back-to-back commits of one stripe:
+Message fault 3 and pipeline fault 7, back-to-back commits of one stripe:
 
 #. Send commit version 6 of stripe A, then commit version 7, with
    ``mem_w_ready`` low.
-#. The fold of version 6 reads, passes and queues its writes.
-#. The fold of version 7 must not read before those writes are accepted.
-   With the fault it reads old data and the fragment loses the delta of
-   version 6.
+#. Version 6 is parked and version 7 is held while 6 folds. The finish of
+   6 parks 7 from its place, which requests the second fold.
+#. The fold of version 7 must not read before the writes of version 6 are
+   accepted. With the fault it reads old data and the fragment loses the
+   delta of version 6.
 
 Message fault 4, MBIST over one window macro:
 
@@ -307,47 +454,138 @@ Message fault 4, MBIST over one window macro:
    With the fault slice 1 keeps version 6 and the lockstep signatures
    differ.
 
-Pipeline faults 2 and 5, a version held right behind a replay:
+Message fault 6 and pipeline fault 8, no folding-only slot:
+
+#. Send update version 6 of stripe A. It is applied, and A's slot stays
+   open without a fold.
+#. With every slot so open, send a version of stripe B.
+#. B must complete as table full. With the fault B waits for a slot that
+   only a commit of A would close, and ingress stops.
+
+Pipeline fault 2, version held right behind a replay:
 
 #. Send update version 7 of stripe A. It is held.
-#. Send update version 6 of stripe A and, with no gap on ingress, commit
+#. Send update version 6 of stripe A and, with no gap on ingress, update
    version 0 of stripe A.
 #. The last beat of version 6 applies it and requests the replay of 7,
    while the first beat of version 0 is in D1.
-#. Version 0 must be held with all its beats and applied after 7, and its
-   fold must equal the sum of versions 6, 7 and 0. With fault 2 version 0
-   is applied before 7. With fault 5 its later beats wait behind the replay
-   of 7, and its own replay reads their unwritten words.
+#. Version 0 must be held and applied after 7. With the fault version 0 is
+   decided against version 0 expected and applied before 7.
 
-Pipeline fault 5 with two folds:
+Pipeline fault 3, a first beat against a fold's close:
 
-#. Send commit version 7 of stripe A. It is held.
-#. Send update version 6 of stripe A and, with no gap on ingress, commit
-   version 6 of stripe B.
-#. The first beat of B's commit passes ahead of the replay of A's commit 7
-   and issues B's fold reads.
-#. Both folds must write the sums of their own stripes. With the fault the
-   replay's fold passes take the read data of B's later beats.
-
-Pipeline fault 3, slot close during a first-beat decision:
-
-#. Send commit version 6 of stripe A with no other slot of A open.
-#. Send update version 7 of stripe A so that its first beat is in D1 in
-   the cycle the last beat of 6 closes the slot.
+#. Send commit version 6 of stripe A with no other version of A held.
+#. Send commit version 7 of stripe A so that its first beat enters D1 in
+   the cycle the finish of 6 closes the slot.
 #. The first beat must wait one cycle for the window port and be decided
-   with expected version 7, so version 7 is applied. With the fault it
-   reads 6 from the window and holds version 7 for a version that was
-   already applied.
+   with expected version 7, so version 7 is parked. With the fault it
+   reads 6 from the window and is held for a version that was already
+   applied.
 
 Pipeline fault 4, replay read against a hold write in the same bank:
 
-#. Send update version 7 of stripe A. It is held in bank 1.
-#. Send update version 6 of stripe A, then with no gap commit version 7 of
-   stripe B, which is held in bank 1 of its own slot.
-#. The first beat of B is in D1 when the replay of A's version 7 starts,
-   and its hold write in D2 meets the replay's first read in bank 1.
-#. The read must wait one cycle, and both versions must later apply with
-   their own data.
+#. Send commit version 6 of stripe A. It is parked.
+#. Send update version 7 of stripe A, with a gap between its beats. It is
+   held while 6 folds.
+#. The finish makes 7 due, and its replay reaches beat 1 in the cycle in
+   which D2 writes that beat, both in bank 1.
+#. The read must wait one cycle. With the fault it takes the word that is
+   being written.
+
+Pipeline fault 5, replay in the middle of an ingress packet:
+
+#. Send update version 6 of stripe A, then commit version 7 of stripe A,
+   which is parked.
+#. Send update version 0 of stripe A with a gap after its first beat. The
+   first beat is held while 7 folds.
+#. The finish makes 0 due. Its replay must wait until version 0 has
+   entered completely. With the fault it starts, keeps the second beat out
+   of S0 and reads that beat's unwritten word.
+
+Pipeline fault 6, a decision in the finish cycle:
+
+#. Send commit version 6 of stripe A. It is parked.
+#. Send update version 0 of stripe A (distance 2) so that its first beat
+   is decided in D2 in the cycle after the fold's last pass.
+#. The finish must wait for that cycle, and version 0 stays held in the
+   open slot. With the fault the finish is applied in the same cycle from
+   the old table, finds nothing held and closes the slot while version 0
+   is held in it.
+
+Pipeline fault 15, the earlier draft's park:
+
+#. Send commit version 6 of stripe A, then update version 2 of stripe A.
+#. Version 2 is beyond window while 6 folds. With the fault the expected
+   version is already 7, and version 2 is held at distance 3 in the place
+   that the parked commit still holds.
+
+Pipeline fault 9, a first beat in D1 against a finish:
+
+#. Send commit version 6 of stripe A. It is parked.
+#. Send commit version 3 of stripe A (beyond window), then update version
+   0 of stripe A, with no gap.
+#. The last beat of version 3 waits in D2 for A0 while the fold lane takes
+   the last pass of 6, and the first beat of version 0 reads the window in
+   D1 (6, stale while the slot is open).
+#. In the next cycle D2 goes first in A0 and D1 moves on. The finish must
+   wait for the first beat of version 0. With the fault it closes the slot
+   and writes version 7 to the window, and version 0 is decided from the
+   stale 6.
+#. In ``live1``: send commit version 6 of stripe A, then update version 6
+   of stripe B. B's first beat waits in D2 for the folding slot, and with
+   the fault its second beat in D1 holds back the finish for ever.
+
+Pipeline fault 10, a parked commit still entering:
+
+#. Send commit version 6 of stripe A, with a gap between its beats.
+#. The fold lane must read beat 1 only after D2 has written it. With the
+   fault it reads the word before the write.
+
+Pipeline fault 11, a held version still entering when its fold finishes:
+
+#. Send commit version 6 of stripe A. It is parked.
+#. Send update version 7 of stripe A with a gap between its beats, so that
+   its first beat is held in the cycle the fold's last pass enters A0.
+#. The finish makes 7 due while its second beat is in S0, and the replay
+   starts. Its read of beat 1 must wait until D2 has written that beat.
+   With the fault it reads the word while the beat is still in D1.
+
+Pipeline fault 12, a copy of a folding commit:
+
+#. Send commit version 6 of stripe A and let the fold lane read both of
+   its beats, with the read data held back.
+#. Send update version 6 of stripe A.
+#. It must complete as duplicate. With the fault it finds the place free
+   and is applied a second time.
+
+Pipeline fault 13, finish on the first pass:
+
+#. Send update versions 0 and 7 of stripe A. Both are held.
+#. Send the missing version 6 as a commit. It is parked.
+#. Version 7 must be replayed only after the last pass of 6 has taken the
+   sums. With the fault the finish comes with the first pass, and the first
+   beat of 7 accumulates ahead of the fold's last pass.
+
+Pipeline fault 14, two fold requests of one slot:
+
+#. Send commit version 6 of stripe A. Hold ``mem_ar_ready`` low after its
+   first read.
+#. Send commit version 7 of stripe A. It is held.
+#. Let the fold of 6 finish. Its finish parks 7, whose request joins the
+   request of 6, which still has a read to issue.
+#. Send commit version 6 of stripe B. Its request is the third in a queue
+   of two, and with one entry per slot it is lost.
+
+Pipeline fault 16, a held commit parked by D2:
+
+#. Send update version 7, commit version 1 and update version 0 of stripe
+   A. All are held.
+#. Send the missing version 6 as a commit and let versions 6, 7 and 0
+   follow in turn, with ``cpl_ready`` low.
+#. The last beat of version 0 parks 1 in D2 and waits there for a
+   completion credit. The fold of 1 must wait for that beat. With the fault
+   the fold lane passes it first and the fold misses version 0's last
+   beat.
 
 What the models leave out
 -------------------------
@@ -358,20 +596,33 @@ What the models leave out
    * - left out
      - consequence
    * - 8 beats per update (pipeline model has 2)
-     - a replay frees its place after 2 reads instead of 8, so the place
-       alone covers less time, and the 8-cycle spacing that lets the
-       accumulator do without forwarding is not checked. The model writes
-       a line in A2 in one step.
+     - a replay or fold read frees its place after 2 reads instead of 8,
+       and the 8-cycle spacing that lets the accumulator do without
+       forwarding is not checked. The model writes a line in A2 in one
+       step
    * - more than one local fragment, and ``NUM_COLUMNS`` below ``L``
-     - repeated passes of one beat and the half-rate register path are not
-       checked
+     - the write-out's fragment order within a beat and the half-rate
+       passes are not checked. The model takes one read and one write per
+       beat
+   * - the sizes of the delta buffer (4), the sum buffer (2 beats), the read
+       FIFO (16), the write queue (10), the 48 outstanding reads and the
+       16-entry fold queue
+     - the model has 1, 1, 1, 1, 2 and 2, so each wait is reached with
+       fewer packets. Throughput and the read latency are not checked
+   * - a finish register held while the next fold is ready, and D2 first
+       in A0 while a finish waits
+     - not reached with three packets, see Findings
+   * - liveness at full pipeline model size
+     - checked with two packets and two stripes only
+   * - the three-cycle hold buffer read latency
+     - the fold lane and the replay take a word in the cycle they read it
    * - 16 slots, 16-bit versions
      - the 3-bit version keeps the stale and ahead split and the place
        index ``v[1:0]``
    * - configuration packets in the pipeline model
      - the window port against a ``WINDOW_ENTRY`` write and a
-       configuration read are not checked. Both take the port like a close.
-   * - MBIST, reset and table full in the pipeline model
+       configuration read are not checked. Both take the port like a close
+   * - MBIST and reset in the pipeline model
      - checked in the message model only
    * - credit loop delays, top registers, the input FIFO
      - credits return in the cycle they are freed, and ingress is a beat
