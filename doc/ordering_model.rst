@@ -80,9 +80,9 @@ Within a cycle the model takes, in this order: the record handshake, the
 write handshake, the write-out of one fragment sum, the read handshake, the
 read issue, A2, the D2 decision, the A0 arbitration, the finish register,
 the fold lane's hold buffer read, the window read of D1, the stage moves
-and the S0 entry. Every step reads the registers as they stood at the
-start of the cycle wherever the order would otherwise matter. The finish
-in particular is decided from the slot table at the start of the cycle.
+and the S0 entry. The finish is decided from the slot table as it stood
+at the start of the cycle, and the last fold pass and the A0 arbitration
+see the finish register as it stood then.
 
 The other state is the slot table with expected versions, hold places and a
 due, replaying and folding bit per slot, the hold buffer as one word per
@@ -163,8 +163,8 @@ waits one cycle.
      - 6.9 million
      - 11.1 million, and 89,000 and 204,000 in the liveness runs
    * - time on 4 threads
-     - about 145 s, most of it the liveness check
-     - about 185 s, and 7 s and 16 s in the liveness runs
+     - 141 to 163 s, most of it the liveness check
+     - 185 to 187 s, and 7 s and 15 to 16 s in the liveness runs
 
 The host's versions lie between the start value minus one and plus four in
 the message model, and plus five in the pipeline model, which reaches the
