@@ -105,6 +105,113 @@ if {$bare > 0} {
   lappend faults "$bare driven nets without parasitics"
 }
 
+# slice boundary at its minimum: for each input the earliest arrival, and
+# for each output the least delay behind it that keeps the top's hold, both
+# counted from the mean clock arrival at the slice's registers, as the
+# slice's own constraints count their port delays. The slice checks hold
+# from its own early clock against its late one, so the top's share of the
+# clock is taken late for inputs and early for outputs. The output side
+# gives back the credit for the shared clock path and leaves the hold
+# uncertainty in, so both err on the safe side.
+proc clock_entry {instance scene min_max} {
+  foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+    if {[string match $instance/*/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      break
+    }
+  }
+  set entry ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $scene} {
+      set entry [expr {1e12 * [$path arrival]}]
+    }
+  }
+  $paths finish
+  return $entry
+}
+
+# mean clock arrival at the registers, early (setup's capture clock) or late
+# (hold's), and the arrival at the instance's clock entry
+proc clock_arrivals {instance scene side} {
+  set min_max [dict get {early max late min} $side]
+  set ends [find_timing_paths -path_delay $min_max -to [get_pins $instance/*/D] -scene $scene \
+    -endpoint_path_count 1 -group_path_count 1000000]
+  set sum 0.0
+  foreach end $ends {
+    set sum [expr {$sum + [$end target_clk_arrival] - [$end target_clk_time]}]
+  }
+  set entry [clock_entry $instance $scene [dict get {early min late max} $side]]
+  return [list [expr {1e12 * $sum / [llength $ends]}] $entry]
+}
+
+# the first leaf pin of a path inside the instance for an input, the last
+# one for an output, with its arrival and the port whose net it is on
+proc boundary_point {end instance side} {
+  set found {}
+  foreach point [$end points] {
+    set pin [$point pin]
+    if {![string match $instance/* [get_full_name $pin]]} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set found [list [expr {1e12 * [$point arrival]}] [string range $net [string length $instance/] end]]
+    if {$side eq "input"} {
+      break
+    }
+  }
+  return $found
+}
+
+set budgets [open $out/slice_budgets.rpt w]
+puts $budgets [format "%-6s %-6s %-9s %-7s %-5s %9s  %s" mode corner instance side group min_ps port]
+set least {}
+foreach mode $modes {
+  foreach tag $corners {
+    set scene ${mode}_$tag
+    foreach instance [dict keys $block_spefs] {
+      lassign [clock_arrivals $instance $scene early] early_mean early_entry
+      lassign [clock_arrivals $instance $scene late] late_mean late_entry
+      set spread [expr {$late_entry - $early_entry}]
+      puts $budgets [format "%-6s %-6s %-9s %-7s %-5s %9.1f  mean early, late %.1f, entry early %.1f, late %.1f" \
+        $mode $tag $instance clock - $early_mean $late_mean $early_entry $late_entry]
+      foreach side {input output} {
+        set found {}
+        foreach end [find_timing_paths -path_delay min -scene $scene \
+            -through [get_pins $instance/* -filter "direction == $side"] \
+            -endpoint_path_count 1 -group_path_count 1000000 -unique_paths_to_endpoint] {
+          lassign [boundary_point $end $instance $side] arrival port
+          if {$port eq ""} {
+            continue
+          }
+          if {$side eq "input"} {
+            set room [expr {$arrival - $early_mean - $spread}]
+          } else {
+            set room [expr {1e12 * ([$end slack] - abs([$end check_crpr])) - ($arrival - $late_mean) - $spread}]
+          }
+          regexp {^[a-z]+} $port group
+          if {![dict exists $found $group] || $room < [lindex [dict get $found $group] 0]} {
+            dict set found $group [list $room $port]
+          }
+        }
+        foreach group [lsort [dict keys $found]] {
+          lassign [dict get $found $group] room port
+          puts $budgets [format "%-6s %-6s %-9s %-7s %-5s %9.1f  %s" $mode $tag $instance $side $group $room $port]
+          set key [list $mode $side $group]
+          if {![dict exists $least $key] || $room < [dict get $least $key]} {
+            dict set least $key $room
+          }
+        }
+      }
+    }
+  }
+}
+puts $budgets "\nleast over corners and instances, ps"
+foreach key [lsort [dict keys $least]] {
+  puts $budgets [format "%-6s %-7s %-5s %9.1f" {*}$key [dict get $least $key]]
+}
+close $budgets
+
 set summary [open $out/summary.txt w]
 puts $summary [format "%-6s %-6s %10s %12s %10s %12s" mode corner setup_wns setup_tns hold_wns hold_tns]
 foreach mode $modes {
