@@ -35,7 +35,11 @@ set supply_layers {M1 M2 M3 M5 M6}
 set grid_pin_layer M6
 set rail_width 0.018
 set m3_stripe {width 0.090 spacing 4.230 pitch 8.64 offset 2.16}
-set m5_strap {width 0.216 spacing 0.072 pitch 4.32 offset 1.08}
+# M5 straps stay at 0.120 um, whose M4-M5 vias are the kit's fixed two-cut
+# via with a 0.024 um M4 landing: at 0.216 um the vias onto the macros'
+# M4 bars come from the wide power rule with 0.096 um landings, which break
+# M4.W.3, so the drop is won back by halving the pitch
+set m5_strap {width 0.120 spacing 0.072 pitch 2.16 offset 1.08}
 set m6_strap {width 0.288 spacing 0.096 pitch 8.64 offset 1.632}
 set ir_share_pct 1.0
 
