@@ -62,6 +62,17 @@ set budget [expr {0.45 * $period}]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
+
+# the routed top delivers every input at least 26 ps after the mean clock
+# arrival at FF, scan_in 20 ps, so the slice repairs hold from 20 ps on and
+# leaves the rest of the margin to the top; scan_in feeds one flop a chain
+# and keeps 0
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -min 20 [delete_from_list $inputs $scan_inputs]
+set_input_delay {*}$outside -min 0 $scan_inputs
+
+# the top's hold paths behind the outputs are up to 58 ps shorter than the
+# slice's own launch, and the top closes them on the slice's views, which
+# carry its clock to output, so the outputs keep 0
 set_output_delay {*}$outside -min 0 $outputs

@@ -121,16 +121,68 @@ most of its share as margin. The same 45% of the period holds in
      - input delay
      - output delay
      - load
-   * - all
+   * - all but ``scan_in``
      - ``func``, ``mbist``
-     - 0 to 450 ps
+     - 20 to 450 ps
      - 0 to 450 ps
      - 4 fF
-   * - all
+   * - all but ``scan_in``
      - ``shift``
-     - 0 to 4,500 ps
+     - 20 to 4,500 ps
      - 0 to 4,500 ps
      - 4 fF
+   * - ``scan_in``
+     - all
+     - 0 to 450 ps (4,500 ps in ``shift``)
+     -
+     - 
+
+The least delays come from the routed top. ``make flat-timing`` writes
+``build/flat/slice_budgets.rpt``, which gives for each slice instance,
+mode and corner the earliest arrival at its inputs and the least delay
+behind its outputs that keeps the top's hold, both against the mean clock
+arrival at the slice's registers. The slice checks hold from its own early
+clock against its late one, so the report takes the top's part of the
+clock late for the inputs and early for the outputs, and leaves the hold
+uncertainty and the credit for the shared clock path out.
+
+.. list-table:: Least room at the slice boundary, routed top, every mode and corner, ps
+   :header-rows: 1
+
+   * - side
+     - ``in_*``
+     - ``mem_*``
+     - ``bist_*``
+     - ``cpl_*``
+     - ``cfg_*``
+     - ``rst_n``
+     - ``scan_*``
+   * - input
+     - 27.9
+     - 26.4
+     - 28.2
+     - 41.5
+     -
+     - 46.8
+     - 20.4
+   * - output
+     - 8.9
+     - -58.2
+     - -5.3
+     - -48.2
+     - 15.1
+     -
+     - 14.7
+
+The inputs take 20 ps, which leaves the top 6 ps of margin at the
+earliest memory input. ``scan_in`` feeds only the first flop of each chain
+and keeps 0. At the outputs the top's hold paths are up to 58 ps shorter
+than the slice's own clock to output. The top closes them itself on the
+slice's timing views, which carry that clock to output, so the outputs
+keep 0, and a negative least delay would only move the top's hold buffers
+into each of the four slices. The least input delay is also the first
+input figure of the slice's port budgets in ``signoff/eca_slice.toml``.
+Flat timing of both levels remains the judge of hold across the boundary.
 
 The slice's ``rst_n`` comes from a spine register of the top and is
 synchronous, so it is timed like any other input.

@@ -6,17 +6,19 @@ synth = "build/synth/eca_slice/synth.v"
 def = "build/layout/eca_slice/final.def"
 gds = "build/layout/eca_slice/final.gds"
 
-# slice budgets: the top has 0.45 ns ahead of every input and behind every output
+# slice budgets: the top has 0.45 ns ahead of every input and behind every
+# output, and delivers no input earlier than 20 ps after the mean clock
+# arrival (flat timing of the routed top at FF)
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.45]
+input_ns = [0.02, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.02, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
