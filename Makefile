@@ -95,7 +95,7 @@ $(foreach level,eca_slice eca_top,$(eval $(call level_rules,$(level))))
 SLICE := $(LAYOUT_DIR)/eca_slice
 SLICE_INPUTS := $(STAGE_INPUTS_eca_slice) $(SDC_eca_slice)
 
-$(SLICE)/7_cts.odb: $(SLICE)/6_detail_place.odb flow/cts.tcl $(SLICE_INPUTS) FORCE
+$(SLICE)/7_cts.odb: $(SLICE)/6_detail_place.odb flow/cts.tcl flow/scan_order.tcl $(SLICE_INPUTS) FORCE
 	$(call layout_stage,eca_slice,cts)
 
 $(SLICE)/8_global_route.odb: $(SLICE)/7_cts.odb flow/global_route.tcl $(SLICE_INPUTS) FORCE
@@ -134,7 +134,7 @@ TOP_VIEW_DIR := $(TOP)/views
 TOP_INPUTS := $(STAGE_INPUTS_eca_top) flow/top_common.tcl $(SDC_eca_top) \
 	$(foreach corner,ss tt ff,$(SLICE_VIEW_DIR)/eca_slice_$(corner).lib)
 
-$(TOP)/7_cts.odb: $(TOP)/6_detail_place.odb flow/top_cts.tcl $(TOP_INPUTS) FORCE
+$(TOP)/7_cts.odb: $(TOP)/6_detail_place.odb flow/top_cts.tcl flow/scan_order.tcl $(TOP_INPUTS) FORCE
 	$(call layout_stage,eca_top,top_cts,,cts)
 
 $(TOP)/8_global_route.odb: $(TOP)/7_cts.odb flow/top_global_route.tcl $(TOP_INPUTS) FORCE

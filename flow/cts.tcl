@@ -101,6 +101,8 @@ dict for {name iterms} $pins_of {
   $buffer setPlacementStatus PLACED
   puts "$name: [$buffer getName] on [$feed getName], beside [$best getName]"
 }
+
+source [file join $flow_dir scan_order.tcl]
 global_connect
 detailed_placement
 

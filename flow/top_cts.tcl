@@ -9,6 +9,7 @@ estimate_parasitics -placement
 # one tree down the spine for the top's registers and the slices' clock
 # pins, which it balances by the insertion delay of the slices' views
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_LIMITS)
+source [file join $flow_dir scan_order.tcl]
 global_connect
 detailed_placement
 
