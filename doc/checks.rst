@@ -153,6 +153,14 @@ two levels add up to more than the 3% of the whole chip. The sign-off
 command holds each level to its own share already. The sum of the levels
 is this check's own.
 
+The top's drop counts the four slices at the power of the slice's own
+run, set on each slice instance and so drawn at its M6 supply pins, but
+only when the top's levels check passes. Where it fails, because no run
+of the slice's own has judged the slice GDS, sign-off counts the slices at
+0 mW and the top's figure leaves their current out (0.37% in place of
+1.51% on the top of the first whole sign-off). The check therefore also
+fails when a report holds a levels check that did not pass.
+
 Failure demonstrations
 ----------------------
 

@@ -13,6 +13,12 @@ def level_drop(report_path, limits_path):
     report = json.loads(Path(report_path).read_text())
     if "ir" not in report.get("checks", {}):
         raise ValueError(f"{report_path} holds no ir check (verdict {report.get('verdict')})")
+    # a level with hardened blocks counts their power only once its levels
+    # check has found each block's own run; else its drop leaves them out
+    levels = report["checks"].get("levels", {}).get("status")
+    if levels not in (None, "pass", "n/a"):
+        raise ValueError(f"{report_path}: the levels check is {levels}, so the ir figure "
+                         "leaves out the hardened blocks' power")
     drop = report["checks"]["ir"].get("figures", {}).get("ir_drop_pct", {}).get("value")
     if drop is None:
         raise ValueError(f"{report_path}: the ir check gives no ir_drop_pct "
