@@ -19,16 +19,17 @@ instance or pin is listed by hand.
 Slice floorplan
 ---------------
 
-The die and the core coincide at 127.44 x 191.16 um, which is 2360 sites
-of 0.054 um by 708 rows of 0.27 um, exactly 2:3. The core holds
-24,361 um2, of which the eleven macros take 5,758 um2 (23.6%).
+The die and the core coincide at 126.36 x 189.54 um, which is 2340 sites
+of 0.054 um by 702 rows of 0.27 um, exactly 2:3. The core holds
+23,950 um2, of which the eleven macros take 5,758 um2 (24.0%).
 
 The core is sized for a utilization of 56% once the slice is routed,
 counting cells, taps, the clock tree and all repair buffers together with
 the macros. The synthesized slice came out at 40,700 cells against the
 plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
-and the aspect ratio, from the areas measured on the routed slice.
+and the aspect ratio, from the areas measured on the routed slice, and
+corrected once more when the hold repair shrank.
 
 .. list-table:: Slice area, measured on the last run
    :header-rows: 1
@@ -37,17 +38,17 @@ and the aspect ratio, from the areas measured on the routed slice.
      - area (um2)
      - note
    * - cells after placement repair
-     - 7,301
+     - 7,262
      - port buffers and placement repair included
    * - clock tree and hold repair
-     - 406
-     - 358 clock buffers, 4,532 hold buffers
+     - 243
+     - 358 clock buffers, 2,076 hold buffers
    * - repair on global routes
-     - 65
-     - 598 hold buffers
+     - 63
+     - 529 hold buffers
    * - routed cells
-     - 7,772
-     - 6.5% over the placed cells
+     - 7,568
+     - 4.2% over the placed cells
    * - taps
      - 147
      -
@@ -55,14 +56,16 @@ and the aspect ratio, from the areas measured on the routed slice.
      - 5,758
      -
    * - total
-     - 13,677
-     - 24,423 um2 of core at 56%
+     - 13,473
+     - 24,059 um2 of core at 56%
 
-The core was sized on an earlier run, whose cells grew by the same 6.5%
-from 7,257 to 7,732 um2. That asked for 24,346 um2 at 56%, which whole
-sites and rows at 2:3 round up to 24,361 um2. The last run places the
-slice at 54.2% and routes it at 56.1%. The floorplan check holds the routed
-slice within 3 points of 56% and the placed slice within 3 points of 54%.
+The core was sized on the same run at the earlier outline, whose routed
+cells took 7,548 um2. That asked for 24,023 um2 at 56%. A core of exactly
+2:3 in whole sites and rows is a multiple of 0.54 by 0.81 um, and the
+nearest, 234 of those steps, gives 23,950 um2. The last run places the
+slice at 55.0% and routes it at 56.3%. The floorplan check holds the
+routed slice within 3 points of 56% and the placed slice within 3 points
+of 54%.
 
 The macros stand in four columns along the west edge. Their pins lie on
 M4 along the west edge of each view, so every macro is placed mirrored
@@ -99,14 +102,14 @@ cycle and which therefore stand next to the logic.
 Each column starts on the site grid at least 5 um (the collar channel)
 east of the one before it. The channels hold the MBIST collar multiplexers
 and the hold buffers that the macro inputs need at the fast corner. The
-last column ends at 65.31 um, which leaves 62.13 um of rows between the
+last column ends at 65.31 um, which leaves 61.05 um of rows between the
 macros and the pin edge for the logic.
 
 Column 1 stacks the window (42.0 um) at the north edge over bank 0
-(84.0 um) at the south edge, leaving 65.1 um of rows between them. Bank 1
+(84.0 um) at the south edge, leaving 63.5 um of rows between them. Bank 1
 stands at the north edge of column 2. The four accumulators of a column
 (4 x 33.6 = 134.4 um) are spread over the full height with gaps of
-18.91 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
+18.38 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
 its pins stay on the routing tracks. The rows keep 1 um clear around every
 macro. Taps stand every 25 um along the rows, within the 30 um that the
 kit allows, and at both ends of every row piece, so the short rows in the
@@ -144,7 +147,7 @@ south in the order of the interface, with one empty slot between groups.
 The pins are spread evenly over the free M6 tracks between 2 um from the
 corners, which gives an average pitch of 0.264 um (4.1 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
-configuration group and so lands at 124.3 um, above the middle of the edge.
+configuration group and so lands at 122.4 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
 serves both sides of the spine. The pin places are written to
 ``build/handoff/eca_slice.pins``.
@@ -169,21 +172,29 @@ Slice power grid
      - 8.64
    * - M5
      - vertical straps in pairs
-     - 0.216
-     - 4.32
+     - 0.120
+     - 2.16
    * - M6
      - horizontal straps in pairs, the block's supply pins
      - 0.288
      - 8.64
 
 The M5 straps also cross every macro and join its M4 supply bars. The M3
-stripes sit between the M5 pairs and join the rails to the M6 straps, so
-that each rail has a via stack every 2.16 um. The top feeds the slice only
-through its M6 straps, and the slice's share of the static drop is 1%.
-With M5 straps of 0.120 um the drop was 1.022% at the north accumulator
-column, whose supply reaches its M4 bars through M5 alone, so the M5
-straps are 0.216 um wide, the next width that the kit's width table
-allows.
+stripes sit between the M5 pairs and join the rails to the M6 straps. The
+top feeds the slice only through its M6 straps, and the slice's share of
+the static drop is 1%. The north accumulator column takes its supply
+through the M5 straps alone, and with straps of 0.120 um on a 4.32 um
+pitch its drop was 1.022%.
+
+The M5 width is held at 0.120 um because of the M4-M5 vias. At that width
+the vias onto the rails' stacks and onto the macros' M4 bars are the kit's
+fixed two-cut via, whose M4 landing is 0.024 um tall. A strap of exactly
+0.216 um takes the kit's wide power via instead, two cuts of 0.216 by
+0.024 um with an M4 landing 0.096 um tall. Above the macros that landing
+stands alone in the GDS, since the macros have no layout, and its edges
+break rule M4.W.3 (an M4 height may not be an even multiple of 0.024 um).
+The pitch is halved instead, which doubles both the strap metal and the
+vias onto the macro bars.
 
 Top floorplan
 -------------
@@ -195,23 +206,23 @@ Top floorplan
      - size (um)
      - derivation
    * - die width
-     - 301.86
-     - two slices and the spine, 2 x 127.44 + 46.98
+     - 299.70
+     - two slices and the spine, 2 x 126.36 + 46.98
    * - die height
-     - 410.13
+     - 406.89
      - two slices and the channels, rounded down to whole rows
    * - spine
      - 46.98
-     - x from 127.44 to 174.42, full height
+     - x from 126.36 to 173.34, full height
    * - south channel
      - 9.98
      - slices 2 and 3 at y = 9.984
    * - middle channel
-     - 7.94
-     - slices 0 and 1 at y = 209.088
+     - 7.96
+     - slices 0 and 1 at y = 207.488
    * - north channel
-     - 9.88
-     - from 400.248 to the die edge
+     - 9.86
+     - from 397.028 to the die edge
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in
@@ -317,6 +328,17 @@ flop, since SI takes the previous flop's QN. ``scan_en`` is given a tree
 for a fanout of 16 at its port. The chains are listed in
 ``build/layout/NAME/scan_chains.rpt`` (chain, position, flop).
 
+Once the clock tree is built, each of the level's own chains is put in
+clock-leaf order. It keeps its flops and its last flop, and the others
+are grouped by the clock net at their CLK pins. The groups follow each other in the
+order of their members' mean place in the stitched chain, and the members
+of a group keep their stitched order, so the chain still runs through its
+band. A shift path then crosses from one leaf to another only between two
+groups, and only those crossings can need hold buffers. In the last run
+the slice's chains crossed leaves 4,825 times as stitched and 852 times
+after the reordering, and the top's own chains 6,436 and 631 times. The
+chain report is written again in the new order.
+
 Placement
 ---------
 
@@ -355,11 +377,11 @@ the nearest leaf buffer that clocks flops without a clock gate on its way.
 A macro clock pin (25 fF) loads a leaf as much as fifty flops do, and
 hung on a leaf directly two of them made that leaf 120 ps late at SS.
 
-Once the tree stands, the constraints are read again with
-``clock_tree_built`` set, so that the port delays count from the mean
-clock arrival at the registers. Setup is then repaired with a margin of
-20 ps and hold with a margin of 15 ps, at both corners, and the new cells
-are legalized. The hold margin leaves room for the 4 to 6 ps by which hold
+Once the tree stands and the scan chains are reordered, the constraints
+are read again with ``clock_tree_built`` set, so that the port delays
+count from the mean clock arrival at the registers. Setup is then
+repaired with a margin of 20 ps and hold with a margin of 15 ps, at both
+corners, and the new cells are legalized. The hold margin leaves room for the 4 to 6 ps by which hold
 inside a block reads worse in the top's flat timing.
 
 Routing
