@@ -12,3 +12,7 @@ place-2,eca_top,detailed placement,SS,57.1,0,57.1,0,5459.6,,,,,die 301.86 x 410.
 route-3,eca_slice,sign-off (whole),SS/FF,80.5,0,82.4,0,5030.5,10.5 (FF),0,0 (sampled),40681,56.1%; SIGNOFF PASS; IR 0.71%,signoff_first.rst
 route-1,eca_top,sign-off (whole),SS/FF,47.3,0,47.3,0,5447.3,11.1 (FF),0,2177 M4.W.3 in slices,25517,die 301.86 x 410.13 um; IR 0.37%,signoff_first.rst
 flat-1,both,flat timing,SS/FF,31.9,0,31.9,0,5438.2,11.9 (FF),,,,make flat-timing,signoff_first.rst
+grid-1,eca_slice,sign-off (drc and ir),TT,,,,,,,,0 (sampled),,M5 0.120 um on 2.16 um; IR 0.584% VDD and 0.583% VSS; M4.W.3 0 over the whole GDS,slice_grid.rst
+route-4,eca_slice,final (extracted),SS/FF,44.2,0,44.2,0,5039.8,14.5 (FF),0,0,,126.36 x 189.54 um; 56.3%; 2605 hold buffers; chains in leaf order,slice_hold.rst
+route-2,eca_top,final (extracted),SS/FF,41.9,0,42.8,0,5447.5,14.5 (FF),0,0,,die 299.70 x 406.89 um; 25.6%; 4830 hold buffers,slice_hold.rst
+flat-2,both,flat timing,SS/FF,14.8,0,16.0,0,5427.9,4.6 (FF),,,,make flat-timing; least slice input arrival 45.8 ps,slice_hold.rst
