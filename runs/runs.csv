@@ -16,3 +16,5 @@ grid-1,eca_slice,sign-off (drc and ir),TT,,,,,,,,0 (sampled),,M5 0.120 um on 2.1
 route-4,eca_slice,final (extracted),SS/FF,44.2,0,44.2,0,5039.8,14.5 (FF),0,0,,126.36 x 189.54 um; 56.3%; 2605 hold buffers; chains in leaf order,slice_hold.rst
 route-2,eca_top,final (extracted),SS/FF,41.9,0,42.8,0,5447.5,14.5 (FF),0,0,,die 299.70 x 406.89 um; 25.6%; 4830 hold buffers,slice_hold.rst
 flat-2,both,flat timing,SS/FF,14.8,0,16.0,0,5427.9,4.6 (FF),,,,make flat-timing; least slice input arrival 45.8 ps,slice_hold.rst
+route-5,eca_slice,sign-off (whole),SS/FF,55.9,0,55.9,0,5046.4,13.0 (FF),0,0 (sampled; seeds 0 and 7),40681,56.3%; SIGNOFF PASS; IR 0.534%,signoff_second.rst
+route-3,eca_top,sign-off (all but drc; drc apart),SS/FF,44.0,0,44.0,0,5451.9,13.8 (FF),0,0 (sampled; stale pending row),25517,die 299.70 x 406.89 um; 28 passed; IR 1.486% with the slices' power,signoff_second.rst
