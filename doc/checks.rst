@@ -211,15 +211,14 @@ Results
    * - ``sram-slack``
      - pass
      - 990 paths to macro inputs (512 tied inputs), 832 read data paths,
-       worst 558.8 ps
+       worst 531.4 ps
    * - ``slvt-share``
      - pass
-     - slice 0.37% (185 of 49,685 cells), top 6.82% (3,168 of 46,430)
+     - slice 0.81% (381 of 47,146 cells), top 4.62% (1,947 of 42,185)
    * - ``floor-geometry``
      - pass
-     - channels 10.048, 8.008 and 10.024 um, slice 2:3 exactly, die
-       0.7355 (1.93% under 3:4)
+     - channels 9.984, 7.964 and 9.862 um, slice 2:3 exactly, die
+       0.7366 (1.79% under 3:4)
    * - ``ir-share``
-     - fail
-     - slice 1.022% over its 1% (7.16 mV at accumulator macro 0), top
-       report without an ``ir`` check yet
+     - pass
+     - slice 0.534%, top 1.486% with the slices' power, 2.020% of 3%

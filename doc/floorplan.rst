@@ -145,7 +145,7 @@ south in the order of the interface, with one empty slot between groups.
      - 349
 
 The pins are spread evenly over the free M6 tracks between 2 um from the
-corners, which gives an average pitch of 0.264 um (4.1 tracks). Tracks
+corners, which gives an average pitch of 0.262 um (4.1 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
 configuration group and so lands at 122.4 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
@@ -577,6 +577,10 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
+The figures are those of the second whole sign-off, on the slice with the
+0.120 um M5 straps at 2.16 um, the 20 ps least input delay, the chains in
+clock-leaf order and the 126.36 x 189.54 um outline.
+
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
 
@@ -589,45 +593,49 @@ Results
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 47.2
-     - 34.2
-     - 5,057.2
+     - 96.6
+     - 112.3
+     - 5,083.4
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 77.1
-     - 77.1
-     - 5,052.4
+     - 73.9
+     - 75.4
+     - 5,062.7
      -
      -
    * - clock tree, repaired
      - placement
-     - 65.6
-     - 65.6
-     - 5,020.5
-     - 289.5
-     - 289.5
+     - 40.7
+     - 40.7
+     - 5,033.0
+     - 303.7
+     - 308.1
+   * - global route, before repair
+     - global routes
+     - 5.4
+     - 5.4
+     - 5,030.0
+     - 294.2
+     - 301.4
    * - global route, repaired
      - global routes
-     - 50.5
-     - 50.5
-     - 5,019.9
-     - 288.2
-     - 288.2
+     - 28.5
+     - 28.5
+     - 5,030.0
+     - 294.2
+     - 301.4
    * - final
      - extracted
-     - 70.6
-     - 70.6
-     - 5,036.5
-     - 298.8
-     - 298.8
+     - 44.2
+     - 44.2
+     - 5,039.8
+     - 297.8
+     - 308.3
 
-On the planned core, ``mbist`` missed by 29.5 ps at placement, where
-``bist_data_q`` fans out to the write data registers of both hold buffer
-banks. On the corrected core that path is still the worst of ``mbist``
-after global placement (34.2 ps), and placement repair buffers it to
-289 ps.
+The slice's worst setup path before repair on the global routes is 5.4 ps
+at SS, and the repair there brings it to 28.5 ps.
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -636,28 +644,27 @@ after global placement (34.2 ps), and placement repair buffers it to
      - SS
      - FF
    * - clock tree, before repair
-     - -32.4
-     - -22.1
+     - -34.9
+     - -25.2
    * - clock tree, repaired
-     - 27.1
-     - 14.9
+     - 17.9
+     - 15.0
    * - global route, before repair
-     - 23.3
-     - 7.7
+     - 10.8
+     - 0.0
    * - global route, repaired
-     - 36.3
+     - 17.9
      - 15.0
    * - final
-     - 36.1
-     - 11.4
+     - 18.4
+     - 14.5
 
-The routed slice has no overflow in global routing (19.3% of the tracks
-in use), no violation after detailed routing and no antenna fault, and its
-utilization is 56.1%. Every stage from the floorplan to the views takes
-under a minute on 4 threads.
-
-The final DEF passes sign-off's placement, macros, grid, routing, slack,
-clocks and electrical checks.
+The slice's tree has 358 clock buffers, and hold repair added 2,076
+buffers after the tree and 529 on the global routes, 2,605 in all. Global
+routing ends without overflow (21.8% of the tracks in use), and detailed
+routing without violations. The slice is placed at 55.0% and routed at
+56.3%. Every stage from the floorplan to the views takes under two
+minutes.
 
 .. list-table:: Slice at sign-off, extracted, each mode and corner alone
    :header-rows: 1
@@ -665,35 +672,25 @@ clocks and electrical checks.
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - 85.2 ps
+     - 55.9 ps
    * - setup slack at SS (``shift``)
-     - 5,041.4 ps
+     - 5,046.4 ps
    * - hold slack at FF, TT and SS
-     - 11.1, 22.2 and 37.5 ps
+     - 13.0, 15.9 and 18.2 ps
    * - clock latency at SS, skew
-     - 214.8 ps, 20.4 ps
+     - 223.0 ps, 23.8 ps
    * - skew of the port registers from the mean
-     - 10.6 ps
+     - 10.1 ps
    * - clock slew at TT
-     - 41.5 ps
+     - 45.4 ps
    * - placed cells, cell area
-     - 49,685, 7,772 um2
+     - 47,146, 7,568 um2
    * - signal wire, vias
-     - 377,506 um, 488,769
+     - 400,927 um, 491,495
    * - router violations
      - 0
-
-.. list-table:: Top, placed at SS on the slice's SS view
-   :header-rows: 1
-
-   * - utilization
-     - ``func`` WNS (ps)
-     - ``mbist`` WNS (ps)
-     - ``shift`` WNS (ps)
-   * - 21.8% of the spine and channels
-     - 57.1
-     - 57.1
-     - 5,459.6
+   * - static drop, VDD and VSS
+     - 0.534% and 0.533%
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -705,52 +702,65 @@ clocks and electrical checks.
      - ``shift`` SS
      - ``func`` FF
      - ``mbist`` FF
+   * - global placement
+     - placement, ideal clock
+     - -5.1 (-14.5)
+     - -5.1 (-14.5)
+     - 5,394.9
+     -
+     -
    * - placement repair
      - placement, ideal clock
-     - -7.0 (-7.0)
-     - -7.0 (-7.0)
-     - 5,393.0
+     - 11.7
+     - 11.7
+     - 5,411.7
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - -3.5 (-3.5)
-     - -3.5 (-3.5)
-     - 5,396.5
+     - 15.4
+     - 15.4
+     - 5,415.4
      -
      -
    * - clock tree, before repair
      - placement
-     - -49.0 (-117.9)
-     - -49.0 (-117.9)
-     - 5,351.0
-     - 170.3
-     - 170.3
+     - -71.2 (-367.7)
+     - -71.2 (-367.7)
+     - 5,367.8
+     - 184.9
+     - 184.9
    * - clock tree, repaired
      - placement
-     - -46.4 (-80.1)
-     - -46.4 (-80.1)
-     - 5,353.6
-     - 187.3
-     - 187.3
+     - 0.3
+     - 0.3
+     - 5,400.3
+     - 190.3
+     - 190.3
+   * - global route, before repair
+     - global routes
+     - -1.0 (-1.0)
+     - -1.6 (-1.6)
+     - 5,402.2
+     - 174.2
+     - 175.6
    * - global route, repaired
      - global routes
-     - 33.1
-     - 33.1
-     - 5,433.1
-     - 197.5
-     - 197.5
+     - 15.5
+     - 15.5
+     - 5,444.7
+     - 210.5
+     - 210.5
    * - final
      - extracted
-     - 37.6
-     - 33.0
-     - 5,433.0
-     - 197.6
-     - 198.3
+     - 41.9
+     - 42.8
+     - 5,447.5
+     - 207.2
+     - 209.6
 
-The worst path after the tree ends at ``scan_out[76]``, whose output
-budget in ``func`` is 400 ps. Repair on the placement parasitics leaves it
-at -46.4 ps, and the repair on the global routes closes it.
+The worst path after the tree ends at the top's memory outputs, and the
+repair on the global routes closes it.
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -759,28 +769,28 @@ at -46.4 ps, and the repair on the global routes closes it.
      - SS
      - FF
    * - clock tree, before repair
-     - -52.7
-     - -34.0
+     - -46.2
+     - -32.0
    * - clock tree, repaired
-     - 28.3
+     - 29.1
      - 15.0
    * - global route, before repair
-     - 13.1
-     - 3.7
+     - 19.1
+     - -10.9
    * - global route, repaired
-     - 32.8
+     - 34.6
      - 15.0
    * - final
-     - 31.3
-     - 11.9
+     - 33.8
+     - 14.5
 
-The tree added 431 clock buffers, and hold repair 5,183 buffers after the
-tree and 2,915 on the global routes. Global routing ends without overflow
-(1,543 tracks short on the first routes, 13.7% of the tracks in use), and
-detailed routing without violations. The routed top fills 26.3% of the
-spine and channels. Its static drop from the bumps, slices included, is
-0.52% on VDD and 0.44% on VSS with the extraction rules' resistance on M8
-and M9.
+The top's tree added 406 clock buffers, and hold repair 2,197 buffers after
+the tree and 2,630 on the global routes. Global routing ends without
+overflow (868 tracks short on the first routes, 13.9% of the tracks in
+use), and detailed routing without violations. The routed top fills 25.6%
+of the spine and channels. The flow's own drop from the bumps, slices
+included, is 1.17% on VDD and 0.59% on VSS with the extraction rules'
+resistance on M8 and M9.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -791,28 +801,28 @@ and M9.
      - setup FF
      - hold FF
    * - ``func``
-     - 32.2
-     - 31.3
-     - 200.2
-     - 11.9
+     - 14.8
+     - 32.7
+     - 190.2
+     - 4.6
    * - ``mbist``
-     - 31.9
-     - 31.3
-     - 201.1
-     - 11.9
+     - 16.0
+     - 32.7
+     - 191.4
+     - 5.9
    * - ``shift``
-     - 5,438.2
-     - 31.3
-     - 5,675.9
-     - 11.9
+     - 5,427.9
+     - 32.7
+     - 5,680.7
+     - 5.9
 
-The worst flat setup path ends at ``scan_out[76]``, and the worst hold
-paths end at scan inputs, in the top and in the slices alike.
+The worst flat setup path ends at the top's ``mem_ar_addr`` outputs, and
+the worst hold path at the top's ``u_mem_stage.read_data`` registers
+behind the ``mem_r_data`` ports.
 
-At sign-off the top's setup slack is 47.3 ps and its hold slack 11.1 ps,
-the skew of its port registers from the mean 14.3 ps and its clock slew
-at TT 43.3 ps, and its placement, grid, routing, slack, clocks, electrical, lvs and ir
-checks pass. Its drc check fails on M4.W.3 inside the slices, which the slice GDS
-did not show before its M5 straps went to 0.216 um, and its ir figure
-leaves out the slices' power until the slice's own run has judged the
-slice's GDS.
+At sign-off the top's setup slack is 44.0 ps and its hold slack 13.8 ps,
+the skew of its port registers from the mean 7.8 ps and its clock slew at
+TT 37.7 ps. Its placement, grid, routing, slack, clocks, electrical, lvs,
+ir and levels checks pass, and its DRC deck finds no marker. Its drop,
+with every slice at the power of the slice's own run, is 1.486% on VDD
+and 1.348% on VSS, at ``u_slice0`` and ``u_slice1``.
