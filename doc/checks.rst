@@ -194,6 +194,14 @@ two levels add up to more than the 3% of the whole chip. The sign-off
 command holds each level to its own share already. The sum of the levels
 is this check's own.
 
+The top's drop counts the four slices at the power of the slice's own
+run, set on each slice instance and so drawn at its M6 supply pins, but
+only when the top's levels check passes. Where it fails, because no run
+of the slice's own has judged the slice GDS, sign-off counts the slices at
+0 mW and the top's figure leaves their current out (0.37% in place of
+1.51% on the top of the first whole sign-off). The check therefore also
+fails when a report holds a levels check that did not pass.
+
 Failure demonstrations
 ----------------------
 
@@ -260,15 +268,14 @@ Results
    * - ``sram-slack``
      - pass
      - 990 paths to macro inputs (512 tied inputs), 832 read data paths,
-       worst 558.8 ps
+       worst 531.4 ps
    * - ``slvt-share``
      - pass
-     - slice 0.37% (185 of 49,685 cells), top 6.82% (3,168 of 46,430)
+     - slice 0.81% (381 of 47,146 cells), top 4.62% (1,947 of 42,185)
    * - ``floor-geometry``
      - pass
-     - channels 10.048, 8.008 and 10.024 um, slice 2:3 exactly, die
-       0.7355 (1.93% under 3:4)
+     - channels 9.984, 7.964 and 9.862 um, slice 2:3 exactly, die
+       0.7366 (1.79% under 3:4)
    * - ``ir-share``
-     - fail
-     - slice 1.022% over its 1% (7.16 mV at accumulator macro 0), top
-       report without an ``ir`` check yet
+     - pass
+     - slice 0.534%, top 1.486% with the slices' power, 2.020% of 3%

@@ -19,16 +19,17 @@ instance or pin is listed by hand.
 Slice floorplan
 ---------------
 
-The die and the core coincide at 127.44 x 191.16 um, which is 2360 sites
-of 0.054 um by 708 rows of 0.27 um, exactly 2:3. The core holds
-24,361 um2, of which the eleven macros take 5,758 um2 (23.6%).
+The die and the core coincide at 126.36 x 189.54 um, which is 2340 sites
+of 0.054 um by 702 rows of 0.27 um, exactly 2:3. The core holds
+23,950 um2, of which the eleven macros take 5,758 um2 (24.0%).
 
 The core is sized for a utilization of 56% once the slice is routed,
 counting cells, taps, the clock tree and all repair buffers together with
 the macros. The synthesized slice came out at 40,700 cells against the
 plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
-and the aspect ratio, from the areas measured on the routed slice.
+and the aspect ratio, from the areas measured on the routed slice, and
+corrected once more when the hold repair shrank.
 
 .. list-table:: Slice area, measured on the last run
    :header-rows: 1
@@ -37,17 +38,17 @@ and the aspect ratio, from the areas measured on the routed slice.
      - area (um2)
      - note
    * - cells after placement repair
-     - 7,301
+     - 7,262
      - port buffers and placement repair included
    * - clock tree and hold repair
-     - 406
-     - 358 clock buffers, 4,532 hold buffers
+     - 243
+     - 358 clock buffers, 2,076 hold buffers
    * - repair on global routes
-     - 65
-     - 598 hold buffers
+     - 63
+     - 529 hold buffers
    * - routed cells
-     - 7,772
-     - 6.5% over the placed cells
+     - 7,568
+     - 4.2% over the placed cells
    * - taps
      - 147
      -
@@ -55,14 +56,16 @@ and the aspect ratio, from the areas measured on the routed slice.
      - 5,758
      -
    * - total
-     - 13,677
-     - 24,423 um2 of core at 56%
+     - 13,473
+     - 24,059 um2 of core at 56%
 
-The core was sized on an earlier run, whose cells grew by the same 6.5%
-from 7,257 to 7,732 um2. That asked for 24,346 um2 at 56%, which whole
-sites and rows at 2:3 round up to 24,361 um2. The last run places the
-slice at 54.2% and routes it at 56.1%. The floorplan check holds the routed
-slice within 3 points of 56% and the placed slice within 3 points of 54%.
+The core was sized on the same run at the earlier outline, whose routed
+cells took 7,548 um2. That asked for 24,023 um2 at 56%. A core of exactly
+2:3 in whole sites and rows is a multiple of 0.54 by 0.81 um, and the
+nearest, 234 of those steps, gives 23,950 um2. The last run places the
+slice at 55.0% and routes it at 56.3%. The floorplan check holds the
+routed slice within 3 points of 56% and the placed slice within 3 points
+of 54%.
 
 The macros stand in four columns along the west edge. Their pins lie on
 M4 along the west edge of each view, so every macro is placed mirrored
@@ -99,14 +102,14 @@ cycle and which therefore stand next to the logic.
 Each column starts on the site grid at least 5 um (the collar channel)
 east of the one before it. The channels hold the MBIST collar multiplexers
 and the hold buffers that the macro inputs need at the fast corner. The
-last column ends at 65.31 um, which leaves 62.13 um of rows between the
+last column ends at 65.31 um, which leaves 61.05 um of rows between the
 macros and the pin edge for the logic.
 
 Column 1 stacks the window (42.0 um) at the north edge over bank 0
-(84.0 um) at the south edge, leaving 65.1 um of rows between them. Bank 1
+(84.0 um) at the south edge, leaving 63.5 um of rows between them. Bank 1
 stands at the north edge of column 2. The four accumulators of a column
 (4 x 33.6 = 134.4 um) are spread over the full height with gaps of
-18.91 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
+18.38 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
 its pins stay on the routing tracks. The rows keep 1 um clear around every
 macro. Taps stand every 25 um along the rows, within the 30 um that the
 kit allows, and at both ends of every row piece, so the short rows in the
@@ -142,9 +145,9 @@ south in the order of the interface, with one empty slot between groups.
      - 349
 
 The pins are spread evenly over the free M6 tracks between 2 um from the
-corners, which gives an average pitch of 0.264 um (4.1 tracks). Tracks
+corners, which gives an average pitch of 0.262 um (4.1 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
-configuration group and so lands at 124.3 um, above the middle of the edge.
+configuration group and so lands at 122.4 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
 serves both sides of the spine. The pin places are written to
 ``build/handoff/eca_slice.pins``.
@@ -169,21 +172,29 @@ Slice power grid
      - 8.64
    * - M5
      - vertical straps in pairs
-     - 0.216
-     - 4.32
+     - 0.120
+     - 2.16
    * - M6
      - horizontal straps in pairs, the block's supply pins
      - 0.288
      - 8.64
 
 The M5 straps also cross every macro and join its M4 supply bars. The M3
-stripes sit between the M5 pairs and join the rails to the M6 straps, so
-that each rail has a via stack every 2.16 um. The top feeds the slice only
-through its M6 straps, and the slice's share of the static drop is 1%.
-With M5 straps of 0.120 um the drop was 1.022% at the north accumulator
-column, whose supply reaches its M4 bars through M5 alone, so the M5
-straps are 0.216 um wide, the next width that the kit's width table
-allows.
+stripes sit between the M5 pairs and join the rails to the M6 straps. The
+top feeds the slice only through its M6 straps, and the slice's share of
+the static drop is 1%. The north accumulator column takes its supply
+through the M5 straps alone, and with straps of 0.120 um on a 4.32 um
+pitch its drop was 1.022%.
+
+The M5 width is held at 0.120 um because of the M4-M5 vias. At that width
+the vias onto the rails' stacks and onto the macros' M4 bars are the kit's
+fixed two-cut via, whose M4 landing is 0.024 um tall. A strap of exactly
+0.216 um takes the kit's wide power via instead, two cuts of 0.216 by
+0.024 um with an M4 landing 0.096 um tall. Above the macros that landing
+stands alone in the GDS, since the macros have no layout, and its edges
+break rule M4.W.3 (an M4 height may not be an even multiple of 0.024 um).
+The pitch is halved instead, which doubles both the strap metal and the
+vias onto the macro bars.
 
 Top floorplan
 -------------
@@ -195,23 +206,23 @@ Top floorplan
      - size (um)
      - derivation
    * - die width
-     - 301.86
-     - two slices and the spine, 2 x 127.44 + 46.98
+     - 299.70
+     - two slices and the spine, 2 x 126.36 + 46.98
    * - die height
-     - 410.13
+     - 406.89
      - two slices and the channels, rounded down to whole rows
    * - spine
      - 46.98
-     - x from 127.44 to 174.42, full height
+     - x from 126.36 to 173.34, full height
    * - south channel
      - 9.98
      - slices 2 and 3 at y = 9.984
    * - middle channel
-     - 7.94
-     - slices 0 and 1 at y = 209.088
+     - 7.96
+     - slices 0 and 1 at y = 207.488
    * - north channel
-     - 9.88
-     - from 400.248 to the die edge
+     - 9.86
+     - from 397.028 to the die edge
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in
@@ -317,6 +328,17 @@ flop, since SI takes the previous flop's QN. ``scan_en`` is given a tree
 for a fanout of 16 at its port. The chains are listed in
 ``build/layout/NAME/scan_chains.rpt`` (chain, position, flop).
 
+Once the clock tree is built, each of the level's own chains is put in
+clock-leaf order. It keeps its flops and its last flop, and the others
+are grouped by the clock net at their CLK pins. The groups follow each other in the
+order of their members' mean place in the stitched chain, and the members
+of a group keep their stitched order, so the chain still runs through its
+band. A shift path then crosses from one leaf to another only between two
+groups, and only those crossings can need hold buffers. In the last run
+the slice's chains crossed leaves 4,825 times as stitched and 852 times
+after the reordering, and the top's own chains 6,436 and 631 times. The
+chain report is written again in the new order.
+
 Placement
 ---------
 
@@ -355,11 +377,11 @@ the nearest leaf buffer that clocks flops without a clock gate on its way.
 A macro clock pin (25 fF) loads a leaf as much as fifty flops do, and
 hung on a leaf directly two of them made that leaf 120 ps late at SS.
 
-Once the tree stands, the constraints are read again with
-``clock_tree_built`` set, so that the port delays count from the mean
-clock arrival at the registers. Setup is then repaired with a margin of
-20 ps and hold with a margin of 15 ps, at both corners, and the new cells
-are legalized. The hold margin leaves room for the 4 to 6 ps by which hold
+Once the tree stands and the scan chains are reordered, the constraints
+are read again with ``clock_tree_built`` set, so that the port delays
+count from the mean clock arrival at the registers. Setup is then
+repaired with a margin of 20 ps and hold with a margin of 15 ps, at both
+corners, and the new cells are legalized. The hold margin leaves room for the 4 to 6 ps by which hold
 inside a block reads worse in the top's flat timing.
 
 Routing
@@ -581,6 +603,10 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
+The figures are those of the second whole sign-off, on the slice with the
+0.120 um M5 straps at 2.16 um, the 20 ps least input delay, the chains in
+clock-leaf order and the 126.36 x 189.54 um outline.
+
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
 
@@ -593,45 +619,49 @@ Results
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 47.2
-     - 34.2
-     - 5,057.2
+     - 96.6
+     - 112.3
+     - 5,083.4
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 77.1
-     - 77.1
-     - 5,052.4
+     - 73.9
+     - 75.4
+     - 5,062.7
      -
      -
    * - clock tree, repaired
      - placement
-     - 65.6
-     - 65.6
-     - 5,020.5
-     - 289.5
-     - 289.5
+     - 40.7
+     - 40.7
+     - 5,033.0
+     - 303.7
+     - 308.1
+   * - global route, before repair
+     - global routes
+     - 5.4
+     - 5.4
+     - 5,030.0
+     - 294.2
+     - 301.4
    * - global route, repaired
      - global routes
-     - 50.5
-     - 50.5
-     - 5,019.9
-     - 288.2
-     - 288.2
+     - 28.5
+     - 28.5
+     - 5,030.0
+     - 294.2
+     - 301.4
    * - final
      - extracted
-     - 70.6
-     - 70.6
-     - 5,036.5
-     - 298.8
-     - 298.8
+     - 44.2
+     - 44.2
+     - 5,039.8
+     - 297.8
+     - 308.3
 
-On the planned core, ``mbist`` missed by 29.5 ps at placement, where
-``bist_data_q`` fans out to the write data registers of both hold buffer
-banks. On the corrected core that path is still the worst of ``mbist``
-after global placement (34.2 ps), and placement repair buffers it to
-289 ps.
+The slice's worst setup path before repair on the global routes is 5.4 ps
+at SS, and the repair there brings it to 28.5 ps.
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -640,28 +670,27 @@ after global placement (34.2 ps), and placement repair buffers it to
      - SS
      - FF
    * - clock tree, before repair
-     - -32.4
-     - -22.1
+     - -34.9
+     - -25.2
    * - clock tree, repaired
-     - 27.1
-     - 14.9
+     - 17.9
+     - 15.0
    * - global route, before repair
-     - 23.3
-     - 7.7
+     - 10.8
+     - 0.0
    * - global route, repaired
-     - 36.3
+     - 17.9
      - 15.0
    * - final
-     - 36.1
-     - 11.4
+     - 18.4
+     - 14.5
 
-The routed slice has no overflow in global routing (19.3% of the tracks
-in use), no violation after detailed routing and no antenna fault, and its
-utilization is 56.1%. Every stage from the floorplan to the views takes
-under a minute on 4 threads.
-
-The final DEF passes sign-off's placement, macros, grid, routing, slack,
-clocks and electrical checks.
+The slice's tree has 358 clock buffers, and hold repair added 2,076
+buffers after the tree and 529 on the global routes, 2,605 in all. Global
+routing ends without overflow (21.8% of the tracks in use), and detailed
+routing without violations. The slice is placed at 55.0% and routed at
+56.3%. Every stage from the floorplan to the views takes under two
+minutes.
 
 .. list-table:: Slice at sign-off, extracted, each mode and corner alone
    :header-rows: 1
@@ -669,35 +698,25 @@ clocks and electrical checks.
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - 85.2 ps
+     - 55.9 ps
    * - setup slack at SS (``shift``)
-     - 5,041.4 ps
+     - 5,046.4 ps
    * - hold slack at FF, TT and SS
-     - 11.1, 22.2 and 37.5 ps
+     - 13.0, 15.9 and 18.2 ps
    * - clock latency at SS, skew
-     - 214.8 ps, 20.4 ps
+     - 223.0 ps, 23.8 ps
    * - skew of the port registers from the mean
-     - 10.6 ps
+     - 10.1 ps
    * - clock slew at TT
-     - 41.5 ps
+     - 45.4 ps
    * - placed cells, cell area
-     - 49,685, 7,772 um2
+     - 47,146, 7,568 um2
    * - signal wire, vias
-     - 377,506 um, 488,769
+     - 400,927 um, 491,495
    * - router violations
      - 0
-
-.. list-table:: Top, placed at SS on the slice's SS view
-   :header-rows: 1
-
-   * - utilization
-     - ``func`` WNS (ps)
-     - ``mbist`` WNS (ps)
-     - ``shift`` WNS (ps)
-   * - 21.8% of the spine and channels
-     - 57.1
-     - 57.1
-     - 5,459.6
+   * - static drop, VDD and VSS
+     - 0.534% and 0.533%
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -709,52 +728,65 @@ clocks and electrical checks.
      - ``shift`` SS
      - ``func`` FF
      - ``mbist`` FF
+   * - global placement
+     - placement, ideal clock
+     - -5.1 (-14.5)
+     - -5.1 (-14.5)
+     - 5,394.9
+     -
+     -
    * - placement repair
      - placement, ideal clock
-     - -7.0 (-7.0)
-     - -7.0 (-7.0)
-     - 5,393.0
+     - 11.7
+     - 11.7
+     - 5,411.7
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - -3.5 (-3.5)
-     - -3.5 (-3.5)
-     - 5,396.5
+     - 15.4
+     - 15.4
+     - 5,415.4
      -
      -
    * - clock tree, before repair
      - placement
-     - -49.0 (-117.9)
-     - -49.0 (-117.9)
-     - 5,351.0
-     - 170.3
-     - 170.3
+     - -71.2 (-367.7)
+     - -71.2 (-367.7)
+     - 5,367.8
+     - 184.9
+     - 184.9
    * - clock tree, repaired
      - placement
-     - -46.4 (-80.1)
-     - -46.4 (-80.1)
-     - 5,353.6
-     - 187.3
-     - 187.3
+     - 0.3
+     - 0.3
+     - 5,400.3
+     - 190.3
+     - 190.3
+   * - global route, before repair
+     - global routes
+     - -1.0 (-1.0)
+     - -1.6 (-1.6)
+     - 5,402.2
+     - 174.2
+     - 175.6
    * - global route, repaired
      - global routes
-     - 33.1
-     - 33.1
-     - 5,433.1
-     - 197.5
-     - 197.5
+     - 15.5
+     - 15.5
+     - 5,444.7
+     - 210.5
+     - 210.5
    * - final
      - extracted
-     - 37.6
-     - 33.0
-     - 5,433.0
-     - 197.6
-     - 198.3
+     - 41.9
+     - 42.8
+     - 5,447.5
+     - 207.2
+     - 209.6
 
-The worst path after the tree ends at ``scan_out[76]``, whose output
-budget in ``func`` is 400 ps. Repair on the placement parasitics leaves it
-at -46.4 ps, and the repair on the global routes closes it.
+The worst path after the tree ends at the top's memory outputs, and the
+repair on the global routes closes it.
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -763,28 +795,28 @@ at -46.4 ps, and the repair on the global routes closes it.
      - SS
      - FF
    * - clock tree, before repair
-     - -52.7
-     - -34.0
+     - -46.2
+     - -32.0
    * - clock tree, repaired
-     - 28.3
+     - 29.1
      - 15.0
    * - global route, before repair
-     - 13.1
-     - 3.7
+     - 19.1
+     - -10.9
    * - global route, repaired
-     - 32.8
+     - 34.6
      - 15.0
    * - final
-     - 31.3
-     - 11.9
+     - 33.8
+     - 14.5
 
-The tree added 431 clock buffers, and hold repair 5,183 buffers after the
-tree and 2,915 on the global routes. Global routing ends without overflow
-(1,543 tracks short on the first routes, 13.7% of the tracks in use), and
-detailed routing without violations. The routed top fills 26.3% of the
-spine and channels. Its static drop from the bumps, slices included, is
-0.52% on VDD and 0.44% on VSS with the extraction rules' resistance on M8
-and M9.
+The top's tree added 406 clock buffers, and hold repair 2,197 buffers after
+the tree and 2,630 on the global routes. Global routing ends without
+overflow (868 tracks short on the first routes, 13.9% of the tracks in
+use), and detailed routing without violations. The routed top fills 25.6%
+of the spine and channels. The flow's own drop from the bumps, slices
+included, is 1.17% on VDD and 0.59% on VSS with the extraction rules'
+resistance on M8 and M9.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -795,28 +827,28 @@ and M9.
      - setup FF
      - hold FF
    * - ``func``
-     - 32.2
-     - 31.3
-     - 200.2
-     - 11.9
+     - 14.8
+     - 32.7
+     - 190.2
+     - 4.6
    * - ``mbist``
-     - 31.9
-     - 31.3
-     - 201.1
-     - 11.9
+     - 16.0
+     - 32.7
+     - 191.4
+     - 5.9
    * - ``shift``
-     - 5,438.2
-     - 31.3
-     - 5,675.9
-     - 11.9
+     - 5,427.9
+     - 32.7
+     - 5,680.7
+     - 5.9
 
-The worst flat setup path ends at ``scan_out[76]``, and the worst hold
-paths end at scan inputs, in the top and in the slices alike.
+The worst flat setup path ends at the top's ``mem_ar_addr`` outputs, and
+the worst hold path at the top's ``u_mem_stage.read_data`` registers
+behind the ``mem_r_data`` ports.
 
-At sign-off the top's setup slack is 47.3 ps and its hold slack 11.1 ps,
-the skew of its port registers from the mean 14.3 ps and its clock slew
-at TT 43.3 ps, and its placement, grid, routing, slack, clocks, electrical, lvs and ir
-checks pass. Its drc check fails on M4.W.3 inside the slices, which the slice GDS
-did not show before its M5 straps went to 0.216 um, and its ir figure
-leaves out the slices' power until the slice's own run has judged the
-slice's GDS.
+At sign-off the top's setup slack is 44.0 ps and its hold slack 13.8 ps,
+the skew of its port registers from the mean 7.8 ps and its clock slew at
+TT 37.7 ps. Its placement, grid, routing, slack, clocks, electrical, lvs,
+ir and levels checks pass, and its DRC deck finds no marker. Its drop,
+with every slice at the power of the slice's own run, is 1.486% on VDD
+and 1.348% on VSS, at ``u_slice0`` and ``u_slice1``.
