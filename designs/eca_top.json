@@ -11,6 +11,7 @@
     "rtl/eca_slice_in.sv",
     "rtl/eca_order.sv",
     "rtl/eca_hold.sv",
+    "rtl/eca_fold_lane.sv",
     "rtl/eca_accum.sv",
     "rtl/eca_slice_out.sv",
     "rtl/eca_bist_collar.sv",

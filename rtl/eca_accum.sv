@@ -12,20 +12,19 @@ module eca_accum #(
   input  logic [3:0]                 pass_slot,
   input  logic [2:0]                 pass_beat,
   input  logic [3:0]                 pass_mask,
-  input  logic                       pass_fold,
   // the same pass in A0
   input  logic                       a0_valid,
   input  logic [3:0]                 a0_slot,
   input  logic [2:0]                 a0_beat,
   input  logic [3:0]                 a0_mask,
   input  logic                       a0_fold,
-  input  logic [1:0]                 a0_fold_fragment,
   input  logic [1:0]                 a0_base,
-  input  logic [39:0]                a0_tag,
+  input  logic [7:0]                 a0_tag,
   input  logic [NUM_COLUMNS*128-1:0] product,
-  // credits toward D2
-  output logic                       read_ready,
-  output logic                       write_ready,
+  // fold write-out
+  input  logic [31:0]                window_base,
+  input  logic [1:0]                 last_fragment,
+  output logic                       sum_taken,
   output logic                       writes_returned,
   // memory pins
   input  logic                       mem_r_valid,
@@ -75,17 +74,15 @@ module eca_accum #(
   logic [2:0]  a1_beat;
   logic [3:0]  a1_mask;
   logic        a1_fold;
-  logic [1:0]  a1_fold_fragment;
   logic [1:0]  a1_base;
-  logic [39:0] a1_tag;
+  logic [7:0]  a1_tag;
   logic        a2_valid;
   logic [3:0]  a2_slot;
   logic [2:0]  a2_beat;
   logic [3:0]  a2_mask;
   logic        a2_fold;
-  logic [1:0]  a2_fold_fragment;
   logic [1:0]  a2_base;
-  logic [39:0] a2_tag;
+  logic [7:0]  a2_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,14 +99,12 @@ module eca_accum #(
     a1_beat <= a0_beat;
     a1_mask <= a0_mask;
     a1_fold <= a0_fold;
-    a1_fold_fragment <= a0_fold_fragment;
     a1_base <= a0_base;
     a1_tag <= a0_tag;
     a2_slot <= a1_slot;
     a2_beat <= a1_beat;
     a2_mask <= a1_mask;
     a2_fold <= a1_fold;
-    a2_fold_fragment <= a1_fold_fragment;
     a2_base <= a1_base;
     a2_tag <= a1_tag;
   end
@@ -118,16 +113,12 @@ module eca_accum #(
   logic [127:0] rfifo [RFIFO_DEPTH];
   logic [3:0]   rfifo_wr_ptr;
   logic [3:0]   rfifo_rd_ptr;
-  logic [4:0]   rfifo_unclaimed;
+  logic [4:0]   rfifo_count;
   logic         rfifo_push;
   logic         rfifo_pop;
-  logic         rfifo_claim;
-  logic [127:0] rfifo_data_q;
 
   // read data that arrives during the initialisation walk is dropped
   assign rfifo_push = r_valid_q & ~init_busy;
-  assign rfifo_pop = a1_valid & a1_fold;
-  assign rfifo_claim = pass_valid & pass_fold;
 
   for (genvar i = 0; i < RFIFO_DEPTH; i++) begin : g_rfifo
     logic entry_clk;
@@ -152,7 +143,7 @@ module eca_accum #(
     if (!rst_n) begin
       rfifo_wr_ptr <= '0;
       rfifo_rd_ptr <= '0;
-      rfifo_unclaimed <= '0;
+      rfifo_count <= '0;
       mem_r_credit <= 1'b0;
     end else begin
       if (rfifo_push) begin
@@ -161,18 +152,10 @@ module eca_accum #(
       if (rfifo_pop) begin
         rfifo_rd_ptr <= rfifo_rd_ptr + 4'd1;
       end
-      rfifo_unclaimed <= rfifo_unclaimed + 5'(rfifo_push) - 5'(rfifo_claim);
+      rfifo_count <= rfifo_count + 5'(rfifo_push) - 5'(rfifo_pop);
       mem_r_credit <= rfifo_pop;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (rfifo_pop) begin
-      rfifo_data_q <= rfifo[rfifo_rd_ptr];
-    end
-  end
-
-  assign read_ready = rfifo_unclaimed != '0;
 
   // write credits
   logic [3:0] write_credits;
@@ -181,11 +164,10 @@ module eca_accum #(
     if (!rst_n) begin
       write_credits <= 4'(WQ_DEPTH);
     end else begin
-      write_credits <= write_credits + 4'(w_credit_q) - 4'(rfifo_claim);
+      write_credits <= write_credits + 4'(w_credit_q) - 4'(rfifo_pop);
     end
   end
 
-  assign write_ready = write_credits != '0;
   assign writes_returned = write_credits == 4'(WQ_DEPTH);
 
   // accumulator macros, fragment j half h at index 2j+h
@@ -201,12 +183,12 @@ module eca_accum #(
     end
   end
 
-  // fragment f takes column f - base, or column 0 in a fold
+  // fragment f takes column f - base
   always_comb begin
     for (int f = 0; f < 4; f++) begin
       logic [1:0]   column;
       logic [127:0] fragment_product;
-      column = a2_fold ? 2'd0 : 2'(f) - a2_base;
+      column = 2'(f) - a2_base;
       fragment_product = column_product[column];
       acc_new[2*f] = acc_rd[2*f] ^ fragment_product[63:0];
       acc_new[2*f+1] = acc_rd[2*f+1] ^ fragment_product[127:64];
@@ -281,26 +263,106 @@ module eca_accum #(
     );
   end
 
-  // fold write, fused with the zero write-back of its pass
-  logic [127:0] fold_acc;
-  logic [127:0] fold_product;
+  // sum buffer: a ring of eight fragment sums, two beats at L = 4 and more
+  // beats at smaller L, so that the write-out runs at one fragment per cycle
+  // for any L. A fold pass writes its fragments from its beat's base, and the
+  // beat is ready once the pass over fragment L-1 has written.
+  logic [127:0] sum [8];
+  logic [2:0]   fill_base;
+  logic         fill_fold;
+  logic [7:0]   fold_tag [2];
+  logic [3:0]   ready_count;
+  logic         beat_end;
+  logic [2:0]   beat_size;
 
-  assign fold_acc = {acc_rd[2*a2_fold_fragment+1], acc_rd[2*a2_fold_fragment]};
-  assign fold_product = column_product[0];
+  assign beat_size = {1'b0, last_fragment} + 3'd1;
+  assign beat_end = a2_valid & a2_fold & a2_mask[last_fragment];
+
+  for (genvar e = 0; e < 8; e++) begin : g_sum
+    logic [2:0]   offset;
+    logic         entry_write;
+    logic         entry_clk;
+    logic [127:0] entry_data;
+
+    assign offset = 3'(e) - fill_base;
+    assign entry_write = a2_valid && a2_fold && !offset[2] && a2_mask[offset[1:0]];
+
+    eca_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {acc_new[2*offset[1:0]+1], acc_new[2*offset[1:0]]};
+    end
+
+    assign sum[e] = entry_data;
+  end
+
+  // the ring holds at most the end of one fold and the start of the next
+  always_ff @(posedge clk) begin
+    if (beat_end) begin
+      fold_tag[fill_fold] <= a2_tag;
+    end
+  end
+
+  // write-out: one fragment per cycle against a read FIFO entry and a write
+  // credit, fragment by fragment within a beat
+  logic [2:0] out_slot;
+  logic [1:0] out_fragment;
+  logic [2:0] out_beat;
+  logic       out_fold;
+  logic       out_last;
+
+  assign rfifo_pop = (ready_count != '0) & (rfifo_count != '0) & (write_credits != '0);
+  assign out_last = out_fragment == last_fragment;
+  assign sum_taken = rfifo_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_base <= '0;
+      fill_fold <= 1'b0;
+      ready_count <= '0;
+      out_slot <= '0;
+      out_fragment <= '0;
+      out_beat <= '0;
+      out_fold <= 1'b0;
+    end else begin
+      if (beat_end) begin
+        fill_base <= fill_base + beat_size;
+        if (a2_beat == 3'd7) begin
+          fill_fold <= ~fill_fold;
+        end
+      end
+      ready_count <= ready_count + (beat_end ? {1'b0, beat_size} : 4'd0) - 4'(rfifo_pop);
+      if (rfifo_pop) begin
+        out_slot <= out_slot + 3'd1;
+        out_fragment <= out_last ? 2'd0 : out_fragment + 2'd1;
+        if (out_last) begin
+          out_beat <= out_beat + 3'd1;
+          if (out_beat == 3'd7) begin
+            out_fold <= ~out_fold;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_w_valid <= 1'b0;
     end else begin
-      mem_w_valid <= a2_valid & a2_fold;
+      mem_w_valid <= rfifo_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    mem_w_data <= fold_acc ^ fold_product ^ rfifo_data_q;
-    mem_w_tag <= a2_tag;
-    mem_w_frag <= a2_fold_fragment;
-    mem_w_beat <= a2_beat;
+    mem_w_data <= sum[out_slot] ^ rfifo[rfifo_rd_ptr];
+    mem_w_tag <= {window_base, fold_tag[out_fold]};
+    mem_w_frag <= out_fragment;
+    mem_w_beat <= out_beat;
   end
 
 endmodule

@@ -12,8 +12,6 @@ module eca_gf_array #(
   input  logic                       pass_valid,
   input  logic [3:0]                 pass_source,
   input  logic [1:0]                 pass_base,
-  input  logic                       pass_fold,
-  input  logic [1:0]                 pass_fold_fragment,
   input  logic [127:0]               a0_data,
   output logic [NUM_COLUMNS*128-1:0] product
 );
@@ -54,7 +52,7 @@ module eca_gf_array #(
     if (pass_valid) begin
       for (int c = 0; c < NUM_COLUMNS; c++) begin
         logic [1:0] fragment;
-        fragment = pass_fold ? pass_fold_fragment : pass_base + 2'(c);
+        fragment = pass_base + 2'(c);
         column_coef[c] <= source_row[8*fragment +: 8];
       end
     end

@@ -6,6 +6,12 @@ module eca_hold (
   input  logic         write_bank,
   input  logic [7:0]   write_addr,
   input  logic [127:0] write_data,
+  // fold lane read into its delta buffer
+  input  logic         fold_request,
+  input  logic         fold_bank,
+  input  logic [7:0]   fold_addr,
+  output logic         fold_grant,
+  output logic [127:0] fold_data,
   // replay read for the next cycle's S0
   input  logic         read_request,
   input  logic         read_bank,
@@ -43,8 +49,10 @@ module eca_hold (
     write_q_data <= write_data;
   end
 
-  // a write wins its bank, and the replay read waits one cycle
-  assign read_grant = read_request & ~(write_q_valid & (write_q_bank == read_bank));
+  // a write wins its bank, the fold lane reads next and a replay last
+  assign fold_grant = fold_request & ~(write_q_valid & (write_q_bank == fold_bank));
+  assign read_grant = read_request & ~(write_q_valid & (write_q_bank == read_bank))
+                      & ~(fold_grant & (fold_bank == read_bank));
 
   logic [127:0] bank_rd [2];
 
@@ -58,13 +66,24 @@ module eca_hold (
     logic [7:0]   macro_waddr;
     logic [127:0] macro_wdata;
     logic         bank_write;
+    logic         bank_fold;
     logic         bank_read;
 
     assign bank_write = write_q_valid & (write_q_bank == 1'(b));
+    assign bank_fold = fold_grant & (fold_bank == 1'(b));
     assign bank_read = read_grant & (read_bank == 1'(b));
-    assign func_ce = bank_write | bank_read;
+    assign func_ce = bank_write | bank_fold | bank_read;
     assign func_we = bank_write;
-    assign func_addr = bank_write ? write_q_addr : read_addr;
+
+    always_comb begin
+      if (bank_write) begin
+        func_addr = write_q_addr;
+      end else if (bank_fold) begin
+        func_addr = fold_addr;
+      end else begin
+        func_addr = read_addr;
+      end
+    end
 
     eca_bist_collar #(
       .WIDTH     (128),
@@ -104,13 +123,17 @@ module eca_hold (
     );
   end
 
-  // read data reaches its register three cycles after the request
-  logic [2:0] bank_pipe;
+  // read data reaches its register three cycles after the request, and
+  // each reader keeps the bank that it asked
+  logic [2:0] fold_pipe;
+  logic [2:0] read_pipe;
 
   always_ff @(posedge clk) begin
-    bank_pipe <= {bank_pipe[1:0], read_bank};
+    fold_pipe <= {fold_pipe[1:0], fold_bank};
+    read_pipe <= {read_pipe[1:0], read_bank};
   end
 
-  assign read_data = bank_rd[bank_pipe[2]];
+  assign fold_data = bank_rd[fold_pipe[2]];
+  assign read_data = bank_rd[read_pipe[2]];
 
 endmodule

@@ -32,8 +32,6 @@ module eca_order #(
   output logic [3:0]   pass_slot,
   output logic [2:0]   pass_beat,
   output logic [3:0]   pass_mask,
-  output logic         pass_fold,
-  output logic [1:0]   pass_fold_fragment,
   output logic [1:0]   pass_base,
   output logic [3:0]   pass_source,
   output logic         a0_valid,
@@ -41,7 +39,6 @@ module eca_order #(
   output logic [2:0]   a0_beat,
   output logic [3:0]   a0_mask,
   output logic         a0_fold,
-  output logic [1:0]   a0_fold_fragment,
   output logic [1:0]   a0_base,
   output logic [39:0]  a0_tag,
   output logic [127:0] a0_data,
@@ -54,9 +51,28 @@ module eca_order #(
   output logic [3:0]   a0_opcode,
   output logic [15:0]  a0_index,
   output logic [31:0]  a0_value,
-  input  logic         read_ready,
-  input  logic         write_ready,
   input  logic         writes_returned,
+  output logic [31:0]  base_value,
+  output logic [1:0]   fold_last,
+  output logic         double_pass,
+  // fold lane
+  output logic         fold_push,
+  output logic [3:0]   fold_push_slot,
+  output logic         hold_open,
+  output logic [3:0]   hold_slot,
+  output logic [2:0]   hold_count,
+  input  logic [3:0]   lane_read_slot,
+  output logic [1:0]   lane_read_place,
+  input  logic         lane_freed,
+  input  logic         lane_take,
+  input  logic [3:0]   lane_slot,
+  input  logic [2:0]   lane_beat,
+  input  logic         lane_second,
+  input  logic         lane_last,
+  input  logic [127:0] lane_data,
+  input  logic         lane_idle,
+  output logic         lane_credit,
+  output logic         finish_waits,
   // coefficient table
   output logic         table_write,
   output logic [1:0]   table_group,
@@ -84,6 +100,7 @@ module eca_order #(
   localparam logic [1:0] ACT_APPLY = 2'd0;
   localparam logic [1:0] ACT_HOLD = 2'd1;
   localparam logic [1:0] ACT_REJECT = 2'd2;
+  localparam logic [1:0] ACT_PARK = 2'd3;
 
   // where a beat's late field is: in its stage register, arriving next
   // cycle, or in the macro read register this cycle
@@ -95,8 +112,8 @@ module eca_order #(
   logic [31:0] window_base;
   logic [1:0]  window_depth;
   logic [2:0]  local_frags;
-  logic        double_pass;
-  logic [1:0]  fold_last;
+
+  assign base_value = window_base;
 
   // initialisation walk
   logic [8:0] init_count;
@@ -119,15 +136,22 @@ module eca_order #(
   logic [15:0] slot_expected [16];
   logic [3:0]  slot_busy [16];
   logic        slot_due [16];
+  logic        slot_folding [16];
   logic [3:0]  slot_source [16][4];
   logic [3:0]  slot_commit [16];
   logic [15:0] valid_vector;
   logic [15:0] due_vector;
+  logic [15:0] folding_vector;
+  logic [15:0] waitable_vector;
 
+  // a slot that is open only for its fold closes when the fold finishes
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       valid_vector[s] = slot_valid[s];
       due_vector[s] = slot_due[s];
+      folding_vector[s] = slot_folding[s];
+      waitable_vector[s] = slot_folding[s] & ~slot_due[s]
+                           & ((slot_busy[s] & ~(4'd1 << slot_expected[s][1:0])) == '0);
     end
   end
 
@@ -138,7 +162,6 @@ module eca_order #(
   logic [1:0]  replay_place;
   logic [15:0] replay_version;
   logic [3:0]  replay_source;
-  logic        replay_commit;
   logic [39:0] replay_tag;
   logic        replay_read_q;
   logic [2:0]  replay_read_beat;
@@ -176,7 +199,7 @@ module eca_order #(
   logic [1:0]   d2_late;
   logic [15:0]  d2_window;
   logic         d2_acted;
-  logic [1:0]   d2_pass;
+  logic         d2_pass;
 
   // packet context of the ingress packet in D2
   logic [1:0]  context_action;
@@ -257,6 +280,7 @@ module eca_order #(
   logic [3:0]  hit_slot;
   logic [15:0] slot_version;
   logic        place_busy;
+  logic        hit_folding;
   logic [15:0] expected;
   logic [15:0] distance;
   logic [3:0]  free_slot;
@@ -274,6 +298,8 @@ module eca_order #(
       place_busy = place_busy | (d2_match[s] & slot_busy[s][d2_place]);
     end
   end
+
+  assign hit_folding = |(d2_match & folding_vector);
 
   always_comb begin
     free_slot = '0;
@@ -304,13 +330,16 @@ module eca_order #(
       decide_status = ST_STALE;
     end else if ((distance[14:2] != '0) || (distance[1:0] > window_depth)) begin
       decide_status = ST_BEYOND_WINDOW;
-    end else if (place_busy) begin
+    end else if (place_busy || (hit_folding && (distance[1:0] == 2'd0))) begin
       decide_status = ST_DUPLICATE;
     end else if (!hit && table_full) begin
       decide_status = ST_TABLE_FULL;
+    end else if (distance[1:0] != 2'd0) begin
+      decide_status = ST_APPLIED;
+      decide_action = ACT_HOLD;
     end else begin
       decide_status = ST_APPLIED;
-      decide_action = (distance[1:0] == 2'd0) ? ACT_APPLY : ACT_HOLD;
+      decide_action = d2_commit ? ACT_PARK : ACT_APPLY;
     end
   end
 
@@ -382,64 +411,117 @@ module eca_order #(
 
   // passes of the beat in D2
   logic       decide_now;
-  logic       decision_only;
   logic [1:0] action;
   logic       apply_beat;
-  logic       fold_beat;
   logic       double_beat;
-  logic [1:0] last_pass_index;
   logic       last_pass;
-  logic       fold_pass;
-  logic       accumulate_pass;
   logic       hold_pass;
   logic       record_pass;
   logic       record_reserve;
+  logic       needs_a0;
+  logic       slot_wait;
   logic       issue;
   logic       act;
+  logic       park;
   logic       d2_leave;
   logic [3:0] beat_slot;
 
-  // a commit's first beat spends its first D2 cycle on the decision alone,
-  // so that no resource check waits on the decision
   assign decide_now = d2_valid & d2_first & ~d2_acted;
-  assign decision_only = decide_now & d2_commit;
   assign action = d2_replay ? ACT_APPLY : (decide_now ? decide_action : context_action);
   assign apply_beat = d2_update & (action == ACT_APPLY);
 
-  // pass counts come from registers only
-  assign fold_beat = d2_update & d2_commit & (d2_replay | (context_action == ACT_APPLY));
+  // pass counts and the use of A0 come from registers only, so an
+  // undecided plain first beat counts as applied
   assign double_beat = d2_update & ~d2_commit & double_pass
                        & (d2_replay | d2_first | (context_action == ACT_APPLY));
-  assign last_pass_index = fold_beat ? fold_last : {1'b0, double_beat};
-  assign last_pass = d2_pass == last_pass_index;
+  assign last_pass = ~double_beat | d2_pass;
 
-  assign fold_pass = apply_beat & d2_commit & ~decision_only;
-  assign accumulate_pass = apply_beat & ~d2_commit;
-  assign hold_pass = d2_update & ~d2_replay & (action == ACT_HOLD) & (d2_pass == 2'd0) & ~decision_only;
-  assign record_pass = d2_last & last_pass & (~d2_update | d2_replay | (action != ACT_HOLD));
+  assign hold_pass = d2_update & ~d2_replay & ((action == ACT_HOLD) | (action == ACT_PARK)) & ~d2_pass;
+  assign record_pass = d2_last & last_pass
+                       & (~d2_update | d2_replay | (action == ACT_APPLY) | (action == ACT_REJECT));
   assign record_reserve = d2_last & last_pass
-                          & (~d2_update | d2_replay | d2_first | (context_action != ACT_HOLD));
+                          & (~d2_update | d2_replay | d2_first
+                             | (context_action == ACT_APPLY) | (context_action == ACT_REJECT));
 
-  assign issue = d2_valid & ~decision_only
-                 & (~fold_beat | (read_ready & write_ready))
+  always_comb begin
+    if (d2_replay || !d2_update) begin
+      needs_a0 = 1'b1;
+    end else if (decide_now) begin
+      needs_a0 = ~d2_commit | d2_last;
+    end else begin
+      needs_a0 = (context_action == ACT_APPLY) | (d2_last & (context_action == ACT_REJECT));
+    end
+  end
+
+  // a new stripe waits undecided while every slot is open and one of them
+  // only for its fold
+  assign slot_wait = decide_now & d2_update & ~d2_outside & ~hit & table_full & (|waitable_vector);
+
+  // the fold lane's take is a register, and beats that only write the hold
+  // buffer go on under it
+  assign issue = d2_valid & ~slot_wait
+                 & ~(needs_a0 & lane_take)
                  & (~record_reserve | (cpl_credits != '0));
-  assign act = decide_now & (decision_only | issue);
+  assign act = decide_now & issue;
+  assign park = act & d2_update & ~d2_replay & (decide_action == ACT_PARK);
   assign d2_leave = issue & last_pass;
   assign d1_advance = d1_valid & (~d2_valid | d2_leave);
   assign beat_slot = d2_replay ? d2_slot : (decide_now ? decide_slot : context_slot);
 
-  // last beat of an applied version: replay the next one, or close on a commit
-  logic       finish;
-  logic       next_held;
-  logic       close;
-  logic [3:0] finish_slot;
+  // finish of a version, by D2 or by a fold: the next held version becomes
+  // due or is parked, and a fold with nothing held closes the slot
+  logic        d2_finish;
+  logic [3:0]  d2_finish_slot;
+  logic        fold_finish;
+  logic [15:0] fold_expected;
+  logic        version_finish;
+  logic [3:0]  finish_slot;
   logic [15:0] finish_expected;
+  logic        next_held;
+  logic        next_commit;
+  logic        park_held;
+  logic        close;
+  logic        finish_full;
+  logic [3:0]  finish_slot_q;
 
-  assign finish = d2_leave & d2_last & apply_beat;
-  assign finish_slot = d2_replay ? d2_slot : context_slot;
-  assign finish_expected = slot_expected[finish_slot];
+  assign d2_finish = d2_leave & d2_last & apply_beat;
+  assign d2_finish_slot = d2_replay ? d2_slot : context_slot;
+  assign version_finish = d2_finish | fold_finish;
+  assign finish_slot = fold_finish ? finish_slot_q : d2_finish_slot;
+  assign finish_expected = fold_finish ? fold_expected : slot_expected[d2_finish_slot];
   assign next_held = slot_busy[finish_slot][finish_expected[1:0]];
-  assign close = finish & d2_commit & (slot_busy[finish_slot] == '0);
+  assign next_commit = slot_commit[finish_slot][finish_expected[1:0]];
+  assign park_held = version_finish & next_held & next_commit;
+  assign close = fold_finish & (slot_busy[finish_slot_q] == '0);
+
+  // a fold finish waits in its register while D2 changes slot state, while
+  // an undecided first beat of its stripe sits in D2, and while D1 keeps a
+  // first beat whose window read the close could overtake
+  assign fold_finish = finish_full & ~act & ~d2_finish
+                       & ~(decide_now & d2_match[finish_slot_q])
+                       & (~d1_valid | d1_advance | ~d1_first | d1_replay);
+  assign fold_expected = slot_expected[finish_slot_q] + 16'd1;
+  assign finish_waits = finish_full & ~fold_finish;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_full <= 1'b0;
+    end else if (lane_take && lane_last) begin
+      finish_full <= 1'b1;
+    end else if (fold_finish) begin
+      finish_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_take && lane_last) begin
+      finish_slot_q <= lane_slot;
+    end
+  end
+
+  // fold queue push and request
+  assign fold_push = park | park_held;
+  assign fold_push_slot = park ? decide_slot : finish_slot;
 
   // window port: the walk, then D2 writes, then the read for the next head
   logic        window_write;
@@ -460,8 +542,8 @@ module eca_order #(
 
   assign cfg_entry_write = act & d2_cfg_write & cfg_accept & (d2_index[15:8] == REG_WINDOW_ENTRY[15:8]);
   assign window_write = close | cfg_entry_write;
-  assign window_write_addr = close ? d2_tag[7:0] : d2_index[7:0];
-  assign window_write_data = close ? finish_expected : cfg_data[15:0];
+  assign window_write_addr = close ? slot_tag[finish_slot_q][7:0] : d2_index[7:0];
+  assign window_write_data = close ? fold_expected : cfg_data[15:0];
   assign stay_window_addr = (stay_header[63:60] == OP_CFG_READ) ? stay_header[47:40] : stay_header[7:0];
   assign taken_window_addr = (taken_header[63:60] == OP_CFG_READ) ? taken_header[47:40] : taken_header[7:0];
   assign next_valid = take_ingress ? taken_valid : stay_valid;
@@ -594,7 +676,7 @@ module eca_order #(
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       d1_match[s] = slot_valid[s] & (slot_tag[s] == d1_tag);
-      d1_match_next[s] = (d1_match[s] & ~(close & (finish_slot == 4'(s))))
+      d1_match_next[s] = (d1_match[s] & ~(close & (finish_slot_q == 4'(s))))
                          | (allocate & (decide_slot == 4'(s)) & d1_same_tag);
     end
   end
@@ -604,7 +686,7 @@ module eca_order #(
   // S0 fields of a replay beat
   logic [63:0] replay_header;
 
-  assign replay_header = {replay_commit ? OP_COMMIT : OP_UPDATE, replay_source, replay_version, replay_tag};
+  assign replay_header = {OP_UPDATE, replay_source, replay_version, replay_tag};
 
   // stage moves
   always_ff @(posedge clk) begin
@@ -612,7 +694,7 @@ module eca_order #(
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d2_acted <= 1'b0;
-      d2_pass <= '0;
+      d2_pass <= 1'b0;
     end else begin
       if (d1_accept) begin
         d1_valid <= take_replay | take_ingress;
@@ -620,7 +702,7 @@ module eca_order #(
       if (d1_advance) begin
         d2_valid <= 1'b1;
         d2_acted <= 1'b0;
-        d2_pass <= '0;
+        d2_pass <= 1'b0;
       end else begin
         if (d2_leave) begin
           d2_valid <= 1'b0;
@@ -629,7 +711,7 @@ module eca_order #(
           d2_acted <= 1'b1;
         end
         if (issue && !last_pass) begin
-          d2_pass <= d2_pass + 2'd1;
+          d2_pass <= 1'b1;
         end
       end
     end
@@ -757,8 +839,8 @@ module eca_order #(
   assign replay_start = ~replay_active & (|due_vector) & ~mid_packet & ~init_busy;
   assign replay_next = replay_taken + 4'(take_replay);
   assign hold_read_request = replay_active & ~replay_next[3];
-  assign hold_read_bank = replay_place[0];
-  assign hold_read_addr = {replay_slot, replay_place[1], replay_next[2:0]};
+  assign hold_read_bank = replay_next[0];
+  assign hold_read_addr = {replay_slot, replay_place, replay_next[2:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -786,13 +868,42 @@ module eca_order #(
       replay_place <= slot_expected[due_slot][1:0];
       replay_version <= slot_expected[due_slot];
       replay_source <= slot_source[due_slot][slot_expected[due_slot][1:0]];
-      replay_commit <= slot_commit[due_slot][slot_expected[due_slot][1:0]];
       replay_tag <= slot_tag[due_slot];
     end
   end
 
-  // slot table updates, all made by D2 but the freeing of a replayed place
-  // once its last beat has been read
+  // ingress packet being written to the hold buffer; the fold lane reads a
+  // beat of its slot only after D2 has written it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_open <= 1'b0;
+    end else if (issue && d2_last) begin
+      hold_open <= 1'b0;
+    end else if (act && hold_pass) begin
+      hold_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_write_valid) begin
+      hold_count <= d2_beat + 3'd1;
+    end
+  end
+
+  assign hold_slot = context_slot;
+
+  // fields of the fold lane's slots
+  logic [39:0] lane_tag;
+  logic [15:0] lane_version;
+  logic [3:0]  lane_source;
+
+  assign lane_read_place = slot_expected[lane_read_slot][1:0];
+  assign lane_tag = slot_tag[lane_slot];
+  assign lane_version = slot_expected[lane_slot];
+  assign lane_source = slot_source[lane_slot][lane_version[1:0]];
+
+  // slot table updates, all made by D2 or a fold finish but the freeing of
+  // a place once its last beat has been read
   logic replay_freed;
 
   assign replay_freed = take_replay & (replay_read_beat == 3'd7);
@@ -803,6 +914,7 @@ module eca_order #(
         slot_valid[s] <= 1'b0;
         slot_busy[s] <= '0;
         slot_due[s] <= 1'b0;
+        slot_folding[s] <= 1'b0;
       end
     end else begin
       for (int s = 0; s < 16; s++) begin
@@ -810,20 +922,28 @@ module eca_order #(
           if (allocate) begin
             slot_valid[s] <= 1'b1;
             slot_due[s] <= 1'b0;
+            slot_folding[s] <= 1'b0;
           end
-          if (decide_action == ACT_HOLD) begin
+          if ((decide_action == ACT_HOLD) || (decide_action == ACT_PARK)) begin
             slot_busy[s] <= (allocate ? 4'd0 : slot_busy[s]) | (4'd1 << d2_place);
           end else if (allocate) begin
             slot_busy[s] <= '0;
+          end
+          if (decide_action == ACT_PARK) begin
+            slot_folding[s] <= 1'b1;
           end
         end
         if (replay_freed && (replay_slot == 4'(s))) begin
           slot_busy[s][replay_place] <= 1'b0;
         end
-        if (finish && (finish_slot == 4'(s))) begin
-          if (next_held) begin
+        if (lane_freed && (lane_read_slot == 4'(s))) begin
+          slot_busy[s][lane_read_place] <= 1'b0;
+        end
+        if (version_finish && (finish_slot == 4'(s))) begin
+          if (next_held && !next_commit) begin
             slot_due[s] <= 1'b1;
           end
+          slot_folding[s] <= park_held;
           if (close) begin
             slot_valid[s] <= 1'b0;
           end
@@ -835,7 +955,8 @@ module eca_order #(
     end
   end
 
-  // the expected version advances when a first beat is applied
+  // the expected version advances when a plain first beat is applied, and
+  // for a commit when its fold finishes
   always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
       if (act && d2_update && (beat_slot == 4'(s))) begin
@@ -847,73 +968,80 @@ module eca_order #(
         if (allocate) begin
           slot_tag[s] <= d2_tag;
         end
-        if (!d2_replay && (decide_action == ACT_HOLD)) begin
+        if (!d2_replay && ((decide_action == ACT_HOLD) || (decide_action == ACT_PARK))) begin
           slot_source[s][d2_place] <= d2_source;
           slot_commit[s][d2_place] <= d2_commit;
         end
       end
+      if (fold_finish && (finish_slot_q == 4'(s))) begin
+        slot_expected[s] <= fold_expected;
+      end
     end
   end
 
-  // hold write of a held beat, bank v[0] at {slot, v[1], beat}
+  // hold write of a held or parked beat, bank beat[0] at {slot, v[1:0], beat[2:1]}
   assign hold_write_valid = issue & hold_pass;
-  assign hold_write_bank = d2_version[0];
-  assign hold_write_addr = {beat_slot, d2_version[1], d2_beat};
+  assign hold_write_bank = d2_beat[0];
+  assign hold_write_addr = {beat_slot, d2_version[1:0], d2_beat[2:1]};
   assign hold_write_data = d2_data_value;
 
-  // fragments of a pass
+  // A0 takes the fold lane's pass or D2's
+  logic       pass_split;
+  logic       pass_second;
   logic [3:0] pass_fragments;
+
+  assign pass_split = lane_take ? double_pass : double_beat;
+  assign pass_second = lane_take ? lane_second : d2_pass;
 
   always_comb begin
     pass_base = 2'd0;
-    if (fold_pass) begin
-      pass_fragments = 4'd1 << d2_pass;
-    end else if (double_beat && (d2_pass == 2'd1)) begin
+    if (pass_split && pass_second) begin
       pass_base = 2'd2;
       pass_fragments = (local_frags == 3'd3) ? 4'b0100 : 4'b1100;
-    end else if (double_beat) begin
+    end else if (pass_split) begin
       pass_fragments = 4'b0011;
     end else begin
       pass_fragments = 4'((5'd1 << local_frags) - 5'd1);
     end
   end
 
-  assign pass_valid = issue & (fold_pass | accumulate_pass);
-  assign pass_slot = beat_slot;
-  assign pass_beat = d2_beat;
+  assign pass_valid = lane_take | (issue & apply_beat);
+  assign pass_slot = lane_take ? lane_slot : beat_slot;
+  assign pass_beat = lane_take ? lane_beat : d2_beat;
   assign pass_mask = pass_fragments;
-  assign pass_fold = fold_pass;
-  assign pass_fold_fragment = d2_pass;
-  assign pass_source = d2_source;
+  assign pass_source = lane_take ? lane_source : d2_source;
 
   // A0 registers
+  logic record_issue;
+
+  assign record_issue = (issue & record_pass) | (lane_take & lane_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a0_valid <= 1'b0;
       a0_record <= 1'b0;
     end else begin
       a0_valid <= pass_valid;
-      a0_record <= issue & record_pass;
+      a0_record <= record_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    a0_slot <= beat_slot;
-    a0_beat <= d2_beat;
+    a0_slot <= pass_slot;
+    a0_beat <= pass_beat;
     a0_mask <= pass_fragments;
-    a0_fold <= fold_pass;
-    a0_fold_fragment <= d2_pass;
+    a0_fold <= lane_take;
     a0_base <= pass_base;
-    a0_tag <= d2_tag;
-    a0_data <= d2_data_value;
-    a0_source <= d2_source;
-    a0_config <= d2_config;
-    a0_commit <= d2_commit & apply_beat;
-    a0_version <= d2_version;
+    a0_tag <= lane_take ? lane_tag : d2_tag;
+    a0_data <= lane_take ? lane_data : d2_data_value;
+    a0_source <= pass_source;
+    a0_config <= d2_config & ~lane_take;
+    a0_commit <= lane_take;
+    a0_version <= lane_take ? lane_version : d2_version;
     a0_opcode <= d2_opcode;
     a0_index <= d2_index;
     a0_value <= (d2_cfg_read && !cfg_bad) ? cfg_value : 32'd0;
-    if (d2_replay) begin
+    if (d2_replay || lane_take) begin
       a0_status <= ST_APPLIED;
     end else if (decide_now) begin
       a0_status <= d2_config ? cfg_status : decide_status;
@@ -922,29 +1050,32 @@ module eca_order #(
     end
   end
 
-  // completion credits
+  // completion credits; the fold lane sees them one cycle ahead, with D2's
+  // possible record counted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_credit_q <= 1'b0;
       cpl_credits <= 4'(CPL_QUEUE_DEPTH);
     end else begin
       cpl_credit_q <= cpl_credit;
-      cpl_credits <= cpl_credits + 4'(cpl_credit_q) - 4'(issue & record_pass);
+      cpl_credits <= cpl_credits + 4'(cpl_credit_q) - 4'(record_issue);
     end
   end
 
-  // fold request at the decision of a commit's first beat
-  assign fold_request = act & d2_commit & (d2_replay | (decide_action == ACT_APPLY));
-  assign fold_tag = d2_tag;
+  assign lane_credit = (cpl_credits + 4'(cpl_credit_q) - 4'(issue & record_reserve) - 4'(lane_take & lane_last)) != '0;
+
+  // fold request when a commit is parked
+  assign fold_request = fold_push;
+  assign fold_tag = fold_finish ? slot_tag[finish_slot_q] : d2_tag;
   assign fold_frags = local_frags;
 
-  assign idle = (valid_vector == '0) & writes_returned;
+  assign idle = (valid_vector == '0) & writes_returned & lane_idle;
 
   // lockstep signature of the D2 decision: bit 0 pass issued, 1 beat leaves,
   // 2 decision taken, 3 replay beat, 7:4 status, 11:8 slot, 12 hold write,
   // 13 window write, 14 fold request, 15 record
-  assign lockstep = {issue & record_pass, fold_request, window_write, hold_write_valid,
+  assign lockstep = {record_issue, fold_request, window_write, hold_write_valid,
                      beat_slot, (decide_now ? (d2_config ? cfg_status : decide_status) : context_status),
-                     d2_valid & d2_replay, act, d2_leave, issue};
+                     d2_valid & d2_replay, act, d2_leave, issue | lane_take};
 
 endmodule

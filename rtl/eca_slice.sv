@@ -119,8 +119,6 @@ module eca_slice #(
   logic [3:0]                 pass_slot;
   logic [2:0]                 pass_beat;
   logic [3:0]                 pass_mask;
-  logic                       pass_fold;
-  logic [1:0]                 pass_fold_fragment;
   logic [1:0]                 pass_base;
   logic [3:0]                 pass_source;
   logic                       a0_valid;
@@ -128,7 +126,6 @@ module eca_slice #(
   logic [2:0]                 a0_beat;
   logic [3:0]                 a0_mask;
   logic                       a0_fold;
-  logic [1:0]                 a0_fold_fragment;
   logic [1:0]                 a0_base;
   logic [39:0]                a0_tag;
   logic [127:0]               a0_data;
@@ -141,9 +138,33 @@ module eca_slice #(
   logic [3:0]                 a0_opcode;
   logic [15:0]                a0_index;
   logic [31:0]                a0_value;
-  logic                       read_ready;
-  logic                       write_ready;
   logic                       writes_returned;
+  logic [31:0]                window_base;
+  logic [1:0]                 fold_last;
+  logic                       double_pass;
+  logic                       fold_push;
+  logic [3:0]                 fold_push_slot;
+  logic                       hold_open;
+  logic [3:0]                 hold_slot;
+  logic [2:0]                 hold_count;
+  logic [3:0]                 lane_read_slot;
+  logic [1:0]                 lane_read_place;
+  logic                       lane_request;
+  logic                       lane_bank;
+  logic [7:0]                 lane_addr;
+  logic                       lane_grant;
+  logic [127:0]               lane_hold_data;
+  logic                       lane_freed;
+  logic                       lane_take;
+  logic [3:0]                 lane_slot;
+  logic [2:0]                 lane_beat;
+  logic                       lane_second;
+  logic                       lane_last;
+  logic [127:0]               lane_data;
+  logic                       lane_idle;
+  logic                       lane_credit;
+  logic                       finish_waits;
+  logic                       sum_taken;
   logic                       table_write;
   logic [1:0]                 table_group;
   logic [127:0]               table_data;
@@ -187,8 +208,6 @@ module eca_slice #(
     .pass_slot          (pass_slot),
     .pass_beat          (pass_beat),
     .pass_mask          (pass_mask),
-    .pass_fold          (pass_fold),
-    .pass_fold_fragment (pass_fold_fragment),
     .pass_base          (pass_base),
     .pass_source        (pass_source),
     .a0_valid           (a0_valid),
@@ -196,7 +215,6 @@ module eca_slice #(
     .a0_beat            (a0_beat),
     .a0_mask            (a0_mask),
     .a0_fold            (a0_fold),
-    .a0_fold_fragment   (a0_fold_fragment),
     .a0_base            (a0_base),
     .a0_tag             (a0_tag),
     .a0_data            (a0_data),
@@ -209,9 +227,27 @@ module eca_slice #(
     .a0_opcode          (a0_opcode),
     .a0_index           (a0_index),
     .a0_value           (a0_value),
-    .read_ready         (read_ready),
-    .write_ready        (write_ready),
     .writes_returned    (writes_returned),
+    .base_value         (window_base),
+    .fold_last          (fold_last),
+    .double_pass        (double_pass),
+    .fold_push          (fold_push),
+    .fold_push_slot     (fold_push_slot),
+    .hold_open          (hold_open),
+    .hold_slot          (hold_slot),
+    .hold_count         (hold_count),
+    .lane_read_slot     (lane_read_slot),
+    .lane_read_place    (lane_read_place),
+    .lane_freed         (lane_freed),
+    .lane_take          (lane_take),
+    .lane_slot          (lane_slot),
+    .lane_beat          (lane_beat),
+    .lane_second        (lane_second),
+    .lane_last          (lane_last),
+    .lane_data          (lane_data),
+    .lane_idle          (lane_idle),
+    .lane_credit        (lane_credit),
+    .finish_waits       (finish_waits),
     .table_write        (table_write),
     .table_group        (table_group),
     .table_data         (table_data),
@@ -239,6 +275,11 @@ module eca_slice #(
     .write_bank   (hold_write_bank),
     .write_addr   (hold_write_addr),
     .write_data   (hold_write_data),
+    .fold_request (lane_request),
+    .fold_bank    (lane_bank),
+    .fold_addr    (lane_addr),
+    .fold_grant   (lane_grant),
+    .fold_data    (lane_hold_data),
     .read_request (hold_read_request),
     .read_bank    (hold_read_bank),
     .read_addr    (hold_read_addr),
@@ -251,6 +292,38 @@ module eca_slice #(
     .bist_data    (bist_data_q),
     .bist_select  (bist_select_q[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0]),
     .bist_fail    (bist_fail_d[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0])
+  );
+
+  // fold lane
+  eca_fold_lane u_lane (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .fold_push      (fold_push),
+    .fold_push_slot (fold_push_slot),
+    .read_slot      (lane_read_slot),
+    .read_place     (lane_read_place),
+    .hold_open      (hold_open),
+    .hold_slot      (hold_slot),
+    .hold_count     (hold_count),
+    .hold_request   (lane_request),
+    .hold_bank      (lane_bank),
+    .hold_addr      (lane_addr),
+    .hold_grant     (lane_grant),
+    .hold_data      (lane_hold_data),
+    .freed          (lane_freed),
+    .double_pass    (double_pass),
+    .last_fragment  (fold_last),
+    .credit         (lane_credit),
+    .finish_waits   (finish_waits),
+    .sum_taken      (sum_taken),
+    .take           (lane_take),
+    .slot           (lane_slot),
+    .beat           (lane_beat),
+    .second         (lane_second),
+    .last           (lane_last),
+    .data           (lane_data),
+    .idle           (lane_idle)
   );
 
   // multipliers
@@ -268,8 +341,6 @@ module eca_slice #(
     .pass_valid         (pass_valid),
     .pass_source        (pass_source),
     .pass_base          (pass_base),
-    .pass_fold          (pass_fold),
-    .pass_fold_fragment (pass_fold_fragment),
     .a0_data            (a0_data),
     .product            (product)
   );
@@ -287,18 +358,17 @@ module eca_slice #(
     .pass_slot        (pass_slot),
     .pass_beat        (pass_beat),
     .pass_mask        (pass_mask),
-    .pass_fold        (pass_fold),
     .a0_valid         (a0_valid),
     .a0_slot          (a0_slot),
     .a0_beat          (a0_beat),
     .a0_mask          (a0_mask),
     .a0_fold          (a0_fold),
-    .a0_fold_fragment (a0_fold_fragment),
     .a0_base          (a0_base),
-    .a0_tag           (a0_tag),
+    .a0_tag           (a0_tag[7:0]),
     .product          (product),
-    .read_ready       (read_ready),
-    .write_ready      (write_ready),
+    .window_base      (window_base),
+    .last_fragment    (fold_last),
+    .sum_taken        (sum_taken),
     .writes_returned  (writes_returned),
     .mem_r_valid      (mem_r_valid),
     .mem_r_data       (mem_r_data),

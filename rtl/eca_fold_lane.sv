@@ -1,0 +1,177 @@
+module eca_fold_lane (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  // fold queue
+  input  logic         fold_push,
+  input  logic [3:0]   fold_push_slot,
+  // hold buffer reads into the delta buffer
+  output logic [3:0]   read_slot,
+  input  logic [1:0]   read_place,
+  input  logic         hold_open,
+  input  logic [3:0]   hold_slot,
+  input  logic [2:0]   hold_count,
+  output logic         hold_request,
+  output logic         hold_bank,
+  output logic [7:0]   hold_addr,
+  input  logic         hold_grant,
+  input  logic [127:0] hold_data,
+  output logic         freed,
+  // passes into A0
+  input  logic         double_pass,
+  input  logic [1:0]   last_fragment,
+  input  logic         credit,
+  input  logic         finish_waits,
+  input  logic         sum_taken,
+  output logic         take,
+  output logic [3:0]   slot,
+  output logic [2:0]   beat,
+  output logic         second,
+  output logic         last,
+  output logic [127:0] data,
+  output logic         idle
+);
+
+  // fold queue, one entry per folding slot, read ahead by the hold reads
+  logic [3:0] queue [16];
+  logic [4:0] queue_write;
+  logic [4:0] read_pointer;
+  logic [4:0] issue_pointer;
+
+  always_ff @(posedge clk) begin
+    if (fold_push) begin
+      queue[queue_write[3:0]] <= fold_push_slot;
+    end
+  end
+
+  assign read_slot = queue[read_pointer[3:0]];
+  assign slot = queue[issue_pointer[3:0]];
+
+  // hold reads run up to four beats ahead of the passes
+  logic [2:0] read_beat;
+  logic [2:0] ahead;
+  logic       beat_end;
+  logic       consume;
+
+  assign beat_end = ~double_pass | second;
+  assign consume = take & beat_end;
+  assign ahead = read_beat - beat;
+
+  assign hold_request = (read_pointer != queue_write)
+                        & ((ahead != 3'd4) | consume)
+                        & ~(hold_open & (hold_slot == read_slot) & (read_beat >= hold_count));
+  assign hold_bank = read_beat[0];
+  assign hold_addr = {read_slot, read_place, read_beat[2:1]};
+  assign freed = hold_request & hold_grant & (read_beat == 3'd7);
+
+  // read data reaches the hold read register three cycles after the grant
+  // and fills the delta buffer in order
+  logic [2:0] read_pipe;
+  logic [1:0] fill;
+  logic [3:0] delta_valid;
+  logic [3:0] filled;
+  logic [3:0] consumed;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      filled[e] = read_pipe[2] & (fill == 2'(e));
+      consumed[e] = consume & (beat[1:0] == 2'(e));
+    end
+  end
+
+  logic [127:0] delta [4];
+
+  for (genvar e = 0; e < 4; e++) begin : g_delta
+    logic         entry_clk;
+    logic [127:0] entry_data;
+
+    eca_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (filled[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= hold_data;
+    end
+
+    assign delta[e] = entry_data;
+  end
+
+  assign data = delta[beat[1:0]];
+
+  // next pass, advanced by the pass taken this cycle
+  logic       last_of_fold;
+  logic [2:0] next_beat;
+  logic       next_second;
+  logic [4:0] next_pointer;
+  logic [3:0] next_valid;
+  logic       first_pass;
+  logic [3:0] beat_size;
+  logic [3:0] reserved;
+  logic [3:0] next_reserved;
+  logic       next_last;
+  logic       next_take;
+
+  assign last_of_fold = beat_end & (beat == 3'd7);
+  assign last = last_of_fold;
+  assign next_beat = consume ? beat + 3'd1 : beat;
+  assign next_second = take ? ~beat_end : second;
+  assign next_pointer = (take & last_of_fold) ? issue_pointer + 5'd1 : issue_pointer;
+  assign next_valid = (delta_valid & ~consumed) | filled;
+  // the sum ring is reserved a beat at a time and freed a fragment at a time
+  assign beat_size = {2'd0, last_fragment} + 4'd1;
+  assign first_pass = take & ~second;
+  assign next_reserved = reserved + (first_pass ? beat_size : 4'd0) - 4'(sum_taken);
+  assign next_last = (~double_pass | next_second) & (next_beat == 3'd7);
+
+  // a pass needs its delta beat, room in the sum ring for a new beat, and
+  // a completion credit for the commit's record; none is taken while a fold
+  // finish waits, so D2 goes first then
+  assign next_take = (next_pointer != queue_write)
+                     & next_valid[next_beat[1:0]]
+                     & (next_second | ((next_reserved + beat_size) <= 4'd8))
+                     & (~next_last | credit)
+                     & ~finish_waits
+                     & ~(take & last_of_fold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      read_pointer <= '0;
+      issue_pointer <= '0;
+      read_beat <= '0;
+      read_pipe <= '0;
+      fill <= '0;
+      delta_valid <= '0;
+      take <= 1'b0;
+      beat <= '0;
+      second <= 1'b0;
+      reserved <= '0;
+    end else begin
+      if (fold_push) begin
+        queue_write <= queue_write + 5'd1;
+      end
+      if (hold_request && hold_grant) begin
+        read_beat <= read_beat + 3'd1;
+        if (read_beat == 3'd7) begin
+          read_pointer <= read_pointer + 5'd1;
+        end
+      end
+      read_pipe <= {read_pipe[1:0], hold_request & hold_grant};
+      if (read_pipe[2]) begin
+        fill <= fill + 2'd1;
+      end
+      delta_valid <= next_valid;
+      take <= next_take;
+      beat <= next_beat;
+      second <= next_second;
+      issue_pointer <= next_pointer;
+      reserved <= next_reserved;
+    end
+  end
+
+  assign idle = (issue_pointer == queue_write) & (reserved == '0);
+
+endmodule
