@@ -25,8 +25,7 @@ module eca_completion
   input  logic [63:0] bad_record,
   output logic own_busy,
 
-  input  logic write_push,
-  input  logic write_taken,
+  input  logic fold_written,
 
   input  logic slice_idle,
   input  logic [NUM_SLICES*16-1:0] slice_lockstep,
@@ -44,24 +43,21 @@ module eca_completion
   localparam int DEPTH = CPL_QUEUE_DEPTH;
   localparam int POINTER_BITS = 3;
   localparam int COUNT_BITS = 4;
-  localparam int WRITE_COUNT_BITS = 6;
 
   logic [63:0] queue_record [DEPTH];
   logic [DEPTH-1:0] queue_wait;
   logic [DEPTH-1:0] queue_drop;
-  logic [WRITE_COUNT_BITS-1:0] queue_target [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] queue_count;
   logic [COUNT_BITS-1:0] queue_count_next;
-  logic [WRITE_COUNT_BITS-1:0] push_count;
-  logic [WRITE_COUNT_BITS-1:0] accept_count;
+  logic [COUNT_BITS-1:0] folds_done;
+  logic commit_out;
 
   logic arrival_valid;
   logic [63:0] arrival_record;
   logic arrival_commit;
   logic arrival_config;
-  logic [WRITE_COUNT_BITS-1:0] arrival_target;
   logic arrival_applied;
   logic arrival_match;
   logic arrival_ready;
@@ -152,7 +148,6 @@ module eca_completion
     arrival_record <= slice_cpl_data;
     arrival_commit <= slice_cpl_commit;
     arrival_config <= slice_cpl_config;
-    arrival_target <= push_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_push};
   end
 
   assign arrival_applied = arrival_record[63:60] == ST_APPLIED;
@@ -163,12 +158,12 @@ module eca_completion
   assign swallow = arrival_match && arrival_applied && cfg_write && index_mbist_start;
   assign arrival_filled[63:32] = arrival_record[63:32];
   assign arrival_filled[31:0] = arrival_match && arrival_applied && fill_enable ? fill_value : arrival_record[31:0];
-  assign arrival_ready = !arrival_commit || arrival_target == accept_count;
-
-  // A commit record waits until the write count taken at its arrival,
-  // which includes a write arriving beside it, has been accepted.
+  // Commit records and fold writes come in the same order, so a commit
+  // record leaves once a fold's last write has been accepted for it. It can
+  // arrive before or after that write.
+  assign arrival_ready = !arrival_commit || folds_done != '0;
   assign head_record = queue_record[read_pointer];
-  assign head_ready = queue_count != '0 && (!queue_wait[read_pointer] || queue_target[read_pointer] == accept_count);
+  assign head_ready = queue_count != '0 && (!queue_wait[read_pointer] || folds_done != '0);
 
   // Records leave in order: own record, queue, then a record passing an
   // empty queue. The MBIST start record is queued as a drop entry, so that
@@ -181,6 +176,7 @@ module eca_completion
   assign bypass = arrival_valid && !swallow && arrival_ready && queue_count == '0 && out_free && !own_first;
   assign push = arrival_valid && !bypass;
   assign pop = head_out || head_drop;
+  assign commit_out = (head_out && queue_wait[read_pointer]) || (bypass && arrival_commit);
   assign queue_count_next = queue_count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, pop};
 
   always_ff @(posedge clk) begin
@@ -188,8 +184,7 @@ module eca_completion
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;
-      push_count <= '0;
-      accept_count <= '0;
+      folds_done <= '0;
       cpl_credit <= 1'b0;
     end else begin
       if (push) begin
@@ -199,8 +194,7 @@ module eca_completion
         read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       queue_count <= queue_count_next;
-      push_count <= push_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_push};
-      accept_count <= accept_count + {{(WRITE_COUNT_BITS-1){1'b0}}, write_taken};
+      folds_done <= folds_done + {{(COUNT_BITS-1){1'b0}}, fold_written} - {{(COUNT_BITS-1){1'b0}}, commit_out};
       cpl_credit <= pop || bypass;
     end
   end
@@ -213,10 +207,7 @@ module eca_completion
       if (arrival_valid && write_pointer == POINTER_BITS'(entry)) begin
         queue_record[entry] <= arrival_filled;
         queue_drop[entry] <= swallow;
-        queue_wait[entry] <= !arrival_ready;
-        queue_target[entry] <= arrival_target;
-      end else if (queue_target[entry] == accept_count) begin
-        queue_wait[entry] <= 1'b0;
+        queue_wait[entry] <= arrival_commit;
       end
     end
   end

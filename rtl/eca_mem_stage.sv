@@ -24,11 +24,11 @@ module eca_mem_stage
   output logic [NUM_SLICES*LANE_BITS-1:0] read_data,
   input  logic write_valid,
   input  logic [NUM_SLICES*LANE_BITS-1:0] write_data,
-  input  logic [39:0] write_tag,
+  input  logic [7:0] write_tag,
   input  logic [1:0] write_frag,
   input  logic [2:0] write_beat,
   output logic write_accept,
-  output logic write_taken,
+  output logic fold_written,
 
   input  logic [MAX_FRAGMENTS*64-1:0] frag_base,
 
@@ -39,14 +39,14 @@ module eca_mem_stage
   // and their pin register, so the top counts a few cycles more.
   localparam int WALK_CYCLES = 263;
 
-  // A fold is requested only after every pass of the fold before it has
-  // left the decision stage, so one request at most waits behind the fold
-  // being read.
-  localparam int FOLD_DEPTH = 2;
+  // A slot folds at most once at a time, so 16 requests never overflow.
+  localparam int FOLD_DEPTH = 16;
+  localparam int READ_LIMIT = 48;
 
   localparam int STORE_DEPTH = WRITE_QUEUE_DEPTH - 2;
 
   typedef struct packed {
+    logic [7:0] tag;
     logic [1:0] frag;
     logic [2:0] beat;
   } place_t;
@@ -54,21 +54,25 @@ module eca_mem_stage
   logic [8:0] walk_count;
   logic [63:0] base [MAX_FRAGMENTS];
 
-  logic [39:0] fold_tags [FOLD_DEPTH];
-  logic [2:0] fold_counts [FOLD_DEPTH];
-  logic fold_write;
-  logic fold_read;
-  logic [1:0] fold_count;
-  logic [39:0] active_tag;
-  logic [2:0] active_frags;
+  logic [7:0] fold_tags [FOLD_DEPTH];
+  logic [31:0] fold_base;
+  logic [2:0] fold_frags_q;
+  logic [3:0] fold_write;
+  logic [3:0] fold_read;
+  logic [4:0] fold_count;
+  logic [7:0] active_tag;
   logic [2:0] issue_beat;
   logic [1:0] issue_frag;
   logic fold_started;
   logic frag_last;
   logic fold_last;
-  logic [4:0] read_credits;
   logic [5:0] outstanding;
+  logic [255:0] draining;
   logic issue;
+  logic read_take;
+  logic write_taken;
+  logic [4:0] read_used;
+  logic [4:0] read_used_next;
 
   logic gen_valid;
   logic gen_move;
@@ -92,7 +96,6 @@ module eca_mem_stage
   place_t incoming;
   place_t head_place;
   logic [NUM_SLICES*LANE_BITS-1:0] head_data;
-  logic [39:0] queue_tag;
   place_t stage;
   logic [NUM_SLICES*LANE_BITS-1:0] stage_data;
   logic stage_valid;
@@ -103,6 +106,8 @@ module eca_mem_stage
   logic stage_clk;
   logic out_clk;
   logic out_free;
+  logic [7:0] out_tag;
+  logic out_last;
 
   always_comb begin
     for (int fragment = 0; fragment < MAX_FRAGMENTS; fragment++) begin
@@ -121,14 +126,20 @@ module eca_mem_stage
     end
   end
 
-  // read data, dropped during the walk
+  // Read data is dropped during the walk. After it, mem_r_ready stays high
+  // while the read FIFOs have room for one more beat than already taken.
+  assign read_take = mem_r_valid && mem_r_ready && walk_done;
+  assign read_used_next = read_used + {4'd0, read_take} - {4'd0, read_credit};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_r_ready <= 1'b0;
       read_valid <= 1'b0;
+      read_used <= '0;
     end else begin
-      mem_r_ready <= 1'b1;
-      read_valid <= mem_r_valid && mem_r_ready && walk_done;
+      mem_r_ready <= !walk_done || read_used_next < 5'(READ_FIFO_DEPTH);
+      read_valid <= read_take;
+      read_used <= read_used_next;
     end
   end
 
@@ -136,22 +147,24 @@ module eca_mem_stage
     read_data <= mem_r_data;
   end
 
-  // fold requests
+  // Fold requests. Every fold between two idle periods has the window base
+  // as its tag bits 39:8 and the same L, so the queue keeps tag bits 7:0.
   assign active_tag = fold_tags[fold_read];
-  assign active_frags = fold_counts[fold_read];
-  assign frag_last = {1'b0, issue_frag} + 3'd1 >= active_frags;
+  assign frag_last = {1'b0, issue_frag} + 3'd1 >= fold_frags_q;
   assign fold_last = frag_last && issue_beat == 3'd7;
 
-  // A fold starts reading only when every read issued so far has had its
-  // write accepted, so it never reads ahead of an earlier fold's write.
-  assign issue = fold_count != '0 && read_credits != '0
-                 && (fold_started || outstanding == '0)
+  // A fold starts reading only when the last fold of its stripe has had its
+  // last write accepted (DR3), and the folds behind it wait, so that reads
+  // keep the order of the requests.
+  assign issue = fold_count != '0 && outstanding < 6'(READ_LIMIT)
+                 && (fold_started || !draining[active_tag])
                  && !(gen_valid && mem_ar_valid && ar_tail_valid);
 
   always_ff @(posedge clk) begin
     if (fold_valid) begin
-      fold_tags[fold_write] <= fold_tag;
-      fold_counts[fold_write] <= fold_frags;
+      fold_tags[fold_write] <= fold_tag[7:0];
+      fold_base <= fold_tag[39:8];
+      fold_frags_q <= fold_frags;
     end
   end
 
@@ -163,8 +176,8 @@ module eca_mem_stage
       issue_beat <= '0;
       issue_frag <= '0;
       fold_started <= 1'b0;
-      read_credits <= 5'(READ_FIFO_DEPTH);
       outstanding <= '0;
+      draining <= '0;
     end else begin
       if (fold_valid) begin
         fold_write <= fold_write + 1'b1;
@@ -172,7 +185,7 @@ module eca_mem_stage
       if (issue && fold_last) begin
         fold_read <= fold_read + 1'b1;
       end
-      fold_count <= fold_count + {1'b0, fold_valid} - {1'b0, issue && fold_last};
+      fold_count <= fold_count + {4'd0, fold_valid} - {4'd0, issue && fold_last};
       if (issue) begin
         fold_started <= !fold_last;
         issue_frag <= frag_last ? 2'd0 : issue_frag + 2'd1;
@@ -180,8 +193,13 @@ module eca_mem_stage
           issue_beat <= issue_beat + 3'd1;
         end
       end
-      read_credits <= read_credits + {4'd0, read_credit} - {4'd0, issue};
-      outstanding <= outstanding + {5'd0, issue} - {5'd0, write_accept};
+      outstanding <= outstanding + {5'd0, issue} - {5'd0, read_take};
+      if (fold_written) begin
+        draining[out_tag] <= 1'b0;
+      end
+      if (issue && !fold_started) begin
+        draining[active_tag] <= 1'b1;
+      end
     end
   end
 
@@ -194,7 +212,7 @@ module eca_mem_stage
   always_ff @(posedge clk) begin
     if (issue) begin
       gen_base <= base[issue_frag];
-      gen_offset <= {active_tag, issue_beat};
+      gen_offset <= {fold_base, active_tag, issue_beat};
     end
     if (ar_head_take && ar_tail_valid) begin
       mem_ar_addr <= ar_tail_addr;
@@ -223,11 +241,13 @@ module eca_mem_stage
   end
 
   // write queue: store, head stage, output register
+  assign incoming.tag = write_tag;
   assign incoming.frag = write_frag;
   assign incoming.beat = write_beat;
 
   assign out_free = !mem_w_valid || mem_w_ready;
   assign write_taken = mem_w_valid && mem_w_ready;
+  assign fold_written = write_taken && out_last;
   assign stage_move = stage_valid && out_free;
   assign stage_free = !stage_valid || stage_move;
   assign store_empty = store_count == '0;
@@ -236,14 +256,6 @@ module eca_mem_stage
   assign store_push = write_valid && !stage_from_input;
   assign store_pop = stage_from_store;
   assign store_full = store_count == 4'(STORE_DEPTH);
-
-  // A fold reads only after every earlier write has been accepted, so the
-  // queue holds writes of one fold at a time and keeps one tag for them.
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      queue_tag <= write_tag;
-    end
-  end
 
   // Store entries are written in place under their own clock gate. The
   // entry at the write pointer takes the slice pins in every cycle while the
@@ -302,8 +314,10 @@ module eca_mem_stage
   );
 
   always_ff @(posedge out_clk) begin
-    mem_w_addr <= base[stage.frag] + {15'd0, queue_tag, stage.beat, 6'd0};
+    mem_w_addr <= base[stage.frag] + {15'd0, fold_base, stage.tag, stage.beat, 6'd0};
     mem_w_data <= stage_data;
+    out_tag <= stage.tag;
+    out_last <= stage.beat == 3'd7 && {1'b0, stage.frag} + 3'd1 == fold_frags_q;
   end
 
   always_ff @(posedge clk) begin

@@ -92,7 +92,7 @@ module eca_top
   logic read_valid;
   logic [NUM_SLICES*LANE_BITS-1:0] read_data;
   logic write_accept;
-  logic write_taken;
+  logic fold_written;
   logic [NUM_SLICES*LANE_BITS-1:0] write_data;
   logic [MAX_FRAGMENTS*64-1:0] frag_base;
   logic [NUM_SLICES*16-1:0] lockstep;
@@ -205,8 +205,7 @@ module eca_top
     .bad_valid        (bad_valid),
     .bad_record       (bad_record),
     .own_busy         (own_busy),
-    .write_push       (slice_w_valid[0]),
-    .write_taken      (write_taken),
+    .fold_written     (fold_written),
     .slice_idle       (slice_idle[0]),
     .slice_lockstep   (lockstep),
     .frag_base        (frag_base),
@@ -240,11 +239,11 @@ module eca_top
     .read_data    (read_data),
     .write_valid  (slice_w_valid[0]),
     .write_data   (write_data),
-    .write_tag    (slice_w_tag[0]),
+    .write_tag    (slice_w_tag[0][7:0]),
     .write_frag   (slice_w_frag[0]),
     .write_beat   (slice_w_beat[0]),
     .write_accept (write_accept),
-    .write_taken  (write_taken),
+    .fold_written (fold_written),
     .frag_base    (frag_base),
     .scan_en      (scan_en)
   );
