@@ -18,7 +18,7 @@ STD_LIBS := $(foreach vt,$(SYNTH_VT), \
 # per level
 SLICE_MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 SLICE_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
-SLICE_UNITS ?= eca_slice_in eca_order eca_hold eca_gf_array eca_accum eca_slice_out eca_bist_collar
+SLICE_UNITS ?= eca_slice_in eca_order eca_hold eca_fold_lane eca_gf_array eca_accum eca_slice_out eca_bist_collar
 TOP_UNITS ?= eca_ingress eca_spine eca_completion eca_mem_stage eca_mbist_ctrl eca_reset_sync
 SLICE_LIB ?= $(SYNTH_DIR)/eca_top/eca_slice_budget.lib
 PLACED_CELLS ?= TAPCELL* FILLER* DECAP*
