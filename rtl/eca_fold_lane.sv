@@ -32,20 +32,24 @@ module eca_fold_lane (
   output logic         idle
 );
 
-  // fold queue, one entry per folding slot, read ahead by the hold reads
+  // fold queue, one entry per folding slot, read ahead by the hold reads;
+  // a push waits one cycle in a register, so that the queue does not hang
+  // on the D2 decision
   logic [3:0] queue [16];
   logic [4:0] queue_write;
   logic [4:0] read_pointer;
   logic [4:0] issue_pointer;
+  logic       push_q;
+  logic [3:0] push_slot_q;
 
   always_ff @(posedge clk) begin
-    if (fold_push) begin
-      queue[queue_write[3:0]] <= fold_push_slot;
+    push_slot_q <= fold_push_slot;
+    if (push_q) begin
+      queue[queue_write[3:0]] <= push_slot_q;
     end
   end
 
   assign read_slot = queue[read_pointer[3:0]];
-  assign slot = queue[issue_pointer[3:0]];
 
   // hold reads run up to four beats ahead of the passes
   logic [2:0] read_beat;
@@ -138,6 +142,7 @@ module eca_fold_lane (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      push_q <= 1'b0;
       queue_write <= '0;
       read_pointer <= '0;
       issue_pointer <= '0;
@@ -150,7 +155,8 @@ module eca_fold_lane (
       second <= 1'b0;
       reserved <= '0;
     end else begin
-      if (fold_push) begin
+      push_q <= fold_push;
+      if (push_q) begin
         queue_write <= queue_write + 5'd1;
       end
       if (hold_request && hold_grant) begin
@@ -170,6 +176,12 @@ module eca_fold_lane (
       issue_pointer <= next_pointer;
       reserved <= next_reserved;
     end
+  end
+
+  // slot of the next pass; a fold's first pass comes at least two cycles
+  // after the pointer moves, since the previous fold's finish waits between
+  always_ff @(posedge clk) begin
+    slot <= queue[next_pointer[3:0]];
   end
 
   assign idle = (issue_pointer == queue_write) & (reserved == '0);

@@ -892,7 +892,8 @@ module eca_order #(
 
   assign hold_slot = context_slot;
 
-  // fields of the fold lane's slots
+  // fields of the fold lane's slots; the source is taken one cycle after the
+  // lane's slot, so that the coefficient read starts from a register
   logic [39:0] lane_tag;
   logic [15:0] lane_version;
   logic [3:0]  lane_source;
@@ -900,7 +901,10 @@ module eca_order #(
   assign lane_read_place = slot_expected[lane_read_slot][1:0];
   assign lane_tag = slot_tag[lane_slot];
   assign lane_version = slot_expected[lane_slot];
-  assign lane_source = slot_source[lane_slot][lane_version[1:0]];
+
+  always_ff @(posedge clk) begin
+    lane_source <= slot_source[lane_slot][lane_version[1:0]];
+  end
 
   // slot table updates, all made by D2 or a fold finish but the freeing of
   // a place once its last beat has been read
