@@ -52,6 +52,7 @@ module eca_completion
   logic [COUNT_BITS-1:0] queue_count;
   logic [COUNT_BITS-1:0] queue_count_next;
   logic [COUNT_BITS-1:0] folds_done;
+  logic [COUNT_BITS-1:0] folds_left;
   logic commit_out;
 
   logic arrival_valid;
@@ -177,6 +178,7 @@ module eca_completion
   assign push = arrival_valid && !bypass;
   assign pop = head_out || head_drop;
   assign commit_out = (head_out && queue_wait[read_pointer]) || (bypass && arrival_commit);
+  assign folds_left = folds_done - {{(COUNT_BITS-1){1'b0}}, commit_out};
   assign queue_count_next = queue_count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, pop};
 
   always_ff @(posedge clk) begin
@@ -194,7 +196,7 @@ module eca_completion
         read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
       queue_count <= queue_count_next;
-      folds_done <= folds_done + {{(COUNT_BITS-1){1'b0}}, fold_written} - {{(COUNT_BITS-1){1'b0}}, commit_out};
+      folds_done <= fold_written ? folds_left + 1'b1 : folds_left;
       cpl_credit <= pop || bypass;
     end
   end

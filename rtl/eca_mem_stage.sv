@@ -108,6 +108,8 @@ module eca_mem_stage
   logic out_free;
   logic [7:0] out_tag;
   logic out_last;
+  logic written_q;
+  logic [7:0] written_tag_q;
 
   always_comb begin
     for (int fragment = 0; fragment < MAX_FRAGMENTS; fragment++) begin
@@ -194,8 +196,8 @@ module eca_mem_stage
         end
       end
       outstanding <= outstanding + {5'd0, issue} - {5'd0, read_take};
-      if (fold_written) begin
-        draining[out_tag] <= 1'b0;
+      if (written_q) begin
+        draining[written_tag_q] <= 1'b0;
       end
       if (issue && !fold_started) begin
         draining[active_tag] <= 1'b1;
@@ -248,6 +250,20 @@ module eca_mem_stage
   assign out_free = !mem_w_valid || mem_w_ready;
   assign write_taken = mem_w_valid && mem_w_ready;
   assign fold_written = write_taken && out_last;
+
+  // the stripe's bit clears one cycle after its last write, so that
+  // mem_w_ready drives no decoder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= fold_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_tag_q <= out_tag;
+  end
   assign stage_move = stage_valid && out_free;
   assign stage_free = !stage_valid || stage_move;
   assign store_empty = store_count == '0;
