@@ -106,7 +106,6 @@ module eca_fold_lane (
   assign data = delta[beat[1:0]];
 
   // next pass, advanced by the pass taken this cycle
-  logic       last_of_fold;
   logic [2:0] next_beat;
   logic       next_second;
   logic [4:0] next_pointer;
@@ -118,17 +117,17 @@ module eca_fold_lane (
   logic       next_last;
   logic       next_take;
 
-  assign last_of_fold = beat_end & (beat == 3'd7);
-  assign last = last_of_fold;
+  assign last = beat_end & (beat == 3'd7);
   assign next_beat = consume ? beat + 3'd1 : beat;
   assign next_second = take ? ~beat_end : second;
-  assign next_pointer = (take & last_of_fold) ? issue_pointer + 5'd1 : issue_pointer;
+  assign next_pointer = (take & last) ? issue_pointer + 5'd1 : issue_pointer;
   assign next_valid = (delta_valid & ~consumed) | filled;
+  assign next_last = (~double_pass | next_second) & (next_beat == 3'd7);
+
   // the sum ring is reserved a beat at a time and freed a fragment at a time
   assign beat_size = {2'd0, last_fragment} + 4'd1;
   assign first_pass = take & ~second;
   assign next_reserved = reserved + (first_pass ? beat_size : 4'd0) - 4'(sum_taken);
-  assign next_last = (~double_pass | next_second) & (next_beat == 3'd7);
 
   // a pass needs its delta beat, room in the sum ring for a new beat, and
   // a completion credit for the commit's record; none is taken while a fold
@@ -138,7 +137,7 @@ module eca_fold_lane (
                      & (next_second | ((next_reserved + beat_size) <= 4'd8))
                      & (~next_last | credit)
                      & ~finish_waits
-                     & ~(take & last_of_fold);
+                     & ~(take & last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
