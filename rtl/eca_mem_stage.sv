@@ -39,8 +39,9 @@ module eca_mem_stage
   // and their pin register, so the top counts a few cycles more.
   localparam int WALK_CYCLES = 263;
 
-  // A slot folds at most once at a time, so 16 requests never overflow.
-  localparam int FOLD_DEPTH = 16;
+  // a slot folds at most once at a time, but a finished fold can still
+  // have reads to issue while its slot's next commit is requested
+  localparam int FOLD_DEPTH = 17;
   localparam int READ_LIMIT = 48;
 
   localparam int STORE_DEPTH = WRITE_QUEUE_DEPTH - 2;
@@ -57,8 +58,8 @@ module eca_mem_stage
   logic [7:0] fold_tags [FOLD_DEPTH];
   logic [31:0] fold_base;
   logic [2:0] fold_frags_q;
-  logic [3:0] fold_write;
-  logic [3:0] fold_read;
+  logic [4:0] fold_write;
+  logic [4:0] fold_read;
   logic [4:0] fold_count;
   logic [7:0] active_tag;
   logic [2:0] issue_beat;
@@ -182,10 +183,10 @@ module eca_mem_stage
       draining <= '0;
     end else begin
       if (fold_valid) begin
-        fold_write <= fold_write + 1'b1;
+        fold_write <= (fold_write == 5'(FOLD_DEPTH - 1)) ? '0 : fold_write + 5'd1;
       end
       if (issue && fold_last) begin
-        fold_read <= fold_read + 1'b1;
+        fold_read <= (fold_read == 5'(FOLD_DEPTH - 1)) ? '0 : fold_read + 5'd1;
       end
       fold_count <= fold_count + {4'd0, fold_valid} - {4'd0, issue && fold_last};
       if (issue) begin
