@@ -19,17 +19,18 @@ instance or pin is listed by hand.
 Slice floorplan
 ---------------
 
-The die and the core coincide at 126.36 x 189.54 um, which is 2340 sites
-of 0.054 um by 702 rows of 0.27 um, exactly 2:3. The core holds
-23,950 um2, of which the eleven macros take 5,758 um2 (24.0%).
+The die and the core coincide at 131.22 x 196.83 um, which is 2430 sites
+of 0.054 um by 729 rows of 0.27 um, exactly 2:3. The core holds
+25,828 um2, of which the eleven macros take 5,758 um2 (22.3%).
 
 The core is sized for a utilization of 56% once the slice is routed,
 counting cells, taps, the clock tree and all repair buffers together with
 the macros. The synthesized slice came out at 40,700 cells against the
 plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
-and the aspect ratio, from the areas measured on the routed slice, and
-corrected once more when the hold repair shrank.
+and the aspect ratio, from the areas measured on the routed slice. It was
+corrected again when the hold repair shrank, and once more for the fold
+lane, which brought the slice to 45,369 cells and 12,560 flops.
 
 .. list-table:: Slice area, measured on the last run
    :header-rows: 1
@@ -38,34 +39,29 @@ corrected once more when the hold repair shrank.
      - area (um2)
      - note
    * - cells after placement repair
-     - 7,262
+     - 8,316
      - port buffers and placement repair included
-   * - clock tree and hold repair
-     - 243
-     - 358 clock buffers, 2,076 hold buffers
-   * - repair on global routes
-     - 63
-     - 529 hold buffers
    * - routed cells
-     - 7,568
-     - 4.2% over the placed cells
+     - 8,636
+     - 439 clock buffers, 1,872 hold buffers after the tree and 640 on
+       the global routes; 3.8% over the placed cells
    * - taps
-     - 147
+     - 150
      -
    * - macros
      - 5,758
      -
    * - total
-     - 13,473
-     - 24,059 um2 of core at 56%
+     - 14,544
+     - 25,971 um2 of core at 56%
 
-The core was sized on the same run at the earlier outline, whose routed
-cells took 7,548 um2. That asked for 24,023 um2 at 56%. A core of exactly
-2:3 in whole sites and rows is a multiple of 0.54 by 0.81 um, and the
-nearest, 234 of those steps, gives 23,950 um2. The last run places the
-slice at 55.0% and routes it at 56.3%. The floorplan check holds the
-routed slice within 3 points of 56% and the placed slice within 3 points
-of 54%.
+The core was sized from a routed run of the same RTL at the earlier
+outline of 126.36 x 189.54 um, whose routed cells took 8,609 um2 with 147
+um2 of taps, which asked for 25,918 um2 at 56%. A core of exactly 2:3 in
+whole sites and rows is a multiple of 0.54 by 0.81 um, and the nearest,
+243 of those steps, gives 25,828 um2. The last run places the slice at
+55.1% and routes it at 56.3%. The floorplan check holds the routed slice
+within 3 points of 56% and the placed slice within 3 points of 54%.
 
 The macros stand in four columns along the west edge. Their pins lie on
 M4 along the west edge of each view, so every macro is placed mirrored
@@ -206,23 +202,23 @@ Top floorplan
      - size (um)
      - derivation
    * - die width
-     - 299.70
-     - two slices and the spine, 2 x 126.36 + 46.98
+     - 309.42
+     - two slices and the spine, 2 x 131.22 + 46.98
    * - die height
-     - 406.89
+     - 421.47
      - two slices and the channels, rounded down to whole rows
    * - spine
      - 46.98
-     - x from 126.36 to 173.34, full height
+     - x from 131.22 to 178.20, full height
    * - south channel
      - 9.98
      - slices 2 and 3 at y = 9.984
    * - middle channel
-     - 7.96
-     - slices 0 and 1 at y = 207.488
+     - 7.97
+     - slices 0 and 1 at y = 214.784
    * - north channel
      - 9.86
-     - from 397.028 to the die edge
+     - from 411.614 to the die edge
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in

@@ -10,8 +10,8 @@ set layer_rc {}
 
 # floorplan
 set site asap7sc7p5t
-set die_width 126.36
-set die_height 189.54
+set die_width 131.22
+set die_height 196.83
 set macro_channel 5.0
 set macro_halo 1.0
 set utilization_basis core
