@@ -29,8 +29,8 @@ Structure
      - class ``eca_scoreboard``: registers, window, slots, held versions,
        accumulated sums, owed records and folds
    * - ``tb/eca_memory_pkg.sv``
-     - class ``eca_memory``: memory contents, in-order read queue, ready
-       and latency behaviour
+     - class ``eca_memory``: memory contents, in-order read queue, read
+       latency, ready and valid gaps, reads outstanding
    * - ``tb/eca_tb_pkg.sv``
      - GF(2^8) arithmetic, packet builders, initial memory contents
    * - ``tests/gen_cases.py``
@@ -48,10 +48,14 @@ Scoreboard
 ----------
 
 The scoreboard decides every packet when its last beat is accepted, in
-stream order, and takes held versions at once when the version before them
-is applied. A commit's fold is known from its first beat, because the
-engine issues its reads then. Each decision adds the records and folds the
-engine then owes.
+stream order, takes held versions at once when the version before them is
+applied, and folds each commit as soon as it is decided. A commit's fold is
+known from its first beat, because the engine parks the commit and requests
+the fold then. Each decision adds the records and folds the engine then
+owes. A version that is applied while an earlier fold of its stripe is
+owed is held by the engine until that fold has finished, and the scoreboard
+treats it as a replay. A commit's slot is treated as possibly still open
+until the commit's record has been seen.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +63,25 @@ engine then owes.
    * - check
      - rule
    * - record
-     - must equal an owed record. Records of different packets may come in
-       any order, but applied plain updates of one stripe come in version
-       order
+     - must equal an owed record, and each owed record comes once. Records
+       of different packets may come in any order, but applied plain
+       updates of one stripe come in version order
    * - commit record
      - first shown after the last write of its fold has been accepted
    * - read address
-     - the next beat of a fold in the order beat, then fragment, and a
-       fold reads only after every write of the fold before it
+     - the next beat of a fold in the order beat, then fragment. A fold
+       reads its beats back to back, and folds that were requested when
+       their commits were decided start in decision order
+   * - DR3
+     - no beat is read while an earlier fold still owes a write to it
+   * - reads outstanding
+     - at most 48 after every ``mem_ar`` transfer, counting the reads of
+       that cycle's ``mem_r`` transfer as returned
    * - write
-     - the next beat of its fold, after its read data, with data equal to
-       that read data XOR the accumulated sum
+     - the next beat of its fold, after its read data. The read data must
+       still be the memory's content, and the write must equal it XOR the
+       accumulated sum, so the memory after each fold holds the model's
+       contents
    * - stream protocol
      - valid and data of ``cpl``, ``mem_ar`` and ``mem_w`` held until the
        transfer, control outputs never unknown after reset
@@ -80,8 +92,9 @@ engine then owes.
    * - reset
      - ``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
        ``mem_r_ready`` low at every edge while ``rst_n`` is low, ``in_ready``
-       low in each of the 256 cycles after its release, and only records and
-       writes of packets sent after it
+       low in each of the 256 cycles after its release, ``mem_r_ready``
+       high from the 16th to the 240th of them, and only records and writes
+       of packets sent after it
    * - malformed packet
      - its record, then no beat taken until reset
    * - MBIST
@@ -91,13 +104,18 @@ engine then owes.
      - nothing owed, a ``STATUS`` read without the lockstep error, and
        nothing more seen for 64 cycles
 
-The outcome of some packets depends on when a replay or a fold write ends
-inside the engine: an update of a stripe whose replay is still running, an
-update that needs a slot while a replayed commit may still hold one, a
-configuration write or a ``STATUS`` read while a fold may be finishing, and
-a ``WINDOW_ENTRY`` read during a replay. The bench sends such a packet only
-once the engine owes nothing. A ``WINDOW_ENTRY`` read of an open stripe
-may return the window entry or the slot's expected version.
+The outcome of some packets depends on when a replay or a fold ends inside
+the engine: an update of a stripe whose replay is still running (a copy of
+the version being replayed is a duplicate), an update that needs a slot
+while a commit's slot may still be open, a configuration write or a
+``STATUS`` read while a fold may be finishing, and a ``WINDOW_ENTRY`` read
+during a replay. The bench sends such a packet only once the engine owes
+nothing. The ``design_review`` run sends one update that needs the slot of
+a folding commit at once, because the interface document fixes its status.
+A ``WINDOW_ENTRY`` read of an open stripe may return the window entry or the
+slot's expected version. The engine keeps a commit's slot until its fold
+finishes, and keeps it on if a later version arrives first, so the window
+entry can still hold the value from before the commit.
 
 Runs
 ----
@@ -113,9 +131,13 @@ its own limit.
    * - plusargs
      - content
    * - ``+test=workload +seed=1``
-     - two rounds of 128 plain updates to 16 stripes back to back, then 16
-       commits, against a memory that is always ready with a read latency
-       of 4 cycles. Prints the workload figures
+     - against a memory that is always ready with a read latency of 32
+       cycles: two rounds of 128 plain updates to 16 stripes back to back,
+       each followed by 16 commits, then 16 commits of fresh stripes back to
+       back at one and at four local fragments, then runs of one and two
+       commits with plain updates of other stripes right behind them, and
+       last the four-fragment commits at read latencies of 64 and 128.
+       Prints the workload figures
    * - ``+test=ordering +seed=1``, ``+seed=2``
      - the counterexamples of the ordering models, versions in random order
        at depths 1, 2 and 3, repeated held versions, replay chains with
@@ -132,8 +154,9 @@ its own limit.
    * - ``+test=backpressure +seed=1``, ``+seed=2``
      - ``cpl_ready`` held low for 250 cycles against 24 packets that all
        return records, then random traffic with configuration changes, with
-       random ``cpl_ready``, ``mem_ar_ready``, read data gaps, read latency 1
-       to 14, and ``mem_w_ready`` stalls of 20 to 40 cycles
+       random ``cpl_ready``, ``mem_ar_ready`` and ``mem_w_ready`` gaps, read
+       data gaps, ``mem_w_ready`` stalls of 20 to 40 cycles, and a read
+       latency of 1 to 40 cycles (seed 1) or 24 to 128 cycles (seed 2)
    * - ``+test=mbist +seed=1``
      - one accumulator macro followed by updates of stripes at version 9,
        the window macros of slices 0 and 2 alone followed by version 0 with
@@ -142,12 +165,15 @@ its own limit.
        a macro that was not selected must still show 0
    * - ``+test=resets +seed=1``
      - resets of 16 cycles during traffic (also with records queued and
-       one of 40 cycles), in every second cycle of a fold with reads
-       returned after the reset in every second case, with fold writes held
-       back, and during MBIST, with a packet offered throughout the reset
+       one of 40 cycles), in every second cycle of a one-fragment fold, in
+       every twelfth cycle of two four-fragment folds at read latency 60
+       with 48 reads outstanding, with reads returned after the reset in
+       every second case, with fold writes held back, and during MBIST, with
+       a packet offered throughout the reset
    * - ``+test=design_review +seed=1``
-     - the design review cases DR1 to DR11 and R2-1 to R2-4 (below),
-       except DR10 and R2-4, which the ``mbist`` run holds
+     - the design review cases DR1 to DR11 and R2-1 to R2-4 and the fold
+       lane's cases (below), except DR10 and R2-4, which the ``mbist`` run
+       holds
    * - ``+test=malformed +seed=1``
      - early ``in_last`` on beats 1, 4 and 7, a missing ``in_last``, two
        bad opcodes and a configuration packet of two beats, each followed by
@@ -190,13 +216,16 @@ Design review cases
        lane and fragment (``design_review``, ``config``)
    * - DR2, R2-3
      - a commit followed at once by the next version, from ingress, after
-       another stripe, and from a held replay, at 1 to 4 fragments
+       another stripe, and from a held replay, at 1 to 4 fragments and read
+       latency 32, so that the next version meets the parked commit
    * - DR3
-     - two commits of one stripe against 20 to 40 cycle write stalls
-       (``design_review``, ``backpressure``)
+     - two commits of one stripe against 20 to 40 cycle write stalls, at
+       read latency 32 (``design_review``) and at random latencies
+       (``backpressure``)
    * - DR4, DR5
-     - isolated updates and commits at 1 to 4 fragments, limit 14 cycles
-       each (``design_review``), and the workload figures
+     - isolated updates and commits at 1 to 4 fragments and read latency
+       32, limit 14 cycles each (``design_review``), and the workload
+       figures
    * - DR6
      - ``E+3``, ``E+2``, ``E+1`` held, ``E+4`` beyond window, then ``E``
        and ``E+4`` during the replay of ``E+1``
@@ -205,8 +234,8 @@ Design review cases
    * - DR8
      - a short and a long update (``design_review``, ``malformed``)
    * - DR9
-     - resets during a fold (``design_review``), in every second cycle of
-       a fold (``resets``)
+     - resets at three points of two folds with 48 reads outstanding
+       (``design_review``), and the sweeps of the ``resets`` run
    * - DR10, R2-4
      - the window macros of slices 0 and 2 with restores through
        ``WINDOW_ENTRY``, and an accumulator macro (``mbist``)
@@ -217,6 +246,18 @@ Design review cases
    * - R2-1
      - a repeated held version completes as duplicate while other stripes
        complete, at each depth
+   * - fold lane
+     - at one and four fragments and read latency 32: a commit ``E`` with
+       ``E+4`` sent at once (distance 3, the parked commit's place), then
+       ``E+1`` to ``E+3``; a held commit ``E+1`` that is next after the
+       fold of ``E``; a held commit ``E+2`` behind a held ``E+1``; copies of
+       a folding commit, which are stale
+   * - records behind a commit
+     - a commit and three plain updates of other stripes right behind it,
+       whose records must all come before the commit's
+   * - slot of a folding commit
+     - 16 open stripes, a commit of one of them, and at once an update of
+       a new stripe, which must be applied
 
 Figures
 -------
@@ -228,27 +269,42 @@ Figures
      - definition
      - limit
    * - ``accum_beats_per_cycle``
-     - beats accepted over the cycles from the first to the last beat of a
-       round of back-to-back plain updates (1,024 beats), the lower round
+     - the lowest of two kinds of window. In a round of back-to-back plain
+       updates (1,024 beats), the beats accepted over the cycles from its
+       first to its last beat. Behind a run of commits, the beats accepted
+       from the first beat of the run up to and including the cycle of the
+       first ``mem_r`` transfer of its folds, with plain updates of other
+       stripes sent right behind the commits. That window holds the whole
+       latency of the first read, and runs of one commit (four fragments)
+       and two commits (one and four fragments) are measured
      - 1.0
    * - ``writeback_beats_per_cycle``
-     - a fold's writes over the cycles from its first to its last accepted
-       write, the lowest fold
+     - ``mem_w`` transfers over the cycles from the first to the last
+       transfer of a stream of 16 back-to-back commits of different
+       stripes, at one and at four fragments, the lower stream
      - 1.0
    * - ``completion_latency_max``
      - cycles from a plain update's last beat to the first cycle
-       ``cpl_valid`` shows its record, the highest
+       ``cpl_valid`` shows its record, the highest over the plain rounds
      - 14
    * - ``commit_latency_engine_max``
      - the same for a commit, counted from its last beat or from the last
-       read data of its fold, whichever is later, less ``L - 1``
+       ``mem_r`` transfer of its fold, whichever is later, less ``L - 1``
+       and less the cycles in which a write of the fold waits for
+       ``mem_w_ready`` after that point, the highest over the commits after
+       the plain rounds and in the two commit streams
      - 14
+   * - ``writeback_beats_per_cycle_lat64``, ``_lat128``
+     - the four-fragment commit stream at read latency 64 and 128
+     - none
    * - ``mbist_cycles``
      - cycles from the start packet to its record
      - 4,000
 
-The commit figure leaves out the time the engine waits for read data and
-the ``L - 1`` transfers of the last beat's writes on the one write channel.
+The window behind commits ends at the first read data, because from then
+on the fold passes take the accumulators ahead of plain beats. Plain
+updates that meet fold passes are left out of the latency figure for the
+same reason.
 
 Model cases
 -----------
@@ -259,8 +315,9 @@ first line of each file gives the command that wrote it. Lines are ``P``
 (header), ``D`` (``in_last`` and data of one beat), ``S`` (wait until the
 engine owes nothing), ``R`` (record) and ``W`` (address and data), with
 numbers in hexadecimal. A sync point is placed before every packet whose
-outcome could depend on the engine's timing. The bench compares records as
-a set and writes in the model's order for each address.
+outcome could depend on the engine's timing, and the bench waits in the
+same way wherever its scoreboard finds such a packet. It compares records
+as a set and writes in the model's order for each address.
 
 .. code-block:: sh
 
@@ -282,6 +339,9 @@ Rules taken where the documents are open
   ``MBIST_START`` packet may be taken. It waits for the record.
 * A fragment base that makes two fragments of one fold overlap gives
   undefined data, and the bench uses bases far apart.
+* A commit's record may come after records of later versions of its own
+  stripe, because the top holds it until its last write is accepted.
+* A rejected commit's record is not marked ``cpl_commit`` at the slice.
 
 Trial build with two columns
 ----------------------------
@@ -301,7 +361,12 @@ directly, which the top-level bench cannot: MBIST operations with gaps and
 random values on idle ``bist_`` pins, a model of each macro that predicts
 every ``bist_fail`` bit six cycles after its operation, resets while
 failing reads are in the compare pipe, and a short traffic run whose
-records, fold requests, fold writes and credits are checked. The traffic
+records, fold requests, fold writes and credits are checked. Read data
+returns 20 to 47 cycles after the fold request, against the slice's read
+credits. The traffic run includes the next versions of a folding stripe,
+a version held behind the parked commit, a stale copy of a folding commit,
+a held commit parked after a fold, and a plain update whose record must
+come before that of the commit ahead of it. The traffic
 run is repeated after a reset with only the lane inputs changed, and
 ``cfg_lockstep`` must match cycle for cycle, since the slices differ only
 in those inputs.
