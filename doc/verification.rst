@@ -251,7 +251,12 @@ Design review cases
        ``E+4`` sent at once (distance 3, the parked commit's place), then
        ``E+1`` to ``E+3``; a held commit ``E+1`` that is next after the
        fold of ``E``; a held commit ``E+2`` behind a held ``E+1``; copies of
-       a folding commit, which are stale
+       a folding commit, which are stale. All of it once in low slots and
+       once with nine other stripes open, so that it runs in high slots
+   * - meeting fold passes
+     - a replay and three configuration reads that reach the pipeline
+       while another stripe's 32 fold passes take the accumulators, with
+       two to five plain updates in between to move the meeting point
    * - records behind a commit
      - a commit and three plain updates of other stripes right behind it,
        whose records must all come before the commit's
