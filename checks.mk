@@ -5,6 +5,9 @@
 CHECK_DIR ?= build/checks
 BAD_DIR = $(CHECK_DIR)/bad
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS ?= $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+CELL_LIBERTY ?= $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)
+CHECK_JOBS ?= 4
 
 # inputs: the top's final layout once it exists, else its placement
 CHECK_SLICE_NETLIST ?= $(LAYOUT_DIR)/eca_slice/final.v
@@ -16,6 +19,8 @@ CHECK_SLICE_BLOCK_NETLIST ?= $(LAYOUT_DIR)/eca_slice/views/eca_slice.v
 CHECK_SLICE_BLOCK_LEF ?= $(LAYOUT_DIR)/eca_slice/views/eca_slice.lef
 IR_REPORT_eca_slice ?= build/signoff/eca_slice/report.json
 IR_REPORT_eca_top ?= build/signoff/eca_top/report.json
+MBIST_TOP_NETLIST ?= $(LAYOUT_DIR)/eca_top/final.v
+MBIST_SLICE_NETLIST ?= $(LAYOUT_DIR)/eca_slice/final.v
 
 # limits
 SLVT_MAX_PCT ?= 25
@@ -26,15 +31,22 @@ SLICE_ASPECT ?= 2:3
 TOP_ASPECT ?= 3:4
 ASPECT_TOLERANCE_PCT ?= 3
 IR_TOTAL_PCT ?= 3
+MBIST_CYCLES ?= 4000
 
-.PHONY: checks scan-sim scan-sim-slice scan-sim-top slvt-share floor-geometry ir-share \
-	checks-fail scan-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail ir-share-fail
+# planted faults: global macro, slice instance, macro instance, word, bit
+MBIST_STUCK_ACCUMULATOR ?= 30 u_slice2 'u_accum.g_macro[5].u_rf.u_macro' 69 17
+MBIST_STUCK_WINDOW ?= 11 u_slice1 u_order.u_window.u_macro 167 3
 
-checks: scan-sim sram-slack slvt-share floor-geometry ir-share
+.PHONY: checks scan-sim scan-sim-slice scan-sim-top mbist-sim slvt-share floor-geometry ir-share \
+	checks-fail scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail \
+	floor-geometry-fail ir-share-fail
 
-# scan shift with scan_en high and clk at 10 ns
-scan_sim = python3 scripts/scan_sim.py --cells $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) \
-	$(CELL_MODEL_DIR)/empty.v --models $(wildcard rtl/macros/*.sv) --hold scan_en=1 --hold rst_n=1 $(1)
+checks: scan-sim mbist-sim sram-slack slvt-share floor-geometry ir-share
+
+# scan shift with scan_en high and clk at 10 ns, and one capture edge with
+# scan_en low between the shift in and the shift out
+scan_sim = python3 scripts/scan_sim.py --cells $(or $(2),$(CELL_MODELS)) --models $(wildcard rtl/macros/*.sv) \
+	--hold scan_en=1 --hold rst_n=1 --capture scan_en --liberty $(CELL_LIBERTY) --jobs $(CHECK_JOBS) $(1)
 
 scan-sim: scan-sim-slice scan-sim-top
 
@@ -46,6 +58,19 @@ scan-sim-slice:
 scan-sim-top:
 	$(call scan_sim,--netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_TOP_CHAINS) \
 		--block eca_slice $(CHECK_SLICE_BLOCK_NETLIST) $(CHECK_SLICE_CHAINS) --out $(CHECK_DIR)/scan_sim/eca_top)
+
+# MBIST over the final netlists of both levels: all 44 macros, then a stuck
+# bit in one accumulator and in one window macro, each of which must show in
+# its own result register and nowhere else
+mbist_sim = python3 scripts/mbist_sim.py --top-netlist $(MBIST_TOP_NETLIST) --block-netlist $(MBIST_SLICE_NETLIST) \
+	--cells $(CELL_MODELS) --models $(wildcard rtl/macros/*.sv) \
+	--bench rtl/eca_pkg.sv tb/eca_tb_pkg.sv tb/eca_mbist_gl_tb.sv \
+	--simulator "$(GATE_SIM)" --limit $(MBIST_CYCLES) $(1)
+
+mbist-sim:
+	$(call mbist_sim,--out $(CHECK_DIR)/mbist/all)
+	$(call mbist_sim,--stuck $(MBIST_STUCK_ACCUMULATOR) --out $(CHECK_DIR)/mbist/accumulator)
+	$(call mbist_sim,--stuck $(MBIST_STUCK_WINDOW) --out $(CHECK_DIR)/mbist/window)
 
 slvt_share = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) eca_slice=$(1) eca_top=$(2)
 
@@ -66,7 +91,8 @@ ir-share:
 	$(call ir_share,$(IR_REPORT_eca_slice),$(IR_REPORT_eca_top))
 
 # each check must fail on a broken copy of its input
-checks-fail: scan-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail ir-share-fail
+checks-fail: scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail \
+	ir-share-fail
 
 # the first scan flop of the netlist shifts in scan_en, so its chain
 # shifts ones from there on
@@ -74,6 +100,21 @@ scan-sim-fail:
 	@mkdir -p $(BAD_DIR)
 	sed '0,/\.SI([^)]*)/s//.SI(scan_en)/' $(CHECK_SLICE_NETLIST) > $(BAD_DIR)/eca_slice.v
 	! $(call scan_sim,--netlist $(BAD_DIR)/eca_slice.v --chains $(CHECK_SLICE_CHAINS) --out $(BAD_DIR)/scan_sim)
+
+# the AND2x2 model turned into an OR: shift passes no such gate, so only the
+# captured values go wrong
+scan-capture-fail:
+	@mkdir -p $(BAD_DIR)/cells
+	sed '/^module AND2x2_ASAP7_75t_R /,/^endmodule/s/and (Y, A, B);/or (Y, A, B);/' \
+		$(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v > $(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+	! cmp -s $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+	! $(call scan_sim,--netlist $(CHECK_SLICE_NETLIST) --chains $(CHECK_SLICE_CHAINS) --out $(BAD_DIR)/scan_capture,\
+		$(filter-out %/asap7sc7p5t_SIMPLE_RVT_TT_201020.v,$(CELL_MODELS)) \
+		$(BAD_DIR)/cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+
+# the accumulator's stuck bit with no failure expected
+mbist-sim-fail:
+	! $(call mbist_sim,--stuck $(MBIST_STUCK_ACCUMULATOR) --expect-clean --out $(BAD_DIR)/mbist)
 
 # a setup uncertainty of a whole period leaves every path negative
 sram-slack-fail:

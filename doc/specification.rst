@@ -22,8 +22,9 @@ Levels and units
        ``eca_mem_stage``, ``eca_mbist_ctrl``, ``eca_reset_sync``
    * - ``eca_slice``
      - ``u_slice0`` to ``u_slice3``
-     - ``eca_slice_in``, ``eca_order``, ``eca_hold``, ``eca_gf_array``,
-       ``eca_accum``, ``eca_slice_out``, ``eca_bist_collar``
+     - ``eca_slice_in``, ``eca_order``, ``eca_hold``, ``eca_fold_lane``,
+       ``eca_gf_array``, ``eca_accum``, ``eca_slice_out``,
+       ``eca_bist_collar``
 
 Slice ``k`` owns bytes ``16k`` to ``16k+15`` of every beat (its lane). Every
 slice holds an identical ordering unit and takes the same decision in the
@@ -316,10 +317,12 @@ beats from the hold buffer into a delta buffer, ahead of need, and passes
 each beat once through A0, or twice when ``NUM_COLUMNS`` is below ``L``,
 like a plain beat: the pass reads the stripe's ``L`` accumulator lines of
 that beat, adds the products of all ``L`` columns and writes zero back. The
-``L`` sums of 128 bits go to a sum buffer of two beats. The write-out takes
-one sum per cycle, fragment by fragment within a beat, XORs it with the
-next read FIFO entry and sends it to ``mem_w`` against a write credit. A
-pass enters A0 only when the sum buffer has room for its beat. The place of
+``L`` sums of 128 bits go to a sum buffer, a ring of eight sums (two beats
+at ``L`` = 4). The write-out takes one sum per cycle, fragment by fragment
+within a beat, XORs it with the next read FIFO entry and sends it to
+``mem_w`` against a write credit. A pass enters A0 only when the ring has
+room for its beat's ``L`` sums, and a sum's room is free again once it has
+been written out, so the ring keeps one write per cycle for every ``L``. The place of
 the parked commit is free once its last beat has been read. The commit's
 record (applied) leaves with its last pass, and the top holds it until the
 fold's last write has been accepted. Commit records and fold writes come in
@@ -330,10 +333,11 @@ A fold finishes when its last pass enters A0. Its finish acts as a D2
 finish of an applied version does: the expected version advances, the
 stripe stops folding, and the next held version becomes due, or is parked
 if it is a commit, or else the slot closes and writes its window entry. The
-finish waits in a register until a cycle in which D2 takes no update
-decision, does not finish a version and does not request a fold, no first
-beat of the same stripe waits undecided in D2, and D1 is empty or moves to
-D2. D2 stays the only writer of ordering state in any one cycle, and the
+finish waits in a register until a cycle in which D2 takes no decision,
+does not finish a version and does not request a fold, no first beat of
+the same stripe waits undecided in D2, and D1 is empty, moves to D2, or
+holds a beat that reads no window entry (a later beat of a packet or a
+replay beat). D2 stays the only writer of ordering state in any one cycle, and the
 window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
 takes A0 ahead of the fold lane, and the fold lane's next last pass waits
 until the register is free, so a finish waits about three cycles, or until
@@ -593,8 +597,7 @@ The ordering models (see the ordering models document) fixed the replay
 rules that the plan left open. The ordering unit follows them.
 
 #. D2 acts once, in the first cycle a beat sits there. A beat that then
-   waits in D2 for credits, the fold lane or a hold buffer bank changes no
-   state again. A first beat that waits for a slot to close has not acted
+   waits in D2 for credits or the fold lane changes no state again. A first beat that waits for a slot to close has not acted
    yet.
 #. A replay request is a due bit in its slot. While any slot is due,
    ingress waits at a packet boundary, so an ingress packet is never split
