@@ -39,11 +39,14 @@ class Generator:
         # decisions that can depend on engine timing since the last sync
         self.replayed = set()
         self.replay_closed = False
+        # a commit's stripe keeps the commit's version until its fold finishes
+        self.folded = set()
 
     def sync(self):
         self.lines.append("S")
         self.replayed.clear()
         self.replay_closed = False
+        self.folded.clear()
 
     def send(self, packet):
         before = {tag: (slot.expected, dict(slot.held)) for tag, slot in self.model.slots.items()}
@@ -51,18 +54,23 @@ class Generator:
         for beat, last in zip(packet.beats, packet.lasts):
             self.lines.append(f"D {int(last)} {beat:0128x}")
         status = self.model.send(packet)
-        # note the stripes that replayed and the slots that a replay closed
+        # note the stripes that replayed or folded and the slots that a replay closed
+        tag = packet.header & ((1 << 40) - 1)
+        if packet.opcode == m.OP_COMMIT and status == m.APPLIED:
+            self.folded.add(tag)
         for tag, (expected, held) in before.items():
             slot = self.model.slots.get(tag)
             replayed = [v for v in held if slot is None or v not in slot.held]
             if replayed:
                 self.replayed.add(tag)
+                if any(held[v].opcode == m.OP_COMMIT for v in replayed):
+                    self.folded.add(tag)
                 if slot is None:
                     self.replay_closed = True
         return status
 
     def update(self, tag, version, commit):
-        if tag in self.replayed or (tag not in self.model.slots and self.replay_closed):
+        if tag in self.replayed or tag in self.folded or (tag not in self.model.slots and self.replay_closed):
             self.sync()
         src = self.rng.randrange(16)
         beats = [random_beat(self.rng) for _ in range(m.BEATS)]
