@@ -48,14 +48,52 @@ Scoreboard
 ----------
 
 The scoreboard decides every packet when its last beat is accepted, in
-stream order, takes held versions at once when the version before them is
-applied, and folds each commit as soon as it is decided. A commit's fold is
-known from its first beat, because the engine parks the commit and requests
-the fold then. Each decision adds the records and folds the engine then
-owes. A version that is applied while an earlier fold of its stripe is
-owed is held by the engine until that fold has finished, and the scoreboard
-treats it as a replay. A commit's slot is treated as possibly still open
-until the commit's record has been seen.
+stream order, and takes held versions at once when the version before them
+is applied. Each decision adds the records and folds the engine then owes.
+A commit at distance 0 of a stripe that is not folding is parked: its sums
+with those of every earlier version go to its fold, the stripe's sums
+restart from zero, and the stripe keeps the commit's version until the fold
+finishes. A commit parked from ingress is known from its first beat, since
+the engine requests its fold then. A held commit that becomes next is
+parked from its place.
+
+The finish is not visible at the ports. The scoreboard takes it as certain
+once the fold's last write shows on ``mem_w`` before the first beat of the
+packet being decided, and as impossible while the fold has had fewer than
+``8L - 8`` read handshakes when the packet's last beat is accepted. At one
+fragment that bound is the parking itself. In between, a packet of the
+stripe is decided both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - before the finish
+     - after it
+     - taken as
+   * - duplicate (a copy of the commit, or of a held version)
+     - stale
+     - either record
+   * - held
+     - held or applied
+     - held, applied by the finish
+   * - beyond window (commit's version plus depth plus one)
+     - held
+     - open: a beyond window record settles it. Before the next packet the
+       bench waits until nothing else is owed, and 64 quiet cycles then
+       mean held. If the finish reaches the version first, its record says
+       applied or beyond window
+   * - ``WINDOW_ENTRY`` read: the entry or the commit's version
+     - the entry or the next version
+     - the second value only once the fold has passed its lower bound
+       when the record shows
+
+A new stripe that needs a slot while 16 are open is table full only if no
+open slot is only folding (parked, nothing held). Otherwise it is applied,
+and the scoreboard closes the slot whose fold was parked first, since the
+fold lane finishes folds in order. The data outcome is the same on both
+branches wherever the status is, so the write check is unchanged: the sums
+of a fold are those of the versions applied before its commit, and never
+include a version decided after it.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +108,9 @@ until the commit's record has been seen.
      - first shown after the last write of its fold has been accepted
    * - read address
      - the next beat of a fold in the order beat, then fragment. A fold
-       reads its beats back to back, and folds that were requested when
-       their commits were decided start in decision order
+       reads its beats back to back, and folds of commits parked from
+       ingress with no fold or replay of their stripe owed start in
+       decision order
    * - DR3
      - no beat is read while an earlier fold still owes a write to it
    * - reads outstanding
@@ -104,18 +143,14 @@ until the commit's record has been seen.
      - nothing owed, a ``STATUS`` read without the lockstep error, and
        nothing more seen for 64 cycles
 
-The outcome of some packets depends on when a replay or a fold ends inside
-the engine: an update of a stripe whose replay is still running (a copy of
-the version being replayed is a duplicate), an update that needs a slot
-while a commit's slot may still be open, a configuration write or a
-``STATUS`` read while a fold may be finishing, and a ``WINDOW_ENTRY`` read
-during a replay. The bench sends such a packet only once the engine owes
-nothing. The ``design_review`` run sends one update that needs the slot of
-a folding commit at once, because the interface document fixes its status.
+The bench still waits until the engine owes nothing before a packet whose
+outcome it cannot follow: an update of a stripe whose replay may still be
+running (a copy of the version being replayed is a duplicate), a packet of
+a folding stripe while all 16 slots are open, a commit one past the depth
+whose held versions could run into it at the finish, a configuration write
+while a fold may be finishing, and a ``WINDOW_ENTRY`` read during a replay.
 A ``WINDOW_ENTRY`` read of an open stripe may return the window entry or the
-slot's expected version. The engine keeps a commit's slot until its fold
-finishes, and keeps it on if a later version arrives first, so the window
-entry can still hold the value from before the commit.
+slot's expected version.
 
 Runs
 ----
@@ -134,7 +169,10 @@ its own limit.
      - against a memory that is always ready with a read latency of 32
        cycles: two rounds of 128 plain updates to 16 stripes back to back,
        each followed by 16 commits, then 16 commits of fresh stripes back to
-       back at one and at four local fragments, then runs of one and two
+       back at one and at four local fragments, 64 updates of which every
+       eighth is a commit at four fragments (R3-4), two rounds of 12 queued
+       commits with 24 plain updates behind them after which every slot
+       must be closed and ``STATUS`` idle (R3-2), runs of one and two
        commits with plain updates of other stripes right behind them, and
        last the four-fragment commits at read latencies of 64 and 128.
        Prints the workload figures
@@ -171,9 +209,8 @@ its own limit.
        every second case, with fold writes held back, and during MBIST, with
        a packet offered throughout the reset
    * - ``+test=design_review +seed=1``
-     - the design review cases DR1 to DR11 and R2-1 to R2-4 and the fold
-       lane's cases (below), except DR10 and R2-4, which the ``mbist`` run
-       holds
+     - the design review cases DR1 to DR11, R2-1 to R2-4 and R3-1 to R3-5
+       (below), except DR10 and R2-4, which the ``mbist`` run holds
    * - ``+test=malformed +seed=1``
      - early ``in_last`` on beats 1, 4 and 7, a missing ``in_last``, two
        bad opcodes and a configuration packet of two beats, each followed by
@@ -246,23 +283,87 @@ Design review cases
    * - R2-1
      - a repeated held version completes as duplicate while other stripes
        complete, at each depth
-   * - fold lane
-     - at one and four fragments and read latency 32: a commit ``E`` with
-       ``E+4`` sent at once (distance 3, the parked commit's place), then
-       ``E+1`` to ``E+3``; a held commit ``E+1`` that is next after the
-       fold of ``E``; a held commit ``E+2`` behind a held ``E+1``; copies of
-       a folding commit, which are stale. All of it once in low slots and
-       once with nine other stripes open, so that it runs in high slots
+   * - R3-1
+     - a commit ``E``, then at once a copy of it and ``E+1`` to ``E+d`` in
+       rising or falling order, the last a commit, and ``E+d+1``, at one
+       and four fragments, read latency 32 and every depth ``d``. Depth 3
+       again with nine other stripes open, so that it runs in high slots
+   * - R3-2
+     - ``workload``: queued commits with plain updates behind them, every
+       slot closes
+   * - R3-3
+     - six stripes open, then twenty back-to-back commits of different
+       stripes at four fragments: none is table full, and some must wait
+       for a slot that is only folding
+   * - R3-4
+     - ``workload``: plain updates behind commits at four fragments
+       (figure ``behind_commits_beats_per_cycle``)
+   * - R3-5
+     - a held commit ``E+1``, then ``E``, which parks it from its place, then
+       ``E+5``, which maps to that place, at one and four fragments
    * - meeting fold passes
      - a replay and three configuration reads that reach the pipeline
        while another stripe's 32 fold passes take the accumulators, with
        two to five plain updates in between to move the meeting point
    * - records behind a commit
      - a commit and three plain updates of other stripes right behind it,
-       whose records must all come before the commit's
+       whose records must all come before the commit's, at two and four
+       fragments. At one fragment the commit's last pass needs no read
+       data, and its record may hold the in-order completion queue first
    * - slot of a folding commit
      - 16 open stripes, a commit of one of them, and at once an update of
        a new stripe, which must be applied
+   * - gapped commits
+     - commits at one fragment whose beats come with gaps, so that the
+       fold lane reaches a beat before D2 has written it
+
+Ordering model cases
+--------------------
+
+Each fault run of the ordering models has a case in the bench. The runs
+are named by model and by the value of the model's ``FAULT`` constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - case
+   * - message 1, repeated held version
+     - ``ordering``: the model's trace after a reset, and R2-1
+   * - message 3, fold read before the earlier fold's write
+     - ``ordering``: back-to-back commits of one stripe with ``mem_w_ready``
+       low, and DR3
+   * - message 4, MBIST over one window macro
+     - ``mbist``: DR10
+   * - message 5 and pipeline 12, copy of a folding commit accepted
+     - R3-1, the copy sent right after the commit
+   * - message 6 and pipeline 8, a new stripe waits with no slot only folding
+     - ``rejections``: table full with 16 open stripes, and R3-3
+   * - message 7 and pipeline 16, fold passes ahead of the version before
+       the commit
+     - R3-5, and the ``ordering`` traces with a held commit
+   * - pipeline 2 and 5, version held right behind a replay
+     - ``ordering``: the model's trace, sent with no ingress gap
+   * - pipeline 3, slot close during a first-beat decision
+     - ``ordering`` seed 1: the window races
+   * - pipeline 4, replay read against a hold write
+     - ``ordering``: the model's trace
+   * - pipeline 6 and 9, fold finish beside a decision
+     - ``ordering`` seed 1: the window races, whose second packet meets the
+       first commit's finish at one fragment
+   * - pipeline 7, a stripe's second fold reads before the first is written
+     - DR3 and the ``ordering`` trace above
+   * - pipeline 10, fold read of an unwritten hold beat
+     - gapped commits, and ``backpressure`` with ingress gaps
+   * - pipeline 11, replay read of an unwritten hold beat
+     - ``ordering``: the pipeline fault 5 trace
+   * - pipeline 13, fold finish at the first pass
+     - R3-1 at four fragments, whose ``E+d+1`` is decided before the
+       finish's lower bound and must be beyond window
+   * - pipeline 14, a slot's second fold request in the top
+     - R3-3
+   * - pipeline 15, expected version advanced at parking
+     - R3-1
 
 Figures
 -------
@@ -288,6 +389,11 @@ Figures
        transfer of a stream of 16 back-to-back commits of different
        stripes, at one and at four fragments, the lower stream
      - 1.0
+   * - ``behind_commits_beats_per_cycle``
+     - beats accepted from the first to the last beat of 64 updates of
+       which every eighth is a commit of a fresh stripe at four fragments,
+       a window that holds the fold passes of all but the last commits
+     - none
    * - ``completion_latency_max``
      - cycles from a plain update's last beat to the first cycle
        ``cpl_valid`` shows its record, the highest over the plain rounds
@@ -306,16 +412,22 @@ Figures
      - cycles from the start packet to its record
      - 4,000
 
-The window behind commits ends at the first read data, because from then
-on the fold passes take the accumulators ahead of plain beats. Plain
-updates that meet fold passes are left out of the latency figure for the
-same reason.
+The window behind commits in ``accum_beats_per_cycle`` ends at the first
+read data, because from then on the fold passes take the accumulators ahead
+of plain beats. A commit's beats take no accumulator pass when they are
+parked, and its passes come later, paced by the sum ring at one beat for
+every ``L`` writes. The stream of ``behind_commits_beats_per_cycle`` shows
+what that costs plain updates. Plain updates that meet fold passes are left
+out of the latency figure for the same reason.
 
 Model cases
 -----------
 
 ``tests/gen_cases.py`` drives the Python model with random traffic and
 writes the stimulus, sync points and the model's records and writes. The
+model applies a commit at once, which is the engine's outcome once the fold
+has finished, so a sync point comes before every packet of a stripe that
+has folded since the last one. The
 first line of each file gives the command that wrote it. Lines are ``P``
 (header), ``D`` (``in_last`` and data of one beat), ``S`` (wait until the
 engine owes nothing), ``R`` (record) and ``W`` (address and data), with
@@ -346,6 +458,9 @@ Rules taken where the documents are open
   undefined data, and the bench uses bases far apart.
 * A commit's record may come after records of later versions of its own
   stripe, because the top holds it until its last write is accepted.
+* The fold's finish bound is taken against the bench's own decision time,
+  the last beat's handshake. The engine decides a packet at its first beat,
+  which for an 8-beat update is earlier unless the pipeline stalls.
 * A rejected commit's record is not marked ``cpl_commit`` at the slice.
 
 Trial build with two columns
@@ -368,10 +483,12 @@ every ``bist_fail`` bit six cycles after its operation, resets while
 failing reads are in the compare pipe, and a short traffic run whose
 records, fold requests, fold writes and credits are checked. Read data
 returns 20 to 47 cycles after the fold request, against the slice's read
-credits. The traffic run includes the next versions of a folding stripe,
-a version held behind the parked commit, a stale copy of a folding commit,
-a held commit parked after a fold, and a plain update whose record must
-come before that of the commit ahead of it. The traffic
+credits. The traffic run includes a held commit parked after a fold and,
+with two fragments or more, a copy of a parked commit (duplicate), the
+version past the depth (beyond window) and the next versions (held and
+applied at the finish), and a plain update whose record must come before
+that of the commit ahead of it. With one fragment the fold may finish at
+once, so these packets follow the finish. The traffic
 run is repeated after a reset with only the lane inputs changed, and
 ``cfg_lockstep`` must match cycle for cycle, since the slices differ only
 in those inputs.
