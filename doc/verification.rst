@@ -311,8 +311,9 @@ Design review cases
        fragments. At one fragment the commit's last pass needs no read
        data, and its record may hold the in-order completion queue first
    * - slot of a folding commit
-     - 16 open stripes, a commit of one of them, and at once an update of
-       a new stripe, which must be applied
+     - 16 open stripes, all but one holding a version, a commit of that
+       one, and at once an update of a new stripe, which must wait for the
+       fold and be applied, then another, which is table full
    * - gapped commits
      - commits at one fragment whose beats come with gaps, so that the
        fold lane reaches a beat before D2 has written it
