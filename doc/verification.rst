@@ -191,7 +191,7 @@ its own limit.
        write against an open stripe, a held version and a held-back fold
    * - ``+test=backpressure +seed=1``, ``+seed=2``
      - ``cpl_ready`` held low for 250 cycles against 24 packets that all
-       return records, then random traffic with configuration changes, with
+       return records, six of them commits, then random traffic with configuration changes, with
        random ``cpl_ready``, ``mem_ar_ready`` and ``mem_w_ready`` gaps, read
        data gaps, ``mem_w_ready`` stalls of 20 to 40 cycles, and a read
        latency of 1 to 40 cycles (seed 1) or 24 to 128 cycles (seed 2)
@@ -317,6 +317,10 @@ Design review cases
    * - gapped commits
      - commits at one fragment whose beats come with gaps, so that the
        fold lane reaches a beat before D2 has written it
+   * - folds without completion credits
+     - ``cpl_ready`` low and nine records buffered, then a commit at one
+       and two fragments: every write but those of its last beat must
+       appear within 120 cycles, since only the last pass needs a credit
 
 Ordering model cases
 --------------------
