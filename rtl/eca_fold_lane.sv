@@ -25,6 +25,7 @@ module eca_fold_lane (
   input  logic         sum_taken,
   output logic         take,
   output logic [3:0]   slot,
+  output logic [3:0]   next_slot,
   output logic [2:0]   beat,
   output logic         second,
   output logic         last,
@@ -137,7 +138,7 @@ module eca_fold_lane (
                      & (next_second | ((next_reserved + beat_size) <= 4'd8))
                      & (~next_last | credit)
                      & ~finish_waits
-                     & ~(take & last);
+                     & ~(next_last & take & last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,10 +178,11 @@ module eca_fold_lane (
     end
   end
 
-  // slot of the next pass; a fold's first pass comes at least two cycles
-  // after the pointer moves, since the previous fold's finish waits between
+  // slot of the next pass, also given ahead for the source register
+  assign next_slot = queue[next_pointer[3:0]];
+
   always_ff @(posedge clk) begin
-    slot <= queue[next_pointer[3:0]];
+    slot <= next_slot;
   end
 
   assign idle = (issue_pointer == queue_write) & (reserved == '0);

@@ -66,6 +66,7 @@ module eca_order #(
   input  logic         lane_freed,
   input  logic         lane_take,
   input  logic [3:0]   lane_slot,
+  input  logic [3:0]   lane_next_slot,
   input  logic [2:0]   lane_beat,
   input  logic         lane_second,
   input  logic         lane_last,
@@ -892,8 +893,9 @@ module eca_order #(
 
   assign hold_slot = context_slot;
 
-  // fields of the fold lane's slots; the source is taken one cycle after the
-  // lane's slot, so that the coefficient read starts from a register
+  // fields of the fold lane's slots; the source is registered from the
+  // slot of the next pass, so that the coefficient read starts from a
+  // register in the cycle after a fold's last pass
   logic [39:0] lane_tag;
   logic [15:0] lane_version;
   logic [3:0]  lane_source;
@@ -903,7 +905,7 @@ module eca_order #(
   assign lane_version = slot_expected[lane_slot];
 
   always_ff @(posedge clk) begin
-    lane_source <= slot_source[lane_slot][lane_version[1:0]];
+    lane_source <= slot_source[lane_next_slot][slot_expected[lane_next_slot][1:0]];
   end
 
   // slot table updates, all made by D2 or a fold finish but the freeing of

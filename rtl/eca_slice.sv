@@ -157,6 +157,7 @@ module eca_slice #(
   logic                       lane_freed;
   logic                       lane_take;
   logic [3:0]                 lane_slot;
+  logic [3:0]                 lane_next_slot;
   logic [2:0]                 lane_beat;
   logic                       lane_second;
   logic                       lane_last;
@@ -241,6 +242,7 @@ module eca_slice #(
     .lane_freed         (lane_freed),
     .lane_take          (lane_take),
     .lane_slot          (lane_slot),
+    .lane_next_slot     (lane_next_slot),
     .lane_beat          (lane_beat),
     .lane_second        (lane_second),
     .lane_last          (lane_last),
@@ -319,6 +321,7 @@ module eca_slice #(
     .sum_taken      (sum_taken),
     .take           (lane_take),
     .slot           (lane_slot),
+    .next_slot      (lane_next_slot),
     .beat           (lane_beat),
     .second         (lane_second),
     .last           (lane_last),
