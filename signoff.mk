@@ -2,6 +2,10 @@
 # command at each level, flat timing and the project's own checks
 
 SIGNOFF_JOBS ?= 8
+
+# --record renews runs/signoff.csv from this run, for a release run whose
+# figures are then committed
+SIGNOFF_RECORD ?=
 SIGNOFF_STATUS := build/signoff_status
 
 .PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks
@@ -15,11 +19,11 @@ define signoff_step
 endef
 
 signoff-slice: slice-final
-	$(call signoff_step,eca_slice,signoff run signoff/eca_slice.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,eca_slice,signoff run signoff/eca_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 
 # the top's levels check reads the slice's run, so the slice goes first
 signoff-top: signoff-slice top-final handoff
-	$(call signoff_step,eca_top,signoff run signoff/eca_top.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_step,eca_top,signoff run signoff/eca_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
 
 signoff-flat: signoff-top
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
