@@ -509,18 +509,25 @@ Mutants
      - control logic (bar 14 of 20)
    * - ``eca_top``
      - 27
-     - 17
+     - 18
    * - ``eca_slice``, top-level bench alone
-     - 25
+     - 24
      - 14
    * - ``eca_slice``, with the slice bench
-     - 28
+     - 27
      - 16
 
-The survivors were each traced to the ports. None changes a top-level
-port: the clears of a slot's due and busy bits at allocation are redundant
-because a slot is freed only with every place idle, the hold buffer's chip
-enable stuck on only adds reads whose data is never used, the window read
-register loaded every cycle holds what the macro already shows, and a
-change of the lockstep signature that is equal in every slice is not
-visible to the compare.
+At the slice, the clears of a slot's due and folding bits at allocation are
+redundant because a slot is freed only with both clear, the hold buffer's
+chip enable stuck on only adds reads whose data is never used, and the
+window read register loaded every cycle holds what the macro already
+shows. The other survivors were not traced to the ports: at the top a
+stuck bit of a hold buffer read register in slice 3, two faults of the
+MBIST collars' compare pipe and select, and slice 3's expected version
+written on a configuration packet; at the slice a place marked busy by an
+applied version and the last-fragment select of the accumulator.
+
+Two survivors of the first draw on the fold lane got tests of their own:
+the slot wait reading a neighbouring slot's folding bit (the slot of a
+folding commit, now at every slot position) and a fold lane that waits for
+a completion credit on every pass (folds without completion credits).
