@@ -72,7 +72,8 @@ stripe is decided both ways:
      - taken as
    * - duplicate (a copy of the commit, or of a held version)
      - stale
-     - either record
+     - either record, stale only once the fold has passed its lower bound
+       when the record shows
    * - held
      - held or applied
      - held, applied by the finish
@@ -90,10 +91,10 @@ stripe is decided both ways:
 A new stripe that needs a slot while 16 are open is table full only if no
 open slot is only folding (parked, nothing held). Otherwise it is applied,
 and the scoreboard closes the slot whose fold was parked first, since the
-fold lane finishes folds in order. The data outcome is the same on both
-branches wherever the status is, so the write check is unchanged: the sums
-of a fold are those of the versions applied before its commit, and never
-include a version decided after it.
+fold lane finishes folds in order. Where both branches give the same
+status, they give the same data too, so the write check is unchanged: the
+sums of a fold are those of the versions applied before its commit, and
+never include a version decided after it.
 
 .. list-table::
    :header-rows: 1
