@@ -72,7 +72,8 @@ stripe is decided both ways:
      - taken as
    * - duplicate (a copy of the commit, or of a held version)
      - stale
-     - either record
+     - either record, stale only once the fold has passed its lower bound
+       when the record shows
    * - held
      - held or applied
      - held, applied by the finish
@@ -90,10 +91,10 @@ stripe is decided both ways:
 A new stripe that needs a slot while 16 are open is table full only if no
 open slot is only folding (parked, nothing held). Otherwise it is applied,
 and the scoreboard closes the slot whose fold was parked first, since the
-fold lane finishes folds in order. The data outcome is the same on both
-branches wherever the status is, so the write check is unchanged: the sums
-of a fold are those of the versions applied before its commit, and never
-include a version decided after it.
+fold lane finishes folds in order. Where both branches give the same
+status, they give the same data too, so the write check is unchanged: the
+sums of a fold are those of the versions applied before its commit, and
+never include a version decided after it.
 
 .. list-table::
    :header-rows: 1
@@ -509,18 +510,25 @@ Mutants
      - control logic (bar 14 of 20)
    * - ``eca_top``
      - 27
-     - 17
+     - 18
    * - ``eca_slice``, top-level bench alone
-     - 25
+     - 24
      - 14
    * - ``eca_slice``, with the slice bench
-     - 28
+     - 27
      - 16
 
-The survivors were each traced to the ports. None changes a top-level
-port: the clears of a slot's due and busy bits at allocation are redundant
-because a slot is freed only with every place idle, the hold buffer's chip
-enable stuck on only adds reads whose data is never used, the window read
-register loaded every cycle holds what the macro already shows, and a
-change of the lockstep signature that is equal in every slice is not
-visible to the compare.
+At the slice, the clears of a slot's due and folding bits at allocation are
+redundant because a slot is freed only with both clear, the hold buffer's
+chip enable stuck on only adds reads whose data is never used, and the
+window read register loaded every cycle holds what the macro already
+shows. The other survivors were not traced to the ports: at the top a
+stuck bit of a hold buffer read register in slice 3, two faults of the
+MBIST collars' compare pipe and select, and slice 3's expected version
+written on a configuration packet; at the slice a place marked busy by an
+applied version and the last-fragment select of the accumulator.
+
+Two survivors of the first draw on the fold lane got tests of their own:
+the slot wait reading a neighbouring slot's folding bit (the slot of a
+folding commit, now at every slot position) and a fold lane that waits for
+a completion credit on every pass (folds without completion credits).
