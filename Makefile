@@ -50,7 +50,8 @@ $(LAYOUT_DIR)/$(1)/plan.tcl: $(NETLIST_$(1)) scripts/floorplan.py flow/$(1).cfg.
 		python3 scripts/floorplan.py $(1) --netlist $(NETLIST_$(1)) --platform $(PLATFORM_DIR) \
 			--tcl $$@ --pins $(HANDOFF_DIR)/$(1).pins && $$(call stage_record,floorplan.py); }
 
-$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(LAYOUT_DIR)/$(1)/plan.tcl flow/floorplan.tcl \
+# the floorplan stage reads the netlist itself, so its content counts too
+$(LAYOUT_DIR)/$(1)/1_floorplan.odb: $(LAYOUT_DIR)/$(1)/plan.tcl $(NETLIST_$(1)) flow/floorplan.tcl \
 		$$(STAGE_INPUTS_$(1)) $(SDC_$(1)) FORCE
 	$$(call layout_stage,$(1),floorplan)
 
