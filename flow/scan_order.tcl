@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 set chains {}
 set report_file $results/scan_chains.rpt
-set handle [open $report_file]
+set handle [open $results/scan_chains_stitched.rpt]
 foreach line [split [read $handle] \n] {
   if {[llength $line] == 3} {
     lassign $line index position name

@@ -138,6 +138,10 @@ foreach chain $chains {
   puts "chain $index: $length flops"
 }
 close $report
+
+# the clock tree stage rewrites scan_chains.rpt in its own order, and reads
+# the stitched order from this copy, so that it can run again on its own
+file copy -force $results/scan_chains.rpt $results/scan_chains_stitched.rpt
 global_connect
 
 # scan_en tree
