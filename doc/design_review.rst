@@ -177,8 +177,11 @@ covers it.
        cycle.
      - high
      - A fold passes each beat once, like a plain beat, into a sum buffer
-       of two beats, and the write-out sends one fragment per cycle.
+       of two beats, and the write-out sends one fragment per cycle. A
+       fold pass that meets a plain beat in D2 still costs that beat a
+       cycle, so the mix runs at 0.93 beats per cycle, not 1.0.
      - ``workload``: plain updates behind commits at ``L`` = 4
+       (``behind_commits_beats_per_cycle``)
    * - R3-5
      - A held commit that became next after a plain version was replayed
        and parked onto the place that the replay was still reading.

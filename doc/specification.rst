@@ -424,6 +424,10 @@ lane at one pass per beat, so every 8-beat update, commit or not, takes A0
 for 8 cycles (16 when ``NUM_COLUMNS`` is below ``L``), and write-back
 drains one fragment beat per cycle once the read stream runs, for any
 ``L``. Plain beats and fold passes share A0, and the fold lane goes first.
+A fold pass that meets a plain beat in D2 holds that beat for the cycle,
+so ingress mixed with commits runs a little below one beat per cycle: the
+workload run measures 0.93 with one commit at ``L`` = 4 in every eight
+updates.
 Back-to-back commits with ``L`` = 4 need 32 write cycles for 8 ingress
 beats, so they fill the slots, and new stripes then wait for a fold to
 finish: ingress follows the write channel.
