@@ -18,3 +18,6 @@ route-2,eca_top,final (extracted),SS/FF,41.9,0,42.8,0,5447.5,14.5 (FF),0,0,,die 
 flat-2,both,flat timing,SS/FF,14.8,0,16.0,0,5427.9,4.6 (FF),,,,make flat-timing; least slice input arrival 45.8 ps,slice_hold.rst
 route-5,eca_slice,sign-off (whole),SS/FF,55.9,0,55.9,0,5046.4,13.0 (FF),0,0 (sampled; seeds 0 and 7),40681,56.3%; SIGNOFF PASS; IR 0.534%,signoff_second.rst
 route-3,eca_top,sign-off (all but drc; drc apart),SS/FF,44.0,0,44.0,0,5451.9,13.8 (FF),0,0 (sampled; stale pending row),25517,die 299.70 x 406.89 um; 28 passed; IR 1.486% with the slices' power,signoff_second.rst
+release-1,eca_slice,sign-off (whole; make signoff from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; 56.6%; SIGNOFF OPEN on the outline goal; IR 0.532%,signoff_third.rst
+release-1,eca_top,sign-off (whole; make signoff from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF OPEN on the outline goal and levels; IR 1.564% with the slices,signoff_third.rst
+release-1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release run,signoff_third.rst
