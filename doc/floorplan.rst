@@ -30,21 +30,21 @@ plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
 and the aspect ratio, from the areas measured on the routed slice. It was
 corrected again when the hold repair shrank, and once more for the fold
-lane, which brought the slice to 45,369 cells and 12,560 flops.
+lane, which brought the slice to 45,237 cells and 12,560 flops.
 
-.. list-table:: Slice area, measured on the last run
+.. list-table:: Slice area in the release run (make signoff at commit 844733f from a clean clone)
    :header-rows: 1
 
    * - item
      - area (um2)
      - note
    * - cells after placement repair
-     - 8,316
+     - 8,360
      - port buffers and placement repair included
    * - routed cells
-     - 8,636
-     - 439 clock buffers, 1,872 hold buffers after the tree and 640 on
-       the global routes; 3.8% over the placed cells
+     - 8,698
+     - 421 clock buffers, 2,072 hold buffers after the tree and 569 on
+       the global routes, 4.0% over the placed cells
    * - taps
      - 150
      -
@@ -52,15 +52,16 @@ lane, which brought the slice to 45,369 cells and 12,560 flops.
      - 5,758
      -
    * - total
-     - 14,544
-     - 25,971 um2 of core at 56%
+     - 14,606
+     - 26,082 um2 of core at 56%
 
 The core was sized from a routed run of the same RTL at the earlier
 outline of 126.36 x 189.54 um, whose routed cells took 8,609 um2 with 147
 um2 of taps, which asked for 25,918 um2 at 56%. A core of exactly 2:3 in
 whole sites and rows is a multiple of 0.54 by 0.81 um, and the nearest,
-243 of those steps, gives 25,828 um2. The last run places the slice at
-55.1% and routes it at 56.3%. The floorplan check holds the routed slice
+243 of those steps, gives 25,828 um2. The release run places the slice
+at 55.3% and routes it at 56.6%, since its routed cells came out 89 um2
+larger than in the sizing run. The floorplan check holds the routed slice
 within 3 points of 56% and the placed slice within 3 points of 54%.
 
 The macros stand in four columns along the west edge. Their pins lie on
@@ -98,14 +99,14 @@ cycle and which therefore stand next to the logic.
 Each column starts on the site grid at least 5 um (the collar channel)
 east of the one before it. The channels hold the MBIST collar multiplexers
 and the hold buffers that the macro inputs need at the fast corner. The
-last column ends at 65.31 um, which leaves 61.05 um of rows between the
+last column ends at 65.31 um, which leaves 65.91 um of rows between the
 macros and the pin edge for the logic.
 
 Column 1 stacks the window (42.0 um) at the north edge over bank 0
-(84.0 um) at the south edge, leaving 63.5 um of rows between them. Bank 1
+(84.0 um) at the south edge, leaving 70.8 um of rows between them. Bank 1
 stands at the north edge of column 2. The four accumulators of a column
 (4 x 33.6 = 134.4 um) are spread over the full height with gaps of
-18.38 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
+20.8 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
 its pins stay on the routing tracks. The rows keep 1 um clear around every
 macro. Taps stand every 25 um along the rows, within the 30 um that the
 kit allows, and at both ends of every row piece, so the short rows in the
@@ -141,9 +142,9 @@ south in the order of the interface, with one empty slot between groups.
      - 349
 
 The pins are spread evenly over the free M6 tracks between 2 um from the
-corners, which gives an average pitch of 0.262 um (4.1 tracks). Tracks
+corners, which gives an average pitch of 0.272 um (4.3 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
-configuration group and so lands at 122.4 um, above the middle of the edge.
+configuration group and so lands at 127.4 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
 serves both sides of the spine. The pin places are written to
 ``build/handoff/eca_slice.pins``.
@@ -180,7 +181,7 @@ stripes sit between the M5 pairs and join the rails to the M6 straps. The
 top feeds the slice only through its M6 straps, and the slice's share of
 the static drop is 1%. The north accumulator column takes its supply
 through the M5 straps alone, and with straps of 0.120 um on a 4.32 um
-pitch its drop was 1.022%.
+pitch its drop was 1.022% at the first whole sign-off.
 
 The M5 width is held at 0.120 um because of the M4-M5 vias. At that width
 the vias onto the rails' stacks and onto the macros' M4 bars are the kit's
@@ -237,7 +238,7 @@ takes a span centred on the spine that is wide enough for its pins at half
 of the tracks of both layers, which is 36.5 tracks per um. The 854 north
 pins (ingress, ``clk`` and ``rst_n``, completion, then scan, from west to
 east) need 46.8 um and stand over the spine alone. The 1,158 memory pins
-need 63.5 um and stand on the south edge from 119.2 to 182.7 um, spilling
+need 63.5 um and stand on the south edge from 123.0 to 186.5 um, spilling
 8 um into each channel. The pin places are written to
 ``build/handoff/eca_top.pins``.
 
@@ -330,10 +331,10 @@ are grouped by the clock net at their CLK pins. The groups follow each other in 
 order of their members' mean place in the stitched chain, and the members
 of a group keep their stitched order, so the chain still runs through its
 band. A shift path then crosses from one leaf to another only between two
-groups, and only those crossings can need hold buffers. In the last run
-the slice's chains crossed leaves 4,825 times as stitched and 852 times
-after the reordering, and the top's own chains 6,436 and 631 times. The
-chain report is written again in the new order.
+groups, and only those crossings can need hold buffers. In the release
+run the slice's chains crossed leaves 6,520 times as stitched and 1,028
+times after the reordering, and the top's own chains 6,858 and 667 times.
+The chain report is written again in the new order.
 
 Placement
 ---------
@@ -440,15 +441,15 @@ about the slice's own latency. The cells, the limits of 30 ps of skew and
 hold are then repaired as in the slice, with the constraints read again
 once the tree stands.
 
-.. list-table:: Clock arrival at SS, extracted, in ps
+.. list-table:: Clock arrival at SS, extracted, in ps (release run)
    :header-rows: 1
 
    * - sinks
      - arrival
-   * - top registers (10,328), min, mean and max
-     - 388.4, 396.1, 414.6
+   * - top registers (10,668), min, mean and max
+     - 424.9, 435.2, 443.5
    * - slice ``clk`` pins
-     - 178.1 to 179.4
+     - 161.5 to 170.0
 
 Top routing and final layout
 ----------------------------
