@@ -600,9 +600,12 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-The figures are those of the second whole sign-off, on the slice with the
-0.120 um M5 straps at 2.16 um, the 20 ps least input delay, the chains in
-clock-leaf order and the 126.36 x 189.54 um outline.
+The figures are those of the release run, ``make signoff`` at commit
+844733f from a clean clone, on the slice with the fold lane at
+131.22 x 196.83 um and the top at 309.42 x 421.47 um. The stage figures
+are the flow's reports of the layouts that this run found up to date.
+The sign-off and flat timing figures that name the second whole sign-off
+come from that earlier run, on the 126.36 x 189.54 um slice.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -616,49 +619,49 @@ clock-leaf order and the 126.36 x 189.54 um outline.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 96.6
-     - 112.3
-     - 5,083.4
+     - 133.5
+     - 5.3
+     - 5,109.3
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 73.9
-     - 75.4
-     - 5,062.7
+     - 65.8
+     - 65.8
+     - 5,046.1
      -
      -
    * - clock tree, repaired
      - placement
-     - 40.7
-     - 40.7
-     - 5,033.0
-     - 303.7
-     - 308.1
+     - 41.5
+     - 41.5
+     - 5,014.9
+     - 290.1
+     - 301.3
    * - global route, before repair
      - global routes
-     - 5.4
-     - 5.4
-     - 5,030.0
-     - 294.2
-     - 301.4
+     - 0.0
+     - 0.0
+     - 5,008.7
+     - 282.3
+     - 282.3
    * - global route, repaired
      - global routes
-     - 28.5
-     - 28.5
-     - 5,030.0
-     - 294.2
-     - 301.4
+     - 38.8
+     - 38.8
+     - 4,994.0
+     - 287.4
+     - 295.4
    * - final
      - extracted
-     - 44.2
-     - 44.2
-     - 5,039.8
-     - 297.8
-     - 308.3
+     - 56.2
+     - 57.1
+     - 5,005.5
+     - 291.3
+     - 297.3
 
-The slice's worst setup path before repair on the global routes is 5.4 ps
-at SS, and the repair there brings it to 28.5 ps.
+The slice's worst setup path before repair on the global routes has no
+slack left at SS, and the repair there brings it to 38.8 ps.
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -667,29 +670,34 @@ at SS, and the repair there brings it to 28.5 ps.
      - SS
      - FF
    * - clock tree, before repair
-     - -34.9
-     - -25.2
+     - -33.2
+     - -28.7
    * - clock tree, repaired
-     - 17.9
-     - 15.0
+     - 16.2
+     - 14.9
    * - global route, before repair
-     - 10.8
-     - 0.0
+     - 8.5
+     - 7.1
    * - global route, repaired
-     - 17.9
-     - 15.0
+     - 31.5
+     - 15.2
    * - final
-     - 18.4
-     - 14.5
+     - 18.1
+     - 2.9
 
-The slice's tree has 358 clock buffers, and hold repair added 2,076
-buffers after the tree and 529 on the global routes, 2,605 in all. Global
-routing ends without overflow (21.8% of the tracks in use), and detailed
-routing without violations. The slice is placed at 55.0% and routed at
-56.3%. Every stage from the floorplan to the views takes under two
-minutes.
+The slice's tree has 421 clock buffers, 11 of them at the macros, and
+hold repair added 2,072 buffers after the tree and 569 on the global
+routes, 2,641 in all. Global routing ends without overflow (23.8% of the
+tracks in use), and detailed routing without violations. The slice is
+placed at 55.3% and routed at 56.6%. Every stage from the floorplan to
+the views takes under two minutes.
 
-.. list-table:: Slice at sign-off, extracted, each mode and corner alone
+Note that the slice's hold at FF ends 2.9 ps over zero, against the 15 ps
+that the repair on the global routes keeps. Detailed routing took the
+rest, so the room of 4 to 6 ps for the top's flat timing that the clock
+tree section allows is not there at FF.
+
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone (second whole sign-off)
    :header-rows: 1
 
    * - figure
@@ -727,63 +735,63 @@ minutes.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - -5.1 (-14.5)
-     - -5.1 (-14.5)
-     - 5,394.9
+     - -20.5 (-56.5)
+     - -20.5 (-56.5)
+     - 5,386.5
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 11.7
-     - 11.7
-     - 5,411.7
+     - 46.9
+     - 46.9
+     - 5,453.6
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - 15.4
-     - 15.4
-     - 5,415.4
+     - 61.2
+     - 61.2
+     - 5,461.2
      -
      -
    * - clock tree, before repair
      - placement
-     - -71.2 (-367.7)
-     - -71.2 (-367.7)
-     - 5,367.8
-     - 184.9
-     - 184.9
+     - 8.1
+     - 8.1
+     - 5,408.1
+     - 180.5
+     - 180.5
    * - clock tree, repaired
      - placement
-     - 0.3
-     - 0.3
-     - 5,400.3
-     - 190.3
-     - 190.3
+     - 29.1
+     - 29.1
+     - 5,429.1
+     - 189.4
+     - 189.4
    * - global route, before repair
      - global routes
-     - -1.0 (-1.0)
-     - -1.6 (-1.6)
-     - 5,402.2
-     - 174.2
-     - 175.6
+     - -17.7 (-24.4)
+     - -10.3 (-10.3)
+     - 5,429.0
+     - 173.1
+     - 176.9
    * - global route, repaired
      - global routes
-     - 15.5
-     - 15.5
-     - 5,444.7
-     - 210.5
-     - 210.5
+     - 38.4
+     - 38.4
+     - 5,439.4
+     - 202.4
+     - 202.4
    * - final
      - extracted
-     - 41.9
-     - 42.8
-     - 5,447.5
-     - 207.2
-     - 209.6
+     - 42.7
+     - 48.0
+     - 5,448.0
+     - 202.1
+     - 205.1
 
-The worst path after the tree ends at the top's memory outputs, and the
-repair on the global routes closes it.
+The worst path on the global routes ends at the top's ``mem_ar_addr``
+registers, and the repair there closes it.
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -792,30 +800,33 @@ repair on the global routes closes it.
      - SS
      - FF
    * - clock tree, before repair
-     - -46.2
-     - -32.0
+     - -48.1
+     - -34.8
    * - clock tree, repaired
-     - 29.1
+     - 19.6
      - 15.0
    * - global route, before repair
-     - 19.1
-     - -10.9
+     - 17.0
+     - 5.5
    * - global route, repaired
-     - 34.6
-     - 15.0
+     - 30.3
+     - 15.3
    * - final
-     - 33.8
-     - 14.5
+     - 28.4
+     - 14.4
 
-The top's tree added 406 clock buffers, and hold repair 2,197 buffers after
-the tree and 2,630 on the global routes. Global routing ends without
-overflow (868 tracks short on the first routes, 13.9% of the tracks in
-use), and detailed routing without violations. The routed top fills 25.6%
-of the spine and channels. The flow's own drop from the bumps, slices
-included, is 1.17% on VDD and 0.59% on VSS with the extraction rules'
-resistance on M8 and M9.
+The top's tree added 447 clock buffers, and hold repair 1,963 buffers
+after the tree and 1,853 on the global routes, 3,816 in all. The first
+global routes were 2,010 tracks short and the congestion report ends
+without overflow (13.9% of the tracks in use). The incremental route
+after the repair on the global routes reported an overflow of 25 tracks,
+which it rerouted, and detailed routing ends without violations. The
+routed top fills 25.3% of the spine and channels. The flow's own drop
+from the bumps, with every slice at the 113.2 mW of the slice's second
+whole sign-off, is 0.48% on VDD and 0.71% on VSS with the extraction
+rules' resistance on M8 and M9.
 
-.. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
+.. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0 (second whole sign-off)
    :header-rows: 1
 
    * - mode
@@ -839,13 +850,14 @@ resistance on M8 and M9.
      - 5,680.7
      - 5.9
 
-The worst flat setup path ends at the top's ``mem_ar_addr`` outputs, and
-the worst hold path at the top's ``u_mem_stage.read_data`` registers
-behind the ``mem_r_data`` ports.
+In that run the worst flat setup path ended at the top's ``mem_ar_addr``
+outputs, and the worst hold path at the top's ``u_mem_stage.read_data``
+registers behind the ``mem_r_data`` ports.
 
-At sign-off the top's setup slack is 44.0 ps and its hold slack 13.8 ps,
-the skew of its port registers from the mean 7.8 ps and its clock slew at
-TT 37.7 ps. Its placement, grid, routing, slack, clocks, electrical, lvs,
-ir and levels checks pass, and its DRC deck finds no marker. Its drop,
-with every slice at the power of the slice's own run, is 1.486% on VDD
-and 1.348% on VSS, at ``u_slice0`` and ``u_slice1``.
+At the second whole sign-off the top's setup slack was 44.0 ps and its
+hold slack 13.8 ps, the skew of its port registers from the mean 7.8 ps
+and its clock slew at TT 37.7 ps. Its placement, grid, routing, slack,
+clocks, electrical, lvs, ir and levels checks passed, and its DRC deck
+found no marker. Its drop, with every slice at the power of the slice's
+own run, was 1.486% on VDD and 1.348% on VSS, at ``u_slice0`` and
+``u_slice1``.
