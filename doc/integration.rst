@@ -153,9 +153,9 @@ Pins
      - memory
      - 1,158
      - M5, M7
-     - 119.2 to 182.7 um
+     - 123.0 to 186.5 um
 
-The die is 301.86 by 410.13 um. The east and west edges carry no pins.
+The die is 309.42 by 421.47 um. The east and west edges carry no pins.
 The full pin order, with each pin's layer and centre, is in
 ``doc/pins/eca_top.pins``, and that of the slice in
 ``doc/pins/eca_slice.pins``. Both are written by the floorplan stage and
@@ -207,10 +207,12 @@ synchronizer is not scanned.
 Open items
 ----------
 
-- The top's DRC finds 2,177 markers of rule M4.W.3 inside the slices, on
-  the M4 landings under the slice's 0.216 um M5 straps (T). The planned
-  fix, straps of 0.120 um at half the pitch, changes the slice's GDS and
-  its drop.
+- The macro is larger than the outline goals locked for the earlier RTL.
+  The fold lane's delta buffer, sum ring and queues add 1,510 flops to
+  the slice, whose outline for 56% is now 131.22 x 196.83 um (25,828 um2
+  against 24,400 um2). The die follows at 309.42 x 421.47 um (130,411 um2
+  against 124,000 um2). Both goals stand as pending items of the sign-off
+  configuration, with this cause.
 - The top's sign-off drop leaves out the slices' power until the slice's
   own run has judged its current GDS.
 - Every figure in this document comes from the layouts of commit ee59a81.
