@@ -604,8 +604,8 @@ The figures are those of the release run, ``make signoff`` at commit
 844733f from a clean clone, on the slice with the fold lane at
 131.22 x 196.83 um and the top at 309.42 x 421.47 um. The stage figures
 are the flow's reports of the layouts that this run found up to date.
-The sign-off and flat timing figures that name the second whole sign-off
-come from that earlier run, on the 126.36 x 189.54 um slice.
+The top's sign-off and flat timing figures that name the second whole
+sign-off come from that earlier run, on the 126.36 x 189.54 um slice.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -697,31 +697,39 @@ that the repair on the global routes keeps. Detailed routing took the
 rest, so the room of 4 to 6 ps for the top's flat timing that the clock
 tree section allows is not there at FF.
 
-.. list-table:: Slice at sign-off, extracted, each mode and corner alone (second whole sign-off)
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - 55.9 ps
+     - 62.0 and 62.1 ps
    * - setup slack at SS (``shift``)
-     - 5,046.4 ps
+     - 5,012.0 ps
    * - hold slack at FF, TT and SS
-     - 13.0, 15.9 and 18.2 ps
+     - 2.2, 7.7 and 16.8 ps
    * - clock latency at SS, skew
-     - 223.0 ps, 23.8 ps
+     - 235.9 ps, 22.4 ps
    * - skew of the port registers from the mean
-     - 10.1 ps
+     - 11.2 ps
    * - clock slew at TT
-     - 45.4 ps
+     - 44.5 ps
    * - placed cells, cell area
-     - 47,146, 7,568 um2
+     - 52,767, 8,698 um2
    * - signal wire, vias
-     - 400,927 um, 491,495
+     - 480,472 um, 587,218
    * - router violations
      - 0
    * - static drop, VDD and VSS
-     - 0.534% and 0.533%
+     - 0.532% and 0.531%
+   * - power, ``workload`` at TT
+     - 113.8 mW
+
+Every check of the slice's sign-off passes but goals, whose die area of
+25,828 um2 is over the locked 24,400 um2 and stands as pending, so the
+slice's run ends open and not signed off. The worst hold path at FF runs
+from ``scan_in[20]`` to the SI pin of a scan flop in the accumulator's
+read FIFO, since ``scan_in`` keeps a least input delay of 0.
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
