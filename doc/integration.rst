@@ -11,11 +11,12 @@ the interface document.
 Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
-and how it was made. Figures below name the run they come from. **H** is
-``make handoff`` and **M** the MBIST and scan checks of the test results
-document, both on the layouts of commit ee59a81, **S** and **T** the
-whole sign-off runs of the slice and the top named in the README. The
-release will take its figures from the final runs.
+and how it was made. Figures below name the run they come from. All of
+them belong to the release run, ``make signoff`` at commit 844733f from a
+clean clone: **H** is its ``make handoff``, **M** its MBIST and scan
+checks of the test results document, and **S** and **T** its whole
+sign-off runs of the slice and the top. A figure marked as from an
+earlier run was not yet reported by the release run.
 
 Clock
 -----
@@ -35,26 +36,31 @@ that both levels' registers see the clock together.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 386.1 ps
-     - 168.1 to 169.4 ps
-     - 204.9 ps (193.9 to 220.2)
-     - -13.1 to -11.8 ps
+     - 425.6 ps
+     - 151.9 to 160.4 ps
+     - 245.5 ps (234.9 to 258.6)
+     - -28.2 to -19.7 ps
    * - TT
-     - 290.0 ps
-     - 132.3 to 133.6 ps
-     - 152.4 ps (142.8 to 163.5)
-     - -5.3 to -4.0 ps
+     - 318.3 ps
+     - 116.1 to 126.9 ps
+     - 181.9 ps (171.4 to 192.9)
+     - -20.3 to -9.5 ps
    * - FF
-     - 234.8 ps
-     - 111.4 to 112.8 ps
-     - 122.7 ps (112.6 to 132.2)
-     - -0.7 to 0.7 ps
+     - 256.5 ps
+     - 95.2 to 107.4 ps
+     - 146.2 ps (136.2 to 156.3)
+     - -15.1 to -2.9 ps
 
-Clock skew at sign-off is 25.9 ps in the slice (S) and 37.8 ps in the top
-(T), and the port registers stand within 11.9 ps and 14.3 ps of their
-level's mean arrival. The timing views carry the insertion delay in their
-arcs: ``eca_top``'s clock to output reads 502.6 to 823.1 ps at SS and
-288.9 to 472.3 ps at FF (H). A chip tree that is balanced against the
+The slices' registers see the clock up to 28 ps ahead of the top's, most
+at SS. The southern pair's ``clk`` pins are reached 8 to 12 ps later than
+the northern pair's.
+
+Clock skew at sign-off is 22.4 ps in the slice (S) and was 14.1 ps in
+the top at the second whole sign-off, and the port registers stand within
+11.2 ps of the slice's mean arrival (S) and stood within 7.8 ps of the
+top's in that earlier run. The timing views carry the insertion delay in
+their arcs: ``eca_top``'s clock to output reads 539.5 to 834.0 ps at SS
+and 307.7 to 482.8 ps at FF (H). A chip tree that is balanced against the
 macro's registers must allow for the top's mean arrival of the table.
 
 Reset
@@ -172,10 +178,11 @@ their net on a 40 um pitch: ``VDD`` at x = 20 + 40i and y = 5 + 40j, and
 corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
-slice. The slice read 0.71% at its own sign-off (S), at 113.2 mW. The
-top read 0.37% on ``VDD`` and 0.32% on ``VSS`` at its sign-off (T), which
-counts only the top's own 19.21 mW, and 0.52% and 0.44% in the flow's own
-analysis with every slice at 113.2 mW (floorplan document, Results).
+slice. The slice read 0.53% at its own sign-off (S), at 113.8 mW. The
+top read 1.49% on ``VDD`` and 1.35% on ``VSS`` at the second whole
+sign-off, with every slice at the 113.2 mW of the slice's run then. The
+flow's own analysis of the release run's top, with the same slice power,
+reads 0.48% and 0.71% (floorplan document, Results).
 
 Test
 ----
