@@ -200,8 +200,8 @@ expected version 0 in all four slices, so the software must restore the
 window entries it needs with ``WINDOW_ENTRY`` writes after the run.
 
 Scan has 103 chains on ``scan_in`` and ``scan_out``: ports 0 to 18 are
-the top's own chains of 543 to 544 flops, and ports ``19 + 21N + j``
-carry chain ``j`` of ``u_sliceN``, 526 to 527 flops, in the same order in
+the top's own chains of 561 to 562 flops, and ports ``19 + 21N + j``
+carry chain ``j`` of ``u_sliceN``, 598 to 599 flops, in the same order in
 every slice. Data is inverted at every scan flop, because the kit's scan
 flop has only an inverted output, so a pattern's expected values follow
 the chain's length. Shift runs with ``scan_en`` high at 100 MHz with the
