@@ -207,7 +207,11 @@ Failure demonstrations
 
 ``make checks-fail`` makes a broken copy of each input in
 ``build/checks/bad/`` and runs the check on it, and fails unless every
-check fails.
+check fails. It is not part of ``make signoff``, so the results below
+come from its runs on earlier layouts: at commit d7f6c06, and for
+``scan-capture-fail`` and ``mbist-sim-fail`` at commit 7182759 on the
+layouts of commit ee59a81. Chain lengths in them are those of the slice
+before the fold lane.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +249,7 @@ check fails.
 Results
 -------
 
-.. list-table:: Own checks on the routed slice and the routed top
+.. list-table:: Own checks of the second whole sign-off, on the 126.36 x 189.54 um slice without the fold lane
    :header-rows: 1
 
    * - target

@@ -5,7 +5,9 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 103 chains, 19 of the top's own and 21 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the runs named under Runs, on the layouts of commit ee59a81.
+from the runs named under Runs, on the layouts of commit ee59a81, which
+predate the fold lane. The slice then had 11,050 flops in chains of 526
+to 527, and the top 10,326 in chains of 543 to 544.
 
 MBIST
 -----
