@@ -208,10 +208,10 @@ Failure demonstrations
 ``make checks-fail`` makes a broken copy of each input in
 ``build/checks/bad/`` and runs the check on it, and fails unless every
 check fails. It is not part of ``make signoff``, so the results below
-come from its runs on earlier layouts: at commit d7f6c06, and for
-``scan-capture-fail`` and ``mbist-sim-fail`` at commit 7182759 on the
-layouts of commit ee59a81. Chain lengths in them are those of the slice
-before the fold lane.
+come from its runs on earlier layouts, those recorded with the checks in
+commit d7f6c06 and, for ``scan-capture-fail`` and ``mbist-sim-fail``,
+the run of commit 7182759 on the layouts of commit ee59a81. Chain
+lengths in them are those of the slice before the fold lane.
 
 .. list-table::
    :header-rows: 1
