@@ -146,7 +146,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, routed top, every mode and corner, ps
+.. list-table:: Least room at the slice boundary, routed top of the first whole sign-off, every mode and corner, ps
    :header-rows: 1
 
    * - side
