@@ -604,8 +604,8 @@ The figures are those of the release run, ``make signoff`` at commit
 844733f from a clean clone, on the slice with the fold lane at
 131.22 x 196.83 um and the top at 309.42 x 421.47 um. The stage figures
 are the flow's reports of the layouts that this run found up to date.
-The top's sign-off and flat timing figures that name the second whole
-sign-off come from that earlier run, on the 126.36 x 189.54 um slice.
+The flat timing figures that name the second whole sign-off come from
+that earlier run, on the 126.36 x 189.54 um slice.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -862,10 +862,13 @@ In that run the worst flat setup path ended at the top's ``mem_ar_addr``
 outputs, and the worst hold path at the top's ``u_mem_stage.read_data``
 registers behind the ``mem_r_data`` ports.
 
-At the second whole sign-off the top's setup slack was 44.0 ps and its
-hold slack 13.8 ps, the skew of its port registers from the mean 7.8 ps
-and its clock slew at TT 37.7 ps. Its placement, grid, routing, slack,
-clocks, electrical, lvs, ir and levels checks passed, and its DRC deck
-found no marker. Its drop, with every slice at the power of the slice's
-own run, was 1.486% on VDD and 1.348% on VSS, at ``u_slice0`` and
-``u_slice1``.
+At sign-off the top's setup slack is 51.3 ps and its hold slack 13.7 ps
+at FF, the skew of its port registers from the mean 11.3 ps and its clock
+slew at TT 40.2 ps. Its placement, grid, routing, slack, clocks,
+electrical, lvs and ir checks pass, and its DRC deck finds no marker in
+the 267 of 1,333 windows that it drew. Its drop, with every slice at the
+113.8 mW of the slice's own run, is 1.552% on VDD and 1.564% on VSS, at
+``u_slice0`` and ``u_slice1``. The run ends open and not signed off: the
+die area of 130,411 um2 is over the locked 124,000 um2 and stands as
+pending, and the levels check stays open because the slice's own run
+ended open.
