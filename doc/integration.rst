@@ -55,10 +55,9 @@ The slices' registers see the clock up to 28 ps ahead of the top's, most
 at SS. The southern pair's ``clk`` pins are reached 8 to 12 ps later than
 the northern pair's.
 
-Clock skew at sign-off is 22.4 ps in the slice (S) and was 14.1 ps in
-the top at the second whole sign-off, and the port registers stand within
-11.2 ps of the slice's mean arrival (S) and stood within 7.8 ps of the
-top's in that earlier run. The timing views carry the insertion delay in
+Clock skew at sign-off is 22.4 ps in the slice (S) and 22.2 ps in the
+top (T), and the port registers stand within 11.2 ps and 11.3 ps of their
+level's mean arrival. The timing views carry the insertion delay in
 their arcs: ``eca_top``'s clock to output reads 539.5 to 834.0 ps at SS
 and 307.7 to 482.8 ps at FF (H). A chip tree that is balanced against the
 macro's registers must allow for the top's mean arrival of the table.
@@ -179,10 +178,11 @@ corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.53% at its own sign-off (S), at 113.8 mW. The
-top read 1.49% on ``VDD`` and 1.35% on ``VSS`` at the second whole
-sign-off, with every slice at the 113.2 mW of the slice's run then. The
-flow's own analysis of the release run's top, with the same slice power,
-reads 0.48% and 0.71% (floorplan document, Results).
+top read 1.55% on ``VDD`` and 1.56% on ``VSS`` at its sign-off (T), with
+every slice at those 113.8 mW, so the levels add up to 2.09% of the 3%.
+The flow's own analysis of the top, with every slice at the 113.2 mW of
+the second whole sign-off, reads 0.48% and 0.71% (floorplan document,
+Results).
 
 Test
 ----
@@ -220,11 +220,11 @@ Open items
   against 24,400 um2). The die follows at 309.42 x 421.47 um (130,411 um2
   against 124,000 um2). Both goals stand as pending items of the sign-off
   configuration, with this cause.
-- The top's sign-off drop leaves out the slices' power until the slice's
-  own run has judged its current GDS.
-- Every figure in this document comes from the layouts of commit ee59a81.
-  The RTL still changes, and the release takes its figures from the final
-  runs.
+- Neither level is signed off. Every check of both runs passes but the
+  outline goals above, and the top's levels check stays open because the
+  slice's run ended open on its goal (S, T).
+- The slice's hold slack at FF is 2.2 ps (S), on a shift path from
+  ``scan_in[20]``.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
