@@ -179,7 +179,7 @@ corner.
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.53% at its own sign-off (S), at 113.8 mW. The
 top read 1.55% on ``VDD`` and 1.56% on ``VSS`` at its sign-off (T), with
-every slice at those 113.8 mW, so the levels add up to 2.09% of the 3%.
+every slice at those 113.8 mW, so the levels add up to 2.10% of the 3%.
 The flow's own analysis of the top, with every slice at the 113.2 mW of
 the second whole sign-off, reads 0.48% and 0.71% (floorplan document,
 Results).
