@@ -604,8 +604,6 @@ The figures are those of the release run, ``make signoff`` at commit
 844733f from a clean clone, on the slice with the fold lane at
 131.22 x 196.83 um and the top at 309.42 x 421.47 um. The stage figures
 are the flow's reports of the layouts that this run found up to date.
-The flat timing figures that name the second whole sign-off come from
-that earlier run, on the 126.36 x 189.54 um slice.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -694,8 +692,8 @@ the views takes under two minutes.
 
 Note that the slice's hold at FF ends 2.9 ps over zero, against the 15 ps
 that the repair on the global routes keeps. Detailed routing took the
-rest, so the room of 4 to 6 ps for the top's flat timing that the clock
-tree section allows is not there at FF.
+rest. Flat timing, which times the slice's paths with the top's
+constraints, still reads 11.7 ps of hold at FF.
 
 .. list-table:: Slice at sign-off, extracted, each mode and corner alone
    :header-rows: 1
@@ -834,7 +832,7 @@ from the bumps, with every slice at the 113.2 mW of the slice's second
 whole sign-off, is 0.48% on VDD and 0.71% on VSS with the extraction
 rules' resistance on M8 and M9.
 
-.. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0 (second whole sign-off)
+.. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
 
    * - mode
@@ -843,24 +841,23 @@ rules' resistance on M8 and M9.
      - setup FF
      - hold FF
    * - ``func``
-     - 14.8
-     - 32.7
-     - 190.2
-     - 4.6
+     - 20.3
+     - 13.9
+     - 190.5
+     - 11.7
    * - ``mbist``
-     - 16.0
-     - 32.7
-     - 191.4
-     - 5.9
+     - 20.7
+     - 14.3
+     - 191.3
+     - 12.4
    * - ``shift``
-     - 5,427.9
-     - 32.7
-     - 5,680.7
-     - 5.9
+     - 5,457.6
+     - 16.2
+     - 5,678.5
+     - 13.8
 
-In that run the worst flat setup path ended at the top's ``mem_ar_addr``
-outputs, and the worst hold path at the top's ``u_mem_stage.read_data``
-registers behind the ``mem_r_data`` ports.
+The worst flat setup path ends at the top's ``mem_w_addr`` outputs, and
+the worst hold path at the top's ``u_mem_stage.mem_w_valid`` register.
 
 At sign-off the top's setup slack is 51.3 ps and its hold slack 13.7 ps
 at FF, the skew of its port registers from the mean 11.3 ps and its clock
