@@ -146,7 +146,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, routed top of the first whole sign-off, every mode and corner, ps
+.. list-table:: Least room at the slice boundary, routed top of the release run (make signoff at commit 844733f from a clean clone), every mode and corner, ps
    :header-rows: 1
 
    * - side
@@ -158,26 +158,28 @@ uncertainty and the credit for the shared clock path out.
      - ``rst_n``
      - ``scan_*``
    * - input
-     - 27.9
-     - 26.4
-     - 28.2
-     - 41.5
+     - 44.0
+     - 30.6
+     - 51.7
+     - 68.9
      -
-     - 46.8
-     - 20.4
+     - 60.1
+     - 24.0
    * - output
-     - 8.9
-     - -58.2
-     - -5.3
-     - -48.2
-     - 15.1
+     - -2.8
+     - -51.1
+     - -4.1
+     - -51.2
+     - -9.8
      -
-     - 14.7
+     - 22.1
 
-The inputs take 20 ps, which leaves the top 6 ps of margin at the
-earliest memory input. ``scan_in`` feeds only the first flop of each chain
-and keeps 0. At the outputs the top's hold paths are up to 58 ps shorter
-than the slice's own clock to output. The top closes them itself on the
+The inputs take 20 ps, set on the routed top of the first whole sign-off,
+whose earliest memory input arrived at 26.4 ps. In the release run the
+earliest input is a memory input at 30.6 ps, which leaves the top 10.6 ps
+of margin. ``scan_in`` feeds only the first flop of each chain and keeps
+0. At the outputs the top's hold paths are up to 51 ps shorter than the
+slice's own clock to output. The top closes them itself on the
 slice's timing views, which carry that clock to output, so the outputs
 keep 0, and a negative least delay would only move the top's hold buffers
 into each of the four slices. The least input delay is also the first
