@@ -5,9 +5,9 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 103 chains, 19 of the top's own and 21 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the runs named under Runs, on the layouts of commit ee59a81, which
-predate the fold lane. The slice then had 11,050 flops in chains of 526
-to 527, and the top 10,326 in chains of 543 to 544.
+from the release run, ``make signoff`` at commit 844733f from a clean
+clone, whose ``make checks`` ran them on its own layouts, except for the
+failure demonstrations, whose run is named under Runs.
 
 MBIST
 -----
@@ -108,13 +108,13 @@ their model at the top holds its chains in the capture cycle.
      - wrong
    * - ``eca_slice``
      - 21
-     - 526 to 527
-     - 1,382
+     - 598 to 599
+     - 1,384
      - 0
    * - ``eca_top``
      - 19 own, 84 of the slices
-     - 543 to 544 own, slices 526 to 527
-     - 8,201
+     - 561 to 562 own, slices 598 to 599
+     - 7,486
      - 0
 
 .. list-table:: Capture
@@ -126,14 +126,14 @@ their model at the top holds its chains in the capture cycle.
      - of them captured a new value
      - wrong
    * - ``eca_slice``
-     - 11,050
-     - 8,781
-     - 2,249
+     - 12,560
+     - 9,555
+     - 2,233
      - 0
    * - ``eca_top``
-     - 10,326
-     - 5,361
-     - 1,643
+     - 10,666
+     - 5,789
+     - 1,641
      - 0
 
 ``u_slice0`` to ``u_slice3`` take scan ports 19 to 39, 40 to 60, 61 to 81
@@ -143,6 +143,10 @@ the flops in every slice chain is the same.
 
 Failure demonstrations
 ----------------------
+
+These are not part of ``make signoff`` and were not repeated on the
+release run. The results come from the earlier run named under Runs, on
+the layouts of commit ee59a81, before the fold lane.
 
 .. list-table::
    :header-rows: 1
@@ -168,15 +172,14 @@ Runs
      - command
      - date
      - commit
-   * - MBIST, planted faults, ``mbist-sim-fail``
-     - ``make mbist-sim mbist-sim-fail``
+   * - MBIST, planted faults, scan of both levels
+     - ``make signoff`` (its ``make checks``), the release run
      - 2026-12-25
-     - 7182759
-   * - scan of both levels, ``scan-capture-fail``
-     - ``make scan-sim scan-capture-fail``
+     - 844733f
+   * - ``mbist-sim-fail``, ``scan-capture-fail``
+     - ``make mbist-sim-fail scan-capture-fail``
      - 2026-12-25
-     - 7182759
+     - 7182759, layouts of commit ee59a81
 
-The layouts are those of commit ee59a81 in both runs. An MBIST run takes
-about 3 s in the simulator. The scan check takes about two minutes for
+An MBIST run takes about 2 s in the simulator. The scan check takes about two minutes for
 each level, most of it for building the simulation.
