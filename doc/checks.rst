@@ -249,7 +249,7 @@ lengths in them are those of the slice before the fold lane.
 Results
 -------
 
-.. list-table:: Own checks of the second whole sign-off, on the 126.36 x 189.54 um slice without the fold lane
+.. list-table:: Own checks of the release run (make signoff at commit 844733f from a clean clone)
    :header-rows: 1
 
    * - target
@@ -257,14 +257,14 @@ Results
      - figures
    * - ``scan-sim``, slice
      - pass
-     - 21 chains of 526 to 527 flops, 1,382 bits compared, none wrong;
-       capture 8,781 of 11,050 flops compared, 2,249 of them with a new
+     - 21 chains of 598 to 599 flops, 1,384 bits compared, none wrong;
+       capture 9,555 of 12,560 flops compared, 2,233 of them with a new
        value, none wrong
    * - ``scan-sim``, top
      - pass
-     - 103 chains of 526 to 544 flops, 8,201 bits compared, none wrong,
-       slices on ports 19 to 102 straight and in order; capture 5,361 of
-       10,326 flops compared, 1,643 with a new value, none wrong
+     - 103 chains of 561 to 599 flops, 7,486 bits compared, none wrong,
+       slices on ports 19 to 102 straight and in order; capture 5,789 of
+       10,666 flops compared, 1,641 with a new value, none wrong
    * - ``mbist-sim``
      - pass
      - 44 macros done without a fail in 2,853 cycles; each planted bit
@@ -272,14 +272,21 @@ Results
    * - ``sram-slack``
      - pass
      - 990 paths to macro inputs (512 tied inputs), 832 read data paths,
-       worst 531.4 ps
+       worst 435.9 ps
    * - ``slvt-share``
      - pass
-     - slice 0.81% (381 of 47,146 cells), top 4.62% (1,947 of 42,185)
+     - slice 0.73% (386 of 52,767 cells), top 7.76% (3,324 of 42,855)
    * - ``floor-geometry``
      - pass
-     - channels 9.984, 7.964 and 9.862 um, slice 2:3 exactly, die
-       0.7366 (1.79% under 3:4)
+     - channels 9.984, 7.970 and 9.856 um, slice 2:3 exactly, die
+       0.7341 (2.11% under 3:4)
    * - ``ir-share``
-     - pass
-     - slice 0.534%, top 1.486% with the slices' power, 2.020% of 3%
+     - fail
+     - slice 0.532%; the top's report has its levels check open, which
+       the check takes as a drop without the slices' power
+
+The top's levels check is open, not failed, because the slice's run ended
+open on its pending outline goal. The top's power check of the same run
+counted each slice at the 113.8 mW of the slice's run, and its drop of
+1.564% with the slice's 0.532% comes to 2.096% of 3%, but ``ir-share``
+does not tell an open levels check from a failed one.
