@@ -224,7 +224,11 @@ Open items
   outline goals above, and the top's levels check stays open because the
   slice's run ended open on its goal (S, T).
 - The slice's hold slack at FF is 2.2 ps (S), on a shift path from
-  ``scan_in[20]``.
+  ``scan_in[20]``. Flat timing of both levels reads 11.7 ps of hold at FF.
+- ``make ir-share`` fails on the release run, because it takes the top's
+  open levels check for a drop without the slices' power, although the
+  top's run counted them (M, T). The sum of 2.10% above is taken from the
+  two reports by hand.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
@@ -233,5 +237,5 @@ Open items
   faults of the test results document show the fail path of a macro to
   its result register.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 8,781 of 11,050 in the slice and
-  5,361 of 10,326 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 9,555 of 12,560 in the slice and
+  5,789 of 10,666 in the top (M). Capture is not checked at speed.
