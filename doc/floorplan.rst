@@ -460,7 +460,8 @@ the spine carry every horizontal wire. Global routing, repair on the global
 routes, detailed routing and the final stage follow the slice's steps and
 margins. The final stage also computes the static drop of each supply
 net from the bumps (16 um), at 0.7 V. The slices' views carry no power, so
-each slice is given the 113.2 mW of its own sign-off run.
+each slice is given a power in the top's settings, 113.2 mW from the
+slice's second whole sign-off, against the 113.8 mW of the release run.
 
 ``final.gds`` is streamed from ``final.def`` as for the slice, with the
 slices left as empty cells. ``scripts/gds_blocks.py`` then fills them from

@@ -15,8 +15,7 @@ and how it was made. Figures below name the run they come from. All of
 them belong to the release run, ``make signoff`` at commit 844733f from a
 clean clone: **H** is its ``make handoff``, **M** its MBIST and scan
 checks of the test results document, and **S** and **T** its whole
-sign-off runs of the slice and the top. A figure marked as from an
-earlier run was not yet reported by the release run.
+sign-off runs of the slice and the top.
 
 Clock
 -----
