@@ -30,21 +30,21 @@ plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
 and the aspect ratio, from the areas measured on the routed slice. It was
 corrected again when the hold repair shrank, and once more for the fold
-lane, which brought the slice to 45,369 cells and 12,560 flops.
+lane, which brought the slice to 45,237 cells and 12,560 flops.
 
-.. list-table:: Slice area, measured on the last run
+.. list-table:: Slice area in the release run (make signoff at commit 844733f from a clean clone)
    :header-rows: 1
 
    * - item
      - area (um2)
      - note
    * - cells after placement repair
-     - 8,316
+     - 8,360
      - port buffers and placement repair included
    * - routed cells
-     - 8,636
-     - 439 clock buffers, 1,872 hold buffers after the tree and 640 on
-       the global routes; 3.8% over the placed cells
+     - 8,698
+     - 421 clock buffers, 2,072 hold buffers after the tree and 569 on
+       the global routes, 4.0% over the placed cells
    * - taps
      - 150
      -
@@ -52,15 +52,16 @@ lane, which brought the slice to 45,369 cells and 12,560 flops.
      - 5,758
      -
    * - total
-     - 14,544
-     - 25,971 um2 of core at 56%
+     - 14,606
+     - 26,082 um2 of core at 56%
 
 The core was sized from a routed run of the same RTL at the earlier
 outline of 126.36 x 189.54 um, whose routed cells took 8,609 um2 with 147
 um2 of taps, which asked for 25,918 um2 at 56%. A core of exactly 2:3 in
 whole sites and rows is a multiple of 0.54 by 0.81 um, and the nearest,
-243 of those steps, gives 25,828 um2. The last run places the slice at
-55.1% and routes it at 56.3%. The floorplan check holds the routed slice
+243 of those steps, gives 25,828 um2. The release run places the slice
+at 55.3% and routes it at 56.6%, since its routed cells came out 89 um2
+larger than in the sizing run. The floorplan check holds the routed slice
 within 3 points of 56% and the placed slice within 3 points of 54%.
 
 The macros stand in four columns along the west edge. Their pins lie on
@@ -98,14 +99,14 @@ cycle and which therefore stand next to the logic.
 Each column starts on the site grid at least 5 um (the collar channel)
 east of the one before it. The channels hold the MBIST collar multiplexers
 and the hold buffers that the macro inputs need at the fast corner. The
-last column ends at 65.31 um, which leaves 61.05 um of rows between the
+last column ends at 65.31 um, which leaves 65.91 um of rows between the
 macros and the pin edge for the logic.
 
 Column 1 stacks the window (42.0 um) at the north edge over bank 0
-(84.0 um) at the south edge, leaving 63.5 um of rows between them. Bank 1
+(84.0 um) at the south edge, leaving 70.8 um of rows between them. Bank 1
 stands at the north edge of column 2. The four accumulators of a column
 (4 x 33.6 = 134.4 um) are spread over the full height with gaps of
-18.38 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
+20.8 um. Every macro's y is a multiple of the M4 pitch (0.048 um), so that
 its pins stay on the routing tracks. The rows keep 1 um clear around every
 macro. Taps stand every 25 um along the rows, within the 30 um that the
 kit allows, and at both ends of every row piece, so the short rows in the
@@ -141,9 +142,9 @@ south in the order of the interface, with one empty slot between groups.
      - 349
 
 The pins are spread evenly over the free M6 tracks between 2 um from the
-corners, which gives an average pitch of 0.262 um (4.1 tracks). Tracks
+corners, which gives an average pitch of 0.272 um (4.3 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
-configuration group and so lands at 122.4 um, above the middle of the edge.
+configuration group and so lands at 127.4 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
 serves both sides of the spine. The pin places are written to
 ``build/handoff/eca_slice.pins``.
@@ -180,7 +181,7 @@ stripes sit between the M5 pairs and join the rails to the M6 straps. The
 top feeds the slice only through its M6 straps, and the slice's share of
 the static drop is 1%. The north accumulator column takes its supply
 through the M5 straps alone, and with straps of 0.120 um on a 4.32 um
-pitch its drop was 1.022%.
+pitch its drop was 1.022% at the first whole sign-off.
 
 The M5 width is held at 0.120 um because of the M4-M5 vias. At that width
 the vias onto the rails' stacks and onto the macros' M4 bars are the kit's
@@ -237,7 +238,7 @@ takes a span centred on the spine that is wide enough for its pins at half
 of the tracks of both layers, which is 36.5 tracks per um. The 854 north
 pins (ingress, ``clk`` and ``rst_n``, completion, then scan, from west to
 east) need 46.8 um and stand over the spine alone. The 1,158 memory pins
-need 63.5 um and stand on the south edge from 119.2 to 182.7 um, spilling
+need 63.5 um and stand on the south edge from 123.0 to 186.5 um, spilling
 8 um into each channel. The pin places are written to
 ``build/handoff/eca_top.pins``.
 
@@ -330,10 +331,10 @@ are grouped by the clock net at their CLK pins. The groups follow each other in 
 order of their members' mean place in the stitched chain, and the members
 of a group keep their stitched order, so the chain still runs through its
 band. A shift path then crosses from one leaf to another only between two
-groups, and only those crossings can need hold buffers. In the last run
-the slice's chains crossed leaves 4,825 times as stitched and 852 times
-after the reordering, and the top's own chains 6,436 and 631 times. The
-chain report is written again in the new order.
+groups, and only those crossings can need hold buffers. In the release
+run the slice's chains crossed leaves 6,520 times as stitched and 1,028
+times after the reordering, and the top's own chains 6,858 and 667 times.
+The chain report is written again in the new order.
 
 Placement
 ---------
@@ -440,15 +441,15 @@ about the slice's own latency. The cells, the limits of 30 ps of skew and
 hold are then repaired as in the slice, with the constraints read again
 once the tree stands.
 
-.. list-table:: Clock arrival at SS, extracted, in ps
+.. list-table:: Clock arrival at SS, extracted, in ps (release run)
    :header-rows: 1
 
    * - sinks
      - arrival
-   * - top registers (10,328), min, mean and max
-     - 388.4, 396.1, 414.6
+   * - top registers (10,668), min, mean and max
+     - 424.9, 435.2, 443.5
    * - slice ``clk`` pins
-     - 178.1 to 179.4
+     - 161.5 to 170.0
 
 Top routing and final layout
 ----------------------------
@@ -459,7 +460,8 @@ the spine carry every horizontal wire. Global routing, repair on the global
 routes, detailed routing and the final stage follow the slice's steps and
 margins. The final stage also computes the static drop of each supply
 net from the bumps (16 um), at 0.7 V. The slices' views carry no power, so
-each slice is given the 113.2 mW of its own sign-off run.
+each slice is given a power in the top's settings, 113.2 mW from the
+slice's second whole sign-off, against the 113.8 mW of the release run.
 
 ``final.gds`` is streamed from ``final.def`` as for the slice, with the
 slices left as empty cells. ``scripts/gds_blocks.py`` then fills them from
@@ -599,9 +601,10 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-The figures are those of the second whole sign-off, on the slice with the
-0.120 um M5 straps at 2.16 um, the 20 ps least input delay, the chains in
-clock-leaf order and the 126.36 x 189.54 um outline.
+The figures are those of the release run, ``make signoff`` at commit
+844733f from a clean clone, on the slice with the fold lane at
+131.22 x 196.83 um and the top at 309.42 x 421.47 um. The stage figures
+are the flow's reports of the layouts that this run found up to date.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -615,49 +618,49 @@ clock-leaf order and the 126.36 x 189.54 um outline.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 96.6
-     - 112.3
-     - 5,083.4
+     - 133.5
+     - 5.3
+     - 5,109.3
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 73.9
-     - 75.4
-     - 5,062.7
+     - 65.8
+     - 65.8
+     - 5,046.1
      -
      -
    * - clock tree, repaired
      - placement
-     - 40.7
-     - 40.7
-     - 5,033.0
-     - 303.7
-     - 308.1
+     - 41.5
+     - 41.5
+     - 5,014.9
+     - 290.1
+     - 301.3
    * - global route, before repair
      - global routes
-     - 5.4
-     - 5.4
-     - 5,030.0
-     - 294.2
-     - 301.4
+     - 0.0
+     - 0.0
+     - 5,008.7
+     - 282.3
+     - 282.3
    * - global route, repaired
      - global routes
-     - 28.5
-     - 28.5
-     - 5,030.0
-     - 294.2
-     - 301.4
+     - 38.8
+     - 38.8
+     - 4,994.0
+     - 287.4
+     - 295.4
    * - final
      - extracted
-     - 44.2
-     - 44.2
-     - 5,039.8
-     - 297.8
-     - 308.3
+     - 56.2
+     - 57.1
+     - 5,005.5
+     - 291.3
+     - 297.3
 
-The slice's worst setup path before repair on the global routes is 5.4 ps
-at SS, and the repair there brings it to 28.5 ps.
+The slice's worst setup path before repair on the global routes has no
+slack left at SS, and the repair there brings it to 38.8 ps.
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -666,27 +669,32 @@ at SS, and the repair there brings it to 28.5 ps.
      - SS
      - FF
    * - clock tree, before repair
-     - -34.9
-     - -25.2
+     - -33.2
+     - -28.7
    * - clock tree, repaired
-     - 17.9
-     - 15.0
+     - 16.2
+     - 14.9
    * - global route, before repair
-     - 10.8
-     - 0.0
+     - 8.5
+     - 7.1
    * - global route, repaired
-     - 17.9
-     - 15.0
+     - 31.5
+     - 15.2
    * - final
-     - 18.4
-     - 14.5
+     - 18.1
+     - 2.9
 
-The slice's tree has 358 clock buffers, and hold repair added 2,076
-buffers after the tree and 529 on the global routes, 2,605 in all. Global
-routing ends without overflow (21.8% of the tracks in use), and detailed
-routing without violations. The slice is placed at 55.0% and routed at
-56.3%. Every stage from the floorplan to the views takes under two
-minutes.
+The slice's tree has 421 clock buffers, 11 of them at the macros, and
+hold repair added 2,072 buffers after the tree and 569 on the global
+routes, 2,641 in all. Global routing ends without overflow (23.8% of the
+tracks in use), and detailed routing without violations. The slice is
+placed at 55.3% and routed at 56.6%. Every stage from the floorplan to
+the views takes under two minutes.
+
+Note that the slice's hold at FF ends 2.9 ps over zero, against the 15 ps
+that the repair on the global routes keeps. Detailed routing took the
+rest. Flat timing, which times the slice's paths with the top's
+constraints, still reads 11.7 ps of hold at FF.
 
 .. list-table:: Slice at sign-off, extracted, each mode and corner alone
    :header-rows: 1
@@ -694,25 +702,33 @@ minutes.
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - 55.9 ps
+     - 62.0 and 62.1 ps
    * - setup slack at SS (``shift``)
-     - 5,046.4 ps
+     - 5,012.0 ps
    * - hold slack at FF, TT and SS
-     - 13.0, 15.9 and 18.2 ps
+     - 2.2, 7.7 and 16.8 ps
    * - clock latency at SS, skew
-     - 223.0 ps, 23.8 ps
+     - 235.9 ps, 22.4 ps
    * - skew of the port registers from the mean
-     - 10.1 ps
+     - 11.2 ps
    * - clock slew at TT
-     - 45.4 ps
+     - 44.5 ps
    * - placed cells, cell area
-     - 47,146, 7,568 um2
+     - 52,767, 8,698 um2
    * - signal wire, vias
-     - 400,927 um, 491,495
+     - 480,472 um, 587,218
    * - router violations
      - 0
    * - static drop, VDD and VSS
-     - 0.534% and 0.533%
+     - 0.532% and 0.531%
+   * - power, ``workload`` at TT
+     - 113.8 mW
+
+Every check of the slice's sign-off passes but goals, whose die area of
+25,828 um2 is over the locked 24,400 um2 and stands as pending, so the
+slice's run ends open and not signed off. The worst hold path at FF runs
+from ``scan_in[20]`` to the SI pin of a scan flop in the accumulator's
+read FIFO, since ``scan_in`` keeps a least input delay of 0.
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -726,63 +742,63 @@ minutes.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - -5.1 (-14.5)
-     - -5.1 (-14.5)
-     - 5,394.9
+     - -20.5 (-56.5)
+     - -20.5 (-56.5)
+     - 5,386.5
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 11.7
-     - 11.7
-     - 5,411.7
+     - 46.9
+     - 46.9
+     - 5,453.6
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - 15.4
-     - 15.4
-     - 5,415.4
+     - 61.2
+     - 61.2
+     - 5,461.2
      -
      -
    * - clock tree, before repair
      - placement
-     - -71.2 (-367.7)
-     - -71.2 (-367.7)
-     - 5,367.8
-     - 184.9
-     - 184.9
+     - 8.1
+     - 8.1
+     - 5,408.1
+     - 180.5
+     - 180.5
    * - clock tree, repaired
      - placement
-     - 0.3
-     - 0.3
-     - 5,400.3
-     - 190.3
-     - 190.3
+     - 29.1
+     - 29.1
+     - 5,429.1
+     - 189.4
+     - 189.4
    * - global route, before repair
      - global routes
-     - -1.0 (-1.0)
-     - -1.6 (-1.6)
-     - 5,402.2
-     - 174.2
-     - 175.6
+     - -17.7 (-24.4)
+     - -10.3 (-10.3)
+     - 5,429.0
+     - 173.1
+     - 176.9
    * - global route, repaired
      - global routes
-     - 15.5
-     - 15.5
-     - 5,444.7
-     - 210.5
-     - 210.5
+     - 38.4
+     - 38.4
+     - 5,439.4
+     - 202.4
+     - 202.4
    * - final
      - extracted
-     - 41.9
-     - 42.8
-     - 5,447.5
-     - 207.2
-     - 209.6
+     - 42.7
+     - 48.0
+     - 5,448.0
+     - 202.1
+     - 205.1
 
-The worst path after the tree ends at the top's memory outputs, and the
-repair on the global routes closes it.
+The worst path on the global routes ends at the top's ``mem_ar_addr``
+registers, and the repair there closes it.
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -791,28 +807,31 @@ repair on the global routes closes it.
      - SS
      - FF
    * - clock tree, before repair
-     - -46.2
-     - -32.0
+     - -48.1
+     - -34.8
    * - clock tree, repaired
-     - 29.1
+     - 19.6
      - 15.0
    * - global route, before repair
-     - 19.1
-     - -10.9
+     - 17.0
+     - 5.5
    * - global route, repaired
-     - 34.6
-     - 15.0
+     - 30.3
+     - 15.3
    * - final
-     - 33.8
-     - 14.5
+     - 28.4
+     - 14.4
 
-The top's tree added 406 clock buffers, and hold repair 2,197 buffers after
-the tree and 2,630 on the global routes. Global routing ends without
-overflow (868 tracks short on the first routes, 13.9% of the tracks in
-use), and detailed routing without violations. The routed top fills 25.6%
-of the spine and channels. The flow's own drop from the bumps, slices
-included, is 1.17% on VDD and 0.59% on VSS with the extraction rules'
-resistance on M8 and M9.
+The top's tree added 447 clock buffers, and hold repair 1,963 buffers
+after the tree and 1,853 on the global routes, 3,816 in all. The first
+global routes were 2,010 tracks short and the congestion report ends
+without overflow (13.9% of the tracks in use). The incremental route
+after the repair on the global routes reported an overflow of 25 tracks,
+which it rerouted, and detailed routing ends without violations. The
+routed top fills 25.3% of the spine and channels. The flow's own drop
+from the bumps, with every slice at the 113.2 mW of the slice's second
+whole sign-off, is 0.48% on VDD and 0.71% on VSS with the extraction
+rules' resistance on M8 and M9.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -823,28 +842,31 @@ resistance on M8 and M9.
      - setup FF
      - hold FF
    * - ``func``
-     - 14.8
-     - 32.7
-     - 190.2
-     - 4.6
+     - 20.3
+     - 13.9
+     - 190.5
+     - 11.7
    * - ``mbist``
-     - 16.0
-     - 32.7
-     - 191.4
-     - 5.9
+     - 20.7
+     - 14.3
+     - 191.3
+     - 12.4
    * - ``shift``
-     - 5,427.9
-     - 32.7
-     - 5,680.7
-     - 5.9
+     - 5,457.6
+     - 16.2
+     - 5,678.5
+     - 13.8
 
-The worst flat setup path ends at the top's ``mem_ar_addr`` outputs, and
-the worst hold path at the top's ``u_mem_stage.read_data`` registers
-behind the ``mem_r_data`` ports.
+The worst flat setup path ends at the top's ``mem_w_addr`` outputs, and
+the worst hold path at the top's ``u_mem_stage.mem_w_valid`` register.
 
-At sign-off the top's setup slack is 44.0 ps and its hold slack 13.8 ps,
-the skew of its port registers from the mean 7.8 ps and its clock slew at
-TT 37.7 ps. Its placement, grid, routing, slack, clocks, electrical, lvs,
-ir and levels checks pass, and its DRC deck finds no marker. Its drop,
-with every slice at the power of the slice's own run, is 1.486% on VDD
-and 1.348% on VSS, at ``u_slice0`` and ``u_slice1``.
+At sign-off the top's setup slack is 51.3 ps and its hold slack 13.7 ps
+at FF, the skew of its port registers from the mean 11.3 ps and its clock
+slew at TT 40.2 ps. Its placement, grid, routing, slack, clocks,
+electrical, lvs and ir checks pass, and its DRC deck finds no marker in
+the 267 of 1,333 windows that it drew. Its drop, with every slice at the
+113.8 mW of the slice's own run, is 1.552% on VDD and 1.564% on VSS, at
+``u_slice0`` and ``u_slice1``. The run ends open and not signed off: the
+die area of 130,411 um2 is over the locked 124,000 um2 and stands as
+pending, and the levels check stays open because the slice's own run
+ended open.

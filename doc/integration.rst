@@ -11,11 +11,11 @@ the interface document.
 Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
-and how it was made. Figures below name the run they come from. **H** is
-``make handoff`` and **M** the MBIST and scan checks of the test results
-document, both on the layouts of commit ee59a81, **S** and **T** the
-whole sign-off runs of the slice and the top named in the README. The
-release will take its figures from the final runs.
+and how it was made. Figures below name the run they come from. All of
+them belong to the release run, ``make signoff`` at commit 844733f from a
+clean clone: **H** is its ``make handoff``, **M** its MBIST and scan
+checks of the test results document, and **S** and **T** its whole
+sign-off runs of the slice and the top.
 
 Clock
 -----
@@ -35,26 +35,30 @@ that both levels' registers see the clock together.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 386.1 ps
-     - 168.1 to 169.4 ps
-     - 204.9 ps (193.9 to 220.2)
-     - -13.1 to -11.8 ps
+     - 425.6 ps
+     - 151.9 to 160.4 ps
+     - 245.5 ps (234.9 to 258.6)
+     - -28.2 to -19.7 ps
    * - TT
-     - 290.0 ps
-     - 132.3 to 133.6 ps
-     - 152.4 ps (142.8 to 163.5)
-     - -5.3 to -4.0 ps
+     - 318.3 ps
+     - 116.1 to 126.9 ps
+     - 181.9 ps (171.4 to 192.9)
+     - -20.3 to -9.5 ps
    * - FF
-     - 234.8 ps
-     - 111.4 to 112.8 ps
-     - 122.7 ps (112.6 to 132.2)
-     - -0.7 to 0.7 ps
+     - 256.5 ps
+     - 95.2 to 107.4 ps
+     - 146.2 ps (136.2 to 156.3)
+     - -15.1 to -2.9 ps
 
-Clock skew at sign-off is 25.9 ps in the slice (S) and 37.8 ps in the top
-(T), and the port registers stand within 11.9 ps and 14.3 ps of their
-level's mean arrival. The timing views carry the insertion delay in their
-arcs: ``eca_top``'s clock to output reads 502.6 to 823.1 ps at SS and
-288.9 to 472.3 ps at FF (H). A chip tree that is balanced against the
+The slices' registers see the clock up to 28 ps ahead of the top's, most
+at SS. The southern pair's ``clk`` pins are reached 8 to 12 ps later than
+the northern pair's.
+
+Clock skew at sign-off is 22.4 ps in the slice (S) and 22.2 ps in the
+top (T), and the port registers stand within 11.2 ps and 11.3 ps of their
+level's mean arrival. The timing views carry the insertion delay in
+their arcs: ``eca_top``'s clock to output reads 539.5 to 834.0 ps at SS
+and 307.7 to 482.8 ps at FF (H). A chip tree that is balanced against the
 macro's registers must allow for the top's mean arrival of the table.
 
 Reset
@@ -153,9 +157,9 @@ Pins
      - memory
      - 1,158
      - M5, M7
-     - 119.2 to 182.7 um
+     - 123.0 to 186.5 um
 
-The die is 301.86 by 410.13 um. The east and west edges carry no pins.
+The die is 309.42 by 421.47 um. The east and west edges carry no pins.
 The full pin order, with each pin's layer and centre, is in
 ``doc/pins/eca_top.pins``, and that of the slice in
 ``doc/pins/eca_slice.pins``. Both are written by the floorplan stage and
@@ -172,10 +176,12 @@ their net on a 40 um pitch: ``VDD`` at x = 20 + 40i and y = 5 + 40j, and
 corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
-slice. The slice read 0.71% at its own sign-off (S), at 113.2 mW. The
-top read 0.37% on ``VDD`` and 0.32% on ``VSS`` at its sign-off (T), which
-counts only the top's own 19.21 mW, and 0.52% and 0.44% in the flow's own
-analysis with every slice at 113.2 mW (floorplan document, Results).
+slice. The slice read 0.53% at its own sign-off (S), at 113.8 mW. The
+top read 1.55% on ``VDD`` and 1.56% on ``VSS`` at its sign-off (T), with
+every slice at those 113.8 mW, so the levels add up to 2.10% of the 3%.
+The flow's own analysis of the top, with every slice at the 113.2 mW of
+the second whole sign-off, reads 0.48% and 0.71% (floorplan document,
+Results).
 
 Test
 ----
@@ -193,8 +199,8 @@ expected version 0 in all four slices, so the software must restore the
 window entries it needs with ``WINDOW_ENTRY`` writes after the run.
 
 Scan has 103 chains on ``scan_in`` and ``scan_out``: ports 0 to 18 are
-the top's own chains of 543 to 544 flops, and ports ``19 + 21N + j``
-carry chain ``j`` of ``u_sliceN``, 526 to 527 flops, in the same order in
+the top's own chains of 561 to 562 flops, and ports ``19 + 21N + j``
+carry chain ``j`` of ``u_sliceN``, 598 to 599 flops, in the same order in
 every slice. Data is inverted at every scan flop, because the kit's scan
 flop has only an inverted output, so a pattern's expected values follow
 the chain's length. Shift runs with ``scan_en`` high at 100 MHz with the
@@ -207,15 +213,21 @@ synchronizer is not scanned.
 Open items
 ----------
 
-- The top's DRC finds 2,177 markers of rule M4.W.3 inside the slices, on
-  the M4 landings under the slice's 0.216 um M5 straps (T). The planned
-  fix, straps of 0.120 um at half the pitch, changes the slice's GDS and
-  its drop.
-- The top's sign-off drop leaves out the slices' power until the slice's
-  own run has judged its current GDS.
-- Every figure in this document comes from the layouts of commit ee59a81.
-  The RTL still changes, and the release takes its figures from the final
-  runs.
+- The macro is larger than the outline goals locked for the earlier RTL.
+  The fold lane's delta buffer, sum ring and queues add 1,510 flops to
+  the slice, whose outline for 56% is now 131.22 x 196.83 um (25,828 um2
+  against 24,400 um2). The die follows at 309.42 x 421.47 um (130,411 um2
+  against 124,000 um2). Both goals stand as pending items of the sign-off
+  configuration, with this cause.
+- Neither level is signed off. Every check of both runs passes but the
+  outline goals above, and the top's levels check stays open because the
+  slice's run ended open on its goal (S, T).
+- The slice's hold slack at FF is 2.2 ps (S), on a shift path from
+  ``scan_in[20]``. Flat timing of both levels reads 11.7 ps of hold at FF.
+- ``make ir-share`` fails on the release run, because it takes the top's
+  open levels check for a drop without the slices' power, although the
+  top's run counted them (M, T). The sum of 2.10% above is taken from the
+  two reports by hand.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
@@ -224,5 +236,5 @@ Open items
   faults of the test results document show the fail path of a macro to
   its result register.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 8,781 of 11,050 in the slice and
-  5,361 of 10,326 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 9,555 of 12,560 in the slice and
+  5,789 of 10,666 in the top (M). Capture is not checked at speed.
