@@ -196,7 +196,8 @@ is this check's own.
 
 The top's drop counts the four slices at the power of the slice's own
 run, set on each slice instance and so drawn at its M6 supply pins, but
-only when the top's levels check passes. Where it fails, because no run
+only when the top's levels check passes or ends open (the slice's run
+failed only on pending items). Where it fails, because no run
 of the slice's own has judged the slice GDS, sign-off counts the slices at
 0 mW and the top's figure leaves their current out (0.37% in place of
 1.51% on the top of the first whole sign-off). The check therefore also
@@ -281,12 +282,13 @@ Results
      - channels 9.984, 7.970 and 9.856 um, slice 2:3 exactly, die
        0.7341 (2.11% under 3:4)
    * - ``ir-share``
-     - fail
-     - slice 0.532%; the top's report has its levels check open, which
-       the check takes as a drop without the slices' power
+     - pass
+     - slice 0.532% and top 1.564%, 2.096% of 3%
 
 The top's levels check is open, not failed, because the slice's run ended
 open on its pending outline goal. The top's power check of the same run
-counted each slice at the 113.8 mW of the slice's run, and its drop of
-1.564% with the slice's 0.532% comes to 2.096% of 3%, but ``ir-share``
-does not tell an open levels check from a failed one.
+counted each slice at the 113.8 mW of the slice's run (475.1 mW in all),
+and its worst drop lies in ``u_slice0``. The first run of ``ir-share``
+took the open levels check for a failed one and failed; the script now
+takes an open levels check as one that counted the slices, and was run
+again on the same reports.
