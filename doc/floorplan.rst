@@ -30,7 +30,7 @@ plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
 and the aspect ratio, from the areas measured on the routed slice. It was
 corrected again when the hold repair shrank, and once more for the fold
-lane, which brought the slice to 45,237 cells and 12,560 flops.
+lane, which brought the slice to 45,226 cells and 12,560 flops (the release run).
 
 .. list-table:: Slice area in the release run (make signoff at commit 844733f from a clean clone)
    :header-rows: 1

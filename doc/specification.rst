@@ -551,7 +551,7 @@ configuration and MBIST, scan, completion, memory, which suits both pairs.
 A slice holds 5,758 um2 of macros (2 x 1,404.5 for the hold buffer, 702.2
 for the window and 8 x 280.9 for the accumulators). The plan's core of
 109 x 163 um left about 4,190 um2 for cells at 56%, sized for 24,000
-cells. The slice synthesizes to 45.4k cells with the fold lane, whose
+cells. The slice synthesizes to 45.2k cells with the fold lane, whose
 placed area is 8,316 um2 and grows by 3.8% through the clock tree and
 repair. Following the plan's rule that a level off its estimate gets its
 planned size corrected, the core is 25,828 um2, which routes at 56.3% (the
