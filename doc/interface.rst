@@ -334,7 +334,8 @@ Requests that meet
      - completed as busy, no test runs.
    * - configuration read
      - always accepted. The value is the register's after every earlier
-       packet's decision.
+       packet's decision. A rejection count is taken as described under
+       Rejection counts.
    * - completion stream stopped (``cpl_ready`` low)
      - the engine stops taking ingress before a record would be lost.
    * - ``mem_w_ready``, ``mem_ar_ready`` low, or read data late
@@ -416,10 +417,47 @@ busy. Reads are always carried out.
      - R
      - bit 0: done, bit 1: fail, bits 15:8: first failing address
      - 0
+   * - 0x0030 + s
+     - ``REJECT_COUNT(s)``
+     - R, cleared by the read
+     - bits 15:0, update records with status ``s`` (1, 2, 3, 4 or 7)
+     - 0
 
 Any other index, a write to a read-only register, a read of
 ``MBIST_START``, or a write value out of range completes as bad register
 and changes nothing. Bad register takes precedence over busy.
+
+Rejection counts
+~~~~~~~~~~~~~~~~
+
+The five ``REJECT_COUNT`` registers count the update records that reject
+an update, one register for each rejecting status: stale (0x0031), beyond
+window (0x0032), outside window (0x0033), table full (0x0034) and
+duplicate (0x0037). Indices 0x0030, 0x0035 and 0x0036 are not registers.
+The counts are held in the top and are part of release 1.2.
+
+A count steps by one in every cycle in which an update record with its
+status is handed over on the completion stream (``cpl_valid`` and
+``cpl_ready`` high). Configuration records and the malformed record are
+never counted, whatever their status. A count is 16 bits wide and stays at
+0xFFFF once it gets there.
+
+A read of a count returns, in value bits 15:0, the records counted since
+reset or since the previous read of that count, and clears the count. The
+value is taken once, in a cycle after the read packet's beat has been
+accepted and before its record is handed over, so a record handed over
+before the read's beat was accepted is always in the value, and one handed
+over after the read's record never is. A record handed over in the cycle
+in which the value is taken is not in the value returned and is the first
+one in the next, so every counted record is returned exactly once. A read
+of a saturated count returns 0xFFFF and clears it as usual. Value bits
+31:16 read 0.
+
+A write to a count completes as bad register and leaves the count as it
+was, whether or not the engine is idle. Reset clears the counts. An MBIST
+run and the initialisation walk after reset leave them unchanged, and an
+MBIST start or a configuration write is never counted, since its record is
+a configuration record.
 
 Memory test
 -----------

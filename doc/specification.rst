@@ -37,6 +37,52 @@ a beat passes the accumulator pipeline twice in consecutive cycles
 (fragments 0 and 1, then 2 and 3) from a register, so such stripes are
 applied at half rate.
 
+Register map
+------------
+
+Every configuration packet is decided by the ordering unit of each slice,
+which returns the record with its status. Registers held in the top are
+read as 0 there, and the top's completion unit fills in their value when
+the record passes. The rejection counts are the one exception to this
+split: the slices do not know their indices and return bad register, and
+the completion unit turns a read of a count into status applied with the
+count as its value. A write keeps bad register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - register
+     - held in
+   * - 0x0000, 0x0020 + r
+     - ``COEF_TABLE``, ``COEF_ROW(r)``
+     - ``eca_gf_array`` of each slice
+   * - 0x0001 to 0x0003
+     - ``WINDOW_BASE``, ``WINDOW_DEPTH``, ``LOCAL_FRAGMENTS``
+     - ``eca_order`` of each slice
+   * - 0x0100 + e
+     - ``WINDOW_ENTRY(e)``
+     - window macro of each slice
+   * - 0x0004 + j, 0x0008 + j
+     - ``FRAG_BASE_LO(j)``, ``FRAG_BASE_HI(j)``
+     - ``eca_completion``
+   * - 0x0010, 0x0200 + m
+     - ``MBIST_START``, ``MBIST_RESULT(m)``
+     - ``eca_mbist_ctrl``, read through ``eca_completion``
+   * - 0x0011
+     - ``STATUS``
+     - ``eca_completion``
+   * - 0x0030 + s
+     - ``REJECT_COUNT(s)``, release 1.2
+     - ``eca_completion``
+
+Each count steps on the handshake of an update record at ``cpl_valid`` and
+``cpl_ready``, after the completion queue, so a count sees records in the
+order in which they leave. Statuses 1, 2, 3, 4 and 7 are returned only in
+update records, so the record's status field alone selects the count. A
+count read takes its value when the read's record enters the completion
+unit's arrival register.
+
 Memories
 --------
 
