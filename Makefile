@@ -17,6 +17,7 @@ include tools/layout.mk
 include ci.mk
 -include signoff.mk
 -include checks.mk
+-include eco/eco.mk
 
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \
 	slice-check top-check slice-picture top-picture slice-cts slice-route slice-final \
