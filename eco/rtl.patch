@@ -39,28 +39,31 @@
    assign fill_enable = !cfg_write && (index_base_low || index_base_high || index_status || index_result);
    assign result_index = cfg_index_q[7:0];
  
-@@ -157,8 +172,10 @@
+@@ -157,8 +172,14 @@
    assign arrival_match = arrival_valid && arrival_config && cfg_pending;
  
    assign swallow = arrival_match && arrival_applied && cfg_write && index_mbist_start;
 -  assign arrival_filled[63:32] = arrival_record[63:32];
 -  assign arrival_filled[31:0] = arrival_match && arrival_applied && fill_enable ? fill_value : arrival_record[31:0];
-+  assign arrival_filled[63:60] = reject_read ? ST_APPLIED : arrival_record[63:60];
-+  assign arrival_filled[59:32] = arrival_record[59:32];
-+  assign arrival_filled[31:0] = reject_read ? {16'd0, reject_value}
-+                              : arrival_match && arrival_applied && fill_enable ? fill_value : arrival_record[31:0];
++  // A count read arrives as bad register with value 0, so only status bit 63
++  // and value bits 15:0 are replaced, and the other bits keep their logic.
++  assign arrival_filled[63] = arrival_record[63] && !reject_read;
++  assign arrival_filled[62:32] = arrival_record[62:32];
++  assign arrival_filled[31:16] = arrival_match && arrival_applied && fill_enable ? fill_value[31:16]
++                                                                                : arrival_record[31:16];
++  assign arrival_filled[15:0] = reject_read ? reject_value
++                              : arrival_match && arrival_applied && fill_enable ? fill_value[15:0] : arrival_record[15:0];
    // Commit records and fold writes come in the same order, so a commit
    // record leaves once a fold's last write has been accepted for it. It can
    // arrive before or after that write.
-@@ -289,6 +306,56 @@
+@@ -289,6 +310,55 @@
      end
    end
  
 +  // rejection counts
-+  // The slices return bad register for a count's index, and a read is
-+  // turned into applied here. A count moves while its read is in flight, so
-+  // it is taken straight from its register in the cycle that the record
-+  // spends in the arrival register, and cleared at the end of that cycle.
++  // A count moves while its read is in flight, so it is taken straight from
++  // its register in the cycle that the read's record spends in the arrival
++  // register, and cleared at the end of that cycle.
 +  assign reject_read = arrival_match && !cfg_write && index_reject;
 +  assign handover = cpl_valid && cpl_ready;
 +  assign handover_status = cpl_data[63:60];
