@@ -21,7 +21,7 @@ include ci.mk
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \
 	slice-check top-check slice-picture top-picture slice-cts slice-route slice-final \
 	slice-gds slice-final-check slice-final-picture top-cts top-route top-views top-gds top-final \
-	top-final-picture top-final-check flat-timing ci-flow ci FORCE
+	top-final-picture top-final-check flat-timing flat-timing-check ci-flow ci FORCE
 .DELETE_ON_ERROR:
 
 synth: synth-slice synth-top
@@ -197,6 +197,10 @@ SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 $(foreach instance,$(SLICE_INSTANCES),$(eval SPEF_$(instance) ?= $(SLICE)/final.spef))
 
 flat-timing: $(TOP)/10_final.odb $(SLICE)/10_final.odb
+	@$(MAKE) --no-print-directory flat-timing-check
+
+# the same on what is built, remaking nothing
+flat-timing-check:
 	$(call flat_timing,$(FLAT_DIR),$(TOP)/final.v $(TOP)/final.spef,$(SLICE)/final.v,\
 		$(foreach instance,$(SLICE_INSTANCES),$(instance) $(SPEF_$(instance))),$(SDC_eca_top))
 

@@ -37,9 +37,9 @@ MBIST_CYCLES ?= 4000
 MBIST_STUCK_ACCUMULATOR ?= 30 u_slice2 'u_accum.g_macro[5].u_rf.u_macro' 69 17
 MBIST_STUCK_WINDOW ?= 11 u_slice1 u_order.u_window.u_macro 167 3
 
-.PHONY: checks scan-sim scan-sim-slice scan-sim-top mbist-sim slvt-share floor-geometry ir-share \
+.PHONY: checks checks-fail-unplanted scan-sim scan-sim-slice scan-sim-top mbist-sim slvt-share floor-geometry ir-share \
 	checks-fail scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail \
-	floor-geometry-fail ir-share-fail
+	floor-geometry-fail ir-share-fail checks-fail-unplanted
 
 checks: scan-sim mbist-sim sram-slack slvt-share floor-geometry ir-share
 
@@ -90,9 +90,13 @@ ir_share = python3 scripts/ir_share.py --total-pct $(IR_TOTAL_PCT) \
 ir-share:
 	$(call ir_share,$(IR_REPORT_eca_slice),$(IR_REPORT_eca_top))
 
-# each check must fail on a broken copy of its input
+# each check must fail on a broken copy of its input. The sign-off
+# configurations plant most of these as faults; capture damages the kit's
+# cell models and ir-share reads the sign-off reports of the run itself, so
+# neither can be planted there
 checks-fail: scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail floor-geometry-fail \
 	ir-share-fail
+checks-fail-unplanted: scan-capture-fail ir-share-fail
 
 # the first scan flop of the netlist shifts in scan_en, so its chain
 # shifts ones from there on

@@ -8,7 +8,14 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_STATUS := build/signoff_status
 
-.PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks
+# SIGNOFF_RELEASE=1 runs both levels under the release bars, which also
+# plant each own check's fault (the [[fault]] entries), and shows the own
+# checks that can't be planted so failing on this build
+SIGNOFF_RELEASE ?=
+SIGNOFF_OPTIONS = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
+SIGNOFF_STEPS = eca_slice eca_top flat_timing checks $(if $(SIGNOFF_RELEASE),checks_fail)
+
+.PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks signoff-checks-fail
 
 # a failing level records its exit code and the run goes on, so that every
 # level gets its figures; the summary at the end fails on any of them
@@ -19,11 +26,11 @@ define signoff_step
 endef
 
 signoff-slice: slice-final
-	$(call signoff_step,eca_slice,signoff run signoff/eca_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	$(call signoff_step,eca_slice,signoff run signoff/eca_slice.toml $(SIGNOFF_OPTIONS))
 
 # the top's levels check reads the slice's run, so the slice goes first
 signoff-top: signoff-slice top-final handoff
-	$(call signoff_step,eca_top,signoff run signoff/eca_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+	$(call signoff_step,eca_top,signoff run signoff/eca_top.toml $(SIGNOFF_OPTIONS))
 
 signoff-flat: signoff-top
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
@@ -31,9 +38,12 @@ signoff-flat: signoff-top
 signoff-checks: signoff-flat
 	$(call signoff_step,checks,$(MAKE) -k checks)
 
-signoff: signoff-checks
+signoff-checks-fail: signoff-checks
+	$(if $(SIGNOFF_RELEASE),$(call signoff_step,checks_fail,$(MAKE) -k checks-fail-unplanted))
+
+signoff: signoff-checks-fail
 	@failed=0; \
-	for step in eca_slice eca_top flat_timing checks; do \
+	for step in $(SIGNOFF_STEPS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 		echo "signoff step $$step: exit $$code"; \
 		[ "$$code" = 0 ] || failed=1; \

@@ -60,3 +60,20 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 top = "eca_slice_tb"
 files = ["tb/eca_slice_tb.sv"]
 plusargs = ["+test=march +seed=1", "+test=resets +seed=2", "+test=traffic +seed=1", "+test=traffic +seed=2"]
+
+# own checks, each shown failing once on the build that it judges
+[[fault]]
+name = "scan_shift_from_scan_en"
+build = "sh tests/faults/scan_si_from_scan_en.sh eca_slice"
+command = "make scan-sim-slice"
+says = "eca_slice: FAIL"
+needs = ["build/layout/eca_slice/final.v", "build/layout/eca_slice/scan_chains.rpt"]
+release = true
+
+[[fault]]
+name = "sram_uncertainty"
+build = "sh tests/faults/sram_uncertainty.sh"
+command = "make sram-slack"
+says = "paths below 30.0 ps: FAIL"
+needs = ["build/layout/eca_slice/10_final.odb", "build/layout/eca_slice/final.spef", "build/layout/eca_slice/final.v"]
+release = true

@@ -47,3 +47,48 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "the asynchronous reset, released by the two-stage synchronizer eca_reset_sync"
+
+# own checks, each shown failing once on the build that it judges; the
+# top's run comes after both levels are built, so the checks over both
+# levels are planted here
+[[fault]]
+name = "top_scan_shift_from_scan_en"
+build = "sh tests/faults/scan_si_from_scan_en.sh eca_top"
+command = "make scan-sim-top"
+says = "eca_top: FAIL"
+needs = ["build/layout/eca_top/final.v", "build/layout/eca_top/scan_chains.rpt", "build/layout/eca_slice/views/eca_slice.v",
+         "build/layout/eca_slice/scan_chains.rpt"]
+release = true
+
+[[fault]]
+name = "mbist_stuck_accumulator_data"
+build = "sh tests/faults/stuck_accumulator_data.sh"
+command = "make mbist-sim"
+says = "MBIST FAIL"
+needs = ["build/layout/eca_top/final.v", "build/layout/eca_slice/final.v"]
+release = true
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sh tests/faults/all_slvt.sh"
+command = "make slvt-share"
+says = "slvt share: FAIL"
+needs = ["build/layout/eca_top/final.v", "build/layout/eca_slice/final.v"]
+release = true
+
+[[fault]]
+name = "north_pair_up"
+build = "sh tests/faults/north_pair_up.sh"
+command = "make floor-geometry"
+says = "floor geometry: FAIL"
+needs = ["build/layout/eca_top/final.def", "build/layout/eca_slice/views/eca_slice.lef"]
+release = true
+
+[[fault]]
+name = "heavy_top_wires"
+build = "sh tests/faults/heavy_top_wires.sh"
+command = "make flat-timing-check"
+says = "misses by"
+needs = ["build/layout/eca_top/final.v", "build/layout/eca_top/final.spef", "build/layout/eca_slice/final.v",
+         "build/layout/eca_slice/final.spef"]
+release = true

@@ -1,0 +1,6 @@
+#!/bin/sh
+# deliberate test bug: every cell of the slice's final netlist turned SLVT
+set -e
+netlist=build/layout/eca_slice/final.v
+sed -i -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' "$netlist"
+! grep -q -E '_ASAP7_75t_(R|L) ' "$netlist"
