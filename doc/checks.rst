@@ -206,46 +206,74 @@ fails when a report holds a levels check that did not pass.
 Failure demonstrations
 ----------------------
 
-``make checks-fail`` makes a broken copy of each input in
-``build/checks/bad/`` and runs the check on it, and fails unless every
-check fails. It is not part of ``make signoff``, so the results below
-come from its runs on earlier layouts, those recorded with the checks in
-commit d7f6c06 and, for ``scan-capture-fail`` and ``mbist-sim-fail``,
-the run of commit 7182759 on the layouts of commit ee59a81. Chain
-lengths in them are those of the slice before the fold lane.
+Each check is shown failing once on a bad input, on the build that it
+judges. Five of them are planted as faults of the sign-off configurations
+(``[[fault]]`` with ``release = true``), so every run of ``signoff run
+--release`` copies the project and its build, damages one input with a
+script in ``tests/faults/``, and requires the check's make target to pass
+on a clean copy and to fail on the damaged one with the line given. The
+checks over both levels are planted in the top's configuration, whose run
+comes after both levels are built. ``flat-timing-check`` is the flat timing
+of ``make flat-timing`` without the layout stages ahead of it, so that a
+copy of the build is timed as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - configuration, target
+     - damaged input
+     - expected line
+   * - ``scan_shift_from_scan_en``
+     - slice, ``scan-sim-slice``
+     - the first scan flop of the slice's ``final.v`` takes ``scan_en`` on
+       its SI pin
+     - ``eca_slice: FAIL``
+   * - ``sram_uncertainty``
+     - slice, ``sram-slack``
+     - the slice's constraints with a setup uncertainty of 1000 ps
+     - ``paths below 30.0 ps: FAIL``
+   * - ``top_scan_shift_from_scan_en``
+     - top, ``scan-sim-top``
+     - the same in the top's ``final.v``
+     - ``eca_top: FAIL``
+   * - ``mbist_stuck_accumulator_data``
+     - top, ``mbist-sim``
+     - write data bit 63 of accumulator macro 5 tied low in the slice's
+       ``final.v``, so that macro fails in all four slices
+     - ``MBIST FAIL``
+   * - ``slvt_everywhere``
+     - top, ``slvt-share``
+     - every cell of the slice's ``final.v`` turned to SLVT
+     - ``slvt share: FAIL``
+   * - ``north_pair_up``
+     - top, ``floor-geometry``
+     - the top's DEF with ``u_slice0`` and ``u_slice1`` 2 um further north
+     - ``floor geometry: FAIL``
+   * - ``heavy_top_wires``
+     - top, ``flat-timing-check``
+     - every wire capacitance of the top's SPEF twenty times too large
+     - ``misses by``
+
+Two checks can't be planted so. The capture half of ``scan-sim`` is shown
+failing by a broken copy of the kit's cell models, which lie outside the
+project, and ``ir-share`` reads the sign-off reports of the very run that
+would plant it. ``make checks-fail-unplanted`` runs those two
+demonstrations (``scan-capture-fail`` and ``ir-share-fail``), and ``make
+signoff SIGNOFF_RELEASE=1`` runs it after the checks, on the same build.
+``make checks-fail`` still runs every demonstration on broken copies in
+``build/checks/bad/``.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - broken input
-     - result
-   * - ``scan-sim-fail``
-     - the first scan flop of the slice's ``final.v`` takes ``scan_en`` on
-       its SI pin
-     - ``FAIL scan_out[5]: 36 of 66 bits wrong, chain of 526 flops``
    * - ``scan-capture-fail``
      - the kit's ``AND2x2`` model turned into an OR, which no shift path
-       passes
-     - shift without a wrong bit, ``FAIL capture`` on all 21 chains, 911
-       bits wrong
-   * - ``mbist-sim-fail``
-     - the stuck bit in accumulator macro 5 of ``u_slice2`` with no fault
-       expected
-     - ``MBIST ERROR macro 30 fail 1, expected 0``, ``MBIST FAIL``
-   * - ``sram-slack-fail``
-     - the slice's constraints with a setup uncertainty of 1000 ps
-     - ``worst -411.2 ps, 1822 paths below 30.0 ps: FAIL``
-   * - ``slvt-share-fail``
-     - every cell of the slice's ``final.v`` turned to SLVT
-     - ``FAIL eca_slice: 100.00% SLVT cells, limit 25%``
-   * - ``floor-geometry-fail``
-     - the top's DEF with ``u_slice0`` and ``u_slice1`` 2 um further north
-     - ``FAIL middle channel 10.008 um, at most 8.27``
+       passes, so only captured values go wrong
    * - ``ir-share-fail``
      - reports with a slice drop of 1.4% and a top drop of 1.7%
-     - ``FAIL eca_slice: drop 1.400% over its share of 1.00%`` and
-       ``FAIL levels add up to 3.100%, over 3.00%``
 
 Results
 -------
