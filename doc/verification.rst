@@ -235,11 +235,16 @@ stripe and the window entries are read back.
 
 The window races check that a first beat never takes a window entry that
 was read before a close wrote the port. With one local fragment and a
-memory of latency 4, a commit is followed after an idle gap of 11 to 18
-cycles by a commit of another stripe or of the same one, so that the second
-packet's window read falls on each cycle around the close. Configuration
-packets cannot fill the gap, because nothing follows one until its record.
-The window entries are random, so a stale read gives a wrong decision.
+memory of latency 4, a commit is followed after an idle gap of 1 to 16
+cycles by a commit of another stripe or of the same one. The close comes
+15 cycles after the commit's first beat leaves D1, so the second packet's
+first beat meets it in D1, in S0 and in the cycles around. One of the eight
+stripes sits at entry ``0xFF``, and at a gap of 7 its close meets the first
+beat of another stripe moving from D1 to D2, which must not take the
+written entry. At the same gap a stripe's next version meets its own close
+there and must take it. Configuration packets cannot fill the gap, because
+nothing follows one until its record. The window entries are random, so a
+stale or foreign entry gives a wrong decision.
 
 Design review cases
 -------------------
