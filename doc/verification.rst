@@ -237,14 +237,14 @@ The window races check that a first beat never takes a window entry that
 was read before a close wrote the port. With one local fragment and a
 memory of latency 4, a commit is followed after an idle gap of 1 to 16
 cycles by a commit of another stripe or of the same one. The close comes
-15 cycles after the commit's first beat leaves D1, so the second packet's
-first beat meets it in D1, in S0 and in the cycles around. One of the eight
-stripes sits at entry ``0xFF``, and at a gap of 7 its close meets the first
-beat of another stripe moving from D1 to D2, which must not take the
-written entry. At the same gap a stripe's next version meets its own close
-there and must take it. Configuration packets cannot fill the gap, because
-nothing follows one until its record. The window entries are random, so a
-stale or foreign entry gives a wrong decision.
+about 15 cycles after the commit's first beat leaves D1, so the second
+packet's first beat meets it in D1, in S0 and in the cycles around. One of
+the eight stripes sits at entry ``0xFF``, and at a gap of 7 its close meets
+the first beat of another stripe moving from D1 to D2, which must not take
+the written entry. At the same gap a stripe's next version meets its own
+close there and must take it. Configuration packets cannot fill the gap,
+because nothing follows one until its record. The window entries are
+random, so a stale or foreign entry gives a wrong decision.
 
 Design review cases
 -------------------
@@ -507,31 +507,124 @@ in those inputs.
 Mutants
 -------
 
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic at each level, with its own seed. At a release the slice's extra
+bench does not count, so the slice's mutants must be caught by the
+top-level bench, which tests all four slice instances. The figures below
+are from the runs ``signoff run CONFIG --only mutants -j 6`` at commit
+f910b62, into the named folders under ``build/``. The slice's figures by
+the top-level bench alone come from a copy of ``signoff/eca_slice.toml``
+without its ``[[extra_bench]]``, since a release run cannot be limited to
+the mutants check.
+
 .. list-table:: Mutants caught (sign-off's draw)
    :header-rows: 1
 
    * - level
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
+     - run
    * - ``eca_top``
      - 27
      - 18
+     - ``so_top_mut1``
    * - ``eca_slice``, top-level bench alone
      - 24
      - 14
+     - ``so_slice_mut1``
    * - ``eca_slice``, with the slice bench
      - 27
      - 16
+     - ``so_slice_mut_extra``
 
-At the slice, the clears of a slot's due and folding bits at allocation are
-redundant because a slot is freed only with both clear, the hold buffer's
-chip enable stuck on only adds reads whose data is never used, and the
-window read register loaded every cycle holds what the macro already
-shows. The other survivors were not traced to the ports: at the top a
-stuck bit of a hold buffer read register in slice 3, two faults of the
-MBIST collars' compare pipe and select, and slice 3's expected version
-written on a configuration packet; at the slice a place marked busy by an
-applied version and the last-fragment select of the accumulator.
+The slice stays under the bar of 26 by the top-level bench alone. Every
+survivor was traced to the ports, and none of them can change a port
+value in any sequence of packets, memory responses, backpressure or
+resets. A port-level test therefore cannot catch them, and they stay as
+survivors. The D1 window address register that is never loaded was caught
+by the window races once their gaps started at 1 cycle (23 of 30 before).
+
+.. list-table:: Survivors of the slice, top-level bench alone
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - why no port shows it
+   * - hold buffer bank 1 read at every free cycle (``func_ce``), or its
+       macro enable register stuck at 1
+     - all
+     - The extra reads only reload the bank's read register. The fold
+       lane, a replay beat in D1 or D2 and the MBIST compare each take that
+       register exactly three cycles after their own read, so they never see
+       an extra read. Under MBIST the unselected bank is also written, but
+       the hold buffer holds nothing live while the engine is idle, which
+       an MBIST start needs. The slice bench catches the enable register.
+   * - accumulator 7 operated without ``bist_active`` and ``bist_valid``,
+       or the slice's ``bist_valid`` pin register stuck at 1
+     - all
+     - Outside the March the top's sequencer presents only writes of zero,
+       at address 0 after a reset and at 255 after a run, to macros that
+       the run then tests and zeroes. With ``bist_active`` low the collar
+       passes the functional port, and no read is ever presented. The
+       slice bench catches both with random values on idle ``bist_`` pins.
+   * - due bit of slot 1 and folding bit of slot 14 (all), due bit of
+       slot 11 (control) not cleared at allocation
+     - all, control
+     - A slot is freed only by a fold finish with no busy place, which
+       leaves both bits clear, so the clear at allocation changes nothing.
+   * - busy places of slot 1 not cleared when an applied version
+       allocates it
+     - control
+     - The same holds for busy places, since a slot closes only when
+       none is busy.
+   * - fold beat end taken at fragment bit 1 of ``L - 1`` only
+     - control
+     - With four columns a fold pass always masks fragments 0 to
+       ``L - 1``, so both mask bits are set on every pass.
+   * - window read register loaded in every cycle
+     - control
+     - The macro's read data holds between reads, so the register loads
+       the value it already holds.
+   * - accumulator 4 compared on writes too
+     - control
+     - A write's fail bit reaches the top in a cycle in which the top takes
+       no fail bits, and every read is still compared with its own data.
+       The slice bench catches it.
+   * - compare pipe of accumulator 1 held in reset while running
+     - control
+     - The macro then never reports a fail, which only a faulty macro
+       shows. The top-level bench cannot fault a macro, and the slice
+       bench's model can.
+
+.. list-table:: Survivors of the top
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - why no port shows it
+   * - bit 29 of the read register of hold buffer bank 1 in slice 3
+       cleared in cycles without a read
+     - all
+     - Every reader takes the register in the cycle after it was loaded,
+       as above.
+   * - a stage of the compare pipe of accumulator 0 in slice 2 stuck at 0
+     - all
+     - The macro never reports a fail, which needs a faulty macro.
+   * - expected version of slot 3 in slice 3 written on every D2 decision,
+       configuration packets included
+     - all
+     - A configuration packet is neither applied nor allocated, so the
+       value written is the slot's own.
+   * - accumulator 7 of slice 3 tested without its select bit
+     - control
+     - Every accumulator line is zero while the engine is idle, the March
+       of the unselected macro ends with the zero walk, a reset zeroes
+       every line again, and the top masks its fail bits with the tested
+       set.
+   * - compare pipe of accumulator 3 of slice 3 not reset
+     - control
+     - ``bist_active`` is low at the collar throughout the reset of at
+       least 16 cycles, so the pipe is empty within three cycles.
 
 Two survivors of the first draw on the fold lane got tests of their own:
 the slot wait reading a neighbouring slot's folding bit (the slot of a
