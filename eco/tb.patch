@@ -1,8 +1,6 @@
-diff --git a/tb/eca_bench_pkg.sv b/tb/eca_bench_pkg.sv
-index 5cceb29..8ff5f77 100644
 --- a/tb/eca_bench_pkg.sv
 +++ b/tb/eca_bench_pkg.sv
-@@ -121,6 +121,7 @@ package eca_bench_pkg;
+@@ -121,6 +121,7 @@
      if (!sb.dead) begin
        cfg_read(REG_STATUS);
        quiesce();
@@ -10,17 +8,7 @@ index 5cceb29..8ff5f77 100644
      end
      repeat (64) @(negedge vif.clk);
      if (!sb.quiescent())
-@@ -197,7 +198,8 @@ package eca_bench_pkg;
-     // a valid with nothing owed is wrong even while the far side is not ready
-     if (vif.cpl_valid && sb.expects.size() == 0)
-       bench_fail($sformatf("cpl_valid high in cycle %0d with no record owed (cpl_data %h)", cycle, vif.cpl_data));
--    if (vif.mem_ar_valid && !sb.dead && !sb.reads_owed())
-+    // a finish seen but not yet taken may have parked a held commit, whose reads on_read_address checks
-+    if (vif.mem_ar_valid && !sb.dead && !sb.reads_owed() && sb.finishing.size() == 0)
-       bench_fail($sformatf("mem_ar_valid high in cycle %0d with no fold read owed (address %h)", cycle,
-                            vif.mem_ar_addr));
-     if (vif.mem_w_valid && !sb.dead && !sb.writes_owed())
-@@ -225,6 +227,7 @@ package eca_bench_pkg;
+@@ -226,6 +227,7 @@
        if (trace)
          $display("%0d in %h last %b data %h", cycle, vif.in_header, vif.in_last, vif.in_data[63:0]);
        sb.on_beat(vif.in_header, vif.in_data, vif.in_last, cycle);
@@ -28,7 +16,7 @@ index 5cceb29..8ff5f77 100644
      end
  
      // read data first, so that a read returned in the cycle of a new address is no longer counted
-@@ -287,6 +290,7 @@ package eca_bench_pkg;
+@@ -288,6 +290,7 @@
        if (trace)
          $display("%0d cpl %h shown %0d", cycle, vif.cpl_data, cpl_show_cycle);
        sb.on_record(vif.cpl_data, cpl_show_cycle, cycle);
@@ -36,7 +24,7 @@ index 5cceb29..8ff5f77 100644
        cpl_showing = 0;
        if (capture)
          seen_records.push_back(vif.cpl_data);
-@@ -299,6 +303,7 @@ package eca_bench_pkg;
+@@ -300,6 +303,7 @@
  
    function void on_fall();
      beat_t data;
@@ -44,7 +32,7 @@ index 5cceb29..8ff5f77 100644
      if (memory.w_hold && hold_deadline > 0 && cycle >= hold_deadline) begin
        memory.w_hold = 0;
        hold_deadline = 0;
-@@ -429,6 +434,7 @@ package eca_bench_pkg;
+@@ -430,6 +434,7 @@
      #(period_ns * 0.2);
      vif.rst_n = 1'b0;
      sb.reset();
@@ -52,7 +40,7 @@ index 5cceb29..8ff5f77 100644
      memory.engine_reset();
      repeat (20) @(negedge vif.clk);
      junk_inputs = 0;
-@@ -447,6 +453,7 @@ package eca_bench_pkg;
+@@ -448,6 +453,7 @@
      #(period_ns * 0.2);
      vif.rst_n = 1'b0;
      sb.reset();
@@ -60,7 +48,7 @@ index 5cceb29..8ff5f77 100644
      memory.engine_reset();
      memory.w_hold = 0;
      hold_deadline = 0;
-@@ -673,6 +680,7 @@ package eca_bench_pkg;
+@@ -674,6 +680,7 @@
      if (sb.slots.size() != 0)
        bench_fail($sformatf("%0d slots still open after the queued commits", sb.slots.size()));
      cfg_read(REG_STATUS);
@@ -68,7 +56,7 @@ index 5cceb29..8ff5f77 100644
      quiesce();
    endtask
  
-@@ -941,6 +949,7 @@ package eca_bench_pkg;
+@@ -942,6 +949,7 @@
        cfg_write(REG_WINDOW_DEPTH, 512'(d));
        for (int block = 0; block < 8; block++)
          shuffled_block(stripe(entries[block % 3]), stripe(entries[3 + block % 3]), 25);
@@ -76,7 +64,7 @@ index 5cceb29..8ff5f77 100644
        // chains of held versions replayed while ingress continues
        for (int k = 0; k < 3; k++) begin
          logic [39:0] tag;
-@@ -1063,6 +1072,7 @@ package eca_bench_pkg;
+@@ -1064,6 +1072,7 @@
        cfg_read(index, ST_BAD_REGISTER);
      end
      check_registers();
@@ -84,7 +72,7 @@ index 5cceb29..8ff5f77 100644
    endtask
  
    task check_registers();
-@@ -1076,6 +1086,7 @@ package eca_bench_pkg;
+@@ -1077,6 +1086,7 @@
      cfg_read(REG_STATUS);
      for (int r = 0; r < 16; r++)
        cfg_read(REG_COEF_ROW + 16'(r));
@@ -92,7 +80,7 @@ index 5cceb29..8ff5f77 100644
    endtask
  
    // every source row in every lane and fragment
-@@ -1235,6 +1246,7 @@ package eca_bench_pkg;
+@@ -1236,6 +1246,7 @@
    task mbist_run(logic [NUM_MACROS-1:0] mask);
      eca_packet p;
      quiesce();
@@ -100,7 +88,7 @@ index 5cceb29..8ff5f77 100644
      cfg_write(REG_MBIST_START, 512'(mask), ST_APPLIED);
      // ingress is presented at once and must wait for the record
      p = make_config(REG_STATUS, 1'b0, '0);
-@@ -1316,6 +1328,7 @@ package eca_bench_pkg;
+@@ -1317,6 +1328,7 @@
    task read_results();
      for (int m = 0; m < NUM_MACROS; m++)
        cfg_read(REG_MBIST_RESULT + 16'(m));
@@ -108,7 +96,7 @@ index 5cceb29..8ff5f77 100644
    endtask
  
    // Reset while folds are in flight, k cycles after the last commit's last beat. With a long read
-@@ -1963,6 +1976,8 @@ package eca_bench_pkg;
+@@ -1964,6 +1976,8 @@
      bench_pass();
    endtask
  
@@ -117,10 +105,7 @@ index 5cceb29..8ff5f77 100644
    endclass
  
  endpackage
-diff --git a/tb/eca_counts.svh b/tb/eca_counts.svh
-new file mode 100644
-index 0000000..1452147
---- /dev/null
+--- a/tb/eca_counts.svh
 +++ b/tb/eca_counts.svh
 @@ -0,0 +1,291 @@
 +  // rejection counts: handshake cycles of the records not yet read back, by status
@@ -414,11 +399,9 @@ index 0000000..1452147
 +      update({~sb.window_base, 8'($urandom)}, 16'($urandom), any_src(), 0, ST_OUTSIDE_WINDOW);
 +    cfg_read(16'h0033);
 +  endtask
-diff --git a/tb/eca_scoreboard_pkg.sv b/tb/eca_scoreboard_pkg.sv
-index c79487d..bcb0e7d 100644
 --- a/tb/eca_scoreboard_pkg.sv
 +++ b/tb/eca_scoreboard_pkg.sv
-@@ -82,6 +82,7 @@ package eca_scoreboard_pkg;
+@@ -82,6 +82,7 @@
      bit replay;
      bit mbist;
      bit measure;
@@ -426,7 +409,7 @@ index c79487d..bcb0e7d 100644
      longint t_last;
  
      function new(logic [63:0] value);
-@@ -165,6 +166,7 @@ package eca_scoreboard_pkg;
+@@ -165,6 +166,7 @@
  
      // what the engine still owes
      eca_expect expects[$];
@@ -434,7 +417,7 @@ index c79487d..bcb0e7d 100644
      eca_fold folds[$];
      eca_fold finishing[$];
      eca_fold last_finish[logic [39:0]];
-@@ -937,6 +939,8 @@ package eca_scoreboard_pkg;
+@@ -937,6 +939,8 @@
          end
        end else if (index >= REG_MBIST_RESULT && index < REG_MBIST_RESULT + NUM_MACROS)
          value = {16'h0, mbist_result[index - REG_MBIST_RESULT]};
@@ -443,7 +426,7 @@ index c79487d..bcb0e7d 100644
        else
          return 0;
        return 1;
-@@ -967,6 +971,7 @@ package eca_scoreboard_pkg;
+@@ -967,6 +971,7 @@
            e.late_fold = late_fold;
            foreach (late_alts[i])
              e.late_alts.push_back(config_record(ST_APPLIED, opcode, index, late_alts[i]));
@@ -451,7 +434,7 @@ index c79487d..bcb0e7d 100644
            end_packet(ST_APPLIED);
          end
          e.t_last = cycle;
-@@ -1030,6 +1035,7 @@ package eca_scoreboard_pkg;
+@@ -1030,6 +1035,7 @@
        string reason;
        eca_expect e;
        records_seen++;
@@ -459,7 +442,7 @@ index c79487d..bcb0e7d 100644
        if ($isunknown(data)) begin
          fail($sformatf("record %h has unknown bits", data));
          return;
-@@ -1065,6 +1071,7 @@ package eca_scoreboard_pkg;
+@@ -1065,6 +1071,7 @@
          return;
        end
        e = expects[found];
@@ -467,11 +450,9 @@ index c79487d..bcb0e7d 100644
        if (e.tentative && data[63:60] == ST_APPLIED) begin
          // held after all, and applied by the finish's replay
          expects.delete(found);
-diff --git a/tb/eca_tb_pkg.sv b/tb/eca_tb_pkg.sv
-index de5a450..0708c2e 100644
 --- a/tb/eca_tb_pkg.sv
 +++ b/tb/eca_tb_pkg.sv
-@@ -49,6 +49,11 @@ package eca_tb_pkg;
+@@ -49,6 +49,11 @@
      return result;
    endfunction
  
