@@ -14,6 +14,7 @@ stage_record = $(stage_stamp) --write
 include tools/layout.mk
 -include formal/model.mk
 -include tools/sim.mk
+-include tools/eco.mk
 include ci.mk
 -include signoff.mk
 -include checks.mk
@@ -226,3 +227,4 @@ ci-flow: slice-check
 
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)
+-include eco/stage.mk
