@@ -1,4 +1,10 @@
-"""Writes the cells that the ECO stage added, removed or resized into [frozen] except of a sign-off configuration."""
+"""Writes the cells that the ECO stage added, removed or resized into [frozen] except of a sign-off configuration.
+
+The frozen check takes only names that one of its kept items finds changed,
+so the added cells listed are the flops, which the clock tree gains. The
+gates that the stage adds change neither the release's places nor its
+tree, and are counted in the check's figures alone.
+"""
 import argparse
 import fnmatch
 import re
@@ -6,7 +12,8 @@ from pathlib import Path
 
 # added cells that share a name pattern are listed by it, where the pattern
 # matches none of the release's cells
-PATTERNS = ["u_completion.eco_*", "u_completion.reject_*"]
+PATTERNS = ["u_completion.reject_*"]
+FLOP = re.compile(r"^(SDF|DFF)")
 
 
 def main():
@@ -17,9 +24,10 @@ def main():
 
     added, others = [], []
     for line in Path(arguments.changes).read_text().splitlines():
-        kind, name = line.split()[:2]
+        fields = line.split()
+        kind, name = fields[:2]
         name = name.replace("\\", "")
-        if kind == "added":
+        if kind == "added" and FLOP.match(fields[2]):
             added.append(name)
         elif kind in ("removed", "resized"):
             others.append(name)
@@ -42,7 +50,7 @@ def main():
         raise SystemExit(f"{arguments.config}: no [frozen] table with a reason")
     Path(arguments.config).write_text(text)
     print(f"{arguments.config}: {len(names)} names in [frozen] except, "
-          f"{len(added)} cells added, {len(others)} removed or resized")
+          f"{len(added)} flops added, {len(others)} cells removed or resized")
 
 
 if __name__ == "__main__":

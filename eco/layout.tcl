@@ -57,7 +57,7 @@ proc layout_net {kind reference} {
       set iterm [[dict get $registers $reference] findITerm QN]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$iterm getInst]_qn"]
+        set net [odb::dbNet_create $block "[[$iterm getInst] getName]_qn"]
         $iterm connect $net
       }
     }
