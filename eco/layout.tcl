@@ -381,12 +381,16 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 foreach inst $new_registers {
-  set candidates [by_distance $inst $flops]
-  foreach other [lrange $candidates 0 400] {
+  set room 0
+  foreach other [by_distance $inst $flops] {
     set index [dict get $chain_of [$other getName]]
     if {[llength [dict get $chains $index]] < $scan_flop_limit} {
+      set room 1
       break
     }
+  }
+  if {!$room} {
+    error "no scan chain has room for [$inst getName]"
   }
   set output [$inst findITerm QN]
   if {[$output getNet] eq "NULL"} {

@@ -4,7 +4,7 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_NETLIST := $(ECO_SYNTH_DIR)/eca_top/synth.v
 ECO_OUTPUTS := $(addprefix $(ECO_LAYOUT)/eco,.def .v .spef) $(ECO_LAYOUT)/summary.txt $(ECO_LAYOUT)/changes.txt
 
-.PHONY: eco-cones eco-layout eco-gds eco-picture eco-equiv eco-final
+.PHONY: eco-cones eco-layout eco-gds eco-picture eco-check eco-equiv eco-final
 
 # the changed registers' cones, by function, as a patch for the layout
 $(ECO_LAYOUT)/patch.txt: $(NETLIST_eca_top) $(ECO_NETLIST) $(TOP)/10_final.odb eco/cones.py \
@@ -35,7 +35,14 @@ eco-cones: $(ECO_LAYOUT)/patch.txt
 eco-layout: $(ECO_LAYOUT)/eco.odb
 eco-gds: $(ECO_LAYOUT)/eco.gds
 eco-picture: $(ECO_LAYOUT)/eco.png
-eco-final: eco-layout eco-gds eco-picture
+eco-final: eco-layout eco-gds eco-picture eco-check
+
+# the floorplan check of the routed top, with the chains that the stage
+# wrote; it reads the floorplan's plan beside the DEF
+eco-check: $(ECO_LAYOUT)/eco.odb scripts/check_floorplan.py
+	cp $(TOP)/plan.tcl $(ECO_LAYOUT)/plan.tcl
+	python3 scripts/check_floorplan.py eca_top --def $(ECO_LAYOUT)/eco.def --platform $(PLATFORM_DIR) \
+		--pins $(HANDOFF_DIR)/eca_top.pins --chains $(ECO_LAYOUT)/scan_chains.rpt --stage routed
 
 # the ECO's netlist against the patched RTL, as equiv-top does for the
 # release, in a job folder of its own
