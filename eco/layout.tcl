@@ -98,6 +98,7 @@ proc reconnect {iterm net} {
     $iterm disconnect
   }
   $iterm connect $net
+  dict set touched [$net getName] 1
   return $old
 }
 
@@ -467,7 +468,7 @@ set rerouted {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] || [dict get $start_cells [$inst getName]] ne [[$inst getMaster] getName]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set touched [[$iterm getNet] getName] 1
       }
     }
