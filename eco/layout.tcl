@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# the global router follows every edit from here on, so that the nets whose
+# wires are made anew get guides at the end
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
 # registers by name, without the suffix that tells their reset and enable
 set registers {}
 foreach inst [$block getInsts] {
@@ -441,7 +446,6 @@ foreach net [$block getNets] {
 puts "repair: [llength $added] new cells, [dict size $touched] nets free,\
   [llength $held_cells] cells and [llength $held_nets] nets held"
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_scenes $eco_results/timing_patch.rpt
@@ -484,7 +488,6 @@ foreach name [dict keys $touched] {
   }
   lappend rerouted $name
 }
-global_route -start_incremental
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $eco_results/route_drc.rpt -droute_end_iter $route_iterations \
