@@ -15,3 +15,23 @@ define eco_layout
 		$(call stage_record,$(LAYOUT_EXE) $(1) $(LAYOUT_OPTIONS)); }
 	@cat $(2)/summary.txt
 endef
+
+# equiv_netlists: top, golden netlist, netlist, job folder, Liberty of boxes,
+# control rule; both netlists without scan_out and the cells without
+# function, registers paired by name
+define equiv_netlists
+	rm -rf $(EQ_ROOT)/$(1)/$(4)
+	mkdir -p $(EQ_ROOT)/$(1)/$(4)/in
+	python3 scripts/netlist_copy.py --drop-output scan_out --drop-cells '$(PLACED_CELLS)' \
+		$(2) > $(EQ_ROOT)/$(1)/$(4)/in/golden.v
+	python3 scripts/netlist_copy.py --drop-output scan_out --drop-cells '$(PLACED_CELLS)' \
+		$(3) > $(EQ_ROOT)/$(1)/$(4)/in/net.v
+	cp $(5) $(EQ_ROOT)/$(1)/$(4)/in/
+	@sed -e 's|@TOP@|$(1)|g' -e 's|@WALL@|$(EQ_WALL_S)|' \
+		-e "s|@LIBS@|$(foreach lib,$(STD_LIBS) $(addprefix in/,$(notdir $(5))),'$(lib)',)|" -e 's|,\]|]|' \
+		-e 's|@CONTROL_RULE@|$(6)|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/equiv_netlist.yaml.in > $(EQ_ROOT)/$(1)/$(4)/job.yaml
+	@echo "eqcheck $(1) $(4): $(EQ_ROOT)/$(1)/$(4)/eqcheck.log"
+	@cd $(EQ_ROOT)/$(1)/$(4) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -E 'Verdict' eqcheck.out | tail -n 1; \
+		echo "eqcheck $(1) $(4): exit $$status"; exit $$status
+endef
