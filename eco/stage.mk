@@ -4,7 +4,7 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_NETLIST := $(ECO_SYNTH_DIR)/eca_top/synth.v
 ECO_OUTPUTS := $(addprefix $(ECO_LAYOUT)/eco,.def .v .spef) $(ECO_LAYOUT)/summary.txt $(ECO_LAYOUT)/changes.txt
 
-.PHONY: eco-cones eco-layout eco-gds eco-picture eco-check eco-equiv eco-final
+.PHONY: eco-cones eco-layout eco-gds eco-picture eco-check eco-equiv eco-equiv-synth eco-final
 
 # the changed registers' cones, by function, as a patch for the layout
 $(ECO_LAYOUT)/patch.txt: $(NETLIST_eca_top) $(ECO_NETLIST) $(TOP)/10_final.odb eco/cones.py \
@@ -52,3 +52,10 @@ eco-equiv: private design_list = $(shell python3 -c 'import json, sys; \
 	print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(1)_eco.json $(2))
 eco-equiv: $(ECO_LAYOUT)/eco.odb
 	$(call equiv,eca_top,$(ECO_LAYOUT)/eco.v,equiv,eca_slice,$(SLICE_LIB),,off)
+
+# the ECO's netlist against the patched top's synthesized netlist, register
+# by register
+eco-equiv-synth: private EQ_ROOT = $(shell readlink -f build)/eco
+eco-equiv-synth: private EQ_THREADS = 4
+eco-equiv-synth: $(ECO_LAYOUT)/eco.odb $(ECO_NETLIST)
+	$(call equiv_netlists,eca_top,$(ECO_NETLIST),$(ECO_LAYOUT)/eco.v,equiv_synth,$(SLICE_LIB),off)
