@@ -45,11 +45,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# names as the netlist reader stores them, with bus brackets escaped, so
+# that the DEF and the netlist written from the database name the same cell
+proc layout_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_name {name} {
   if {[regexp {^([^.]+)\.(.*)$} $name -> unit rest]} {
-    return "$unit.eco_$rest"
+    return [layout_name "$unit.eco_$rest"]
   }
-  return "eco_$name"
+  return [layout_name "eco_$name"]
 }
 
 # a net of the patch, found by its owner in the layout
@@ -117,7 +123,7 @@ foreach line $patch {
   if {[lindex $line 0] eq "register"} {
     lassign $line - key name master
     regsub {^DFFHQN(x[123])_ASAP7_75t_(\w+)$} $master {SDFH\1_ASAP7_75t_\2} twin
-    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $twin] [layout_name $name]]
     dict set registers $key $inst
     lappend added $inst
     lappend new_registers $inst
