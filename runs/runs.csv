@@ -21,3 +21,4 @@ route-3,eca_top,sign-off (all but drc; drc apart),SS/FF,44.0,0,44.0,0,5451.9,13.
 release-1,eca_slice,sign-off (whole; make signoff from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; 56.6%; SIGNOFF OPEN on the outline goal; IR 0.532%,signoff_third.rst
 release-1,eca_top,sign-off (whole; make signoff from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF OPEN on the outline goal and levels; IR 1.564% with the slices,signoff_third.rst
 release-1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release run,signoff_third.rst
+eco-1,eca_top,ECO on the routed top (make eco-final; signoff --only groups),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows),,902 cells added; 301 removed; 0 resized; frozen placement and clock tree pass with 80 flops and 301 removed cells excepted,eco_rejection_counts.rst

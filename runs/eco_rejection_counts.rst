@@ -1,0 +1,139 @@
+ECO of release 1.2: rejection counts in the top
+===============================================
+
+Release 1.2 adds the five rejection counts to the completion unit. The RTL
+change is the patch in ``eco/rtl.patch``, and the layout change is the ECO
+stage of ``eco/stage.mk`` on the routed top of release 1.1
+(``build/layout/eca_top/10_final.odb``), which ``make`` still builds
+unchanged from ``rtl/`` and ``flow/``. ``make eco-final`` writes the ECO's
+database, DEF, netlist, parasitics, GDS and picture under
+``build/eco/layout``.
+
+Stage
+-----
+
+The patched top is synthesized with the release's script and settings
+(``make eco-synth``). ``eco/cones.py`` compares the data pins of every
+register, the output ports and the slice inputs of that netlist with the
+release's synthesized netlist. Cones of equal structure are equal, those
+that random values at the leaves tell apart have changed, and the rest go
+to an SMT solver, because a 16-bit index decode is almost never hit by
+random values. Of 4,889 end points whose structure differs, 153 have
+changed: 36 ``cpl_data`` bits and 117 bits of the completion queue. The
+80 count flops are new.
+
+The stage copies the new cones into the release's routed database down to
+register outputs, ports and slice pins, and stops early at the 155 nets
+whose cone the routed netlist still holds. Logic that then drives nothing
+is removed. The new cells are placed at the mean of the pins that they
+join and legalized with every cell of the release locked. Each new flop
+becomes its scan twin, joins the clock at the nearest leaf of its root
+(at most four new sinks a leaf), and is stitched into the nearest scan
+chain that has room, just ahead of its neighbour. Setup and hold are then
+repaired with every cell and untouched net of the release held by
+dont_touch, and the nets whose pins changed are routed again.
+
+.. list-table:: Changes written by the stage (``summary.txt``, ``changes.txt``)
+   :header-rows: 1
+
+   * - item
+     - count
+   * - cells added
+     - 902 (80 flops, 815 cone gates, 6 hold buffers, 1 rebuilt gate)
+   * - cells removed
+     - 301
+   * - cells resized
+     - 0
+   * - nets rerouted by the stage
+     - 1,540, of which 21 clock leaves
+
+Three faults of the first runs were mended in the stage. A chain took 603
+flops until the search for a chain with room covered every scan flop. The
+clock leaves that gained a flop kept their old wires until every net with
+a new pin was routed again. New flops were named with plain brackets, so
+the DEF and the netlist named them differently and sign-off's extraction
+left 262 nets around them without parasitics.
+
+Timing
+------
+
+.. list-table:: Slack in ps at sign-off, release 1.1 and the ECO (``build/so_eco_layout``)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, 1.1
+     - setup, ECO
+     - hold, 1.1
+     - hold, ECO
+   * - ``func`` SS
+     - 51.3
+     - 50.0
+     - 30.0
+     - 30.0
+   * - ``func`` FF
+     - 215.8
+     - 215.4
+     - 13.7
+     - 13.7
+   * - ``mbist`` SS
+     - 51.3
+     - 50.0
+     - 30.0
+     - 30.0
+   * - ``mbist`` FF
+     - 215.8
+     - 215.4
+     - 13.7
+     - 13.7
+   * - ``shift`` SS
+     - 5,451.3
+     - 5,450.0
+     - 30.0
+     - 30.0
+   * - ``shift`` FF
+     - 5,685.1
+     - 5,684.6
+     - 13.7
+     - 13.7
+
+The copied cones came out slow: on placement parasitics the stage read
+-115.6 ps at SS after the patch, on 69 end points. Repair on the new paths
+sized and swapped 527 of the new cells and brought it to +12.0 ps, and the
+routed ECO reads +43.6 ps in the stage's own report against the release's
++42.7 ps. The clock skew stays at 22.2 ps, and the clock slew at TT rises
+from 40.2 to 45.3 ps with the new sinks.
+
+Checks
+------
+
+::
+
+    PASS  frozen       7 of 7 items passed
+            note: clock_tree: frozen.except allows 80 changes
+            note: placement: frozen.except allows 301 changes
+    PASS  placement    4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 267 of the die's 1333 windows; --seed draws others
+
+Sign-off's frozen check counts 902 cells added, 301 removed, 0 resized,
+0 moved and 2,246 nets rerouted, since the router also moves wires next to
+the new ones. It accepts in ``except`` only the cells that a kept item
+finds changed, which are the added flops and the removed cells, so the
+added gates are counted in its figures and not listed. The goals on die
+area and moved cells pass. The DRC run (``build/so_eco_drc``) draws a
+fifth of the windows, as for the release, and whether the draw covers the
+new cells in the spine was not checked. The four bench goals of the top's limits fail
+in these runs, which leave out the function checks that measure them.
+
+The ECO's final netlist is proved equal to the patched top's synthesized
+netlist, register by register (``make eco-equiv-synth``). The proof
+against the patched RTL (``make eco-equiv``) ended without an answer
+after 7 minutes (exit 2), with no relation found between the registers;
+the checker asks for the reset to be named, which the job of the release
+rules does not do.
+``make eco-check`` passes on the ECO's DEF, with 19 chains of 561 to 600
+flops.
