@@ -44,14 +44,17 @@ eco-check: $(ECO_LAYOUT)/eco.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py eca_top --def $(ECO_LAYOUT)/eco.def --platform $(PLATFORM_DIR) \
 		--pins $(HANDOFF_DIR)/eca_top.pins --chains $(ECO_LAYOUT)/scan_chains.rpt --stage routed
 
-# the ECO's netlist against the patched RTL, as equiv-top does for the
-# release, in a job folder of its own
+# the ECO's netlist against the patched RTL in two proofs: the patched
+# top's synthesized netlist against the patched RTL, with the synthesis
+# stages as hints as equiv-top has them, and the ECO's netlist against that
+# netlist below. Straight from the ECO's netlist to the RTL, without the
+# hints, the proof ended undecided after 7 minutes.
 eco-equiv: private EQ_ROOT = $(shell readlink -f build)/eco
 eco-equiv: private EQ_THREADS = 4
 eco-equiv: private design_list = $(shell python3 -c 'import json, sys; \
 	print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(1)_eco.json $(2))
-eco-equiv: $(ECO_LAYOUT)/eco.odb
-	$(call equiv,eca_top,$(ECO_LAYOUT)/eco.v,equiv,eca_slice,$(SLICE_LIB),,off)
+eco-equiv: $(ECO_NETLIST) eco-equiv-synth
+	$(call equiv,eca_top,$(ECO_NETLIST),equiv,eca_slice,$(SLICE_LIB),$(ECO_SYNTH_DIR)/eca_top/stages,off)
 
 # the ECO's netlist against the patched top's synthesized netlist, register
 # by register
