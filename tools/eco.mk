@@ -35,3 +35,20 @@ define equiv_netlists
 		status=$$?; grep -E 'Verdict' eqcheck.out | tail -n 1; \
 		echo "eqcheck $(1) $(4): exit $$status"; exit $$status
 endef
+
+# eco_stage: a stage script on the ECO's final database, as layout_stage
+# takes it (level, stage script, extra environment, log name, further
+# outputs), with ECO_FINAL in place of the level's layout folder
+define eco_stage
+	@mkdir -p $(ECO_FINAL)
+	@$(call stage_current,$(LAYOUT_EXE) $(2) $(3) $(LAYOUT_OPTIONS),$(5)) || { \
+		echo "laypnr $(1) $(2): $(ECO_FINAL)/$(or $(4),$(2)).log"; \
+		start=$$(date +%s); \
+		LEVEL=$(1) RESULTS=$(ECO_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+		NETLIST=$(ECO_FINAL)/final.v SDC=$(SDC_$(1)) SIGNOFF_MODE=func $(LAYOUT_OPTIONS) $(3) \
+		$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit \
+			-log $(ECO_FINAL)/$(or $(4),$(2)).log flow/$(2).tcl > /dev/null \
+			|| { grep -E '^\[ERROR|^Error' $(ECO_FINAL)/$(or $(4),$(2)).log; exit 1; }; \
+		echo "laypnr $(1) $(2): $$(( $$(date +%s) - start )) s"; \
+		$(call stage_record,$(LAYOUT_EXE) $(2) $(3) $(LAYOUT_OPTIONS)); }
+endef
