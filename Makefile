@@ -232,3 +232,4 @@ ci-flow: slice-check
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)
 -include eco/stage.mk
+-include eco/handoff.mk
