@@ -195,6 +195,8 @@ include handoff.mk
 # flat timing of both levels: each slice instance takes its own
 # parasitics, which a make variable can point elsewhere
 FLAT_DIR := build/flat
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 $(foreach instance,$(SLICE_INSTANCES),$(eval SPEF_$(instance) ?= $(SLICE)/final.spef))
 
@@ -203,7 +205,7 @@ flat-timing: $(TOP)/10_final.odb $(SLICE)/10_final.odb
 
 # the same on what is built, remaking nothing
 flat-timing-check:
-	$(call flat_timing,$(FLAT_DIR),$(TOP)/final.v $(TOP)/final.spef,$(SLICE)/final.v,\
+	$(call flat_timing,$(FLAT_DIR),$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF),$(SLICE)/final.v,\
 		$(foreach instance,$(SLICE_INSTANCES),$(instance) $(SPEF_$(instance))),$(SDC_eca_top))
 
 # floorplan and scan targets of a placed or routed level
@@ -233,3 +235,4 @@ CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)
 -include eco/stage.mk
 -include eco/handoff.mk
+-include eco/checks.mk

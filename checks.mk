@@ -21,6 +21,7 @@ IR_REPORT_eca_slice ?= build/signoff/eca_slice/report.json
 IR_REPORT_eca_top ?= build/signoff/eca_top/report.json
 MBIST_TOP_NETLIST ?= $(LAYOUT_DIR)/eca_top/final.v
 MBIST_SLICE_NETLIST ?= $(LAYOUT_DIR)/eca_slice/final.v
+MBIST_BENCH ?= rtl/eca_pkg.sv tb/eca_tb_pkg.sv tb/eca_mbist_gl_tb.sv
 
 # limits
 SLVT_MAX_PCT ?= 25
@@ -64,7 +65,7 @@ scan-sim-top:
 # its own result register and nowhere else
 mbist_sim = python3 scripts/mbist_sim.py --top-netlist $(MBIST_TOP_NETLIST) --block-netlist $(MBIST_SLICE_NETLIST) \
 	--cells $(CELL_MODELS) --models $(wildcard rtl/macros/*.sv) \
-	--bench rtl/eca_pkg.sv tb/eca_tb_pkg.sv tb/eca_mbist_gl_tb.sv \
+	--bench $(MBIST_BENCH) \
 	--simulator "$(GATE_SIM)" --limit $(MBIST_CYCLES) $(1)
 
 mbist-sim:
