@@ -275,6 +275,55 @@ signoff SIGNOFF_RELEASE=1`` runs it after the checks, on the same build.
    * - ``ir-share-fail``
      - reports with a slice drop of 1.4% and a top drop of 1.7%
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top by an ECO on its routed database, and the
+slice not at all. ``make eco-checks`` runs the top's checks on the ECO's
+outputs in ``build/eco/layout`` by setting the variables above, and
+writes to ``build/eco/checks``. The slice's inputs stay those of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release's target
+     - the ECO's inputs
+   * - ``eco-scan-sim``
+     - ``scan-sim-top``
+     - ``eco.v``, and the chains of ``scan_chains.rpt`` beside it
+   * - ``eco-mbist-sim``
+     - ``mbist-sim``
+     - ``eco.v``, and the patched package and bench package in
+       ``build/eco/src`` (``MBIST_BENCH``)
+   * - ``eco-slvt-share``
+     - ``slvt-share``
+     - ``eco.v``
+   * - ``eco-floor-geometry``
+     - ``floor-geometry``
+     - ``eco.def``
+   * - ``eco-flat-timing``
+     - ``flat-timing-check``
+     - ``eco.v`` and ``eco.spef`` (``FLAT_TOP_NETLIST``,
+       ``FLAT_TOP_SPEF``), written to ``build/eco/flat``
+   * - ``eco-ir-share``
+     - ``ir-share``
+     - ``build/signoff/eca_top-eco/report.json``
+
+``eco-ir-share`` needs the whole sign-off run of
+``signoff/eca_top_eco.toml``, since only that run writes the drop of the
+top with the ECO. Without the report the check fails.
+
+The five planted demonstrations stand in ``signoff/eca_top_eco.toml`` as
+the faults ``eco_scan_shift_from_scan_en``,
+``eco_mbist_stuck_accumulator_data``, ``eco_slvt_everywhere``,
+``eco_north_pair_up`` and ``eco_heavy_top_wires``. Each damages the ECO's
+file in the same way as its release counterpart, except the MBIST fault,
+which still damages the slice's ``final.v``. The scripts in
+``tests/faults/`` take the damaged file's path as an argument and fall
+back to release 1.1's file without one.
+
 Results
 -------
 

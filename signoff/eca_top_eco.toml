@@ -49,6 +49,50 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "the asynchronous reset, released by the two-stage synchronizer eca_reset_sync"
 
+# own checks on the top with the ECO, each shown failing once on the
+# ECO's files; the slice's inputs are release 1.1's
+[[fault]]
+name = "eco_scan_shift_from_scan_en"
+build = "sh tests/faults/scan_si_from_scan_en.sh build/eco/layout/eco.v"
+command = "make eco-scan-sim"
+says = "eca_top: FAIL"
+needs = ["build/eco/layout/eco.v", "build/eco/layout/scan_chains.rpt", "build/layout/eca_slice/views/eca_slice.v",
+         "build/layout/eca_slice/scan_chains.rpt"]
+release = true
+
+[[fault]]
+name = "eco_mbist_stuck_accumulator_data"
+build = "sh tests/faults/stuck_accumulator_data.sh"
+command = "make eco-mbist-sim"
+says = "MBIST FAIL"
+needs = ["build/eco/layout/eco.v", "build/layout/eca_slice/final.v"]
+release = true
+
+[[fault]]
+name = "eco_slvt_everywhere"
+build = "sh tests/faults/all_slvt.sh build/eco/layout/eco.v"
+command = "make eco-slvt-share"
+says = "slvt share: FAIL"
+needs = ["build/eco/layout/eco.v", "build/layout/eca_slice/final.v"]
+release = true
+
+[[fault]]
+name = "eco_north_pair_up"
+build = "sh tests/faults/north_pair_up.sh build/eco/layout/eco.def"
+command = "make eco-floor-geometry"
+says = "floor geometry: FAIL"
+needs = ["build/eco/layout/eco.def", "build/layout/eca_slice/views/eca_slice.lef"]
+release = true
+
+[[fault]]
+name = "eco_heavy_top_wires"
+build = "sh tests/faults/heavy_top_wires.sh build/eco/layout/eco.spef"
+command = "make eco-flat-timing-check"
+says = "misses by"
+needs = ["build/eco/layout/eco.v", "build/eco/layout/eco.spef", "build/layout/eca_slice/final.v",
+         "build/layout/eca_slice/final.spef"]
+release = true
+
 [frozen]
 start = "build/layout/eca_top/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]

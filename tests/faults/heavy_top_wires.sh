@@ -2,7 +2,7 @@
 # deliberate test bug: every wire capacitance of the top's extraction twenty
 # times too large, which flat timing must see as setup misses
 set -e
-spef=build/layout/eca_top/final.spef
+spef=${1:-build/layout/eca_top/final.spef}
 awk '/^\*CAP/ { section = 1; print; next }
      /^\*(RES|END|D_NET)/ { section = 0 }
      section && NF >= 3 { $NF = $NF * 20; scaled++ }
