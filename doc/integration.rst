@@ -17,6 +17,14 @@ clean clone: **H** is its ``make handoff``, **M** its MBIST and scan
 checks of the test results document, and **S** and **T** its whole
 sign-off runs of the slice and the top.
 
+Release 1.2 adds the rejection counts to the top by an ECO on its routed
+database and leaves the slice unchanged. ``make eco-handoff`` writes the
+same files for it to ``build/handoff-eco``, from the ECO's database in
+``build/eco/layout``, with the slice's views of release 1.1. The ECO
+moves no pin, so both pin orders are those of release 1.1. The figures of
+this document belong to release 1.1, and those of release 1.2 are in the
+run record "Hand-off and own checks of release 1.2".
+
 Clock
 -----
 

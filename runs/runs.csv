@@ -22,3 +22,4 @@ release-1,eca_slice,sign-off (whole; make signoff from a clean clone),SS/FF,62.0
 release-1,eca_top,sign-off (whole; make signoff from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF OPEN on the outline goal and levels; IR 1.564% with the slices,signoff_third.rst
 release-1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release run,signoff_third.rst
 eco-1,eca_top,ECO on the routed top (make eco-final; signoff --only groups),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows),,902 cells added; 301 removed; 0 resized; frozen placement and clock tree pass with 80 flops and 301 removed cells excepted,eco_rejection_counts.rst
+eco-2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,the ECO netlist and parasitics with the slices of release 1.1; hand-off of release 1.2 in build/handoff-eco,eco_handoff.rst
