@@ -318,11 +318,13 @@ top with the ECO. Without the report the check fails.
 The five planted demonstrations stand in ``signoff/eca_top_eco.toml`` as
 the faults ``eco_scan_shift_from_scan_en``,
 ``eco_mbist_stuck_accumulator_data``, ``eco_slvt_everywhere``,
-``eco_north_pair_up`` and ``eco_heavy_top_wires``. Each damages the ECO's
-file in the same way as its release counterpart, except the MBIST fault,
-which still damages the slice's ``final.v``. The scripts in
-``tests/faults/`` take the damaged file's path as an argument and fall
-back to release 1.1's file without one.
+``eco_north_pair_up`` and ``eco_heavy_top_wires``. The scan, geometry
+and flat timing faults damage the ECO's file as their release
+counterparts damage release 1.1's. The SLVT fault turns the ECO's netlist
+to SLVT in place of the slice's, and the MBIST fault still damages the
+slice's ``final.v``, which the MBIST run reads beside the ECO's netlist.
+The scripts in ``tests/faults/`` take the damaged file's path as an
+argument and fall back to release 1.1's file without one.
 
 Results
 -------
