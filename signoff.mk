@@ -12,6 +12,9 @@ SIGNOFF_STATUS := build/signoff_status
 # plant each own check's fault (the [[fault]] entries), and shows the own
 # checks that can't be planted so failing on this build
 SIGNOFF_RELEASE ?=
+ifneq ($(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),)
+$(error a release run compares its figures with runs/signoff.csv and can't renew it: record in a run of its own)
+endif
 SIGNOFF_OPTIONS = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
 SIGNOFF_STEPS = eca_slice eca_top flat_timing checks $(if $(SIGNOFF_RELEASE),checks_fail)
 
