@@ -1,13 +1,18 @@
 # checks of every landing, run by .ci/run through 'make ci'
 
 SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants,coverage
+# The slice's mutants count for a release by the top-level bench alone,
+# which misses the bar and stands in signoff/pending. With the slice's own
+# bench, as here, they pass, and the pending row would be stale, so the
+# slice's mutants are judged in the release run only.
+SIGNOFF_CI_GROUPS_SLICE ?= lock,design,bench,coverage
 SIGNOFF_CI_DIR := build/signoff_ci
 
 .PHONY: ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
 
 # function checks of both levels
 ci-signoff-slice:
-	signoff run signoff/eca_slice.toml --only $(SIGNOFF_CI_GROUPS) --out $(SIGNOFF_CI_DIR)/eca_slice
+	signoff run signoff/eca_slice.toml --only $(SIGNOFF_CI_GROUPS_SLICE) --out $(SIGNOFF_CI_DIR)/eca_slice
 
 ci-signoff-top:
 	signoff run signoff/eca_top.toml --only $(SIGNOFF_CI_GROUPS) --out $(SIGNOFF_CI_DIR)/eca_top
