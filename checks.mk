@@ -140,7 +140,8 @@ floor-geometry-fail:
 	! $(call floor_geometry,$(BAD_DIR)/eca_top.def)
 
 # a slice drop of 1.4% and a top drop of 1.7%: one level over its share,
-# and 3.1% together
+# and 3.1% together; then a top whose levels check failed and whose power
+# check did not count the slices
 ir-share-fail:
 	@mkdir -p $(BAD_DIR)
 	for level in eca_slice:1.4 eca_top:1.7; do \
@@ -148,3 +149,8 @@ ir-share-fail:
 			$${level#*:} > $(BAD_DIR)/$${level%:*}.report.json; \
 	done
 	! $(call ir_share,$(BAD_DIR)/eca_slice.report.json,$(BAD_DIR)/eca_top.report.json)
+	printf '{"checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": {"value": 0.5}}}}}\n' \
+		> $(BAD_DIR)/eca_slice_low.report.json
+	printf '{"checks": {"levels": {"status": "fail", "items": [{"name": "eca_slice"}]}, "power": {"notes": []}, %s}}\n' \
+		'"ir": {"status": "pass", "figures": {"ir_drop_pct": {"value": 0.5}}}' > $(BAD_DIR)/eca_top_unpowered.report.json
+	! $(call ir_share,$(BAD_DIR)/eca_slice_low.report.json,$(BAD_DIR)/eca_top_unpowered.report.json)

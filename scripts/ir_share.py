@@ -2,6 +2,7 @@
 """Static drop of each level against its share of the chip's budget, from the sign-off reports; exit 1 on a miss."""
 import argparse
 import json
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -13,14 +14,22 @@ def level_drop(report_path, limits_path):
     report = json.loads(Path(report_path).read_text())
     if "ir" not in report.get("checks", {}):
         raise ValueError(f"{report_path} holds no ir check (verdict {report.get('verdict')})")
-    # a level with hardened blocks counts their power only once its levels
-    # check has found each block's own run; else its drop leaves them out.
-    # A block run that ended open (only pending items failed) still gives
-    # its power: the top's release run drew 113.8 mW at each slice so.
+    # a level with hardened blocks counts their power only where its power
+    # check took each block's own run; else its drop leaves them out. A block
+    # run that did not pass (open on pending items, or failed at a release
+    # on its mutants alone) still gives its power, and the power check then
+    # says so for each block, as in "each eca_slice counts with the 113.8 mW
+    # of its own run".
     levels = report["checks"].get("levels", {}).get("status")
-    if levels not in (None, "pass", "open", "n/a"):
-        raise ValueError(f"{report_path}: the levels check is {levels}, so the ir figure "
-                         "leaves out the hardened blocks' power")
+    if levels not in (None, "pass", "n/a"):
+        notes = report["checks"].get("power", {}).get("notes", [])
+        counted = [note for note in notes if re.fullmatch(r"each \S+ counts with the [0-9.]+ mW of its own run", note)]
+        blocks = report["checks"]["levels"].get("items", [])
+        if not blocks or len(counted) < len(blocks):
+            raise ValueError(f"{report_path}: the levels check is {levels} and the power check does not count "
+                             "every hardened block with its own run, so the ir figure leaves them out")
+        for note in counted:
+            print(f"note: {report_path}: levels check {levels}; the power check says: {note}")
     drop = report["checks"]["ir"].get("figures", {}).get("ir_drop_pct", {}).get("value")
     if drop is None:
         raise ValueError(f"{report_path}: the ir check gives no ir_drop_pct "
