@@ -21,3 +21,6 @@ route-3,eca_top,sign-off (all but drc; drc apart),SS/FF,44.0,0,44.0,0,5451.9,13.
 release-1,eca_slice,sign-off (whole; make signoff from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; 56.6%; SIGNOFF OPEN on the outline goal; IR 0.532%,signoff_third.rst
 release-1,eca_top,sign-off (whole; make signoff from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF OPEN on the outline goal and levels; IR 1.564% with the slices,signoff_third.rst
 release-1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release run,signoff_third.rst
+release-1.1,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; SIGNOFF FAIL on mutants by the top bench alone (24/30); faults 2/2,release_1_1.rst
+release-1.1,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF FAIL on levels (follows the slice); faults 5/5,release_1_1.rst
+release-1.1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release 1.1 run,release_1_1.rst
