@@ -196,12 +196,12 @@ is this check's own.
 
 The top's drop counts the four slices at the power of the slice's own
 run, set on each slice instance and so drawn at its M6 supply pins, but
-only when the top's levels check passes or ends open (the slice's run
-failed only on pending items). Where it fails, because no run
-of the slice's own has judged the slice GDS, sign-off counts the slices at
-0 mW and the top's figure leaves their current out (0.37% in place of
-1.51% on the top of the first whole sign-off). The check therefore also
-fails when a report holds a levels check that did not pass.
+only where the slice's run has judged the slice GDS. Where no such run
+exists, sign-off counts the slices at 0 mW and the top's figure leaves
+their current out (0.37% in place of 1.51% on the top of the first whole
+sign-off). The check therefore fails a report whose levels check did not
+pass unless its power check says, for each hardened block, that the
+block counts with the power of its own run.
 
 Failure demonstrations
 ----------------------
@@ -278,7 +278,7 @@ signoff SIGNOFF_RELEASE=1`` runs it after the checks, on the same build.
 Results
 -------
 
-.. list-table:: Own checks of the release run (make signoff at commit 844733f from a clean clone)
+.. list-table:: Own checks of the release 1.1 run (make signoff SIGNOFF_RELEASE=1 at commit 9f2408a from a clean clone; ir-share rerun after its fix at 9b64694)
    :header-rows: 1
 
    * - target
@@ -313,10 +313,17 @@ Results
      - pass
      - slice 0.532% and top 1.564%, 2.096% of 3%
 
-The top's levels check is open, not failed, because the slice's run ended
-open on its pending outline goal. The top's power check of the same run
-counted each slice at the 113.8 mW of the slice's run (475.1 mW in all),
-and its worst drop lies in ``u_slice0``. The first run of ``ir-share``
-took the open levels check for a failed one and failed; the script now
-takes an open levels check as one that counted the slices, and was run
-again on the same reports.
+In the release 1.1 run the top's levels check failed, because the slice's
+run failed under the release bars on its mutants. The top's power check
+still counted each slice at the 113.8 mW of the slice's run (475.1 mW in
+all), and its worst drop lies in ``u_slice0``. ``ir-share`` first took the
+failed levels check as one that left the slices out, and failed. It now
+reads the power check's note for each hardened block ("each eca_slice
+counts with the 113.8 mW of its own run") and passes a top that has it,
+whatever its levels check says. It was run again on the same reports.
+
+Planted faults of the same run: 2 of 2 at the slice and 5 of 5 at the top
+turned their check from pass to fail, each printing its expected line, and
+``make checks-fail-unplanted`` saw the capture check and ``ir-share`` fail
+on their broken inputs, the latter also on a top whose power check does
+not count the slices.

@@ -5,9 +5,10 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 103 chains, 19 of the top's own and 21 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release run, ``make signoff`` at commit 844733f from a clean
-clone, whose ``make checks`` ran them on its own layouts, except for the
-failure demonstrations, whose run is named under Runs.
+from the release 1.1 run, ``make signoff SIGNOFF_RELEASE=1`` at commit
+9f2408a from a clean clone, whose ``make checks`` ran them on its own
+layouts. Those layouts equal the release 1.0 run's (commit 844733f) byte
+for byte, and every figure below came out the same in both.
 
 MBIST
 -----
@@ -144,23 +145,15 @@ the flops in every slice chain is the same.
 Failure demonstrations
 ----------------------
 
-These are not part of ``make signoff`` and were not repeated on the
-release run. The results come from the earlier run named under Runs, on
-the layouts of commit ee59a81, before the fold lane.
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - broken input
-     - result
-   * - ``mbist-sim-fail``
-     - the accumulator's stuck bit, with no failing macro expected
-     - ``MBIST ERROR macro 30 fail 1, expected 0``, ``MBIST FAIL``
-   * - ``scan-capture-fail``
-     - the kit's ``AND2x2`` model turned into an OR
-     - shift 0 of 1,382 bits wrong; capture 911 of 8,781 bits wrong on
-       all 21 chains, ``FAIL``
+The release run showed each check failing once on a copy of its own
+build. The MBIST check met write data bit 63 of accumulator macro 5 tied
+low in the slice's final netlist and printed ``MBIST FAIL`` with that
+macro failing in all four slices. The scan shift check met the first scan
+flop of each level taking ``scan_en`` on its SI pin and printed
+``eca_slice: FAIL`` and ``eca_top: FAIL``. The capture check met the
+kit's ``AND2x2`` model turned into an OR (``make scan-capture-fail``),
+which no shift path passes, and failed on capture alone. The faults and
+how they are planted are listed in the checks document.
 
 Runs
 ----
@@ -173,9 +166,10 @@ Runs
      - date
      - commit
    * - MBIST, planted faults, scan of both levels
-     - ``make signoff`` (its ``make checks``), the release run
+     - ``make signoff SIGNOFF_RELEASE=1`` (its ``make checks``, its faults
+       and ``make checks-fail-unplanted``), the release 1.1 run
      - 2026-12-25
-     - 844733f
+     - 9f2408a
    * - ``mbist-sim-fail``, ``scan-capture-fail``
      - ``make mbist-sim-fail scan-capture-fail``
      - 2026-12-25
