@@ -16,9 +16,11 @@ ifneq ($(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),)
 $(error a release run compares its figures with runs/signoff.csv and can't renew it: record in a run of its own)
 endif
 SIGNOFF_OPTIONS = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
-SIGNOFF_STEPS = eca_slice eca_top flat_timing checks $(if $(SIGNOFF_RELEASE),checks_fail)
+SIGNOFF_STEPS = eca_slice eca_top flat_timing checks $(if $(SIGNOFF_RELEASE),checks_fail) \
+	eca_top_eco eco_flat_timing eco_checks
 
-.PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks signoff-checks-fail
+.PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks signoff-checks-fail signoff-eco \
+	signoff-eco-flat signoff-eco-checks
 
 # a failing level records its exit code and the run goes on, so that every
 # level gets its figures; the summary at the end fails on any of them
@@ -44,7 +46,20 @@ signoff-checks: signoff-flat
 signoff-checks-fail: signoff-checks
 	$(if $(SIGNOFF_RELEASE),$(call signoff_step,checks_fail,$(MAKE) -k checks-fail-unplanted))
 
-signoff: signoff-checks-fail
+# release 1.2: the ECO on the routed top of release 1.1, its hand-off, its
+# sign-off (whose levels check reads the slice's run), flat timing and the
+# own checks on it, with its netlist proved against the patched top's
+# synthesized netlist
+signoff-eco: signoff-checks-fail eco-final eco-handoff
+	$(call signoff_step,eca_top_eco,signoff run signoff/eca_top_eco.toml $(SIGNOFF_OPTIONS))
+
+signoff-eco-flat: signoff-eco
+	$(call signoff_step,eco_flat_timing,$(MAKE) eco-flat-timing)
+
+signoff-eco-checks: signoff-eco-flat
+	$(call signoff_step,eco_checks,$(MAKE) -k eco-checks eco-equiv-synth)
+
+signoff: signoff-eco-checks
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \

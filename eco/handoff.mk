@@ -39,3 +39,6 @@ $(eval $(call handoff_level,eca_top,$(ECO_FINAL),$(ECO_VIEW_DIR),$(ECO_HANDOFF_D
 # pin order, which must equal the committed one
 eco-handoff: eco-check eco-handoff-eca_slice eco-handoff-eca_top
 	$(call handoff_views,$(ECO_HANDOFF_DIR))
+
+# make handoff hands off release 1.2 beside release 1.1's views
+handoff: eco-handoff
