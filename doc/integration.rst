@@ -220,6 +220,40 @@ same 4.0 ns input budget before that edge. Capture at 1.0 GHz is not
 timed. ``rst_n`` must be held high through shift and capture, since the
 synchronizer is not scanned.
 
+Registers of release 1.2
+------------------------
+
+Release 1.2 adds five read-only registers to the top, one count for each
+status that rejects an update. A read returns the count in bits 15:0 and
+clears it, a write completes as bad register, and reset clears them.
+The interface document gives the rules in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - register
+     - counts update records with
+   * - 0x0031
+     - ``REJECT_COUNT(1)``
+     - stale
+   * - 0x0032
+     - ``REJECT_COUNT(2)``
+     - beyond window
+   * - 0x0033
+     - ``REJECT_COUNT(3)``
+     - outside window
+   * - 0x0034
+     - ``REJECT_COUNT(4)``
+     - table full
+   * - 0x0037
+     - ``REJECT_COUNT(7)``
+     - duplicate
+
+A driver that reads a count after each batch of records gets every
+counted record exactly once. A count stays at 0xFFFF once there, so a
+driver should read it well within 65,535 rejected updates.
+
 Open items
 ----------
 

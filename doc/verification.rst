@@ -504,6 +504,79 @@ run is repeated after a reset with only the lane inputs changed, and
 ``cfg_lockstep`` must match cycle for cycle, since the slices differ only
 in those inputs.
 
+Release 1.2 bench
+-----------------
+
+The rejection counts of release 1.2 are checked by the patch in
+``eco/tb.patch``, which ``make eco-sources`` applies to a copy of ``tb/``
+beside the patched RTL. Its checks live in ``tb/eca_counts.svh``, included
+in the bench package, with small hooks in the existing files, and it keeps
+the twelve runs.
+
+The bench keeps the handshake cycle of every update record with status 1,
+2, 3, 4 or 7. A count read must return at least the records handed over up
+to the cycle of its beat and at most those handed over before its own
+record, and the records that the value covers are then taken off. At the
+end of every run all five counts are read, and the values read plus the
+records lost to saturation must equal the records handed over since reset.
+The scoreboard expects a count read as applied with value bits 31:16 at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - count checks
+   * - workload
+     - reads after the queued commit's ``STATUS`` read and at the end (all
+       zero, since the run rejects nothing); the figures are unchanged
+   * - ordering, both seeds
+     - reads after each depth's shuffled blocks, with records still in
+       flight, and at the end
+   * - rejections
+     - 0x0030, 0x0035 and 0x0036 read and written as bad register; 60
+       rejected updates with 16 slots open, reads among them and
+       ``cpl_ready`` at 60%; the meeting sweep; writes to every count as
+       bad register that leave it, open and idle; busy, bad register and
+       read records not counted; a reset with every count non-zero, after
+       which all read 0; 65,551 outside-window records, then reads of
+       0xFFFF, 0 and 3
+   * - mbist
+     - one record of each rejecting status but table full ahead of every
+       MBIST start, and reads after every run
+   * - config, resets, design_review
+     - reads wherever the registers are checked
+   * - every run
+     - the final reads and the sum above
+
+In the meeting sweep six rejected records of one status wait behind
+``cpl_ready`` held low, a count read is sent, and ``cpl_ready`` rises
+``k`` cycles after its beat, for ``k`` from 0 to 11. The records then leave
+one a cycle, so the six cycles of their handshakes slide over every cycle
+between the read's beat and its record. The bench bounds the cycle in
+which the value was taken from what it sees at the ports: after the last
+record included, and no later than the first record left out. Where both
+bounds fall in one cycle, a counted handshake met the read there, and
+every status must show such a meeting or the run fails. Against the
+patched RTL the value is taken 10 cycles after the beat, and ``k`` of 4 to
+8 meet for all five statuses.
+
+Five faults put by hand into a scratch copy of the patched RTL each failed
+the rejections run: a read's clear winning over a record of the same
+cycle, such a record counted twice, a count that wraps, bad register
+records counted as duplicates, and a count that reset does not clear.
+
+The saturation costs run time: at eight beats a record it needs 524,280
+cycles at least, and the simulator does about 8,000 cycles a second on
+this design, so the rejections run takes about 65 s and all runs together
+about 80 s against 14 s without it (the sign-off command notes runs over
+40 s). Two rules of the interface can't be seen at the ports and are not
+checked: that the malformed record is not counted (the engine accepts
+nothing after it until reset, which clears the counts) and that the
+initialisation walk leaves the counts (it follows only a reset). Records
+past 0xFFFF are taken as lost, which "stays at 0xFFFF" implies, and a
+count read's record is paired with the oldest pending read of its index,
+which relies on the completion queue's order.
+
 Mutants
 -------
 
