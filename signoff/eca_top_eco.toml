@@ -462,3 +462,41 @@ value = "setup_slack_shift_FF_ns - 5.685080"
 [[goal]]
 figure = "eco_hold_shift_FF_change_ns"   # release 1.1: 0.0137 ns
 value = "hold_slack_shift_FF_ns - 0.013664"
+
+# faults in the rejection counts, caught by the patched bench: the mutant
+# draw over all modules holds none of the new logic
+[[fault]]
+name = "counts_wraps"
+build = "sh tests/faults/eco_counts.sh wraps"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_clear_wins"
+build = "sh tests/faults/eco_counts.sh clear_wins"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_no_clear"
+build = "sh tests/faults/eco_counts.sh no_clear"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_bad_register"
+build = "sh tests/faults/eco_counts.sh bad_register"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_no_reset"
+build = "sh tests/faults/eco_counts.sh no_reset"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_swapped"
+build = "sh tests/faults/eco_counts.sh swapped"
+fails = "bench"
+release = true
