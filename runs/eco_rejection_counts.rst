@@ -137,3 +137,71 @@ the checker asks for the reset to be named, which the job of the release
 rules does not do.
 ``make eco-check`` passes on the ECO's DEF, with 19 chains of 561 to 600
 flops.
+
+Run on the release 1.1 build
+----------------------------
+
+The ECO was then applied to the build of the release 1.1 run (commit
+9f2408a, from a clean clone) at commit 5114966: ``make eco-final
+eco-handoff``, ``signoff run signoff/eca_top_eco.toml --release``, ``make
+eco-flat-timing`` and ``make -k eco-checks eco-equiv-synth``. The stage
+wrote the same summary as above (902 added, 301 removed, 0 resized, 1,540
+nets), and no stage of release 1.1 ran again.
+
+::
+
+    SIGNOFF FAIL eca_top-eco (not signed off): 29 passed; failed: equiv, levels, record; not applicable: antenna, rebuilt
+    ERROR equiv   error registers: 2 of 10748 registers' next states are undecided: u_mbist_ctrl.failures[2], u_mbist_ctrl.failures[3]
+    FAIL  levels  fail eca_slice: build/signoff/eca_slice/report.json says FAIL
+    ERROR record  error run: runs/signoff.csv has no row for eca_top-eco: run once with --record, and commit it
+    PASS  faults  5 of 5 items passed
+    eco flat exit 0; eco checks exit 0
+
+Every other check passed: frozen (0 changes to ports, clock tree,
+placement, pins, pin order and outline beyond the 80 added flops and 301
+removed cells), rtl against the patched RTL, bench (the runs took 80 s),
+gatesim, coverage (99.1% lines, 98.7% branches), mutants (27 of 30, 18 of
+20; the draw holds no mutant in the new logic), slack, clocks, LVS, IR
+(1.564%), DRC (0 markers on 267 of 1,333 windows) and the goals
+(``eco_changed_cells`` 1,203, die area and no moved cell). Levels follows
+the slice's run. The record had no row for the new configuration, and a
+run with ``--record`` (``build/so_eco_record``) then wrote it. The equiv
+check's two undecided registers belong to the MBIST sequencer, which the
+ECO leaves as release 1.1 synthesized it while the patched top's synthesis
+built its failure count otherwise. A ``patience`` of 4 left them
+undecided, and a reference netlist of the release's gates with the
+patched completion unit put in by cell name failed on 1,091 registers,
+since net names across the unit's boundary do not match between the two
+netlists, so it was dropped. The equivalence checker proves the ECO's
+netlist equal to the patched top's synthesized netlist; against the
+patched RTL the checker ended without an answer (as it does for the
+release top against its RTL), also with the reset named for 20 cycles
+(budget of 2,411 s used up).
+
+Six faults in the counts, planted in the patched RTL copy by
+``tests/faults/eco_counts.sh`` and run as ``[[fault]]`` entries on a copy
+of the configuration without ``release = true`` (``--only faults``), were
+each caught by the bench: a count that wraps, a read's clear that wins
+over a record of its cycle, a read that does not clear, bad register
+records counted as duplicates, a count that reset leaves unset, and the
+stale count read from the beyond-window register.
+
+.. list-table:: Own checks on the ECO (``make eco-checks``)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan, top
+     - 103 chains of 561 to 600 flops, 7,509 bits compared, 0 wrong;
+       capture 5,864 of 10,746 flops, 0 wrong
+   * - MBIST
+     - 44 macros in 2,853 cycles; each planted bit seen only at its macro
+   * - SLVT
+     - top 7.98% (3,469 of 43,456 cells)
+   * - floor geometry
+     - channels 9.984, 7.970 and 9.856 um
+   * - drop shares
+     - slice 0.532%, top 1.564%, 2.096% of 3%
+   * - flat timing
+     - setup at SS +20.4 / +20.7 / +5,457.7 ps, hold at FF +11.7 / +12.4
+       / +13.9 ps
