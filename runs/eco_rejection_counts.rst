@@ -141,6 +141,10 @@ flops.
 Run on the release 1.1 build
 ----------------------------
 
+.. image:: eca_top_eco.png
+   :width: 300
+   :alt: routed top with the ECO; the count logic lies in the spine beside the completion unit
+
 The ECO was then applied to the build of the release 1.1 run (commit
 9f2408a, from a clean clone) at commit 5114966: ``make eco-final
 eco-handoff``, ``signoff run signoff/eca_top_eco.toml --release``, ``make
