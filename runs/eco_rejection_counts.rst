@@ -169,7 +169,10 @@ gatesim, coverage (99.1% lines, 98.7% branches), mutants (27 of 30, 18 of
 (1.564%), DRC (0 markers on 267 of 1,333 windows) and the goals
 (``eco_changed_cells`` 1,203, die area and no moved cell). Levels follows
 the slice's run. The record had no row for the new configuration, and a
-run with ``--record`` (``build/so_eco_record``) then wrote it. The equiv
+whole run with ``--record`` on the same build (``build/so_eco_record``,
+without the release bars) then wrote its 34 figures to
+``runs/signoff.csv``; that run failed on the same equiv and levels items
+and passed the rest. The equiv
 check's two undecided registers belong to the MBIST sequencer, which the
 ECO leaves as release 1.1 synthesized it while the patched top's synthesis
 built its failure count otherwise. A ``patience`` of 4 left them
