@@ -50,7 +50,7 @@ signoff-checks-fail: signoff-checks
 # sign-off (whose levels check reads the slice's run), flat timing and the
 # own checks on it, with its netlist proved against the patched top's
 # synthesized netlist
-signoff-eco: signoff-checks-fail eco-final eco-handoff
+signoff-eco: signoff-checks-fail eco-final eco-netlist eco-handoff
 	$(call signoff_step,eca_top_eco,signoff run signoff/eca_top_eco.toml $(SIGNOFF_OPTIONS))
 
 signoff-eco-flat: signoff-eco

@@ -44,21 +44,36 @@ eco-check: $(ECO_LAYOUT)/eco.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py eca_top --def $(ECO_LAYOUT)/eco.def --platform $(PLATFORM_DIR) \
 		--pins $(HANDOFF_DIR)/eca_top.pins --chains $(ECO_LAYOUT)/scan_chains.rpt --stage routed
 
-# the ECO's netlist against the patched RTL in two proofs: the patched
-# top's synthesized netlist against the patched RTL, with the synthesis
-# stages as hints as equiv-top has them, and the ECO's netlist against that
-# netlist below. Straight from the ECO's netlist to the RTL, without the
-# hints, the proof ended undecided after 7 minutes.
+# The patched top's synthesized netlist as the ECO keeps it: the release's
+# synthesized netlist with the changed cones of the patched synthesis copied
+# in, found as the layout stage finds them, and the gates that lost their
+# loads swept. Sign-off's equiv holds the ECO's netlist to it.
+ECO_KEPT_NETLIST := $(ECO_DIR)/netlist/synth.v
+
+$(ECO_DIR)/netlist/patch.txt: $(NETLIST_eca_top) $(ECO_NETLIST) eco/cones.py scripts/capture_cones.py \
+		scripts/netlist_connections.py
+	@mkdir -p $(@D)
+	python3 eco/cones.py $(NETLIST_eca_top) $(ECO_NETLIST) $(addprefix --liberty ,$(STD_LIBS)) \
+		--blocks $(SLICE_LIB) --layout $(NETLIST_eca_top) --patch $@ --report $(@D)/cones.txt
+
+$(ECO_KEPT_NETLIST): $(ECO_DIR)/netlist/patch.txt eco/netlist_patch.py
+	python3 eco/netlist_patch.py $(NETLIST_eca_top) $< $(addprefix --liberty ,$(STD_LIBS)) \
+		--blocks eca_slice -o $@
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_KEPT_NETLIST)
+
+# that netlist against the patched RTL, without hints, since the synthesis
+# stages that could serve as hints belong to the fresh synthesis
 eco-equiv: private EQ_ROOT = $(shell readlink -f build)/eco
 eco-equiv: private EQ_THREADS = 4
 eco-equiv: private design_list = $(shell python3 -c 'import json, sys; \
 	print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(1)_eco.json $(2))
-eco-equiv: $(ECO_NETLIST) eco-equiv-synth
-	$(call equiv,eca_top,$(ECO_NETLIST),equiv,eca_slice,$(SLICE_LIB),$(ECO_SYNTH_DIR)/eca_top/stages,off)
+eco-equiv: $(ECO_KEPT_NETLIST) eco-sources
+	$(call equiv,eca_top,$(ECO_KEPT_NETLIST),equiv_rtl,eca_slice,$(SLICE_LIB),,off)
 
-# the ECO's netlist against the patched top's synthesized netlist, register
-# by register
+# the ECO's netlist against that netlist, register by register
 eco-equiv-synth: private EQ_ROOT = $(shell readlink -f build)/eco
 eco-equiv-synth: private EQ_THREADS = 4
-eco-equiv-synth: $(ECO_LAYOUT)/eco.odb $(ECO_NETLIST)
-	$(call equiv_netlists,eca_top,$(ECO_NETLIST),$(ECO_LAYOUT)/eco.v,equiv_synth,$(SLICE_LIB),off)
+eco-equiv-synth: $(ECO_LAYOUT)/eco.odb $(ECO_KEPT_NETLIST)
+	$(call equiv_netlists,eca_top,$(ECO_KEPT_NETLIST),$(ECO_LAYOUT)/eco.v,equiv_synth,$(SLICE_LIB),off)

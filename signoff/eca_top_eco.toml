@@ -3,7 +3,7 @@ name = "eca_top-eco"
 design = "designs/eca_top_eco.json"
 
 [files]
-synth = "build/eco/synth/eca_top/synth.v"
+synth = "build/eco/netlist/synth.v"
 def = "build/eco/layout/eco.def"
 gds = "build/eco/layout/eco.gds"
 
