@@ -1,7 +1,7 @@
 # the whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, flat timing and the project's own checks
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 
 # --record renews runs/signoff.csv from this run, for a release run whose
 # figures are then committed
@@ -49,8 +49,8 @@ signoff-checks-fail: signoff-checks
 # release 1.2: the ECO on the routed top of release 1.1, its hand-off, its
 # sign-off (whose levels check reads the slice's run), flat timing and the
 # own checks on it, with its netlist proved against the patched top's
-# synthesized netlist
-signoff-eco: signoff-checks-fail eco-final eco-netlist eco-handoff
+# synthesized netlist as the ECO keeps it
+signoff-eco: signoff-slice eco-final eco-netlist eco-handoff
 	$(call signoff_step,eca_top_eco,signoff run signoff/eca_top_eco.toml $(SIGNOFF_OPTIONS))
 
 signoff-eco-flat: signoff-eco
@@ -59,7 +59,19 @@ signoff-eco-flat: signoff-eco
 signoff-eco-checks: signoff-eco-flat
 	$(call signoff_step,eco_checks,$(MAKE) -k eco-checks eco-equiv-synth)
 
-signoff: signoff-eco-checks
+# Every layout is built first, one stage at a time. The top and the top with
+# the ECO are then signed off side by side, each with SIGNOFF_JOBS cores,
+# since both only wait for the slice's run.
+SIGNOFF_BUILDS := slice-final top-final handoff eco-final eco-netlist eco-handoff
+
+.PHONY: signoff-builds signoff-steps
+signoff-builds:
+	$(MAKE) $(SIGNOFF_BUILDS)
+
+signoff-steps: signoff-checks-fail signoff-eco-checks
+
+signoff: signoff-builds
+	-$(MAKE) -j 2 signoff-steps
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
