@@ -31,27 +31,20 @@
     "sync": true
   },
   "bench": {
-    "top": "eca_tb",
+    "top": "eca_slice_tb",
     "files": [
-      "rtl/eca_reset_sync.sv",
-      "rtl/eca_spine.sv",
-      "rtl/eca_ingress.sv",
-      "rtl/eca_completion.sv",
-      "rtl/eca_mem_stage.sv",
-      "rtl/eca_mbist_ctrl.sv",
-      "rtl/eca_top.sv",
       "tb/eca_tb_pkg.sv",
       "tb/eca_memory_pkg.sv",
       "tb/eca_scoreboard_pkg.sv",
-      "tb/eca_if.sv",
-      "tb/eca_bench_pkg.sv",
-      "tb/eca_tb.sv"
+      "tb/eca_slice_if.sv",
+      "tb/eca_slice_bench_pkg.sv",
+      "tb/eca_slice_tb.sv"
     ],
-    "inc": [],
-    "data": [
-      "tests/cases"
+    "inc": [
+      "tb"
     ],
-    "seconds": 32,
+    "data": [],
+    "seconds": 8,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ordering +seed=1",
@@ -64,9 +57,8 @@
       "+test=resets +seed=1",
       "+test=design_review +seed=1",
       "+test=malformed +seed=1",
-      "+test=model_cases +seed=1"
-    ],
-    "instance": "dut.u_slice0"
+      "+test=lockstep +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eca_model.py",

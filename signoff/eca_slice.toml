@@ -56,11 +56,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
 
-[[extra_bench]]
-top = "eca_slice_tb"
-files = ["tb/eca_slice_tb.sv"]
-plusargs = ["+test=march +seed=1", "+test=resets +seed=2", "+test=traffic +seed=1", "+test=traffic +seed=2"]
-
 # own checks, each shown failing once on the build that it judges
 [[fault]]
 name = "scan_shift_from_scan_en"
