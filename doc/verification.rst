@@ -486,23 +486,217 @@ fragments, so its figures are reported only.
 Slice bench
 -----------
 
-The slice is also tested on its own by ``tb/eca_slice_tb.sv``, an extra
-bench of the slice's sign-off configuration. It drives the slice's pins
-directly, which the top-level bench cannot: MBIST operations with gaps and
-random values on idle ``bist_`` pins, a model of each macro that predicts
-every ``bist_fail`` bit six cycles after its operation, resets while
-failing reads are in the compare pipe, and a short traffic run whose
-records, fold requests, fold writes and credits are checked. Read data
-returns 20 to 47 cycles after the fold request, against the slice's read
-credits. The traffic run includes a held commit parked after a fold and,
-with two fragments or more, a copy of a parked commit (duplicate), the
-version past the depth (beyond window) and the next versions (held and
-applied at the finish), and a plain update whose record must come before
-that of the commit ahead of it. With one fragment the fold may finish at
-once, so these packets follow the finish. The traffic
-run is repeated after a reset with only the lane inputs changed, and
-``cfg_lockstep`` must match cycle for cycle, since the slices differ only
-in those inputs.
+Each level is signed off by its own bench. ``eca_tb`` signs off
+``eca_top``, and ``eca_slice_tb`` (``tb/eca_slice_tb.sv``) signs off
+``eca_slice``. The slice bench instantiates the slice once as ``dut``, with
+its default parameters, and drives its pins as the top does, so no RTL of
+the top takes part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/eca_slice_tb.sv``
+     - top module, clock, DUT, calls of the bench on each clock edge
+   * - ``tb/eca_slice_if.sv``
+     - the slice's port signals as one interface
+   * - ``tb/eca_slice_bench_pkg.sv``
+     - class ``eca_slice_bench``: port monitor, the top's side of the
+       slice, drivers, reset and the memory test model
+   * - ``tb/eca_slice_bist.svh``
+     - memory test stimulus at the ``bist_`` pins
+   * - ``tb/eca_slice_runs.svh``
+     - the runs
+
+The bench stands in for the top. It sends beats against the slice's input
+credits and keeps a completion queue of eight records, which returns a
+completion credit for each record it passes on and holds a record marked
+``cpl_commit`` until the last write of its fold has been accepted. It
+queues fold requests and issues their reads in request order, one per
+cycle, with at most 48 outstanding, and a fold waits, with every fold
+behind it, while an earlier fold of its stripe has a write not accepted.
+Read data goes to the slice against its read credits. Every write goes into
+a queue of ten entries, which accepts it no earlier than three cycles after
+the slice sent it, as the top's spine, write queue and output register
+would, and returns a write credit for it. A run can delay or stop each of
+these. The read latency is counted from the read's issue in the bench to
+its beat at ``mem_r_valid``, and a credit that arrives in one cycle is used
+in the next.
+
+The checks are those of the top bench's scoreboard, fed at the slice's
+ports. A beat is taken when ``in_valid`` is high, a four-beat
+``COEF_TABLE`` packet as the host's one beat, a read when its beat is at
+``mem_r_valid``, a write once the bench's queue has accepted it, and a
+record when the completion queue passes it on. Deltas and read data carry
+the slice's lane in bits 127:0 of the host beat and zero above it, and a
+write is compared as the slice's lane with the memory's content above it.
+The bench adds the checks at the slice's pins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - credits
+     - no ``in_credit`` in the 256 cycles after reset release, eight after
+       them, and never more than the beats sent. A record only against a
+       completion credit, a write only against a write credit, a read
+       credit only for a beat sent. Every credit back when the run ends
+   * - fold request
+     - ``mem_fold_frags`` equal to ``LOCAL_FRAGMENTS``
+   * - write
+     - the next beat of the oldest fold still writing, fragment by fragment
+       within a beat, after its read data, then the scoreboard's data
+       check
+   * - record flags
+     - ``cpl_commit`` only on the record of a parked commit, and
+       ``cpl_config`` on every configuration record and on no other
+   * - reset
+     - ``in_credit``, ``cpl_valid``, ``mem_fold_valid``, ``mem_w_valid``
+       and ``mem_r_credit`` low from the fourth edge with ``rst_n`` low
+   * - ``cfg_idle``
+     - high at quiet points with no stripe open and every write credit
+       back, low with a stripe open
+   * - ``cfg_lockstep``
+     - bits 15 and 14 set in as many cycles as records and fold requests
+       appear. In the ``lockstep`` run bits 15:12 and 3:0 the same in both
+       passes in every cycle, and bits 11:4 in the cycles where any of
+       those is set
+   * - ``bist_fail``
+     - each bit predicted six cycles after its operation from a model of
+       each macro (every word all zeros, all ones or unknown), and zero in
+       every other cycle, traffic and reset included
+
+Where the documents leave the slice open, the bench takes these rules.
+
+* Registers held in the top (``FRAG_BASE_LO``, ``FRAG_BASE_HI``,
+  ``STATUS`` and ``MBIST_RESULT``) read as 0 at the slice. The slice decides
+  a ``FRAG_BASE_LO`` write, and the bench keeps the value as the top does.
+* At the slice a packet is malformed by its opcode alone. The slice takes
+  ``in_last`` as the end of a slice packet, the top's ingress checks the
+  lengths, and the top sends nothing more until a reset, so neither does
+  the bench.
+* Read data returned in the walk after a reset takes no read credit and
+  gets none back.
+* The slice is idle for a configuration write only once it holds every
+  write credit again, so the bench waits for them before one.
+* The slice parks a commit at its first beat and the scoreboard decides it
+  at its last, so the bench issues no read of the fold before that.
+* The interface document has a fold finish before its last write appears
+  on ``mem_w``, and the scoreboard takes the finish as certain from then
+  on. In the slice the finish waits in its register while D2 takes a
+  decision in every cycle, as a run of one-beat packets makes it, or waits
+  for a completion credit (Folds in the specification). With seed 4 of the
+  ``ordering`` run, a ``WINDOW_ENTRY`` read in a run of such reads was
+  decided against the still open slot after the fold's last write had
+  left the slice and been accepted. The bench therefore tells the
+  scoreboard of a fold's last write only after four cycles in which no
+  first beat has entered the slice. Until then a packet of the stripe may
+  take either outcome.
+* An MBIST run of the top is made by the bench from an idle slice: the
+  ``MBIST_START`` packet, March C- at the ``bist_`` pins over the selected
+  macros and zero written to them. A run over the window macro sets every
+  window entry to 0.
+
+.. list-table:: Runs of the slice bench
+   :header-rows: 1
+
+   * - plusargs
+     - content
+   * - ``+test=workload +seed=1``
+     - the top's workload as each slice gets it: the same mix of plain
+       updates and commits at one beat per cycle, four local fragments
+       except where the top's uses one, read latency 32, a write queue that
+       accepts a write in every cycle and returns its credit two cycles
+       later, and idle inputs held. Prints the figures below. Its
+       activity at gate level gives the slice's power, which the top counts
+       for every slice
+   * - ``+test=ordering +seed=1``, ``+seed=2``
+     - the top's ordering run. With seed 1 the window races run at read
+       latency 4 with gaps of 1 to 20 cycles and at latency 1 with gaps of
+       1 to 12
+   * - ``+test=rejections +seed=1``
+     - the top's rejections run, and every index from 0x0030 to 0x003F is
+       bad register
+   * - ``+test=config +seed=1``
+     - the top's config run, with every bit of ``WINDOW_BASE`` and of a
+       ``WINDOW_ENTRY`` written alone, and the coefficient table in its
+       four-beat form twice
+   * - ``+test=backpressure +seed=1``
+     - 16 commits at four fragments with read data as fast as the read
+       credits allow (latency 1), then the top's backpressure run at read
+       latencies of 1 to 12 cycles, with gaps in read data, write
+       acceptance and records, write stalls of 20 to 40 cycles, and late
+       credits
+   * - ``+test=backpressure +seed=2``
+     - the same at read latencies of 24 to 128 cycles, and input credits
+       used three cycles after they arrive
+   * - ``+test=mbist +seed=1``
+     - MBIST runs from an idle slice over one accumulator (versions kept),
+       over the window and both hold buffer banks (versions back to 0 and
+       restored through ``WINDOW_ENTRY``) and over all eleven macros, with
+       every accumulator word read as zero after traffic. Then the pins
+       alone: March C- twice, a wrong read of each macro alone, and 1,500
+       random operations with gaps, random selects and aliases above 128.
+       Busy and bad register starts, and random values on idle ``bist_``
+       pins throughout
+   * - ``+test=resets +seed=1``
+     - the top's resets run, then the credits of a reset each spent at
+       once (eight records and ten writes with none returned, and the
+       first beat in the cycle after the first input credit), and three
+       resets with failing reads in the compare pipe
+   * - ``+test=design_review +seed=1``
+     - the top's design review cases except DR7, DR8 and DR10, and its
+       further cases (meeting fold passes, records behind a commit, the
+       slot of a folding commit, gapped commits, and folds without
+       completion credits, where eight records spend the credits)
+   * - ``+test=malformed +seed=1``
+     - each of the twelve unknown opcodes, idle, with a stripe open or
+       with a version held, each followed by a reset
+   * - ``+test=lockstep +seed=1``
+     - two passes of random traffic from a reset, with the same timing and
+       other values of ``in_data``, ``mem_r_data`` and ``bist_select``, the
+       inputs in which the slices differ
+
+The figures come from the workload run and are taken at the slice's ports.
+The figure ``completion_latency_max`` is the slice's goal figure
+``bench_completion_latency_max``.
+
+.. list-table:: Figures of the slice bench
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - value
+   * - ``accum_beats_per_cycle``
+     - as for the top, with beats counted at ``in_valid``
+     - 1.000
+   * - ``writeback_beats_per_cycle``
+     - as for the top, with writes counted at ``mem_w_valid``
+     - 1.000
+   * - ``completion_latency_max``
+     - cycles from the edge that takes a plain update's last beat at
+       ``in_valid`` to the first edge at which ``cpl_valid`` shows its
+       record, the highest over the plain rounds
+     - 7
+   * - ``commit_latency_engine_max``
+     - cycles from the later of a commit's last beat at ``in_valid`` and
+       its fold's last read beat at ``mem_r_valid`` to the fold's last
+       write at ``mem_w_valid``, less ``L - 1`` and less the cycles in which
+       the write-out waited for a write credit after its last read
+     - 3
+   * - ``behind_commits_beats_per_cycle``
+     - as for the top
+     - 0.924
+   * - ``writeback_beats_per_cycle_lat64``, ``_lat128``
+     - as for the top
+     - 0.751, 0.387
+
+The power check, ``signoff run signoff/eca_slice.toml --only power -j 6``
+into ``build/so_pow_2`` at commit f7eeb30, gave ``114 mW on the run
+test=workload,seed=1, mode func, corner TT`` (114.02 mW over 9,532 ns),
+against 113.8 mW for the slice in the top's workload of release 1.1.
 
 Release 1.2 bench
 -----------------
@@ -581,14 +775,10 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic at each level, with its own seed. At a release the slice's extra
-bench does not count, so the slice's mutants must be caught by the
-top-level bench, which tests all four slice instances. The figures below
-are from the runs ``signoff run CONFIG --only mutants -j 6`` at commit
-f910b62, into the named folders under ``build/``. The slice's figures by
-the top-level bench alone come from a copy of ``signoff/eca_slice.toml``
-without its ``[[extra_bench]]``, since a release run cannot be limited to
-the mutants check.
+logic at each level, with its own seed, and each level's own bench must
+catch them. The figures below are from the runs ``signoff run CONFIG
+--only mutants -j 6`` into the named folders under ``build/``, the top's at
+commit f910b62 and the slice's at commit f7eeb30.
 
 .. list-table:: Mutants caught (sign-off's draw)
    :header-rows: 1
@@ -601,73 +791,60 @@ the mutants check.
      - 27
      - 18
      - ``so_top_mut1``
-   * - ``eca_slice``, top-level bench alone
-     - 24
-     - 14
-     - ``so_slice_mut1``
-   * - ``eca_slice``, with the slice bench
+   * - ``eca_slice``, by the slice bench
      - 27
      - 16
-     - ``so_slice_mut_extra``
+     - ``so_mut_2``
 
-The slice stays under the bar of 26 by the top-level bench alone. Every
-survivor was traced to the ports, and none of them can change a port
-value in any sequence of packets, memory responses, backpressure or
-resets. A port-level test therefore cannot catch them, and they stay as
-survivors. The D1 window address register that is never loaded was caught
-by the window races once their gaps started at 1 cycle (23 of 30 before).
+One mutant of each draw was proved equivalent and replaced. The slice
+bench drives the ``bist_`` pins and models each macro, so it catches the
+memory test faults that the top's sequencer never exposes. The seven
+survivors are listed below as the sign-off command gives them, shortened.
+Three of
+them are on the signals of survivors that were traced to no port of the
+top (the read enable of hold buffer bank 1, the fold's beat end and the
+window read register). The four in the slot state of ``eca_order`` are
+left for tracing on the RTL side, since this bench was written without
+the slice's RTL.
 
-.. list-table:: Survivors of the slice, top-level bench alone
+.. list-table:: Survivors of the slice (``so_mut_2``)
    :header-rows: 1
 
-   * - mutant
+   * - number
      - draw
-     - why no port shows it
-   * - hold buffer bank 1 read at every free cycle (``func_ce``), or its
-       macro enable register stuck at 1
+     - change
+   * - 6
      - all
-     - The extra reads only reload the bank's read register. The fold
-       lane, a replay beat in D1 or D2 and the MBIST compare each take that
-       register exactly three cycles after their own read, so they never see
-       an extra read. Under MBIST the unselected bank is also written, but
-       the hold buffer holds nothing live while the engine is idle, which
-       an MBIST start needs. The slice bench catches the enable register.
-   * - accumulator 7 operated without ``bist_active`` and ``bist_valid``,
-       or the slice's ``bist_valid`` pin register stuck at 1
+     - ``rtl/eca_hold.sv:75``: ``u_hold.g_bank[1].bank_read`` stuck at 1
+       in ``bank_write | bank_fold | bank_read``, in the logic of
+       ``u_hold.g_bank[1].u_collar.func_ce``
+   * - 21
      - all
-     - Outside the March the top's sequencer presents only writes of zero,
-       at address 0 after a reset and at 255 after a run, to macros that
-       the run then tests and zeroes. With ``bist_active`` low the collar
-       passes the functional port, and no read is ever presented. The
-       slice bench catches both with random values on idle ``bist_`` pins.
-   * - due bit of slot 1 and folding bit of slot 14 (all), due bit of
-       slot 11 (control) not cleared at allocation
-     - all, control
-     - A slot is freed only by a fold finish with no busy place, which
-       leaves both bits clear, so the clear at allocation changes nothing.
-   * - busy places of slot 1 not cleared when an applied version
-       allocates it
+     - ``rtl/eca_order.sv:919``: the value after ``if (act && d2_update &&
+       !d2_replay && (decide_slot == 4'(s)))`` stuck at 0, in the logic of
+       ``u_order.slot_due``
+   * - 26
+     - all
+     - ``rtl/eca_order.sv:919``: ``u_accum.g_macro[0].u_collar.rst_n``
+       inverted, in the logic of ``u_order.slot_folding``
+   * - 90
      - control
-     - The same holds for busy places, since a slot closes only when
-       none is busy.
-   * - fold beat end taken at fragment bit 1 of ``L - 1`` only
+     - ``rtl/eca_accum.sv:279``: ``u_order.fold_last[0]`` stuck at 0 as the
+       condition of ``a2_mask[last_fragment]``, in the logic of
+       ``u_accum.beat_end``
+   * - 94
      - control
-     - With four columns a fold pass always masks fragments 0 to
-       ``L - 1``, so both mask bits are set on every pass.
-   * - window read register loaded in every cycle
+     - ``rtl/eca_order.sv:934``: ``(decide_action == ACT_HOLD) ||
+       (decide_action == ACT_PARK)`` stuck at 1 as the condition of the
+       ``slot_busy`` update
+   * - 100
      - control
-     - The macro's read data holds between reads, so the register loads
-       the value it already holds.
-   * - accumulator 4 compared on writes too
+     - ``rtl/eca_sram_256x64.sv:48``: ``u_order.u_window.read_q`` stuck at
+       1 as the condition of ``rd_data <= rd_out``
+   * - 110
      - control
-     - A write's fail bit reaches the top in a cycle in which the top takes
-       no fail bits, and every read is still compared with its own data.
-       The slice bench catches it.
-   * - compare pipe of accumulator 1 held in reset while running
-     - control
-     - The macro then never reports a fail, which only a faulty macro
-       shows. The top-level bench cannot fault a macro, and the slice
-       bench's model can.
+     - ``rtl/eca_order.sv:919``: ``u_accum.g_macro[0].u_collar.rst_n``
+       inverted, in the logic of ``u_order.slot_due``
 
 .. list-table:: Survivors of the top
    :header-rows: 1
@@ -678,8 +855,9 @@ by the window races once their gaps started at 1 cycle (23 of 30 before).
    * - bit 29 of the read register of hold buffer bank 1 in slice 3
        cleared in cycles without a read
      - all
-     - Every reader takes the register in the cycle after it was loaded,
-       as above.
+     - Every reader takes the register in the cycle after it was loaded.
+       The fold lane, a replay beat in D1 or D2 and the MBIST compare each
+       take it exactly three cycles after their own read.
    * - a stage of the compare pipe of accumulator 0 in slice 2 stuck at 0
      - all
      - The macro never reports a fail, which needs a faulty macro.
