@@ -1,11 +1,7 @@
 # checks of every landing, run by .ci/run through 'make ci'
 
 SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants,coverage
-# The slice's mutants count for a release by the top-level bench alone,
-# which misses the bar and stands in signoff/pending. With the slice's own
-# bench, as here, they pass, and the pending row would be stale, so the
-# slice's mutants are judged in the release run only.
-SIGNOFF_CI_GROUPS_SLICE ?= lock,design,bench,coverage
+SIGNOFF_CI_GROUPS_SLICE ?= $(SIGNOFF_CI_GROUPS)
 SIGNOFF_CI_DIR := build/signoff_ci
 
 .PHONY: ci-signoff-slice ci-signoff-top ci-signoff-eco ci-equiv ci-early-slice ci-early-top

@@ -271,8 +271,10 @@ against that version: a copy of the commit is a duplicate, versions up to
 the window depth ahead are held, and a version beyond them is beyond
 window. The status of such a packet therefore depends on whether the fold
 has finished when the packet is decided. The fold finishes after the
-handshakes of its first ``8L - 8`` read beats on ``mem_r`` and before its
-last write appears on ``mem_w``.
+handshakes of its first ``8L - 8`` read beats on ``mem_r``, and usually
+before its last write appears on ``mem_w``. Its finish waits while the
+engine decides the first beat of a packet in every cycle, so behind a run
+of one-beat packets it can come after that write has been accepted.
 
 A commit reads memory only after every write of the same stripe's earlier
 commit has been accepted, so a fold never reads a fragment beat before an
