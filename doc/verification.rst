@@ -583,17 +583,18 @@ Where the documents leave the slice open, the bench takes these rules.
   write credit again, so the bench waits for them before one.
 * The slice parks a commit at its first beat and the scoreboard decides it
   at its last, so the bench issues no read of the fold before that.
-* The interface document has a fold finish before its last write appears
-  on ``mem_w``, and the scoreboard takes the finish as certain from then
-  on. In the slice the finish waits in its register while D2 takes a
-  decision in every cycle, as a run of one-beat packets makes it, or waits
-  for a completion credit (Folds in the specification). With seed 4 of the
-  ``ordering`` run, a ``WINDOW_ENTRY`` read in a run of such reads was
-  decided against the still open slot after the fold's last write had
-  left the slice and been accepted. The bench therefore tells the
-  scoreboard of a fold's last write only after four cycles in which no
-  first beat has entered the slice. Until then a packet of the stripe may
-  take either outcome.
+* The scoreboard takes a fold's finish as certain once its last write
+  has been accepted. In the slice the finish waits in its register while
+  D2 takes a decision in every cycle, as a run of one-beat packets makes
+  it, or waits for a completion credit (Folds in the specification). With
+  seed 4 of the ``ordering`` run, a ``WINDOW_ENTRY`` read in a run of such
+  reads was decided against the still open slot after the fold's last
+  write had left the slice and been accepted, against the interface
+  document as it then stood, which now allows it (Ordering). The slice
+  bench therefore tells the scoreboard of a fold's last write only after
+  four cycles in which no first beat has entered the slice, and until then
+  a packet of the stripe may take either outcome. The top bench keeps the
+  stricter rule; none of its runs has met the case.
 * An MBIST run of the top is made by the bench from an idle slice: the
   ``MBIST_START`` packet, March C- at the ``bist_`` pins over the selected
   macros and zero written to them. A run over the window macro sets every
