@@ -799,14 +799,12 @@ commit f910b62 and the slice's at commit f7eeb30.
 
 One mutant of each draw was proved equivalent and replaced. The slice
 bench drives the ``bist_`` pins and models each macro, so it catches the
-memory test faults that the top's sequencer never exposes. The seven
-survivors are listed below as the sign-off command gives them, shortened.
-Three of
-them are on the signals of survivors that were traced to no port of the
-top (the read enable of hold buffer bank 1, the fold's beat end and the
-window read register). The four in the slot state of ``eca_order`` are
-left for tracing on the RTL side, since this bench was written without
-the slice's RTL.
+memory test faults that the top's sequencer never exposes. Every survivor
+was traced from its place in the RTL to the slice's ports. None can change
+a port value under any sequence that the slice interface allows, so each
+stays as a survivor. They are the survivors of the same draw that the
+top-level bench left in the slice, less those that only the slice's pins
+reach.
 
 .. list-table:: Survivors of the slice (``so_mut_2``)
    :header-rows: 1
@@ -814,38 +812,48 @@ the slice's RTL.
    * - number
      - draw
      - change
+     - why no port of the slice shows it
    * - 6
      - all
      - ``rtl/eca_hold.sv:75``: ``u_hold.g_bank[1].bank_read`` stuck at 1
-       in ``bank_write | bank_fold | bank_read``, in the logic of
-       ``u_hold.g_bank[1].u_collar.func_ce``
-   * - 21
-     - all
-     - ``rtl/eca_order.sv:919``: the value after ``if (act && d2_update &&
-       !d2_replay && (decide_slot == 4'(s)))`` stuck at 0, in the logic of
-       ``u_order.slot_due``
+       in ``bank_write | bank_fold | bank_read``, so hold buffer bank 1
+       reads in every free cycle
+     - The extra reads only reload the macro's read data. The fold lane, a
+       replay beat in D1 or D2 and the MBIST compare each take that data
+       exactly three cycles after their own read, and never in a cycle
+       after an extra read. Under MBIST the collar drives the macro, and an
+       MBIST run starts only from an idle slice, whose hold buffer holds
+       nothing live.
+   * - 21, 110
+     - all, control
+     - ``rtl/eca_order.sv:919``: the due bit of slot 1 (21) and of slot 11
+       (110) not cleared when a version allocates the slot
+     - A slot is freed only by a fold finish with no busy place, which
+       leaves its due and folding bits clear, so the clear at allocation
+       writes the value that the bit already holds.
    * - 26
      - all
-     - ``rtl/eca_order.sv:919``: ``u_accum.g_macro[0].u_collar.rst_n``
-       inverted, in the logic of ``u_order.slot_folding``
-   * - 90
-     - control
-     - ``rtl/eca_accum.sv:279``: ``u_order.fold_last[0]`` stuck at 0 as the
-       condition of ``a2_mask[last_fragment]``, in the logic of
-       ``u_accum.beat_end``
+     - ``rtl/eca_order.sv:919``: the folding bit of slot 14 not cleared
+       when a version allocates the slot
+     - As for 21.
    * - 94
      - control
-     - ``rtl/eca_order.sv:934``: ``(decide_action == ACT_HOLD) ||
-       (decide_action == ACT_PARK)`` stuck at 1 as the condition of the
-       ``slot_busy`` update
+     - ``rtl/eca_order.sv:934``: the busy places of slot 1 not cleared
+       when an applied version allocates the slot
+     - A slot closes only when none of its places is busy, so they are
+       clear already.
+   * - 90
+     - control
+     - ``rtl/eca_accum.sv:279``: a fold pass's beat end taken at bit 1 of
+       ``L - 1`` only
+     - With four columns a fold pass always masks fragments 0 to ``L - 1``,
+       so both mask bits are set on every pass.
    * - 100
      - control
-     - ``rtl/eca_sram_256x64.sv:48``: ``u_order.u_window.read_q`` stuck at
-       1 as the condition of ``rd_data <= rd_out``
-   * - 110
-     - control
-     - ``rtl/eca_order.sv:919``: ``u_accum.g_macro[0].u_collar.rst_n``
-       inverted, in the logic of ``u_order.slot_due``
+     - ``rtl/eca_sram_256x64.sv:48``: the window macro's read data register
+       loaded in every cycle
+     - The macro's read data holds between reads, so the register loads
+       the value that it already holds.
 
 .. list-table:: Survivors of the top
    :header-rows: 1
