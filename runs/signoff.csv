@@ -1,12 +1,11 @@
 name,figure,value
 eca_slice,bench_accum_beats_per_cycle,1
-eca_slice,bench_behind_commits_beats_per_cycle,0.926
-eca_slice,bench_commit_latency_engine_max,9
-eca_slice,bench_completion_latency_max,11
-eca_slice,bench_mbist_cycles,2853
+eca_slice,bench_behind_commits_beats_per_cycle,0.924
+eca_slice,bench_commit_latency_engine_max,3
+eca_slice,bench_completion_latency_max,7
 eca_slice,bench_writeback_beats_per_cycle,1
-eca_slice,bench_writeback_beats_per_cycle_lat128,0.382
-eca_slice,bench_writeback_beats_per_cycle_lat64,0.729
+eca_slice,bench_writeback_beats_per_cycle_lat128,0.387
+eca_slice,bench_writeback_beats_per_cycle_lat64,0.751
 eca_slice,cell_area_um2,8697.86
 eca_slice,core_area_um2,25828
 eca_slice,die_area_um2,25828
@@ -14,7 +13,7 @@ eca_slice,excepted_endpoints,0
 eca_slice,exceptions,4
 eca_slice,hold_slack_ns,0.002232
 eca_slice,period_ns,1
-eca_slice,power_mw,113.768
+eca_slice,power_mw,114.019
 eca_slice,setup_slack_ns,0.061964
 eca_slice,synth_cells,45226
 eca_slice,timed_endpoints,79384
@@ -35,7 +34,7 @@ eca_top,exceptions,6
 eca_top,hold_slack_ns,0.013664
 eca_top,max_delays_ns,22
 eca_top,period_ns,1
-eca_top,power_mw,475.05
+eca_top,power_mw,476.057
 eca_top,setup_slack_ns,0.051321
 eca_top,synth_cells,26661
 eca_top,timed_endpoints,70895
@@ -69,8 +68,8 @@ eca_top-eco,exceptions,6
 eca_top-eco,hold_slack_ns,0.013664
 eca_top-eco,max_delays_ns,22
 eca_top-eco,period_ns,1
-eca_top-eco,power_mw,475.112
+eca_top-eco,power_mw,476.118
 eca_top-eco,setup_slack_ns,0.049968
-eca_top-eco,synth_cells,27223
+eca_top-eco,synth_cells,27288
 eca_top-eco,timed_endpoints,71375
 eca_top-eco,wire_length_um,589910
