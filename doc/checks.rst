@@ -329,7 +329,7 @@ argument and fall back to release 1.1's file without one.
 Results
 -------
 
-.. list-table:: Own checks of the release 1.1 run (make signoff SIGNOFF_RELEASE=1 at commit 9f2408a from a clean clone; ir-share rerun after its fix at 9b64694)
+.. list-table:: Own checks of the release 1.2 run (make signoff SIGNOFF_RELEASE=1 at commit c45034a from a clean clone)
    :header-rows: 1
 
    * - target
@@ -362,19 +362,20 @@ Results
        0.7341 (2.11% under 3:4)
    * - ``ir-share``
      - pass
-     - slice 0.532% and top 1.564%, 2.096% of 3%
+     - slice 0.532% and top 1.567%, 2.099% of 3%
 
 In the release 1.1 run the top's levels check failed, because the slice's
-run failed under the release bars on its mutants. The top's power check
-still counted each slice at the 113.8 mW of the slice's run (475.1 mW in
-all), and its worst drop lies in ``u_slice0``. ``ir-share`` first took the
-failed levels check as one that left the slices out, and failed. It now
-reads the power check's note for each hardened block ("each eca_slice
-counts with the 113.8 mW of its own run") and passes a top that has it,
-whatever its levels check says. It was run again on the same reports.
+run failed under the release bars on its mutants, and ``ir-share`` first
+took that as a drop that left the slices out. It now reads the power
+check's note for each hardened block ("each eca_slice counts with the
+114 mW of its own run" in the release 1.2 run) and passes a top that has
+it, whatever its levels check says. In the release 1.2 run every level
+passed. The own checks on the top with the ECO gave the same figures but
+those of its netlist: 103 chains with 7,509 bits shifted and 5,864 of
+10,746 flops captured, SLVT 7.98% (3,469 of 43,456 cells), drop 1.567%.
 
-Planted faults of the same run: 2 of 2 at the slice and 5 of 5 at the top
-turned their check from pass to fail, each printing its expected line, and
-``make checks-fail-unplanted`` saw the capture check and ``ir-share`` fail
+Planted faults of the same run: 2 of 2 at the slice, 5 of 5 at the top
+and 4 of 4 at the top with the ECO turned their check from pass to fail,
+each printing its expected line, and ``make checks-fail-unplanted`` saw the capture check and ``ir-share`` fail
 on their broken inputs, the latter also on a top whose power check does
 not count the slices.

@@ -12,19 +12,20 @@ Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
 and how it was made. Figures below name the run they come from. All of
-them belong to the release 1.1 run, ``make signoff SIGNOFF_RELEASE=1``
-at commit 9f2408a from a clean clone: **H** is its ``make handoff``, **M**
+them belong to the release 1.2 run, ``make signoff SIGNOFF_RELEASE=1``
+at commit c45034a from a clean clone: **H** is its ``make handoff``, **M**
 its MBIST and scan checks of the test results document, and **S** and
 **T** its whole sign-off runs of the slice and the top under the release
-bars. Its layouts and views equal those of release 1.0 (commit 844733f).
+bars. Its layouts and views equal those of releases 1.0 and 1.1.
 
 Release 1.2 adds the rejection counts to the top by an ECO on its routed
 database and leaves the slice unchanged. ``make eco-handoff`` writes the
 same files for it to ``build/handoff-eco``, from the ECO's database in
-``build/eco/layout``, with the slice's views of release 1.1. The ECO
-moves no pin, so both pin orders are those of release 1.1. The figures of
-this document belong to release 1.1, and those of release 1.2 are in the
-run record "Hand-off and own checks of release 1.2".
+``build/eco/layout``, with the slice's views. The ECO moves no pin, so
+both pin orders are those of release 1.1. Its hand-off in the same run
+lists 34 files with no fault, and its timing and drop are in the run
+record "Release 1.2 run". Chip integration takes release 1.2 from
+``build/handoff-eco``.
 
 Clock
 -----
@@ -185,10 +186,11 @@ their net on a 40 um pitch: ``VDD`` at x = 20 + 40i and y = 5 + 40j, and
 corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
-slice. The slice read 0.53% at its own sign-off (S), at 113.8 mW. The
-top read 1.55% on ``VDD`` and 1.56% on ``VSS`` at its sign-off (T), with
-every slice at those 113.8 mW, so the levels add up to 2.10% of the 3%
-(``make ir-share`` in the release run).
+slice. The slice read 0.53% at its own sign-off (S), at the 114.0 mW of
+its own workload. The top read 1.56% on ``VDD`` and 1.57% on ``VSS`` at its
+sign-off (T), with every slice at those 114.0 mW, so the levels add up to
+2.10% of the 3% (``make ir-share`` in the release run). The top with the
+ECO reads the same.
 The flow's own analysis of the top, with every slice at the 113.2 mW of
 the second whole sign-off, reads 0.48% and 0.71% (floorplan document,
 Results).
@@ -257,12 +259,9 @@ driver should read it well within 65,535 rejected updates.
 Open items
 ----------
 
-- Neither level is signed off. The slice's run fails its mutants under
-  the release bars: the top-level bench alone catches 24 of 30, against
-  26, and the six survivors can't change a port of the top (S). The top's
-  run fails its levels check alone, which follows the slice's (T). Every
-  other check of both runs passes, the outline goals of 25,900 um2 and
-  130,500 um2 included (25,828 and 130,411 um2).
+- Both levels and the top with the ECO are signed off under the release
+  bars (S, T), the outline goals of 25,900 um2 and 130,500 um2 included
+  (25,828 and 130,411 um2).
 - The slice's hold slack at FF is 2.2 ps (S), on a shift path from
   ``scan_in[20]``. Flat timing of both levels reads 11.7 ps of hold at FF.
 - The macros' Liberty views are typical only and are derated by 10%, so
@@ -273,5 +272,6 @@ Open items
   faults of the test results document show the fail path of a macro to
   its result register.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 9,555 of 12,560 in the slice and
-  5,789 of 10,666 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 9,555 of 12,560 in the slice,
+  5,789 of 10,666 in the top and 5,864 of 10,746 in the top with the ECO
+  (M). Capture is not checked at speed.

@@ -5,10 +5,15 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 103 chains, 19 of the top's own and 21 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release 1.1 run, ``make signoff SIGNOFF_RELEASE=1`` at commit
-9f2408a from a clean clone, whose ``make checks`` ran them on its own
-layouts. Those layouts equal the release 1.0 run's (commit 844733f) byte
-for byte, and every figure below came out the same in both.
+from the release 1.2 run, ``make signoff SIGNOFF_RELEASE=1`` at commit
+c45034a from a clean clone, whose ``make checks`` ran them on its own
+layouts. Those layouts equal the release 1.0 and 1.1 runs' byte for byte,
+and every figure below came out the same in all three. The same run's
+``make eco-checks`` ran them on the top with the ECO of release 1.2: its
+MBIST took the same 2,853 cycles with every macro passing and each planted
+fault seen only at its macro, its 103 chains shifted 7,509 bits and
+captured 5,864 of its 10,746 flops, none wrong, with the 80 new count
+flops in its 19 own chains of 561 to 600 flops.
 
 MBIST
 -----
@@ -165,11 +170,13 @@ Runs
      - command
      - date
      - commit
-   * - MBIST, planted faults, scan of both levels
-     - ``make signoff SIGNOFF_RELEASE=1`` (its ``make checks``, its faults
-       and ``make checks-fail-unplanted``), the release 1.1 run
-     - 2026-12-25
-     - 9f2408a
+   * - MBIST, planted faults, scan of both levels and of the top with
+       the ECO
+     - ``make signoff SIGNOFF_RELEASE=1`` (its ``make checks``, ``make
+       eco-checks``, its faults and ``make checks-fail-unplanted``), the
+       release 1.2 run
+     - 2026-12-26
+     - c45034a
    * - ``mbist-sim-fail``, ``scan-capture-fail``
      - ``make mbist-sim-fail scan-capture-fail``
      - 2026-12-25

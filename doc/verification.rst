@@ -697,7 +697,10 @@ The figure ``completion_latency_max`` is the slice's goal figure
 The power check, ``signoff run signoff/eca_slice.toml --only power -j 6``
 into ``build/so_pow_2`` at commit f7eeb30, gave ``114 mW on the run
 test=workload,seed=1, mode func, corner TT`` (114.02 mW over 9,532 ns),
-against 113.8 mW for the slice in the top's workload of release 1.1.
+against 113.8 mW for the slice in the top's workload of release 1.1. The
+release 1.2 run (``make signoff SIGNOFF_RELEASE=1`` at commit c45034a)
+gave the same figures, the same power, and every run passing on the
+synthesized and the final netlist in gatesim.
 
 Release 1.2 bench
 -----------------
@@ -779,7 +782,9 @@ The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level, with its own seed, and each level's own bench must
 catch them. The figures below are from the runs ``signoff run CONFIG
 --only mutants -j 6`` into the named folders under ``build/``, the top's at
-commit f910b62 and the slice's at commit f7eeb30.
+commit f910b62 and the slice's at commit f7eeb30. The release 1.2 run
+drew the same mutants and gave the same counts at every level, by each
+level's own bench.
 
 .. list-table:: Mutants caught (sign-off's draw)
    :header-rows: 1

@@ -26,3 +26,10 @@ release-1.1,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 fr
 release-1.1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release 1.1 run,release_1_1.rst
 eco-1,eca_top,ECO on the routed top (make eco-final; signoff --only groups),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows),,902 cells added; 301 removed; 0 resized; frozen placement and clock tree pass with 80 flops and 301 removed cells excepted,eco_rejection_counts.rst
 eco-2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,the ECO netlist and parasitics with the slices of release 1.1; hand-off of release 1.2 in build/handoff-eco,eco_handoff.rst
+eco-drc-seed1,eca_top-eco,sign-off --only drc --seed 1 on the ECO of the release 1.1 build,,,,,,,,,0 (267 of 1333 windows; 23 of the 26 with changed cells),,draw holds 1200 of the 1203 added and removed cells,release_1_2.rst
+eco-drc-seed2,eca_top-eco,sign-off --only drc --seed 2 on the ECO of the release 1.1 build,,,,,,,,,0 (267 of 1333 windows; 25 of the 26 with changed cells),,draw holds 1202 of the 1203 added and removed cells,release_1_2.rst
+release-1.2,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; SIGNOFF PASS; mutants by its own bench 27/30 and 16/20; power 114.0 mW; faults 2/2,release_1_2.rst
+release-1.2,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF PASS; IR 1.567%; faults 5/5,release_1_2.rst
+release-1.2,eca_top-eco,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows; 21 of the 26 with changed cells),27288,SIGNOFF PASS; equiv against the kept netlist; frozen 0 moved; faults 10/10,release_1_2.rst
+release-1.2,both,flat timing (make flat-timing),SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,the top of release 1.1 in the release 1.2 run,release_1_2.rst
+release-1.2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,the top with the ECO in the release 1.2 run,release_1_2.rst
