@@ -8,6 +8,9 @@ SYNTH_DIR := build/synth
 EQ_ROOT = $(shell readlink -f build)/synth
 EQ_WALL_S ?= 3600
 EQ_THREADS ?= 8
+# a reset that the proof may hold from the start, and its cycles; none by default
+EQ_RESET ?=
+EQ_RESET_CYCLES ?= 20
 
 STD_LIBS := $(foreach vt,$(SYNTH_VT), \
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -84,6 +87,7 @@ define equiv
 	@sed -e 's|@TOP@|$(1)|g' -e 's|@WALL@|$(EQ_WALL_S)|' \
 		-e "s|@LIBS@|$(foreach lib,$(STD_LIBS) $(addprefix in/,$(notdir $(5))),'$(lib)',)|" -e 's|,\]|]|' \
 		-e "s|@HINTS@|$(if $(6),'in/stages')|" -e 's|@CONTROL_RULE@|$(7)|' -e 's|@THREADS@|$(EQ_THREADS)|' tools/equiv.yaml.in > $(EQ_ROOT)/$(1)/$(3)/job.yaml
+	$(if $(EQ_RESET),@printf 'reset: {%s}\nreset_cycles: %s\n' '$(EQ_RESET)' '$(EQ_RESET_CYCLES)' >> $(EQ_ROOT)/$(1)/$(3)/job.yaml)
 	@echo "eqcheck $(1): $(EQ_ROOT)/$(1)/$(3)/eqcheck.log"
 	@cd $(EQ_ROOT)/$(1)/$(3) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep -E 'Verdict' eqcheck.out | tail -n 1; \
