@@ -63,10 +63,13 @@ $(ECO_KEPT_NETLIST): $(ECO_DIR)/netlist/patch.txt eco/netlist_patch.py
 .PHONY: eco-netlist
 eco-netlist: $(ECO_KEPT_NETLIST)
 
-# that netlist against the patched RTL, without hints, since the synthesis
-# stages that could serve as hints belong to the fresh synthesis
+# That netlist against the patched RTL, without hints, since the synthesis
+# stages that could serve as hints belong to the fresh synthesis. Without
+# the reset the proof stops at once and asks for it.
 eco-equiv: private EQ_ROOT = $(shell readlink -f build)/eco
 eco-equiv: private EQ_THREADS = 4
+eco-equiv: private EQ_WALL_S = 3000
+eco-equiv: private EQ_RESET = rst_n: 0
 eco-equiv: private design_list = $(shell python3 -c 'import json, sys; \
 	print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' designs/$(1)_eco.json $(2))
 eco-equiv: $(ECO_KEPT_NETLIST) eco-sources
