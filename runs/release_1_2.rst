@@ -101,9 +101,10 @@ its place.
      - INCONCLUSIVE, budget used up at 1,999 s (on the release 1.1
        build)
 
-The last proof was run with the reset named (``rst_n`` low for 20 cycles)
-and without hints, since the synthesis stages that serve as hints belong to
-the fresh synthesis. Its report names 386 differing points with no trace
+The last proof names the reset (``rst_n`` low for 20 cycles), since
+without it the checker stops at once and asks for it, and has no hints,
+since the synthesis stages that serve as hints belong to the fresh
+synthesis. Its report names 386 differing points with no trace
 and suspects in ``u_mem_stage``, which the ECO does not touch. The same job
 on release 1.1's own synthesized netlist against release 1.1's RTL ends
 the same way, budget used up at 2,029 s, with the same 386 points and the
