@@ -51,7 +51,9 @@ last write. The interface document (Ordering) now says so.
 The slice's bench figures and power changed, and with the power that of
 both tops. They were written to ``runs/signoff.csv`` by ``--record`` runs
 on the release 1.1 layouts before this release run, since a release run
-compares with the record and can't write it.
+compares with the record and can't write it. After the release run the
+same ``--record`` runs on its own build (the slice's bench and power, both
+tops' power, the ECO's cell count) left the file unchanged.
 
 The ECO's equivalence
 ---------------------
