@@ -100,8 +100,9 @@ its place.
    * - equivalence checker: ``files.synth`` against the patched RTL
        (``make eco-equiv``)
      - INCONCLUSIVE (fresh synthesis, with its stages as hints)
-     - INCONCLUSIVE, budget used up at 1,999 s (on the release 1.1
-       build)
+     - INCONCLUSIVE, budget used up at 1,999 s on the release 1.1
+       build, and at 2,097 s by ``make eco-equiv`` on the release run's
+       build (exit 2, so the target fails)
 
 The last proof names the reset (``rst_n`` low for 20 cycles), since
 without it the checker stops at once and asks for it, and has no hints,
