@@ -273,8 +273,16 @@ window. The status of such a packet therefore depends on whether the fold
 has finished when the packet is decided. The fold finishes after the
 handshakes of its first ``8L - 8`` read beats on ``mem_r``, and usually
 before its last write appears on ``mem_w``. Its finish waits while the
-engine decides the first beat of a packet in every cycle, so behind a run
-of one-beat packets it can come after that write has been accepted.
+engine decides the first beat of a packet in every cycle, for at most 11
+cycles, so behind a run of one-beat packets it can come after that write
+has been accepted. A packet of the stripe whose last beat is accepted
+within that time can therefore see the stripe folding or not.
+
+Updates of other stripes go on at one beat per cycle while commits fold.
+A commit's record can leave ahead of the records of updates of other
+stripes that were accepted before its fold's last read beat, and after
+them. The records of one stripe leave in the order in which its versions
+were applied.
 
 A commit reads memory only after every write of the same stripe's earlier
 commit has been accepted, so a fold never reads a fragment beat before an
@@ -471,7 +479,8 @@ buffer banks 0 and 1, and ``3 + 2j + h`` for the accumulator of fragment
 ``j`` holding lane bytes ``8h`` to ``8h+7``. A run clears the results of
 the selected macros, tests them, writes zero to them, and returns the start
 packet's record: status applied and value bits 5:0 the number of selected
-macros that failed. Ingress is held off from the start packet until that
+macros that failed, where a selected macro whose collar did not report
+done counts as failed. Ingress is held off from the start packet until that
 record. When the mask selects any window macro, the final walk zeroes the
 window macros of all four slices, so every stripe returns to expected
 version 0 in every slice. A run over the 256-word macros takes 2,560 test

@@ -296,6 +296,9 @@ Slice pipeline
    * - D2
      - decision, table update, hold buffer write, fold request. The only
        stage that changes ordering state.
+   * - apply queue
+     - 8 entries of passes and records that D2 has issued, bypassed when
+       empty
    * - A0
      - accumulator read address; coefficient table read; multiply stage 1
    * - A1
@@ -308,10 +311,10 @@ Slice pipeline
 
 Stages S0 to D2 stall together. The A stages never stall, so an operation
 enters A0 only with all it needs: for a fold pass room in the sum buffer,
-and for an operation that ends a packet a completion credit.
-A0 takes one pass per cycle, either from D2 or from the fold lane, and the
-fold lane goes first. A plain beat leaves D2 once, or twice when
-``NUM_COLUMNS`` is below ``L``. Each pass reads the accumulator line,
+and for an operation that ends a packet a completion credit, which D2
+takes when it issues the operation. A0 takes one pass per cycle, from the
+fold lane or from the apply queue (see Sharing A0). A plain beat leaves D2
+once, or twice when ``NUM_COLUMNS`` is below ``L``. Each pass reads the accumulator line,
 registers it, XORs the product (and for a fold the memory data) and writes
 the line back (zero for a fold) three cycles after the read. The next
 version of a stripe reaches a line at least 8 cycles after the last pass
@@ -388,7 +391,56 @@ close takes the written entry through the D2 bypass. D2 stays the only writer of
 window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
 takes A0 ahead of the fold lane, and the fold lane's next last pass waits
 until the register is free, so a finish waits about three cycles, or until
-D2 gets the completion credit that it waits for.
+D2 gets the completion credit that it waits for. A finish that has waited
+8 cycles stops S0 from moving a beat into D1 until it is taken. D1 and
+D2 then empty or hold later beats of a packet, so the finish is taken
+within 3 more cycles, unless D2 waits for a completion credit.
+
+Sharing A0
+~~~~~~~~~~
+
+D2 does not hand its passes to A0 directly. Every operation that D2 issues
+for A0 (a pass of a plain or replayed beat, a record, or both) takes one
+entry of the apply queue, a FIFO of 8 entries, and D2 stalls only while
+the queue is full. Each cycle A0 takes the fold lane's pass if it has one,
+else the queue's head, else D2's operation of that cycle straight from D2,
+so an empty queue adds no cycle to a plain update. Parked commit beats and
+held beats only write the hold buffer and take no entry.
+
+The cycles in which D2 parks a commit's beats leave A0 free for the queue,
+and the cycles in which the fold lane takes A0 fill it. Per commit both
+are 8 cycles (16 when ``NUM_COLUMNS`` is below ``L``), so the queue takes
+up the difference in time between them and ingress runs at one beat per
+cycle with commits mixed in, as long as the queue does not fill.
+
+The fold lane goes first, with two exceptions:
+
+#. While a finish waits in its register, the queue's head and D2 go first,
+   so that D2 can reach a cycle in which the finish is taken.
+#. A fold pass waits while the queue, or D2's operation of that cycle,
+   holds a pass of the fold's own slot. The fold's sums must include every
+   pass of its stripe that was decided before the commit. Once the commit
+   is parked, no pass of its stripe is decided until its fold finishes, so
+   this only delays a fold's first pass.
+
+Configuration packets carry fields that the queue does not keep. A
+configuration packet waits in D2 until the queue is empty and takes A0
+straight from D2 in a cycle in which the fold lane takes none. A
+configuration write already needs the engine idle.
+
+A fold pass is ready when its beat is in the delta buffer, the sum buffer
+has room for its sums and, for a last pass, a completion credit is free and
+the finish register is empty. A ready pass waits for A0 for at most 8
+cycles behind passes of its own stripe (the queue drains one entry per
+cycle while it waits) and for at most 11 cycles while a finish waits, so
+it enters A0 within 19 cycles under any traffic while ``cpl_ready`` is
+high. The testbench measures this wait with plain updates streaming
+behind commits.
+
+Records of one stripe keep their order, since a fold's first pass waits
+for the stripe's queued passes. A fold's record can leave ahead of the
+records of other stripes' packets that sit in the queue, which the
+interface allows.
 
 The hold buffer has one port per bank. Its banks are interleaved by beat,
 so a run of beats alternates banks. A D2 write wins its bank. The fold lane
@@ -469,11 +521,11 @@ Commits are parked in D2 at one beat per cycle and folded by the fold
 lane at one pass per beat, so every 8-beat update, commit or not, takes A0
 for 8 cycles (16 when ``NUM_COLUMNS`` is below ``L``), and write-back
 drains one fragment beat per cycle once the read stream runs, for any
-``L``. Plain beats and fold passes share A0, and the fold lane goes first.
-A fold pass that meets a plain beat in D2 holds that beat for the cycle,
-so ingress mixed with commits runs a little below one beat per cycle: the
-workload run measures 0.93 with one commit at ``L`` = 4 in every eight
-updates.
+``L``. Plain beats and fold passes share A0 through the apply queue (see
+Sharing A0), so ingress mixed with commits runs at one beat per cycle. The
+workload run measures plain updates with a commit in every eighth update
+at ``L`` = 1 to 4, and at ``L`` = 4 with a commit in every fourth and
+every sixteenth.
 Back-to-back commits with ``L`` = 4 need 32 write cycles for 8 ingress
 beats, so they fill the slots, and new stripes then wait for a fold to
 finish: ingress follows the write channel.
@@ -636,6 +688,15 @@ takes about 2,840 cycles from its start packet to its record, against the
 limit of 4,000. The accumulators (128 words) take part only in operations
 below address 128. Each slice compares read data after the functional read
 register.
+
+Each collar keeps its own macro's result: a done bit, a fail bit and the
+first failing address. A run's start clears them in the selected collars
+only. A collar sets done when it has carried out the run's last operation
+on its macro, and fail with the address at its first read that misses, so
+a collar that never ran keeps done low. The slices bring every collar's
+done and fail bits to the top as levels, and ``MBIST_RESULT(m)`` reads
+them from the collar of macro ``m``. A selected macro that is failed or not
+done at the end of the run counts as failed in the start packet's record.
 
 Scan replaces every flop except the reset synchronizer's with an
 ``SDFHx*`` flop after the floorplan, and stitches chains by location after

@@ -51,6 +51,7 @@ package eca_pkg;
   localparam logic [15:0] REG_COEF_ROW = 16'h0020;
   localparam logic [15:0] REG_WINDOW_ENTRY = 16'h0100;
   localparam logic [15:0] REG_MBIST_RESULT = 16'h0200;
+  localparam logic [15:0] REG_REJECT_COUNT = 16'h0030;
 
   // macro numbers inside a slice; global number is 11 * slice + local
   localparam int MACRO_WINDOW = 0;
