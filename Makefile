@@ -14,11 +14,9 @@ stage_record = $(stage_stamp) --write
 include tools/layout.mk
 -include formal/model.mk
 -include tools/sim.mk
--include tools/eco.mk
 include ci.mk
 -include signoff.mk
 -include checks.mk
--include eco/eco.mk
 
 .PHONY: synth place slice-place top-place slice-views slice-timing top-timing \
 	slice-check top-check slice-picture top-picture slice-cts slice-route slice-final \
@@ -233,6 +231,3 @@ ci-flow: slice-check
 
 CI_TARGETS += ci-flow
 ci: $(CI_TARGETS)
--include eco/stage.mk
--include eco/handoff.mk
--include eco/checks.mk

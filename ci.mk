@@ -4,7 +4,7 @@ SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_GROUPS_SLICE ?= $(SIGNOFF_CI_GROUPS)
 SIGNOFF_CI_DIR := build/signoff_ci
 
-.PHONY: ci-signoff-slice ci-signoff-top ci-signoff-eco ci-equiv ci-early-slice ci-early-top
+.PHONY: ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
 
 # function checks of both levels
 ci-signoff-slice:
@@ -26,9 +26,5 @@ ci-early-top: $(SYNTH_DIR)/eca_top/synth.v
 	signoff run signoff/eca_top.toml --early $(SYNTH_DIR)/eca_top/synth.v \
 		--out $(SIGNOFF_CI_DIR)/eca_top.early
 
-# release 1.2: the patched bench on the patched RTL
-ci-signoff-eco: eco-sources
-	signoff run signoff/eca_top_eco.toml --only $(SIGNOFF_CI_GROUPS) --out $(SIGNOFF_CI_DIR)/eca_top_eco
-
-CI_TARGETS += ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top ci-signoff-eco
+CI_TARGETS += ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
 CI_TARGETS += xcheck

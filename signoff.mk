@@ -16,11 +16,9 @@ ifneq ($(and $(SIGNOFF_RELEASE),$(SIGNOFF_RECORD)),)
 $(error a release run compares its figures with runs/signoff.csv and can't renew it: record in a run of its own)
 endif
 SIGNOFF_OPTIONS = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
-SIGNOFF_STEPS = eca_slice eca_top flat_timing checks $(if $(SIGNOFF_RELEASE),checks_fail) \
-	eca_top_eco eco_flat_timing eco_checks
+SIGNOFF_STEPS = eca_slice eca_top flat_timing checks $(if $(SIGNOFF_RELEASE),checks_fail)
 
-.PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks signoff-checks-fail signoff-eco \
-	signoff-eco-flat signoff-eco-checks
+.PHONY: signoff signoff-slice signoff-top signoff-flat signoff-checks signoff-checks-fail
 
 # a failing level records its exit code and the run goes on, so that every
 # level gets its figures; the summary at the end fails on any of them
@@ -46,32 +44,17 @@ signoff-checks: signoff-flat
 signoff-checks-fail: signoff-checks
 	$(if $(SIGNOFF_RELEASE),$(call signoff_step,checks_fail,$(MAKE) -k checks-fail-unplanted))
 
-# release 1.2: the ECO on the routed top of release 1.1, its hand-off, its
-# sign-off (whose levels check reads the slice's run), flat timing and the
-# own checks on it, with its netlist proved against the patched top's
-# synthesized netlist as the ECO keeps it
-signoff-eco: signoff-slice eco-final eco-netlist eco-handoff
-	$(call signoff_step,eca_top_eco,signoff run signoff/eca_top_eco.toml $(SIGNOFF_OPTIONS))
-
-signoff-eco-flat: signoff-eco
-	$(call signoff_step,eco_flat_timing,$(MAKE) eco-flat-timing)
-
-signoff-eco-checks: signoff-eco-flat
-	$(call signoff_step,eco_checks,$(MAKE) -k eco-checks eco-equiv-synth)
-
-# Every layout is built first, one stage at a time. The top and the top with
-# the ECO are then signed off side by side, each with SIGNOFF_JOBS cores,
-# since both only wait for the slice's run.
-SIGNOFF_BUILDS := slice-final top-final handoff eco-final eco-netlist eco-handoff
+# every layout is built first, one stage at a time
+SIGNOFF_BUILDS := slice-final top-final handoff
 
 .PHONY: signoff-builds signoff-steps
 signoff-builds:
 	$(MAKE) $(SIGNOFF_BUILDS)
 
-signoff-steps: signoff-checks-fail signoff-eco-checks
+signoff-steps: signoff-checks-fail
 
 signoff: signoff-builds
-	-$(MAKE) -j 2 signoff-steps
+	-$(MAKE) signoff-steps
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \

@@ -92,3 +92,40 @@ says = "misses by"
 needs = ["build/layout/eca_top/final.v", "build/layout/eca_top/final.spef", "build/layout/eca_slice/final.v",
          "build/layout/eca_slice/final.spef"]
 release = true
+
+# faults in the rejection counts, which the bench must catch
+[[fault]]
+name = "counts_wraps"
+build = "sh tests/faults/counts.sh wraps"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_clear_wins"
+build = "sh tests/faults/counts.sh clear_wins"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_no_clear"
+build = "sh tests/faults/counts.sh no_clear"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_bad_register"
+build = "sh tests/faults/counts.sh bad_register"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_no_reset"
+build = "sh tests/faults/counts.sh no_reset"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "counts_swapped"
+build = "sh tests/faults/counts.sh swapped"
+fails = "bench"
+release = true

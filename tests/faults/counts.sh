@@ -1,9 +1,8 @@
 #!/bin/sh
-# deliberate test bug: one fault in the rejection counts of the patched RTL
-# copy (make eco-sources), which the patched bench must catch
+# deliberate test bug: one fault in the rejection counts, which the bench
+# must catch
 set -e
-make --no-print-directory eco-sources
-rtl=build/eco/src/rtl/eca_completion.sv
+rtl=rtl/eca_completion.sv
 cp "$rtl" "$rtl.clean"
 case "$1" in
   wraps)        sed -i "s/step \&\& count != 16'hFFFF/step/" "$rtl" ;;
