@@ -1,0 +1,131 @@
+Releases
+========
+
+Each release names the commit at which its release run ran from a clean
+clone, and what changed since the one before. A release builds from its
+own commit with ``make``, and its sign-off with ``make signoff``.
+
+RTL freeze
+----------
+
+Release 1.1 froze the RTL with the fold lane at commit 8fa1c49. Release
+1.2 changed the top only, as an ECO on release 1.1's routed top, through
+patches that stayed outside ``rtl/``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 5df8b32, which added its section to the README. It holds the RTL of the
+freeze, the testbench, the constraints, the flow and the documents. Its
+design and flow files equal those of commit 844733f, at which ``make
+signoff SIGNOFF_RECORD=--record`` (which builds the hand-off views on the
+way) ran from a clean clone and gave the figures above and
+``runs/signoff.csv``. The commits after it change documents, records and
+``signoff/pending`` wording only. The outline goals stay open, so the
+release is not signed off.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6dcd2ea, the last before the ECO of release 1.2,
+with this section and its documents brought to its run. Since release
+1.0:
+
+- The lock's outline goals follow the RTL with the fold lane (slice
+  25,900 um2, top 130,500 um2), and both levels meet them.
+- The own checks are planted as faults of the sign-off configurations,
+  so that every release run shows each failing once on the build it
+  judges (``doc/checks.rst``). Capture and the drop shares, which can't be
+  planted so, run as ``make checks-fail-unplanted``.
+- ``make signoff SIGNOFF_RELEASE=1`` runs both levels under the release
+  bars.
+- The bench's window races start from a gap of one cycle, with a stripe at
+  entry 0xFF, which catches one more of the slice's mutants, and its idle
+  read check no longer fires while a fold's finish is still being taken.
+- ``ir-share`` takes a top whose power check counted each slice with its
+  own run, as the power check says, even where the levels check failed.
+
+Its RTL, constraints, flow and sign-off configurations equal those of
+commit 9f2408a, at which the release run (R) ran from a clean clone. The
+``ir-share`` script changed after it (commit 9b64694), and ``make -k
+checks`` and ``make checks-fail-unplanted`` were rerun with it on the
+run's build. Release 1.1 is not signed off: the slice fails its mutants by
+the top-level bench alone (24 of 30 against 26), and the top's levels
+check follows it. Also open: plain updates mixed with four-fragment
+commits at 0.93 beats per cycle, the slice's +2.2 ps hold at FF, and the
+MBIST done bits that come from the top's sequencer and not from the
+collars.
+
+Release 1.2
+-----------
+
+Release 1.2 adds five read-only registers to the top, ``REJECT_COUNT(s)``
+at index 0x0030 + s for the statuses stale, beyond window, outside window,
+table full and duplicate (interface document, Rejection counts). Each
+counts the update records of its status handed over on the completion
+stream, saturates at 0xFFFF and is cleared by its read. The change comes
+after sign-off, so it is an ECO: release 1.1's RTL, bench, constraints and
+flow stay as they are, and ``make`` still builds release 1.1 from them.
+
+- ``eco/rtl.patch`` and ``eco/tb.patch`` are applied by ``make
+  eco-sources`` to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``.
+  The RTL change is in the completion unit alone. The slices, their
+  databases and views stay those of release 1.1.
+- ``make eco-final`` synthesizes the patched top, finds the registers
+  whose cones changed (153 bits of ``cpl_data`` and the completion queue,
+  and the 80 new count flops), copies those cones into release 1.1's
+  routed top with every cell of the release locked, removes what became
+  dead, repairs the new paths, routes the changed nets again, fills and
+  extracts (``eco/stage.mk``, ``eco/layout.tcl``). Its summary: 902 cells
+  added, 301 removed, 0 resized, 1,540 nets routed again.
+- ``signoff/eca_top_eco.toml`` signs off the top with the ECO with the
+  top's locked limits, a ``[frozen]`` table against release 1.1's routed
+  DEF and goals on die area, moved cells, changed cells and the slack of
+  every mode at SS and FF beside release 1.1's. ``make signoff`` runs it
+  after the slice, beside the top, with flat timing, the own checks and the netlist
+  proof on the ECO, and ``make handoff`` writes release 1.2's hand-off to
+  ``build/handoff-eco``.
+
+Since release 1.1, and before its run:
+
+- The slice is signed off by its own bench, ``eca_slice_tb``, at its
+  ports (``designs/eca_slice.json``). It catches 27 of the slice's 30
+  mutants and 16 of 20, and its workload gives the slice's power, 114.0 mW
+  against the 113.8 mW of the top's workload, which every slice counts
+  with in the top's IR check (``doc/verification.rst``, Slice bench).
+- ``files.synth`` of ``eca_top-eco`` is the patched top's synthesized
+  netlist as the ECO keeps it (``make eco-netlist``): release 1.1's
+  synthesized netlist with the changed cones of the patched synthesis
+  copied in, so that ``equiv`` compares like with like.
+- ``make signoff`` builds every layout first and then signs off the top
+  and the top with the ECO side by side.
+- The record of the slice's bench figures and power, and of the tops'
+  power, was renewed on the release 1.1 layouts before the run.
+
+Figures of the top with the ECO, from R (``runs/release_1_2.rst``):
+
+- Sign-off: SIGNOFF PASS, 32 checks, frozen among them (no cell moved, 80
+  flops and 301 removed cells excepted), equiv against the kept netlist,
+  rtl against the patched RTL, bench, gatesim, coverage (99.1% lines,
+  98.7% branches), mutants (27/30, 18/20), slack, DRC (0 markers on 267
+  of 1,333 windows), IR (1.555% / 1.567%), levels, record, and the
+  planted faults: four own checks and six faults in the counts.
+- Setup at SS +50.0 / +50.0 / +5,450.0 ps (func / mbist / shift), 1.3 ps
+  below release 1.1; at FF +215.4 ps; hold +13.7 ps at FF, +30.0 ps at SS,
+  as release 1.1. Flat timing: setup at SS +20.4 / +20.7 / +5,457.7 ps,
+  at FF +190.6 / +191.2 / +5,678.7 ps; hold at FF +11.7 / +12.4 /
+  +13.9 ps, at SS +13.9 / +14.3 / +16.3 ps.
+- Own checks on the ECO: 103 chains shift and capture (the top's 19 of
+  561 to 600 flops; 7,509 bits and 5,864 captured flops compared, none
+  wrong), MBIST over 44 macros in 2,853 cycles with each planted fault
+  seen only at its macro, SLVT 7.98%, channels 9.984 / 7.970 / 9.856 um,
+  drop shares 2.099% of 3%. Its hand-off lists 34 files with no fault.
+- The equivalence checker proves the ECO's netlist equal to the kept
+  netlist register by register (``make eco-equiv-synth``).
+
+Release 1.2 is commit c45034a, at which the release run R ran. The
+commits after it change documents and records, and let ``make eco-equiv``,
+which ``make signoff`` does not run, name the reset as its proof in the
+run record did. It is signed off. To build it, check out c45034a:
+``make signoff`` and ``make handoff`` there build release 1.1's layouts,
+the ECO and both hand-offs.
