@@ -33,9 +33,9 @@ records, and compares the lockstep signature of slices 1 to 3 with slice 0.
 
 The sizing parameter ``NUM_COLUMNS`` (2 to 4, default 4) is the number of
 GF multiplier columns in each slice. With more local fragments than columns,
-a beat passes the accumulator pipeline twice in consecutive cycles
-(fragments 0 and 1, then 2 and 3) from a register, so such stripes are
-applied at half rate.
+a beat passes the accumulator pipeline twice (fragments 0 and 1, then 2
+and 3) from a register, so such stripes are applied at half rate. A fold
+pass can take A0 between the two.
 
 Register map
 ------------
@@ -392,7 +392,8 @@ window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
 takes A0 ahead of the fold lane, and the fold lane's next last pass waits
 until the register is free, so a finish waits about three cycles, or until
 D2 gets the completion credit that it waits for. A finish that has waited
-8 cycles stops S0 from moving a beat into D1 until it is taken. D1 and
+8 cycles stops S0 from taking a new beat, ahead of any hold buffer read,
+until it is taken. D1 and
 D2 then empty or hold later beats of a packet, so the finish is taken
 within 3 more cycles, unless D2 waits for a completion credit.
 
@@ -401,27 +402,36 @@ Sharing A0
 
 D2 does not hand its passes to A0 directly. Every operation that D2 issues
 for A0 (a pass of a plain or replayed beat, a record, or both) takes one
-entry of the apply queue, a FIFO of 8 entries, and D2 stalls only while
-the queue is full. Each cycle A0 takes the fold lane's pass if it has one,
+entry of the apply queue, a FIFO of 8 entries. D2 issues only into a free
+entry, and otherwise waits as before: for a completion credit, for a slot
+to close, or, for a configuration packet, for an empty queue. A version is
+applied when its last beat leaves D2 into the queue, so a held commit is
+parked only once every pass of the version before it is queued. Each cycle A0 takes the fold lane's pass if it has one,
 else the queue's head, else D2's operation of that cycle straight from D2,
 so an empty queue adds no cycle to a plain update. Parked commit beats and
 held beats only write the hold buffer and take no entry.
 
 The cycles in which D2 parks a commit's beats leave A0 free for the queue,
-and the cycles in which the fold lane takes A0 fill it. Per commit both
-are 8 cycles (16 when ``NUM_COLUMNS`` is below ``L``), so the queue takes
-up the difference in time between them and ingress runs at one beat per
-cycle with commits mixed in, as long as the queue does not fill.
+and the cycles in which the fold lane takes A0 fill it. Per commit, D2
+parks for 8 cycles and the fold takes A0 for 8 (16 when ``NUM_COLUMNS`` is
+below ``L``), so the queue takes up the difference in time between them.
+It holds the 8 entries that one commit's parking can drain. With commits
+no closer than one in every four updates and ``NUM_COLUMNS`` at least
+``L``, ingress therefore runs at one beat per cycle. Commits that follow
+each other directly leave A0 free for more cycles than the queue can
+fill, and ingress loses about the difference once their folds run.
 
 The fold lane goes first, with two exceptions:
 
 #. While a finish waits in its register, the queue's head and D2 go first,
    so that D2 can reach a cycle in which the finish is taken.
 #. A fold pass waits while the queue, or D2's operation of that cycle,
-   holds a pass of the fold's own slot. The fold's sums must include every
-   pass of its stripe that was decided before the commit. Once the commit
-   is parked, no pass of its stripe is decided until its fold finishes, so
-   this only delays a fold's first pass.
+   holds an entry of the fold's own stripe (tag bits 7:0), a pass or a
+   record. The fold's sums must include every pass of its stripe that was
+   decided before the commit, and the stripe's records keep their order.
+   Once the commit is parked, no packet of its stripe is decided for A0
+   until its fold finishes, except a rejected one, so this only delays a
+   fold's first pass, or a pass that meets a rejected packet's record.
 
 Configuration packets carry fields that the queue does not keep. A
 configuration packet waits in D2 until the queue is empty and takes A0
@@ -433,8 +443,9 @@ has room for its sums and, for a last pass, a completion credit is free and
 the finish register is empty. A ready pass waits for A0 for at most 8
 cycles behind passes of its own stripe (the queue drains one entry per
 cycle while it waits) and for at most 11 cycles while a finish waits, so
-it enters A0 within 19 cycles under any traffic while ``cpl_ready`` is
-high. The testbench measures this wait with plain updates streaming
+it enters A0 within 19 cycles under any traffic while completion credits
+come back (``cpl_ready`` high and no commit record waiting for its last
+write). The testbench measures this wait with plain updates streaming
 behind commits.
 
 Records of one stripe keep their order, since a fold's first pass waits
@@ -713,7 +724,8 @@ The ordering models (see the ordering models document) fixed the replay
 rules that the plan left open. The ordering unit follows them.
 
 #. D2 acts once, in the first cycle a beat sits there. A beat that then
-   waits in D2 for credits or the fold lane changes no state again. A first beat that waits for a slot to close has not acted
+   waits in D2 for credits or a free entry of the apply queue changes no
+   state again. A first beat that waits for a slot to close has not acted
    yet.
 #. A replay request is a due bit in its slot. While any slot is due,
    ingress waits at a packet boundary, so an ingress packet is never split
