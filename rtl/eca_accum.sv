@@ -43,7 +43,9 @@ module eca_accum #(
   input  logic [7:0]                 bist_addr,
   input  logic                       bist_data,
   input  logic [7:0]                 bist_select,
-  output logic [7:0]                 bist_fail
+  output logic [7:0]                 bist_fail,
+  output logic [7:0]                 bist_done,
+  output logic [7:0]                 bist_failed
 );
 
   localparam int RFIFO_DEPTH = eca_pkg::READ_FIFO_DEPTH;
@@ -248,7 +250,9 @@ module eca_accum #(
       .macro_waddr (macro_waddr),
       .macro_wdata (macro_wdata),
       .rd_data     (acc_rd[m]),
-      .fail        (bist_fail[m])
+      .fail        (bist_fail[m]),
+      .done        (bist_done[m]),
+      .failed      (bist_failed[m])
     );
 
     eca_rf_128x64 u_rf (

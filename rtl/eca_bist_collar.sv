@@ -22,7 +22,9 @@ module eca_bist_collar #(
   output logic [ADDR_BITS-1:0] macro_waddr,
   output logic [WIDTH-1:0]     macro_wdata,
   input  logic [WIDTH-1:0]     rd_data,
-  output logic                 fail
+  output logic                 fail,
+  output logic                 done,
+  output logic                 failed
 );
 
   // the accumulators take part only below their depth
@@ -64,6 +66,9 @@ module eca_bist_collar #(
   // expected value follows the read to the read data register
   logic [2:0] check_pipe;
   logic [2:0] expect_pipe;
+  logic miss;
+
+  assign miss = check_pipe[2] & (rd_data != {WIDTH{expect_pipe[2]}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,12 +76,61 @@ module eca_bist_collar #(
       fail <= 1'b0;
     end else begin
       check_pipe <= {check_pipe[1:0], test_read};
-      fail <= check_pipe[2] & (rd_data != {WIDTH{expect_pipe[2]}});
+      fail <= miss;
     end
   end
 
   always_ff @(posedge clk) begin
     expect_pipe <= {expect_pipe[1:0], bist_data};
+  end
+
+  // run result
+  logic running;
+  logic run_start;
+  logic run_end;
+  logic armed;
+  logic last_word;
+  logic ended_on_last;
+
+  assign run_start = bist_active & ~running;
+  assign run_end = ~bist_active & running;
+  assign last_word = bist_addr[ADDR_BITS-1:0] == '1;
+
+  // The final walk writes the top word last, so done needs that write as the
+  // macro's last operation of the run. A run's start clears the result of a
+  // selected collar only.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      armed <= 1'b0;
+      ended_on_last <= 1'b0;
+      done <= 1'b0;
+      failed <= 1'b0;
+    end else begin
+      running <= bist_active;
+
+      if (run_start) begin
+        armed <= bist_select;
+      end
+
+      if (run_start) begin
+        ended_on_last <= 1'b0;
+      end else if (test_op) begin
+        ended_on_last <= bist_write & last_word;
+      end
+
+      if (run_start && bist_select) begin
+        done <= 1'b0;
+      end else if (run_end && armed) begin
+        done <= ended_on_last;
+      end
+
+      if (run_start && bist_select) begin
+        failed <= 1'b0;
+      end else if (armed && miss) begin
+        failed <= 1'b1;
+      end
+    end
   end
 
 endmodule

@@ -25,7 +25,9 @@ module eca_hold (
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
   input  logic [1:0]   bist_select,
-  output logic [1:0]   bist_fail
+  output logic [1:0]   bist_fail,
+  output logic [1:0]   bist_done,
+  output logic [1:0]   bist_failed
 );
 
   // writes wait one cycle in a register, so that the port choice does not
@@ -109,7 +111,9 @@ module eca_hold (
       .macro_waddr (macro_waddr),
       .macro_wdata (macro_wdata),
       .rd_data     (bank_rd[b]),
-      .fail        (bist_fail[b])
+      .fail        (bist_fail[b]),
+      .done        (bist_done[b]),
+      .failed      (bist_failed[b])
     );
 
     eca_sram_256x128 u_sram (

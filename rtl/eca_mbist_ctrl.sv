@@ -15,22 +15,26 @@ module eca_mbist_ctrl
   output logic [7:0] bist_addr,
   output logic bist_data,
   output logic [NUM_MACROS-1:0] bist_select,
-  input  logic [NUM_MACROS-1:0] bist_fail,
+  input  logic [NUM_MACROS-1:0] bist_done,
+  input  logic [NUM_MACROS-1:0] bist_failed,
 
   input  logic [7:0] result_index,
   output logic [15:0] result_value
 );
 
   // An operation leaves here in cycle t, is at the slice pins in t + 1 and
-  // its fail bits are at the slice pins in t + 7.
+  // a fail level it raises is at the slice pins in t + 7. The done levels
+  // follow the fall of bist_active by 4 cycles, and the failure count by 6.
   localparam int FAIL_DELAY = 7;
+  localparam int DONE_DELAY = 4;
   localparam int WALK_ELEMENT = 6;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     SETTLE,
     MARCH,
-    DRAIN
+    DRAIN,
+    REPORT
   } phase_t;
 
   phase_t phase;
@@ -48,12 +52,13 @@ module eca_mbist_ctrl
   logic [NUM_MACROS-1:0] window_macros;
   logic [NUM_MACROS-1:0] walked;
 
-  logic [FAIL_DELAY-1:0] check_read;
-  logic [7:0] check_address [FAIL_DELAY];
-  logic [NUM_MACROS-1:0] result_done;
-  logic [NUM_MACROS-1:0] result_fail;
+  logic launch;
+  logic [7:0] check_address [FAIL_DELAY-1];
   logic [7:0] result_address [NUM_MACROS];
+  logic [NUM_MACROS-1:0] unfinished;
   logic [5:0] failing;
+
+  assign launch = start && phase == IDLE;
 
   // March C- elements 0 to 5, then the zero walk as element 6
   assign two_ops = element >= 3'd1 && element <= 3'd4;
@@ -73,9 +78,10 @@ module eca_mbist_ctrl
       done <= 1'b0;
       case (phase)
         IDLE: begin
-          if (start) begin
+          if (launch) begin
             phase <= SETTLE;
             wait_count <= '0;
+            element <= '0;
           end
         end
         SETTLE: begin
@@ -103,9 +109,16 @@ module eca_mbist_ctrl
             end
           end
         end
-        default: begin
+        DRAIN: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 4'd15) begin
+            phase <= REPORT;
+            wait_count <= '0;
+          end
+        end
+        default: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 4'(DONE_DELAY + 1)) begin
             phase <= IDLE;
             done <= 1'b1;
           end
@@ -118,7 +131,7 @@ module eca_mbist_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-    end else if (start && !active_q) begin
+    end else if (launch) begin
       active_q <= 1'b1;
     end else if (phase == DRAIN && wait_count == 4'd15) begin
       active_q <= 1'b0;
@@ -135,7 +148,7 @@ module eca_mbist_ctrl
   assign walked = |(tested & window_macros) ? tested | window_macros : tested;
 
   always_ff @(posedge clk) begin
-    if (start && !active_q) begin
+    if (launch) begin
       tested <= mask;
     end
   end
@@ -149,63 +162,47 @@ module eca_mbist_ctrl
   assign bist_addr = address;
   assign bist_select = element == 3'(WALK_ELEMENT) ? walked : tested;
 
-  // fail bits against the delayed operation
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_read <= '0;
-    end else begin
-      check_read <= {check_read[FAIL_DELAY-2:0], bist_valid && !bist_write};
-    end
-  end
-
+  // operation addresses, one cycle ahead of the fail levels they raise
   always_ff @(posedge clk) begin
     check_address[0] <= address;
-    for (int stage = 1; stage < FAIL_DELAY; stage++) begin
+    for (int stage = 1; stage < FAIL_DELAY - 1; stage++) begin
       check_address[stage] <= check_address[stage-1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_done <= '0;
-      result_fail <= '0;
-    end else if (start && !active_q) begin
-      result_done <= result_done & ~mask;
-      result_fail <= result_fail & ~mask;
-    end else if (done) begin
-      result_done <= result_done | tested;
-    end else if (check_read[FAIL_DELAY-1]) begin
-      result_fail <= result_fail | (bist_fail & tested);
-    end
-  end
-
+  // Each address follows the operations while its macro's fail level is low,
+  // so it holds the first failing one once the level rises. It is shown only
+  // with the fail level and needs no reset.
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < NUM_MACROS; macro++) begin
-      if (check_read[FAIL_DELAY-1] && bist_fail[macro] && tested[macro] && !result_fail[macro]) begin
-        result_address[macro] <= check_address[FAIL_DELAY-1];
+      if (!bist_failed[macro]) begin
+        result_address[macro] <= check_address[FAIL_DELAY-2];
       end
     end
   end
 
-  // failure count for the record
+  // A selected macro that failed or did not finish counts. The levels are
+  // registered first, because they arrive late in the cycle from the slices.
+  always_ff @(posedge clk) begin
+    unfinished <= tested & (bist_failed | ~bist_done);
+  end
+
   always_comb begin
     failing = '0;
     for (int macro = 0; macro < NUM_MACROS; macro++) begin
-      failing = failing + {5'd0, result_fail[macro] && tested[macro]};
+      failing = failing + {5'd0, unfinished[macro]};
     end
   end
 
-  // stable long before the record: the final walk makes no reads
   always_ff @(posedge clk) begin
     failures <= failing;
   end
 
-  // The address is shown only with the fail bit, so it needs no reset.
   always_comb begin
     result_value = '0;
     for (int macro = 0; macro < NUM_MACROS; macro++) begin
       if (result_index == 8'(macro)) begin
-        result_value = {result_fail[macro] ? result_address[macro] : 8'd0, 6'd0, result_fail[macro], result_done[macro]};
+        result_value = {bist_failed[macro] ? result_address[macro] : 8'd0, 6'd0, bist_failed[macro], bist_done[macro]};
       end
     end
   end

@@ -93,7 +93,9 @@ module eca_order #(
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
   input  logic         bist_select,
-  output logic         bist_fail
+  output logic         bist_fail,
+  output logic         bist_done,
+  output logic         bist_failed
 );
 
   import eca_pkg::*;
@@ -643,7 +645,9 @@ module eca_order #(
     .macro_waddr (window_macro_waddr),
     .macro_wdata (window_macro_wdata),
     .rd_data     (window_rd),
-    .fail        (bist_fail)
+    .fail        (bist_fail),
+    .done        (bist_done),
+    .failed      (bist_failed)
   );
 
   eca_sram_256x64 u_window (

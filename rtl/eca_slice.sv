@@ -34,6 +34,8 @@ module eca_slice #(
   input  logic                                 bist_data,
   input  logic [10:0]                          bist_select,
   output logic [10:0]                          bist_fail,
+  output logic [10:0]                          bist_done,
+  output logic [10:0]                          bist_failed,
   input  logic                                 scan_en,
   input  logic [eca_pkg::SLICE_SCAN_CHAINS-1:0] scan_in,
   output logic [eca_pkg::SLICE_SCAN_CHAINS-1:0] scan_out
@@ -50,6 +52,8 @@ module eca_slice #(
   logic        bist_data_q;
   logic [10:0] bist_select_q;
   logic [10:0] bist_fail_d;
+  logic [10:0] bist_done_d;
+  logic [10:0] bist_failed_d;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,7 +270,9 @@ module eca_slice #(
     .bist_addr          (bist_addr_q),
     .bist_data          (bist_data_q),
     .bist_select        (bist_select_q[eca_pkg::MACRO_WINDOW]),
-    .bist_fail          (bist_fail_d[eca_pkg::MACRO_WINDOW])
+    .bist_fail          (bist_fail_d[eca_pkg::MACRO_WINDOW]),
+    .bist_done          (bist_done_d[eca_pkg::MACRO_WINDOW]),
+    .bist_failed        (bist_failed_d[eca_pkg::MACRO_WINDOW])
   );
 
   // hold buffer
@@ -293,7 +299,9 @@ module eca_slice #(
     .bist_addr    (bist_addr_q),
     .bist_data    (bist_data_q),
     .bist_select  (bist_select_q[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0]),
-    .bist_fail    (bist_fail_d[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0])
+    .bist_fail    (bist_fail_d[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0]),
+    .bist_done    (bist_done_d[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0]),
+    .bist_failed  (bist_failed_d[eca_pkg::MACRO_HOLD1:eca_pkg::MACRO_HOLD0])
   );
 
   // fold lane
@@ -388,7 +396,9 @@ module eca_slice #(
     .bist_addr        (bist_addr_q),
     .bist_data        (bist_data_q),
     .bist_select      (bist_select_q[10:eca_pkg::MACRO_ACCUM0]),
-    .bist_fail        (bist_fail_d[10:eca_pkg::MACRO_ACCUM0])
+    .bist_fail        (bist_fail_d[10:eca_pkg::MACRO_ACCUM0]),
+    .bist_done        (bist_done_d[10:eca_pkg::MACRO_ACCUM0]),
+    .bist_failed      (bist_failed_d[10:eca_pkg::MACRO_ACCUM0])
   );
 
   // records and output pins
@@ -411,6 +421,8 @@ module eca_slice #(
     .lockstep       (lockstep),
     .idle           (idle),
     .bist_fail_in   (bist_fail_d),
+    .bist_done_in   (bist_done_d),
+    .bist_failed_in (bist_failed_d),
     .cpl_valid      (cpl_valid),
     .cpl_data       (cpl_data),
     .cpl_commit     (cpl_commit),
@@ -420,7 +432,9 @@ module eca_slice #(
     .mem_fold_frags (mem_fold_frags),
     .cfg_lockstep   (cfg_lockstep),
     .cfg_idle       (cfg_idle),
-    .bist_fail      (bist_fail)
+    .bist_fail      (bist_fail),
+    .bist_done      (bist_done),
+    .bist_failed    (bist_failed)
   );
 
 endmodule

@@ -19,6 +19,8 @@ module eca_slice_out (
   input  logic [15:0] lockstep,
   input  logic        idle,
   input  logic [10:0] bist_fail_in,
+  input  logic [10:0] bist_done_in,
+  input  logic [10:0] bist_failed_in,
   // pins
   output logic        cpl_valid,
   output logic [63:0] cpl_data,
@@ -29,7 +31,9 @@ module eca_slice_out (
   output logic [2:0]  mem_fold_frags,
   output logic [15:0] cfg_lockstep,
   output logic        cfg_idle,
-  output logic [10:0] bist_fail
+  output logic [10:0] bist_fail,
+  output logic [10:0] bist_done,
+  output logic [10:0] bist_failed
 );
 
   // record fields through A1 and A2
@@ -106,6 +110,8 @@ module eca_slice_out (
       cfg_lockstep <= '0;
       cfg_idle <= 1'b0;
       bist_fail <= '0;
+      bist_done <= '0;
+      bist_failed <= '0;
     end else begin
       cpl_valid <= a2_record;
       cpl_commit <= a2_record & a2_commit & ~a2_config;
@@ -114,6 +120,8 @@ module eca_slice_out (
       cfg_lockstep <= lockstep;
       cfg_idle <= idle;
       bist_fail <= bist_fail_in;
+      bist_done <= bist_done_in;
+      bist_failed <= bist_failed_in;
     end
   end
 

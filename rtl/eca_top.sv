@@ -109,7 +109,8 @@ module eca_top
   logic [7:0] bist_addr;
   logic bist_data;
   logic [NUM_MACROS-1:0] bist_select;
-  logic [NUM_MACROS-1:0] bist_fail;
+  logic [NUM_MACROS-1:0] bist_done;
+  logic [NUM_MACROS-1:0] bist_failed;
 
   control_t control_d;
   control_t control_q [PAIRS];
@@ -124,7 +125,14 @@ module eca_top
   lane_t slice_lane [NUM_SLICES];
   logic [LANE_BITS-1:0] slice_w_data [NUM_SLICES];
   logic [15:0] slice_lockstep [NUM_SLICES];
+  logic [MACROS_PER_SLICE-1:0] slice_bist_done [NUM_SLICES];
+  logic [MACROS_PER_SLICE-1:0] slice_bist_failed [NUM_SLICES];
+
+  // The per-read fail pulses are left open, since the collars' fail levels
+  // carry the result.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [MACROS_PER_SLICE-1:0] slice_bist_fail [NUM_SLICES];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Slices 1 to 3 repeat slice 0 on these outputs, which the top takes
   // from slice 0 alone.
@@ -261,7 +269,8 @@ module eca_top
     .bist_addr    (bist_addr),
     .bist_data    (bist_data),
     .bist_select  (bist_select),
-    .bist_fail    (bist_fail),
+    .bist_done    (bist_done),
+    .bist_failed  (bist_failed),
     .result_index (result_index),
     .result_value (result_value)
   );
@@ -331,7 +340,8 @@ module eca_top
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_return
     assign write_data[slice*LANE_BITS +: LANE_BITS] = slice_w_data[slice];
     assign lockstep[slice*16 +: 16] = slice_lockstep[slice];
-    assign bist_fail[slice*MACROS_PER_SLICE +: MACROS_PER_SLICE] = slice_bist_fail[slice];
+    assign bist_done[slice*MACROS_PER_SLICE +: MACROS_PER_SLICE] = slice_bist_done[slice];
+    assign bist_failed[slice*MACROS_PER_SLICE +: MACROS_PER_SLICE] = slice_bist_failed[slice];
   end
 
   // top chains are stitched after placement
@@ -371,6 +381,8 @@ module eca_top
     .bist_data      (slice_common[0].bist_data),
     .bist_select    (slice_lane[0].bist_select),
     .bist_fail      (slice_bist_fail[0]),
+    .bist_done      (slice_bist_done[0]),
+    .bist_failed    (slice_bist_failed[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_SCAN_CHAINS + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
@@ -410,6 +422,8 @@ module eca_top
     .bist_data      (slice_common[1].bist_data),
     .bist_select    (slice_lane[1].bist_select),
     .bist_fail      (slice_bist_fail[1]),
+    .bist_done      (slice_bist_done[1]),
+    .bist_failed    (slice_bist_failed[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_SCAN_CHAINS + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
@@ -449,6 +463,8 @@ module eca_top
     .bist_data      (slice_common[2].bist_data),
     .bist_select    (slice_lane[2].bist_select),
     .bist_fail      (slice_bist_fail[2]),
+    .bist_done      (slice_bist_done[2]),
+    .bist_failed    (slice_bist_failed[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_SCAN_CHAINS + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
@@ -488,6 +504,8 @@ module eca_top
     .bist_data      (slice_common[3].bist_data),
     .bist_select    (slice_lane[3].bist_select),
     .bist_fail      (slice_bist_fail[3]),
+    .bist_done      (slice_bist_done[3]),
+    .bist_failed    (slice_bist_failed[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[TOP_SCAN_CHAINS + 3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])

@@ -13,6 +13,7 @@ THRESHOLDS = ("R", "L", "SL")
 MACRO_LINE = re.compile(r"^MBIST macro (\d+) slice (\d+) local (\d+): done ([01xz]) fail ([01xz]) address (\d+)")
 RUN_LINE = re.compile(r"^MBIST run mask (\w+): (\d+) cycles from start to record, (\d+) macros failed")
 READ = re.compile(r"^(\s*)(\w+) <= mem\[(\w+)\];", re.M)
+MACROS_PER_SLICE = 11
 
 
 def cell_models(files, folder):
@@ -75,6 +76,28 @@ def stuck_model(source, folder):
     return copy
 
 
+def select_tied_low(netlist, instance, local, folder):
+    """Copy of the top's netlist in which one bit of a slice's bist_select is tied low.
+
+    The collar of that local macro then never sees a run start."""
+    text = Path(netlist).read_text()
+    head = re.search(r"^\s*eca_slice\s+\\?%s\s*\(" % re.escape(instance), text, re.M)
+    if not head:
+        raise ValueError(f"{netlist}: no slice instance {instance}")
+    end = text.index(");", head.end())
+    pin = re.compile(r"\.bist_select\s*\(\s*\{([^}]*)\}\s*\)").search(text, head.end(), end)
+    if not pin:
+        raise ValueError(f"{netlist}: {instance} has no bit-wise bist_select connection")
+    nets = [net.strip() for net in pin.group(1).split(",")]
+    if len(nets) != MACROS_PER_SLICE:
+        raise ValueError(f"{netlist}: {instance}.bist_select has {len(nets)} bits")
+    nets[MACROS_PER_SLICE - 1 - local] = "1'b0"
+    copy = folder / Path(netlist).name
+    folder.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text[:pin.start(1)] + ", ".join(nets) + text[pin.end(1):])
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True)
@@ -89,6 +112,8 @@ def main():
     parser.add_argument("--limit", type=int, default=4000)
     parser.add_argument("--stuck", nargs=5, metavar=("MACRO", "INSTANCE", "INNER", "ADDRESS", "BIT"),
                         help="global macro number, block instance, macro instance inside it, word, bit")
+    parser.add_argument("--never-start", nargs=2, metavar=("MACRO", "INSTANCE"),
+                        help="global macro number and its block instance, whose collar's select is tied low")
     parser.add_argument("--expect-clean", action="store_true",
                         help="expect no failing macro even with a planted fault")
     parser.add_argument("--out", required=True)
@@ -122,8 +147,21 @@ def main():
         planted = path
         if not args.expect_clean:
             plusargs += [f"+expect_fail={1 << int(macro):x}", f"+expect_address={address}"]
+    top_netlist = Path(args.top_netlist).resolve()
+    if args.never_start:
+        macro, block_instance = args.never_start
+        try:
+            top_netlist = select_tied_low(top_netlist, block_instance, int(macro) % MACROS_PER_SLICE,
+                                          out / "netlists")
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+        print(f"MBIST planted: {block_instance} bist_select bit {int(macro) % MACROS_PER_SLICE} tied low "
+              f"(macro {macro})")
+        if not args.expect_clean:
+            plusargs += [f"+expect_idle={1 << int(macro):x}"]
     files = cell_models(args.cells, out / "cells") + models
-    files += [Path(path).resolve() for path in [args.block_netlist, args.top_netlist] + args.bench]
+    files += [Path(args.block_netlist).resolve(), top_netlist] + [Path(path).resolve() for path in args.bench]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
 
     # run
@@ -150,6 +188,10 @@ def main():
     failing = [fields for fields in macros if fields[4] == "1"]
     for fields in failing:
         print(f"macro {fields[0]} (slice {fields[1]}, local {fields[2]}): fail, first failing word {fields[5]}")
+    selected = int(args.mask, 16)
+    for fields in macros:
+        if selected >> int(fields[0]) & 1 and fields[3] != "1":
+            print(f"macro {fields[0]} (slice {fields[1]}, local {fields[2]}): not done")
     matched = sum(line.startswith("MBIST planted") for line in lines)
     if planted and matched != 1:
         print(f"FAIL {matched} instances matched {planted}, one expected")
