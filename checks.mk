@@ -37,6 +37,7 @@ MBIST_CYCLES ?= 4000
 # planted faults: global macro, slice instance, macro instance, word, bit
 MBIST_STUCK_ACCUMULATOR ?= 30 u_slice2 'u_accum.g_macro[5].u_rf.u_macro' 69 17
 MBIST_STUCK_WINDOW ?= 11 u_slice1 u_order.u_window.u_macro 167 3
+MBIST_NEVER_START ?= 24 u_slice2
 
 .PHONY: checks checks-fail-unplanted scan-sim scan-sim-slice scan-sim-top mbist-sim slvt-share floor-geometry ir-share \
 	checks-fail scan-sim-fail scan-capture-fail mbist-sim-fail sram-slack-fail slvt-share-fail \
@@ -62,7 +63,8 @@ scan-sim-top:
 
 # MBIST over the final netlists of both levels: all 44 macros, then a stuck
 # bit in one accumulator and in one window macro, each of which must show in
-# its own result register and nowhere else
+# its own result register and nowhere else, and a collar that never starts,
+# which must read not done and count as failed
 mbist_sim = python3 scripts/mbist_sim.py --top-netlist $(MBIST_TOP_NETLIST) --block-netlist $(MBIST_SLICE_NETLIST) \
 	--cells $(CELL_MODELS) --models $(wildcard rtl/macros/*.sv) \
 	--bench $(MBIST_BENCH) \
@@ -72,6 +74,7 @@ mbist-sim:
 	$(call mbist_sim,--out $(CHECK_DIR)/mbist/all)
 	$(call mbist_sim,--stuck $(MBIST_STUCK_ACCUMULATOR) --out $(CHECK_DIR)/mbist/accumulator)
 	$(call mbist_sim,--stuck $(MBIST_STUCK_WINDOW) --out $(CHECK_DIR)/mbist/window)
+	$(call mbist_sim,--never-start $(MBIST_NEVER_START) --out $(CHECK_DIR)/mbist/never_start)
 
 slvt_share = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) eca_slice=$(1) eca_top=$(2)
 

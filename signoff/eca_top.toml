@@ -69,6 +69,14 @@ needs = ["build/layout/eca_top/final.v", "build/layout/eca_slice/final.v"]
 release = true
 
 [[fault]]
+name = "mbist_collar_never_starts"
+build = "sh tests/faults/collar_never_starts_netlist.sh"
+command = "make mbist-sim"
+says = "MBIST FAIL"
+needs = ["build/layout/eca_top/final.v", "build/layout/eca_slice/final.v"]
+release = true
+
+[[fault]]
 name = "slvt_everywhere"
 build = "sh tests/faults/all_slvt.sh"
 command = "make slvt-share"
@@ -127,5 +135,12 @@ release = true
 [[fault]]
 name = "counts_swapped"
 build = "sh tests/faults/counts.sh swapped"
+fails = "bench"
+release = true
+
+# a collar that never starts must fail the bench's MBIST run
+[[fault]]
+name = "collar_never_starts"
+build = "sh tests/faults/collar_never_starts.sh"
 fails = "bench"
 release = true
