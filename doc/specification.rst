@@ -68,7 +68,9 @@ count as its value. A write keeps bad register.
      - ``eca_completion``
    * - 0x0010, 0x0200 + m
      - ``MBIST_START``, ``MBIST_RESULT(m)``
-     - ``eca_mbist_ctrl``, read through ``eca_completion``
+     - ``eca_mbist_ctrl``, read through ``eca_completion``; the done and
+       fail bits of ``MBIST_RESULT(m)`` are the levels of the collar of
+       macro ``m``
    * - 0x0011
      - ``STATUS``
      - ``eca_completion``
@@ -261,6 +263,17 @@ slices receive the same values on their inputs in the same cycle, except
      - per local macro, a read compared wrong. The bits for an operation
        present at the slice's ``bist_`` pins in cycle ``t`` are at the
        ``bist_fail`` pins in cycle ``t + 6``
+   * - ``bist_done``
+     - out
+     - 11
+     - per local macro, the collar's done bit: the macro was selected at
+       the start of the last run and that run's final write reached its
+       top word
+   * - ``bist_failed``
+     - out
+     - 11
+     - per local macro, the collar's fail bit: a read of the last run that
+       the macro took part in compared wrong
    * - ``scan_en``
      - in
      - 1
@@ -700,14 +713,18 @@ limit of 4,000. The accumulators (128 words) take part only in operations
 below address 128. Each slice compares read data after the functional read
 register.
 
-Each collar keeps its own macro's result: a done bit, a fail bit and the
-first failing address. A run's start clears them in the selected collars
-only. A collar sets done when it has carried out the run's last operation
-on its macro, and fail with the address at its first read that misses, so
-a collar that never ran keeps done low. The slices bring every collar's
-done and fail bits to the top as levels, and ``MBIST_RESULT(m)`` reads
-them from the collar of macro ``m``. A selected macro that is failed or not
-done at the end of the run counts as failed in the start packet's record.
+Each collar keeps its own macro's done and fail bits. A collar takes part
+in a run when it is selected as the run starts (``bist_active`` rises), and
+only then clears its bits. It sets fail at its first read that misses, and
+done when the run ends if its macro's last operation of the run was the
+final walk's write to its top word (255, or 127 for an accumulator), so a
+collar that never ran keeps done low. The slices bring every collar's done
+and fail bits to the top as levels (``bist_done``, ``bist_failed``), and
+``MBIST_RESULT(m)`` reads them. The first failing address is captured in
+the top, from the sequencer's address, in the cycle in which the collar's
+fail level rises. A selected macro that is failed or not done at the end
+of the run counts as failed in the start packet's record. The per-read
+``bist_fail`` pulses of the slices are not used by the top.
 
 Scan replaces every flop except the reset synchronizer's with an
 ``SDFHx*`` flop after the floorplan, and stitches chains by location after
