@@ -22,6 +22,7 @@ module eca_fold_lane (
   input  logic [1:0]   last_fragment,
   input  logic         credit,
   input  logic         finish_waits,
+  input  logic         slot_queued,
   input  logic         sum_taken,
   output logic         take,
   output logic [3:0]   slot,
@@ -116,7 +117,9 @@ module eca_fold_lane (
   logic [3:0] reserved;
   logic [3:0] next_reserved;
   logic       next_last;
+  logic       next_ready;
   logic       next_take;
+  logic       ready;
 
   assign last = beat_end & (beat == 3'd7);
   assign next_beat = consume ? beat + 3'd1 : beat;
@@ -131,14 +134,16 @@ module eca_fold_lane (
   assign next_reserved = reserved + (first_pass ? beat_size : 4'd0) - 4'(sum_taken);
 
   // a pass needs its delta beat, room in the sum ring for a new beat, and
-  // a completion credit for the commit's record; none is taken while a fold
-  // finish waits, so D2 goes first then
-  assign next_take = (next_pointer != queue_write)
-                     & next_valid[next_beat[1:0]]
-                     & (next_second | ((next_reserved + beat_size) <= 4'd8))
-                     & (~next_last | credit)
-                     & ~finish_waits
-                     & ~(next_last & take & last);
+  // for the last one a completion credit and a free finish register
+  assign next_ready = (next_pointer != queue_write)
+                      & next_valid[next_beat[1:0]]
+                      & (next_second | ((next_reserved + beat_size) <= 4'd8))
+                      & (~next_last | (credit & ~finish_waits & ~(take & last)));
+
+  // a ready pass yields A0 while a fold finish waits, so that D2 can reach a
+  // cycle in which the finish is taken, and while a pass or record of its
+  // own slot sits in the apply queue or leaves D2 for it
+  assign next_take = next_ready & ~finish_waits & ~slot_queued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,6 +155,7 @@ module eca_fold_lane (
       read_pipe <= '0;
       fill <= '0;
       delta_valid <= '0;
+      ready <= 1'b0;
       take <= 1'b0;
       beat <= '0;
       second <= 1'b0;
@@ -170,6 +176,7 @@ module eca_fold_lane (
         fill <= fill + 2'd1;
       end
       delta_valid <= next_valid;
+      ready <= next_ready;
       take <= next_take;
       beat <= next_beat;
       second <= next_second;
@@ -186,5 +193,34 @@ module eca_fold_lane (
   end
 
   assign idle = (issue_pointer == queue_write) & (reserved == '0);
+
+  // a ready pass enters A0 within 19 cycles while completion credits come
+  // back (specification, Sharing A0), so cycles without a free credit start
+  // the count again
+  logic waiting;
+
+  assign waiting = ready & ~take & credit;
+
+  wait_bound: assert property (@(posedge clk) disable iff (!rst_n) !(&{
+      waiting,
+      $past(waiting, 1),
+      $past(waiting, 2),
+      $past(waiting, 3),
+      $past(waiting, 4),
+      $past(waiting, 5),
+      $past(waiting, 6),
+      $past(waiting, 7),
+      $past(waiting, 8),
+      $past(waiting, 9),
+      $past(waiting, 10),
+      $past(waiting, 11),
+      $past(waiting, 12),
+      $past(waiting, 13),
+      $past(waiting, 14),
+      $past(waiting, 15),
+      $past(waiting, 16),
+      $past(waiting, 17),
+      $past(waiting, 18),
+      $past(waiting, 19)}));
 
 endmodule

@@ -3,6 +3,7 @@ module eca_order #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   // ingress head
   input  logic         head_valid,
   input  logic         head_last,
@@ -74,6 +75,7 @@ module eca_order #(
   input  logic         lane_idle,
   output logic         lane_credit,
   output logic         finish_waits,
+  output logic         lane_slot_queued,
   // coefficient table
   output logic         table_write,
   output logic [1:0]   table_group,
@@ -223,6 +225,7 @@ module eca_order #(
   logic       d1_accept;
   logic       take_replay;
   logic       take_ingress;
+  logic       finish_late;
 
   assign head_opcode = head_header[63:60];
   assign head_first = ~mid_packet;
@@ -235,8 +238,8 @@ module eca_order #(
   assign ingress_open = ~init_busy & (mid_packet | (~(|due_vector) & ~replay_active));
 
   assign d1_accept = ~d1_valid | d1_advance;
-  assign take_replay = replay_read_q & d1_accept;
-  assign take_ingress = ~replay_read_q & head_valid & ingress_open & window_ok & d1_accept;
+  assign take_replay = replay_read_q & d1_accept & ~finish_late;
+  assign take_ingress = ~replay_read_q & head_valid & ingress_open & window_ok & d1_accept & ~finish_late;
   assign head_take = take_ingress;
 
   always_ff @(posedge clk) begin
@@ -421,6 +424,9 @@ module eca_order #(
   logic       record_reserve;
   logic       needs_a0;
   logic       slot_wait;
+  logic       queue_empty;
+  logic       queue_full;
+  logic       credit_free;
   logic       issue;
   logic       act;
   logic       park;
@@ -458,11 +464,14 @@ module eca_order #(
   // only for its fold
   assign slot_wait = decide_now & d2_update & ~d2_outside & ~hit & table_full & (|waitable_vector);
 
-  // the fold lane's take is a register, and beats that only write the hold
-  // buffer go on under it
+  // D2 waits for A0 only on a full apply queue that moves no entry this
+  // cycle; configuration packets wait for an empty queue and a free A0,
+  // because the queue keeps none of their fields
+  assign credit_free = cpl_credits > 4'(lane_take & lane_last);
   assign issue = d2_valid & ~slot_wait
-                 & ~(needs_a0 & lane_take)
-                 & (~record_reserve | (cpl_credits != '0));
+                 & ~(needs_a0 & queue_full & lane_take)
+                 & ~(d2_config & (~queue_empty | lane_take))
+                 & (~record_reserve | credit_free);
   assign act = decide_now & issue;
   assign park = act & d2_update & ~d2_replay & (decide_action == ACT_PARK);
   assign d2_leave = issue & last_pass;
@@ -503,6 +512,19 @@ module eca_order #(
                        & (~d1_valid | d1_advance | ~d1_first | d1_replay);
   assign fold_expected = slot_expected[finish_slot_q] + 16'd1;
   assign finish_waits = finish_full & ~fold_finish;
+
+  // a finish that has waited 8 cycles stops S0 until it is taken
+  logic [2:0] finish_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_age <= '0;
+      finish_late <= 1'b0;
+    end else begin
+      finish_age <= finish_waits ? finish_age + 3'd1 : 3'd0;
+      finish_late <= finish_waits & (finish_late | (finish_age == 3'd7));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -991,13 +1013,141 @@ module eca_order #(
   assign hold_write_addr = {beat_slot, d2_version[1:0], d2_beat[2:1]};
   assign hold_write_data = d2_data_value;
 
-  // A0 takes the fold lane's pass or D2's
+  // apply queue: A0 takes the fold lane's pass, else the queue's head, else
+  // D2's operation straight from D2
+  localparam int QUEUE_DEPTH = APPLY_QUEUE_DEPTH;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
+  typedef struct packed {
+    logic         apply;
+    logic         record;
+    logic [3:0]   slot;
+    logic [2:0]   beat;
+    logic         split;
+    logic         second;
+    logic [3:0]   source;
+    logic [3:0]   status;
+    logic [15:0]  version;
+    logic [39:0]  tag;
+    logic [127:0] data;
+  } apply_op_t;
+
+  apply_op_t                queue [QUEUE_DEPTH];
+  apply_op_t                d2_op;
+  apply_op_t                head;
+  logic [QUEUE_BITS-1:0]    queue_write;
+  logic [QUEUE_BITS-1:0]    queue_read;
+  logic [QUEUE_DEPTH-1:0]   queue_valid;
+  logic [QUEUE_DEPTH-1:0]   queue_left;
+  logic                     queue_load;
+  logic                     queue_push;
+  logic                     queue_pop;
+  logic                     from_queue;
+  logic                     from_d2;
+  logic [3:0]               d2_status;
+
+  assign d2_status = d2_replay ? ST_APPLIED
+                   : decide_now ? (d2_config ? cfg_status : decide_status) : context_status;
+
+  assign d2_op = '{
+    apply:   apply_beat,
+    record:  record_pass,
+    slot:    beat_slot,
+    beat:    d2_beat,
+    split:   double_beat,
+    second:  d2_pass,
+    source:  d2_source,
+    status:  d2_status,
+    version: d2_version,
+    tag:     d2_tag,
+    data:    d2_data_value
+  };
+
+  assign queue_empty = queue_valid == '0;
+  assign queue_full = &queue_valid;
+  assign from_queue = ~lane_take & ~queue_empty;
+  assign from_d2 = ~lane_take & queue_empty;
+
+  // an entry's clock enable comes from registers only, and the write pointer
+  // moves only for an operation that turns out to carry a pass or a record
+  assign queue_load = issue & needs_a0 & ~from_d2;
+  assign queue_push = queue_load & (apply_beat | record_pass);
+  assign queue_pop = from_queue;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic      entry_clk;
+    apply_op_t entry_op;
+
+    eca_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (queue_load && (queue_write == QUEUE_BITS'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_op <= d2_op;
+    end
+
+    assign queue[i] = entry_op;
+    assign queue_left[i] = queue_valid[i] & ~(queue_pop & (queue_read == QUEUE_BITS'(i)));
+  end
+
+  assign head = queue[queue_read];
+
+  function automatic logic [QUEUE_BITS-1:0] queue_next(logic [QUEUE_BITS-1:0] pointer);
+    return (pointer == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : pointer + QUEUE_BITS'(1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_valid <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_next(queue_write);
+      end
+      if (queue_pop) begin
+        queue_read <= queue_next(queue_read);
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_push && (queue_write == QUEUE_BITS'(i))) begin
+          queue_valid[i] <= 1'b1;
+        end else if (queue_pop && (queue_read == QUEUE_BITS'(i))) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the fold lane's next pass waits while an operation of its stripe stays
+  // in the queue or enters it from D2. Stripes are compared by tag bits 7:0,
+  // so that a rejected packet's record that has no slot is not overtaken
+  // either; an outside-window tag that matches only delays the pass.
+  logic [7:0] lane_next_tag;
+  logic       queue_slot_hit;
+  logic       d2_slot_hit;
+
+  assign lane_next_tag = slot_tag[lane_next_slot][7:0];
+
+  always_comb begin
+    queue_slot_hit = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_slot_hit = queue_slot_hit | (queue_left[i] & (queue[i].tag[7:0] == lane_next_tag));
+    end
+  end
+
+  assign d2_slot_hit = d2_valid & needs_a0 & ~from_d2 & (d2_tag[7:0] == lane_next_tag);
+  assign lane_slot_queued = queue_slot_hit | d2_slot_hit;
+
+  // A0 pass
   logic       pass_split;
   logic       pass_second;
   logic [3:0] pass_fragments;
 
-  assign pass_split = lane_take ? double_pass : double_beat;
-  assign pass_second = lane_take ? lane_second : d2_pass;
+  assign pass_split = lane_take ? double_pass : from_queue ? head.split : double_beat;
+  assign pass_second = lane_take ? lane_second : from_queue ? head.second : d2_pass;
 
   always_comb begin
     pass_base = 2'd0;
@@ -1011,16 +1161,16 @@ module eca_order #(
     end
   end
 
-  assign pass_valid = lane_take | (issue & apply_beat);
-  assign pass_slot = lane_take ? lane_slot : beat_slot;
-  assign pass_beat = lane_take ? lane_beat : d2_beat;
+  assign pass_valid = lane_take | (from_queue & head.apply) | (from_d2 & issue & apply_beat);
+  assign pass_slot = lane_take ? lane_slot : from_queue ? head.slot : beat_slot;
+  assign pass_beat = lane_take ? lane_beat : from_queue ? head.beat : d2_beat;
   assign pass_mask = pass_fragments;
-  assign pass_source = lane_take ? lane_source : d2_source;
+  assign pass_source = lane_take ? lane_source : from_queue ? head.source : d2_source;
 
-  // A0 registers
-  logic record_issue;
+  // A0 registers; the completion credit goes with D2's issue, not with A0
+  logic record_a0;
 
-  assign record_issue = (issue & record_pass) | (lane_take & lane_last);
+  assign record_a0 = (lane_take & lane_last) | (from_queue & head.record) | (from_d2 & issue & record_pass);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1028,7 +1178,7 @@ module eca_order #(
       a0_record <= 1'b0;
     end else begin
       a0_valid <= pass_valid;
-      a0_record <= record_issue;
+      a0_record <= record_a0;
     end
   end
 
@@ -1038,22 +1188,16 @@ module eca_order #(
     a0_mask <= pass_fragments;
     a0_fold <= lane_take;
     a0_base <= pass_base;
-    a0_tag <= lane_take ? lane_tag : d2_tag;
-    a0_data <= lane_take ? lane_data : d2_data_value;
+    a0_tag <= lane_take ? lane_tag : from_queue ? head.tag : d2_tag;
+    a0_data <= lane_take ? lane_data : from_queue ? head.data : d2_data_value;
     a0_source <= pass_source;
-    a0_config <= d2_config & ~lane_take;
+    a0_config <= d2_config & from_d2;
     a0_commit <= lane_take;
-    a0_version <= lane_take ? lane_version : d2_version;
+    a0_version <= lane_take ? lane_version : from_queue ? head.version : d2_version;
     a0_opcode <= d2_opcode;
     a0_index <= d2_index;
     a0_value <= (d2_cfg_read && !cfg_bad) ? cfg_value : 32'd0;
-    if (d2_replay || lane_take) begin
-      a0_status <= ST_APPLIED;
-    end else if (decide_now) begin
-      a0_status <= d2_config ? cfg_status : decide_status;
-    end else begin
-      a0_status <= context_status;
-    end
+    a0_status <= lane_take ? ST_APPLIED : from_queue ? head.status : d2_status;
   end
 
   // completion credits; the fold lane sees them one cycle ahead, with D2's
@@ -1064,7 +1208,7 @@ module eca_order #(
       cpl_credits <= 4'(CPL_QUEUE_DEPTH);
     end else begin
       cpl_credit_q <= cpl_credit;
-      cpl_credits <= cpl_credits + 4'(cpl_credit_q) - 4'(record_issue);
+      cpl_credits <= cpl_credits + 4'(cpl_credit_q) - 4'(issue & record_pass) - 4'(lane_take & lane_last);
     end
   end
 
@@ -1075,12 +1219,13 @@ module eca_order #(
   assign fold_tag = fold_finish ? slot_tag[finish_slot_q] : d2_tag;
   assign fold_frags = local_frags;
 
-  assign idle = (valid_vector == '0) & writes_returned & lane_idle;
+  assign idle = (valid_vector == '0) & writes_returned & lane_idle & queue_empty;
 
   // lockstep signature of the D2 decision: bit 0 pass issued, 1 beat leaves,
   // 2 decision taken, 3 replay beat, 7:4 status, 11:8 slot, 12 hold write,
-  // 13 window write, 14 fold request, 15 record
-  assign lockstep = {record_issue, fold_request, window_write, hold_write_valid,
+  // 13 window write, 14 fold request, 15 record; bit 15 is taken at A0,
+  // because D2 and the fold lane can both issue a record in one cycle
+  assign lockstep = {record_a0, fold_request, window_write, hold_write_valid,
                      beat_slot, (decide_now ? (d2_config ? cfg_status : decide_status) : context_status),
                      d2_valid & d2_replay, act, d2_leave, issue | lane_take};
 

@@ -22,6 +22,9 @@ package eca_pkg;
   localparam int WRITE_QUEUE_DEPTH = 10;
   localparam int CPL_QUEUE_DEPTH = 8;
 
+  // passes and records between D2 and A0
+  localparam int APPLY_QUEUE_DEPTH = 8;
+
   // opcodes, header bits 63:60
   localparam logic [3:0] OP_UPDATE = 4'h1;
   localparam logic [3:0] OP_COMMIT = 4'h2;

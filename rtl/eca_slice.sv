@@ -165,6 +165,7 @@ module eca_slice #(
   logic                       lane_idle;
   logic                       lane_credit;
   logic                       finish_waits;
+  logic                       slot_queued;
   logic                       sum_taken;
   logic                       table_write;
   logic [1:0]                 table_group;
@@ -183,6 +184,7 @@ module eca_slice #(
   ) u_order (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .head_valid         (head_valid),
     .head_last          (head_last),
     .head_header        (head_header),
@@ -250,6 +252,7 @@ module eca_slice #(
     .lane_idle          (lane_idle),
     .lane_credit        (lane_credit),
     .finish_waits       (finish_waits),
+    .lane_slot_queued   (slot_queued),
     .table_write        (table_write),
     .table_group        (table_group),
     .table_data         (table_data),
@@ -318,6 +321,7 @@ module eca_slice #(
     .last_fragment  (fold_last),
     .credit         (lane_credit),
     .finish_waits   (finish_waits),
+    .slot_queued    (slot_queued),
     .sum_taken      (sum_taken),
     .take           (lane_take),
     .slot           (lane_slot),
