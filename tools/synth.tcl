@@ -36,7 +36,7 @@ foreach box $env(SYNTH_BLACKBOX) {
 }
 read_rtl -top $top {*}$options {*}$files
 if {$env(SYNTH_UNITS) ne ""} {
-    set_keep_hierarchy {*}$env(SYNTH_UNITS)
+    set_keep_hierarchy {*}$env(SYNTH_KEEP) {*}$env(SYNTH_UNITS)
 }
 link_design
 
@@ -59,3 +59,4 @@ report_checks -path_count 200 -format end > $out/endpoints.txt
 report_checks -group_path_count 10 > $out/paths.txt
 write_register_record -flat $out/registers.tsv
 write_netlist -flat -paths $out/synth.v
+write_netlist $out/synth_hier.v
