@@ -359,6 +359,18 @@ module eca_completion
     end
   end
 
+  // the initialisation walk and the malformed record leave every count as
+  // it was, which the ports can't show
+  logic [79:0] counts;
+
+  assign counts = {reject_stale, reject_beyond, reject_outside, reject_full, reject_duplicate};
+
+  walk_keeps_counts: assert property (@(posedge clk) disable iff (!rst_n)
+      !walk_done |=> counts == $past(counts));
+
+  malformed_not_counted: assert property (@(posedge clk) disable iff (!rst_n)
+      handover && handover_status == ST_MALFORMED && !reject_read |=> counts == $past(counts));
+
   // status: lockstep compare and idle
   // Bits 11:4 of a signature (slot and status) repeat the last decision's
   // context, which is unset until the first decision after reset, so they

@@ -152,7 +152,9 @@ module eca_mem_stage
 
   // Fold requests. Every fold between two idle periods has the window base
   // as its tag bits 39:8 and the same L, so the queue keeps tag bits 7:0.
-  assign active_tag = fold_tags[fold_read];
+  // the pointer never passes the last entry, but an index the array does not
+  // hold would read unknown, which the equivalence proof can't decide
+  assign active_tag = (fold_read < 5'(FOLD_DEPTH)) ? fold_tags[fold_read] : '0;
   assign frag_last = {1'b0, issue_frag} + 3'd1 >= fold_frags_q;
   assign fold_last = frag_last && issue_beat == 3'd7;
 

@@ -11,9 +11,9 @@ package eca_pkg;
   localparam int MACROS_PER_SLICE = 11;
   localparam int NUM_MACROS = 44;
 
-  // scan chains, fixed at the first synthesis as ceil(flops / 550)
-  localparam int SLICE_SCAN_CHAINS = 21;
-  localparam int TOP_SCAN_CHAINS = 19;
+  // scan chains, fixed at the first synthesis of each release as ceil(flops / 550)
+  localparam int SLICE_SCAN_CHAINS = 26;
+  localparam int TOP_SCAN_CHAINS = 20;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + NUM_SLICES * SLICE_SCAN_CHAINS;
 
   // credits between the top and the slices

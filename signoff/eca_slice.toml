@@ -72,3 +72,10 @@ command = "make sram-slack"
 says = "paths below 30.0 ps: FAIL"
 needs = ["build/layout/eca_slice/10_final.odb", "build/layout/eca_slice/final.spef", "build/layout/eca_slice/final.v"]
 release = true
+
+# the fold pass's wait bound, cut to 2 cycles, must fail the bench
+[[fault]]
+name = "fold_wait_bound_2"
+build = "sh tests/faults/assertions.sh wait_bound_2"
+fails = "bench"
+release = true

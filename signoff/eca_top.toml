@@ -144,3 +144,23 @@ name = "collar_never_starts"
 build = "sh tests/faults/collar_never_starts.sh"
 fails = "bench"
 release = true
+
+# the fold pass's wait bound, cut to 2 cycles, must fail the bench
+[[fault]]
+name = "fold_wait_bound_2"
+build = "sh tests/faults/assertions.sh wait_bound_2"
+fails = "bench"
+release = true
+
+# the two rules of the counts that the ports can't show stand as assertions
+[[fault]]
+name = "malformed_counted"
+build = "sh tests/faults/assertions.sh malformed_counted"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "walk_counted"
+build = "sh tests/faults/assertions.sh walk_counted"
+fails = "bench"
+release = true
