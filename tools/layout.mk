@@ -1,6 +1,6 @@
 # placement, clock tree, routing and views, for the Makefile's include
 
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_EXE ?= laypnr
 
 # options of the router's own, passed to the stage scripts: the tree
