@@ -1,4 +1,4 @@
-set thread_count 4
+set thread_count 8
 
 # design
 set cell_flavors {R L SL}
@@ -10,8 +10,8 @@ set layer_rc {}
 
 # floorplan
 set site asap7sc7p5t
-set die_width 131.22
-set die_height 196.83
+set die_width 135.54
+set die_height 203.31
 set macro_channel 5.0
 set macro_halo 1.0
 set utilization_basis core

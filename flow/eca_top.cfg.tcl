@@ -1,4 +1,4 @@
-set thread_count 4
+set thread_count 8
 
 # design
 set cell_flavors {R L SL}
