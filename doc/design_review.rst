@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show. A second review
-of the plan added the cases marked R2, and the review of the fold lane
-those marked R3. Each row gives the failing case, its
+of the plan added the cases marked R2, the review of the fold lane those
+marked R3, and the review of the apply queue and of the collars' MBIST
+results (release 2.0) those marked R4, each worked by hand from the
+changed specification and interface documents. Each row gives the failing case, its
 severity, the fix, and the testbench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -190,3 +192,70 @@ covers it.
        place, with no replay.
      - ``design_review``: held commit, then the version before it, then a
        version that maps to the same place
+   * - R4-1
+     - A held commit parked while D2 still held the last pass of the
+       version before it, waiting for a completion credit, so that its fold
+       could overtake that pass and write a sum without it.
+     - high
+     - The design parks a held commit only once the version before it has
+       left D2 into the apply queue, and the fold waits for the queued
+       passes of its stripe. The specification now says so.
+     - ``ordering`` and ``design_review`` runs of both benches; the
+       pipeline model's own-slot fault (``make model-faults``)
+   * - R4-2
+     - Two commits directly after each other leave A0 free for 16 cycles,
+       of which an 8-entry queue can fill only 8, so ingress loses about 6
+       cycles when their folds run (about 0.96 beats per cycle).
+     - medium
+     - The specification states the traffic that the queue covers (commits
+       no closer than one in four updates) and the loss otherwise. The
+       queue stays at 8 entries, which hold the workload's peak of 6.
+     - ``workload``: commits in every fourth, eighth and sixteenth update
+       (``behind_commits_*_beats_per_cycle``); adjacent commits are not
+       measured
+   * - R4-3
+     - The queue's flops broke the plan's scan chain count, the slice's
+       scan ports and its outline.
+     - medium
+     - The chains are counted again at the first synthesis of release 2.0
+       (26 in each slice, 20 in the top, 124 scan ports) and the outline
+       is derived anew at 56%, over the locked goal, which stands as
+       pending.
+     - the floorplan check and the scan shift and capture check on the
+       final netlists (``make checks``)
+   * - R4-4
+     - The slices had no port for the collars' done and fail bits, and
+       nothing carried the first failing address.
+     - medium
+     - ``bist_done`` and ``bist_failed`` levels per local macro; the first
+       failing address is captured in the top when a fail level rises.
+     - ``mbist`` run; ``make mbist-sim`` with a stuck bit in two macros and
+       a collar that never starts
+   * - R4-5
+     - At ``L`` = 1 a fold's eight passes, and with them its record, took
+       A0 ahead of a rejected packet of the same stripe still in the queue,
+       so the host saw the commit's record before the earlier packet's.
+     - medium
+     - A fold pass waits for every queued entry of its stripe, compared by
+       tag bits 7:0, a record as well as a pass.
+     - the pipeline model's record order property; no directed bench test
+   * - R4-6
+     - The interface tied the order of a commit's record to its fold's last
+       read beat, which a stalled ``mem_w_ready`` breaks.
+     - low
+     - The interface states the order per stripe only.
+     - ``backpressure`` runs
+   * - R4-7
+     - The interface tied the open outcome of a packet meeting a late finish
+       to its last beat, while it is decided on its first, and left out the
+       wait for completion credits.
+     - low
+     - The interface names the first beat and the condition.
+     - ``design_review``: late fold finish behind configuration reads
+   * - R4-8
+     - The final walk of a run over a window macro reaches every window
+       collar, so unselected collars could set done.
+     - low
+     - A collar takes part only if it is selected as the run starts.
+     - ``mbist`` run: a run of slice 2's window macro reads all 44 results
+

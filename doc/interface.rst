@@ -274,15 +274,18 @@ has finished when the packet is decided. The fold finishes after the
 handshakes of its first ``8L - 8`` read beats on ``mem_r``, and usually
 before its last write appears on ``mem_w``. Its finish waits while the
 engine decides the first beat of a packet in every cycle, for at most 11
-cycles, so behind a run of one-beat packets it can come after that write
-has been accepted. A packet of the stripe whose last beat is accepted
-within that time can therefore see the stripe folding or not.
+cycles while records are taken, so behind a run of one-beat packets it can
+come after that write has been accepted. A packet of the stripe is decided
+when its first beat has passed the engine's first four cycles, so one
+whose first beat is accepted in that time can see the stripe folding or
+not.
 
-Updates of other stripes go on at one beat per cycle while commits fold.
-A commit's record can leave ahead of the records of updates of other
-stripes that were accepted before its fold's last read beat, and after
-them. The records of one stripe leave in the order in which its versions
-were applied.
+While ``mem_w_ready`` and ``cpl_ready`` stay high, updates of other
+stripes go on at one beat per cycle while commits fold. A commit's record
+can leave before or after the records of other stripes' packets accepted
+around it. Of its own stripe, a packet rejected before the commit returns
+its record before the commit's, and a version applied after the commit
+returns its record after the commit's.
 
 A commit reads memory only after every write of the same stripe's earlier
 commit has been accepted, so a fold never reads a fragment beat before an

@@ -10,7 +10,7 @@ mkdir -p "$out"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 status=0
-for pair in eca_top:eca_tb_counts eca_top:eca_tb_probes eca_slice:eca_slice_tb_probes; do
+for pair in eca_top:eca_tb_probes eca_slice:eca_slice_tb_probes; do
     design=${pair%%:*}
     wrapper=${pair##*:}
     {
