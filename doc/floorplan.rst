@@ -19,9 +19,9 @@ instance or pin is listed by hand.
 Slice floorplan
 ---------------
 
-The die and the core coincide at 131.22 x 196.83 um, which is 2430 sites
-of 0.054 um by 729 rows of 0.27 um, exactly 2:3. The core holds
-25,828 um2, of which the eleven macros take 5,758 um2 (22.3%).
+The die and the core coincide at 135.54 x 203.31 um, which is 2510 sites
+of 0.054 um by 753 rows of 0.27 um, exactly 2:3. The core holds
+27,557 um2, of which the eleven macros take 5,758 um2 (20.9%).
 
 The core is sized for a utilization of 56% once the slice is routed,
 counting cells, taps, the clock tree and all repair buffers together with
@@ -29,40 +29,46 @@ the macros. The synthesized slice came out at 40,700 cells against the
 plan's 24,000, so the planned core of 109.08 x 163.08 um placed at 73.7%.
 The planned size was therefore corrected, keeping the macros, the pin edge
 and the aspect ratio, from the areas measured on the routed slice. It was
-corrected again when the hold repair shrank, and once more for the fold
-lane, which brought the slice to 45,226 cells and 12,560 flops (the release run).
+corrected again when the hold repair shrank, once more for the fold lane
+(25,828 um2, releases 1.0 to 1.2), and for release 2.0 for the apply queue
+and the collars' results, which brought the slice to 48,538 cells and
+14,279 flops.
 
-.. list-table:: Slice area in the release run (make signoff at commit 844733f from a clean clone)
+The release 2.0 core was derived at its first synthesis. Release 1.2's
+slice synthesized to 6,971 um2 of cells (12,729 um2 with the macros) and
+routed to 8,698 um2 of cells, 1.248 times as much, with 150 um2 of taps.
+The new RTL synthesizes to 7,687 um2 of cells (13,445 um2 with the
+macros).
+
+.. list-table:: Slice area of release 2.0
    :header-rows: 1
 
    * - item
      - area (um2)
      - note
-   * - cells after placement repair
-     - 8,360
-     - port buffers and placement repair included
-   * - routed cells
-     - 8,698
-     - 421 clock buffers, 2,072 hold buffers after the tree and 569 on
-       the global routes, 4.0% over the placed cells
+   * - cells, synthesized
+     - 7,687
+     - 48,538 cells, 716 um2 more than release 1.2
+   * - cells, routed (estimate)
+     - 9,593
+     - 1.248 times the synthesized cells, as in release 1.2
    * - taps
-     - 150
-     -
+     - 156
+     - release 1.2's, scaled with the core
    * - macros
      - 5,758
      -
    * - total
-     - 14,606
-     - 26,082 um2 of core at 56%
+     - 15,507
+     - 27,691 um2 of core at 56%
 
-The core was sized from a routed run of the same RTL at the earlier
-outline of 126.36 x 189.54 um, whose routed cells took 8,609 um2 with 147
-um2 of taps, which asked for 25,918 um2 at 56%. A core of exactly 2:3 in
-whole sites and rows is a multiple of 0.54 by 0.81 um, and the nearest,
-243 of those steps, gives 25,828 um2. The release run places the slice
-at 55.3% and routes it at 56.6%, since its routed cells came out 89 um2
-larger than in the sizing run. The floorplan check holds the routed slice
-within 3 points of 56% and the placed slice within 3 points of 54%.
+A core of exactly 2:3 in whole sites and rows is a multiple of 0.54 by
+0.81 um, and the nearest to 27,691 um2, 251 of those steps, gives
+27,557 um2. The first layout of the new RTL placed the slice at 55.0% and
+routed it at 56.3%, with 9,596 um2 of routed cells and 153 um2 of taps, so
+the estimate came within 3 um2. The floorplan check holds the routed slice
+within 3 points of 56% and the placed slice within 3 points of 54%. The
+outline is over the locked goal of 25,900 um2 and stands as pending.
 
 The macros stand in four columns along the west edge. Their pins lie on
 M4 along the west edge of each view, so every macro is placed mirrored
@@ -99,7 +105,7 @@ cycle and which therefore stand next to the logic.
 Each column starts on the site grid at least 5 um (the collar channel)
 east of the one before it. The channels hold the MBIST collar multiplexers
 and the hold buffers that the macro inputs need at the fast corner. The
-last column ends at 65.31 um, which leaves 65.91 um of rows between the
+last column ends at 65.31 um, which leaves 70.23 um of rows between the
 macros and the pin edge for the logic.
 
 Column 1 stacks the window (42.0 um) at the north edge over bank 0
@@ -115,7 +121,7 @@ channels are tapped too.
 Slice pins
 ----------
 
-All 708 signal pins stand on the east edge on M6, the slice's top signal
+All 740 signal pins stand on the east edge on M6, the slice's top signal
 layer, where the top reaches them from its spine. The groups run north to
 south in the order of the interface, with one empty slot between groups.
 
@@ -130,10 +136,10 @@ south in the order of the interface, with one empty slot between groups.
      - 195
    * - configuration and MBIST
      - ``rst_n``, ``cfg_*``, ``bist_*``, ``clk``
-     - 53
+     - 75
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
-     - 43
+     - 53
    * - completion
      - ``cpl_*``
      - 68
@@ -142,9 +148,9 @@ south in the order of the interface, with one empty slot between groups.
      - 349
 
 The pins are spread evenly over the free M6 tracks between 2 um from the
-corners, which gives an average pitch of 0.272 um (4.3 tracks). Tracks
+corners, which gives an average pitch of 0.269 um (4.2 tracks). Tracks
 within 0.1 um of an M6 supply strap are left free. ``clk`` closes the
-configuration group and so lands at 127.4 um, above the middle of the edge.
+configuration group and so lands at 128.5 um, above the middle of the edge.
 Mirrored slices keep the north to south order, so the same pin order
 serves both sides of the spine. The pin places are written to
 ``build/handoff/eca_slice.pins``.
@@ -203,23 +209,27 @@ Top floorplan
      - size (um)
      - derivation
    * - die width
-     - 309.42
-     - two slices and the spine, 2 x 131.22 + 46.98
+     - 318.06
+     - two slices and the spine, 2 x 135.54 + 46.98
    * - die height
-     - 421.47
-     - two slices and the channels, rounded down to whole rows
+     - 434.43
+     - two slices and the channels, 2 x 203.31 + 2 x 10 + 8 = 434.62,
+       rounded down to whole rows
    * - spine
      - 46.98
-     - x from 131.22 to 178.20, full height
+     - x from 135.54 to 182.52, full height
    * - south channel
      - 9.98
      - slices 2 and 3 at y = 9.984
    * - middle channel
-     - 7.97
-     - slices 0 and 1 at y = 214.784
+     - 7.95
+     - slices 0 and 1 at y = 221.248
    * - north channel
-     - 9.86
-     - from 411.614 to the die edge
+     - 9.87
+     - from 424.558 to the die edge
+
+The die holds 138,175 um2, over the locked goal of 130,500 um2, since it
+follows the slice; it stands as pending with the slice's outline.
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in

@@ -91,8 +91,8 @@ Ports
      - scan shift enable, low in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 103
-     - scan chains (19 of the top, 21 for each slice)
+     - 124
+     - scan chains (20 of the top, 26 for each slice)
 
 Packets
 -------

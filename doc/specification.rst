@@ -652,19 +652,19 @@ Floorplan
    * - item
      - size
    * - slice core
-     - 131.22 x 196.83 um (2:3)
+     - 135.54 x 203.31 um (2:3)
    * - die
-     - 309.42 x 421.47 um (about 3:4)
+     - 318.06 x 434.43 um (about 3:4)
    * - spine
      - 47 um wide, full height
    * - channels
      - 10 um along the north and south edges, 8 um between the pairs
 
-The die width is two slices and the spine (2 x 131.22 + 46.98 =
-309.42 um). Its height is two slices, the two edge channels and the
-channel between the pairs (2 x 196.83 + 2 x 10 + 8 = 421.66 um), with
-each position rounded down to its grid, which gives 421.47 um and
-channels of 9.98, 7.97 and 9.86 um. ``u_slice0`` sits north-west in R0,
+The die width is two slices and the spine (2 x 135.54 + 46.98 =
+318.06 um). Its height is two slices, the two edge channels and the
+channel between the pairs (2 x 203.31 + 2 x 10 + 8 = 434.62 um), with
+each position rounded down to its grid, which gives 434.43 um and
+channels of 9.98, 7.95 and 9.87 um. ``u_slice0`` sits north-west in R0,
 ``u_slice1`` north-east in MY, ``u_slice2`` south-west in R0 and
 ``u_slice3`` south-east in MY, so every slice has its pin edge on the
 spine. The slice's pins run north to south in the order ingress,
@@ -673,18 +673,17 @@ configuration and MBIST, scan, completion, memory, which suits both pairs.
 A slice holds 5,758 um2 of macros (2 x 1,404.5 for the hold buffer, 702.2
 for the window and 8 x 280.9 for the accumulators). The plan's core of
 109 x 163 um left about 4,190 um2 for cells at 56%, sized for 24,000
-cells. The slice synthesizes to 45.2k cells with the fold lane, whose
-placed area is 8,316 um2 and grows by 3.8% through the clock tree and
-repair. Following the plan's rule that a level off its estimate gets its
-planned size corrected, the core is 25,828 um2, which routes at 56.3% (the
-floorplan document has the derivation). The macros stand in columns along the west edge with their pins
+cells. The slice synthesizes to 48.5k cells with the fold lane, the apply
+queue and the collars' results. Following the plan's rule that a level off
+its estimate gets its planned size corrected, the core is 27,557 um2,
+which routes at 56.3% (the floorplan document has the derivation). The macros stand in columns along the west edge with their pins
 facing east: hold buffer 0 with the window, hold buffer 1, then two columns
 of four accumulators next to the logic, with collar channels of about 5 um.
-Logic fills the 44 um next to the pin edge.
+Logic fills the 70 um of rows between the macros and the pin edge.
 
 The top owns the die edges only over the spine and the edge channels. The
 1,158 memory pins are spread along the south edge and reach the spine
-through the south channel, and the 760 north pins do the same through the
+through the south channel, and the 896 north pins do the same through the
 north channel. The spine carries about 1,080 vertical signals at
 mid-height against about 2,600 vertical tracks on M3, M5 and M7 over its
 47 um.
