@@ -116,10 +116,6 @@ EQ_UNIT_THREADS ?= 4
 EQ_UNIT_JOBS ?= 2
 # parameters that the top sets, as the widths of ports of the netlist's module
 EQ_UNIT_PARAMETERS_eca_spine := CONTROL_WIDTH=control_d DATA_WIDTH=data_d
-# the fold queue's tag read passes the end of its 17 entries only in states
-# that the reset never reaches. The RTL gives x there, which the netlist may
-# replace by any value.
-EQ_UNIT_X_eca_mem_stage := dont_care
 
 # equivalence of one unit: module, reset, golden_x
 define equiv_unit
