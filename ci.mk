@@ -4,7 +4,7 @@ SIGNOFF_CI_GROUPS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_GROUPS_SLICE ?= $(SIGNOFF_CI_GROUPS)
 SIGNOFF_CI_DIR := build/signoff_ci
 
-.PHONY: ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
+.PHONY: ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top ci-equiv-top ci-probes
 
 # function checks of both levels
 ci-signoff-slice:
@@ -26,5 +26,13 @@ ci-early-top: $(SYNTH_DIR)/eca_top/synth.v
 	signoff run signoff/eca_top.toml --early $(SYNTH_DIR)/eca_top/synth.v \
 		--out $(SIGNOFF_CI_DIR)/eca_top.early
 
-CI_TARGETS += ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top
+# the top against its RTL, whole and unit by unit
+ci-equiv-top: $(SYNTH_DIR)/eca_top/synth.v
+	$(MAKE) equiv-top equiv-top-units
+
+# the fold pass's wait, measured by wrapper benches that look inside the slices
+ci-probes:
+	bash scripts/run_probes.sh
+
+CI_TARGETS += ci-signoff-slice ci-signoff-top ci-equiv ci-early-slice ci-early-top ci-equiv-top ci-probes
 CI_TARGETS += xcheck
