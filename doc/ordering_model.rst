@@ -15,11 +15,15 @@ handshakes in every cycle.
 and the pipeline model three times into ``build/model/``: once at full model
 size for the safety properties and cover points, and twice cut down for the
 liveness properties (``eca_pipeline_live1`` and ``eca_pipeline_live2``).
+Two runs go side by side (``MODEL_JOBS``, 2) on 4 threads each
+(``MODEL_THREADS``), so the message model and the full pipeline run overlap
+and the liveness runs follow the message model.
 Each run ends with ``No error found`` and the number of states explored,
 and the make target fails on any error, on a cover point that was never
 reached and on a run longer than five minutes.
-``make -f formal/model.mk model-faults`` checks that each fault listed below
-is caught.
+``make -f formal/model.mk model-faults`` runs a fourth pipeline size, the
+age run (``eca_pipeline_age``), without a fault, and then checks that each
+fault listed below is caught.
 
 Message model
 -------------
@@ -70,15 +74,16 @@ Pipeline model
 --------------
 
 The pipeline model has the stage registers S0, D1, D2, A0, A1 and A2 of one
-slice, the fold lane, and the top's fold request queue, read issue, write
-queue and completion queue. The rule ``clock`` is one cycle, in which the
-environment chooses whether an ingress beat is offered and whether
-``mem_ar_ready``, ``mem_r_valid``, ``mem_w_ready`` and ``cpl_ready`` are
-high. The host chooses the next packet between cycles.
+slice, the apply queue, the fold lane, and the top's fold request queue,
+read issue, write queue and completion queue. The rule ``clock`` is one
+cycle, in which the environment chooses whether an ingress beat is offered
+and whether ``mem_ar_ready``, ``mem_r_valid``, ``mem_w_ready`` and
+``cpl_ready`` are high. The host chooses the next packet between cycles.
 
 Within a cycle the model takes, in this order: the record handshake, the
 write handshake, the write-out of one fragment sum, the read handshake, the
-read issue, A2, the D2 decision, the A0 arbitration, the finish register,
+read issue, A2, the D2 decision, the A0 arbitration and D2's issue into
+the apply queue, the finish register,
 the fold lane's hold buffer read, the window read of D1, the stage moves
 and the S0 entry. The finish is decided from the slot table as it stood
 at the start of the cycle, and the last fold pass and the A0 arbitration
@@ -88,9 +93,9 @@ The other state is the slot table with expected versions, hold places and a
 due, replaying and folding bit per slot, the hold buffer as one word per
 slot, place and beat, the window macro, the replay entry, the accumulator
 lines, the fold queue, the delta buffer, the sum buffer and the finish
-register, the read FIFO, the top's per-stripe bit of DR3, its outstanding
-reads and its counter of folds whose last write was accepted, and the
-credits for the write queue and the completion queue.
+register with its age, the read FIFO, the top's per-stripe bit of DR3, its
+outstanding reads and its counter of folds whose last write was accepted,
+and the credits for the write queue and the completion queue.
 
 The fold lane serves the fold queue in order. It reads the head commit's
 beats into the delta buffer, and a pass enters A0 with a delta and room in
@@ -98,11 +103,23 @@ the sum buffer, and for the last pass also a completion credit and a free
 finish register. The pass reads the lines, adds the commit's delta and
 writes zero back in A2, where the sums go into the sum buffer. The
 write-out takes one sum per cycle against the head of the read FIFO and a
-write credit. A0 takes the fold lane first, and D2 first while a finish
-waits. The finish is applied in a cycle in which D2 takes no decision,
-finishes no version and requests no fold, no first beat of the stripe waits
+write credit.
+
+D2 issues every operation for A0 (a pass of a plain or replayed beat, a
+record, or both) into the apply queue, with its completion credit, in a
+cycle in which the queue had room at the start. When the queue is empty
+and the fold lane takes no pass, the operation goes to A0 straight. A0
+takes the fold lane's pass, else the queue's head. The fold lane goes first
+except in two cases. While a finish waits, it takes A0 only when the queue
+is empty and D2 has no operation with its credit. In every cycle, a fold
+pass waits while the queue or D2 holds a pass of the fold's own slot, also
+when D2's pass still waits for its completion credit.
+
+The finish is applied in a cycle in which D2 takes no decision, finishes
+no version and requests no fold, no first beat of the stripe waits
 undecided in D2, and D1 holds no first beat that has already read the
-window (decision 10).
+window (decision 10). A finish counts the cycles it waits, and from
+``FINISH_AGE`` on it keeps the beat in S0 from moving into D1.
 
 The top issues the head request's reads, one per cycle, while fewer than
 the limit are outstanding, and a fold's first read waits while its stripe's
@@ -127,7 +144,7 @@ waits one cycle.
      - pipeline model
    * - stripes in the window
      - 2 (symmetric)
-     - 3 (symmetric), 2 in the liveness runs
+     - 3 (symmetric), 2 in the liveness and age runs
    * - slots
      - 1, so a second stripe meets table full or waits for the fold, and
        a closed slot is reopened by the other stripe
@@ -150,26 +167,46 @@ waits one cycle.
      - 1
    * - host packets, then the missing versions
      - 4
-     - 3, and 2 in the liveness runs
+     - 3, 2 in the liveness runs and 4 in the age run, whose versions are
+       the start value and the next only
    * - queues and credits
      - 2 for ingress, pipeline, completion and folds
      - 2 completion credits, 1 write credit, 1 read FIFO entry, 2
-       outstanding reads, a delta buffer and a sum buffer of 1 beat, a
-       fold queue of 2 and a top fold request queue of 3
+       outstanding reads, a delta buffer of 1 beat, a sum buffer of 2
+       beats, an apply queue of 2 entries, a fold queue of 2 and a top
+       fold request queue of 3
+   * - finish age
+     - none
+     - 2 cycles, 1 in the age run
    * - delta
      - 1 for each applied version, modulo 8
      - 1 for each applied version and beat, modulo 4
    * - states explored
      - 6.9 million
-     - 11.1 million, and 89,000 and 204,000 in the liveness runs
+     - 13.4 million, 108,000 and 246,000 in the liveness runs, and 18.2
+       million in the age run
    * - time on 4 threads
-     - 141 to 163 s, most of it the liveness check
-     - 185 to 187 s, and 7 s and 15 to 16 s in the liveness runs
+     - 127 to 163 s, most of it the liveness check
+     - 205 to 212 s, 7 s and 17 s in the liveness runs, and 276 s in the
+       age run
 
 The host's versions lie between the start value minus one and plus four in
 the message model, and plus five in the pipeline model, which reaches the
 distance-3 hold that meets the place of a version being replayed or folded.
 Every window entry starts at version 6, so the versions wrap within a run.
+
+The apply queue holds one packet's passes, as its 8 entries do at 8 beats,
+so a packet issued behind a fold's passes can sit in it whole and D2 meets
+a full queue. The sum buffer holds one fold, as the ring of 8 sums does at
+``L`` = 1. With a sum buffer of one beat, fold passes enter A0 at least
+three cycles apart, the queue never holds two entries, and the model
+shows the same 11.1 million states as without the queue.
+
+A finish waits behind decisions, and three packets of two beats keep it
+from D2 for at most three cycles, with or without the age rule. The age
+run therefore sends a fourth packet and keeps the host to two versions and
+two stripes. It takes about 280 s on 4 threads, so it is part of
+``model-faults`` and not of ``model``.
 
 The liveness check of the full pipeline model runs far beyond the time
 limit (about 430 s for the check alone with one slot and two stripes, and
@@ -213,6 +250,23 @@ Properties
    * - each fold writes exactly the accumulated sum XOR memory
      - every fold write carries the count of versions applied up to its
        commit, and memory must equal it when the write is accepted
+   * - records of one stripe leave in version order
+     - pipeline model: every record of an applied version, a commit's at
+       its fold's last pass, is checked in A2 against a ghost next version
+       per stripe
+   * - a ready fold pass enters A0 within its bound
+     - pipeline model: a ghost count of the cycles in which the pass is
+       ready (delta, room for its sums, and for the last pass a completion
+       credit and a free finish register) and not taken must stay at or
+       below ``APPLY_DEPTH + 1 + FINISH_AGE + FINISH_DRAIN`` (8, and 7 in
+       the age run). The
+       count starts again after a cycle in which D2 waits for a completion
+       credit
+   * - a waiting finish is taken within its bound
+     - pipeline model: the finish's age may reach ``FINISH_AGE +
+       FINISH_DRAIN`` (5, and 4 in the age run) but must not pass it.
+       A cycle in which D2 waits for a completion credit sets the age
+       back to ``FINISH_AGE``
    * - read data is paired with its own sum
      - pipeline model: the write-out checks that the read FIFO entry is of
        the same fold, fragment and beat
@@ -244,8 +298,10 @@ copy of a held version, a copy of a folding commit after the fold lane has
 read its place, a first beat waiting for a folding slot, table full, a
 version held while its stripe folds, a held commit parked after a D2 finish
 and after a fold, a held update due after a fold, the fold lane taking A0
-ahead of D2, a fold pass waiting for the version before it in D2, the
-finish waiting in its register and waiting for a first beat in D1, a fold
+ahead of the apply queue, the queue and D2 going first while a finish
+waits, a full apply queue and D2 waiting for its room, a fold pass waiting
+for its slot's pass in the queue and for the version before it in D2, the
+finish waiting in its register, an aged finish stopping S0, a fold
 read waiting for its beat to be written and losing its bank, a replay read
 waiting for its beat to be written, for a hold write and for a fold read, a
 first beat waiting for the window port, a fold waiting for the earlier
@@ -282,11 +338,18 @@ given here, and the ordering RTL must follow it.
 #. The fold lane and the replay read a hold buffer beat only after D2 has
    written it. A read that waits takes no bank.
 #. A commit that D2 parks after applying the version before it is not
-   passed to A0 while that version's last beat is still in D2.
+   passed to A0 while that version's last beat is still in D2, also while
+   the beat waits for its completion credit and while a finish waits.
 #. The finish waits while D1 holds a first beat that has already read the
    window, instead of waiting until D1 is empty or moves to D2. A first
    beat in its first D1 cycle then waits one cycle for the window port.
 #. The top's fold request queue holds one entry per slot plus one.
+#. D2 issues into the apply queue only when the queue had room at the
+   start of the cycle, and not into the entry that A0 frees in the same
+   cycle.
+#. A finish's age counts the cycles in which it was not taken. The stop of
+   S0 looks at the age at the start of the cycle, also in the cycle in
+   which the finish is taken.
 #. Held and parked beats leave D2 without credits. A held plain version's
    record is returned by its replay, and a commit's by its fold's last
    pass.
@@ -339,12 +402,42 @@ The finish condition "no first beat of the same stripe waits undecided in
 D2" never holds back a finish. A first beat waits only when its stripe has
 no slot, and the finishing stripe has one. The model keeps the condition.
 
-Two rules were not exercised at this size: the last fold pass waiting for
-a full finish register, and D2 going first in A0 while a finish waits. Both
-need a finish held for three cycles or more while the next fold is ready,
-which takes a fourth host packet. A run with four packets and two stripes
-did not finish its states in three minutes. Putting back the register wait
-therefore fails no check of these runs, and it is not a listed fault.
+The two exceptions to the fold lane's priority in Sharing A0 must hold
+together. A fold whose first pass is ready while another fold's finish
+waits, and while D2 holds the last beat of the version before the commit
+without a completion credit, finds the queue empty and D2 with nothing to
+issue, and takes A0 ahead of that beat unless the own slot wait is applied
+in that cycle too (found in the age run, "accumulated out of version
+order"). "D2's operation of that cycle" must also include an operation that
+waits for its completion credit (fault 19). Decision 9 states both.
+
+The own slot wait on the apply queue itself is not reached at this size. A
+fold's first pass becomes ready only once its sums have room, and with two
+beats per fold the earlier fold's first sum is written out after the queue
+has drained, so removing the queue half of the wait fails no check. With a
+sum buffer of 3 beats the fold lane passes two folds back to back, and the
+queue half is needed: the earlier fold's finish is taken in the cycle after
+its last pass, and the next fold's first pass then goes ahead of the last
+queued beat of the version before its commit. That size also overruns the
+top's fold request queue, because the sum buffer then holds more than one
+fold ahead of the write-out, against the premise of decision 11. The full
+run therefore keeps 2 beats, and the queue half is left to the testbench
+(see the trace of fault 17).
+
+The bound of a ready fold pass in Sharing A0 counts 8 cycles behind its own
+stripe. At full size the queue can hold 8 passes of the fold's slot and D2
+a ninth, the last beat of the version before the commit, so the bound
+holds only because the fold lane reads its first delta three cycles after
+the park, by which time the queue has moved on. The model, whose hold
+buffer read takes no cycle, uses ``APPLY_DEPTH + 1`` for this part. In the
+runs the largest wait of a ready fold pass was 1 cycle and the largest age
+of a finish 3 cycles, well within the bounds of 8 and 5.
+
+The last fold pass waiting for a full finish register is still not
+exercised: putting back that wait fails no check of these runs, and it is
+not a listed fault. A first beat in D1 holding back a finish is no longer
+reached in the full run, since D2 now moves on into the queue. The age run
+reaches it (see the trace of fault 18).
 
 Fault runs
 ----------
@@ -353,7 +446,8 @@ The constant ``FAULT`` in each model puts back one fault. Each trace below
 is written as a testbench case. Versions are those of the model (3 bits,
 every stripe at expected version 6 at the start and 0 after a reset). A
 testbench at full size uses 8 beats and ``E = 6`` for the same order.
-Faults 8 and 9 of the pipeline model also run in ``live1``.
+Faults 8 and 9 of the pipeline model also run in ``live1``, and fault 18
+runs in the age run. ``model-faults`` took 23 minutes on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +497,7 @@ Faults 8 and 9 of the pipeline model also run in ``live1``.
      - liveness "all accepted work completes"
    * - pipeline
      - 9: the finish waits only until D1 is empty or moves to D2
-     - decision took a stale window entry, and liveness in ``live1``
+     - fold finish waited longer than its bound, also in ``live1``
    * - pipeline
      - 10: the fold lane reads a beat before D2 has written it
      - fold read of a hold beat that was never written
@@ -415,7 +509,7 @@ Faults 8 and 9 of the pipeline model also run in ``live1``.
      - version applied out of order
    * - pipeline
      - 13: a fold finishes when its first pass enters A0
-     - accumulated out of version order
+     - hold place taken by another version
    * - pipeline
      - 14: the top's fold request queue has one entry per slot
      - fold request queue of one entry per slot overrun
@@ -423,8 +517,18 @@ Faults 8 and 9 of the pipeline model also run in ``live1``.
      - 15: the expected version advances when a commit is parked
      - hold place taken by another version
    * - pipeline
-     - 16: the fold lane passes a commit ahead of the last beat of the
-       version before it
+     - 16: the own slot wait ignores D2, so the fold lane passes a commit
+       ahead of the last beat of the version before it
+     - accumulated out of version order
+   * - pipeline
+     - 17: no own slot wait, in the apply queue or in D2
+     - accumulated out of version order
+   * - pipeline (age run)
+     - 18: no age rule, so a finish never stops S0
+     - fold finish waited longer than its bound
+   * - pipeline
+     - 19: the own slot wait ignores a pass in D2 that waits for its
+       completion credit
      - accumulated out of version order
 
 Message fault 1, repeated held version:
@@ -524,16 +628,20 @@ Pipeline fault 9, a first beat in D1 against a finish:
 #. Send commit version 6 of stripe A. It is parked.
 #. Send commit version 3 of stripe A (beyond window), then update version
    0 of stripe A, with no gap.
-#. The last beat of version 3 waits in D2 for A0 while the fold lane takes
-   the last pass of 6, and the first beat of version 0 reads the window in
-   D1 (6, stale while the slot is open).
-#. In the next cycle D2 goes first in A0 and D1 moves on. The finish must
-   wait for the first beat of version 0. With the fault it closes the slot
-   and writes version 7 to the window, and version 0 is decided from the
-   stale 6.
-#. In ``live1``: send commit version 6 of stripe A, then update version 6
-   of stripe B. B's first beat waits in D2 for the folding slot, and with
-   the fault its second beat in D1 holds back the finish for ever.
+#. The last beat of version 3 waits in D2 while the fold lane takes the
+   last pass of 6, and the first beat of version 0 reads the window in D1
+   (6, stale while the slot is open).
+#. In the next cycle D2 moves on and so does D1. The finish must wait for
+   the first beat of version 0. With the fault it closes the slot and
+   writes version 7 to the window, and version 0 is decided from the stale
+   6. The full run no longer reaches this case, since D2 now waits only
+   for a completion credit or for room in the apply queue. A bench can
+   still try it with ``cpl_ready`` low.
+#. In the full run and in ``live1``: send commit version 7 of stripe A
+   (held), commit version 6 of stripe B (parked) and a version of stripe C,
+   with both slots open. C's first beat waits in D2 for B's folding slot,
+   and with the fault its second beat in D1 holds back the finish for
+   ever.
 
 Pipeline fault 10, a parked commit still entering:
 
@@ -565,6 +673,10 @@ Pipeline fault 13, finish on the first pass:
 #. Version 7 must be replayed only after the last pass of 6 has taken the
    sums. With the fault the finish comes with the first pass, and the first
    beat of 7 accumulates ahead of the fold's last pass.
+#. The full run now fails first on a shorter case: send commit version 6
+   of stripe A, then update version 2. With the fault version 2 is decided
+   against 7 while the fold lane still reads the place of 6, and is held
+   there.
 
 Pipeline fault 14, two fold requests of one slot:
 
@@ -587,6 +699,50 @@ Pipeline fault 16, a held commit parked by D2:
    the fold lane passes it first and the fold misses version 0's last
    beat.
 
+Faults 17 and 19 fail on traces of the same kind as fault 16, where the
+last beat of the version before a held commit waits in D2 for its
+completion credit after parking the commit. The queue half of
+the own slot wait needs fold passes back to back (see Findings). At full
+size it is this case:
+
+#. Send commit version 7 of stripe A. It is held.
+#. Send commit version 6 of stripe B, then update version 6 of stripe A,
+   with no gap, so that the fold lane passes B's beats through A0 while the
+   beats of A's version 6 go into the apply queue.
+#. The last beat of A's version 6 parks version 7. B's finish is taken
+   while A's beats are still queued.
+#. The first pass of A's fold must wait until the last queued beat of
+   version 6 has entered A0. Without the wait it goes first, and the fold
+   misses that beat.
+
+Pipeline fault 18, a finish behind a run of decisions (age run):
+
+#. Send commit version 6 of stripe A, then commit version 7 of stripe A
+   (held while 6 folds), then update version 6 of stripe A (stale once 6
+   is applied), then update version 6 of stripe B, and keep ``cpl_ready``
+   low.
+#. The finish of 6 parks 7. The last pass of 7 loads the finish while the
+   duplicate's last beat waits in D2 for a completion credit and B's first
+   beat, which has read the window, waits in D1.
+#. Raise ``cpl_ready``. Once D2 has its credit, the finish must be taken
+   within ``FINISH_AGE + 3`` cycles, because S0 keeps B's second beat back.
+   Without the age rule that beat follows, and the finish also waits for
+   the decision of B's last beat. At full size the wait is reached with
+   one-beat packets streaming behind the commit.
+
+Pipeline, own slot wait while a finish waits (found in the age run while
+the model was written):
+
+#. Send commit version 7 of stripe B (held), update version 6 of stripe B,
+   commit version 7 of stripe A (held) and update version 6 of stripe A,
+   with ``cpl_ready`` low.
+#. B's version 6 parks B's 7, whose fold takes one completion credit and
+   B's record the other. A's version 6 parks A's 7, and its last beat waits
+   in D2 for a credit while B's finish waits.
+#. The first pass of A's fold must wait for that beat. With the queue
+   empty and D2 unable to issue, a fold lane that applies only the finish
+   exception goes first.
+
 What the models leave out
 -------------------------
 
@@ -604,14 +760,19 @@ What the models leave out
      - the write-out's fragment order within a beat and the half-rate
        passes are not checked. The model takes one read and one write per
        beat
-   * - the sizes of the delta buffer (4), the sum buffer (2 beats), the read
-       FIFO (16), the write queue (10), the 48 outstanding reads and the
-       16-entry fold queue
-     - the model has 1, 1, 1, 1, 2 and 2, so each wait is reached with
+   * - the sizes of the delta buffer (4), the sum buffer (2 beats at
+       ``L`` = 4, 8 at ``L`` = 1), the read FIFO (16), the write queue
+       (10), the 48 outstanding reads, the 16-entry fold queue and the
+       8-entry apply queue
+     - the model has 1, 2, 1, 1, 2, 2 and 2, so each wait is reached with
        fewer packets. Throughput and the read latency are not checked
-   * - a finish register held while the next fold is ready, and D2 first
-       in A0 while a finish waits
-     - not reached with three packets, see Findings
+   * - the finish's age of 8 cycles
+     - the model stops S0 after 2 cycles (1 in the age run), since three
+       packets keep a finish back for at most three cycles
+   * - a finish register held while the next fold is ready
+     - not reached, see Findings
+   * - the own slot wait on the apply queue
+     - not reached with a sum buffer of one fold, see Findings
    * - liveness at full pipeline model size
      - checked with two packets and two stripes only
    * - the three-cycle hold buffer read latency
@@ -621,7 +782,8 @@ What the models leave out
        index ``v[1:0]``
    * - configuration packets in the pipeline model
      - the window port against a ``WINDOW_ENTRY`` write and a
-       configuration read are not checked. Both take the port like a close
+       configuration read are not checked. Both take the port like a close.
+       Nor is a configuration packet's wait in D2 for an empty apply queue
    * - MBIST and reset in the pipeline model
      - checked in the message model only
    * - credit loop delays, top registers, the input FIFO

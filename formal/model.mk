@@ -1,14 +1,20 @@
 MODEL_DIR ?= build/model
 MODEL_THREADS ?= 4
+MODEL_JOBS ?= 2
 MODEL_TIMEOUT ?= 300
 MODELS := eca_messages eca_pipeline eca_pipeline_live1 eca_pipeline_live2
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
-.PHONY: model model-faults
+.PHONY: model model-runs model-faults
 .SECONDARY:
 
-model: $(MODELS:%=$(MODEL_DIR)/%.log)
+# the message model and the full pipeline model run side by side, on
+# MODEL_JOBS times MODEL_THREADS threads
+model:
+	@$(MAKE) --no-print-directory -f formal/model.mk -j $(MODEL_JOBS) model-runs
+
+model-runs: $(MODELS:%=$(MODEL_DIR)/%.log)
 
 $(MODEL_DIR)/%.c: formal/murphi/%.m
 	@mkdir -p $(MODEL_DIR)
@@ -25,7 +31,18 @@ $(MODEL_DIR)/eca_pipeline_live%.m: formal/murphi/eca_pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	sed $(LIVE_SIZES_$*) $< > $@
 
-$(MODEL_DIR)/eca_pipeline_live%.c: $(MODEL_DIR)/eca_pipeline_live%.m
+# the age run of model-faults: four packets of two stripes at the start
+# version or the next, so that a finish can wait behind a run of decisions
+AGE_SIZES := -e 's/^  BUDGET: 3;/  BUDGET: 4;/' -e 's/^  STRIPE_COUNT: 3;/  STRIPE_COUNT: 2;/' \
+  -e 's/^  HOST_AHEAD: 5;/  HOST_AHEAD: 1;/' -e 's/^  FINISH_AGE: 2;/  FINISH_AGE: 1;/' -e '/cover "/d'
+
+$(MODEL_DIR)/eca_pipeline_age.m: formal/murphi/eca_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed $(AGE_SIZES) $< > $@
+
+$(MODEL_DIR)/eca_pipeline_age.log: MODEL_TIMEOUT = 600
+
+$(MODEL_DIR)/eca_pipeline_%.c: $(MODEL_DIR)/eca_pipeline_%.m
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
@@ -39,14 +56,18 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 
 # every fault run must fail; see doc/ordering_model.rst
 MESSAGE_FAULTS := 1 3 4 5 6 7
-PIPELINE_FAULTS := 2 3 4 5 6 7 9 10 11 12 13 14 15 16
+PIPELINE_FAULTS := 2 3 4 5 6 7 9 10 11 12 13 14 15 16 17 19
 PIPELINE_LIVE_FAULTS := 8 9
+PIPELINE_AGE_FAULTS := 18
 
-model-faults: $(MODEL_DIR)/eca_pipeline_live1.m
+# the age run is checked without a fault first, since make model leaves it
+# out for time
+model-faults: $(MODEL_DIR)/eca_pipeline_live1.m $(MODEL_DIR)/eca_pipeline_age.log
 	@mkdir -p $(MODEL_DIR)/faults
 	@for run in "formal/murphi/eca_messages.m:$(MESSAGE_FAULTS)" \
 	            "formal/murphi/eca_pipeline.m:$(PIPELINE_FAULTS)" \
-	            "$(MODEL_DIR)/eca_pipeline_live1.m:$(PIPELINE_LIVE_FAULTS)"; do \
+	            "$(MODEL_DIR)/eca_pipeline_live1.m:$(PIPELINE_LIVE_FAULTS)" \
+	            "$(MODEL_DIR)/eca_pipeline_age.m:$(PIPELINE_AGE_FAULTS)"; do \
 	  source=$${run%%:*}; faults=$${run#*:}; model=$$(basename $$source .m); \
 	  for fault in $$faults; do \
 	    base=$(MODEL_DIR)/faults/$$model-$$fault; \

@@ -11,14 +11,31 @@ const
   DATA_COUNT: 4;
   START_VERSION: 6;
   BUDGET: 3;
+
+  -- host versions from the start value minus one to plus five, or from
+  -- the start value to plus one
+  HOST_AHEAD: 5;
   ID_COUNT: 4;
   RECORD_CREDITS: 2;
   WRITE_CREDITS: 1;
   READ_LIMIT: 2;
   READ_ENTRIES: 1;
   DELTA_ENTRIES: 1;
-  SUM_BEATS: 1;
+  -- one fold of sums, as the ring of 8 sums is at L = 1
+  SUM_BEATS: BEATS;
   REQUEST_DEPTH: SLOT_COUNT + 1;
+
+  -- one packet of passes, as the 8 entries are at 8 beats
+  APPLY_DEPTH: BEATS;
+
+  -- cycles a finish waits before it stops S0, and the cycles that D1 and
+  -- D2 then need to let it through
+  FINISH_AGE: 2;
+  FINISH_DRAIN: 3;
+
+  -- a ready fold pass waits behind its own slot's passes in the apply
+  -- queue and D2, and behind a waiting finish
+  FOLD_WAIT_LIMIT: APPLY_DEPTH + 1 + FINISH_AGE + FINISH_DRAIN;
 
   -- 1 checks the liveness properties, which only a smaller run can afford
   CHECK_LIVENESS: 0;
@@ -133,6 +150,8 @@ var
   s0: stage_t;
   d1: stage_t;
   d2: stage_t;
+  apply_queue: array [0..APPLY_DEPTH-1] of op_record_t;
+  apply_count: 0..APPLY_DEPTH;
   a0: op_record_t;
   a1: op_record_t;
   a2: op_record_t;
@@ -154,6 +173,7 @@ var
   finish_pending: boolean;
   finish_slot: slot_t;
   finish_id: id_t;
+  finish_age: 0..FINISH_AGE + FINISH_DRAIN;
 
   -- accumulator
   line: array [slot_t] of array [fragment_t] of array [beat_t] of data_t;
@@ -188,6 +208,8 @@ var
   fold_version: array [stripe_t] of version_t;
   reference: array [id_t] of data_t;
   writes_left: array [id_t] of 0..WRITES;
+  recorded_next: array [stripe_t] of version_t;
+  fold_wait: 0..FOLD_WAIT_LIMIT;
 
 -- helpers
 
@@ -241,7 +263,7 @@ end;
 function drained(): boolean;
 begin
   return !input_valid & !s0.valid & !d1.valid & !d2.valid
-       & !a0.valid & !a1.valid & !a2.valid & !replay.active
+       & apply_count = 0 & !a0.valid & !a1.valid & !a2.valid & !replay.active
        & (forall k: slot_t do !slot[k].due & !slot[k].folding endforall)
        & fold_count = 0 & sum_count = 0 & !finish_pending
        & request_count = 0 & read_outstanding = 0 & read_count = 0
@@ -394,6 +416,8 @@ begin
   clear_stage(s0);
   clear_stage(d1);
   clear_stage(d2);
+  undefine apply_queue;
+  apply_count := 0;
   clear_op(a0);
   clear_op(a1);
   clear_op(a2);
@@ -429,11 +453,14 @@ begin
   finish_pending := false;
   undefine finish_slot;
   undefine finish_id;
+  finish_age := 0;
+  fold_wait := 0;
 
   for s: stripe_t do
     window[s] := START_VERSION;
     expected_reference[s] := START_VERSION;
     accumulated_next[s] := START_VERSION;
+    recorded_next[s] := START_VERSION;
     decided[s] := 0;
     stripe_writing[s] := false;
     for b: beat_t do
@@ -469,7 +496,8 @@ ruleset s: stripe_t; v: version_t; commit: boolean; i: id_t do
   rule "host offers a packet"
     !input_valid & sent < BUDGET & id_free(i)
     & (forall j: id_t do j >= i | !id_free(j) endforall)
-    & (distance(v, START_VERSION) <= 5 | distance(v, START_VERSION) = VERSION_COUNT - 1)
+    & (distance(v, START_VERSION) <= HOST_AHEAD
+       | distance(v, START_VERSION) = VERSION_COUNT - 1 & HOST_AHEAD = 5)
   ==>
   begin
     packet[i].stripe := s;
@@ -535,17 +563,23 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     d2_decided: boolean;
     d2_finished: boolean;
     d2_requested: boolean;
-    d2_wants: boolean;
+    d2_op: boolean;
+    d2_credit: boolean;
+    credit_wait: boolean;
+    issued: op_record_t;
+    queued_before: 0..APPLY_DEPTH;
+    own_queued: boolean;
+    own_d2: boolean;
+    finish_stop: boolean;
     d2_leaves: boolean;
     d1_leaves: boolean;
     s0_leaves: boolean;
     needs_a0: boolean;
     needs_record: boolean;
-    fold_wants: boolean;
+    fold_ready: boolean;
     fold_pass: boolean;
     finish_was_pending: boolean;
     finishing: boolean;
-    behind_d2: boolean;
     finish_loaded: boolean;
     loaded_slot: slot_t;
     loaded_id: id_t;
@@ -765,6 +799,12 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         endif;
       endif;
       if a2.last then
+        if a2.op != OP_RECORD then
+          if packet[a2.id].version != recorded_next[s] then
+            error "records of a stripe out of version order";
+          endif;
+          recorded_next[s] := next_version(packet[a2.id].version);
+        endif;
         assert record_count < RECORD_CREDITS "completion queue overrun";
         records[record_count].id := a2.id;
         records[record_count].commit := a2.op = OP_FOLD;
@@ -784,7 +824,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     d2_decided := false;
     d2_finished := false;
     d2_requested := false;
-    d2_wants := false;
+    d2_op := false;
     d2_leaves := false;
     needs_record := false;
     if d2.valid then
@@ -931,52 +971,78 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         needs_a0 := context[id].outcome = APPLY | last & context[id].outcome = REJECT;
         needs_record := last & (context[id].outcome = APPLY | context[id].outcome = REJECT);
         if needs_a0 then
-          d2_wants := !needs_record | record_credit > 0;
+          d2_op := true;
         else
           d2_leaves := true;
         endif;
       endif;
     endif;
 
-    -- fold lane pass: needs its delta, room for its sums, and for the last
-    -- pass a completion credit and a free finish register
-    fold_wants := false;
+    -- fold lane pass: ready with its delta, room for its sums, and for the
+    -- last pass a completion credit and a free finish register
     if FAULT = 13 then
       finishing := lane_passed = 0;
     else
       finishing := lane_passed = BEATS - 1;
     endif;
-    -- a commit that D2 parked after applying the version before it folds
-    -- only once that version's last beat has left D2
-    behind_d2 := false;
-    if fold_count > 0 & d2.valid then
-      if d2.acted & !d2_leaves & context[d2.id].outcome = APPLY then
-        behind_d2 := context[d2.id].slot = context[fold_queue[0]].slot;
+    fold_ready := fold_count > 0 & lane_read > lane_passed
+                & sum_count + sum_reserved < SUM_BEATS
+                & (lane_passed != BEATS - 1 | record_credit > 0)
+                & (!finishing | !finish_was_pending);
+
+    -- own slot wait: passes of the fold's slot that D2 issued before the
+    -- commit, in the apply queue or still in D2
+    own_queued := false;
+    own_d2 := false;
+    if fold_count > 0 then
+      k := context[fold_queue[0]].slot;
+      for i: 0..APPLY_DEPTH-1 do
+        if i < apply_count then
+          if apply_queue[i].op = OP_ACCUMULATE & apply_queue[i].slot = k then
+            own_queued := true;
+          endif;
+        endif;
+      endfor;
+      if d2_op then
+        if context[d2.id].outcome = APPLY & context[d2.id].slot = k
+           & (FAULT != 19 | !needs_record | record_credit > 0) then
+          own_d2 := true;
+        endif;
       endif;
     endif;
-    if behind_d2 & lane_read > lane_passed then
+    if FAULT = 16 | FAULT = 17 then
+      own_d2 := false;
+    endif;
+    if FAULT = 17 then
+      own_queued := false;
+    endif;
+    if fold_ready & own_queued then
+      cover "fold pass waits for its slot's pass in the apply queue" true;
+    endif;
+    if fold_ready & own_d2 then
       cover "fold pass waits for the version before it in D2" true;
     endif;
-    if fold_count > 0 & lane_read > lane_passed & sum_count + sum_reserved < SUM_BEATS
-       & (!behind_d2 | FAULT = 16) then
-      if (lane_passed != BEATS - 1 | record_credit > 0)
-         & (!finishing | !finish_was_pending) then
-        fold_wants := true;
-      endif;
-    endif;
 
-    -- A0 takes one pass: the fold lane first, D2 first while a finish waits
+    -- A0 takes the fold lane's pass, else the queue head, else D2's
+    -- operation straight; the queue and D2 go first while a finish waits
+    d2_credit := d2_op & (!needs_record | record_credit > 0);
     if finish_was_pending then
-      fold_pass := fold_wants & !d2_wants;
+      -- the own slot wait holds here too: a pass of the slot that waits in
+      -- D2 for its credit leaves the queue empty and D2 with nothing to issue
+      fold_pass := fold_ready & apply_count = 0 & !d2_credit & !own_d2;
+      if fold_ready & !fold_pass then
+        cover "apply queue and D2 go first while a finish waits" true;
+      endif;
     else
-      fold_pass := fold_wants;
-      if fold_wants & d2_wants then
-        cover "fold lane takes A0 ahead of D2" true;
+      fold_pass := fold_ready & !own_queued & !own_d2;
+      if fold_pass & (apply_count > 0 | d2_credit) then
+        cover "fold lane takes A0 ahead of the apply queue" true;
       endif;
     endif;
 
     clear_op(next_a0);
     finish_loaded := false;
+    queued_before := apply_count;
     if fold_pass then
       id := fold_queue[0];
       b := lane_passed;
@@ -1007,22 +1073,49 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         lane_read := 0;
         lane_passed := 0;
       endif;
-    elsif d2_wants then
+    elsif apply_count > 0 then
+      next_a0 := apply_queue[0];
+      for i: 0..APPLY_DEPTH-1 do
+        if i + 1 < apply_count then
+          apply_queue[i] := apply_queue[i+1];
+        else
+          undefine apply_queue[i];
+        endif;
+      endfor;
+      apply_count := apply_count - 1;
+    endif;
+
+    -- D2 issues with its completion credit while the queue has room, into
+    -- A0 straight when the queue is empty and A0 is free
+    if d2_op & (!needs_record | record_credit > 0) & queued_before < APPLY_DEPTH then
       d2_leaves := true;
-      next_a0.valid := true;
+      clear_op(issued);
+      issued.valid := true;
       if context[d2.id].outcome = APPLY then
-        next_a0.op := OP_ACCUMULATE;
-        next_a0.slot := context[d2.id].slot;
+        issued.op := OP_ACCUMULATE;
+        issued.slot := context[d2.id].slot;
       else
-        next_a0.op := OP_RECORD;
+        issued.op := OP_RECORD;
       endif;
-      next_a0.id := d2.id;
-      next_a0.beat := d2.beat;
-      next_a0.last := d2.beat = BEATS - 1;
+      issued.id := d2.id;
+      issued.beat := d2.beat;
+      issued.last := d2.beat = BEATS - 1;
       if needs_record then
         record_credit := record_credit - 1;
       endif;
+      if next_a0.valid then
+        apply_queue[apply_count] := issued;
+        apply_count := apply_count + 1;
+        if apply_count = APPLY_DEPTH then
+          cover "apply queue full" true;
+        endif;
+      else
+        next_a0 := issued;
+      endif;
+    elsif d2_op & queued_before = APPLY_DEPTH then
+      cover "D2 waits for room in the apply queue" true;
     endif;
+    credit_wait := d2_op & !d2_leaves & needs_record & record_credit = 0;
     if d2_leaves then
       if d2.beat = BEATS - 1 & context[d2.id].outcome = HOLD then
         undefine context[d2.id];
@@ -1030,10 +1123,25 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       endif;
     endif;
 
+    -- ghost: cycles that a ready fold pass has waited for A0, counted
+    -- again after D2 has waited for a completion credit
+    if fold_ready & !fold_pass then
+      if credit_wait then
+        fold_wait := 0;
+      elsif fold_wait = FOLD_WAIT_LIMIT then
+        error "ready fold pass waited too long for A0";
+      else
+        fold_wait := fold_wait + 1;
+      endif;
+    else
+      fold_wait := 0;
+    endif;
+
     -- fold finish: applied from its register in a cycle where D2 takes no
     -- decision, finishes no version and requests no fold, no first beat
     -- of the stripe waits undecided in D2, and D1 holds no first beat that
     -- has already read the window
+    finish_stop := finish_pending & finish_age >= FINISH_AGE & FAULT != 18;
     if finish_pending then
       k := finish_slot;
       if FAULT = 9 then
@@ -1050,9 +1158,14 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       endif;
       if !finish_allowed then
         cover "fold finish waits in its register" true;
-        if d1.valid & !d1.replay & d1.beat = 0 & d1.window_read
-           & !d2_decided & !d2_finished & !d2_requested then
-          cover "fold finish waits for a first beat in D1" true;
+
+        -- age; a wait for a completion credit in D2 starts the drain again
+        if credit_wait & finish_age > FINISH_AGE then
+          finish_age := FINISH_AGE;
+        elsif finish_age = FINISH_AGE + FINISH_DRAIN then
+          error "fold finish waited longer than its bound";
+        else
+          finish_age := finish_age + 1;
         endif;
       else
         -- decided from the slot as it stood at the start of the cycle
@@ -1062,6 +1175,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         finish_pending := false;
         undefine finish_slot;
         undefine finish_id;
+        finish_age := 0;
         e := slot[k].expected;
         p := e % PLACE_COUNT;
         closes := !(exists q: place_t do slot_before[k].place[q].busy endexists);
@@ -1090,6 +1204,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       finish_pending := true;
       finish_slot := loaded_slot;
       finish_id := loaded_id;
+      finish_age := 0;
     endif;
 
     -- fold lane reads the head commit's beats into the delta buffer; a D2
@@ -1140,8 +1255,11 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     d1_leaves := d1.valid & (d2_leaves | !d2.valid)
                & (d1.replay | d1.beat != 0 | d1.window_read);
 
-    -- S0 leaves whenever D1 has room
-    s0_leaves := s0.valid & (d1_leaves | !d1.valid);
+    -- S0 leaves whenever D1 has room, unless a finish has waited its age
+    s0_leaves := s0.valid & (d1_leaves | !d1.valid) & !finish_stop;
+    if s0.valid & (d1_leaves | !d1.valid) & finish_stop then
+      cover "aged finish stops S0" true;
+    endif;
 
     -- move the pipeline
     a2 := a1;
