@@ -416,7 +416,8 @@ Sharing A0
 D2 does not hand its passes to A0 directly. Every operation that D2 issues
 for A0 (a pass of a plain or replayed beat, a record, or both) takes one
 entry of the apply queue, a FIFO of 8 entries. D2 issues only into a free
-entry, and otherwise waits as before: for a completion credit, for a slot
+entry, counting the one that A0 takes from the queue in the same cycle,
+and otherwise waits as before: for a completion credit, for a slot
 to close, or, for a configuration packet, for an empty queue. A version is
 applied when its last beat leaves D2 into the queue, so a held commit is
 parked only once every pass of the version before it is queued. Each cycle A0 takes the fold lane's pass if it has one,
@@ -434,13 +435,13 @@ no closer than one in every four updates and ``NUM_COLUMNS`` at least
 each other directly leave A0 free for more cycles than the queue can
 fill, and ingress loses about the difference once their folds run.
 
-The fold lane goes first, with two exceptions:
+The fold lane goes first, with two exceptions, which both apply at once:
 
 #. While a finish waits in its register, the queue's head and D2 go first,
    so that D2 can reach a cycle in which the finish is taken.
-#. A fold pass waits while the queue, or D2's operation of that cycle,
-   holds an entry of the fold's own stripe (tag bits 7:0), a pass or a
-   record. The fold's sums must include every pass of its stripe that was
+#. A fold pass waits while the queue, or D2's operation of that cycle
+   (issued or still waiting for a completion credit), holds an entry of
+   the fold's own stripe (tag bits 7:0), a pass or a record. The fold's sums must include every pass of its stripe that was
    decided before the commit, and the stripe's records keep their order.
    Once the commit is parked, no packet of its stripe is decided for A0
    until its fold finishes, except a rejected one, so this only delays a
