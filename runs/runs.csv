@@ -1,35 +1,35 @@
-run,level,stage,corner,wns_func_ps,tns_func_ps,wns_mbist_ps,tns_mbist_ps,wns_shift_ps,hold_ps,overflow,drc,cells,area_note,record
-synth-1,eca_slice,synthesis,SS estimate,2,0,,,,,,,40539,,synthesis_first.rst
-synth-1,eca_top,synthesis,SS estimate,0,0,,,,,,,35949,,synthesis_first.rst
-cols2-1,eca_top,RTL simulation,,,,,,,,,,,NUM_COLUMNS=2 latency 19 cycles against 14,synthesis_first.rst
-place-1,eca_slice,detailed placement,SS,132.9,0,-29.5,-180.1,5080,-9.2 (ideal clock),,,40727,73.7% of a 109 x 163 um core,placement_first.rst
-place-1,eca_top,detailed placement,SS,20.0,0,20.0,0,5420,,,,,25.3% of spine and channels,placement_first.rst
-synth-2,eca_top,synthesis,SS estimate,-46,,,,,,,,25519,write queue written in place,synthesis_first.rst
-place-2,eca_slice,detailed placement,SS,77.1,0,77.1,0,5052.4,15.1,,,,54.2% of a 127.44 x 191.16 um core,slice_route.rst
-route-1,eca_slice,final (extracted),SS/FF,61.4,0,61.4,0,5048.3,11.6 (FF),0,0,,56.4%; sign-off electrical failed on scan_en slew,slice_route.rst
-route-2,eca_slice,final (extracted),SS/FF,70.6,0,70.6,0,5036.5,11.4 (FF),0,0,,56.1%; sign-off layout and timing groups pass (setup 85.2 ps),slice_route.rst
-place-2,eca_top,detailed placement,SS,57.1,0,57.1,0,5459.6,,,,,die 301.86 x 410.40 um on the routed slice views,slice_route.rst
-route-3,eca_slice,sign-off (whole),SS/FF,80.5,0,82.4,0,5030.5,10.5 (FF),0,0 (sampled),40681,56.1%; SIGNOFF PASS; IR 0.71%,signoff_first.rst
-route-1,eca_top,sign-off (whole),SS/FF,47.3,0,47.3,0,5447.3,11.1 (FF),0,2177 M4.W.3 in slices,25517,die 301.86 x 410.13 um; IR 0.37%,signoff_first.rst
-flat-1,both,flat timing,SS/FF,31.9,0,31.9,0,5438.2,11.9 (FF),,,,make flat-timing,signoff_first.rst
-grid-1,eca_slice,sign-off (drc and ir),TT,,,,,,,,0 (sampled),,M5 0.120 um on 2.16 um; IR 0.584% VDD and 0.583% VSS; M4.W.3 0 over the whole GDS,slice_grid.rst
-route-4,eca_slice,final (extracted),SS/FF,44.2,0,44.2,0,5039.8,14.5 (FF),0,0,,126.36 x 189.54 um; 56.3%; 2605 hold buffers; chains in leaf order,slice_hold.rst
-route-2,eca_top,final (extracted),SS/FF,41.9,0,42.8,0,5447.5,14.5 (FF),0,0,,die 299.70 x 406.89 um; 25.6%; 4830 hold buffers,slice_hold.rst
-flat-2,both,flat timing,SS/FF,14.8,0,16.0,0,5427.9,4.6 (FF),,,,make flat-timing; least slice input arrival 45.8 ps,slice_hold.rst
-route-5,eca_slice,sign-off (whole),SS/FF,55.9,0,55.9,0,5046.4,13.0 (FF),0,0 (sampled; seeds 0 and 7),40681,56.3%; SIGNOFF PASS; IR 0.534%,signoff_second.rst
-route-3,eca_top,sign-off (all but drc; drc apart),SS/FF,44.0,0,44.0,0,5451.9,13.8 (FF),0,0 (sampled; stale pending row),25517,die 299.70 x 406.89 um; 28 passed; IR 1.486% with the slices' power,signoff_second.rst
-release-1,eca_slice,sign-off (whole; make signoff from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; 56.6%; SIGNOFF OPEN on the outline goal; IR 0.532%,signoff_third.rst
-release-1,eca_top,sign-off (whole; make signoff from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF OPEN on the outline goal and levels; IR 1.564% with the slices,signoff_third.rst
-release-1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release run,signoff_third.rst
-release-1.1,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; SIGNOFF FAIL on mutants by the top bench alone (24/30); faults 2/2,release_1_1.rst
-release-1.1,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF FAIL on levels (follows the slice); faults 5/5,release_1_1.rst
-release-1.1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,make flat-timing in the release 1.1 run,release_1_1.rst
-eco-1,eca_top,ECO on the routed top (make eco-final; signoff --only groups),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows),,902 cells added; 301 removed; 0 resized; frozen placement and clock tree pass with 80 flops and 301 removed cells excepted,eco_rejection_counts.rst
-eco-2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,the ECO netlist and parasitics with the slices of release 1.1; hand-off of release 1.2 in build/handoff-eco,eco_handoff.rst
-eco-drc-seed1,eca_top-eco,sign-off --only drc --seed 1 on the ECO of the release 1.1 build,,,,,,,,,0 (267 of 1333 windows; 23 of the 26 with changed cells),,draw holds 1200 of the 1203 added and removed cells,release_1_2.rst
-eco-drc-seed2,eca_top-eco,sign-off --only drc --seed 2 on the ECO of the release 1.1 build,,,,,,,,,0 (267 of 1333 windows; 25 of the 26 with changed cells),,draw holds 1202 of the 1203 added and removed cells,release_1_2.rst
-release-1.2,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,131.22 x 196.83 um; SIGNOFF PASS; mutants by its own bench 27/30 and 16/20; power 114.0 mW; faults 2/2,release_1_2.rst
-release-1.2,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,die 309.42 x 421.47 um; SIGNOFF PASS; IR 1.567%; faults 5/5,release_1_2.rst
-release-1.2,eca_top-eco,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows; 21 of the 26 with changed cells),27288,SIGNOFF PASS; equiv against the kept netlist; frozen 0 moved; faults 10/10,release_1_2.rst
-release-1.2,both,flat timing (make flat-timing),SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,the top of release 1.1 in the release 1.2 run,release_1_2.rst
-release-1.2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,the top with the ECO in the release 1.2 run,release_1_2.rst
+run,level,stage,corner,wns_func_ps,tns_func_ps,wns_mbist_ps,tns_mbist_ps,wns_shift_ps,hold_ps,overflow,drc,cells,hold_buffers,area_note,record
+synth-1,eca_slice,synthesis,SS estimate,2,0,,,,,,,40539,,,synthesis_first.rst
+synth-1,eca_top,synthesis,SS estimate,0,0,,,,,,,35949,,,synthesis_first.rst
+cols2-1,eca_top,RTL simulation,,,,,,,,,,,,NUM_COLUMNS=2 latency 19 cycles against 14,synthesis_first.rst
+place-1,eca_slice,detailed placement,SS,132.9,0,-29.5,-180.1,5080,-9.2 (ideal clock),,,40727,,73.7% of a 109 x 163 um core,placement_first.rst
+place-1,eca_top,detailed placement,SS,20.0,0,20.0,0,5420,,,,,,25.3% of spine and channels,placement_first.rst
+synth-2,eca_top,synthesis,SS estimate,-46,,,,,,,,25519,,write queue written in place,synthesis_first.rst
+place-2,eca_slice,detailed placement,SS,77.1,0,77.1,0,5052.4,15.1,,,,,54.2% of a 127.44 x 191.16 um core,slice_route.rst
+route-1,eca_slice,final (extracted),SS/FF,61.4,0,61.4,0,5048.3,11.6 (FF),0,0,,,56.4%; sign-off electrical failed on scan_en slew,slice_route.rst
+route-2,eca_slice,final (extracted),SS/FF,70.6,0,70.6,0,5036.5,11.4 (FF),0,0,,,56.1%; sign-off layout and timing groups pass (setup 85.2 ps),slice_route.rst
+place-2,eca_top,detailed placement,SS,57.1,0,57.1,0,5459.6,,,,,,die 301.86 x 410.40 um on the routed slice views,slice_route.rst
+route-3,eca_slice,sign-off (whole),SS/FF,80.5,0,82.4,0,5030.5,10.5 (FF),0,0 (sampled),40681,,56.1%; SIGNOFF PASS; IR 0.71%,signoff_first.rst
+route-1,eca_top,sign-off (whole),SS/FF,47.3,0,47.3,0,5447.3,11.1 (FF),0,2177 M4.W.3 in slices,25517,,die 301.86 x 410.13 um; IR 0.37%,signoff_first.rst
+flat-1,both,flat timing,SS/FF,31.9,0,31.9,0,5438.2,11.9 (FF),,,,,make flat-timing,signoff_first.rst
+grid-1,eca_slice,sign-off (drc and ir),TT,,,,,,,,0 (sampled),,,M5 0.120 um on 2.16 um; IR 0.584% VDD and 0.583% VSS; M4.W.3 0 over the whole GDS,slice_grid.rst
+route-4,eca_slice,final (extracted),SS/FF,44.2,0,44.2,0,5039.8,14.5 (FF),0,0,,,126.36 x 189.54 um; 56.3%; 2605 hold buffers; chains in leaf order,slice_hold.rst
+route-2,eca_top,final (extracted),SS/FF,41.9,0,42.8,0,5447.5,14.5 (FF),0,0,,,die 299.70 x 406.89 um; 25.6%; 4830 hold buffers,slice_hold.rst
+flat-2,both,flat timing,SS/FF,14.8,0,16.0,0,5427.9,4.6 (FF),,,,,make flat-timing; least slice input arrival 45.8 ps,slice_hold.rst
+route-5,eca_slice,sign-off (whole),SS/FF,55.9,0,55.9,0,5046.4,13.0 (FF),0,0 (sampled; seeds 0 and 7),40681,,56.3%; SIGNOFF PASS; IR 0.534%,signoff_second.rst
+route-3,eca_top,sign-off (all but drc; drc apart),SS/FF,44.0,0,44.0,0,5451.9,13.8 (FF),0,0 (sampled; stale pending row),25517,,die 299.70 x 406.89 um; 28 passed; IR 1.486% with the slices' power,signoff_second.rst
+release-1,eca_slice,sign-off (whole; make signoff from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,,131.22 x 196.83 um; 56.6%; SIGNOFF OPEN on the outline goal; IR 0.532%,signoff_third.rst
+release-1,eca_top,sign-off (whole; make signoff from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,,die 309.42 x 421.47 um; SIGNOFF OPEN on the outline goal and levels; IR 1.564% with the slices,signoff_third.rst
+release-1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,,make flat-timing in the release run,signoff_third.rst
+release-1.1,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,2641,131.22 x 196.83 um; SIGNOFF FAIL on mutants by the top bench alone (24/30); faults 2/2,release_1_1.rst
+release-1.1,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,3816,die 309.42 x 421.47 um; SIGNOFF FAIL on levels (follows the slice); faults 5/5,release_1_1.rst
+release-1.1,both,flat timing,SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,,make flat-timing in the release 1.1 run,release_1_1.rst
+eco-1,eca_top,ECO on the routed top (make eco-final; signoff --only groups),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows),,,902 cells added; 301 removed; 0 resized; frozen placement and clock tree pass with 80 flops and 301 removed cells excepted,eco_rejection_counts.rst
+eco-2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,,the ECO netlist and parasitics with the slices of release 1.1; hand-off of release 1.2 in build/handoff-eco,eco_handoff.rst
+eco-drc-seed1,eca_top-eco,sign-off --only drc --seed 1 on the ECO of the release 1.1 build,,,,,,,,,0 (267 of 1333 windows; 23 of the 26 with changed cells),,,draw holds 1200 of the 1203 added and removed cells,release_1_2.rst
+eco-drc-seed2,eca_top-eco,sign-off --only drc --seed 2 on the ECO of the release 1.1 build,,,,,,,,,0 (267 of 1333 windows; 25 of the 26 with changed cells),,,draw holds 1202 of the 1203 added and removed cells,release_1_2.rst
+release-1.2,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,62.0,0,62.1,0,5012.0,2.2 (FF),0,0 (56 of 280 windows),45226,2641,131.22 x 196.83 um; SIGNOFF PASS; mutants by its own bench 27/30 and 16/20; power 114.0 mW; faults 2/2,release_1_2.rst
+release-1.2,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,51.3,0,51.3,0,5451.3,13.7 (FF),0,0 (267 of 1333 windows),26661,3816,die 309.42 x 421.47 um; SIGNOFF PASS; IR 1.567%; faults 5/5,release_1_2.rst
+release-1.2,eca_top-eco,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows; 21 of the 26 with changed cells),27288,3819,SIGNOFF PASS; equiv against the kept netlist; frozen 0 moved; faults 10/10,release_1_2.rst
+release-1.2,both,flat timing (make flat-timing),SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,,the top of release 1.1 in the release 1.2 run,release_1_2.rst
+release-1.2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,,the top with the ECO in the release 1.2 run,release_1_2.rst

@@ -39,37 +39,3 @@ eca_top,setup_slack_ns,0.051321
 eca_top,synth_cells,26661
 eca_top,timed_endpoints,70895
 eca_top,wire_length_um,574692
-eca_top-eco,bench_accum_beats_per_cycle,1
-eca_top-eco,bench_behind_commits_beats_per_cycle,0.926
-eca_top-eco,bench_commit_latency_engine_max,9
-eca_top-eco,bench_completion_latency_max,11
-eca_top-eco,bench_mbist_cycles,2853
-eca_top-eco,bench_writeback_beats_per_cycle,1
-eca_top-eco,bench_writeback_beats_per_cycle_lat128,0.382
-eca_top-eco,bench_writeback_beats_per_cycle_lat64,0.729
-eca_top-eco,cell_area_um2,6803.2
-eca_top-eco,core_area_um2,130411
-eca_top-eco,die_area_um2,130411
-eca_top-eco,eco_changed_cells,1203
-eca_top-eco,eco_hold_func_FF_change_ns,0
-eca_top-eco,eco_hold_func_SS_change_ns,0
-eca_top-eco,eco_hold_mbist_FF_change_ns,0
-eca_top-eco,eco_hold_mbist_SS_change_ns,0
-eca_top-eco,eco_hold_shift_FF_change_ns,0
-eca_top-eco,eco_hold_shift_SS_change_ns,0
-eca_top-eco,eco_setup_func_FF_change_ns,-0.000435
-eca_top-eco,eco_setup_func_SS_change_ns,-0.001353
-eca_top-eco,eco_setup_mbist_FF_change_ns,-0.000435
-eca_top-eco,eco_setup_mbist_SS_change_ns,-0.001353
-eca_top-eco,eco_setup_shift_FF_change_ns,-0.000493
-eca_top-eco,eco_setup_shift_SS_change_ns,-0.001353
-eca_top-eco,excepted_endpoints,12
-eca_top-eco,exceptions,6
-eca_top-eco,hold_slack_ns,0.013664
-eca_top-eco,max_delays_ns,22
-eca_top-eco,period_ns,1
-eca_top-eco,power_mw,476.118
-eca_top-eco,setup_slack_ns,0.049968
-eca_top-eco,synth_cells,27288
-eca_top-eco,timed_endpoints,71375
-eca_top-eco,wire_length_um,589910

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Count the hold buffers of a final netlist by the pin that each chain ends on."""
+import argparse
+import collections
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
+
+
+def nets_of(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [n.strip() for n in text[1:-1].split(",") if n.strip()]
+    return [text] if text else []
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--prefix", default="hold", help="instance name prefix of hold buffers")
+    args = parser.parse_args()
+    text = open(args.netlist).read()
+    body = text[text.index(");", text.index("module")) + 2:]
+
+    drivers = {}
+    sinks = collections.defaultdict(list)
+    holds = {}
+    count = 0
+    for master, name, pins in INSTANCE.findall(body):
+        if master in ("input", "output", "wire", "inout", "assign"):
+            continue
+        count += 1
+        for pin, value in PIN.findall(pins):
+            for net in nets_of(value):
+                if pin in OUTPUTS:
+                    drivers[net] = (master, name, pin)
+                else:
+                    sinks[net].append((master, name, pin))
+        if re.fullmatch(re.escape(args.prefix) + r"\d+", name):
+            out = dict(PIN.findall(pins))
+            holds[name] = (master, out.get("A", "").strip(), out.get("Y", "").strip())
+    if count == 0 or not holds:
+        sys.exit(f"{args.netlist}: no cells or no hold buffers found")
+
+    ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", text, re.M))
+
+    def sink_kind(master, name, pin):
+        if master.startswith("fakeram") or master.startswith("fakeregfile"):
+            return "macro input"
+        if master.startswith("SDF"):
+            return {"SI": "scan input (SI)", "SE": "scan enable", "D": "flop data (D)"}.get(pin, f"flop {pin}")
+        if master.startswith("DFF") or master.startswith("ASYNC"):
+            return f"flop {pin}"
+        if master.startswith("ICG"):
+            return "clock gate enable"
+        if master == "eca_slice":
+            return "slice input"
+        return "logic"
+
+    inputs_of = collections.defaultdict(list)
+    for net, cells in sinks.items():
+        for master, name, pin in cells:
+            inputs_of[name].append(net)
+
+    # back through buffers and inverters to the driver that decides the value
+    def source_kind(net, depth=12):
+        for _ in range(depth):
+            if net not in drivers:
+                return "input port"
+            master, name, pin = drivers[net]
+            if not (master.startswith("BUF") or master.startswith("INV") or master.startswith("HB")
+                    or name in holds) or len(inputs_of.get(name, [])) != 1:
+                break
+            net = inputs_of[name][0]
+        if net not in drivers:
+            return "input port"
+        master, name, pin = drivers[net]
+        if master.startswith("fakeram") or master.startswith("fakeregfile"):
+            return "macro output"
+        if master.startswith("SDF") or master.startswith("DFF"):
+            return "flop"
+        if master == "eca_slice":
+            return "slice output"
+        return "logic"
+
+    outputs_of = collections.defaultdict(list)
+    for net, (master, name, pin) in drivers.items():
+        outputs_of[name].append(net)
+
+    # the sequential pins that a gate's output reaches first, a few gates deep
+    def through_logic(start, depth=8):
+        found = collections.Counter()
+        level = [start]
+        visited = {start}
+        for _ in range(depth):
+            following = []
+            for cell in level:
+                for net in outputs_of.get(cell, []):
+                    if net in ports:
+                        found["output port"] += 1
+                    for smaster, sname, spin in sinks.get(net, []):
+                        kind = sink_kind(smaster, sname, spin)
+                        if kind != "logic":
+                            found[kind] += 1
+                        elif sname not in visited:
+                            visited.add(sname)
+                            following.append(sname)
+            if found:
+                return "logic, then " + found.most_common(1)[0][0]
+            level = following
+        return "logic"
+
+    # a chain starts where a hold buffer's input is not driven by another one
+    ends = collections.Counter()
+    starts = collections.Counter()
+    chain_buffers = collections.Counter()
+    for name, (master, a, y) in holds.items():
+        driver = drivers.get(a)
+        if driver and driver[1] in holds:
+            continue
+        # walk forward through the chain (a buffer may fan out to several sinks)
+        frontier = [y]
+        members = 1
+        reached = collections.Counter()
+        seen = {name}
+        while frontier:
+            net = frontier.pop()
+            for smaster, sname, spin in sinks.get(net, []):
+                if sname in holds and sname not in seen:
+                    seen.add(sname)
+                    members += 1
+                    frontier.append(holds[sname][2])
+                elif sname not in holds:
+                    kind = sink_kind(smaster, sname, spin)
+                    if kind == "logic":
+                        kind = through_logic(sname)
+                    reached[kind] += 1
+            if net in ports:
+                reached["output port"] += 1
+        kind = reached.most_common(1)[0][0] if reached else "nothing"
+        ends[kind] += members
+        starts[source_kind(a)] += members
+        chain_buffers[kind] += 1
+
+    print(f"hold buffers: {len(holds)}")
+    print("by the pin their chain ends on (buffers, chains):")
+    for kind, buffers in ends.most_common():
+        print(f"  {kind}: {buffers}, {chain_buffers[kind]}")
+    print("by what drives their chain:")
+    for kind, buffers in starts.most_common():
+        print(f"  {kind}: {buffers}")
+    if sum(ends.values()) != len(holds):
+        sys.exit(f"{sum(ends.values())} buffers classified of {len(holds)}")
+
+
+if __name__ == "__main__":
+    main()
