@@ -113,9 +113,12 @@ in the window macro of ``u_slice1`` (macro 11). The fault is planted in a
 copy of the macro's model and acts only in the instance whose hierarchical
 name ends in the given path. A planted macro must read done, fail and the
 planted word, every other macro done without a fail, and the start record
-must count exactly the planted macros. The macros and words are make
-variables (``MBIST_STUCK_ACCUMULATOR``, ``MBIST_STUCK_WINDOW``). A run
-takes about 3 s.
+must count exactly the planted macros. A fourth run ties one bit of
+``u_slice2``'s ``bist_select`` low in a copy of the top's netlist, so the
+collar of hold buffer bank 1 in that slice (macro 24) never starts: it
+must read not done, and the start record must count it as failed. The
+macros and words are make variables (``MBIST_STUCK_ACCUMULATOR``,
+``MBIST_STUCK_WINDOW``, ``MBIST_NEVER_START``). A run takes about 3 s.
 
 SRAM paths
 ----------
@@ -207,7 +210,7 @@ Failure demonstrations
 ----------------------
 
 Each check is shown failing once on a bad input, on the build that it
-judges. Five of them are planted as faults of the sign-off configurations
+judges. Eight of them are planted as faults of the sign-off configurations
 (``[[fault]]`` with ``release = true``), so every run of ``signoff run
 --release`` copies the project and its build, damages one input with a
 script in ``tests/faults/``, and requires the check's make target to pass
@@ -242,6 +245,11 @@ copy of the build is timed as it stands.
      - write data bit 63 of accumulator macro 5 tied low in the slice's
        ``final.v``, so that macro fails in all four slices
      - ``MBIST FAIL``
+   * - ``mbist_collar_never_starts``
+     - top, ``mbist-sim``
+     - bit 2 of ``u_slice2``'s ``bist_select`` tied low in the top's
+       ``final.v``, so that collar never starts and reads not done
+     - ``MBIST FAIL``
    * - ``slvt_everywhere``
      - top, ``slvt-share``
      - every cell of the slice's ``final.v`` turned to SLVT
@@ -275,56 +283,17 @@ signoff SIGNOFF_RELEASE=1`` runs it after the checks, on the same build.
    * - ``ir-share-fail``
      - reports with a slice drop of 1.4% and a top drop of 1.7%
 
-Release 1.2
------------
+Bench faults
+------------
 
-Release 1.2 changes the top by an ECO on its routed database, and the
-slice not at all. ``make eco-checks`` runs the top's checks on the ECO's
-outputs in ``build/eco/layout`` by setting the variables above, and
-writes to ``build/eco/checks``. The slice's inputs stay those of release
-1.1.
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - release's target
-     - the ECO's inputs
-   * - ``eco-scan-sim``
-     - ``scan-sim-top``
-     - ``eco.v``, and the chains of ``scan_chains.rpt`` beside it
-   * - ``eco-mbist-sim``
-     - ``mbist-sim``
-     - ``eco.v``, and the patched package and bench package in
-       ``build/eco/src`` (``MBIST_BENCH``)
-   * - ``eco-slvt-share``
-     - ``slvt-share``
-     - ``eco.v``
-   * - ``eco-floor-geometry``
-     - ``floor-geometry``
-     - ``eco.def``
-   * - ``eco-flat-timing``
-     - ``flat-timing-check``
-     - ``eco.v`` and ``eco.spef`` (``FLAT_TOP_NETLIST``,
-       ``FLAT_TOP_SPEF``), written to ``build/eco/flat``
-   * - ``eco-ir-share``
-     - ``ir-share``
-     - ``build/signoff/eca_top-eco/report.json``
-
-``eco-ir-share`` needs the whole sign-off run of
-``signoff/eca_top_eco.toml``, since only that run writes the drop of the
-top with the ECO. Without the report the check fails.
-
-The five planted demonstrations stand in ``signoff/eca_top_eco.toml`` as
-the faults ``eco_scan_shift_from_scan_en``,
-``eco_mbist_stuck_accumulator_data``, ``eco_slvt_everywhere``,
-``eco_north_pair_up`` and ``eco_heavy_top_wires``. The scan, geometry
-and flat timing faults damage the ECO's file as their release
-counterparts damage release 1.1's. The SLVT fault turns the ECO's netlist
-to SLVT in place of the slice's, and the MBIST fault still damages the
-slice's ``final.v``, which the MBIST run reads beside the ECO's netlist.
-The scripts in ``tests/faults/`` take the damaged file's path as an
-argument and fall back to release 1.1's file without one.
+The configurations also plant faults in the RTL that the bench must fail
+on (``fails = "bench"``): six in the rejection counts (``counts_*``,
+``tests/faults/counts.sh``), a collar that never starts
+(``collar_never_starts``), and one for each assertion that stands for a
+rule the ports can't show (``tests/faults/assertions.sh``): the fold
+pass's wait bound cut to 2 cycles, at both levels, a malformed record
+counted as a duplicate, and a count that steps during the initialisation
+walk.
 
 Results
 -------

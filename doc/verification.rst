@@ -323,6 +323,20 @@ Design review cases
    * - gapped commits
      - commits at one fragment whose beats come with gaps, so that the
        fold lane reaches a beat before D2 has written it
+   * - R4-1, R4-5
+     - ``fold_behind_own_passes``: at one fragment, a backlog of fold
+       passes and plain updates, then a plain update of a stripe directly
+       followed by a commit of it, over read latencies 4 and 16 (12 cases
+       in each bench); a fold that overtook the queued passes writes wrong
+       data
+   * - R4-4, R4-8
+     - the slice bench checks ``bist_done`` and ``bist_failed`` against a
+       model of the collars after every MBIST run, each run with its own
+       selection; the top's ``mbist`` run reads all 44 results
+   * - R4-7
+     - ``late_fold_finish``: a commit, configuration reads while its fold
+       writes, then a copy of it, a ``WINDOW_ENTRY`` read and the next
+       version 0 to 8 cycles after its last write
    * - folds without completion credits
      - ``cpl_ready`` low and nine records buffered, then a commit at one
        and two fragments: every write but those of its last beat must
@@ -774,6 +788,55 @@ initialisation walk leaves the counts (it follows only a reset). Records
 past 0xFFFF are taken as lost, which "stays at 0xFFFF" implies, and a
 count read's record is paired with the oldest pending read of its index,
 which relies on the completion queue's order.
+
+Release 2.0 bench
+-----------------
+
+The workload run reports plain updates with commits mixed in at every
+``L`` and spacing that the specification names (Throughput), each over 64
+updates at a read latency of 32, measured as ``behind_commits``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mix
+   * - ``behind_commits_beats_per_cycle``
+     - a commit at ``L`` = 4 in every eighth update (the goal)
+   * - ``behind_commits_l1_beats_per_cycle`` to ``_l3_``
+     - a commit at ``L`` = 1, 2 and 3 in every eighth update
+   * - ``behind_commits_every4_beats_per_cycle``, ``_every16_``
+     - a commit at ``L`` = 4 in every fourth and every sixteenth update
+
+The ``design_review`` run of both benches streams 24 plain updates without
+a gap behind one commit and behind four, at ``L`` = 1 and 4, and 24
+configuration reads behind one commit.
+
+Where the interface leaves a packet's outcome open around a fold's late
+finish, the top's scoreboard takes either. The window opens when the
+fold's last write shows on ``mem_w`` and closes for first beats taken 7
+cycles later, since the finish waits at most 11 cycles after the last
+pass, which comes before that write, and a first beat reaches D2 4 cycles
+after its handshake. Each cycle in which ``cpl_ready`` holds a record or
+``mem_w_ready`` holds a write, from 11 cycles before that write on, moves
+the end by one, and a record of a version that the finish applied closes
+it early. A step that means a packet to be applied waits until its outcome
+no longer depends on a finish. The 12 top runs met the open window with
+101 packets.
+
+Three rules can't be seen at the ports and stand as assertions in the
+RTL, which every bench run evaluates: a ready fold pass enters A0 within
+19 cycles while completion credits are free (``eca_fold_lane``), and the
+initialisation walk and the malformed record leave the rejection counts
+(``eca_completion``). Each has a planted fault that the bench must fail
+on (``fold_wait_bound_2``, ``malformed_counted``, ``walk_counted``).
+``scripts/run_probes.sh`` (``make ci``) also runs every run of both
+benches inside wrapper benches that watch the fold lanes of the slices
+and print the longest wait as ``FIGURE fold_pass_wait_max``: 3 cycles in
+the top's runs and 12 in the slice's ``ordering`` run. Built with a limit
+of 5 in place of 19, the slice's wrapper failed that run at a wait of 6
+cycles. The sign-off command's bench may not look inside the design, so
+these wrappers stand outside it.
 
 Mutants
 -------
