@@ -844,10 +844,8 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level, with its own seed, and each level's own bench must
 catch them. The figures below are from the runs ``signoff run CONFIG
---only mutants -j 6`` into the named folders under ``build/``, the top's at
-commit f910b62 and the slice's at commit f7eeb30. The release 1.2 run
-drew the same mutants and gave the same counts at every level, by each
-level's own bench.
+--only design,bench,gatesim,coverage,mutants`` on the release 2.0 RTL
+and benches, into ``build/so_func_slice`` and ``build/so_func_top``.
 
 .. list-table:: Mutants caught (sign-off's draw)
    :header-rows: 1
@@ -855,70 +853,71 @@ level's own bench.
    * - level
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
-     - run
    * - ``eca_top``
      - 27
-     - 18
-     - ``so_top_mut1``
+     - 19
    * - ``eca_slice``, by the slice bench
      - 27
-     - 16
-     - ``so_mut_2``
+     - 15
 
-One mutant of each draw was proved equivalent and replaced. The slice
-bench drives the ``bist_`` pins and models each macro, so it catches the
-memory test faults that the top's sequencer never exposes. Every survivor
-was traced from its place in the RTL to the slice's ports. None can change
-a port value under any sequence that the slice interface allows, so each
-stays as a survivor. They are the survivors of the same draw that the
-top-level bench left in the slice, less those that only the slice's pins
-reach.
+The draw of release 2.0 first left survivor 2 of the slice, a collar's run
+start inverted, which the slice bench then caught once it checked the
+``bist_done`` and ``bist_failed`` pins after every run. It also left
+survivor 92, which the test of a fold behind its own stripe's queued
+passes does not catch (below). Every remaining survivor was traced from
+its place in the RTL to the ports. None can change a port value under any
+sequence that the interface allows, so each stays as a survivor.
 
-.. list-table:: Survivors of the slice (``so_mut_2``)
+.. list-table:: Survivors of the slice
    :header-rows: 1
 
    * - number
      - draw
      - change
      - why no port of the slice shows it
-   * - 6
+   * - 7
      - all
-     - ``rtl/eca_hold.sv:75``: ``u_hold.g_bank[1].bank_read`` stuck at 1
-       in ``bank_write | bank_fold | bank_read``, so hold buffer bank 1
-       reads in every free cycle
-     - The extra reads only reload the macro's read data. The fold lane, a
-       replay beat in D1 or D2 and the MBIST compare each take that data
-       exactly three cycles after their own read, and never in a cycle
-       after an extra read. Under MBIST the collar drives the macro, and an
-       MBIST run starts only from an idle slice, whose hold buffer holds
-       nothing live.
-   * - 21, 110
-     - all, control
-     - ``rtl/eca_order.sv:919``: the due bit of slot 1 (21) and of slot 11
-       (110) not cleared when a version allocates the slot
-     - A slot is freed only by a fold finish with no busy place, which
-       leaves its due and folding bits clear, so the clear at allocation
-       writes the value that the bit already holds.
-   * - 26
-     - all
-     - ``rtl/eca_order.sv:919``: the folding bit of slot 14 not cleared
+     - ``rtl/eca_hold.sv:77``: ``u_hold.g_bank[1].bank_read`` stuck at 1,
+       so hold buffer bank 1 reads in every free cycle
+     - The fold lane, a replay beat and the MBIST compare each take the
+       macro's read data exactly three cycles after their own read, and
+       never in a cycle after an extra read.
+   * - 23, 28, 98
+     - all, all, control
+     - ``rtl/eca_order.sv:945`` and ``:960``: the due bit of slot 1, the
+       folding bit of slot 14 and the busy places of a slot not cleared
        when a version allocates the slot
-     - As for 21.
-   * - 94
-     - control
-     - ``rtl/eca_order.sv:934``: the busy places of slot 1 not cleared
-       when an applied version allocates the slot
-     - A slot closes only when none of its places is busy, so they are
-       clear already.
+     - A slot is freed only by a fold finish with no busy place, which
+       leaves its due, folding and busy bits clear, and a reset clears
+       them all, so the clear writes the value that the bit holds.
    * - 90
      - control
-     - ``rtl/eca_accum.sv:279``: a fold pass's beat end taken at bit 1 of
-       ``L - 1`` only
-     - With four columns a fold pass always masks fragments 0 to ``L - 1``,
-       so both mask bits are set on every pass.
-   * - 100
+     - ``rtl/eca_order.sv:243``: the finish's age rule left out of a
+       replay's take
+     - During a replay only its first beat (a decision) and its last (a
+       finish) hold a waiting finish back, so the finish is taken within
+       a cycle or two, inside the rule's bound; a held version of the
+       folding stripe becomes due only at that stripe's own finish.
+   * - 91
      - control
-     - ``rtl/eca_sram_256x64.sv:48``: the window macro's read data register
+     - ``rtl/eca_accum.sv:283``: a fold pass's beat end read at bit 2 of
+       the pass mask in place of bit 3, or 0 in place of 1
+     - For every pass mask that the slice makes, those bit pairs are equal
+       whenever the last fragment is 1 or 3.
+   * - 92
+     - control
+     - ``rtl/eca_order.sv:1097``: a queue entry that leaves in this cycle
+       counted as staying, and the others not, in the fold's own-stripe
+       wait
+     - A plain update's passes are the last entries pushed before its
+       commit, so they are at the head of the queue when the fold becomes
+       ready, and the fold still waits for them. The mutant differs only
+       for a rejected packet's record of the folding stripe behind another
+       stripe's entry, whose order against the commit's record the
+       interface leaves free.
+   * - 105
+     - control
+     - ``rtl/eca_sram_256x64.sv:48``: the window macro's read register
        loaded in every cycle
      - The macro's read data holds between reads, so the register loads
        the value that it already holds.
@@ -926,35 +925,32 @@ reach.
 .. list-table:: Survivors of the top
    :header-rows: 1
 
-   * - mutant
+   * - number
      - draw
+     - change
      - why no port shows it
-   * - bit 29 of the read register of hold buffer bank 1 in slice 3
+   * - 4
+     - all
+     - ``rtl/eca_bist_collar.sv:96``: a collar's run end taken in every
+       cycle of the run, in accumulator 4 of slice 1
+     - Its done bit then follows the last operation during the run and
+       ends on the same value; ingress is held off during a run, so
+       ``MBIST_RESULT`` is read only after it.
+   * - 6
+     - all
+     - bit 29 of the read register of hold buffer bank 1 in slice 3
        cleared in cycles without a read
+     - Every reader takes the register three cycles after its own read,
+       in the cycle after it was loaded.
+   * - 29
      - all
-     - Every reader takes the register in the cycle after it was loaded.
-       The fold lane, a replay beat in D1 or D2 and the MBIST compare each
-       take it exactly three cycles after their own read.
-   * - a stage of the compare pipe of accumulator 0 in slice 2 stuck at 0
-     - all
-     - The macro never reports a fail, which needs a faulty macro.
-   * - expected version of slot 3 in slice 3 written on every D2 decision,
-       configuration packets included
-     - all
+     - the expected version of a slot in slice 3 written on every D2
+       decision, configuration packets included
      - A configuration packet is neither applied nor allocated, so the
        value written is the slot's own.
-   * - accumulator 7 of slice 3 tested without its select bit
+   * - 90
      - control
+     - accumulator 7 of slice 3 tested without its select bit
      - Every accumulator line is zero while the engine is idle, the March
-       of the unselected macro ends with the zero walk, a reset zeroes
-       every line again, and the top masks its fail bits with the tested
-       set.
-   * - compare pipe of accumulator 3 of slice 3 not reset
-     - control
-     - ``bist_active`` is low at the collar throughout the reset of at
-       least 16 cycles, so the pipe is empty within three cycles.
-
-Two survivors of the first draw on the fold lane got tests of their own:
-the slot wait reading a neighbouring slot's folding bit (the slot of a
-folding commit, now at every slot position) and a fold lane that waits for
-a completion credit on every pass (folds without completion credits).
+       of the unselected macro ends with the zero walk, and the collar's
+       result is armed only by the select at the run's start.

@@ -76,4 +76,4 @@ set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}
 set bump_size 16.0
 set bump_rows {VDD 5.0 VSS 25.0}
 set supply_voltage 0.7
-set block_power {eca_slice 0.1132}
+set block_power {eca_slice 0.1145}

@@ -33,3 +33,8 @@ release-1.2,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 fr
 release-1.2,eca_top-eco,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,50.0,0,50.0,0,5450.0,13.7 (FF),0,0 (267 of 1333 windows; 21 of the 26 with changed cells),27288,3819,SIGNOFF PASS; equiv against the kept netlist; frozen 0 moved; faults 10/10,release_1_2.rst
 release-1.2,both,flat timing (make flat-timing),SS/FF,20.3,0,20.7,0,5457.6,11.7 (FF),,,,,the top of release 1.1 in the release 1.2 run,release_1_2.rst
 release-1.2,both,flat timing (make eco-flat-timing),SS/FF,20.4,0,20.7,0,5457.7,11.7 (FF),,,,,the top with the ECO in the release 1.2 run,release_1_2.rst
+synth-2.0,eca_slice,synthesis (first of release 2.0),SS estimate,,,,,,,,,48551,,"13,445 um2 with macros; 14,279 flops; 26 scan chains",release_2_0.rst
+synth-2.0,eca_top,synthesis (first of release 2.0),SS estimate,,,,,,,,,26994,,"10,690 flops; 20 scan chains",release_2_0.rst
+layout-2.0,eca_slice,sign-off whole (first layout of release 2.0),SS/FF,64.5,0,64.5,0,5049.8,13.0 (FF),0,0 (59 of 294 windows),48538,2881,135.54 x 203.31 um; routed 56.3%; IR 0.508%; power 114.46 mW; FAIL on record only (before its renewal); goals open,release_2_0.rst
+layout-2.0,eca_top,sign-off whole (first layout of release 2.0),SS/FF,46.4,0,46.4,0,5446.4,11.9 (FF),0,0 (282 of 1408 windows),26988,5326,die 318.06 x 434.43 um; bench and its groups failed on a bench fault fixed after; levels read no slice run of its own folder,release_2_0.rst
+layout-2.0,both,flat timing (make flat-timing),SS/FF,10.7,0,13.7,0,5441.4,5.5 (FF),,,,,first layout of release 2.0,release_2_0.rst

@@ -21,8 +21,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of hold buffers")
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("MASTER", "NETLIST"),
+                        help="a hardened block and its netlist, whose outputs drive nets here")
     args = parser.parse_args()
     text = open(args.netlist).read()
+    block_outputs = {}
+    for master, netlist in args.block:
+        declared = re.findall(r"^\s*output\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?(\S+?)\s*[;,]", open(netlist).read(), re.M)
+        if not declared:
+            sys.exit(f"{netlist}: no outputs found")
+        block_outputs[master] = set(declared)
     body = text[text.index(");", text.index("module")) + 2:]
 
     drivers = {}
@@ -35,7 +43,7 @@ def main():
         count += 1
         for pin, value in PIN.findall(pins):
             for net in nets_of(value):
-                if pin in OUTPUTS:
+                if pin in OUTPUTS or pin in block_outputs.get(master, ()):
                     drivers[net] = (master, name, pin)
                 else:
                     sinks[net].append((master, name, pin))
@@ -56,8 +64,8 @@ def main():
             return f"flop {pin}"
         if master.startswith("ICG"):
             return "clock gate enable"
-        if master == "eca_slice":
-            return "slice input"
+        if master in block_outputs:
+            return "block input"
         return "logic"
 
     inputs_of = collections.defaultdict(list)
@@ -82,8 +90,8 @@ def main():
             return "macro output"
         if master.startswith("SDF") or master.startswith("DFF"):
             return "flop"
-        if master == "eca_slice":
-            return "slice output"
+        if master in block_outputs:
+            return "block output"
         return "logic"
 
     outputs_of = collections.defaultdict(list)
