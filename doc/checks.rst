@@ -75,8 +75,8 @@ At the top, the slices take part as a model of their chains alone, with
 the lengths from the slice's chain report, since the slice's own netlist
 is simulated at its own level. Before simulating, the check traces each
 slice instance's ``scan_in[j]`` and ``scan_out[j]`` through buffers to
-the top's ports. Instance ``u_sliceN`` must reach ports ``T + 21N + j``,
-where ``T`` is the number of the top's own chains, with no inversion.
+the top's ports. Instance ``u_sliceN`` must reach ports ``T + CN + j``,
+where ``T`` is the number of the top's own chains and ``C`` the slice's (20 and 26 in release 2.0), with no inversion.
 Since all four instances are the one hardened block, this gives all of
 them the same chain order at the top's ports.
 

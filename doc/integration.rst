@@ -12,20 +12,17 @@ Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
 and how it was made. Figures below name the run they come from. All of
-them belong to the release 1.2 run, ``make signoff SIGNOFF_RELEASE=1``
-at commit c45034a from a clean clone: **H** is its ``make handoff``, **M**
-its MBIST and scan checks of the test results document, and **S** and
-**T** its whole sign-off runs of the slice and the top under the release
-bars. Its layouts and views equal those of releases 1.0 and 1.1.
+them belong to L1, the first layout of release 2.0, built from the RTL
+frozen at commit 2f81f07: **H** is its ``make handoff``, whose manifest
+lists 34 files with no fault, **M** its own checks (``make checks``),
+**F** its flat timing (``make flat-timing``), and **S** and **T** its
+whole sign-off runs of the slice and the top. S and T ran without the
+release bars. The top's bench, coverage and gate-level simulation in T
+failed on a bench fault that has since been fixed, and its layout checks
+stand.
 
-Release 1.2 adds the rejection counts to the top by an ECO on its routed
-database and leaves the slice unchanged. ``make eco-handoff`` writes the
-same files for it to ``build/handoff-eco``, from the ECO's database in
-``build/eco/layout``, with the slice's views. The ECO moves no pin, so
-both pin orders are those of release 1.1. Its hand-off in the same run
-lists 34 files with no fault, and its timing and drop are in the run
-record "Release 1.2 run". Chip integration takes release 1.2 from
-``build/handoff-eco``.
+Release 2.0 is not signed off yet. Release 1.2, the last signed-off
+release, is built from its commit c45034a (Releases, Release 1.2).
 
 Clock
 -----
@@ -45,30 +42,30 @@ that both levels' registers see the clock together.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 425.6 ps
-     - 151.9 to 160.4 ps
-     - 245.5 ps (234.9 to 258.6)
-     - -28.2 to -19.7 ps
+     - 480.4 ps
+     - 188.0 to 191.3 ps
+     - 263.1 ps (247.4 to 292.1)
+     - -29.3 to -26.0 ps
    * - TT
-     - 318.3 ps
-     - 116.1 to 126.9 ps
-     - 181.9 ps (171.4 to 192.9)
-     - -20.3 to -9.5 ps
+     - 359.3 ps
+     - 145.1 to 148.3 ps
+     - 194.7 ps (181.9 to 224.7)
+     - -19.5 to -16.3 ps
    * - FF
-     - 256.5 ps
-     - 95.2 to 107.4 ps
-     - 146.2 ps (136.2 to 156.3)
-     - -15.1 to -2.9 ps
+     - 289.9 ps
+     - 120.5 to 123.5 ps
+     - 155.9 ps (142.8 to 186.7)
+     - -13.5 to -10.5 ps
 
-The slices' registers see the clock up to 28 ps ahead of the top's, most
-at SS. The southern pair's ``clk`` pins are reached 8 to 12 ps later than
-the northern pair's.
+The slices' registers see the clock 10.5 to 29.3 ps ahead of the top's,
+most at SS. The southern pair's ``clk`` pins are reached 2.4 to 3.3 ps
+later than the northern pair's.
 
-Clock skew at sign-off is 22.4 ps in the slice (S) and 22.2 ps in the
-top (T), and the port registers stand within 11.2 ps and 11.3 ps of their
-level's mean arrival. The timing views carry the insertion delay in
-their arcs: ``eca_top``'s clock to output reads 539.5 to 834.0 ps at SS
-and 307.7 to 482.8 ps at FF (H). A chip tree that is balanced against the
+Clock skew at sign-off is 43.3 ps in the slice (S) and 17.0 ps in the
+top (T), and the port registers stand within 14.0 ps and 10.1 ps of their
+level's mean arrival at SS. The timing views carry the insertion delay in
+their arcs: ``eca_top``'s clock to output reads 592.9 to 889.9 ps at SS
+and 340.3 to 509.5 ps at FF (H). A chip tree that is balanced against the
 macro's registers must allow for the top's mean arrival of the table.
 
 Reset
@@ -160,16 +157,16 @@ Pins
      - span
    * - north
      - ingress, ``clk`` and ``rst_n``, completion, scan
-     - 854
+     - 896
      - M5, M7
-     - over the spine
+     - 134.5 to 183.6 um, over the spine
    * - south
      - memory
      - 1,158
      - M5, M7
-     - 123.0 to 186.5 um
+     - 127.3 to 190.8 um
 
-The die is 309.42 by 421.47 um. The east and west edges carry no pins.
+The die is 318.06 by 434.43 um. The east and west edges carry no pins.
 The full pin order, with each pin's layer and centre, is in
 ``doc/pins/eca_top.pins``, and that of the slice in
 ``doc/pins/eca_slice.pins``. Both are written by the floorplan stage and
@@ -186,14 +183,16 @@ their net on a 40 um pitch: ``VDD`` at x = 20 + 40i and y = 5 + 40j, and
 corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
-slice. The slice read 0.53% at its own sign-off (S), at the 114.0 mW of
-its own workload. The top read 1.56% on ``VDD`` and 1.57% on ``VSS`` at its
-sign-off (T), with every slice at those 114.0 mW, so the levels add up to
-2.10% of the 3% (``make ir-share`` in the release run). The top with the
-ECO reads the same.
-The flow's own analysis of the top, with every slice at the 113.2 mW of
-the second whole sign-off, reads 0.48% and 0.71% (floorplan document,
-Results).
+slice. The slice read 0.508% on ``VDD`` and 0.507% on ``VSS`` at its own
+sign-off (S), at the 114.5 mW of its own workload. The top's sign-off drop
+with every slice at its own run's power is not known for L1. T found no
+slice run in its own folder, so its power check counted the slices by
+their timing views alone (21.0 mW in all), and its 0.456% on ``VDD`` and
+0.417% on ``VSS`` leave the slices out. ``make ir-share`` (M) failed
+because it reads the sign-off reports that a release run writes, so the
+two levels' sum is not known either. The flow's own analysis of the top
+in L1's final stage, with every slice at 114.5 mW, reads 0.45% on ``VDD``
+and 0.60% on ``VSS``.
 
 Test
 ----
@@ -204,15 +203,18 @@ MBIST is started with a configuration write of ``MBIST_START`` (index
 0x0010) whose ``in_data`` bits 43:0 select the macros, and the start
 packet's record follows with status applied and bits 5:0 the number of
 failing macros. Each macro's result is then read at ``MBIST_RESULT(m)``
-(0x0200 + m): done, fail and the first failing word. A run over all 44
-macros took 2,853 cycles from the start packet to its record, against the
-limit of 4,000 (M). A run over a window macro returns every stripe to
-expected version 0 in all four slices, so the software must restore the
-window entries it needs with ``WINDOW_ENTRY`` writes after the run.
+(0x0200 + m): done, fail and the first failing word. The done and fail
+bits come from each macro's own collar, through the slices' ``bist_done``
+and ``bist_failed`` pins. A collar that never started reads not done, and
+the start record counts its macro as failed. A run over all 44 macros
+took 2,859 cycles from the start packet to its record, against the limit
+of 4,000 (M). A run over a window macro returns every stripe to expected
+version 0 in all four slices, so the software must restore the window
+entries it needs with ``WINDOW_ENTRY`` writes after the run.
 
-Scan has 103 chains on ``scan_in`` and ``scan_out``: ports 0 to 18 are
-the top's own chains of 561 to 562 flops, and ports ``19 + 21N + j``
-carry chain ``j`` of ``u_sliceN``, 598 to 599 flops, in the same order in
+Scan has 124 chains on ``scan_in`` and ``scan_out``: ports 0 to 19 are
+the top's own chains of 534 to 535 flops, and ports ``20 + 26N + j``
+carry chain ``j`` of ``u_sliceN``, 549 to 550 flops, in the same order in
 every slice. Data is inverted at every scan flop, because the kit's scan
 flop has only an inverted output, so a pattern's expected values follow
 the chain's length. Shift runs with ``scan_en`` high at 100 MHz with the
@@ -222,13 +224,13 @@ same 4.0 ns input budget before that edge. Capture at 1.0 GHz is not
 timed. ``rst_n`` must be held high through shift and capture, since the
 synchronizer is not scanned.
 
-Registers of release 1.2
-------------------------
+Rejection counts
+----------------
 
-Release 1.2 adds five read-only registers to the top, one count for each
-status that rejects an update. A read returns the count in bits 15:0 and
-clears it, a write completes as bad register, and reset clears them.
-The interface document gives the rules in full.
+The top holds five read-only registers, one count for each status that
+rejects an update. A read returns the count in bits 15:0 and clears it, a
+write completes as bad register, and reset clears them. The interface
+document gives the rules in full.
 
 .. list-table::
    :header-rows: 1
@@ -259,19 +261,21 @@ driver should read it well within 65,535 rejected updates.
 Open items
 ----------
 
-- Both levels and the top with the ECO are signed off under the release
-  bars (S, T), the outline goals of 25,900 um2 and 130,500 um2 included
-  (25,828 and 130,411 um2).
-- The slice's hold slack at FF is 2.2 ps (S), on a shift path from
-  ``scan_in[20]``. Flat timing of both levels reads 11.7 ps of hold at FF.
+- The outlines of both levels are over their locked goals of 25,900 um2
+  and 130,500 um2 (27,557 and 138,175 um2 in S and T), and stand as
+  pending.
+- The slice's hold slack at FF is 13.0 ps (S), on a shift path into the
+  SI pin of an accumulator flop. Flat timing of both levels reads 5.5 ps
+  of hold at FF in ``func`` (F), against 11.7 ps in release 1.2.
+- The slice's clock skew is 43.3 ps (S), against 22.4 ps in release 1.2
+  and the 30 ps that the tree builder is set to. Every timing figure is
+  met with it.
+- The top's drop with the slices at their own power, and the levels' sum
+  against 3%, are not known for L1 (Power).
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
   of a level are one extraction.
-- The MBIST done bits come from the top's sequencer. Only the two planted
-  faults of the test results document show the fail path of a macro to
-  its result register.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 9,555 of 12,560 in the slice,
-  5,789 of 10,666 in the top and 5,864 of 10,746 in the top with the ECO
-  (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 10,406 of 14,279 in the slice
+  and 5,606 of 10,688 in the top (M). Capture is not checked at speed.

@@ -447,7 +447,7 @@ The five ``REJECT_COUNT`` registers count the update records that reject
 an update, one register for each rejecting status: stale (0x0031), beyond
 window (0x0032), outside window (0x0033), table full (0x0034) and
 duplicate (0x0037). Indices 0x0030, 0x0035 and 0x0036 are not registers.
-The counts are held in the top and are part of release 1.2.
+The counts are held in the top. They came with release 1.2.
 
 A count steps by one in every cycle in which an update record with its
 status is handed over on the completion stream (``cpl_valid`` and

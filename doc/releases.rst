@@ -10,7 +10,10 @@ RTL freeze
 
 Release 1.1 froze the RTL with the fold lane at commit 8fa1c49. Release
 1.2 changed the top only, as an ECO on release 1.1's routed top, through
-patches that stayed outside ``rtl/``.
+patches that stayed outside ``rtl/``. Release 2.0 froze the RTL at commit
+2f81f07, the last commit that changes ``rtl/``. Later RTL changes need a
+reason from a report, a review or a failing test, written in the commit
+message.
 
 Release 1.0
 -----------
@@ -129,3 +132,33 @@ which ``make signoff`` does not run, name the reset as its proof in the
 run record did. It is signed off. To build it, check out c45034a:
 ``make signoff`` and ``make handoff`` there build release 1.1's layouts,
 the ECO and both hand-offs.
+
+Release 2.0
+-----------
+
+Release 2.0 reopens the slices' RTL. Its changes since release 1.2:
+
+- An 8-entry apply queue between D2 and A0 (specification, Folds, Sharing
+  A0), so that plain updates with commits mixed in run at one beat per
+  cycle, where release 1.2 ran the workload's mix at 0.926. A fold waits
+  for queued entries of its own stripe, a finish that has waited 8 cycles
+  stops S0, and a ready fold pass enters A0 within 19 cycles, which an
+  assertion in the RTL holds in every bench run. The Murphi pipeline
+  model has the queue and the new rules, and the review of the change
+  added the cases R4-1 to R4-8 of the design review.
+- The rejection counts of release 1.2 are part of the RTL and of the
+  top-level bench, with the two rules that the ports can't show as RTL
+  assertions. The ECO stage, its sign-off configuration and its targets
+  are gone.
+- Each macro's MBIST done and fail bits come from its own collar, through
+  the slices' new ``bist_done`` and ``bist_failed`` pins, so a collar that
+  never started reads not done and fails the run.
+- The top-level bench takes either outcome where a fold's late finish
+  leaves a packet's status open (interface document, Ordering).
+- The fold queue of the memory stage reads no tag past its 17 entries, so
+  the equivalence checker now proves the whole top against its RTL, and
+  also each of its units, kept in place in synthesis.
+- The slice grew to 27,557 um2 at 56% and the die to 318.06 x 434.43 um,
+  both over their locked goals, with 26 scan chains in each slice and 20
+  in the top.
+

@@ -2,18 +2,12 @@ Test results
 ============
 
 Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
-and by scan over 103 chains, 19 of the top's own and 21 for each slice.
+and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release 1.2 run, ``make signoff SIGNOFF_RELEASE=1`` at commit
-c45034a from a clean clone, whose ``make checks`` ran them on its own
-layouts. Those layouts equal the release 1.0 and 1.1 runs' byte for byte,
-and every figure below came out the same in all three. The same run's
-``make eco-checks`` ran them on the top with the ECO of release 1.2: its
-MBIST took the same 2,853 cycles with every macro passing and each planted
-fault seen only at its macro, its 103 chains shifted 7,509 bits and
-captured 5,864 of its 10,746 flops, none wrong, with the 80 new count
-flops in its 19 own chains of 561 to 600 flops.
+from L1, the first layout of release 2.0, built from the RTL frozen at
+commit 2f81f07, whose own checks (**M**, ``make checks``) ran them on its
+layouts.
 
 MBIST
 -----
@@ -28,7 +22,7 @@ the first failing word. The slices run in parallel, so every macro shares
 the run's cycle count. ``in_ready`` rose 267 cycles after ``rst_n`` was
 released.
 
-.. list-table:: All 44 macros, no fault planted
+.. list-table:: All 44 macros, no fault planted (M)
    :header-rows: 1
 
    * - local macro
@@ -40,24 +34,27 @@ released.
      - ``fakeram_256x64``
      - 0, 11, 22, 33
      - done, no fail
-     - 2,853
+     - 2,859
    * - 1 and 2, hold buffer banks
      - ``fakeram_256x128``
      - 1, 2, 12, 13, 23, 24, 34, 35
      - done, no fail
-     - 2,853
+     - 2,859
    * - 3 to 10, accumulators
      - ``fakeregfile_128x64``
      - 3 to 10, 14 to 21, 25 to 32, 36 to 43
      - done, no fail
-     - 2,853
+     - 2,859
 
 A stuck bit is planted in a copy of the macro's model, in the one
 instance that its hierarchical name selects: the bit reads as 1 whatever
 was written. Each planted fault shows in its own macro's result and in
-the failure count of the start record, and in no other macro.
+the failure count of the start record, and in no other macro. A third
+run ties bit 2 of ``u_slice2``'s ``bist_select`` low in a copy of the
+top's final netlist, so the collar of that slice's hold buffer bank 1
+never starts.
 
-.. list-table:: Planted faults
+.. list-table:: Planted faults (M)
    :header-rows: 1
 
    * - fault
@@ -69,17 +66,22 @@ the failure count of the start record, and in no other macro.
      - 30
      - done, fail, first failing word 69; 43 others done, no fail
      - 1
-     - 2,853
+     - 2,859
    * - bit 3 of word 167 stuck at 1, window of ``u_slice1``
      - 11
      - done, fail, first failing word 167; 43 others done, no fail
      - 1
-     - 2,853
+     - 2,859
+   * - collar of hold buffer bank 1 of ``u_slice2`` never started
+     - 24
+     - not done, no fail; 43 others done, no fail
+     - 1
+     - 2,859
 
-Note that the done bits come from the top's sequencer, not from the
-slices. A slice whose collar never ran would read done without a fail, so
-only the two planted faults show that the fail path from a macro to its
-result register works, for those two macros.
+The done and fail bits come from each macro's collar, through the slices'
+``bist_done`` and ``bist_failed`` pins. A collar that never started keeps
+its done bit low, and the start record counts its macro as failed, as the
+third run shows.
 
 Scan
 ----
@@ -104,7 +106,7 @@ Flops fed from a macro or a slice, or from an unknown register, are not
 compared. The slices' own flops are checked in the slice's run, since
 their model at the top holds its chains in the capture cycle.
 
-.. list-table:: Chains and shift
+.. list-table:: Chains and shift (M)
    :header-rows: 1
 
    * - level
@@ -113,17 +115,19 @@ their model at the top holds its chains in the capture cycle.
      - bits compared in the shift
      - wrong
    * - ``eca_slice``
-     - 21
-     - 598 to 599
-     - 1,384
+     - 26
+     - 549 to 550
+     - 1,711
      - 0
    * - ``eca_top``
-     - 19 own, 84 of the slices
-     - 561 to 562 own, slices 598 to 599
-     - 7,486
+     - 20 own, 104 of the slices
+     - 534 to 535 own, slices 549 to 550
+     - 8,456
      - 0
 
-.. list-table:: Capture
+Both shifts ran 614 cycles at 10 ns.
+
+.. list-table:: Capture (M)
    :header-rows: 1
 
    * - level
@@ -132,33 +136,29 @@ their model at the top holds its chains in the capture cycle.
      - of them captured a new value
      - wrong
    * - ``eca_slice``
-     - 12,560
-     - 9,555
-     - 2,233
+     - 14,279
+     - 10,406
+     - 2,121
      - 0
    * - ``eca_top``
-     - 10,666
-     - 5,789
-     - 1,641
+     - 10,688
+     - 5,606
+     - 1,381
      - 0
 
-``u_slice0`` to ``u_slice3`` take scan ports 19 to 39, 40 to 60, 61 to 81
-and 82 to 102, each chain ``j`` of slice ``N`` straight on port
-``19 + 21N + j``. All four are the one hardened block, so the order of
+``u_slice0`` to ``u_slice3`` take scan ports 20 to 45, 46 to 71, 72 to 97
+and 98 to 123, each chain ``j`` of slice ``N`` straight on port
+``20 + 26N + j``. All four are the one hardened block, so the order of
 the flops in every slice chain is the same.
 
 Failure demonstrations
 ----------------------
 
-The release run showed each check failing once on a copy of its own
-build. The MBIST check met write data bit 63 of accumulator macro 5 tied
-low in the slice's final netlist and printed ``MBIST FAIL`` with that
-macro failing in all four slices. The scan shift check met the first scan
-flop of each level taking ``scan_en`` on its SI pin and printed
-``eca_slice: FAIL`` and ``eca_top: FAIL``. The capture check met the
-kit's ``AND2x2`` model turned into an OR (``make scan-capture-fail``),
-which no shift path passes, and failed on capture alone. The faults and
-how they are planted are listed in the checks document.
+A release run shows each check failing once on a copy of its own build,
+with the faults that the own checks document lists. L1 is not a release
+run, so none of its checks has been shown failing on its layouts. The
+release 1.2 run showed its checks failing in this way on the layouts of
+that release, before the collar fault was added.
 
 Runs
 ----
@@ -170,17 +170,12 @@ Runs
      - command
      - date
      - commit
-   * - MBIST, planted faults, scan of both levels and of the top with
-       the ECO
-     - ``make signoff SIGNOFF_RELEASE=1`` (its ``make checks``, ``make
-       eco-checks``, its faults and ``make checks-fail-unplanted``), the
-       release 1.2 run
+   * - MBIST with and without planted faults, the collar that never
+       starts, scan of both levels
+     - ``make checks`` on L1 (M)
      - 2026-12-26
-     - c45034a
-   * - ``mbist-sim-fail``, ``scan-capture-fail``
-     - ``make mbist-sim-fail scan-capture-fail``
-     - 2026-12-25
-     - 7182759, layouts of commit ee59a81
+     - RTL of 2f81f07
 
-An MBIST run takes about 2 s in the simulator. The scan check takes about two minutes for
-each level, most of it for building the simulation.
+An MBIST run takes 2 to 3 s in the simulator. The scan check took about
+three minutes for the slice and two for the top, most of it for building
+the simulation.
