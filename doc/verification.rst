@@ -703,27 +703,26 @@ The figure ``completion_latency_max`` is the slice's goal figure
      - 3
    * - ``behind_commits_beats_per_cycle``
      - as for the top
-     - 0.924
+     - 1.000 (0.924 before the apply queue)
    * - ``writeback_beats_per_cycle_lat64``, ``_lat128``
      - as for the top
      - 0.751, 0.387
 
-The power check, ``signoff run signoff/eca_slice.toml --only power -j 6``
-into ``build/so_pow_2`` at commit f7eeb30, gave ``114 mW on the run
-test=workload,seed=1, mode func, corner TT`` (114.02 mW over 9,532 ns),
-against 113.8 mW for the slice in the top's workload of release 1.1. The
+The power check of release 2.0's first layout gave 114.46 mW on the run
+test=workload,seed=1, mode func, corner TT (``build/so_slice_full``),
+against 114.02 mW for release 1.2's slice (its power check into
+``build/so_pow_2`` at commit f7eeb30). The
 release 1.2 run (``make signoff SIGNOFF_RELEASE=1`` at commit c45034a)
 gave the same figures, the same power, and every run passing on the
 synthesized and the final netlist in gatesim.
 
-Release 1.2 bench
------------------
+Rejection counts
+----------------
 
-The rejection counts of release 1.2 are checked by the patch in
-``eco/tb.patch``, which ``make eco-sources`` applies to a copy of ``tb/``
-beside the patched RTL. Its checks live in ``tb/eca_counts.svh``, included
-in the bench package, with small hooks in the existing files, and it keeps
-the twelve runs.
+The rejection counts came with release 1.2 as a patch of the bench, and
+are part of the top-level bench since release 2.0. Their checks live in
+``tb/eca_counts.svh``, included in the bench package, with small hooks in
+the existing files, and they keep the twelve runs.
 
 The bench keeps the handshake cycle of every update record with status 1,
 2, 3, 4 or 7. A count read must return at least the records handed over up
@@ -768,12 +767,11 @@ between the read's beat and its record. The bench bounds the cycle in
 which the value was taken from what it sees at the ports: after the last
 record included, and no later than the first record left out. Where both
 bounds fall in one cycle, a counted handshake met the read there, and
-every status must show such a meeting or the run fails. Against the
-patched RTL the value is taken 10 cycles after the beat, and ``k`` of 4 to
+every status must show such a meeting or the run fails. The value is taken 10 cycles after the beat, and ``k`` of 4 to
 8 meet for all five statuses.
 
-Five faults put by hand into a scratch copy of the patched RTL each failed
-the rejections run: a read's clear winning over a record of the same
+Five faults put by hand into a scratch copy of the RTL of release 1.2
+each failed the rejections run: a read's clear winning over a record of the same
 cycle, such a record counted twice, a count that wraps, bad register
 records counted as duplicates, and a count that reset does not clear.
 
@@ -781,10 +779,11 @@ The saturation costs run time: at eight beats a record it needs 524,280
 cycles at least, and the simulator does about 8,000 cycles a second on
 this design, so the rejections run takes about 65 s and all runs together
 about 80 s against 14 s without it (the sign-off command notes runs over
-40 s). Two rules of the interface can't be seen at the ports and are not
-checked: that the malformed record is not counted (the engine accepts
-nothing after it until reset, which clears the counts) and that the
-initialisation walk leaves the counts (it follows only a reset). Records
+40 s). Two rules of the interface can't be seen at the ports: that the
+malformed record is not counted (the engine accepts nothing after it until
+reset, which clears the counts) and that the initialisation walk leaves
+the counts (it follows only a reset). They stand as assertions in
+``eca_completion`` (Release 2.0 bench, above). Records
 past 0xFFFF are taken as lost, which "stays at 0xFFFF" implies, and a
 count read's record is paired with the oldest pending read of its index,
 which relies on the completion queue's order.
