@@ -298,7 +298,7 @@ walk.
 Results
 -------
 
-.. list-table:: Own checks of the release 1.2 run (make signoff SIGNOFF_RELEASE=1 at commit c45034a from a clean clone)
+.. list-table:: Own checks of the release 2.0 run (make signoff SIGNOFF_RELEASE=1 at commit 2065e5e from a clean clone)
    :header-rows: 1
 
    * - target
@@ -306,45 +306,38 @@ Results
      - figures
    * - ``scan-sim``, slice
      - pass
-     - 21 chains of 598 to 599 flops, 1,384 bits compared, none wrong;
-       capture 9,555 of 12,560 flops compared, 2,233 of them with a new
+     - 26 chains of 549 to 550 flops, 1,711 bits compared, none wrong;
+       capture 10,406 of 14,279 flops compared, 2,121 of them with a new
        value, none wrong
    * - ``scan-sim``, top
      - pass
-     - 103 chains of 561 to 599 flops, 7,486 bits compared, none wrong,
-       slices on ports 19 to 102 straight and in order; capture 5,789 of
-       10,666 flops compared, 1,641 with a new value, none wrong
+     - 124 chains of 534 to 550 flops, 8,456 bits compared, none wrong,
+       slices on ports 20 to 123 straight and in order; capture 5,606 of
+       10,688 flops compared, 1,381 with a new value, none wrong
    * - ``mbist-sim``
      - pass
-     - 44 macros done without a fail in 2,853 cycles; each planted bit
-       read as the fail of macro 30 (word 69) or 11 (word 167) alone
+     - 44 macros done without a fail in 2,859 cycles; each planted bit
+       read as the fail of macro 30 (word 69) or 11 (word 167) alone; the
+       collar of macro 24 kept from starting read not done and counted as
+       failed
    * - ``sram-slack``
      - pass
-     - 990 paths to macro inputs (512 tied inputs), 832 read data paths,
-       worst 435.9 ps
+     - worst 537.9 ps, none below 30 ps
    * - ``slvt-share``
      - pass
-     - slice 0.73% (386 of 52,767 cells), top 7.76% (3,324 of 42,855)
+     - slice 1.69% (962 of 56,878 cells), top 6.83% (2,997 of 43,851)
    * - ``floor-geometry``
      - pass
-     - channels 9.984, 7.970 and 9.856 um, slice 2:3 exactly, die
-       0.7341 (2.11% under 3:4)
+     - channels 9.984, 7.954 and 9.872 um, slice 2:3 exactly, die
+       0.7321 (2.38% under 3:4)
    * - ``ir-share``
      - pass
-     - slice 0.532% and top 1.567%, 2.099% of 3%
+     - slice 0.508% and top 1.306%, 1.814% of 3%; the top's report counts
+       each slice with the 114.5 mW of its own run, though its levels
+       check failed with the slice's outline goal
 
-In the release 1.1 run the top's levels check failed, because the slice's
-run failed under the release bars on its mutants, and ``ir-share`` first
-took that as a drop that left the slices out. It now reads the power
-check's note for each hardened block ("each eca_slice counts with the
-114 mW of its own run" in the release 1.2 run) and passes a top that has
-it, whatever its levels check says. In the release 1.2 run every level
-passed. The own checks on the top with the ECO gave the same figures but
-those of its netlist: 103 chains with 7,509 bits shifted and 5,864 of
-10,746 flops captured, SLVT 7.98% (3,469 of 43,456 cells), drop 1.567%.
-
-Planted faults of the same run: 2 of 2 at the slice, 5 of 5 at the top
-and 4 of 4 at the top with the ECO turned their check from pass to fail,
-each printing its expected line, and ``make checks-fail-unplanted`` saw the capture check and ``ir-share`` fail
-on their broken inputs, the latter also on a top whose power check does
-not count the slices.
+Planted faults of the same run: 3 of 3 at the slice and 16 of 16 at the
+top turned their check or the bench from pass to fail, and ``make
+checks-fail-unplanted`` saw the capture check and ``ir-share`` fail on
+their broken inputs, the latter also on a top whose power check does not
+count the slices.

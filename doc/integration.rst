@@ -12,17 +12,17 @@ Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
 and how it was made. Figures below name the run they come from. All of
-them belong to L1, the first layout of release 2.0, built from the RTL
-frozen at commit 2f81f07: **H** is its ``make handoff``, whose manifest
-lists 34 files with no fault, **M** its own checks (``make checks``),
-**F** its flat timing (``make flat-timing``), and **S** and **T** its
-whole sign-off runs of the slice and the top. S and T ran without the
-release bars. The top's bench, coverage and gate-level simulation in T
-failed on a bench fault that has since been fixed, and its layout checks
-stand.
+them belong to the release 2.0 run R20, ``make signoff
+SIGNOFF_RELEASE=1`` at commit 2065e5e from a clean clone with the RTL
+frozen at commit 2f81f07, whose layouts equal those of the first layout
+L1 byte for byte: **H** is its ``make handoff``, whose manifest lists 34
+files with no fault, **M** its own checks (``make checks``), **F** its
+flat timing (``make flat-timing``), and **S** and **T** its whole sign-off
+runs of the slice and the top under the release bars.
 
-Release 2.0 is not signed off yet. Release 1.2, the last signed-off
-release, is built from its commit c45034a (Releases, Release 1.2).
+Release 2.0 is not signed off: S and T fail on the outline goals alone,
+and T's levels check follows S. Release 1.2, the last signed-off release,
+is built from its commit c45034a (Releases, Release 1.2).
 
 Clock
 -----
@@ -184,15 +184,12 @@ corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.508% on ``VDD`` and 0.507% on ``VSS`` at its own
-sign-off (S), at the 114.5 mW of its own workload. The top's sign-off drop
-with every slice at its own run's power is not known for L1. T found no
-slice run in its own folder, so its power check counted the slices by
-their timing views alone (21.0 mW in all), and its 0.456% on ``VDD`` and
-0.417% on ``VSS`` leave the slices out. ``make ir-share`` (M) failed
-because it reads the sign-off reports that a release run writes, so the
-two levels' sum is not known either. The flow's own analysis of the top
-in L1's final stage, with every slice at 114.5 mW, reads 0.45% on ``VDD``
-and 0.60% on ``VSS``.
+sign-off (S), at the 114.5 mW of its own workload. The top read 1.299% on
+``VDD`` and 1.306% on ``VSS`` at its sign-off (T), with every slice at
+those 114.5 mW, so the levels add up to 1.81% of the 3% (``make
+ir-share``, M). The flow's own analysis of the top in its final stage,
+with every slice at 114.5 mW, reads 0.45% on ``VDD`` and 0.60% on
+``VSS``.
 
 Test
 ----
@@ -270,8 +267,6 @@ Open items
 - The slice's clock skew is 43.3 ps (S), against 22.4 ps in release 1.2
   and the 30 ps that the tree builder is set to. Every timing figure is
   met with it.
-- The top's drop with the slices at their own power, and the levels' sum
-  against 3%, are not known for L1 (Power).
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files

@@ -5,9 +5,10 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from L1, the first layout of release 2.0, built from the RTL frozen at
-commit 2f81f07, whose own checks (**M**, ``make checks``) ran them on its
-layouts.
+from the release 2.0 run R20 (``make signoff SIGNOFF_RELEASE=1`` at
+commit 2065e5e from a clean clone, with the RTL frozen at commit 2f81f07),
+whose own checks (**M**, ``make checks``) ran them on its layouts, which
+equal those of the first layout L1 byte for byte.
 
 MBIST
 -----
@@ -155,10 +156,11 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. L1 is not a release
-run, so none of its checks has been shown failing on its layouts. The
-release 1.2 run showed its checks failing in this way on the layouts of
-that release, before the collar fault was added.
+with the faults that the own checks document lists. In R20 every planted
+fault turned its check from pass to fail (3 of 3 at the slice, 16 of 16 at
+the top, among them the stuck accumulator bit and the collar that never
+starts in the top's final netlist), and ``make checks-fail-unplanted``
+showed the capture check failing on a broken cell model.
 
 Runs
 ----
@@ -172,9 +174,9 @@ Runs
      - commit
    * - MBIST with and without planted faults, the collar that never
        starts, scan of both levels
-     - ``make checks`` on L1 (M)
+     - ``make checks`` in R20 (M)
      - 2026-12-26
-     - RTL of 2f81f07
+     - 2065e5e
 
 An MBIST run takes 2 to 3 s in the simulator. The scan check took about
 three minutes for the slice and two for the top, most of it for building

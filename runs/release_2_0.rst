@@ -139,3 +139,116 @@ equiv-top``), and every unit of the hierarchical netlist in under 4 s
 each, with the flattened netlist checked equal to the flat one (``make
 equiv-top-units``). A unit job on a netlist copy with one gate changed
 ended NOT-EQUIVALENT and failed the target.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_RELEASE=1`` ran from a clean clone at commit
+2065e5e with ``build/`` empty (R20), in 94 minutes, and ``make handoff``
+after it. Its layouts are byte for byte those of L1. Neither level is
+signed off: both fail only on their outline goals, which stand in
+``signoff/pending``, and the top's levels check follows the slice's run.
+Flat timing, the own checks and every planted fault pass, and the
+hand-off lists 34 files with no fault.
+
+.. list-table:: Release 1.2 (R12) against release 2.0 (R20)
+   :header-rows: 1
+
+   * - figure
+     - R12
+     - R20
+   * - verdict, slice / top
+     - PASS / PASS
+     - FAIL on goals (29 passed) / FAIL on goals and levels (29 passed)
+   * - plain updates with a commit in every eighth, ``L`` = 4 (beats per cycle)
+     - 0.926
+     - 1.000
+   * - the same at ``L`` = 1, 2, 3; a commit in every fourth, sixteenth
+     - not measured
+     - 1.000 each
+   * - accumulate, write-back at latency 32 / 64 / 128
+     - 1.000, 1.000 / 0.729 / 0.382
+     - 1.000, 1.000 / 0.729 / 0.382
+   * - completion latency, commit engine latency (cycles)
+     - 11, 9
+     - 11, 9
+   * - a ready fold pass's wait (cycles, bound 19)
+     - not measured
+     - 12 in the slice bench, 3 in the top's
+   * - MBIST, 44 macros (cycles)
+     - 2,853
+     - 2,859
+   * - slice setup SS func / mbist / shift (ps)
+     - +62.0 / +62.1 / +5,012.0
+     - +64.5 / +64.5 / +5,049.8
+   * - slice setup TT, FF func (ps)
+     - +213.1, +293.4
+     - +233.5, +300.2
+   * - slice hold SS / TT / FF, every mode (ps)
+     - +16.8 / +7.7 / +2.2
+     - +17.5 / +16.2 / +13.0
+   * - top setup SS func / mbist / shift (ps)
+     - +51.3 / +51.3 / +5,451.3
+     - +46.4 / +46.4 / +5,446.4
+   * - top setup TT, FF func (ps)
+     - +164.1, +215.8
+     - +158.3, +206.2
+   * - top hold SS / TT / FF, every mode (ps)
+     - +30.0 / +21.5 / +13.7
+     - +30.2 / +21.2 / +11.9
+   * - flat setup SS func / mbist / shift (ps)
+     - +20.3 / +20.7 / +5,457.6
+     - +10.7 / +13.7 / +5,441.4
+   * - flat setup FF func / mbist / shift (ps)
+     - +190.5 / +191.3 / +5,678.5
+     - +172.1 / +174.3 / +5,675.7
+   * - flat hold FF func / mbist / shift (ps)
+     - +11.7 / +12.4 / +13.8
+     - +5.5 / +7.7 / +7.6
+   * - cells synthesized, slice / top
+     - 45,226 / 26,661
+     - 48,538 / 26,988
+   * - outline, slice / die (um2)
+     - 25,828 / 130,411
+     - 27,557 / 138,175
+   * - hold buffers, slice / top
+     - 2,641 / 3,816
+     - 2,881 / 5,326
+   * - slice clock skew, port skew (ps)
+     - 22.4, 11.2
+     - 43.3, 14.0
+   * - power, slice / top with slices (mW)
+     - 114.0 / 476.1
+     - 114.5 / 478.8
+   * - IR drop VDD / VSS, slice; top (%)
+     - 0.532 / 0.531; 1.555 / 1.567
+     - 0.508 / 0.507; 1.299 / 1.306
+   * - drop shares (of 3%)
+     - 2.099%
+     - 1.814%
+   * - mutants, slice / top (of 30, of 20)
+     - 27, 16 / 27, 18
+     - 27, 15 / 27, 19
+   * - coverage lines / branches, slice; top
+     - 99.1 / 98.6; 99.1 / 98.7
+     - 99.2 / 98.8; 99.1 / 98.5
+   * - planted faults caught, slice / top
+     - 2 of 2 / 5 of 5
+     - 3 of 3 / 16 of 16
+   * - SRAM path setup, worst (ps)
+     - 435.9
+     - 537.9
+   * - SLVT share, slice / top
+     - 0.73% / 7.76%
+     - 1.69% / 6.83%
+   * - DRC windows drawn, slice / top
+     - 56 of 280 / 267 of 1,333
+     - 59 of 294 / 282 of 1,408
+
+The flat margins are smaller than in release 1.2 though every mode is
+met. The top's drop fell with its larger die, which holds more bumps. The
+slice's clock skew doubled, within the clock check's limits; it was not
+traced further. The top's 16 planted faults are its six own checks, the
+six in the counts, a collar that never starts, the fold wait bound cut to
+2 cycles and the two count assertions. ``make checks-fail-unplanted``
+showed the capture check and ``ir-share`` failing on their broken inputs.

@@ -38,3 +38,6 @@ synth-2.0,eca_top,synthesis (first of release 2.0),SS estimate,,,,,,,,,26994,,"1
 layout-2.0,eca_slice,sign-off whole (first layout of release 2.0),SS/FF,64.5,0,64.5,0,5049.8,13.0 (FF),0,0 (59 of 294 windows),48538,2881,135.54 x 203.31 um; routed 56.3%; IR 0.508%; power 114.46 mW; FAIL on record only (before its renewal); goals open,release_2_0.rst
 layout-2.0,eca_top,sign-off whole (first layout of release 2.0),SS/FF,46.4,0,46.4,0,5446.4,11.9 (FF),0,0 (282 of 1408 windows),26988,5326,die 318.06 x 434.43 um; bench and its groups failed on a bench fault fixed after; levels read no slice run of its own folder,release_2_0.rst
 layout-2.0,both,flat timing (make flat-timing),SS/FF,10.7,0,13.7,0,5441.4,5.5 (FF),,,,,first layout of release 2.0,release_2_0.rst
+release-2.0,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,64.5,0,64.5,0,5049.8,13.0 (FF),0,0 (59 of 294 windows),48538,2881,135.54 x 203.31 um; SIGNOFF FAIL on goals die_area_um2 only (pending); faults 3/3; IR 0.508%,release_2_0.rst
+release-2.0,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,46.4,0,46.4,0,5446.4,11.9 (FF),0,0 (282 of 1408 windows),26988,5326,die 318.06 x 434.43 um; SIGNOFF FAIL on goals die_area_um2 (pending) and levels (follows the slice); faults 16/16; IR 1.306%,release_2_0.rst
+release-2.0,both,flat timing (make flat-timing),SS/FF,10.7,0,13.7,0,5441.4,5.5 (FF),,,,,in the release 2.0 run,release_2_0.rst
