@@ -2,6 +2,38 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_detail_place $repair_modes $tree_corners
 
+# each clock gate goes to the middle of the registers that it clocks. Left
+# where placement put it, next to its enable logic, a gate of the apply
+# queue drove leaves across the whole slice width and made its registers
+# the latest of the tree by 9 ps
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+detailed_placement
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -9,7 +41,6 @@ estimate_parasitics -placement
 # macro clock pins leave the clock net while the tree is built, or the
 # builder gives the macros a tree of their own that reaches them well ahead
 # of the flops
-set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
