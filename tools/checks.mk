@@ -21,3 +21,17 @@ sram_slack = mkdir -p $(2) && rm -f $(2)/eca_slice.rpt && \
 
 sram-slack:
 	@$(call sram_slack,$(SRAM_SDC),$(CHECK_DIR)/sram_slack)
+
+# clock arrival at every sink of the final slice at SS, with a summary by
+# group; a table, not a check
+.PHONY: clock-arrivals
+clock-arrivals:
+	@mkdir -p $(CHECK_DIR)/clock_arrivals
+	@LEVEL=eca_slice RESULTS=$(LAYOUT_DIR)/eca_slice PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(LAYOUT_DIR)/eca_slice/final.v SDC=constraints/eca_slice.sdc FLOW_DIR=flow \
+	CHECK_DB=$(LAYOUT_DIR)/eca_slice/10_final.odb CHECK_SPEF=$(LAYOUT_DIR)/eca_slice/final.spef \
+	CHECK_REPORT=$(CHECK_DIR)/clock_arrivals/eca_slice.csv \
+	$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(CHECK_DIR)/clock_arrivals/eca_slice.log \
+		scripts/clock_arrivals.tcl > /dev/null \
+		|| { grep -E '^\[ERROR|^Error' $(CHECK_DIR)/clock_arrivals/eca_slice.log; exit 1; }
+	@python3 scripts/clock_groups.py $(CHECK_DIR)/clock_arrivals/eca_slice.csv | tee $(CHECK_DIR)/clock_arrivals/eca_slice.txt
