@@ -212,6 +212,78 @@ foreach key [lsort [dict keys $least]] {
 }
 close $budgets
 
+# worst setup and hold path of each scene, of all and of those through
+# a slice port, with the slice ports that it crosses
+proc crossings {end} {
+  set steps {}
+  set inside ""
+  set last_port ""
+  set first 1
+  foreach point [$end points] {
+    set name [get_full_name [$point pin]]
+    set instance ""
+    regexp {^(u_slice[0-9]+)/} $name -> instance
+    set port ""
+    if {$instance ne ""} {
+      set net [get_full_name [get_nets -of_objects [$point pin]]]
+      set port [string range $net [string length $instance/] end]
+    }
+    if {$instance ne $inside} {
+      if {$inside ne ""} {
+        lappend steps "out $inside/$last_port"
+      }
+      if {$instance ne "" && $first} {
+        lappend steps "starts in $instance"
+      } elseif {$instance ne ""} {
+        lappend steps "in $instance/$port"
+      }
+      set inside $instance
+    }
+    set last_port $port
+    set first 0
+  }
+  if {$inside ne ""} {
+    lappend steps "ends in $inside"
+  }
+  return [expr {[llength $steps] ? [join $steps ", "] : "none"}]
+}
+
+set worst [open $out/worst_paths.rpt w]
+puts $worst [format "%-6s %-6s %-5s %-5s %8s  %s" mode corner check paths slack_ps \
+  "startpoint -> endpoint (slice pins crossed)"]
+foreach mode $modes {
+  foreach tag $corners {
+    set scene ${mode}_$tag
+    foreach {check min_max} {setup max hold min} {
+      foreach {kind through} [list all {} slice [list -through [get_pins u_slice*/*]]] {
+        set end [lindex [find_timing_paths -path_delay $min_max -scene $scene -path_group clk {*}$through \
+          -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$end eq ""} {
+          lappend faults "$scene has no $check path ($kind)"
+          continue
+        }
+        set points [$end points]
+        puts $worst [format "%-6s %-6s %-5s %-5s %8.1f  %s -> %s (%s)" $mode $tag $check $kind \
+          [expr {1e12 * [$end slack]}] [get_full_name [[lindex $points 0] pin]] \
+          [get_full_name [[lindex $points end] pin]] [crossings $end]]
+      }
+    }
+  }
+}
+puts $worst ""
+foreach mode $modes {
+  foreach tag $corners {
+    foreach min_max {max min} {
+      with_output_to_variable text {
+        report_checks -scene ${mode}_$tag -path_delay $min_max -path_group clk -format full_clock_expanded \
+          -fields {input_pins} -digits 1
+      }
+      puts $worst $text
+    }
+  }
+}
+close $worst
+
 set summary [open $out/summary.txt w]
 puts $summary [format "%-6s %-6s %10s %12s %10s %12s" mode corner setup_wns setup_tns hold_wns hold_tns]
 foreach mode $modes {
