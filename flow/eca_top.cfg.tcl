@@ -56,7 +56,7 @@ set place_density 0.55
 set place_seed 1
 set pad_sites 0
 set repair_modes {func mbist shift}
-set setup_margin 20
+set setup_margin 45
 
 # clock tree
 set tree_corners {slow fast}
@@ -66,7 +66,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 15
 
 # routing and fill
-set route_setup_margin 10
+set route_setup_margin 35
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t FILLERxp5_ASAP7_75t}
 
