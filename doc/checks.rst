@@ -295,6 +295,12 @@ pass's wait bound cut to 2 cycles, at both levels, a malformed record
 counted as a duplicate, and a count that steps during the initialisation
 walk.
 
+A fold lane that takes A0 while a finish waits (``finish_ignored``,
+``tests/faults/finish_ignored.sh``) changes no port value, so at both
+levels its command is the wrapper bench's ``design_review`` run
+(``scripts/run_probes.sh`` with the level and the test), which must print
+that a fold pass went ``ahead of its stripe's operation waiting in D2``.
+
 Results
 -------
 

@@ -162,6 +162,16 @@ the top, among them the stuck accumulator bit and the collar that never
 starts in the top's final netlist), and ``make checks-fail-unplanted``
 showed the capture check failing on a broken cell model.
 
+The test of the own slot wait behind a finish (Verification, Own slot
+wait behind a finish) is newer than R20. Planted into a copy of the project,
+``finish_ignored`` failed the ``design_review`` run of both wrapper
+benches (``bash scripts/run_probes.sh eca_top design_review``, and the
+same for ``eca_slice``), and design review runs with ``cpl_ready`` left
+high failed the wrappers' check that the case was reached. The same test's
+round at one fragment, in the ``ordering`` run with seed 1, fails at both
+levels on the design, where A's commit record leaves ahead of a stale
+copy's record that the specification has it wait for.
+
 Runs
 ----
 

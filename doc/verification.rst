@@ -181,7 +181,8 @@ its own limit.
      - the counterexamples of the ordering models, versions in random order
        at depths 1, 2 and 3, repeated held versions, replay chains with
        commits against ingress, slot versions (below), with seed 1 the window
-       races (below), then random traffic
+       races (below), then random traffic, and with seed 1 the own slot
+       wait's stale copy at one fragment (below)
    * - ``+test=rejections +seed=1``
      - stale (both sides of the half range), beyond window at every depth,
        outside window for each tag bit, table full with 16 open stripes,
@@ -341,6 +342,10 @@ Design review cases
      - ``cpl_ready`` low and nine records buffered, then a commit at one
        and two fragments: every write but those of its last beat must
        appear within 120 cycles, since only the last pass needs a credit
+   * - own slot wait behind a finish
+     - ``own_slot_behind_finish``: the last pipeline counterexample of the
+       ordering models with the completion credits spent, at one and four
+       fragments (Own slot wait behind a finish, below)
 
 Ordering model cases
 --------------------
@@ -389,6 +394,63 @@ are named by model and by the value of the model's ``FAULT`` constant.
      - R3-3
    * - pipeline 15, expected version advanced at parking
      - R3-1
+   * - pipeline 19, own slot wait without an operation in D2 that waits
+       for its credit
+     - ``ordering`` seed 1: the stale copy at one fragment (Own slot wait
+       behind a finish, below), which fails
+   * - pipeline, own slot wait while a finish waits (age run)
+     - ``design_review``: own slot wait behind a finish
+
+Own slot wait behind a finish
+-----------------------------
+
+The case is sent as the model gives it, with ``E`` = 6: commit 7 of
+stripe B (held), update 6 of B, commit 7 of stripe A (held) and update 6
+of A, then an update of a third stripe, with ``cpl_ready`` low and a read
+latency of 32. Configuration reads ahead of them spend all but one of the
+completion credits (nine at the top, where the output register holds a
+record besides the queue's eight, and eight at the slice), so update 6 of
+B takes the last one and the last beat of A's update 6 waits in D2. Once
+B's fold has written seven beats, its last pass waits for nothing but a
+credit, and the bench lets one record through. The fold lane sees the
+credit a cycle before D2 and takes it, so B's finish waits behind D2 and
+behind the third stripe's first beat in D1. The bench holds this for 32
+cycles and then raises ``cpl_ready``. It runs at one and at four
+fragments.
+
+The engine can't reach the rest of the model's case. A held commit is
+parked only when the last beat of the version before it leaves D2
+(Sharing A0 in the specification), so A's fold does not exist while that
+beat waits, and the fold lane takes no pass while a finish waits. A third
+round, at four fragments, sends one read fewer and a stale copy of A's
+version 6 behind A's update. Update 6 of A then takes the last credit and
+parks A's commit, and the copy's last beat waits in D2 for a credit while
+B's finish waits and the first pass of A's fold is ready behind it. This
+is the own slot wait of the case, with a rejected packet's record in
+place of the last beat.
+
+At the ports the bench checks the records of each stripe in order (B's
+update before B's commit, A's update and the copy before A's commit) and
+the writes of both folds. A fold lane that goes ahead of the copy still
+keeps its last pass, and so A's record, behind B's finish, which waits for
+D2, so no port shows it. The wrapper benches check the wait itself (Release
+2.0 bench, below).
+
+The ``ordering`` run with seed 1 sends the round with the stale copy at
+one fragment, which is pipeline fault 19 at full size. B's last pass needs
+no read data there and takes the last credit ahead of A's update, so B's
+finish is taken early and no finish waits when the copy reaches D2. It
+fails at both levels, a miss. The fold lane passes the copy's record, which
+waits in D2 for a credit, and A's last pass takes the first credit that
+returns, so A's commit record leaves ahead of the copy's. Sharing A0 in the
+specification has a fold pass wait for an operation of its stripe in D2
+that still waits for its credit. The own slot wait in ``eca_order`` leaves
+D2's operation out whenever the apply queue is empty and the fold lane
+takes no pass this cycle (``from_d2`` in ``d2_slot_hit``), so in those
+cycles the fold goes first. No data are lost, because a held commit is
+parked only once the version before it has left D2, and the interface
+leaves the order of the commit's record and a later rejected record of
+its stripe free.
 
 Figures
 -------
@@ -664,8 +726,9 @@ Where the documents leave the slice open, the bench takes these rules.
    * - ``+test=design_review +seed=1``
      - the top's design review cases except DR7, DR8 and DR10, and its
        further cases (meeting fold passes, records behind a commit, the
-       slot of a folding commit, gapped commits, and folds without
-       completion credits, where eight records spend the credits)
+       slot of a folding commit, gapped commits, folds without completion
+       credits, where eight records spend the credits, and the own slot
+       wait behind a finish)
    * - ``+test=malformed +seed=1``
      - each of the twelve unknown opcodes, idle, with a stripe open or
        with a version held, each followed by a reset
@@ -806,6 +869,15 @@ updates at a read latency of 32, measured as ``behind_commits``.
      - a commit at ``L`` = 1, 2 and 3 in every eighth update
    * - ``behind_commits_every4_beats_per_cycle``, ``_every16_``
      - a commit at ``L`` = 4 in every fourth and every sixteenth update
+   * - ``behind_commits_every2_beats_per_cycle``, ``_every1_``
+     - a commit at ``L`` = 4 in every second update and in every update,
+       reported only
+
+A stream fails the run if the bench did not see all its beats. Commits in
+every second update kept 0.823 beats per cycle and commits in every update
+0.330: each four-fragment fold needs 32 write cycles for its 8 ingress
+beats, so the folds fill the slots and ingress then follows the write
+channel.
 
 The ``design_review`` run of both benches streams 24 plain updates without
 a gap behind one commit and behind four, at ``L`` = 1 and 4, and 24
@@ -836,6 +908,27 @@ the top's runs and 12 in the slice's ``ordering`` run. Built with a limit
 of 5 in place of 19, the slice's wrapper failed that run at a wait of 6
 cycles. The sign-off command's bench may not look inside the design, so
 these wrappers stand outside it.
+
+The wrappers also watch the own slot wait behind a finish, in slice 0 at
+the top. They count the cycles in which a ready fold pass waits while an
+operation of its own stripe waits in D2 for a completion credit, a finish
+waits and ``cpl_ready`` is low, which at the slice means that its bench
+holds the records. They print the longest such wait as
+``FIGURE own_stripe_wait_max`` and fail the ``design_review`` run if the
+case never came. They fail any run in which a fold pass enters A0 ahead of
+such an operation while a finish waited, and count the passes that went
+ahead of one with no finish waiting. The case came for 42 cycles at the
+top and 40 at the slice, all in the round with the stale copy. The last
+beat of an applied version waited in D2 with a finish waiting for 81 and
+77 cycles, never with its stripe's fold ready. Five fold passes went ahead
+of such an operation with no finish waiting at each level, all in the
+``ordering`` run with seed 1. Design review runs with ``cpl_ready`` left
+high failed the reach check at both levels. The planted fault
+``finish_ignored`` (``tests/faults/finish_ignored.sh``) lets the fold lane
+take A0 while a finish waits. Both wrappers failed their ``design_review``
+run on it when the first pass of A's fold entered A0 ahead of the copy.
+The sign-off bench passed all 12 top runs on it, before the round in the
+``ordering`` run was added.
 
 Mutants
 -------

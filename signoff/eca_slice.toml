@@ -79,3 +79,12 @@ name = "fold_wait_bound_2"
 build = "sh tests/faults/assertions.sh wait_bound_2"
 fails = "bench"
 release = true
+
+# a fold pass that goes ahead of its stripe's record while a finish waits
+# shows at no port, so the slice's wrapper bench must fail on it
+[[fault]]
+name = "finish_ignored"
+build = "sh tests/faults/finish_ignored.sh"
+command = "bash scripts/run_probes.sh eca_slice design_review"
+says = "ahead of its stripe's operation waiting in D2"
+release = true

@@ -164,3 +164,12 @@ name = "walk_counted"
 build = "sh tests/faults/assertions.sh walk_counted"
 fails = "bench"
 release = true
+
+# a fold pass that goes ahead of its stripe's record while a finish waits
+# shows at no port, so the wrapper bench must fail on it
+[[fault]]
+name = "finish_ignored"
+build = "sh tests/faults/finish_ignored.sh"
+command = "bash scripts/run_probes.sh eca_top design_review"
+says = "ahead of its stripe's operation waiting in D2"
+release = true
