@@ -168,9 +168,11 @@ wait behind a finish) is newer than R20. Planted into a copy of the project,
 benches (``bash scripts/run_probes.sh eca_top design_review``, and the
 same for ``eca_slice``), and design review runs with ``cpl_ready`` left
 high failed the wrappers' check that the case was reached. The same test's
-round at one fragment, in the ``ordering`` run with seed 1, fails at both
-levels on the design, where A's commit record leaves ahead of a stale
-copy's record that the specification has it wait for.
+round at one fragment, in the ``ordering`` run with seed 1, failed at both
+levels on the RTL frozen at commit 2f81f07, where A's commit record left
+ahead of a stale copy's record that the specification has it wait for.
+The RTL was corrected for it (Verification, Own slot wait behind a
+finish).
 
 Runs
 ----

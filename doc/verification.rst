@@ -397,7 +397,7 @@ are named by model and by the value of the model's ``FAULT`` constant.
    * - pipeline 19, own slot wait without an operation in D2 that waits
        for its credit
      - ``ordering`` seed 1: the stale copy at one fragment (Own slot wait
-       behind a finish, below), which fails
+       behind a finish, below)
    * - pipeline, own slot wait while a finish waits (age run)
      - ``design_review``: own slot wait behind a finish
 
@@ -439,18 +439,14 @@ D2, so no port shows it. The wrapper benches check the wait itself (Release
 The ``ordering`` run with seed 1 sends the round with the stale copy at
 one fragment, which is pipeline fault 19 at full size. B's last pass needs
 no read data there and takes the last credit ahead of A's update, so B's
-finish is taken early and no finish waits when the copy reaches D2. It
-fails at both levels, a miss. The fold lane passes the copy's record, which
-waits in D2 for a credit, and A's last pass takes the first credit that
-returns, so A's commit record leaves ahead of the copy's. Sharing A0 in the
-specification has a fold pass wait for an operation of its stripe in D2
-that still waits for its credit. The own slot wait in ``eca_order`` leaves
-D2's operation out whenever the apply queue is empty and the fold lane
-takes no pass this cycle (``from_d2`` in ``d2_slot_hit``), so in those
-cycles the fold goes first. No data are lost, because a held commit is
-parked only once the version before it has left D2, and the interface
-leaves the order of the commit's record and a later rejected record of
-its stripe free.
+finish is taken early and no finish waits when the copy reaches D2. On the
+RTL frozen at commit 2f81f07 it failed at both levels. The fold lane passed
+the copy's record, which waited in D2 for a credit, and A's last pass took
+the first credit that returned, so A's commit record left ahead of the
+copy's. The own slot wait in ``eca_order`` left D2's operation out
+whenever the apply queue was empty and the fold lane took no pass in that
+cycle, against Sharing A0 in the specification. The RTL now counts D2's
+operation of the stripe in every cycle, and the run passes at both levels.
 
 Figures
 -------

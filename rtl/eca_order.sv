@@ -1126,9 +1126,10 @@ module eca_order #(
   end
 
   // the fold lane's next pass waits while an operation of its stripe stays
-  // in the queue or enters it from D2. Stripes are compared by tag bits 7:0,
-  // so that a rejected packet's record that has no slot is not overtaken
-  // either; an outside-window tag that matches only delays the pass.
+  // in the queue or is in D2, whether D2 issues it or waits for a
+  // completion credit. Stripes are compared by tag bits 7:0, so that a
+  // rejected packet's record that has no slot is not overtaken either; an
+  // outside-window tag that matches only delays the pass.
   logic [7:0] lane_next_tag;
   logic       queue_slot_hit;
   logic       d2_slot_hit;
@@ -1142,7 +1143,7 @@ module eca_order #(
     end
   end
 
-  assign d2_slot_hit = d2_valid & needs_a0 & ~from_d2 & (d2_tag[7:0] == lane_next_tag);
+  assign d2_slot_hit = d2_valid & needs_a0 & (d2_tag[7:0] == lane_next_tag);
   assign lane_slot_queued = queue_slot_hit | d2_slot_hit;
 
   // A0 pass
