@@ -377,6 +377,15 @@ within 30 ps of skew and a slew of 60 ps at the register clock pins. Both
 limits are options of the tree builder and are set in the make include of
 the tools.
 
+Before the tree is built, every clock gate is moved to the mean position of
+the registers that it clocks and legalized. Placement leaves a gate beside
+its enable logic, while each of the apply queue's eight entries spreads its
+203 registers over the whole slice width. One such gate, 30 um above its
+registers' centre, drove its eight leaf buffers directly and made its
+registers the latest of the tree, 42.5 ps after the earliest sinks. With
+the gates moved, the spread of arrivals at SS is within the tree's 30 ps,
+and the memory macros' clock pins set the latest arrival.
+
 The macros' clock pins are taken off ``clk`` while the tree is built, so
 that the builder gives them no tree of their own. Each macro then gets a
 ``BUFx12`` of its own, placed at its clock pin and fed from the input of
@@ -449,7 +458,14 @@ timing view, so a slice pin is reached earlier than the top's registers by
 about the slice's own latency. The cells, the limits of 30 ps of skew and
 60 ps of slew and the M5 wire estimate are those of the slice. Setup and
 hold are then repaired as in the slice, with the constraints read again
-once the tree stands.
+once the tree stands, but setup with a margin of 45 ps after the tree and
+35 ps on the global routes. The view's insertion delay is the slice's
+latest arrival, so the tree reaches the slices' registers on average about
+20 ps before its own. The top alone counts its port budgets from the mean
+arrival of its own registers, while the flat timing counts them from the
+mean over all registers, which the slices' 57,000 registers set, and reads
+the top's memory port paths about 25 ps shorter. The larger margin covers
+that difference.
 
 .. list-table:: Clock arrival at SS, extracted, in ps (release run)
    :header-rows: 1
@@ -552,8 +568,12 @@ file that is named but missing, such as
 ``make flat-timing SPEF_u_slice2=none.spef``, stops the run at once.
 
 Note that the port delays count from the mean clock arrival over all
-registers here, the slices' included, so the port budgets differ a little
-from those of the top alone.
+registers here, the slices' included, so the port budgets differ from
+those of the top alone (see Top clock tree).
+
+``build/flat/worst_paths.rpt`` lists the worst setup and hold path of each
+scene, of all paths and of those that pass a slice port, with the slice
+ports that each crosses, and then the full report of each worst path.
 
 Builds
 ------
