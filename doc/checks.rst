@@ -295,11 +295,15 @@ pass's wait bound cut to 2 cycles, at both levels, a malformed record
 counted as a duplicate, and a count that steps during the initialisation
 walk.
 
-A fold lane that takes A0 while a finish waits (``finish_ignored``,
-``tests/faults/finish_ignored.sh``) changes no port value, so at both
-levels its command is the wrapper bench's ``design_review`` run
-(``scripts/run_probes.sh`` with the level and the test), which must print
-that a fold pass went ``ahead of its stripe's operation waiting in D2``.
+The own slot wait that leaves out D2's operation while the apply queue is
+empty (``own_slot_d2``, ``tests/faults/own_slot_d2.sh``) puts back the
+RTL's state before its correction, and both benches must fail the
+``ordering`` run. With it, a fold lane that also takes A0 while a finish
+waits (``finish_ignored``, ``tests/faults/finish_ignored.sh``) changes no
+port value, so at both levels its command is the wrapper bench's
+``design_review`` run (``scripts/run_probes.sh`` with the level and the
+test), which must print that a fold pass went ``ahead of its stripe's
+operation waiting in D2``.
 
 Results
 -------

@@ -918,13 +918,18 @@ top and 40 at the slice, all in the round with the stale copy. The last
 beat of an applied version waited in D2 with a finish waiting for 81 and
 77 cycles, never with its stripe's fold ready. Five fold passes went ahead
 of such an operation with no finish waiting at each level, all in the
-``ordering`` run with seed 1. Design review runs with ``cpl_ready`` left
-high failed the reach check at both levels. The planted fault
-``finish_ignored`` (``tests/faults/finish_ignored.sh``) lets the fold lane
-take A0 while a finish waits. Both wrappers failed their ``design_review``
-run on it when the first pass of A's fold entered A0 ahead of the copy.
-The sign-off bench passed all 12 top runs on it, before the round in the
-``ordering`` run was added.
+``ordering`` run with seed 1, on the RTL frozen at commit 2f81f07. On the
+corrected RTL no pass goes ahead of one in any run. Design review runs
+with ``cpl_ready`` left high failed the reach check at both levels. The
+planted fault ``own_slot_d2`` (``tests/faults/own_slot_d2.sh``) puts back
+the RTL's own slot wait before its correction, and both sign-off benches
+failed the ``ordering`` run on it (records out of their stripe's order).
+``finish_ignored`` (``tests/faults/finish_ignored.sh``) plants that and
+lets the fold lane take A0 while a finish waits as well. Both wrappers
+failed their ``design_review`` run on it when the first pass of A's fold
+entered A0 ahead of the copy while B's finish waited. With the own slot
+wait intact, the fold lane that takes A0 while a finish waits passes no
+record, and the wrappers pass.
 
 Mutants
 -------

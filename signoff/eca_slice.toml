@@ -80,8 +80,18 @@ build = "sh tests/faults/assertions.sh wait_bound_2"
 fails = "bench"
 release = true
 
-# a fold pass that goes ahead of its stripe's record while a finish waits
-# shows at no port, so the slice's wrapper bench must fail on it
+# the own slot wait without D2's operation while the apply queue is empty:
+# a fold passes a stale copy's record and its commit record leaves first,
+# which the ordering run shows at the ports
+[[fault]]
+name = "own_slot_d2"
+build = "sh tests/faults/own_slot_d2.sh"
+fails = "bench"
+release = true
+
+# with that, a fold lane that also takes A0 while a finish waits passes a
+# record while the finish waits, which shows at no port, so the slice's wrapper
+# bench must fail on it
 [[fault]]
 name = "finish_ignored"
 build = "sh tests/faults/finish_ignored.sh"
