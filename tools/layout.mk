@@ -11,6 +11,9 @@ CTS_LIMITS ?= -max_skew 30 -max_slew 60
 REPAIR_DESIGN_OPTIONS ?= -case_ports
 LAYOUT_OPTIONS = CTS_LIMITS="$(CTS_LIMITS)" REPAIR_DESIGN_OPTIONS="$(REPAIR_DESIGN_OPTIONS)"
 
+# the top's detailed routing stage sources this hook after routing
+TOP_ROUTE_HOOK := tools/route_mend.tcl
+
 # layout_stage: level, stage script, extra environment, log name, further
 # outputs; runs only where the stamp of its inputs changed
 define layout_stage
