@@ -141,8 +141,8 @@ $(TOP)/7_cts.odb: $(TOP)/6_detail_place.odb flow/top_cts.tcl flow/scan_order.tcl
 $(TOP)/8_global_route.odb: $(TOP)/7_cts.odb flow/top_global_route.tcl $(TOP_INPUTS) FORCE
 	$(call layout_stage,eca_top,top_global_route,,global_route)
 
-$(TOP)/9_detail_route.odb: $(TOP)/8_global_route.odb flow/top_detail_route.tcl $(TOP_INPUTS) FORCE
-	$(call layout_stage,eca_top,top_detail_route,,detail_route)
+$(TOP)/9_detail_route.odb: $(TOP)/8_global_route.odb flow/top_detail_route.tcl $(TOP_ROUTE_HOOK) $(TOP_INPUTS) FORCE
+	$(call layout_stage,eca_top,top_detail_route,ROUTE_HOOK=$(TOP_ROUTE_HOOK),detail_route)
 
 $(TOP)/10_final.odb: $(TOP)/9_detail_route.odb flow/top_final.tcl $(TOP_INPUTS) FORCE
 	$(call layout_stage,eca_top,top_final,,final,$(addprefix $(TOP)/final,.def .v .spef))
