@@ -42,7 +42,7 @@ EXTRA_eca_top := $(SLICE_VIEWS) flow/eca_slice.cfg.tcl
 
 # stages of a level, each saving a database and a DEF
 define level_rules
-STAGE_INPUTS_$(1) := $(FLOW_COMMON) flow/$(1).cfg.tcl
+STAGE_INPUTS_$(1) := $(FLOW_COMMON) flow/$(1).cfg.tcl $(EXTRA_$(1))
 
 $(LAYOUT_DIR)/$(1)/plan.tcl: $(NETLIST_$(1)) scripts/floorplan.py flow/$(1).cfg.tcl $(EXTRA_$(1)) FORCE
 	@mkdir -p $(LAYOUT_DIR)/$(1) $(HANDOFF_DIR)
