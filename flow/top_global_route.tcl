@@ -15,6 +15,12 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# the first setup repair can take itself back where it cost hold slack,
+# which left the slices' scan paths to the top's ports 169 ps short, so
+# setup and hold are repaired once more
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
