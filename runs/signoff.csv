@@ -33,16 +33,16 @@ eca_top,bench_mbist_cycles,2859
 eca_top,bench_writeback_beats_per_cycle,1
 eca_top,bench_writeback_beats_per_cycle_lat128,0.382
 eca_top,bench_writeback_beats_per_cycle_lat64,0.729
-eca_top,cell_area_um2,6908.44
+eca_top,cell_area_um2,6916.91
 eca_top,core_area_um2,138175
 eca_top,die_area_um2,138175
 eca_top,excepted_endpoints,12
 eca_top,exceptions,6
-eca_top,hold_slack_ns,0.014125
+eca_top,hold_slack_ns,0.014654
 eca_top,max_delays_ns,22
 eca_top,period_ns,1
 eca_top,power_mw,478.82
-eca_top,setup_slack_ns,0.062971
+eca_top,setup_slack_ns,0.072149
 eca_top,synth_cells,26988
 eca_top,timed_endpoints,71150
-eca_top,wire_length_um,600796
+eca_top,wire_length_um,599015
