@@ -211,8 +211,9 @@ covers it.
        no closer than one in four updates) and the loss otherwise. The
        queue stays at 8 entries, which hold the workload's peak of 6.
      - ``workload``: commits in every fourth, eighth and sixteenth update
-       (``behind_commits_*_beats_per_cycle``); adjacent commits are not
-       measured
+       (``behind_commits_*_beats_per_cycle``), and in every second update
+       and every update, measured as figures (0.823 and 0.330 beats per
+       cycle in R21)
    * - R4-3
      - The queue's flops broke the plan's scan chain count, the slice's
        scan ports and its outline.

@@ -145,6 +145,10 @@ Run on the release 1.1 build
    :width: 300
    :alt: routed top with the ECO; the count logic lies in the spine beside the completion unit
 
+The picture shows release 1.2's top with the ECO. The ECO stage left the
+main line with release 2.0, whose RTL holds the counts
+(``doc/releases.rst``).
+
 The ECO was then applied to the build of the release 1.1 run (commit
 9f2408a, from a clean clone) at commit 5114966: ``make eco-final
 eco-handoff``, ``signoff run signoff/eca_top_eco.toml --release``, ``make
