@@ -383,8 +383,8 @@ its enable logic, while each of the apply queue's eight entries spreads its
 203 registers over the whole slice width. One such gate, 30 um above its
 registers' centre, drove its eight leaf buffers directly and made its
 registers the latest of the tree, 42.5 ps after the earliest sinks. With
-the gates moved, the spread of arrivals at SS is within the tree's 30 ps,
-and the memory macros' clock pins set the latest arrival.
+the gates moved, the arrivals at SS spread over 28.0 ps
+(``make clock-arrivals``, release run).
 
 The macros' clock pins are taken off ``clk`` while the tree is built, so
 that the builder gives them no tree of their own. Each macro then gets a
@@ -461,21 +461,21 @@ hold are then repaired as in the slice, with the constraints read again
 once the tree stands, but setup with a margin of 45 ps after the tree and
 35 ps on the global routes. The view's insertion delay is the slice's
 latest arrival, so the tree reaches the slices' registers on average about
-20 ps before its own. The top alone counts its port budgets from the mean
+30 ps before its own at SS (R22's hand-off clock report). The top alone counts its port budgets from the mean
 arrival of its own registers, while the flat timing counts them from the
 mean over all registers, which the slices' 57,000 registers set, and reads
-the top's memory port paths about 25 ps shorter. The larger margin covers
+the top's memory port paths shorter by up to that difference. The larger margin covers
 that difference.
 
-.. list-table:: Clock arrival at SS, extracted, in ps (release run)
+.. list-table:: Clock arrival at SS, extracted, in ps (R22, the final stage's ``clock_slices.rpt``)
    :header-rows: 1
 
    * - sinks
      - arrival
-   * - top registers (10,668), min, mean and max
-     - 424.9, 435.2, 443.5
+   * - top registers (10,690), min, mean and max
+     - 476.2, 483.4, 492.8
    * - slice ``clk`` pins
-     - 161.5 to 170.0
+     - 187.9 to 190.0
 
 Top routing and final layout
 ----------------------------
@@ -486,8 +486,8 @@ the spine carry every horizontal wire. Global routing, repair on the global
 routes, detailed routing and the final stage follow the slice's steps and
 margins. The final stage also computes the static drop of each supply
 net from the bumps (16 um), at 0.7 V. The slices' views carry no power, so
-each slice is given a power in the top's settings, 113.2 mW from the
-slice's second whole sign-off, against the 113.8 mW of the release run.
+each slice is given a power in the top's settings, 114.5 mW from the
+slice's run R20, against the 114.4 mW of the release run R22.
 
 ``final.gds`` is streamed from ``final.def`` as for the slice, with the
 slices left as empty cells. ``scripts/gds_blocks.py`` then fills them from
@@ -631,10 +631,11 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-The figures are those of the release run, ``make signoff`` at commit
-844733f from a clean clone, on the slice with the fold lane at
-131.22 x 196.83 um and the top at 309.42 x 421.47 um. The stage figures
-are the flow's reports of the layouts that this run found up to date.
+The figures are those of the release run R22, ``make signoff
+SIGNOFF_RELEASE=1`` at commit d27723c from a clean clone, on the slice at
+135.54 x 203.31 um and the top at 318.06 x 434.43 um. The stage figures
+are the flow's reports of the run's layouts, printed by
+``tools/stage_tables.py``.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -648,49 +649,46 @@ are the flow's reports of the layouts that this run found up to date.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 133.5
-     - 5.3
-     - 5,109.3
+     - 88.4
+     - 88.4
+     - 5,112.5
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 65.8
-     - 65.8
-     - 5,046.1
+     - 88.4
+     - 88.4
+     - 5,112.6
      -
      -
    * - clock tree, repaired
      - placement
-     - 41.5
-     - 41.5
-     - 5,014.9
-     - 290.1
-     - 301.3
+     - 41.2
+     - 41.2
+     - 4,996.2
+     - 256.6
+     - 256.6
    * - global route, before repair
      - global routes
-     - 0.0
-     - 0.0
-     - 5,008.7
-     - 282.3
-     - 282.3
+     - 10.4
+     - 10.4
+     - 4,994.1
+     - 275.5
+     - 275.5
    * - global route, repaired
      - global routes
-     - 38.8
-     - 38.8
-     - 4,994.0
-     - 287.4
-     - 295.4
+     - 52.4
+     - 60.7
+     - 5,001.9
+     - 278.7
+     - 280.0
    * - final
      - extracted
-     - 56.2
-     - 57.1
-     - 5,005.5
-     - 291.3
-     - 297.3
-
-The slice's worst setup path before repair on the global routes has no
-slack left at SS, and the repair there brings it to 38.8 ps.
+     - 66.5
+     - 75.3
+     - 5,016.0
+     - 286.9
+     - 287.4
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -699,66 +697,49 @@ slack left at SS, and the repair there brings it to 38.8 ps.
      - SS
      - FF
    * - clock tree, before repair
-     - -33.2
-     - -28.7
+     - -53.7 (-5,414.8)
+     - -34.5 (-3,694.3)
    * - clock tree, repaired
-     - 16.2
-     - 14.9
+     - 21.2
+     - 15.0
    * - global route, before repair
-     - 8.5
-     - 7.1
+     - 19.8
+     - 4.1
    * - global route, repaired
-     - 31.5
-     - 15.2
+     - 25.2
+     - 15.0
    * - final
-     - 18.1
-     - 2.9
+     - 23.6
+     - 13.3
 
-The slice's tree has 421 clock buffers, 11 of them at the macros, and
-hold repair added 2,072 buffers after the tree and 569 on the global
-routes, 2,641 in all. Global routing ends without overflow (23.8% of the
-tracks in use), and detailed routing without violations. The slice is
-placed at 55.3% and routed at 56.6%. Every stage from the floorplan to
-the views takes under two minutes.
+The slice's tree has 522 clock buffers, 11 of them at the macros, and its
+final netlist 2,626 hold buffers: 1,633 ahead of macro inputs (1,342 of
+them behind logic), 519 ahead of scan inputs and 474 ahead of flop data
+pins (``scripts/hold_buffers.py``). Global routing ends without overflow
+(24.4% of the tracks in use), and detailed routing without violations.
+The slice is placed at 55.0% and routed at 56.1%.
 
-Note that the slice's hold at FF ends 2.9 ps over zero, against the 15 ps
-that the repair on the global routes keeps. Detailed routing took the
-rest. Flat timing, which times the slice's paths with the top's
-constraints, still reads 11.7 ps of hold at FF.
-
-.. list-table:: Slice at sign-off, extracted, each mode and corner alone
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R22)
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - 62.0 and 62.1 ps
+     - +73.0 and +87.3 ps
    * - setup slack at SS (``shift``)
-     - 5,012.0 ps
+     - +5,023.0 ps
    * - hold slack at FF, TT and SS
-     - 2.2, 7.7 and 16.8 ps
+     - +11.6, +20.3 and +25.7 ps
    * - clock latency at SS, skew
-     - 235.9 ps, 22.4 ps
+     - 253.8 ps, 27.7 ps
    * - skew of the port registers from the mean
-     - 11.2 ps
+     - 14.8 ps
    * - clock slew at TT
-     - 44.5 ps
-   * - placed cells, cell area
-     - 52,767, 8,698 um2
-   * - signal wire, vias
-     - 480,472 um, 587,218
-   * - router violations
-     - 0
+     - 42.3 ps
    * - static drop, VDD and VSS
-     - 0.532% and 0.531%
+     - 0.508% and 0.507%
    * - power, ``workload`` at TT
-     - 113.8 mW
-
-Every check of the slice's sign-off passes but goals, whose die area of
-25,828 um2 is over the locked 24,400 um2 and stands as pending, so the
-slice's run ends open and not signed off. The worst hold path at FF runs
-from ``scan_in[20]`` to the SI pin of a scan flop in the accumulator's
-read FIFO, since ``scan_in`` keeps a least input delay of 0.
+     - 114.4 mW
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -772,63 +753,60 @@ read FIFO, since ``scan_in`` keeps a least input delay of 0.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - -20.5 (-56.5)
-     - -20.5 (-56.5)
-     - 5,386.5
+     - -30.8 (-80.8)
+     - -30.8 (-80.8)
+     - 5,369.2
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 46.9
-     - 46.9
-     - 5,453.6
+     - 39.2
+     - 39.2
+     - 5,439.2
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - 61.2
-     - 61.2
-     - 5,461.2
+     - 41.5
+     - 41.5
+     - 5,441.5
      -
      -
    * - clock tree, before repair
      - placement
-     - 8.1
-     - 8.1
-     - 5,408.1
-     - 180.5
-     - 180.5
+     - -16.2 (-17.3)
+     - -16.2 (-17.3)
+     - 5,398.9
+     - 175.7
+     - 175.7
    * - clock tree, repaired
      - placement
-     - 29.1
-     - 29.1
-     - 5,429.1
-     - 189.4
-     - 189.4
+     - 26.3
+     - 26.3
+     - 5,426.3
+     - 167.8
+     - 167.8
    * - global route, before repair
      - global routes
-     - -17.7 (-24.4)
-     - -10.3 (-10.3)
-     - 5,429.0
-     - 173.1
-     - 176.9
+     - -6.0 (-23.9)
+     - -6.0 (-23.9)
+     - 5,394.0
+     - 138.5
+     - 138.5
    * - global route, repaired
      - global routes
-     - 38.4
-     - 38.4
-     - 5,439.4
-     - 202.4
-     - 202.4
+     - 59.6
+     - 59.6
+     - 5,467.8
+     - 195.9
+     - 195.9
    * - final
      - extracted
-     - 42.7
-     - 48.0
-     - 5,448.0
-     - 202.1
-     - 205.1
-
-The worst path on the global routes ends at the top's ``mem_ar_addr``
-registers, and the repair there closes it.
+     - 46.9
+     - 46.4
+     - 5,449.2
+     - 183.7
+     - 191.3
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -837,31 +815,28 @@ registers, and the repair there closes it.
      - SS
      - FF
    * - clock tree, before repair
-     - -48.1
-     - -34.8
+     - -53.5 (-4,879.5)
+     - -34.2 (-6,510.0)
    * - clock tree, repaired
-     - 19.6
+     - 26.1
      - 15.0
    * - global route, before repair
-     - 17.0
-     - 5.5
+     - 11.1
+     - -21.5 (-837.2)
    * - global route, repaired
-     - 30.3
-     - 15.3
+     - 33.6
+     - 15.1
    * - final
-     - 28.4
-     - 14.4
+     - 24.2
+     - 11.1
 
-The top's tree added 447 clock buffers, and hold repair 1,963 buffers
-after the tree and 1,853 on the global routes, 3,816 in all. The first
-global routes were 2,010 tracks short and the congestion report ends
-without overflow (13.9% of the tracks in use). The incremental route
-after the repair on the global routes reported an overflow of 25 tracks,
-which it rerouted, and detailed routing ends without violations. The
-routed top fills 25.3% of the spine and channels. The flow's own drop
-from the bumps, with every slice at the 113.2 mW of the slice's second
-whole sign-off, is 0.48% on VDD and 0.71% on VSS with the extraction
-rules' resistance on M8 and M9.
+The top's tree has 657 clock buffers and its final netlist 5,661 hold
+buffers: 4,826 ahead of flop data pins (689 of them behind logic), 830
+ahead of scan inputs and 5 that drive nothing. The first global routes
+were 2,056 tracks short, and the congestion report ends without overflow
+(14.0% of the tracks in use). Detailed routing left 30 tie markers at the
+``in_data`` pins on the north edge, which the mending step cleared. The
+routed top fills 25.2% of the spine and channels.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -872,31 +847,29 @@ rules' resistance on M8 and M9.
      - setup FF
      - hold FF
    * - ``func``
-     - 20.3
-     - 13.9
-     - 190.5
-     - 11.7
+     - 23.0
+     - 6.5
+     - 170.8
+     - 2.2
    * - ``mbist``
-     - 20.7
-     - 14.3
-     - 191.3
-     - 12.4
+     - 22.4
+     - 5.9
+     - 170.1
+     - 1.5
    * - ``shift``
-     - 5,457.6
-     - 16.2
-     - 5,678.5
-     - 13.8
+     - 5,431.9
+     - 6.3
+     - 5,670.9
+     - 1.6
 
-The worst flat setup path ends at the top's ``mem_w_addr`` outputs, and
-the worst hold path at the top's ``u_mem_stage.mem_w_valid`` register.
+The worst flat setup path at SS runs from the memory stage's
+``mem_ar_addr`` registers to their output ports, and the worst hold path
+at FF from ``in_data`` into the ingress unit's skid buffer, at 1.5 ps
+(``runs/release_2_0.rst``, Flat margins). Paths through a slice port keep
+at least 31.5 ps of setup at SS and 35.5 ps of hold at FF.
 
-At sign-off the top's setup slack is 51.3 ps and its hold slack 13.7 ps
-at FF, the skew of its port registers from the mean 11.3 ps and its clock
-slew at TT 40.2 ps. Its placement, grid, routing, slack, clocks,
-electrical, lvs and ir checks pass, and its DRC deck finds no marker in
-the 267 of 1,333 windows that it drew. Its drop, with every slice at the
-113.8 mW of the slice's own run, is 1.552% on VDD and 1.564% on VSS, at
-``u_slice0`` and ``u_slice1``. The run ends open and not signed off: the
-die area of 130,411 um2 is over the locked 124,000 um2 and stands as
-pending, and the levels check stays open because the slice's own run
-ended open.
+At sign-off the top's setup slack at SS is +72.1 ps and its hold slack
+at FF +14.7 ps. Its clock skew is 29.8 ps, the skew of its port
+registers from the mean 13.8 ps and its clock slew at TT 32.9 ps. Its
+drop, with every slice at the 114.4 mW of the slice's own run, is 1.299%
+on VDD and 1.306% on VSS.
