@@ -140,8 +140,8 @@ each, with the flattened netlist checked equal to the flat one (``make
 equiv-top-units``). A unit job on a netlist copy with one gate changed
 ended NOT-EQUIVALENT and failed the target.
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff SIGNOFF_RELEASE=1`` ran from a clean clone at commit
 2065e5e with ``build/`` empty (R20), in 94 minutes, and ``make handoff``
@@ -252,3 +252,334 @@ traced further. The top's 16 planted faults are its six own checks, the
 six in the counts, a collar that never starts, the fold wait bound cut to
 2 cycles and the two count assertions. ``make checks-fail-unplanted``
 showed the capture check and ``ir-share`` failing on their broken inputs.
+
+Slice clock skew
+----------------
+
+The slice's clock skew at sign-off rose from 22.4 ps in R12 to 43.3 ps in
+R20, over the 30 ps to which the tree is built. ``make clock-arrivals``
+(``scripts/clock_arrivals.tcl``, ``scripts/clock_groups.py``) times the
+final slice at SS with its extracted parasitics and no derates, and gives
+the arrival at every register and macro clock pin with its leaf buffer.
+On R20's slice the arrivals spread over 42.5 ps::
+
+    14308 sinks, arrival 245.9 to 288.4 ps, mean 260.9, spread 42.5 ps
+    group                     sinks     min    mean     max
+    apply queue                1624   253.4   264.6   288.4
+    memory macros                29   256.4   269.6   279.4
+    u_accum, gated             3072   256.2   264.9   277.7
+    u_order                    2411   250.1   259.4   276.8
+    u_accum                    1657   245.9   257.7   273.1
+    earliest
+        245.9  u_accum.mem_w_data[121]$_DFF_P_/CLK at (103.6, 24.0), leaf clkbuf_leaf_71_clk
+    latest
+        288.4  u_order.g_queue[3].entry_op[52]$_DFF_P_/CLK at (2.7, 108.8), leaf clkbuf_leaf_1_u_order__04090_
+
+Every sink after 281 ps belongs to entry 3 of the apply queue. Its 203
+registers spread over the whole slice width (x from 2.3 to 129.0 um, y
+from 93.7 to 153.4 um, centre at 62.5, 121.1), and placement left its
+clock gate ``u_order.g_queue[3].u_gate.u_icg`` beside its enable logic at
+(51.4, 148.0). The tree builder drove the entry's eight leaf buffers
+straight from the gate, so the clock took 59 ps from the gate's clock pin
+(161.4 ps) to the input of a leaf 43 um away (220.4 ps), and the entry's
+registers came 24 ps after the slice's mean. Entry 5, whose gate placement
+had left near the centre, got a tree of three levels and came at 264.7
+ps. The macros' clock pins (latest 279.4 ps) and the tree's setting were
+not the cause. The builder reports in R12 and R20 alike that its reserve
+for routing (44 to 46 ps) takes up the whole 30 ps limit, and built R12's
+tree with 18.8 ps of skew.
+
+The clock tree stage now moves every clock gate to the mean position of
+the registers it clocks before the tree is built. The tree builder then
+estimated 18.1 ps of skew where it had 40.0, and the routed slice's
+arrivals spread over 27.7 ps, with the macros latest. The top was laid out
+again on the new slice's views. On the RTL as corrected below, the
+slice's arrivals spread over 28.0 ps in R22::
+
+    14308 sinks, arrival 245.2 to 273.2 ps, mean 260.0, spread 28.0 ps
+
+.. list-table:: The slice before and after the clock gates were placed (R20, R22)
+   :header-rows: 1
+
+   * - figure
+     - R20
+     - R22
+   * - clock skew at sign-off
+     - 43.3 ps
+     - 27.7 ps
+   * - spread of arrivals at SS, no derates (``make clock-arrivals``)
+     - 42.5 ps
+     - 28.0 ps
+   * - clock latency at SS (sign-off)
+     - 253.6 ps
+     - 253.8 ps
+   * - skew of the port registers from the mean
+     - 14.0 ps
+     - 14.8 ps
+   * - clock buffers, 11 of them at the macros
+     - 606
+     - 522
+   * - hold buffers (``scripts/hold_buffers.py``)
+     - 2,881
+     - 2,626
+   * - setup at SS / FF, ``func``
+     - +64.5 / +300.2 ps
+     - +73.0 / +287.8 ps
+   * - hold at SS / FF, every mode
+     - +17.5 / +13.0 ps
+     - +25.7 / +11.6 ps
+
+R22 also holds the RTL correction below, so not every change in the table
+comes from the tree.
+
+Flat margins
+------------
+
+``scripts/flat_timing.tcl`` now writes ``build/flat/worst_paths.rpt``: the
+worst setup and hold path of each scene, of all paths and of those through
+a slice port, with the slice ports that it crosses. In R12 and R20 alike
+the worst flat paths never cross a slice port. They are the top's memory
+port paths::
+
+    R12 func SS setup  20.3  u_mem_stage.mem_w_addr[17]$_DFF_P_/QN -> mem_w_addr[17] (none)
+    R12 func FF hold   11.7  mem_w_ready -> u_mem_stage.mem_w_valid$_SDFFE_PP0P_/D (none)
+    R20 func SS setup  10.7  u_mem_stage.mem_w_addr[28]$_DFF_P_/QN -> mem_w_addr[28] (none)
+    R20 func FF hold    5.5  mem_r_data[319] -> u_mem_stage.read_data[319]$_DFF_P_/D (none)
+    R20 func SS setup  38.4  worst through a slice port: u_slice3/u_order.slot_source[7][10] -> scan_out[100]
+    R20 func FF hold   27.2  worst through a slice port: u_slice3/u_accum.mem_w_data[105] -> u_mem_stage.gen_store[4].entry_data[489]
+
+The port budgets count from the mean clock arrival at the registers. The
+top alone takes that mean over its own 10,690 registers. The flat timing
+takes it over all registers, 57,000 of which are the slices', and the top's
+tree reaches those about 20 ps before its own, because the slice's timing
+view gives the tree the slice's latest arrival as its insertion delay. In
+R20's flat timing the output delay of ``mem_w_addr`` counted from a slice
+register at 410.4 ps, while the launching register behind the memory
+stage's output clock gate came at 494.4 ps (84.0 ps later; in R12 75.3 ps
+later). A setup path out of the top therefore reads about 25 ps shorter
+flat than in the top's own run, and an input's hold path likewise. The
+margins shrank from R12 to R20 mostly as the launching register moved
+8.7 ps later against the reference.
+
+No slice port budget lets such a path through, since none is on it. The
+cause lies in the top's own repair, which did not see the flat reference:
+with the slice's new tree, the top laid out again missed flat setup at SS
+by 2.2 ps on ``mem_w_addr[36]``, while the top's own timing had met
+setup at SS by 23.4 ps on its worst path. The top
+now repairs setup with a margin of 45 ps after the tree and 35 ps on the
+global routes, from 20 and 10, which covers the 25 ps. On the relaid top
+flat setup at SS was met by 28.9 ps.
+
+The top of the release run, placed from scratch on the corrected slice
+(below), meets flat setup at SS by 22.4 ps and flat hold at FF by only
+1.5 ps. The worst hold paths are the top's own inputs into the ingress
+skid buffer, the mirror of the setup case: an input's hold counts from
+the flat reference, which comes before the top's own, while the top's own
+timing has no hold path under +14.7 ps at FF in the sign-off command's
+run (+11.1 ps in the flow's final report). A trial with the top's
+hold margin at 25 ps in place of 15 ended at +11.6 ps in the top's own
+timing and +2.3 ps flat, since the extra hold buffers did not last
+through routing, so the margin stayed at 15 ps. Every mode is met, but
+the flat hold margin is the thinnest figure of the release::
+
+    func   SS     setup all       23.0  u_mem_stage.mem_ar_addr[42]$_DFFE_PP_/QN -> mem_ar_addr[42] (none)
+    mbist  FF     hold  all        1.5  in_data[84] -> u_ingress.skid[84]$_DFFE_PP_/D (none)
+    func   FF     hold  slice     35.5  u_slice0/u_out.cpl_data[58]$_DFF_P_/QN -> u_completion.arrival_record[58]$_DFF_P_/D
+                                        (starts in u_slice0, out u_slice0/cpl_data[58])
+
+RTL correction
+--------------
+
+The test of the pipeline model's last counterexample found a fault in the
+RTL frozen at commit 2f81f07. Its round at one fragment in the
+``ordering`` run (seed 1) sends a stale copy of a stripe's version right
+behind the version that parks the stripe's held commit, with the
+completion credits spent. The copy's record waited in D2 for a credit
+while the apply queue was empty, and the own slot wait in ``eca_order``
+left D2's operation out whenever the queue was empty and the fold lane
+took no pass in that cycle. The fold passed the copy, its last pass took
+the first credit that came back, and the commit's record left ahead of
+the copy's, at both levels::
+
+    BENCH ERROR own slot wait at 1 fragments: records out of their stripe's order,
+    positions B6 7, B7 8, A6 9, A7 10, copy 11
+
+The interface leaves that order free, but the specification (Sharing A0)
+has the fold wait for an operation of its stripe in D2, issued or waiting
+for its credit, which the pipeline model checks. The own slot wait now
+counts D2's operation of the stripe in every cycle. The ``ordering`` run
+passes at both levels, no fold pass goes ahead of such an operation in any
+run of the wrapper benches, and two planted faults put the fault back
+(``own_slot_d2``, caught by both benches' ``ordering`` run, and
+``finish_ignored``, which with it lets the fold lane take A0 while a
+finish waits and which only the wrapper benches catch). The RTL of
+release 2.0 is now frozen at commit 7558dbc.
+
+The last model counterexample
+-----------------------------
+
+The pipeline model's last counterexample without a bench test, a fold
+pass's own slot wait while a finish waits with ``cpl_ready`` low, is now
+``own_slot_behind_finish`` in the ``design_review`` run of both benches
+(verification document, Own slot wait behind a finish). Both levels reach
+it at their ports: the top through ``cpl_ready``, the slice through the
+completion credits that its bench returns. The model's exact trace can't
+occur in the engine, because a held commit is parked only when the last
+beat of the version before it leaves D2, so the test's third round puts a
+stale copy's record in the place of that beat. The wrapper benches of
+``make ci`` count the cycles in which the case is reached and fail the run
+if it never is; they measured 42 cycles at the top and 40 at the slice
+(``FIGURE own_stripe_wait_max``), with ``cpl_ready`` low throughout, where
+the specification's bound of 19 cycles does not apply. The RTL assertion
+that holds that bound while credits come back passed in every run. The
+test passes at both levels.
+
+Adjacent commits
+----------------
+
+The top's ``workload`` run measures plain updates with a commit in every
+second update and in every update, at ``L`` = 4 and a read latency of 32,
+in bursts of 64 updates, as figures without a limit:
+
+.. list-table:: Ingress beats per cycle by commit density (R22, top bench)
+   :header-rows: 1
+
+   * - commits
+     - beats per cycle
+   * - every sixteenth, fourth update (covered by the specification)
+     - 1.000, 1.000
+   * - every second update
+     - 0.823
+   * - every update
+     - 0.330
+
+A four-fragment fold writes 32 beats for the 8 that its commit brings, so
+over longer runs of such traffic the write channel bounds ingress at 0.5
+and 0.25 beats per cycle. In a burst the slots and the fold queue take up
+the folds, so the burst runs faster than that bound. The specification
+gives these figures beside the traffic condition of the apply queue.
+
+
+Release run R22
+---------------
+
+``make signoff SIGNOFF_RELEASE=1`` ran from a clean clone at commit
+d27723c with ``build/`` empty (R22), in 141 minutes, and ``make handoff``
+after it. The RTL is that of commit 7558dbc. Both levels give SIGNOFF
+PASS under ``--release``, with nothing pending: 30 checks passed at the
+slice and 31 at the top, whose levels check read the slice's run. Flat
+timing is met in every mode at SS and FF, the own checks pass, every
+planted fault turned its check from pass to fail, ``make
+checks-fail-unplanted`` showed the capture check and ``ir-share`` failing
+on their broken inputs, and the hand-off manifest lists 34 files with no
+fault. An earlier release run at commit ac4743d (R21) stopped with its
+machine while the top's planted faults ran. Its slice had passed with the
+same figures as R22's.
+
+.. figure:: eca_slice_routed.png
+   :width: 300
+   :alt: routed slice with its eleven macros on the west side
+
+   The routed slice of R22 (commit d27723c), ``make slice-final-picture``.
+
+.. figure:: eca_top_final.png
+   :width: 300
+   :alt: final top with its four slices and the spine
+
+   The final top of R22 (commit d27723c), ``make top-final-picture``.
+
+.. list-table:: Release run R20 against R22
+   :header-rows: 1
+
+   * - figure
+     - R20
+     - R22
+   * - verdict, slice / top
+     - FAIL on goals (29 passed) / FAIL on goals and levels (29 passed)
+     - PASS (30 passed) / PASS (31 passed)
+   * - slice setup SS func / mbist / shift (ps)
+     - +64.5 / +64.5 / +5,049.8
+     - +73.0 / +87.3 / +5,023.0
+   * - slice setup TT, FF func (ps)
+     - +233.5, +300.2
+     - +215.5, +287.8
+   * - slice hold SS / TT / FF, every mode (ps)
+     - +17.5 / +16.2 / +13.0
+     - +25.7 / +20.3 / +11.6
+   * - top setup SS func / mbist / shift (ps)
+     - +46.4 / +46.4 / +5,446.4
+     - +72.1 / +72.1 / +5,479.2
+   * - top setup TT, FF func (ps)
+     - +158.3, +206.2
+     - +160.9, +197.9
+   * - top hold SS / TT / FF, every mode (ps)
+     - +30.2 / +21.2 / +11.9
+     - +30.6 / +22.0 / +14.7
+   * - flat setup SS func / mbist / shift (ps)
+     - +10.7 / +13.7 / +5,441.4
+     - +23.0 / +22.4 / +5,431.9
+   * - flat setup FF func / mbist / shift (ps)
+     - +172.1 / +174.3 / +5,675.7
+     - +170.8 / +170.1 / +5,670.9
+   * - flat hold SS func / mbist / shift (ps)
+     - not listed
+     - +6.5 / +5.9 / +6.3
+   * - flat hold FF func / mbist / shift (ps)
+     - +5.5 / +7.7 / +7.6
+     - +2.2 / +1.5 / +1.6
+   * - slice clock skew, latency, port skew (ps)
+     - 43.3, 253.6, 14.0
+     - 27.7, 253.8, 14.8
+   * - top clock skew, latency, port skew at SS (ps)
+     - 17.0, not listed, 10.1
+     - 29.8, 465.7, 13.8
+   * - hold buffers, slice / top
+     - 2,881 / 5,326
+     - 2,626 / 5,661
+   * - cells synthesized, slice / top
+     - 48,538 / 26,988
+     - 48,405 / 26,988
+   * - outline, slice / die (um2), goals 27,600 / 138,300
+     - 27,557 / 138,175
+     - 27,557 / 138,175
+   * - power, slice / top with slices (mW)
+     - 114.5 / 478.8
+     - 114.4 / 479.8
+   * - IR drop VDD / VSS, slice; top (%)
+     - 0.508 / 0.507; 1.299 / 1.306
+     - 0.508 / 0.507; 1.299 / 1.306
+   * - mutants, slice / top (of 30, of 20)
+     - 27, 15 / 27, 19
+     - 27, 15 / 27, 19
+   * - coverage lines / branches, slice; top
+     - 99.2 / 98.8; 99.1 / 98.5
+     - 99.2 / 98.8; 99.1 / 98.5
+   * - planted faults caught, slice / top
+     - 3 of 3 / 16 of 16
+     - 5 of 5 / 18 of 18
+   * - plain updates, a commit in every second / every update (beats per cycle)
+     - not measured
+     - 0.823 / 0.330
+   * - SRAM path setup, worst (ps)
+     - 537.9
+     - 468.3
+   * - SLVT share, slice / top
+     - 1.69% / 6.83%
+     - 1.73% / 6.99%
+   * - DRC windows drawn, slice / top
+     - 59 of 294 / 282 of 1,408
+     - 59 of 294 / 282 of 1,408
+
+The two new planted faults are ``own_slot_d2``, caught at both levels by
+the ``ordering`` run, and ``finish_ignored``, caught at both levels by the
+wrapper benches' ``design_review`` run. The wrapper benches of ``make
+ci`` on the same commit measured a fold pass's wait of at most 12 cycles
+in the slice and 3 in the top (``FIGURE fold_pass_wait_max``), and the own
+slot wait behind a finish at 40 and 42 cycles with ``cpl_ready`` low.
+
+The top's clock skew rose from 17.0 to 29.8 ps with the top laid out
+again on the new slice's views, inside the 30 ps to which its tree is
+built and the clock check's limits. It was not traced further. The top's
+power row in ``runs/signoff.csv`` held the first layout's 478.82 mW, which
+the record check accepted within its 2%; it was renewed from R22's
+layouts by a ``--record`` run of the power check alone.
