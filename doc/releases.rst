@@ -11,9 +11,10 @@ RTL freeze
 Release 1.1 froze the RTL with the fold lane at commit 8fa1c49. Release
 1.2 changed the top only, as an ECO on release 1.1's routed top, through
 patches that stayed outside ``rtl/``. Release 2.0 froze the RTL at commit
-2f81f07, the last commit that changes ``rtl/``. Later RTL changes need a
-reason from a report, a review or a failing test, written in the commit
-message.
+2f81f07 and changed it once after, at commit 7558dbc, for a failing bench
+run (the fold lane's own slot wait, ``runs/release_2_0.rst``), the last
+commit that changes ``rtl/``. Later RTL changes need a reason from a
+report, a review or a failing test, written in the commit message.
 
 Release 1.0
 -----------
@@ -159,6 +160,35 @@ Release 2.0 reopens the slices' RTL. Its changes since release 1.2:
   the equivalence checker now proves the whole top against its RTL, and
   also each of its units, kept in place in synthesis.
 - The slice grew to 27,557 um2 at 56% and the die to 318.06 x 434.43 um,
-  both over their locked goals, with 26 scan chains in each slice and 20
-  in the top.
+  with 26 scan chains in each slice and 20 in the top. The lock's outline
+  goals follow this RTL (slice 27,600 um2, top 138,300 um2).
+
+The first release run, R20 at commit 2065e5e, failed at both levels on
+the outline goals of release 1.1 alone. Since R20:
+
+- The lock's outline goals follow release 2.0's RTL.
+- The slice's clock gates are placed at their registers before the tree
+  is built, which brings the slice's clock skew back under 30 ps.
+- The top repairs setup with a larger margin, so that flat timing, whose
+  port budgets count from the mean over the slices' registers too, keeps
+  its setup margin at SS.
+- The top's detailed routing mends the markers that the router leaves at
+  the ``in_data`` pins.
+- The benches test the pipeline model's last counterexample, and the
+  fold lane's own slot wait was corrected in the RTL for the bench run
+  that failed on it. Two planted faults put the fault back.
+- The top's workload measures adjacent commits (every second update and
+  every update) as figures.
+- ``make clock-arrivals`` tabulates the slice's clock arrivals, and flat
+  timing lists its worst paths with the slice ports they cross.
+
+Release 2.0 is signed off by the release run R22, ``make signoff
+SIGNOFF_RELEASE=1`` from a clean clone at commit d27723c, with the RTL of
+commit 7558dbc. It gave SIGNOFF PASS at ``eca_slice`` and ``eca_top``
+under the release bars, flat timing met in every mode at SS and FF, the
+own checks passing with every planted fault caught, and a hand-off of 34
+files with no fault (``runs/release_2_0.rst``, Release run R22). Later
+commits change documents and records only. To build release 2.0, check
+out commit d27723c and run ``make signoff SIGNOFF_RELEASE=1``, then ``make
+handoff``.
 

@@ -41,3 +41,6 @@ layout-2.0,both,flat timing (make flat-timing),SS/FF,10.7,0,13.7,0,5441.4,5.5 (F
 release-2.0,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,64.5,0,64.5,0,5049.8,13.0 (FF),0,0 (59 of 294 windows),48538,2881,135.54 x 203.31 um; SIGNOFF FAIL on goals die_area_um2 only (pending); faults 3/3; IR 0.508%,release_2_0.rst
 release-2.0,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone),SS/FF,46.4,0,46.4,0,5446.4,11.9 (FF),0,0 (282 of 1408 windows),26988,5326,die 318.06 x 434.43 um; SIGNOFF FAIL on goals die_area_um2 (pending) and levels (follows the slice); faults 16/16; IR 1.306%,release_2_0.rst
 release-2.0,both,flat timing (make flat-timing),SS/FF,10.7,0,13.7,0,5441.4,5.5 (FF),,,,,in the release 2.0 run,release_2_0.rst
+release-2.0-R22,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at d27723c),SS/FF,73.0,0,87.3,0,5023.0,11.6 (FF),0,0 (59 of 294 windows),48405,2626,135.54 x 203.31 um; SIGNOFF PASS (30 passed); faults 5/5; clock skew 27.7 ps; IR 0.508%,release_2_0.rst
+release-2.0-R22,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at d27723c),SS/FF,72.1,0,72.1,0,5479.2,14.7 (FF),0,0 (282 of 1408 windows),26988,5661,die 318.06 x 434.43 um; SIGNOFF PASS (31 passed); faults 18/18; clock skew 29.8 ps; IR 1.306%,release_2_0.rst
+release-2.0-R22,both,flat timing (make flat-timing),SS/FF,23.0,0,22.4,0,5431.9,1.5 (FF; mbist; func 2.2),,,,,in the release run R22; hold at SS 5.9,release_2_0.rst
