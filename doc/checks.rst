@@ -95,8 +95,8 @@ flop captures a value other than the one shifted in. At the top, the
 slice model holds its chains in the capture cycle, so only the top's own
 chains are compared there.
 
-Each level takes about two minutes, almost all of it for the Verilator
-build.
+In R22 the slice took about four and a half minutes and the top about two
+and a half, almost all of it for the Verilator build.
 
 MBIST
 -----
@@ -206,6 +206,26 @@ sign-off). The check therefore fails a report whose levels check did not
 pass unless its power check says, for each hardened block, that the
 block counts with the power of its own run.
 
+Clock arrivals
+--------------
+
+``make clock-arrivals`` tabulates the clock arrival at every sink of the
+final slice. It has no limit and is not part of ``make checks``.
+``scripts/clock_arrivals.tcl`` runs in the router's timer on the slice's
+``10_final.odb`` with ``final.spef`` at SS, in mode ``func`` with
+propagated clocks and without derates, so that an arrival is the tree's
+own delay. The sinks are the registers' clock pins and the macros' clock
+pins. For each sink, ``build/checks/clock_arrivals/eca_slice.csv`` gives
+the arrival, the place, the leaf buffer that drives it and whether a clock
+gate lies on its way. ``scripts/clock_groups.py`` sums the table up in
+``eca_slice.txt`` by group (each unit, with its gated sinks apart, the
+apply queue and the memory macros) and lists the five earliest and the
+five latest sinks. The target fails when no sink is found or a sink has
+no clock driver.
+
+On the final slice of R22 the table holds 14,308 sinks with arrivals of
+245.2 to 273.2 ps, 260.0 ps on average, a spread of 28.0 ps.
+
 Failure demonstrations
 ----------------------
 
@@ -308,7 +328,7 @@ operation waiting in D2``.
 Results
 -------
 
-.. list-table:: Own checks of the release 2.0 run (make signoff SIGNOFF_RELEASE=1 at commit 2065e5e from a clean clone)
+.. list-table:: Own checks of the release 2.0 run R22 (make signoff SIGNOFF_RELEASE=1 at commit d27723c from a clean clone)
    :header-rows: 1
 
    * - target
@@ -317,13 +337,13 @@ Results
    * - ``scan-sim``, slice
      - pass
      - 26 chains of 549 to 550 flops, 1,711 bits compared, none wrong;
-       capture 10,406 of 14,279 flops compared, 2,121 of them with a new
+       capture 10,578 of 14,279 flops compared, 2,171 of them with a new
        value, none wrong
    * - ``scan-sim``, top
      - pass
      - 124 chains of 534 to 550 flops, 8,456 bits compared, none wrong,
-       slices on ports 20 to 123 straight and in order; capture 5,606 of
-       10,688 flops compared, 1,381 with a new value, none wrong
+       slices on ports 20 to 123 straight and in order; capture 5,578 of
+       10,688 flops compared, 974 with a new value, none wrong
    * - ``mbist-sim``
      - pass
      - 44 macros done without a fail in 2,859 cycles; each planted bit
@@ -332,10 +352,10 @@ Results
        failed
    * - ``sram-slack``
      - pass
-     - worst 537.9 ps, none below 30 ps
+     - worst 468.3 ps, none below 30 ps
    * - ``slvt-share``
      - pass
-     - slice 1.69% (962 of 56,878 cells), top 6.83% (2,997 of 43,851)
+     - slice 1.73% (971 of 56,032 cells), top 6.99% (3,099 of 44,309)
    * - ``floor-geometry``
      - pass
      - channels 9.984, 7.954 and 9.872 um, slice 2:3 exactly, die
@@ -343,10 +363,9 @@ Results
    * - ``ir-share``
      - pass
      - slice 0.508% and top 1.306%, 1.814% of 3%; the top's report counts
-       each slice with the 114.5 mW of its own run, though its levels
-       check failed with the slice's outline goal
+       each slice with the 114.4 mW of its own run
 
-Planted faults of the same run: 3 of 3 at the slice and 16 of 16 at the
+Planted faults of the same run: 5 of 5 at the slice and 18 of 18 at the
 top turned their check or the bench from pass to fail, and ``make
 checks-fail-unplanted`` saw the capture check and ``ir-share`` fail on
 their broken inputs, the latter also on a top whose power check does not

@@ -12,17 +12,18 @@ Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
 and how it was made. Figures below name the run they come from. All of
-them belong to the release 2.0 run R20, ``make signoff
-SIGNOFF_RELEASE=1`` at commit 2065e5e from a clean clone with the RTL
-frozen at commit 2f81f07, whose layouts equal those of the first layout
-L1 byte for byte: **H** is its ``make handoff``, whose manifest lists 34
-files with no fault, **M** its own checks (``make checks``), **F** its
-flat timing (``make flat-timing``), and **S** and **T** its whole sign-off
-runs of the slice and the top under the release bars.
+them belong to the release 2.0 run R22, ``make signoff
+SIGNOFF_RELEASE=1`` at commit d27723c from a clean clone with the RTL
+frozen at commit 7558dbc: **H** is the ``make handoff`` that it runs
+before sign-off, whose manifest lists 34 files with no fault, **M** its
+own checks (``make checks``), **F** its flat timing (``make
+flat-timing``), and **S** and **T** its whole sign-off runs of the slice
+and the top under the release bars.
 
-Release 2.0 is not signed off: S and T fail on the outline goals alone,
-and T's levels check follows S. Release 1.2, the last signed-off release,
-is built from its commit c45034a (Releases, Release 1.2).
+Release 2.0 is signed off by R22: S and T both end in ``SIGNOFF PASS``
+under the release bars, and T's levels check reads S as passed. Release
+1.2, the release before it, is built from its commit c45034a (Releases,
+Release 1.2).
 
 Clock
 -----
@@ -42,31 +43,32 @@ that both levels' registers see the clock together.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 480.4 ps
-     - 188.0 to 191.3 ps
-     - 263.1 ps (247.4 to 292.1)
-     - -29.3 to -26.0 ps
+     - 473.4 ps
+     - 177.9 to 180.0 ps
+     - 263.3 ps (247.7 to 277.1)
+     - -32.2 to -30.1 ps
    * - TT
-     - 359.3 ps
-     - 145.1 to 148.3 ps
-     - 194.7 ps (181.9 to 224.7)
-     - -19.5 to -16.3 ps
+     - 353.3 ps
+     - 134.0 to 138.6 ps
+     - 195.8 ps (182.6 to 208.0)
+     - -23.5 to -18.9 ps
    * - FF
-     - 289.9 ps
-     - 120.5 to 123.5 ps
-     - 155.9 ps (142.8 to 186.7)
-     - -13.5 to -10.5 ps
+     - 284.4 ps
+     - 108.7 to 114.9 ps
+     - 158.1 ps (143.6 to 170.5)
+     - -17.6 to -11.4 ps
 
-The slices' registers see the clock 10.5 to 29.3 ps ahead of the top's,
-most at SS. The southern pair's ``clk`` pins are reached 2.4 to 3.3 ps
-later than the northern pair's.
+The slices' registers see the clock 11.4 to 32.2 ps ahead of the top's,
+most at SS. The southern pair's ``clk`` pins are reached 1.5 to 2.1 ps
+later than the northern pair's at SS, and 5.6 to 6.2 ps later at FF.
 
-Clock skew at sign-off is 43.3 ps in the slice (S) and 17.0 ps in the
-top (T), and the port registers stand within 14.0 ps and 10.1 ps of their
-level's mean arrival at SS. The timing views carry the insertion delay in
-their arcs: ``eca_top``'s clock to output reads 592.9 to 889.9 ps at SS
-and 340.3 to 509.5 ps at FF (H). A chip tree that is balanced against the
-macro's registers must allow for the top's mean arrival of the table.
+Clock skew at sign-off is 27.7 ps in the slice (S) and 29.8 ps in the
+top (T), within the 30 ps that the tree builder is set to at both levels.
+The port registers stand within 14.8 ps and 13.8 ps of their level's mean
+arrival at SS. The timing views carry the insertion delay in their arcs:
+``eca_top``'s clock to output reads 586.6 to 890.4 ps at SS and 338.3 to
+509.0 ps at FF (H). A chip tree that is balanced against the macro's
+registers must allow for the top's mean arrival of the table.
 
 Reset
 -----
@@ -184,9 +186,9 @@ corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.508% on ``VDD`` and 0.507% on ``VSS`` at its own
-sign-off (S), at the 114.5 mW of its own workload. The top read 1.299% on
+sign-off (S), at the 114.4 mW of its own workload. The top read 1.299% on
 ``VDD`` and 1.306% on ``VSS`` at its sign-off (T), with every slice at
-those 114.5 mW, so the levels add up to 1.81% of the 3% (``make
+those 114.4 mW, so the levels add up to 1.81% of the 3% (``make
 ir-share``, M). The flow's own analysis of the top in its final stage,
 with every slice at 114.5 mW, reads 0.45% on ``VDD`` and 0.60% on
 ``VSS``.
@@ -258,19 +260,14 @@ driver should read it well within 65,535 rejected updates.
 Open items
 ----------
 
-- The outlines of both levels are over their locked goals of 25,900 um2
-  and 130,500 um2 (27,557 and 138,175 um2 in S and T), and stand as
-  pending.
-- The slice's hold slack at FF is 13.0 ps (S), on a shift path into the
-  SI pin of an accumulator flop. Flat timing of both levels reads 5.5 ps
-  of hold at FF in ``func`` (F), against 11.7 ps in release 1.2.
-- The slice's clock skew is 43.3 ps (S), against 22.4 ps in release 1.2
-  and the 30 ps that the tree builder is set to. Every timing figure is
-  met with it.
+- The slice's hold slack at FF is 11.6 ps (S), on the write data of the
+  macro of hold buffer bank 1. Flat timing of both levels reads 2.2 ps of
+  hold at FF in ``func`` (F), from ``in_data[84]`` into the ingress skid
+  register, against 11.7 ps in release 1.2.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
   of a level are one extraction.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 10,406 of 14,279 in the slice
-  and 5,606 of 10,688 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 10,578 of 14,279 in the slice
+  and 5,578 of 10,688 in the top (M). Capture is not checked at speed.

@@ -5,10 +5,9 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release 2.0 run R20 (``make signoff SIGNOFF_RELEASE=1`` at
-commit 2065e5e from a clean clone, with the RTL frozen at commit 2f81f07),
-whose own checks (**M**, ``make checks``) ran them on its layouts, which
-equal those of the first layout L1 byte for byte.
+from the release 2.0 run R22 (``make signoff SIGNOFF_RELEASE=1`` at
+commit d27723c from a clean clone, with the RTL frozen at commit 7558dbc),
+whose own checks (**M**, ``make checks``) ran them on its layouts.
 
 MBIST
 -----
@@ -138,13 +137,13 @@ Both shifts ran 614 cycles at 10 ns.
      - wrong
    * - ``eca_slice``
      - 14,279
-     - 10,406
-     - 2,121
+     - 10,578
+     - 2,171
      - 0
    * - ``eca_top``
      - 10,688
-     - 5,606
-     - 1,381
+     - 5,578
+     - 974
      - 0
 
 ``u_slice0`` to ``u_slice3`` take scan ports 20 to 45, 46 to 71, 72 to 97
@@ -156,23 +155,21 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. In R20 every planted
-fault turned its check from pass to fail (3 of 3 at the slice, 16 of 16 at
-the top, among them the stuck accumulator bit and the collar that never
-starts in the top's final netlist), and ``make checks-fail-unplanted``
-showed the capture check failing on a broken cell model.
+with the faults that the own checks document lists. In R22 every planted
+fault turned its check or the bench from pass to fail (5 of 5 at the
+slice, 18 of 18 at the top, among them the stuck accumulator bit and the
+collar that never starts in the top's final netlist), and ``make
+checks-fail-unplanted`` showed the capture check failing on a broken cell
+model.
 
 The test of the own slot wait behind a finish (Verification, Own slot
-wait behind a finish) is newer than R20. Planted into a copy of the project,
-``finish_ignored`` failed the ``design_review`` run of both wrapper
-benches (``bash scripts/run_probes.sh eca_top design_review``, and the
-same for ``eca_slice``), and design review runs with ``cpl_ready`` left
-high failed the wrappers' check that the case was reached. The same test's
-round at one fragment, in the ``ordering`` run with seed 1, failed at both
-levels on the RTL frozen at commit 2f81f07, where A's commit record left
-ahead of a stale copy's record that the specification has it wait for.
-The RTL was corrected for it (Verification, Own slot wait behind a
-finish).
+wait behind a finish) failed at both levels on the RTL frozen at commit
+2f81f07, in its round at one fragment of the ``ordering`` run with seed 1,
+where A's commit record left ahead of a stale copy's record that the
+specification has it wait for. The RTL was corrected for it at commit
+7558dbc. In R22, ``own_slot_d2``, which puts the old wait back, failed
+the ``ordering`` run at both levels, and ``finish_ignored`` failed the
+``design_review`` run of both wrapper benches.
 
 Runs
 ----
@@ -186,10 +183,10 @@ Runs
      - commit
    * - MBIST with and without planted faults, the collar that never
        starts, scan of both levels
-     - ``make checks`` in R20 (M)
+     - ``make checks`` in R22 (M)
      - 2026-12-26
-     - 2065e5e
+     - d27723c
 
-An MBIST run takes 2 to 3 s in the simulator. The scan check took about
-three minutes for the slice and two for the top, most of it for building
-the simulation.
+In R22 an MBIST run took about 3 s in the simulator, and the scan check
+about four and a half minutes for the slice and two and a half for the
+top, most of it for building the simulation.
