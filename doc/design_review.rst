@@ -213,7 +213,7 @@ covers it.
      - ``workload``: commits in every fourth, eighth and sixteenth update
        (``behind_commits_*_beats_per_cycle``), and in every second update
        and every update, measured as figures (0.823 and 0.330 beats per
-       cycle in R21)
+       cycle in R22)
    * - R4-3
      - The queue's flops broke the plan's scan chain count, the slice's
        scan ports and its outline.

@@ -437,7 +437,7 @@ fill, and ingress loses about the difference once their folds run.
 These figures are measured, not required. In bursts of 64 plain updates
 at ``L`` = 4 and a read latency of 32, ingress ran at 0.823 beats per
 cycle with a commit in every second update and at 0.330 with a commit in
-every update (release run R21, top testbench, ``workload``,
+every update (release run R22, top testbench, ``workload``,
 ``behind_commits_every2_beats_per_cycle`` and ``_every1_``). A
 four-fragment fold writes 32 beats, so over longer runs of such traffic
 the write channel bounds ingress at 0.5 and 0.25 beats per cycle.
