@@ -1,4 +1,7 @@
-source [file join $::env(FLOW_DIR) common.tcl]
+source [file join $::env(FLOW_DIR) $::env(CHECK_COMMON)]
+if {![info exists macro_clock_pins]} {
+  set macro_clock_pins {}
+}
 
 # final layout at SS, extracted, mode func, without derates, so that an
 # arrival is the tree's own delay

@@ -8,14 +8,16 @@ import statistics
 import sys
 
 
-def group_of(row):
+def group_of(row, blocks):
+    if row["master"] in blocks:
+        return "block clock pins"
     if row["master"].startswith("fake"):
         return "memory macros"
     if re.match(r"u_order\.g_queue\[", row["sink"]):
         return "apply queue"
     unit = row["sink"].split(".")[0]
     if "/" in unit or unit == row["sink"]:
-        unit = "slice level"
+        unit = "outside units"
     return unit + (", gated" if row["gated"] == "1" else "")
 
 
@@ -23,6 +25,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table")
     parser.add_argument("--tails", type=int, default=5, help="earliest and latest sinks listed")
+    parser.add_argument("--blocks", action="append", default=[], metavar="MASTER",
+                        help="masters of hardened blocks, whose clock pins are listed apart and left out of the spread")
     args = parser.parse_args()
 
     with open(args.table) as handle:
@@ -34,7 +38,10 @@ def main():
 
     groups = collections.defaultdict(list)
     for row in rows:
-        groups[group_of(row)].append(row["arrival"])
+        groups[group_of(row, args.blocks)].append(row["arrival"])
+    rows = [row for row in rows if row["master"] not in args.blocks]
+    if not rows:
+        sys.exit(f"{args.table}: no sinks outside the hardened blocks")
     arrivals = [row["arrival"] for row in rows]
     print(f"{len(rows)} sinks, arrival {min(arrivals):.1f} to {max(arrivals):.1f} ps, "
           f"mean {statistics.mean(arrivals):.1f}, spread {max(arrivals) - min(arrivals):.1f} ps")
