@@ -22,16 +22,23 @@ sram_slack = mkdir -p $(2) && rm -f $(2)/eca_slice.rpt && \
 sram-slack:
 	@$(call sram_slack,$(SRAM_SDC),$(CHECK_DIR)/sram_slack)
 
-# clock arrival at every sink of the final slice at SS, with a summary by
+# clock arrival at every sink of each final level at SS, with a summary by
 # group; a table, not a check
+CLOCK_COMMON_eca_slice := common.tcl
+CLOCK_COMMON_eca_top := top_common.tcl
+CLOCK_BLOCKS_eca_top := --blocks eca_slice
+
 .PHONY: clock-arrivals
-clock-arrivals:
+clock-arrivals: $(foreach level,eca_slice eca_top,clock-arrivals-$(level))
+
+clock-arrivals-%:
 	@mkdir -p $(CHECK_DIR)/clock_arrivals
-	@LEVEL=eca_slice RESULTS=$(LAYOUT_DIR)/eca_slice PLATFORM_DIR=$(PLATFORM_DIR) \
-	NETLIST=$(LAYOUT_DIR)/eca_slice/final.v SDC=constraints/eca_slice.sdc FLOW_DIR=flow \
-	CHECK_DB=$(LAYOUT_DIR)/eca_slice/10_final.odb CHECK_SPEF=$(LAYOUT_DIR)/eca_slice/final.spef \
-	CHECK_REPORT=$(CHECK_DIR)/clock_arrivals/eca_slice.csv \
-	$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(CHECK_DIR)/clock_arrivals/eca_slice.log \
+	@LEVEL=$* RESULTS=$(LAYOUT_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(LAYOUT_DIR)/$*/final.v SDC=constraints/$*.sdc FLOW_DIR=flow CHECK_COMMON=$(CLOCK_COMMON_$*) \
+	CHECK_DB=$(LAYOUT_DIR)/$*/10_final.odb CHECK_SPEF=$(LAYOUT_DIR)/$*/final.spef \
+	CHECK_REPORT=$(CHECK_DIR)/clock_arrivals/$*.csv \
+	$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(CHECK_DIR)/clock_arrivals/$*.log \
 		scripts/clock_arrivals.tcl > /dev/null \
-		|| { grep -E '^\[ERROR|^Error' $(CHECK_DIR)/clock_arrivals/eca_slice.log; exit 1; }
-	@python3 scripts/clock_groups.py $(CHECK_DIR)/clock_arrivals/eca_slice.csv | tee $(CHECK_DIR)/clock_arrivals/eca_slice.txt
+		|| { grep -E '^\[ERROR|^Error' $(CHECK_DIR)/clock_arrivals/$*.log; exit 1; }
+	@python3 scripts/clock_groups.py $(CLOCK_BLOCKS_$*) $(CHECK_DIR)/clock_arrivals/$*.csv > $(CHECK_DIR)/clock_arrivals/$*.txt
+	@cat $(CHECK_DIR)/clock_arrivals/$*.txt
