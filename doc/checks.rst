@@ -209,22 +209,28 @@ block counts with the power of its own run.
 Clock arrivals
 --------------
 
-``make clock-arrivals`` tabulates the clock arrival at every sink of the
-final slice. It has no limit and is not part of ``make checks``.
-``scripts/clock_arrivals.tcl`` runs in the router's timer on the slice's
+``make clock-arrivals`` tabulates the clock arrival at every sink of each
+final level. It has no limit and is not part of ``make checks``.
+``scripts/clock_arrivals.tcl`` runs in the router's timer on the level's
 ``10_final.odb`` with ``final.spef`` at SS, in mode ``func`` with
 propagated clocks and without derates, so that an arrival is the tree's
 own delay. The sinks are the registers' clock pins and the macros' clock
-pins. For each sink, ``build/checks/clock_arrivals/eca_slice.csv`` gives
-the arrival, the place, the leaf buffer that drives it and whether a clock
-gate lies on its way. ``scripts/clock_groups.py`` sums the table up in
-``eca_slice.txt`` by group (each unit, with its gated sinks apart, the
-apply queue and the memory macros) and lists the five earliest and the
-five latest sinks. The target fails when no sink is found or a sink has
-no clock driver.
+pins, and at the top also the slices' ``clk`` pins. For each sink,
+``build/checks/clock_arrivals/LEVEL.csv`` gives the arrival, the place,
+the leaf buffer that drives it and whether a clock gate lies on its way.
+``scripts/clock_groups.py`` sums the table up in ``LEVEL.txt`` by group
+(each unit, with its gated sinks apart, the apply queue, the memory macros
+and the slices' pins) and lists the five earliest and the five latest
+sinks. The first line gives the range, mean and spread of every sink but
+the slices' pins. The target fails when no sink is found, a sink has no
+clock driver or the summary finds no sink. Pointed at a build without
+layouts it stopped on the missing database, and the summary of an empty
+table exited 1.
 
-On the final slice of R22 the table holds 14,308 sinks with arrivals of
-245.2 to 273.2 ps, 260.0 ps on average, a spread of 28.0 ps.
+On the final layouts of R22 the slice's 14,308 sinks arrive at 245.2 to
+273.2 ps, 260.0 ps on average, a spread of 28.0 ps. The top's own 10,690
+registers arrive at 453.6 to 469.3 ps, 460.4 ps on average, a spread of
+15.8 ps, and its tree reaches the slices' pins at 179.0 to 181.0 ps.
 
 Failure demonstrations
 ----------------------

@@ -577,9 +577,20 @@ ci`` on the same commit measured a fold pass's wait of at most 12 cycles
 in the slice and 3 in the top (``FIGURE fold_pass_wait_max``), and the own
 slot wait behind a finish at 40 and 42 cycles with ``cpl_ready`` low.
 
-The top's clock skew rose from 17.0 to 29.8 ps with the top laid out
-again on the new slice's views, inside the 30 ps to which its tree is
-built and the clock check's limits. It was not traced further. The top's
+The top's clock skew at sign-off rose from 17.0 to 29.8 ps with the top
+laid out again on the new slice's views, inside the 30 ps to which its
+tree is built and the clock check's limits. ``make clock-arrivals`` now
+reads the top as well. Without derates, its own registers' arrivals
+spread over only 15.8 ps, latest behind the memory stage's gated write
+data leaf at the south end of the spine::
+
+    10690 sinks, arrival 453.6 to 469.3 ps, mean 460.4, spread 15.8 ps
+    u_mem_stage, gated         5310   455.9   461.9   469.3
+    u_spine_north               616   453.6   459.3   464.1
+    block clock pins              4   179.0   179.9   181.0
+
+What makes up the difference to the sign-off figure was not traced, and
+R20's top was not tabulated, so the rise has no cause on record. The top's
 power row in ``runs/signoff.csv`` held the first layout's 478.82 mW, which
 the record check accepted within its 2%; it was renewed from R22's
 layouts by a ``--record`` run of the power check alone.
