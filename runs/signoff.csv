@@ -41,7 +41,7 @@ eca_top,exceptions,6
 eca_top,hold_slack_ns,0.014654
 eca_top,max_delays_ns,22
 eca_top,period_ns,1
-eca_top,power_mw,478.82
+eca_top,power_mw,479.791
 eca_top,setup_slack_ns,0.072149
 eca_top,synth_cells,26988
 eca_top,timed_endpoints,71150
