@@ -474,7 +474,18 @@ checks-fail-unplanted`` showed the capture check and ``ir-share`` failing
 on their broken inputs, and the hand-off manifest lists 34 files with no
 fault. An earlier release run at commit ac4743d (R21) stopped with its
 machine while the top's planted faults ran. Its slice had passed with the
-same figures as R22's.
+same figures as R22's. From R22's log::
+
+    PASS  faults       5 of 5 items passed, 606 s
+    SIGNOFF PASS eca_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 669 s
+    SIGNOFF PASS eca_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff step flat_timing: exit 0
+    signoff step checks: exit 0
+    signoff step checks_fail: exit 0
+    manifest build/handoff/manifest.csv: 34 files listed, 0 faults
 
 .. figure:: eca_slice_routed.png
    :width: 300
