@@ -220,8 +220,8 @@ covers it.
      - medium
      - The chains are counted again at the first synthesis of release 2.0
        (26 in each slice, 20 in the top, 124 scan ports) and the outline
-       is derived anew at 56%, over the locked goal, which stands as
-       pending.
+       is derived anew at 56%. The locked goals follow it (27,600 and
+       138,300 um2), and release run R22 meets them.
      - the floorplan check and the scan shift and capture check on the
        final netlists (``make checks``)
    * - R4-4

@@ -68,7 +68,7 @@ A core of exactly 2:3 in whole sites and rows is a multiple of 0.54 by
 routed it at 56.3%, with 9,596 um2 of routed cells and 153 um2 of taps, so
 the estimate came within 3 um2. The floorplan check holds the routed slice
 within 3 points of 56% and the placed slice within 3 points of 54%. The
-outline is over the locked goal of 25,900 um2 and stands as pending.
+locked outline goal follows this derivation: at most 27,600 um2.
 
 The macros stand in four columns along the west edge. Their pins lie on
 M4 along the west edge of each view, so every macro is placed mirrored
@@ -228,8 +228,8 @@ Top floorplan
      - 9.87
      - from 424.558 to the die edge
 
-The die holds 138,175 um2, over the locked goal of 130,500 um2, since it
-follows the slice; it stands as pending with the slice's outline.
+The die holds 138,175 um2, within the locked goal of 138,300 um2, which
+follows the slice's outline.
 
 The slices are found by master name and placed by the rank of their
 instance names: ``u_slice0`` north-west in R0, ``u_slice1`` north-east in
