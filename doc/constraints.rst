@@ -146,7 +146,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, routed top of the release run (make signoff at commit 844733f from a clean clone), every mode and corner, ps
+.. list-table:: Least room at the slice boundary, routed top of release run R22 (make signoff at commit d27723c from a clean clone), every mode and corner, ps
    :header-rows: 1
 
    * - side
@@ -158,33 +158,34 @@ uncertainty and the credit for the shared clock path out.
      - ``rst_n``
      - ``scan_*``
    * - input
-     - 44.0
-     - 30.6
-     - 51.7
-     - 68.9
+     - 42.3
+     - 43.8
+     - 49.2
+     - 60.5
      -
-     - 60.1
-     - 24.0
+     - 63.5
+     - 24.4
    * - output
-     - -2.8
-     - -51.1
-     - -4.1
-     - -51.2
-     - -9.8
+     - -9.3
+     - -60.0
+     - -29.6
+     - -54.2
+     - -13.6
      -
-     - 22.1
+     - 21.1
 
 The inputs take 20 ps, set on the routed top of the first whole sign-off,
-whose earliest memory input arrived at 26.4 ps. In the release run the
-earliest input is a memory input at 30.6 ps, which leaves the top 10.6 ps
-of margin. ``scan_in`` feeds only the first flop of each chain and keeps
-0. At the outputs the top's hold paths are up to 51 ps shorter than the
-slice's own clock to output. The top closes them itself on the
-slice's timing views, which carry that clock to output, so the outputs
-keep 0, and a negative least delay would only move the top's hold buffers
-into each of the four slices. The least input delay is also the first
-input figure of the slice's port budgets in ``signoff/eca_slice.toml``.
-Flat timing of both levels remains the judge of hold across the boundary.
+whose earliest memory input arrived at 26.4 ps. In release run R22 the
+earliest input is ``in_data[49]`` of ``u_slice0`` at FF, at 42.3 ps, which
+leaves the top 22.3 ps of margin. ``scan_in`` feeds only the first flop of
+each chain and keeps 0. At the outputs the top's hold paths are up to 60
+ps shorter than the slice's own clock to output. The top closes them
+itself on the slice's timing views, which carry that clock to output, so
+the outputs keep 0, and a negative least delay would only move the top's
+hold buffers into each of the four slices. The least input delay is also
+the first input figure of the slice's port budgets in
+``signoff/eca_slice.toml``. Flat timing of both levels remains the judge
+of hold across the boundary.
 
 The slice's ``rst_n`` comes from a spine register of the top and is
 synchronous, so it is timed like any other input.
