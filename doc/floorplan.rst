@@ -384,7 +384,7 @@ its enable logic, while each of the apply queue's eight entries spreads its
 registers' centre, drove its eight leaf buffers directly and made its
 registers the latest of the tree, 42.5 ps after the earliest sinks. With
 the gates moved, the arrivals at SS spread over 28.0 ps
-(``make clock-arrivals``, release run).
+(``make clock-arrivals``, release run R22).
 
 The macros' clock pins are taken off ``clk`` while the tree is built, so
 that the builder gives them no tree of their own. Each macro then gets a
