@@ -21,6 +21,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of hold buffers")
+    parser.add_argument("--port-prefix", default="port_hold_",
+                        help="instance name prefix of the hold buffers placed behind input ports")
     parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("MASTER", "NETLIST"),
                         help="a hardened block and its netlist, whose outputs drive nets here")
     args = parser.parse_args()
@@ -47,13 +49,21 @@ def main():
                     drivers[net] = (master, name, pin)
                 else:
                     sinks[net].append((master, name, pin))
-        if re.fullmatch(re.escape(args.prefix) + r"\d+", name):
+        if re.fullmatch(re.escape(args.prefix) + r"\d+", name) or \
+                re.fullmatch(re.escape(args.port_prefix) + r"\d+(_\d+)*", name):
             out = dict(PIN.findall(pins))
             holds[name] = (master, out.get("A", "").strip(), out.get("Y", "").strip())
     if count == 0 or not holds:
         sys.exit(f"{args.netlist}: no cells or no hold buffers found")
 
-    ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", text, re.M))
+    # output ports, each bit of a bus by its own name too
+    ports = set()
+    for width, name in re.findall(r"^\s*output\s+(?:wire\s+)?(\[[^\]]*\]\s*)?(\S+?)\s*;", text, re.M):
+        ports.add(name)
+        bounds = re.match(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", width.strip()) if width else None
+        if bounds:
+            low, high = sorted(int(b) for b in bounds.groups())
+            ports.update(f"{name}[{bit}]" for bit in range(low, high + 1))
 
     def sink_kind(master, name, pin):
         if master.startswith("fakeram") or master.startswith("fakeregfile"):
@@ -154,6 +164,9 @@ def main():
         chain_buffers[kind] += 1
 
     print(f"hold buffers: {len(holds)}")
+    behind_ports = sum(1 for name in holds if name.startswith(args.port_prefix))
+    if behind_ports:
+        print(f"of them placed behind input ports, each ahead of the port's fanout: {behind_ports}")
     print("by the pin their chain ends on (buffers, chains):")
     for kind, buffers in ends.most_common():
         print(f"  {kind}: {buffers}, {chain_buffers[kind]}")
