@@ -42,3 +42,19 @@ clock-arrivals-%:
 		|| { grep -E '^\[ERROR|^Error' $(CHECK_DIR)/clock_arrivals/$*.log; exit 1; }
 	@python3 scripts/clock_groups.py $(CLOCK_BLOCKS_$*) $(CHECK_DIR)/clock_arrivals/$*.csv > $(CHECK_DIR)/clock_arrivals/$*.txt
 	@cat $(CHECK_DIR)/clock_arrivals/$*.txt
+
+# hold requirement behind each class of hold buffer chain of each final
+# level at FF, a few paths a class; a table, not a check
+.PHONY: hold-requirements
+hold-requirements: $(foreach level,eca_slice eca_top,hold-requirements-$(level))
+
+hold-requirements-%:
+	@mkdir -p $(CHECK_DIR)/hold_requirements
+	@LEVEL=$* RESULTS=$(LAYOUT_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(LAYOUT_DIR)/$*/final.v SDC=constraints/$*.sdc FLOW_DIR=flow CHECK_COMMON=$(CLOCK_COMMON_$*) \
+	CHECK_DB=$(LAYOUT_DIR)/$*/10_final.odb CHECK_SPEF=$(LAYOUT_DIR)/$*/final.spef CHECK_CORNER=fast \
+	CHECK_REPORT=$(CHECK_DIR)/hold_requirements/$*.txt \
+	$(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(CHECK_DIR)/hold_requirements/$*.log \
+		scripts/hold_requirements.tcl > /dev/null \
+		|| { grep -E '^\[ERROR|^Error' $(CHECK_DIR)/hold_requirements/$*.log; exit 1; }
+	@cat $(CHECK_DIR)/hold_requirements/$*.txt
