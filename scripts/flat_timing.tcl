@@ -248,6 +248,43 @@ proc crossings {end} {
   return [expr {[llength $steps] ? [join $steps ", "] : "none"}]
 }
 
+# clock arrival at the registers of the top and of each slice, mode func,
+# midway between the early arrival (setup's capture clock) and the late
+# one (hold's) at each register with a timed data pin, in ps: a table,
+# which fails only where a group has no register
+set arrivals [open $out/clock_arrivals.rpt w]
+puts $arrivals [format "%-6s %-9s %9s %9s %9s %9s" corner group registers min_ps mean_ps max_ps]
+set data_pins [all_registers -data_pins]
+foreach tag $corners {
+  set sides {}
+  foreach min_max {max min} {
+    foreach end [find_timing_paths -path_delay $min_max -to $data_pins -scene func_$tag \
+        -endpoint_path_count 1 -group_path_count 10000000] {
+      set name [get_full_name [$end pin]]
+      dict set sides [file dirname $name] $min_max [expr {1e12 * ([$end target_clk_arrival] - [$end target_clk_time])}]
+    }
+  }
+  set groups {}
+  dict for {register times} $sides {
+    if {[dict size $times] != 2} {
+      continue
+    }
+    set group top
+    regexp {^(u_slice[0-9]+)/} $register -> group
+    dict lappend groups $group [expr {([dict get $times max] + [dict get $times min]) / 2}]
+  }
+  foreach group [concat top [lsort [lsearch -all -inline [dict keys $groups] u_slice*]]] {
+    if {![dict exists $groups $group]} {
+      lappend faults "no register of $group has a clock arrival at $tag"
+      continue
+    }
+    set times [lsort -real [dict get $groups $group]]
+    puts $arrivals [format "%-6s %-9s %9d %9.1f %9.1f %9.1f" $tag $group [llength $times] [lindex $times 0] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+  }
+}
+close $arrivals
+
 set worst [open $out/worst_paths.rpt w]
 puts $worst [format "%-6s %-6s %-5s %-5s %8s  %s" mode corner check paths slack_ps \
   "startpoint -> endpoint (slice pins crossed)"]
