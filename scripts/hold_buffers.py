@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--prefix", default="hold", help="instance name prefix of hold buffers")
     parser.add_argument("--port-prefix", default="port_hold_",
                         help="instance name prefix of the hold buffers placed behind input ports")
+    parser.add_argument("--block-prefix", default="block_hold_",
+                        help="instance name prefix of the hold buffers placed behind a hardened block's outputs")
     parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("MASTER", "NETLIST"),
                         help="a hardened block and its netlist, whose outputs drive nets here")
     args = parser.parse_args()
@@ -50,7 +52,8 @@ def main():
                 else:
                     sinks[net].append((master, name, pin))
         if re.fullmatch(re.escape(args.prefix) + r"\d+", name) or \
-                re.fullmatch(re.escape(args.port_prefix) + r"\d+(_\d+)*", name):
+                re.fullmatch(re.escape(args.port_prefix) + r"\d+(_\d+)*", name) or \
+                re.fullmatch(re.escape(args.block_prefix) + r"\d+(_\d+)*", name):
             out = dict(PIN.findall(pins))
             holds[name] = (master, out.get("A", "").strip(), out.get("Y", "").strip())
     if count == 0 or not holds:
@@ -167,6 +170,9 @@ def main():
     behind_ports = sum(1 for name in holds if name.startswith(args.port_prefix))
     if behind_ports:
         print(f"of them placed behind input ports, each ahead of the port's fanout: {behind_ports}")
+    behind_blocks = sum(1 for name in holds if name.startswith(args.block_prefix))
+    if behind_blocks:
+        print(f"of them placed behind a block's outputs, each ahead of the output's fanout: {behind_blocks}")
     print("by the pin their chain ends on (buffers, chains):")
     for kind, buffers in ends.most_common():
         print(f"  {kind}: {buffers}, {chain_buffers[kind]}")

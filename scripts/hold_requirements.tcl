@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 proc is_hold {inst} {
-  return [regexp {^(hold\d+|port_hold_\d+(_\d+)*)$} [$inst getName]]
+  return [regexp {^(hold\d+|(port|block)_hold_\d+(_\d+)*)$} [$inst getName]]
 }
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -154,7 +154,7 @@ dict for {class members} $chains {
     foreach point [$end points] {
       set pin [$point pin]
       set here [ps [$point arrival]]
-      if {![$pin is_top_level_port] && [regexp {^(hold\d+|port_hold_\d+(_\d+)*)$} [get_name [$pin instance]]] \
+      if {![$pin is_top_level_port] && [regexp {^(hold\d+|(port|block)_hold_\d+(_\d+)*)$} [get_name [$pin instance]]] \
           && [get_property $pin direction] eq "output" && $previous ne ""} {
         set chain [expr {$chain + $here - $previous}]
         set through [get_full_name $pin]
