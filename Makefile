@@ -118,9 +118,10 @@ $(SLICE)/final.gds: $(SLICE)/10_final.odb scripts/gds_merge.py FORCE
 VIEW_OUTPUTS_ss := $(addprefix $(SLICE_VIEW_DIR)/eca_slice,.lef .v .spef)
 
 $(SLICE_VIEW_DIR)/eca_slice_%.lib: $(SLICE)/10_final.odb flow/views.tcl $(SLICE_INPUTS) FORCE
-	$(call layout_stage,eca_slice,views,SDC_WITHOUT_DRIVERS=1 VIEW_CORNER=$*,views_$*,$(VIEW_OUTPUTS_$*))
+	$(call layout_stage,eca_slice,views,SDC_WITHOUT_DRIVERS=1 VIEW_CORNER=$*,views_$*,$(VIEW_OUTPUTS_$*) $(SLICE_VIEW_DIR)/eca_slice_clock_$*.txt)
 
 $(SLICE_VIEW_DIR)/eca_slice.lef: $(SLICE_VIEW_DIR)/eca_slice_ss.lib
+$(SLICE_VIEW_DIR)/eca_slice_clock_ss.txt: $(SLICE_VIEW_DIR)/eca_slice_ss.lib
 
 $(SLICE)/final.png: $(SLICE)/10_final.odb scripts/picture.py FORCE
 	@$(call stage_current,picture.py) || { \
@@ -133,7 +134,7 @@ $(SLICE)/final.png: $(SLICE)/10_final.odb scripts/picture.py FORCE
 TOP := $(LAYOUT_DIR)/eca_top
 TOP_VIEW_DIR := $(TOP)/views
 TOP_INPUTS := $(STAGE_INPUTS_eca_top) flow/top_common.tcl $(SDC_eca_top) \
-	$(foreach corner,ss tt ff,$(SLICE_VIEW_DIR)/eca_slice_$(corner).lib)
+	$(foreach corner,ss tt ff,$(SLICE_VIEW_DIR)/eca_slice_$(corner).lib) $(SLICE_VIEW_DIR)/eca_slice_clock_ss.txt
 
 $(TOP)/7_cts.odb: $(TOP)/6_detail_place.odb flow/top_cts.tcl flow/scan_order.tcl $(TOP_INPUTS) FORCE
 	$(call layout_stage,eca_top,top_cts,,cts)

@@ -197,3 +197,18 @@ proc check_constraints {} {
     error "constraint check failed, see $report"
   }
 }
+
+# hold repair may take the kit's delay cells, which the general list of
+# cells not to use bars with the other weak cells: one of them gives the
+# delay of two to three buffers, so chains need fewer cells. Other repairs
+# keep to buffers. Repair mends the ends that miss the margin and pads no
+# others (-hold_missed_only): the router's repair else pads ends that meet
+# the margin narrowly for coupling and variation, which sign-off does not
+# time, and in the top's stage on the global routes that took some 1,900
+# buffers for 21 ends that missed
+proc repair_hold {} {
+  global hold_cells hold_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  set_dont_use [get_lib_cells $hold_cells]
+}

@@ -97,9 +97,11 @@ foreach net [$block getNets] {
 }
 puts "register tree: [llength $leaves] leaf buffers"
 
-# each macro takes a buffer of its own beside the nearest leaf buffer, fed
-# from that buffer's input, since a macro clock pin loads a leaf as much as
-# twenty flops do and would make it late
+# each macro takes a buffer of its own at its clock pin, since
+# a macro clock pin loads a leaf as much as twenty flops do and would make
+# it late. The buffer is fed from the tree macro_clock_lead_levels buffers
+# above that leaf's input, so that the macro is clocked ahead of the
+# registers that feed it (the settings derive the lead)
 set db [ord::get_db]
 set macro_buffer [$db findMaster $macro_clock_buffer]
 set pins_of {}
@@ -119,6 +121,18 @@ dict for {name iterms} $pins_of {
     }
   }
   set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_lead_levels} {incr level} {
+    set above ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set above [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$above eq ""} {
+      break
+    }
+    set feed $above
+  }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   incr index
@@ -133,6 +147,8 @@ dict for {name iterms} $pins_of {
   puts "$name: [$buffer getName] on [$feed getName], beside [$best getName]"
 }
 
+follow_tree
+estimate_parasitics -placement
 source [file join $flow_dir scan_order.tcl]
 global_connect
 detailed_placement
@@ -144,7 +160,7 @@ report_scenes $results/timing_cts_tree.rpt
 
 # setup, then hold at both corners, with a margin for the top's flat timing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -66,7 +66,20 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# a macro input needs 50 ps of hold at every corner (the macros' one view).
+# Fed beside a leaf, release 2.0's macros were clocked 22 ps after the
+# registers that feed them at FF (170.2 against 148.7 ps) and their inputs
+# took 1,633 hold buffers. A register's clock to output is 43 ps at FF, so
+# meeting 50 ps of hold and 8 of uncertainty without a buffer wants the
+# macro some 15 to 30 ps ahead of its registers at FF, where the macros'
+# inputs have 468 ps of setup slack at SS to give. One tree level above
+# the leaf's input is about that much earlier. Two levels took the accum
+# unit's macros up to the tree's first level, whose added load slowed the
+# whole tree by 23 ps at SS
+set macro_clock_lead_levels 1
 set hold_margin 15
+# the kit's delay cells, for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing and fill
 set route_setup_margin 10

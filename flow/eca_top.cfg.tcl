@@ -19,6 +19,8 @@ set target_utilization 40
 set utilization_limit 70
 set pin_layers {M5 M7}
 set pin_track_share 0.5
+# M7 pins on every other track of the north and south edges
+set pin_sparse_layers {M7}
 set pin_margin 2.0
 set pin_length 0.4
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -64,6 +66,31 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin 15
+# the kit's delay cells, for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# the slices' registers at the mean arrival of the top's own: the slice's
+# view session gives their mean at SS, and buffers ahead of each slice's
+# clock pin add what is missing, each some 15 ps at SS
+set slice_clock_report build/layout/eca_slice/views/eca_slice_clock_ss.txt
+set slice_clock_buffer BUFx4_ASAP7_75t_L
+set slice_clock_step 15.0
+set slice_clock_buffers_max 6
+# hold delay behind the data inputs, once a port ahead of its fanout: rounds
+# of one cell while the port misses the hold margin and keeps this much
+# setup slack beyond the setup margin; the first, which drives the port's
+# loads, a buffer of some 13 ps at FF and 24 at SS, each further one a
+# delay cell of 34 and 67 ps. Scan inputs are left to repair: behind them,
+# on the slices' pins, the buffers crowded the pins' M7 wires
+set port_hold_ports {in_valid in_last in_header* in_data* cpl_ready mem_ar_ready mem_r_valid mem_r_data* mem_w_ready}
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_delay_cell HB4xp67_ASAP7_75t_R
+# on the global routes, the least of these (cell, delay at FF in ps) that
+# covers a port's miss
+set port_hold_delay_cells {{HB1xp67_ASAP7_75t_R 11.6} {HB2xp67_ASAP7_75t_R 18.2} {HB3xp67_ASAP7_75t_R 25.6} {HB4xp67_ASAP7_75t_R 33.8}}
+# the most that one cell adds at SS, kept in hand beyond the setup margin
+set port_hold_step 70.0
+set port_hold_rounds 8
+set port_hold_setup_reserve 100.0
 
 # routing and fill
 set route_setup_margin 35

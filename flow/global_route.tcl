@@ -14,7 +14,7 @@ report_scenes $results/timing_global_route_first.rpt
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

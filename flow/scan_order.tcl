@@ -1,7 +1,10 @@
 # scan chains in clock-leaf order: each chain keeps its flops and its last
-# flop, and its flops are grouped by the clock net at their CLK pins, the
-# groups in the order of their mean place in the stitched chain, so that
-# shift paths cross from one leaf to another only between groups
+# flop, and its flops are grouped by the clock net at their CLK pins, so
+# that shift paths cross from one leaf to another only between groups. The
+# groups follow in the order of their latest clock arrival, latest first,
+# so that at each crossing the capturing flop is clocked no later than the
+# one that launches: a crossing the other way round asks the skew between
+# the two leaves of hold buffers. The stage times the built tree first
 set block [ord::get_db_block]
 set chains {}
 set report_file $results/scan_chains.rpt
@@ -35,14 +38,15 @@ dict for {index names} $chains {
   }
   set keyed {}
   dict for {group members} $groups {
-    set sum 0
+    set latest 0.0
     foreach member $members {
-      incr sum [lindex $member 0]
+      set clock_pin [get_pins [[lindex $member 1] getName]/CLK]
+      set latest [expr {max($latest, [get_property $clock_pin arrival_max_rise])}]
     }
-    lappend keyed [list [expr {double($sum) / [llength $members]}] [lmap member $members { lindex $member 1 }]]
+    lappend keyed [list $latest [lmap member $members { lindex $member 1 }]]
   }
   set order {}
-  foreach entry [lsort -real -index 0 $keyed] {
+  foreach entry [lsort -real -decreasing -index 0 $keyed] {
     lappend order {*}[lindex $entry 1]
   }
   lappend order $last

@@ -10,17 +10,24 @@ estimate_parasitics -global_routing
 follow_tree
 report_scenes $results/timing_global_route_first.rpt
 
-# repair on the global routes, whose changes are routed again at the end
+# repair on the global routes, whose changes are routed again at the end.
+# Where setup repair has cost an input's or a slice output's paths hold,
+# the port or pin takes a delay cell of its own, ahead of its fanout, before
+# hold repair mends the rest.
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+port_hold_delay 10 -global_routing
+port_hold_delay 10 -global_routing block
+repair_hold
 
 # the first setup repair can take itself back where it cost hold slack,
 # which left the slices' scan paths to the top's ports 169 ps short, so
 # setup and hold are repaired once more
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+port_hold_delay 20 -global_routing
+port_hold_delay 20 -global_routing block
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -19,6 +19,23 @@ report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${level}_$tag $views/${level}_$tag.lib
 
+# the registers' mean clock arrival, late and rising as the top's tree
+# measures its own, so that the top can clock the slice's registers at the
+# mean of its own; macros are left out
+set arrivals {}
+set block [ord::get_db_block]
+foreach pin [all_registers -clock_pins] {
+  if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+if {[llength $arrivals] == 0} {
+  error "no register clock pins in $results/10_final.odb"
+}
+set report [open $views/${level}_clock_$tag.txt w]
+puts $report [format "registers %d mean %.1f" [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $report
+
 if {$tag eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   file copy -force $results/final.v $views/$level.v

@@ -278,6 +278,11 @@ def main():
         pin_groups = TOP_PINS
         layers = settings["pin_layers"]
         keepout_strap = None
+        # pins on these layers take every other track of the north and south
+        # edges: on neighbouring tracks, their access wires one layer down
+        # broke the end-of-line rule, which detailed routing could not mend
+        for layer in settings.get("pin_sparse_layers", []):
+            tracks[layer] = dict(tracks[layer], **{"-x_pitch": 2 * tracks[layer]["-x_pitch"]})
 
     length = settings["pin_length"]
     margin = settings["pin_margin"]
