@@ -334,7 +334,7 @@ operation waiting in D2``.
 Results
 -------
 
-.. list-table:: Own checks of the release 2.0 run R22 (make signoff SIGNOFF_RELEASE=1 at commit d27723c from a clean clone)
+.. list-table:: Own checks of the release 2.1 run R23 (make signoff SIGNOFF_RELEASE=1 at commit 07b0a8c from a clean clone)
    :header-rows: 1
 
    * - target
@@ -343,13 +343,13 @@ Results
    * - ``scan-sim``, slice
      - pass
      - 26 chains of 549 to 550 flops, 1,711 bits compared, none wrong;
-       capture 10,578 of 14,279 flops compared, 2,171 of them with a new
+       capture 10,564 of 14,279 flops compared, 2,229 of them with a new
        value, none wrong
    * - ``scan-sim``, top
      - pass
      - 124 chains of 534 to 550 flops, 8,456 bits compared, none wrong,
-       slices on ports 20 to 123 straight and in order; capture 5,578 of
-       10,688 flops compared, 974 with a new value, none wrong
+       slices on ports 20 to 123 straight and in order; capture 5,574 of
+       10,688 flops compared, 1,553 with a new value, none wrong
    * - ``mbist-sim``
      - pass
      - 44 macros done without a fail in 2,859 cycles; each planted bit
@@ -358,18 +358,18 @@ Results
        failed
    * - ``sram-slack``
      - pass
-     - worst 468.3 ps, none below 30 ps
+     - worst 450.3 ps, none below 30 ps
    * - ``slvt-share``
      - pass
-     - slice 1.73% (971 of 56,032 cells), top 6.99% (3,099 of 44,309)
+     - slice 2.55% (1,382 of 54,299 cells), top 6.93% (2,807 of 40,514)
    * - ``floor-geometry``
      - pass
      - channels 9.984, 7.954 and 9.872 um, slice 2:3 exactly, die
        0.7321 (2.38% under 3:4)
    * - ``ir-share``
      - pass
-     - slice 0.508% and top 1.306%, 1.814% of 3%; the top's report counts
-       each slice with the 114.4 mW of its own run
+     - slice 0.508% and top 1.301%, 1.809% of 3%; the top's report counts
+       each slice with the 114.0 mW of its own run
 
 Planted faults of the same run: 5 of 5 at the slice and 18 of 18 at the
 top turned their check or the bench from pass to fail, and ``make

@@ -146,7 +146,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, routed top of release run R22 (make signoff at commit d27723c from a clean clone), every mode and corner, ps
+.. list-table:: Least room at the slice boundary, routed top of release run R23 (make signoff at commit 07b0a8c from a clean clone), every mode and corner, ps (R22 in brackets)
    :header-rows: 1
 
    * - side
@@ -158,28 +158,35 @@ uncertainty and the credit for the shared clock path out.
      - ``rst_n``
      - ``scan_*``
    * - input
-     - 42.3
-     - 43.8
-     - 49.2
-     - 60.5
+     - 23.8 (42.3)
+     - 18.6 (43.8)
+     - 29.9 (49.2)
+     - 42.1 (60.5)
      -
-     - 63.5
-     - 24.4
+     - 46.9 (63.5)
+     - 21.7 (24.4)
    * - output
-     - -9.3
-     - -60.0
-     - -29.6
-     - -54.2
-     - -13.6
+     - 7.5 (-9.3)
+     - -32.2 (-60.0)
+     - -9.4 (-29.6)
+     - -40.3 (-54.2)
+     - 2.7 (-13.6)
      -
-     - 21.1
+     - 21.8 (21.1)
 
 The inputs take 20 ps, set on the routed top of the first whole sign-off,
-whose earliest memory input arrived at 26.4 ps. In release run R22 the
-earliest input is ``in_data[49]`` of ``u_slice0`` at FF, at 42.3 ps, which
-leaves the top 22.3 ps of margin. ``scan_in`` feeds only the first flop of
-each chain and keeps 0. At the outputs the top's hold paths are up to 60
-ps shorter than the slice's own clock to output. The top closes them
+whose earliest memory input arrived at 26.4 ps. Release 2.1's top clocks
+the slices' registers at the mean arrival of its own, where release 2.0
+left them about 30 ps ahead, so that the top's data now reaches the
+slices that much earlier against the slices' own clock: in release run
+R23 the earliest input is a ``mem_r_data`` bit at 18.6 ps, 1.4 ps inside
+the 20 ps that the slice assumes, and the other groups keep 1.7 ps and
+more. Flat timing, which times those paths into the slices' registers,
+keeps 29.0 ps of hold at FF on every path through a slice port, so the
+shortfall is against the slice's budget, not against hold; it is listed
+as open. ``scan_in`` feeds only the first flop of
+each chain and keeps 0. At the outputs the top's hold paths are up to 40
+ps shorter than the slice's own clock to output (60 ps in R22). The top closes them
 itself on the slice's timing views, which carry that clock to output, so
 the outputs keep 0, and a negative least delay would only move the top's
 hold buffers into each of the four slices. The least input delay is also

@@ -243,13 +243,17 @@ the channels, with 1 um of rows kept clear around each slice.
 Top pins
 --------
 
-The top's pins alternate between the M5 and M7 tracks. A group of pins
-takes a span centred on the spine that is wide enough for its pins at half
-of the tracks of both layers, which is 36.5 tracks per um. The 854 north
+The top's pins alternate between the M5 and M7 tracks, on the north and
+south edges on every M5 track and every other M7 track, which is 28.6
+tracks per um. On neighbouring M7 tracks, as in release 2.0, the M6 wires
+that reach two such pins broke the end-of-line rule in ways that the
+router's mending could not clear (3 to 5 markers left in two of release
+2.1's trial layouts). A group of pins takes a span centred on the spine
+that is wide enough for its pins at half of those tracks. The 896 north
 pins (ingress, ``clk`` and ``rst_n``, completion, then scan, from west to
-east) need 46.8 um and stand over the spine alone. The 1,158 memory pins
-need 63.5 um and stand on the south edge from 123.0 to 186.5 um, spilling
-8 um into each channel. The pin places are written to
+east) need 62.5 um and stand from 127.8 to 190.3 um, 7.8 um beyond the
+spine on each side. The 1,158 memory pins stand on the south edge from
+118.6 to 199.5 um. The pin places are written to
 ``build/handoff/eca_top.pins``.
 
 Top power grid
@@ -335,16 +339,18 @@ flop, since SI takes the previous flop's QN. ``scan_en`` is given a tree
 for a fanout of 16 at its port. The chains are listed in
 ``build/layout/NAME/scan_chains.rpt`` (chain, position, flop).
 
-Once the clock tree is built, each of the level's own chains is put in
-clock-leaf order. It keeps its flops and its last flop, and the others
-are grouped by the clock net at their CLK pins. The groups follow each other in the
-order of their members' mean place in the stitched chain, and the members
-of a group keep their stitched order, so the chain still runs through its
-band. A shift path then crosses from one leaf to another only between two
-groups, and only those crossings can need hold buffers. In the release
-run the slice's chains crossed leaves 6,520 times as stitched and 1,028
-times after the reordering, and the top's own chains 6,858 and 667 times.
-The chain report is written again in the new order.
+Once the clock tree is built and timed, each of the level's own chains is
+put in clock-leaf order. It keeps its flops and its last flop, and the
+others are grouped by the clock net at their CLK pins. The groups follow
+each other in the order of their latest clock arrival at SS, latest first,
+and the members of a group keep their stitched order. A shift path then
+crosses from one leaf to another only between two groups, and at each
+crossing the capturing flop is clocked no later than the launching one, so
+that a crossing asks no skew of hold buffers. Release 2.0 ordered the
+groups by their mean place in the chain, which kept the chain in its band
+but left half of the crossings against the skew (the slice's scan-input
+hold chains were 435). The chain report is written again in the new
+order.
 
 Placement
 ---------
@@ -388,10 +394,17 @@ the gates moved, the arrivals at SS spread over 28.0 ps
 
 The macros' clock pins are taken off ``clk`` while the tree is built, so
 that the builder gives them no tree of their own. Each macro then gets a
-``BUFx12`` of its own, placed at its clock pin and fed from the input of
-the nearest leaf buffer that clocks flops without a clock gate on its way.
-A macro clock pin (25 fF) loads a leaf as much as fifty flops do, and
-hung on a leaf directly two of them made that leaf 120 ps late at SS.
+``BUFx12`` of its own, placed at its clock pin and fed one tree level above
+the input of the nearest leaf buffer that clocks flops without a clock gate
+on its way (``macro_clock_lead_levels``). A macro clock pin (25 fF) loads a
+leaf as much as fifty flops do, and hung on a leaf directly two of them
+made that leaf 120 ps late at SS. A macro input asks 50 ps of hold at every
+corner (the macros' one view). Fed from the leaf's input, as in release
+2.0, the macros were clocked 22 ps after their registers at FF, and their
+inputs took 1,633 hold buffers; one level higher they are clocked ahead of
+them, and the macros' inputs have 468 ps of setup slack at SS to give. Two
+levels higher took the accumulators' macros to the tree's first level,
+whose load slowed the whole tree by 23 ps at SS.
 
 Once the tree stands and the scan chains are reordered, the constraints
 are read again with ``clock_tree_built`` set, so that the port delays
@@ -399,6 +412,15 @@ count from the mean clock arrival at the registers. Setup is then
 repaired with a margin of 20 ps and hold with a margin of 15 ps, at both
 corners, and the new cells are legalized. The hold margin leaves room for the 4 to 6 ps by which hold
 inside a block reads worse in the top's flat timing.
+
+Hold repair may take the kit's delay cells ``HB1xp67`` to ``HB4xp67``
+(RVT), which the list of cells not to use bars with the other weak cells
+for every other repair: one of them gives the delay of two to three
+buffers. It mends the ends that miss the margin and pads no others
+(``-hold_missed_only``). Without that option the router's repair pads ends
+that meet the margin narrowly, for coupling and variation that sign-off
+does not time; on the top's global routes that took about 1,900 buffers
+for 21 ends that missed, and in the slice about 550 for 44.
 
 Routing
 -------
@@ -456,26 +478,59 @@ registers and the four slices' ``clk`` pins. The tree builder takes the
 insertion delay of each slice from the ``max_clock_tree_path`` arc of its
 timing view, so a slice pin is reached earlier than the top's registers by
 about the slice's own latency. The cells, the limits of 30 ps of skew and
-60 ps of slew and the M5 wire estimate are those of the slice. Setup and
-hold are then repaired as in the slice, with the constraints read again
-once the tree stands, but setup with a margin of 45 ps after the tree and
-35 ps on the global routes. The view's insertion delay is the slice's
-latest arrival, so the tree reaches the slices' registers on average about
-30 ps before its own at SS (R22's hand-off clock report). The top alone counts its port budgets from the mean
-arrival of its own registers, while the flat timing counts them from the
-mean over all registers, which the slices' 57,000 registers set, and reads
-the top's memory port paths shorter by up to that difference. The larger margin covers
-that difference.
+60 ps of slew and the M5 wire estimate are those of the slice.
 
-.. list-table:: Clock arrival at SS, extracted, in ps (R22, the final stage's ``clock_slices.rpt``)
+The view's insertion delay is the slice's latest arrival, so the tree
+reached the slices' registers on average 31 ps before its own at SS in
+release 2.0 (R22's hand-off clock report). The top alone counts its port
+budgets from the mean arrival of its own registers, while the flat timing
+counts them from the mean over all registers, which the slices' 57,000
+registers set; and paths out of the slices missed hold by up to 53 ps at
+SS once the tree stood. So, once the tree is built, the slice's view
+session reports the mean arrival at the slice's registers behind its pin
+at SS (``views/eca_slice_clock_ss.txt``), and buffers (``BUFx4``, some 15
+to 25 ps each at SS) go ahead of each slice's ``clk`` pin until the pin's
+arrival plus that mean meets the mean arrival of the top's own registers,
+within half a buffer. The scan chains are then reordered, and setup and
+hold are repaired as in the slice, with the constraints read again once
+the tree stands, setup with a margin of 45 ps after the tree and 35 ps on
+the global routes. These margins stay those of release 2.0: the repair on
+the global routes ends near its margin, and with 20 and 10 ps (trial T3)
+the top's own output paths ended with 0.4 ps of setup at SS in the flat
+timing.
+
+The top's data inputs take their hold delay once each, ahead of their
+fanout. An input's hold requirement counts from the register of mean
+arrival at the early derate against each capturing register at the late
+one, with no credit for a shared clock path: the derates alone ask 30 ps
+at FF and 52 ps at SS of every register that the input reaches, and each
+``in_data`` bit reaches three through the ingress unit's multiplexer.
+After the tree, while any scene misses the 15 ps hold margin from an
+input and its setup slack keeps 100 ps beyond the margin and a cell's
+delay, the input takes one more cell behind the port: first a ``BUFx2``
+that drives the port's loads, then ``HB4xp67`` delay cells, all at the
+centre of the port's first loads (at the pins, two thousand of them
+crowded the north edge and detailed routing left 2,160 markers). The
+slices' outputs, and the inputs again, take the same on the global routes
+where setup repair has cost their paths hold, with the least delay cell
+that covers the miss, before hold repair mends the rest. Scan inputs are
+left to repair. The delay cells are kept from later sizing.
+
+.. list-table:: Clock arrival at SS, late, in ps, at the end of the tree stage (``clock_slices.rpt``; R22 and release 2.1's run R23)
    :header-rows: 1
 
    * - sinks
-     - arrival
+     - R22
+     - R23
    * - top registers (10,690), min, mean and max
      - 476.2, 483.4, 492.8
+     - 481.8, 486.8, 491.8
    * - slice ``clk`` pins
      - 187.9 to 190.0
+     - 224.1 to 225.0, behind one buffer each (202.6 to 204.1 as the tree was built)
+   * - slice registers behind the pin, mean
+     - 263.3
+     - 265.8
 
 Top routing and final layout
 ----------------------------
@@ -631,8 +686,8 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-The figures are those of the release run R22, ``make signoff
-SIGNOFF_RELEASE=1`` at commit d27723c from a clean clone, on the slice at
+The figures are those of the release run R23, ``make signoff
+SIGNOFF_RELEASE=1`` at commit 07b0a8c from a clean clone, on the slice at
 135.54 x 203.31 um and the top at 318.06 x 434.43 um. The stage figures
 are the flow's reports of the run's layouts, printed by
 ``tools/stage_tables.py``.
@@ -663,32 +718,32 @@ are the flow's reports of the run's layouts, printed by
      -
    * - clock tree, repaired
      - placement
-     - 41.2
-     - 41.2
-     - 4,996.2
-     - 256.6
-     - 256.6
+     - 45.4
+     - 45.4
+     - 5,019.9
+     - 272.8
+     - 272.8
    * - global route, before repair
      - global routes
-     - 10.4
-     - 10.4
-     - 4,994.1
-     - 275.5
-     - 275.5
+     - 19.4
+     - 19.4
+     - 5,012.3
+     - 282.0
+     - 283.3
    * - global route, repaired
      - global routes
-     - 52.4
-     - 60.7
-     - 5,001.9
-     - 278.7
-     - 280.0
+     - 28.1
+     - 28.1
+     - 5,012.3
+     - 282.0
+     - 283.3
    * - final
      - extracted
-     - 66.5
-     - 75.3
-     - 5,016.0
-     - 286.9
-     - 287.4
+     - 42.0
+     - 42.0
+     - 5,020.4
+     - 284.6
+     - 288.0
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -697,49 +752,50 @@ are the flow's reports of the run's layouts, printed by
      - SS
      - FF
    * - clock tree, before repair
-     - -53.7 (-5,414.8)
-     - -34.5 (-3,694.3)
+     - -57.4 (-4,791.5)
+     - -40.5 (-1,565.7)
    * - clock tree, repaired
-     - 21.2
+     - 21.1
      - 15.0
    * - global route, before repair
-     - 19.8
-     - 4.1
+     - 15.8
+     - 5.3
    * - global route, repaired
-     - 25.2
+     - 24.1
      - 15.0
    * - final
-     - 23.6
-     - 13.3
+     - 21.3
+     - 9.6
 
 The slice's tree has 522 clock buffers, 11 of them at the macros, and its
-final netlist 2,626 hold buffers: 1,633 ahead of macro inputs (1,342 of
-them behind logic), 519 ahead of scan inputs and 474 ahead of flop data
-pins (``scripts/hold_buffers.py``). Global routing ends without overflow
-(24.4% of the tracks in use), and detailed routing without violations.
-The slice is placed at 55.0% and routed at 56.1%.
+final netlist 595 hold buffers (2,626 in release 2.0): 274 ahead of flop
+data pins, 191 ahead of scan inputs and 130 ahead of macro inputs
+(``scripts/hold_buffers.py``); 502 of them come from the repair after the
+tree and 93 from the repair on the global routes. Global routing ends
+without overflow (24.6% of the tracks in use), and detailed routing
+without violations. The slice is placed at 55.0% and routed at 55.3%.
 
-.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R22)
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R23)
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - +73.0 and +87.3 ps
+     - +60.1 and +60.1 ps
    * - setup slack at SS (``shift``)
-     - +5,023.0 ps
+     - +5,028.8 ps
    * - hold slack at FF, TT and SS
-     - +11.6, +20.3 and +25.7 ps
+     - +7.4, +18.3 and +23.6 ps
    * - clock latency at SS, skew
-     - 253.8 ps, 27.7 ps
+     - 255.7 ps, 27.8 ps
    * - skew of the port registers from the mean
-     - 14.8 ps
+     - 13.8 ps
    * - clock slew at TT
-     - 42.3 ps
+     - 41.7 ps
    * - static drop, VDD and VSS
      - 0.508% and 0.507%
    * - power, ``workload`` at TT
-     - 114.4 mW
+     - 114.0 mW
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -753,60 +809,60 @@ The slice is placed at 55.0% and routed at 56.1%.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - -30.8 (-80.8)
-     - -30.8 (-80.8)
-     - 5,369.2
+     - -40.1 (-176.6)
+     - -40.1 (-176.6)
+     - 5,359.9
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 39.2
-     - 39.2
-     - 5,439.2
+     - 31.7
+     - 31.7
+     - 5,440.4
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - 41.5
-     - 41.5
-     - 5,441.5
+     - 44.3
+     - 44.3
+     - 5,444.3
      -
      -
    * - clock tree, before repair
      - placement
-     - -16.2 (-17.3)
-     - -16.2 (-17.3)
-     - 5,398.9
-     - 175.7
-     - 175.7
+     - -13.1 (-48.2)
+     - -13.1 (-48.2)
+     - 5,386.9
+     - 179.5
+     - 179.5
    * - clock tree, repaired
      - placement
-     - 26.3
-     - 26.3
-     - 5,426.3
-     - 167.8
-     - 167.8
+     - -10.2 (-18.3)
+     - -10.2 (-18.3)
+     - 5,389.8
+     - 182.2
+     - 182.2
    * - global route, before repair
      - global routes
-     - -6.0 (-23.9)
-     - -6.0 (-23.9)
-     - 5,394.0
-     - 138.5
-     - 138.5
+     - -27.8 (-362.7)
+     - -27.5 (-208.6)
+     - 5,372.5
+     - 163.0
+     - 171.6
    * - global route, repaired
      - global routes
-     - 59.6
-     - 59.6
-     - 5,467.8
-     - 195.9
-     - 195.9
+     - 48.5
+     - 48.5
+     - 5,453.5
+     - 195.5
+     - 195.5
    * - final
      - extracted
-     - 46.9
-     - 46.4
-     - 5,449.2
-     - 183.7
-     - 191.3
+     - 38.6
+     - 39.7
+     - 5,439.7
+     - 192.5
+     - 197.2
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -815,28 +871,32 @@ The slice is placed at 55.0% and routed at 56.1%.
      - SS
      - FF
    * - clock tree, before repair
-     - -53.5 (-4,879.5)
-     - -34.2 (-6,510.0)
+     - -52.2 (-291.1)
+     - -40.3 (-580.6)
    * - clock tree, repaired
-     - 26.1
+     - 25.6
      - 15.0
    * - global route, before repair
-     - 11.1
-     - -21.5 (-837.2)
+     - 0.7
+     - -4.5 (-4.6)
    * - global route, repaired
-     - 33.6
-     - 15.1
+     - 29.9
+     - 15.0
    * - final
-     - 24.2
-     - 11.1
+     - 28.4
+     - 11.6
 
-The top's tree has 657 clock buffers and its final netlist 5,661 hold
-buffers: 4,826 ahead of flop data pins (689 of them behind logic), 830
-ahead of scan inputs and 5 that drive nothing. The first global routes
-were 2,056 tracks short, and the congestion report ends without overflow
-(14.0% of the tracks in use). Detailed routing left 30 tie markers at the
-``in_data`` pins on the north edge, which the mending step cleared. The
-routed top fills 25.2% of the spine and channels.
+The top's tree has 464 clock buffers, and 4 more stand ahead of the
+slices' ``clk`` pins. Its final netlist has 2,224 hold buffers (5,661 in
+release 2.0): 1,674 are the input ports' own, a ``BUFx2`` and mostly one
+``HB4xp67`` each, and 37 the slices' outputs' own, placed on the global
+routes; repair added 228 after the tree and 285 on the global routes. By
+what their chains end on, 1,973 stand ahead of flop data pins (1,692 of
+them behind the ingress multiplexer) and 251 ahead of scan inputs. The
+first global routes were 2,290 tracks short, and the congestion report
+ends without overflow (14.1% of the tracks in use). Detailed routing left
+no marker for the mending step. The routed top fills 24.0% of the spine
+and channels.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -847,29 +907,30 @@ routed top fills 25.2% of the spine and channels.
      - setup FF
      - hold FF
    * - ``func``
-     - 23.0
-     - 6.5
-     - 170.8
-     - 2.2
+     - 42.0
+     - 28.4
+     - 205.3
+     - 9.6
    * - ``mbist``
-     - 22.4
-     - 5.9
-     - 170.1
-     - 1.5
+     - 36.8
+     - 28.4
+     - 197.9
+     - 9.6
    * - ``shift``
-     - 5,431.9
-     - 6.3
-     - 5,670.9
-     - 1.6
+     - 5,446.3
+     - 28.4
+     - 5,663.1
+     - 9.6
 
-The worst flat setup path at SS runs from the memory stage's
-``mem_ar_addr`` registers to their output ports, and the worst hold path
-at FF from ``in_data`` into the ingress unit's skid buffer, at 1.5 ps
-(``runs/release_2_0.rst``, Flat margins). Paths through a slice port keep
-at least 31.5 ps of setup at SS and 35.5 ps of hold at FF.
+The worst flat setup path at SS runs inside a slice, in ``u_order``
+(func), and from the memory stage's ``mem_ar_addr`` registers to their
+output ports (mbist); the worst hold path at FF runs inside a slice, into
+the window macro's address, at 9.6 ps. Paths through a slice port keep
+at least 46.3 ps of setup at SS and 29.0 ps of hold at FF. The flat clock
+arrivals are in ``runs/release_2_1.rst``.
 
-At sign-off the top's setup slack at SS is +72.1 ps and its hold slack
-at FF +14.7 ps. Its clock skew is 29.8 ps, the skew of its port
-registers from the mean 13.8 ps and its clock slew at TT 32.9 ps. Its
-drop, with every slice at the 114.4 mW of the slice's own run, is 1.299%
-on VDD and 1.306% on VSS.
+At sign-off the top's setup slack at SS is +49.3 ps and its hold slack
+at FF +13.0 ps. Its clock skew is 16.0 ps (29.8 in R22), the skew of its
+port registers from the mean 9.6 ps and its clock slew at TT 36.8 ps. Its
+drop, with every slice at the 114.0 mW of the slice's own run, is 1.294%
+on VDD and 1.301% on VSS.

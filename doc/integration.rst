@@ -12,18 +12,18 @@ Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
 and how it was made. Figures below name the run they come from. All of
-them belong to the release 2.0 run R22, ``make signoff
-SIGNOFF_RELEASE=1`` at commit d27723c from a clean clone with the RTL
+them belong to the release 2.1 run R23, ``make signoff
+SIGNOFF_RELEASE=1`` at commit 07b0a8c from a clean clone with the RTL
 frozen at commit 7558dbc: **H** is the ``make handoff`` that it runs
 before sign-off, whose manifest lists 34 files with no fault, **M** its
 own checks (``make checks``), **F** its flat timing (``make
 flat-timing``), and **S** and **T** its whole sign-off runs of the slice
 and the top under the release bars.
 
-Release 2.0 is signed off by R22: S and T both end in ``SIGNOFF PASS``
+Release 2.1 is signed off by R23: S and T both end in ``SIGNOFF PASS``
 under the release bars, and T's levels check reads S as passed. Release
-1.2, the release before it, is built from its commit c45034a (Releases,
-Release 1.2).
+2.0, the release before it, is built from its commit d27723c (Releases,
+Release 2.0); release 2.1 moved the top's north and south pins (Pins).
 
 Clock
 -----
@@ -31,8 +31,9 @@ Clock
 ``clk`` runs at 1.0 GHz in functional use and in MBIST, and at 100 MHz
 during scan shift. It is the only clock, and enters on the north edge.
 The top's tree runs down the spine and reaches the slices' ``clk`` pins
-ahead of its own registers by about the slices' own insertion delay, so
-that both levels' registers see the clock together.
+ahead of its own registers by the slices' own mean insertion delay, with
+one buffer ahead of each slice's pin, so that the slices' registers and
+the top's have one mean arrival at SS.
 
 .. list-table:: Clock arrival, mode ``func``, late, from the ``clk`` port without a driver (H)
    :header-rows: 1
@@ -43,31 +44,33 @@ that both levels' registers see the clock together.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 473.4 ps
-     - 177.9 to 180.0 ps
-     - 263.3 ps (247.7 to 277.1)
-     - -32.2 to -30.1 ps
+     - 477.1 ps
+     - 214.4 to 215.2 ps
+     - 265.8 ps (252.2 to 280.0)
+     - +3.1 to +3.9 ps
    * - TT
-     - 353.3 ps
-     - 134.0 to 138.6 ps
-     - 195.8 ps (182.6 to 208.0)
-     - -23.5 to -18.9 ps
+     - 354.2 ps
+     - 162.9 to 164.9 ps
+     - 197.4 ps (185.3 to 209.4)
+     - +6.1 to +8.1 ps
    * - FF
-     - 284.4 ps
-     - 108.7 to 114.9 ps
-     - 158.1 ps (143.6 to 170.5)
-     - -17.6 to -11.4 ps
+     - 284.0 ps
+     - 133.2 to 136.0 ps
+     - 159.3 ps (146.5 to 171.3)
+     - +8.5 to +11.3 ps
 
-The slices' registers see the clock 11.4 to 32.2 ps ahead of the top's,
-most at SS. The southern pair's ``clk`` pins are reached 1.5 to 2.1 ps
-later than the northern pair's at SS, and 5.6 to 6.2 ps later at FF.
+The slices' registers see the clock 3.1 to 11.3 ps after the top's, least
+at SS, where the top balances them (release 2.0: 11.4 to 32.2 ps ahead).
+The southern pair's ``clk`` pins are reached 0.6 to 0.8 ps later than the
+northern pair's at SS, and 2.6 to 2.8 ps later at FF.
 
-Clock skew at sign-off is 27.7 ps in the slice (S) and 29.8 ps in the
-top (T), within the 30 ps that the tree builder is set to at both levels.
-The port registers stand within 14.8 ps and 13.8 ps of their level's mean
+Clock skew at sign-off is 27.8 ps in the slice (S) and 16.0 ps in
+the top (T); the tree builder is set to 30 ps at both levels. The port
+registers stand within 13.8 ps and 9.6 ps of their level's mean
 arrival at SS. The timing views carry the insertion delay in their arcs:
-``eca_top``'s clock to output reads 586.6 to 890.4 ps at SS and 338.3 to
-509.0 ps at FF (H). A chip tree that is balanced against the macro's
+the first entries of ``eca_top``'s clock-to-output tables (the smallest
+input slew and load) range from 563.3 to 912.4 ps at SS and from 322.7 to
+544.1 ps at FF (H). A chip tree that is balanced against the macro's
 registers must allow for the top's mean arrival of the table.
 
 Reset
@@ -161,14 +164,17 @@ Pins
      - ingress, ``clk`` and ``rst_n``, completion, scan
      - 896
      - M5, M7
-     - 134.5 to 183.6 um, over the spine
+     - 127.8 to 190.3 um, over the spine and 7.8 um beyond it each side
    * - south
      - memory
      - 1,158
      - M5, M7
-     - 127.3 to 190.8 um
+     - 118.6 to 199.5 um
 
-The die is 318.06 by 434.43 um. The east and west edges carry no pins.
+On the north and south edges the pins take every M5 track and every other
+M7 track (release 2.0 had them on every M7 track, with spans of 134.5 to
+183.6 um and 127.3 to 190.8 um). The die is 318.06 by 434.43 um. The east
+and west edges carry no pins.
 The full pin order, with each pin's layer and centre, is in
 ``doc/pins/eca_top.pins``, and that of the slice in
 ``doc/pins/eca_slice.pins``. Both are written by the floorplan stage and
@@ -186,10 +192,9 @@ corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.508% on ``VDD`` and 0.507% on ``VSS`` at its own
-sign-off (S), at the 114.4 mW of its own workload. The top read 1.299% on
-``VDD`` and 1.306% on ``VSS`` at its sign-off (T), with every slice at
-those 114.4 mW, so the levels add up to 1.81% of the 3% (``make
-ir-share``, M). The flow's own analysis of the top in its final stage,
+sign-off (S), at the 114.0 mW of its own workload. The top read 1.294% on ``VDD`` and 1.301% on ``VSS``
+at its sign-off (T), with every slice at those 114.0 mW, so the levels add
+up to 1.81% of the 3% (``make ir-share``, M). The flow's own analysis of the top in its final stage,
 with every slice at 114.5 mW, reads 0.45% on ``VDD`` and 0.60% on
 ``VSS``.
 
@@ -260,14 +265,14 @@ driver should read it well within 65,535 rejected updates.
 Open items
 ----------
 
-- The slice's hold slack at FF is 11.6 ps (S), on the write data of the
-  macro of hold buffer bank 1. Flat timing of both levels reads 2.2 ps of
-  hold at FF in ``func`` (F), from ``in_data[84]`` into the ingress skid
-  register, against 11.7 ps in release 1.2.
+- The slice's hold slack at FF is 7.4 ps (S; 11.6 in release 2.0). Flat
+  timing of both levels reads 9.6 ps of hold at FF in every mode (F),
+  inside a slice on the window macro's address, against 1.5 ps in
+  release 2.0.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
   of a level are one extraction.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 10,578 of 14,279 in the slice
-  and 5,578 of 10,688 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 10,564 of 14,279 in the slice
+  and 5,574 of 10,688 in the top (M). Capture is not checked at speed.

@@ -192,3 +192,49 @@ commits change documents and records only. To build release 2.0, check
 out commit d27723c and run ``make signoff SIGNOFF_RELEASE=1``, then ``make
 handoff``.
 
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's RTL (commit 7558dbc) and its outlines,
+and takes back at their causes the area and power that release 2.0's
+layouts spent on hold, without giving away setup margin
+(``runs/release_2_1.rst``). The testbench (``tb/`` and the bench's cases
+in ``tests/cases/``) is now part of the lock and did not change. Since
+release 2.0:
+
+- Hold repair may take the kit's delay cells ``HB1xp67`` to ``HB4xp67``
+  and pads no end that meets the hold margin.
+- Each slice macro's clock buffer is fed one tree level above the nearest
+  leaf's input, so that the macros are no longer clocked after the
+  registers that feed them.
+- Scan chains cross between clock leaves only from a later leaf to an
+  earlier one.
+- The top clocks the slices' registers at the mean arrival of its own,
+  with buffers ahead of each slice's ``clk`` pin; the slice's view session
+  reports the slice's mean register arrival for it.
+- The top's data inputs, and the slices' outputs on the global routes, take
+  their hold delay once each, ahead of their fanout.
+- The top's M7 pins take every other track of the north and south edges,
+  so the north pins now span 127.8 to 190.3 um and the south pins 118.6 to
+  199.5 um (``doc/pins/eca_top.pins``).
+- Flat timing writes the clock arrival at each level's registers, ``make
+  hold-requirements`` tabulates the hold requirement behind each class of
+  hold chain, and ``scripts/hold_buffers.py`` counts the ports' and the
+  slices' outputs' own delay cells.
+- ``runs/signoff.csv`` holds the cell area and setup and hold slack of the
+  new layouts, by ``--record`` runs of those checks.
+
+Release 2.1 is signed off by the release run R23, ``make signoff
+SIGNOFF_RELEASE=1`` from a clean clone at commit 07b0a8c, with the RTL of
+commit 7558dbc, in 158 minutes. It gave SIGNOFF PASS at ``eca_slice`` (30
+checks) and ``eca_top`` (31 checks) under the release bars, flat timing met
+in every mode at SS and FF (setup at SS at least +36.8 ps, hold at FF
++9.6 ps), the own checks passing with every planted fault caught (5 of 5
+and 18 of 18), and a hand-off of 34 files with no fault
+(``runs/release_2_1.rst``). Hold buffers fell from 2,626 to 595 in the
+slice and from 5,661 to 2,224 in the top, power from 114.43 to 114.04 mW
+and from 479.79 to 477.19 mW, and the top's clock skew from 29.8 to 16.0
+ps. Later commits change documents and records only. To build release
+2.1, check out commit 07b0a8c and run ``make signoff SIGNOFF_RELEASE=1``,
+then ``make handoff``.

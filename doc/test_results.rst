@@ -5,8 +5,8 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release 2.0 run R22 (``make signoff SIGNOFF_RELEASE=1`` at
-commit d27723c from a clean clone, with the RTL frozen at commit 7558dbc),
+from the release 2.1 run R23 (``make signoff SIGNOFF_RELEASE=1`` at
+commit 07b0a8c from a clean clone, with the RTL frozen at commit 7558dbc),
 whose own checks (**M**, ``make checks``) ran them on its layouts.
 
 MBIST
@@ -137,13 +137,13 @@ Both shifts ran 614 cycles at 10 ns.
      - wrong
    * - ``eca_slice``
      - 14,279
-     - 10,578
-     - 2,171
+     - 10,564
+     - 2,229
      - 0
    * - ``eca_top``
      - 10,688
-     - 5,578
-     - 974
+     - 5,574
+     - 1,553
      - 0
 
 ``u_slice0`` to ``u_slice3`` take scan ports 20 to 45, 46 to 71, 72 to 97
@@ -155,7 +155,7 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. In R22 every planted
+with the faults that the own checks document lists. In R23 every planted
 fault turned its check or the bench from pass to fail (5 of 5 at the
 slice, 18 of 18 at the top, among them the stuck accumulator bit and the
 collar that never starts in the top's final netlist), and ``make
@@ -167,7 +167,7 @@ wait behind a finish) failed at both levels on the RTL frozen at commit
 2f81f07, in its round at one fragment of the ``ordering`` run with seed 1,
 where A's commit record left ahead of a stale copy's record that the
 specification has it wait for. The RTL was corrected for it at commit
-7558dbc. In R22, ``own_slot_d2``, which puts the old wait back, failed
+7558dbc. In R22 and R23, ``own_slot_d2``, which puts the old wait back, failed
 the ``ordering`` run at both levels, and ``finish_ignored`` failed the
 ``design_review`` run of both wrapper benches.
 
@@ -183,10 +183,10 @@ Runs
      - commit
    * - MBIST with and without planted faults, the collar that never
        starts, scan of both levels
-     - ``make checks`` in R22 (M)
+     - ``make checks`` in R23 (M)
      - 2026-12-26
-     - d27723c
+     - 07b0a8c
 
-In R22 an MBIST run took about 3 s in the simulator, and the scan check
-about four and a half minutes for the slice and two and a half for the
-top, most of it for building the simulation.
+In R23 an MBIST run took about 3 s in the simulator. In R22 the scan check
+took about four and a half minutes for the slice and two and a half for
+the top, most of it for building the simulation; R23's were not timed.

@@ -44,3 +44,12 @@ release-2.0,both,flat timing (make flat-timing),SS/FF,10.7,0,13.7,0,5441.4,5.5 (
 release-2.0-R22,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at d27723c),SS/FF,73.0,0,87.3,0,5023.0,11.6 (FF),0,0 (59 of 294 windows),48405,2626,135.54 x 203.31 um; SIGNOFF PASS (30 passed); faults 5/5; clock skew 27.7 ps; IR 0.508%,release_2_0.rst
 release-2.0-R22,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at d27723c),SS/FF,72.1,0,72.1,0,5479.2,14.7 (FF),0,0 (282 of 1408 windows),26988,5661,die 318.06 x 434.43 um; SIGNOFF PASS (31 passed); faults 18/18; clock skew 29.8 ps; IR 1.306%,release_2_0.rst
 release-2.0-R22,both,flat timing (make flat-timing),SS/FF,23.0,0,22.4,0,5431.9,1.5 (FF; mbist; func 2.2),,,,,in the release run R22; hold at SS 5.9,release_2_0.rst
+layout-2.1-T1,eca_slice,layout trial (slice macros two tree levels up),SS/FF,,,,,,,,,,1541,macro input chains 1633 -> 54; slice latency +23 ps at SS,release_2_1.rst
+layout-2.1-T2,both,layout trial (slices at the top's mean; input delay at the ports; scan order by arrival),SS/FF,,,,,,,,,,1234 / 4725 (global route),top detailed routing left 2160 markers at the north edge,release_2_1.rst
+layout-2.1-T3,both,layout trial (delay cells in hold repair; top setup margins 20/10) with make flat-timing,SS/FF,0.4,0,7.2,0,5433.3,12.7 (FF),,,,1116 / 3389,flat setup at SS 0.4 ps: margins back to 45/35,release_2_1.rst
+layout-2.1-T4,both,layout trial (margins 45/35; slice outputs' delay; port slack over all scenes; M7 pins every other track) with make flat-timing,SS/FF,47.5,0,38.2,0,5445.8,12.7 (FF),,,,1116 / 4736,hold repair padding took about 1900 buffers on the top's global routes,release_2_1.rst
+layout-2.1-T5,both,layout trial (hold repair without padding) with make flat-timing,SS/FF,45.4,0,45.4,0,5449.7,10.0 (FF),,,,588 / 2232,slice routed wire +2.6%; slice latency +23 ps,release_2_1.rst
+layout-2.1-T6,both,layout trial (macros one tree level up) with make flat-timing,SS/FF,42.0,0,36.8,0,5446.3,9.6 (FF),,,,595 / 2224,taken for release 2.1,release_2_1.rst
+release-2.1-R23,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at 07b0a8c),SS/FF,60.1,0,60.1,0,5028.8,7.4 (FF),0,0 (59 of 294 windows),48405,595,135.54 x 203.31 um; SIGNOFF PASS (30 passed); faults 5/5; clock skew 27.8 ps; IR 0.508%; power 114.04 mW,release_2_1.rst
+release-2.1-R23,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at 07b0a8c),SS/FF,49.3,0,49.3,0,5449.3,13.0 (FF),0,0 (282 of 1408 windows),26988,2224,die 318.06 x 434.43 um; SIGNOFF PASS (31 passed); faults 18/18; clock skew 16.0 ps; IR 1.301%; power 477.19 mW,release_2_1.rst
+release-2.1-R23,both,flat timing (make flat-timing),SS/FF,42.0,0,36.8,0,5446.3,9.6 (FF; every mode),,,,,in the release run R23; hold at SS 28.4,release_2_1.rst
