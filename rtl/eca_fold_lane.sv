@@ -23,7 +23,10 @@ module eca_fold_lane (
   input  logic         credit,
   input  logic         finish_waits,
   input  logic         slot_queued,
+  input  logic         record_wait,
+  input  logic         record_owed,
   input  logic         sum_taken,
+  output logic         claim,
   output logic         take,
   output logic [3:0]   slot,
   output logic [3:0]   next_slot,
@@ -142,8 +145,10 @@ module eca_fold_lane (
 
   // a ready pass yields A0 while a fold finish waits, so that D2 can reach a
   // cycle in which the finish is taken, and while a pass or record of its
-  // own slot sits in the apply queue or leaves D2 for it
-  assign next_take = next_ready & ~finish_waits & ~slot_queued;
+  // own slot sits in the apply queue or leaves D2 for it. The last pass
+  // carries the commit's record, so it also waits for the records of its
+  // stripe's packets that D2 has decided.
+  assign next_take = next_ready & ~finish_waits & ~slot_queued & ~(next_last & record_wait);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,12 +199,25 @@ module eca_fold_lane (
 
   assign idle = (issue_pointer == queue_write) & (reserved == '0);
 
-  // a ready pass enters A0 within 19 cycles while completion credits come
-  // back (specification, Sharing A0), so cycles without a free credit start
-  // the count again
-  logic waiting;
+  // a last pass that is ready or taken holds D2's next first beat of its
+  // stripe until the fold has finished
+  assign claim = last & (take | ready);
 
-  assign waiting = ready & ~take & credit;
+  // a ready pass enters A0 within 19 cycles while completion credits come
+  // back and no packet of its stripe still owes its record (specification,
+  // Sharing A0), so cycles without either start the count again
+  logic waiting;
+  logic owed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q <= 1'b0;
+    end else begin
+      owed_q <= next_last & record_owed;
+    end
+  end
+
+  assign waiting = ready & ~take & credit & ~owed_q;
 
   wait_bound: assert property (@(posedge clk) disable iff (!rst_n) !(&{
       waiting,

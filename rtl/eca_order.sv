@@ -76,6 +76,9 @@ module eca_order #(
   output logic         lane_credit,
   output logic         finish_waits,
   output logic         lane_slot_queued,
+  output logic         lane_record_wait,
+  output logic         lane_record_owed,
+  input  logic         lane_claim,
   // coefficient table
   output logic         table_write,
   output logic [1:0]   table_group,
@@ -203,6 +206,7 @@ module eca_order #(
   logic         d2_outside;
   logic [1:0]   d2_late;
   logic [15:0]  d2_window;
+  logic [7:0]   d2_window_addr;
   logic         d2_acted;
   logic         d2_pass;
 
@@ -466,11 +470,20 @@ module eca_order #(
   // only for its fold
   assign slot_wait = decide_now & d2_update & ~d2_outside & ~hit & table_full & (|waitable_vector);
 
+  // a first beat of a stripe whose fold has claimed its last pass waits
+  // undecided until the fold has finished, so that the commit takes effect
+  // between two decisions of its stripe
+  logic fold_hold;
+
+  assign fold_hold = decide_now & ~d2_replay & ~d2_config
+                     & ((lane_claim & (d2_tag[7:0] == slot_tag[lane_slot][7:0]))
+                        | (finish_full & (d2_tag[7:0] == slot_tag[finish_slot_q][7:0])));
+
   // D2 waits for A0 only on a full apply queue that moves no entry this
   // cycle; configuration packets wait for an empty queue and a free A0,
   // because the queue keeps none of their fields
   assign credit_free = cpl_credits > 4'(lane_take & lane_last);
-  assign issue = d2_valid & ~slot_wait
+  assign issue = d2_valid & ~slot_wait & ~fold_hold
                  & ~(needs_a0 & queue_full & lane_take)
                  & ~(d2_config & (~queue_empty | lane_take))
                  & (~record_reserve | credit_free);
@@ -506,12 +519,10 @@ module eca_order #(
   assign park_held = version_finish & next_held & next_commit;
   assign close = fold_finish & (slot_busy[finish_slot_q] == '0);
 
-  // a fold finish waits in its register while D2 changes slot state, while
-  // an undecided first beat of its stripe sits in D2, and while D1 keeps a
-  // first beat whose window read the close could overtake
-  assign fold_finish = finish_full & ~act & ~d2_finish
-                       & ~(decide_now & d2_match[finish_slot_q])
-                       & (~d1_valid | d1_advance | ~d1_first | d1_replay);
+  // a fold finish waits in its register while D2 changes slot state; a
+  // first beat that waits in D1 or D2 across a close takes the written
+  // window entry
+  assign fold_finish = finish_full & ~act & ~d2_finish;
   assign fold_expected = slot_expected[finish_slot_q] + 16'd1;
   assign finish_waits = finish_full & ~fold_finish;
 
@@ -767,6 +778,9 @@ module eca_order #(
         d1_late <= head_needs_window ? LATE_PENDING : LATE_READY;
       end
       d1_data <= head_data;
+    end else if (!d1_replay && window_write && (d1_window_addr == window_write_addr)) begin
+      d1_late <= LATE_READY;
+      d1_window <= window_write_data;
     end else if (d1_late == LATE_PENDING) begin
       d1_late <= LATE_IN_REG;
     end else if (d1_late == LATE_IN_REG) begin
@@ -787,6 +801,7 @@ module eca_order #(
       d2_beat <= d1_beat;
       d2_header <= d1_header;
       d2_slot <= d1_slot;
+      d2_window_addr <= d1_window_addr;
       d2_match <= d1_match_next;
       d2_outside <= d1_outside;
       d2_data <= ((d1_late == LATE_IN_REG) && d1_replay) ? hold_read_data : d1_data;
@@ -799,10 +814,20 @@ module eca_order #(
         d2_late <= LATE_READY;
         d2_window <= ((d1_late == LATE_IN_REG) && !d1_replay) ? window_rd[15:0] : d1_window;
       end
-    end else if (d2_late == LATE_IN_REG) begin
-      d2_late <= LATE_READY;
-      d2_data <= d2_data_value;
-      d2_window <= d2_window_value;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (close && (finish_slot_q == 4'(s))) begin
+          d2_match[s] <= 1'b0;
+        end
+      end
+      if (!d2_replay && window_write && (d2_window_addr == window_write_addr)) begin
+        d2_late <= LATE_READY;
+        d2_window <= window_write_data;
+      end else if (d2_late == LATE_IN_REG) begin
+        d2_late <= LATE_READY;
+        d2_data <= d2_data_value;
+        d2_window <= d2_window_value;
+      end
     end
   end
 
@@ -1143,8 +1168,34 @@ module eca_order #(
     end
   end
 
-  assign d2_slot_hit = d2_valid & needs_a0 & (d2_tag[7:0] == lane_next_tag);
+  assign d2_slot_hit = d2_valid & needs_a0 & ~fold_hold & (d2_tag[7:0] == lane_next_tag);
   assign lane_slot_queued = queue_slot_hit | d2_slot_hit;
+
+  // the record of a rejected packet leaves D2 with its last beat, so the
+  // fold's last pass waits for it, and for a first beat of its stripe that
+  // D2 may decide in this cycle
+  logic       owed_valid;
+  logic [7:0] owed_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_valid <= 1'b0;
+    end else if (issue && record_pass) begin
+      owed_valid <= 1'b0;
+    end else if (act && !d2_replay && !d2_config && (decide_action == ACT_REJECT)) begin
+      owed_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act) begin
+      owed_tag <= d2_tag[7:0];
+    end
+  end
+
+  assign lane_record_owed = owed_valid & (owed_tag == lane_next_tag);
+  assign lane_record_wait = lane_record_owed
+                            | (decide_now & ~fold_hold & ~d2_config & (d2_tag[7:0] == lane_next_tag));
 
   // A0 pass
   logic       pass_split;

@@ -170,6 +170,9 @@ module eca_slice #(
   logic                       lane_credit;
   logic                       finish_waits;
   logic                       slot_queued;
+  logic                       record_wait;
+  logic                       record_owed;
+  logic                       lane_claim;
   logic                       sum_taken;
   logic                       table_write;
   logic [1:0]                 table_group;
@@ -257,6 +260,9 @@ module eca_slice #(
     .lane_credit        (lane_credit),
     .finish_waits       (finish_waits),
     .lane_slot_queued   (slot_queued),
+    .lane_record_wait   (record_wait),
+    .lane_record_owed   (record_owed),
+    .lane_claim         (lane_claim),
     .table_write        (table_write),
     .table_group        (table_group),
     .table_data         (table_data),
@@ -330,7 +336,10 @@ module eca_slice #(
     .credit         (lane_credit),
     .finish_waits   (finish_waits),
     .slot_queued    (slot_queued),
+    .record_wait    (record_wait),
+    .record_owed    (record_owed),
     .sum_taken      (sum_taken),
+    .claim          (lane_claim),
     .take           (lane_take),
     .slot           (lane_slot),
     .next_slot      (lane_next_slot),
