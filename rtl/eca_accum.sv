@@ -269,18 +269,23 @@ module eca_accum #(
 
   // sum buffer: a ring of eight fragment sums, two beats at L = 4 and more
   // beats at smaller L, so that the write-out runs at one fragment per cycle
-  // for any L. A fold pass writes its fragments from its beat's base, and the
-  // beat is ready once the pass over fragment L-1 has written.
+  // for any L. A fold pass writes its fragments from its beat's base, and
+  // its sums are ready as soon as it has written them, since a beat's first
+  // pass holds its lower fragments.
   logic [127:0] sum [8];
   logic [2:0]   fill_base;
   logic         fill_fold;
   logic [7:0]   fold_tag [2];
   logic [3:0]   ready_count;
+  logic         fold_pass;
   logic         beat_end;
   logic [2:0]   beat_size;
+  logic [2:0]   pass_sums;
 
   assign beat_size = {1'b0, last_fragment} + 3'd1;
-  assign beat_end = a2_valid & a2_fold & a2_mask[last_fragment];
+  assign fold_pass = a2_valid & a2_fold;
+  assign beat_end = fold_pass & a2_mask[last_fragment];
+  assign pass_sums = 3'(a2_mask[0]) + 3'(a2_mask[1]) + 3'(a2_mask[2]) + 3'(a2_mask[3]);
 
   for (genvar e = 0; e < 8; e++) begin : g_sum
     logic [2:0]   offset;
@@ -307,7 +312,7 @@ module eca_accum #(
 
   // the ring holds at most the end of one fold and the start of the next
   always_ff @(posedge clk) begin
-    if (beat_end) begin
+    if (fold_pass) begin
       fold_tag[fill_fold] <= a2_tag;
     end
   end
@@ -340,7 +345,7 @@ module eca_accum #(
           fill_fold <= ~fill_fold;
         end
       end
-      ready_count <= ready_count + (beat_end ? {1'b0, beat_size} : 4'd0) - 4'(rfifo_pop);
+      ready_count <= ready_count + (fold_pass ? {1'b0, pass_sums} : 4'd0) - 4'(rfifo_pop);
       if (rfifo_pop) begin
         out_slot <= out_slot + 3'd1;
         out_fragment <= out_last ? 2'd0 : out_fragment + 2'd1;
