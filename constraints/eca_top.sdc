@@ -86,9 +86,9 @@ if {$mode eq "shift"} {
 }
 
 # reset
-# rst_n is asynchronous. It clears the two synchronizer flops, whose output
-# also masks the port handshakes at once, so its paths get a bound of two
-# cycles (port delays included) and no hold check; the 16-cycle minimum
-# pulse leaves every register time to see it
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $period}]
+# rst_n is asynchronous and reaches only the first of two synchronizer
+# flops, which have no clear, so every other path starts at a clock edge,
+# the port handshakes that the synchronizer masks among them. The bound
+# keeps the first stage next to the pin.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 set_false_path -hold -from [get_ports rst_n]

@@ -4,16 +4,13 @@ module eca_reset_sync (
   output logic rst_sync_n
 );
 
+  // both edges of the reset are taken through two stages, so that nothing
+  // behind the synchronizer changes between clock edges
   logic meta_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta_n <= 1'b0;
-      rst_sync_n <= 1'b0;
-    end else begin
-      meta_n <= 1'b1;
-      rst_sync_n <= meta_n;
-    end
+  always_ff @(posedge clk) begin
+    meta_n <= rst_n;
+    rst_sync_n <= meta_n;
   end
 
 endmodule

@@ -275,9 +275,8 @@ module eca_top
     .result_value (result_value)
   );
 
-  // Every flop but the synchronizer's clears only at a clock edge, so the
-  // port handshakes are masked with the synchronizer's output, which falls
-  // as soon as rst_n is asserted.
+  // the port handshakes fall with the synchronizer's output, at the second
+  // clock edge after rst_n falls and two edges before the units clear
   assign in_ready = ingress_ready && rst_sync_n;
   assign cpl_valid = completion_valid && rst_sync_n;
   assign mem_ar_valid = read_address_valid && rst_sync_n;

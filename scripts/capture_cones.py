@@ -6,7 +6,7 @@ import sys
 
 THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH")
-RESET_FLOP = re.compile(r"^DFFASRHQN")
+PLAIN_FLOP = re.compile(r"^DFF(ASR)?HQN")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
@@ -121,11 +121,11 @@ class Cones:
         self.cells = cells
         self.driver = {}
         self.flops = {}
-        self.reset_flops = {}
+        self.plain_flops = {}
         for name, (cell, pins) in netlist.instances.items():
             kind = base(cell)
-            if SCAN_FLOP.match(kind) or RESET_FLOP.match(kind):
-                (self.flops if SCAN_FLOP.match(kind) else self.reset_flops)[name] = pins
+            if SCAN_FLOP.match(kind) or PLAIN_FLOP.match(kind):
+                (self.flops if SCAN_FLOP.match(kind) else self.plain_flops)[name] = pins
                 for net in pins.get("QN", []):
                     self.driver[net] = (name, "QN")
             elif kind in cells:
@@ -190,17 +190,19 @@ class Cones:
             return int(net[-1])
         return value(net)
 
-    def settle_reset_flops(self, ports, state, rounds=4):
+    def settle_plain_flops(self, ports, state, rounds=4):
         """States of the flops outside the chains after many shift cycles."""
         state = dict(state)
-        for name in self.reset_flops:
+        for name in self.plain_flops:
             state[name] = None
         for _ in range(rounds):
             value = self.evaluate(ports, state)
             changed = False
-            for name in self.reset_flops:
+            for name in self.plain_flops:
                 reset, setting, data = (self.pin_value(value, name, pin) for pin in ("RESETN", "SETN", "D"))
-                if reset == 0:
+                if "RESETN" not in self.plain_flops[name]:
+                    after = data
+                elif reset == 0:
                     after = 0
                 elif setting == 0 and reset == 1:
                     after = 1
@@ -244,7 +246,7 @@ class Cones:
 
     def capture(self, ports, state, shift_ports):
         """Flop state after one capture edge: 0, 1 or None for each scan flop."""
-        state = self.settle_reset_flops(shift_ports, state)
+        state = self.settle_plain_flops(shift_ports, state)
         value = self.evaluate(ports, state)
         after = {}
         for name in self.flops:

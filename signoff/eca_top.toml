@@ -46,7 +46,7 @@ lib = { slow = "build/layout/eca_slice/views/eca_slice_ss.lib", typical = "build
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "the asynchronous reset, released by the two-stage synchronizer eca_reset_sync"
+reason = "the asynchronous reset, asserted and released through the two-stage synchronizer eca_reset_sync, whose flops have no clear"
 
 # own checks, each shown failing once on the build that it judges; the
 # top's run comes after both levels are built, so the checks over both
