@@ -12,7 +12,7 @@ foreach lib [concat $env(SYNTH_LIBS) $env(SYNTH_MACRO_LIBS)] {
 }
 
 # flops with a scan twin only, so that each can become SDFHx* after the
-# floorplan; DFFASRHQNx1 stays for the reset synchronizer, which scan skips
+# floorplan; scan skips the reset synchronizer's two
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
 
 # SLVT only where LVT and RVT miss the clock, and a late derate over the
