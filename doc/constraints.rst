@@ -41,31 +41,30 @@ derated by 5% early and late. The macros ``fakeram_256x64``,
 and their cell delays are derated by 10% instead. No slew, capacitance or
 fanout limit is set beyond the Liberty's own.
 
-The MBIST state is held by case analysis on a register, since sign-off
+The MBIST state is held by case analysis on registers, since sign-off
 reads the layout flat and a module pin does not survive there.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - register
-     - pin
+     - registers
+     - pins
    * - ``eca_top``
-     - ``bist_active`` copies in the two spine registers beside the slice
-       pairs
-     - ``u_spine_north.control_q[1]$_DFF_PN0_/QN``,
-       ``u_spine_south.control_q[1]$_DFF_PN0_/QN``
+     - the MBIST active register ``active_q`` of ``eca_mbist_ctrl``, and
+       its ``bist_active`` copies in the two spine registers beside the
+       slice pairs
+     - ``u_mbist_ctrl.active_q*/QN``,
+       ``u_spine_north.control_q?1?*/QN``,
+       ``u_spine_south.control_q?1?*/QN``
    * - ``eca_slice``
      - the pin register of ``bist_active``
-     - ``bist_active_q$_SDFF_PP0_/QN``
+     - ``bist_active_q*/QN``
 
 The kit's flops have only an inverted output, so the case value on ``QN``
-is 1 in ``func`` and 0 in ``mbist``. The names are those of the
-synthesized netlist, and they must follow when the RTL changes the
-register's reset or enable. ``eca_mbist_ctrl`` decodes ``bist_active``
-from its phase register and has no register of its own for it, so the
-spine copies, which drive every slice's ``bist_active`` pin, take the case
-analysis at the top.
+is 1 in ``func`` and 0 in ``mbist``. The patterns match the names of the
+synthesized netlist, in which a register's name carries a suffix for its
+reset and enable.
 
 Top ports
 ---------
@@ -108,10 +107,10 @@ Slice ports
 
 The top's side of every path across the slice boundary has 0.45 ns of the
 cycle, as the slice's input and output delay, and the slice's side has the
-other 0.55 ns. Every slice port is registered next to its pin, so the
-slice's side holds only that register and the port's buffer, and keeps
-most of its share as margin. The same 45% of the period holds in
-``shift``.
+other 0.55 ns. Where the slice registers a port next to its pin
+(specification, Slice interface), the slice's side holds only that
+register and the port's buffer, and keeps most of its share as margin.
+The same 45% of the period holds in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +228,7 @@ Exceptions
        edge, so the input delay of 400 ps (4,000 ps in ``shift``) is part
        of it.
    * - both
-     - case analysis on ``scan_en`` and on the MBIST state register
+     - case analysis on ``scan_en`` and on the MBIST state registers
      - the modes above
 
 No multicycle or false path lies inside the clock.

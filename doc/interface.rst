@@ -134,18 +134,22 @@ delta.
 
 Any other opcode, an update whose ``in_last`` is high before beat 8 or low
 on beat 8, and a configuration packet whose ``in_last`` is low on its only
-beat are malformed. The engine then returns a record with status malformed
-and the header fields of that packet, holds ``in_ready`` low and accepts
-nothing more until reset. This error is sticky because beats of the packet
-may already have been applied. For a missing ``in_last`` the eighth beat
-(or the first, for a configuration packet) ends the packet, and the beats
-that follow are never accepted.
+beat are malformed. The engine then returns a record, holds ``in_ready``
+low and accepts nothing more until reset. The record is header bits 59:0
+with status 6 (malformed) in bits 63:60, whatever the opcode. This error
+is sticky because beats of the packet may already have been applied. A
+commit cut short may already have written back the fold of the beats
+before the malformed one. For a missing ``in_last`` the eighth beat (or
+the first, for a configuration packet) ends the packet, and the beats that
+follow are never accepted.
 
 Completion records
 ------------------
 
 Every packet except a malformed one yields exactly one record, and a
-malformed one yields one record that ends the engine's service.
+malformed one yields one record that ends the engine's service. After a
+malformed packet, a version still held may never be applied, so its
+record, and those of commits held behind it, may be missing until reset.
 
 .. list-table:: Update record
    :header-rows: 1
@@ -167,7 +171,8 @@ malformed one yields one record that ends the engine's service.
    * - bits
      - field
    * - 31:0
-     - read value, 0 for a write
+     - read value, 0 for a record not applied and for a write other than
+       ``MBIST_START`` (see Memory test)
    * - 47:32
      - register index
    * - 55:48
@@ -258,9 +263,11 @@ engine reads, for beats ``b`` 0 to 7 and within each beat for fragments
 ``j`` 0 to ``L-1``, the 64 bytes at
 ``FRAG_BASE(j) + T * 512 + b * 64`` (modulo 2^64), XORs each with the
 accumulated sum of that fragment and beat, and writes the result back to
-the same address. The accumulated sums of the stripe are then zero. The
-commit's record (applied) leaves only after its last write has been
-accepted on ``mem_w``.
+the same address. The ranges ``FRAG_BASE(j) + {WINDOW_BASE, e} * 512`` to
+``+ 511``, for ``j`` below ``L`` and every ``e``, must not overlap. The
+accumulated sums of the stripe are then zero. The commit's record
+(applied) leaves only after its last write has been accepted on
+``mem_w``.
 
 A commit does not hold up the stream while its memory data is on its way.
 Updates behind it, of other stripes, are decided and applied meanwhile, and
@@ -281,7 +288,8 @@ whose first beat is accepted in that time can see the stripe folding or
 not.
 
 While ``mem_w_ready`` and ``cpl_ready`` stay high, updates of other
-stripes go on at one beat per cycle while commits fold. A commit's record
+stripes go on at one beat per cycle while commits fold, up to a read
+latency of about 50 cycles. A commit's record
 can leave before or after the records of other stripes' packets accepted
 around it. Of its own stripe, a packet rejected before the commit returns
 its record before the commit's, and a version applied after the commit
@@ -319,8 +327,9 @@ Requests that meet
      - decided in stream order. The second sees the first's new expected
        version.
    * - held version replayed while ingress continues
-     - the replay takes the pipeline first. Ingress beats wait and are never
-       reordered among themselves.
+     - the replay takes the pipeline first, except that the ingress packet
+       right behind the version that makes it due may be decided first.
+       Ingress beats wait and are never reordered among themselves.
    * - commit followed by the next version of its stripe
      - the next version is held while the fold runs (applied when it
        finishes), or applied if the fold has finished. It accumulates into
@@ -414,7 +423,7 @@ busy. Reads are always carried out.
      - ``STATUS``
      - R
      - bit 0: lockstep error (sticky); bit 1: idle
-     - 0
+     - 0x2
    * - 0x0020 + r
      - ``COEF_ROW(r)``
      - R
@@ -423,7 +432,8 @@ busy. Reads are always carried out.
    * - 0x0100 + e
      - ``WINDOW_ENTRY(e)``
      - RW
-     - bits 15:0, expected version of stripe ``{WINDOW_BASE, e}``
+     - bits 15:0, expected version of stripe ``{WINDOW_BASE, e}`` (from
+       its slot while the stripe is open)
      - 0
    * - 0x0200 + m
      - ``MBIST_RESULT(m)``
@@ -436,8 +446,9 @@ busy. Reads are always carried out.
      - bits 15:0, update records with status ``s`` (1, 2, 3, 4 or 7)
      - 0
 
-Any other index, a write to a read-only register, a read of
-``MBIST_START``, or a write value out of range completes as bad register
+Bits above a register's field are ignored. Any other index, a write to a
+read-only register, a read of a write-only register (``COEF_TABLE``,
+``MBIST_START``), or a write value out of range completes as bad register
 and changes nothing. Bad register takes precedence over busy.
 
 Rejection counts
@@ -483,10 +494,10 @@ buffer banks 0 and 1, and ``3 + 2j + h`` for the accumulator of fragment
 the selected macros, tests them, writes zero to them, and returns the start
 packet's record: status applied and value bits 5:0 the number of selected
 macros that failed, where a selected macro whose collar did not report
-done counts as failed. Ingress is held off from the start packet until that
-record. When the mask selects any window macro, the final walk zeroes the
-window macros of all four slices, so every stripe returns to expected
-version 0 in every slice. A run over the 256-word macros takes 2,560 test
+done counts as failed. Ingress is held off from the start packet until the
+cycle in which that record is first valid. When the mask selects any
+window macro, the final walk zeroes the window macros of all four slices,
+so every stripe returns to expected version 0 in every slice. A run over the 256-word macros takes 2,560 test
 cycles, and the record follows the start packet by under 3,000 cycles.
 
 Reset

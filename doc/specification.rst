@@ -35,7 +35,9 @@ The sizing parameter ``NUM_COLUMNS`` (2 to 4, default 4) is the number of
 GF multiplier columns in each slice. With more local fragments than columns,
 a beat passes the accumulator pipeline twice (fragments 0 and 1, then 2
 and 3) from a register, so such stripes are applied at half rate. A fold
-pass can take A0 between the two.
+pass can take A0 between the two. With ``NUM_COLUMNS`` below ``L`` a plain
+update completes in 18 cycles, over the limit of 14, so the build has four
+columns.
 
 Register map
 ------------
@@ -120,9 +122,11 @@ register. The register's own load enable is the only gate on that path.
 Slice interface
 ---------------
 
-Every slice port is registered inside the slice next to its pin. All four
-slices receive the same values on their inputs in the same cycle, except
-``in_data``, ``mem_r_data`` (their own lanes) and ``bist_select``.
+Every slice port except ``rst_n`` and the scan ports is registered inside
+the slice next to its pin. ``rst_n`` has no pin register and drives the
+synchronous reset of every unit of the slice straight from the pin. All
+four slices receive the same values on their inputs in the same cycle,
+except ``in_data``, ``mem_r_data`` (their own lanes) and ``bist_select``.
 
 .. list-table::
    :header-rows: 1
@@ -598,11 +602,11 @@ mode. There are no other clocks and no clock-domain crossings.
      - 10 ns
      - ``scan_en`` 1
 
-Timing is signed off at SS (0.63 V, 100 C) with maximum RC for setup and
-at FF with minimum RC for hold, with 30 ps setup and 8 ps hold uncertainty,
-5% derates early and late on cells and nets, and 10% on the macros, whose
-Liberty views are typical only. Every figure that rests on those views is
-an estimate.
+Timing is signed off for setup at SS (0.63 V, 100 C) and for hold at FF,
+with the kit's one extraction at both corners, 30 ps setup and 8 ps hold
+uncertainty, 5% derates early and late on cells and nets, and 10% on the
+macros, whose Liberty views are typical only. Every figure that rests on
+those views is an estimate.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
 ``eca_clock_gate``, with the test enable on ``scan_en``. The clock tree of
@@ -612,7 +616,8 @@ views.
 
 ``rst_n`` is asserted asynchronously and released by ``eca_reset_sync``,
 a two-stage synchronizer. The synchronous reset then passes one spine
-register to the slices, which register it once more at their pins. The
+register to the slices, whose units take it straight from the slice's
+pin. The
 minimum reset pulse of 16 cycles covers the two synchronizer stages, the
 spine and slice reset registers and the deepest handshake that reset must
 clear (the 8-beat slice input FIFO and the credit loop), with margin. Only
@@ -647,9 +652,11 @@ driven by ``BUFx2_ASAP7_75t_R``, with a load of 4 fF, and 8 fF on
 ``mem_*``. Every top port is registered next to its pin. At the slice
 boundary the top is given 0.45 ns of each cycle ahead of a slice input and
 0.45 ns behind a slice output, so the slice's own side of a port path has
-0.55 ns. Every slice port is registered next to its pin, so that side is
-a register and a short wire, and the top's side is a register, a spine
-wire and at most one register stage of the spine.
+0.55 ns. For a port that the slice registers next to its pin (see Slice
+interface), that side is a register and a short wire, and the top's side
+is a register, a spine wire and at most one register stage of the spine.
+The slice's side of ``rst_n`` is the reset net of every unit in the
+slice.
 
 Floorplan
 ---------
@@ -767,4 +774,7 @@ rules that the plan left open. The ordering unit follows them.
 #. The completion queue in the top is in order, so a commit record that
    waits for its last write holds the records behind it. A long stop of
    ``mem_w_ready`` therefore stops ingress through the completion
-   credits.
+   credits. A one-fragment commit's sums all fit the sum ring, so its last
+   pass and record can run ahead of its read data. Above a read latency
+   of about 50 cycles its record then holds the queue long enough to slow
+   ingress in the same way.

@@ -150,8 +150,8 @@ running (a copy of the version being replayed is a duplicate), a packet of
 a folding stripe while all 16 slots are open, a commit one past the depth
 whose held versions could run into it at the finish, a configuration write
 while a fold may be finishing, and a ``WINDOW_ENTRY`` read during a replay.
-A ``WINDOW_ENTRY`` read of an open stripe may return the window entry or the
-slot's expected version.
+For a ``WINDOW_ENTRY`` read of an open stripe the bench accepts the window
+entry as well as the slot's expected version.
 
 Runs
 ----
@@ -528,17 +528,13 @@ as a set and writes in the model's order for each address.
 Rules taken where the documents are open
 -----------------------------------------
 
-* A record that is not applied carries value 0. A malformed configuration
-  packet's record may take the configuration layout or the header's bits
-  59:0.
-* Register values are taken from the low bits named in the register table,
-  and the bench writes no other bits.
+* The bench also accepts a malformed configuration packet's record in the
+  configuration layout.
+* The bench sets no bits above a register's field.
 * After a malformed packet the memory port is not checked until reset,
   because beats of that packet may already have been applied.
 * ``in_ready`` is a registered output, so one beat in the cycle after an
   ``MBIST_START`` packet may be taken. It waits for the record.
-* A fragment base that makes two fragments of one fold overlap gives
-  undefined data, and the bench uses bases far apart.
 * A commit's record may come after records of later versions of its own
   stripe, because the top holds it until its last write is accepted.
 * The fold's finish bound is taken against the bench's own decision time,
@@ -551,9 +547,9 @@ Trial build with two columns
 
 ``scripts/run_cols2.sh`` builds the bench against a copy of the package
 with ``NUM_COLUMNS`` set to 2, and runs the ordering, workload
-and design review runs. The design review run holds the latency limits on
-isolated packets. The workload runs at half rate with four local
-fragments, so its figures are reported only.
+and design review runs. With ``NUM_COLUMNS`` below ``L`` a plain update
+misses the latency limit (specification, Levels and units) and the
+workload runs at half rate, so the trial's figures are reported only.
 
 Slice bench
 -----------
