@@ -221,12 +221,13 @@ Exceptions
    * - ``eca_top``
      - ``set_max_delay`` of one period from ``rst_n``, with
        ``-ignore_clock_latency``, and ``set_false_path -hold`` from it
-     - ``rst_n`` is asserted asynchronously and reaches only the clear
-       pins of the two synchronizer flops in ``eca_reset_sync``. Its
-       release is synchronized there, so it keeps a plain bound in place
-       of recovery and removal checks. The bound counts from the clock
-       edge, so the input delay of 400 ps (4,000 ps in ``shift``) is part
-       of it.
+     - ``rst_n`` is asynchronous to ``clk`` and reaches only the D input
+       of the first of the two synchronizer flops in ``eca_reset_sync``,
+       which have no clear. Both of its edges are synchronized there, so
+       its one path needs no setup or hold check, and the bound keeps that
+       flop next to the pin. Every other path of the reset, the port
+       handshakes that the synchronizer's output masks among them, starts
+       at a clock edge and is timed as usual.
    * - both
      - case analysis on ``scan_en`` and on the MBIST state registers
      - the modes above

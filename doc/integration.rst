@@ -76,16 +76,19 @@ registers must allow for the top's mean arrival of the table.
 Reset
 -----
 
-``rst_n`` may be asserted asynchronously and must stay low for at least
-16 cycles of a running ``clk``. It is released inside the engine by a
+``rst_n`` may change at any time and must stay low for at least 16
+cycles of a running ``clk``. Inside the engine both of its edges pass a
 two-stage synchronizer, whose flops are the only ones outside the scan
-chains.
+chains, so every flop changes at a rising edge of ``clk``.
 
 A reset returns every register of the interface document to its reset
 value, clears every MBIST result, and drops every open stripe, held
-version, fold and queued record without a record. While ``rst_n`` is low,
-``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
-``mem_r_ready`` are low. After release the engine zeroes every
+version, fold and queued record without a record. ``in_ready``,
+``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and ``mem_r_ready`` fall
+at the second rising edge after ``rst_n`` falls, two edges before the
+logic behind them is reset, and stay low until the second rising edge after
+``rst_n`` rises. A partner that is not reset with the engine sees a clean
+end of each stream at that edge. After release the engine zeroes every
 accumulator line and window entry in an initialisation walk of 256 cycles.
 The first packet can be sent once ``in_ready`` is high, which was 267
 cycles after the release in the gate-level run (M). Configuration writes
@@ -119,7 +122,9 @@ Budgets count from the mean clock arrival at the top's registers. Every
 input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF, and
 8 fF on the ``mem_*`` outputs. The minimum input and output delay is 0 in
 every mode. Every input and output is registered next to its pin, except
-``rst_n``, which goes to the synchronizer, and the scan ports.
+``rst_n``, which goes to the synchronizer, the scan ports, and ``in_ready``,
+``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and ``mem_r_ready``, each of
+which leaves its register through a gate with the synchronizer's output.
 
 .. list-table:: Maximum input and output delay of ``eca_top``
    :header-rows: 1
@@ -134,8 +139,8 @@ every mode. Every input and output is registered next to its pin, except
      - 0.50 ns in, 0.55 ns out
      - 4.0 ns in, 4.0 ns out
    * - ``rst_n``
-     - at most 2 cycles to the synchronizer, no hold check
-     - at most 2 cycles, no hold check
+     - at most 1 cycle to the synchronizer's first flop, no hold check
+     - at most 1 cycle, no hold check
 
 The stand-alone SDC of each mode, ``eca_top_MODE.sdc``, holds these
 budgets as numbers, taken against a register of mean clock arrival

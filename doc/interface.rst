@@ -32,7 +32,7 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - reset, asserted low asynchronously, at least 16 cycles
+     - reset, active low, asynchronous to ``clk``, at least 16 cycles
    * - ``in_valid``, ``in_ready``
      - in, out
      - 1
@@ -291,9 +291,14 @@ While ``mem_w_ready`` and ``cpl_ready`` stay high, updates of other
 stripes go on at one beat per cycle while commits fold, up to a read
 latency of about 50 cycles. A commit's record
 can leave before or after the records of other stripes' packets accepted
-around it. Of its own stripe, a packet rejected before the commit returns
-its record before the commit's, and a version applied after the commit
-returns its record after the commit's.
+around it. Of its own stripe, records leave in the order in which the
+engine settles their packets: a rejected packet when it is decided, a
+version when it is applied, and the commit when its fold finishes. A
+packet decided before the fold finishes (a copy of the commit rejected as
+duplicate, or a version beyond the window counted from the commit's)
+therefore returns its record before the commit's, and a version applied
+after the commit, or a packet decided against the next version, returns
+its record after it.
 
 A commit reads memory only after every write of the same stripe's earlier
 commit has been accepted, so a fold never reads a fragment beat before an
@@ -503,11 +508,15 @@ cycles, and the record follows the start packet by under 3,000 cycles.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. It must stay low for at least 16 cycles of ``clk``, which
-covers the synchronizer, the reset's spine registers and the slices'
-input pipelines. While reset is asserted, ``in_ready``, ``cpl_valid``,
-``mem_ar_valid``, ``mem_w_valid`` and ``mem_r_ready`` are low. After its
+``rst_n`` may change at any time. Both of its edges pass a two-stage
+synchronizer, and it must stay low for at least 16 cycles of a running
+``clk``. ``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
+``mem_r_ready`` fall at the second rising edge of ``clk`` after ``rst_n``
+falls and stay low until the second rising edge after it rises, and like
+every output they change only at rising edges. The engine's logic enters
+reset two edges after the handshakes fall, so a transfer made up to that
+edge is complete on both sides, and is then dropped with the rest of the
+engine's state. After its
 release the engine zeroes every accumulator line and window entry in an
 initialisation walk of 256 cycles with ``in_ready`` low and ``mem_r_ready``
 high, discarding any read data that arrives. The memory system must reset

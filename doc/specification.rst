@@ -388,7 +388,10 @@ at ``L`` = 4). The write-out takes one sum per cycle, fragment by fragment
 within a beat, XORs it with the next read FIFO entry and sends it to
 ``mem_w`` against a write credit. A pass enters A0 only when the ring has
 room for its beat's ``L`` sums, and a sum's room is free again once it has
-been written out, so the ring keeps one write per cycle for every ``L``. The place of
+been written out. A sum can be written out from the cycle after its pass
+has written it, so with two passes a beat the write-out starts on the
+first pass's fragments, and the ring keeps one write per cycle for every
+``L`` and ``NUM_COLUMNS``. The place of
 the parked commit is free once its last beat has been read. The commit's
 record (applied) leaves with its last pass, and the top holds it until the
 fold's last write has been accepted. Commit records and fold writes come in
@@ -400,12 +403,14 @@ finish of an applied version does: the expected version advances, the
 stripe stops folding, and the next held version becomes due, or is parked
 if it is a commit, or else the slot closes and writes its window entry. The
 finish waits in a register until a cycle in which D2 takes no decision,
-does not finish a version and does not request a fold, no first beat of
-the same stripe waits undecided in D2, and D1 is empty, moves to D2, or
-holds a beat that reads no window entry (a later beat of a packet or a
-replay beat). A first beat that moves from D1 to D2 in the cycle of the
-close takes the written entry through the D2 bypass. D2 stays the only writer of ordering state in any one cycle, and the
-window bypasses of D1 and D2 apply unchanged. While a finish waits, D2
+does not finish a version and does not request a fold. From the cycle in
+which the fold's last pass is ready until its finish has taken effect, a
+first beat of the same stripe waits undecided in D2, so that no packet of
+the stripe is decided between the commit's record and the finish. A first
+beat that waits in D1 or D2 across a close, or moves from D1 to D2 in its
+cycle, takes the written window entry, and D2 drops the closed slot from
+its tag match. D2 stays the only writer of ordering state in any one
+cycle. While a finish waits, D2
 takes A0 ahead of the fold lane, and the fold lane's next last pass waits
 until the register is free, so a finish waits about three cycles, or until
 D2 gets the completion credit that it waits for. A finish that has waited
@@ -452,11 +457,16 @@ The fold lane goes first, with two exceptions, which both apply at once:
    so that D2 can reach a cycle in which the finish is taken.
 #. A fold pass waits while the queue, or D2's operation of that cycle
    (issued or still waiting for a completion credit), holds an entry of
-   the fold's own stripe (tag bits 7:0), a pass or a record. The fold's sums must include every pass of its stripe that was
-   decided before the commit, and the stripe's records keep their order.
-   Once the commit is parked, no packet of its stripe is decided for A0
-   until its fold finishes, except a rejected one, so this only delays a
-   fold's first pass, or a pass that meets a rejected packet's record.
+   the fold's own stripe (tag bits 7:0), a pass or a record. The fold's
+   sums must include every pass of its stripe that was decided before the
+   commit, and the stripe's records keep their order. Once the commit is
+   parked, no packet of its stripe is decided for A0 until its fold
+   finishes, except a rejected one, so this only delays a fold's first
+   pass, or a pass that meets a rejected packet's record. The last pass,
+   which carries the commit's record, also waits while a rejected packet
+   of the stripe that D2 has decided still has its last beat to come, and
+   while D2 holds an undecided first beat of the stripe that the fold does
+   not hold back (see Folds).
 
 Configuration packets carry fields that the queue does not keep. A
 configuration packet waits in D2 until the queue is empty and takes A0
@@ -466,17 +476,25 @@ configuration write already needs the engine idle.
 A fold pass is ready when its beat is in the delta buffer, the sum buffer
 has room for its sums and, for a last pass, a completion credit is free and
 the finish register is empty. A ready pass waits for A0 for at most 8
-cycles behind passes of its own stripe (the queue drains one entry per
-cycle while it waits) and for at most 11 cycles while a finish waits, so
-it enters A0 within 19 cycles under any traffic while completion credits
-come back (``cpl_ready`` high and no commit record waiting for its last
-write). The testbench measures this wait with plain updates streaming
-behind commits.
+cycles behind passes and records of its own stripe (the queue drains one
+entry per cycle while it waits) and for at most 11 cycles while a finish
+waits, so it enters A0 within 19 cycles under any traffic while completion
+credits come back (``cpl_ready`` high and no commit record waiting for its
+last write). The cycles in which a last pass waits for a rejected packet
+of its stripe to bring its last beat to D2 follow the ingress and are not
+counted. At most one packet can hold a last pass so, since the first beat
+of the next one waits for the fold, and that packet's record then counts
+among the 8 queue entries. An undecided first beat of the stripe that the
+fold does not hold back meets only a last pass that was not ready at the
+start of the cycle. The testbench measures this wait with plain updates
+streaming behind commits, and an assertion in the fold lane checks the
+bound in every run.
 
-Records of one stripe keep their order, since a fold's first pass waits
-for the stripe's queued passes. A fold's record can leave ahead of the
-records of other stripes' packets that sit in the queue, which the
-interface allows.
+Records of one stripe keep their order. A fold's first pass waits for the
+stripe's queued passes, its last pass for the records of the stripe's
+packets decided before it, and the stripe's packets that come later wait
+for its finish. A fold's record can leave ahead of the records of other
+stripes' packets that sit in the queue, which the interface allows.
 
 The hold buffer has one port per bank. Its banks are interleaved by beat,
 so a run of beats alternates banks. A D2 write wins its bank. The fold lane
@@ -557,7 +575,7 @@ Commits are parked in D2 at one beat per cycle and folded by the fold
 lane at one pass per beat, so every 8-beat update, commit or not, takes A0
 for 8 cycles (16 when ``NUM_COLUMNS`` is below ``L``), and write-back
 drains one fragment beat per cycle once the read stream runs, for any
-``L``. Plain beats and fold passes share A0 through the apply queue (see
+``L`` and ``NUM_COLUMNS``. Plain beats and fold passes share A0 through the apply queue (see
 Sharing A0), so ingress mixed with commits runs at one beat per cycle. The
 workload run measures plain updates with a commit in every eighth update
 at ``L`` = 1 to 4, and at ``L`` = 4 with a commit in every fourth and
@@ -614,14 +632,21 @@ each slice is built inside the slice. The top's tree runs down the spine
 and is balanced against the slices' insertion delay from their timing
 views.
 
-``rst_n`` is asserted asynchronously and released by ``eca_reset_sync``,
-a two-stage synchronizer. The synchronous reset then passes one spine
-register to the slices, whose units take it straight from the slice's
-pin. The
-minimum reset pulse of 16 cycles covers the two synchronizer stages, the
-spine and slice reset registers and the deepest handshake that reset must
-clear (the 8-beat slice input FIFO and the credit loop), with margin. Only
-control registers are reset. Data registers are qualified by reset valid
+Both edges of ``rst_n`` pass ``eca_reset_sync``, two flops without a
+clear, so no register of the engine changes between clock edges. The
+synchronizer's output falls at the second rising edge after ``rst_n``
+falls and from that edge masks ``in_ready``, ``cpl_valid``,
+``mem_ar_valid``, ``mem_w_valid`` and ``mem_r_ready``. One register later
+it resets the top's units, and one spine register later the slices, whose
+units take it straight from the slice's pin. Every register of the engine
+is therefore cleared by the fourth edge, after the handshakes, and held
+while ``rst_n`` stays low, the slice input FIFOs and the credit counts of
+both sides in the same cycle. Release takes the same path: the masks rise
+at the second edge after ``rst_n`` rises, while the units' registers, in
+reset until the fourth, still hold the handshakes low. A pulse that
+spans two rising edges is seen by the synchronizer whatever its phase, and
+that reaches every register. The minimum of 16 cycles leaves the rest as
+margin. Only control registers are reset. Data registers are qualified by reset valid
 bits.
 
 Port budgets
@@ -649,7 +674,10 @@ Port budgets
 
 Budgets count from the mean clock arrival at the registers. Every port is
 driven by ``BUFx2_ASAP7_75t_R``, with a load of 4 fF, and 8 fF on
-``mem_*``. Every top port is registered next to its pin. At the slice
+``mem_*``. Every top port is registered next to its pin, except
+``rst_n``, the scan ports, and the five handshakes that the reset masks,
+which leave their registers through a gate with the synchronizer's output.
+At the slice
 boundary the top is given 0.45 ns of each cycle ahead of a slice input and
 0.45 ns behind a slice output, so the slice's own side of a port path has
 0.55 ns. For a port that the slice registers next to its pin (see Slice
