@@ -1,7 +1,8 @@
 #!/bin/bash
 # Trial build of eca_top with NUM_COLUMNS = 2 (design review DR7): the ordering, workload and
-# design review runs. The design review run checks the latency limits on isolated packets; the
-# workload runs at half rate for four local fragments, so its figures are only reported.
+# design review runs. A plain update at more fragments than columns takes A0 twice and misses the
+# latency limit, so the workload's rates are only reported, but its write-back is held to one write
+# per cycle at every fragment count, and the design review run keeps its record order checks.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,7 +21,7 @@ cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7s
     python3 scripts/design_files.py eca_top bench
 } > "$out/files.f"
 
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Itb \
     --top-module eca_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1
 
 status=0
@@ -30,7 +31,7 @@ for run in "+test=ordering +seed=1" "+test=ordering +seed=2" "+test=workload +se
     "$out/obj/Veca_tb" $run +period_ns=1 > "$out/$name.log" 2>&1 || true
     last=$(grep -v '^- ' "$out/$name.log" | tail -1)
     echo "$name: $last"
-    grep -E '^FIGURE|^BENCH ERROR|^design review' "$out/$name.log" || true
+    grep -E '^FIGURE|^BENCH ERROR|^design review|^commit order, .*: [0-9]+ gaps' "$out/$name.log" || true
     if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$out/$name.log"; then
         status=1
     fi
