@@ -80,17 +80,20 @@ build = "sh tests/faults/assertions.sh wait_bound_2"
 fails = "bench"
 release = true
 
-# the own slot wait without D2's operation while the apply queue is empty:
-# a fold passes a stale copy's record and its commit record leaves first,
-# which the ordering run shows at the ports
+# the own slot wait without D2's operation while the apply queue is empty,
+# and a last fold pass that does not wait for a record that D2 owes: a fold
+# passes a stale copy's record and its commit record leaves first, which the
+# ordering run shows at the ports
 [[fault]]
 name = "own_slot_d2"
 build = "sh tests/faults/own_slot_d2.sh"
 fails = "bench"
 release = true
 
-# with that, a fold lane that also takes A0 while a finish waits passes a
-# record while the finish waits, which shows at no port, so the slice's wrapper
+# the own slot wait without D2's operation alone, with a fold lane that
+# also takes A0 while a finish waits: a fold pass goes ahead of a record of
+# its stripe that waits in D2, which shows at no port while the last pass
+# still waits for that record, so the slice's wrapper
 # bench must fail on it
 [[fault]]
 name = "finish_ignored"
