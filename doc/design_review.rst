@@ -7,7 +7,8 @@ cases through it and reported only faults they could show. A second review
 of the plan added the cases marked R2, the review of the fold lane those
 marked R3, and the review of the apply queue and of the collars' MBIST
 results (release 2.0) those marked R4, each worked by hand from the
-changed specification and interface documents. Each row gives the failing case, its
+changed specification and interface documents. The cases marked R5 are
+faults of release 2.1's RTL shown at the ports of ``eca_top``. Each row gives the failing case, its
 severity, the fix, and the testbench run (``+test=NAME``) or flow run that
 covers it.
 
@@ -239,7 +240,9 @@ covers it.
      - medium
      - A fold pass waits for every queued entry of its stripe, compared by
        tag bits 7:0, a record as well as a pass.
-     - the pipeline model's record order property; no directed bench test
+     - the scoreboard's record order check in every run of both benches,
+       and the record order sweep of ``design_review`` (R5-1); the
+       pipeline model's record order property
    * - R4-6
      - The interface tied the order of a commit's record to its fold's last
        read beat, which a stalled ``mem_w_ready`` breaks.
@@ -259,4 +262,35 @@ covers it.
      - low
      - A collar takes part only if it is selected as the run starts.
      - ``mbist`` run: a run of slice 2's window macro reads all 44 results
+   * - R5-1
+     - A copy of a commit sent right behind it was rejected as duplicate
+       while the fold ran, but its record entered the queue only with its
+       last beat, after the fold's last pass, so the commit's record came
+       first. A packet decided between the last pass and the finish did
+       the same.
+     - high
+     - The last pass also waits for a record that D2 owes its stripe, and
+       a first beat of the stripe waits undecided from the cycle in which
+       the last pass is ready until the finish. The finish no longer waits
+       for that beat, which takes a close's window entry in D1 or D2.
+     - ``design_review``: record order sweep around a commit, and the
+       scoreboard's order check in every run; the pipeline model's record
+       order property (``make model``)
+   * - R5-2
+     - With ``NUM_COLUMNS`` below ``L`` a beat's sums were ready only after
+       its second pass, one cycle more than the sum ring's reservation
+       covers, so write-back ran at 0.890 writes per cycle.
+     - medium
+     - A fold pass's sums are ready for the write-out as soon as it has
+       written them.
+     - ``workload`` in the two-column trial (``scripts/run_cols2.sh``):
+       24 back-to-back commits at each ``L``, held to one write per cycle
+   * - R5-3
+     - The synchronizer's output cleared asynchronously and masked five
+       handshake outputs, which could fall inside a partner's setup window.
+     - medium
+     - Both edges of ``rst_n`` pass the synchronizer, whose flops have no
+       clear, so the handshakes fall at the second rising edge.
+     - ``resets``: ``rst_n`` falling at seven points of a cycle while
+       ``mem_w`` transfers
 

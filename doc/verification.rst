@@ -104,7 +104,9 @@ never include a version decided after it.
    * - record
      - must equal an owed record, and each owed record comes once. Records
        of different packets may come in any order, but applied plain
-       updates of one stripe come in version order
+       updates of one stripe come in version order, and an update record
+       comes on its side of each commit of its stripe (Record order around
+       a commit, below)
    * - commit record
      - first shown after the last write of its fold has been accepted
    * - read address
@@ -131,7 +133,8 @@ never include a version decided after it.
        only while a fold write is owed, whether or not the far side is ready
    * - reset
      - ``in_ready``, ``cpl_valid``, ``mem_ar_valid``, ``mem_w_valid`` and
-       ``mem_r_ready`` low at every edge while ``rst_n`` is low, ``in_ready``
+       ``mem_r_ready`` low from the second rising edge after ``rst_n``
+       falls for as long as it stays low, ``in_ready``
        low in each of the 256 cycles after its release, ``mem_r_ready``
        high from the 16th to the 240th of them, and only records and writes
        of packets sent after it
@@ -174,9 +177,11 @@ its own limit.
        eighth is a commit at four fragments (R3-4), two rounds of 12 queued
        commits with 24 plain updates behind them after which every slot
        must be closed and ``STATUS`` idle (R3-2), runs of one and two
-       commits with plain updates of other stripes right behind them, and
-       last the four-fragment commits at read latencies of 64 and 128.
-       Prints the workload figures
+       commits with plain updates of other stripes right behind them, the
+       four-fragment commits at read latencies of 64 and 128, and last 24
+       commits of fresh stripes back to back at each ``L`` from 4 to 1,
+       each stream held to one write per cycle from its first write to its
+       last. Prints the workload figures
    * - ``+test=ordering +seed=1``, ``+seed=2``
      - the counterexamples of the ordering models, versions in random order
        at depths 1, 2 and 3, repeated held versions, replay chains with
@@ -209,10 +214,15 @@ its own limit.
        every twelfth cycle of two four-fragment folds at read latency 60
        with 48 reads outstanding, with reads returned after the reset in
        every second case, with fold writes held back, and during MBIST, with
-       a packet offered throughout the reset
+       a packet offered throughout the reset, then ``rst_n`` falling 10,
+       100, 300, 450, 600, 900 and 990 ps ahead of a rising edge while a
+       ``mem_w`` transfer is offered and taken. The five handshake outputs
+       must change only at rising edges, and be low from the second rising
+       edge after the fall
    * - ``+test=design_review +seed=1``
      - the design review cases DR1 to DR11, R2-1 to R2-4 and R3-1 to R3-5
-       (below), except DR10 and R2-4, which the ``mbist`` run holds
+       (below), except DR10 and R2-4, which the ``mbist`` run holds, then
+       the record order around a commit (below)
    * - ``+test=malformed +seed=1``
      - early ``in_last`` on beats 1, 4 and 7, a missing ``in_last``, two
        bad opcodes and a configuration packet of two beats, each followed by
@@ -315,8 +325,9 @@ Design review cases
    * - records behind a commit
      - a commit and three plain updates of other stripes right behind it,
        whose records must all come before the commit's, at two and four
-       fragments. At one fragment the commit's last pass needs no read
-       data, and its record may hold the in-order completion queue first
+       fragments up to ``NUM_COLUMNS``. At one fragment the commit's last
+       pass needs no read data, and its record may hold the in-order
+       completion queue first
    * - slot of a folding commit
      - 16 open stripes, all but one holding a version, a commit of that
        one, and at once an update of a new stripe, which must wait for the
@@ -413,9 +424,10 @@ record besides the queue's eight, and eight at the slice), so update 6 of
 B takes the last one and the last beat of A's update 6 waits in D2. Once
 B's fold has written seven beats, its last pass waits for nothing but a
 credit, and the bench lets one record through. The fold lane sees the
-credit a cycle before D2 and takes it, so B's finish waits behind D2 and
-behind the third stripe's first beat in D1. The bench holds this for 32
-cycles and then raises ``cpl_ready``. It runs at one and at four
+credit a cycle before D2 and takes it. B's finish is then taken at once,
+since D2 only waits for a credit, and the third stripe's first beat waits
+in D1 behind D2. The bench holds this for 32 cycles and then raises
+``cpl_ready``. It runs at one and at four
 fragments.
 
 The engine can't reach the rest of the model's case. A held commit is
@@ -425,15 +437,15 @@ beat waits, and the fold lane takes no pass while a finish waits. A third
 round, at four fragments, sends one read fewer and a stale copy of A's
 version 6 behind A's update. Update 6 of A then takes the last credit and
 parks A's commit, and the copy's last beat waits in D2 for a credit while
-B's finish waits and the first pass of A's fold is ready behind it. This
+the first pass of A's fold is ready behind it. This
 is the own slot wait of the case, with a rejected packet's record in
 place of the last beat.
 
 At the ports the bench checks the records of each stripe in order (B's
 update before B's commit, A's update and the copy before A's commit) and
 the writes of both folds. A fold lane that goes ahead of the copy still
-keeps its last pass, and so A's record, behind B's finish, which waits for
-D2, so no port shows it. The wrapper benches check the wait itself (Release
+keeps its last pass, and so A's record, behind the copy's record, which
+D2 owes, so no port shows it. The wrapper benches check the wait itself (Release
 2.0 bench, below).
 
 The ``ordering`` run with seed 1 sends the round with the stale copy at
@@ -535,8 +547,9 @@ Rules taken where the documents are open
   because beats of that packet may already have been applied.
 * ``in_ready`` is a registered output, so one beat in the cycle after an
   ``MBIST_START`` packet may be taken. It waits for the record.
-* A commit's record may come after records of later versions of its own
-  stripe, because the top holds it until its last write is accepted.
+* A record whose status is the same on both sides of a commit of its
+  stripe is not placed against that commit. A copy of a held version that
+  the commit's finish replays is a duplicate on both sides.
 * The fold's finish bound is taken against the bench's own decision time,
   the last beat's handshake. The engine decides a packet at its first beat,
   which for an 8-beat update is earlier unless the pipeline stalls.
@@ -549,7 +562,11 @@ Trial build with two columns
 with ``NUM_COLUMNS`` set to 2, and runs the ordering, workload
 and design review runs. With ``NUM_COLUMNS`` below ``L`` a plain update
 misses the latency limit (specification, Levels and units) and the
-workload runs at half rate, so the trial's figures are reported only.
+workload runs at half rate, so the workload's rates are reported only, and
+the design review run judges the latency limit and the records behind a
+commit up to two fragments. Every other check holds, the write-back
+streams at one write per cycle and the record order around a commit
+among them.
 
 Slice bench
 -----------
@@ -901,31 +918,71 @@ of 5 in place of 19, the slice's wrapper failed that run at a wait of 6
 cycles. The sign-off command's bench may not look inside the design, so
 these wrappers stand outside it.
 
-The wrappers also watch the own slot wait behind a finish, in slice 0 at
-the top. They count the cycles in which a ready fold pass waits while an
-operation of its own stripe waits in D2 for a completion credit, a finish
-waits and ``cpl_ready`` is low, which at the slice means that its bench
-holds the records. They print the longest such wait as
-``FIGURE own_stripe_wait_max`` and fail the ``design_review`` run if the
-case never came. They fail any run in which a fold pass enters A0 ahead of
-such an operation while a finish waited, and count the passes that went
-ahead of one with no finish waiting. The case came for 42 cycles at the
-top and 40 at the slice, all in the round with the stale copy. The last
-beat of an applied version waited in D2 with a finish waiting for 81 and
-77 cycles, never with its stripe's fold ready. Five fold passes went ahead
-of such an operation with no finish waiting at each level, all in the
-``ordering`` run with seed 1, on the RTL frozen at commit 2f81f07. On the
-corrected RTL no pass goes ahead of one in any run. Design review runs
-with ``cpl_ready`` left high failed the reach check at both levels. The
-planted fault ``own_slot_d2`` (``tests/faults/own_slot_d2.sh``) puts back
-the RTL's own slot wait before its correction, and both sign-off benches
-failed the ``ordering`` run on it (records out of their stripe's order).
-``finish_ignored`` (``tests/faults/finish_ignored.sh``) plants that and
-lets the fold lane take A0 while a finish waits as well. Both wrappers
-failed their ``design_review`` run on it when the first pass of A's fold
-entered A0 ahead of the copy while B's finish waited. With the own slot
-wait intact, the fold lane that takes A0 while a finish waits passes no
-record, and the wrappers pass.
+The wrappers also watch the own slot wait, in slice 0 at the top. They
+count the cycles in which a ready fold pass waits while an operation of
+its own stripe waits in D2 for a completion credit and ``cpl_ready`` is
+low, which at the slice means that its bench holds the records. They print
+the longest such wait as ``FIGURE own_stripe_wait_max`` and fail the
+``design_review`` run if the case never came. They fail any run in which a
+fold pass enters A0 ahead of such an operation, and any in which a fold
+finish waits while D2 waits for a credit, since D2 then takes no decision.
+The case came for 42 cycles at the top and 40 at the slice, all in the
+round with the stale copy. On release 2.1's RTL the top's ``design_review``
+run failed the finish check, where B's finish waited behind the third
+stripe's first beat in D1. The planted fault ``own_slot_d2``
+(``tests/faults/own_slot_d2.sh``) cuts D2's operation from the own slot
+wait and lets the last fold pass ignore a record that D2 owes, and both
+sign-off benches fail the ``ordering`` run on it (records out of their
+stripe's order). With the own slot wait cut alone, the last pass's wait for
+the owed record keeps every record in order, and no run of the top bench
+failed. ``finish_ignored`` (``tests/faults/finish_ignored.sh``) cuts the own
+slot wait alone and lets the fold lane take A0 while a finish waits. Both
+wrappers fail their ``design_review`` run on it when the first pass of A's
+fold enters A0 ahead of the copy, which no port shows.
+
+Record order around a commit
+----------------------------
+
+Of its own stripe, every packet decided before a commit's fold finishes
+returns its record ahead of the commit's, and every packet decided after
+returns it after (interface, Ordering). The engine decides a packet inside
+D2, so the scoreboard places each update record by its status. A record
+of a packet sent before the commit was parked is before it. A record of a
+version that the finish applied, or of a packet that the scoreboard saw
+decided after the finish, is after it. For a packet sent while the fold
+runs, the status tells the side where the two sides differ: duplicate or
+beyond window is before, stale, held or applied is after. A record on the
+wrong side fails the run, or with ``+order_tally`` is counted and fails it
+at its end.
+
+The ``design_review`` run ends with a sweep. A commit at ``E`` of a closed
+stripe is followed, after an idle gap, either by a copy at ``E`` and at
+once by ``E+1`` as a commit, or by the version ``E+d+1``. The gap grows in
+steps of 8 cycles until the packet is decided after the finish, and then
+takes every value in the last two steps. The sweep runs at ``L`` = 1 with a
+read latency of 32 (copy, beyond, and beyond with writes held back for 120
+cycles), at ``L`` = 2 with 32 (copy), at ``L`` = 3 with a read latency of
+one cycle (copy and beyond), and at ``L`` = 4 with 32 (copy, and beyond with
+writes held back for 80 cycles) and with 12 (beyond). It fails if no
+packet of a case was decided against the fold.
+
+.. list-table:: Record order sweep (``design_review``, top bench)
+   :header-rows: 1
+
+   * - RTL
+     - ``NUM_COLUMNS`` 4
+     - ``NUM_COLUMNS`` 2 (``scripts/run_cols2.sh``)
+   * - release 2.1 (7558dbc)
+     - 75 records out of order in 9 cases (the sweep alone,
+       ``+test=commit_order``)
+     - the run fails at R3-1, before the sweep
+   * - release 2.2
+     - none out of order, 114 packets decided against a fold
+     - none out of order, 112 packets decided against a fold
+
+On release 2.1's RTL the scoreboard's order check fails the
+``design_review`` run of both benches at R3-1's copy at ``L`` = 1, whose
+record came a cycle after the commit's, before the sweep.
 
 Mutants
 -------
