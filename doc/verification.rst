@@ -912,8 +912,10 @@ initialisation walk and the malformed record leave the rejection counts
 on (``fold_wait_bound_2``, ``malformed_counted``, ``walk_counted``).
 ``scripts/run_probes.sh`` (``make ci``) also runs every run of both
 benches inside wrapper benches that watch the fold lanes of the slices
-and print the longest wait as ``FIGURE fold_pass_wait_max``: 3 cycles in
-the top's runs and 12 in the slice's ``ordering`` run. Built with a limit
+and print the longest wait as ``FIGURE fold_pass_wait_max``, counting the
+cycles in which a last pass waits for a record that D2 owes as well: 8
+cycles in the top's ``design_review`` run and 7 in the slice's
+``ordering``, ``rejections`` and ``mbist`` runs (at commit 17fb55b). Built with a limit
 of 5 in place of 19, the slice's wrapper failed that run at a wait of 6
 cycles. The sign-off command's bench may not look inside the design, so
 these wrappers stand outside it.
