@@ -929,9 +929,7 @@ the longest such wait as ``FIGURE own_stripe_wait_max`` and fail the
 fold pass enters A0 ahead of such an operation, and any in which a fold
 finish waits while D2 waits for a credit, since D2 then takes no decision.
 The case came for 42 cycles at the top and 40 at the slice, all in the
-round with the stale copy. On release 2.1's RTL the top's ``design_review``
-run failed the finish check, where B's finish waited behind the third
-stripe's first beat in D1. The planted fault ``own_slot_d2``
+round with the stale copy. The planted fault ``own_slot_d2``
 (``tests/faults/own_slot_d2.sh``) cuts D2's operation from the own slot
 wait and lets the last fold pass ignore a record that D2 owes, and both
 sign-off benches fail the ``ordering`` run on it (records out of their
@@ -968,23 +966,10 @@ one cycle (copy and beyond), and at ``L`` = 4 with 32 (copy, and beyond with
 writes held back for 80 cycles) and with 12 (beyond). It fails if no
 packet of a case was decided against the fold.
 
-.. list-table:: Record order sweep (``design_review``, top bench)
-   :header-rows: 1
-
-   * - RTL
-     - ``NUM_COLUMNS`` 4
-     - ``NUM_COLUMNS`` 2 (``scripts/run_cols2.sh``)
-   * - release 2.1 (7558dbc)
-     - 75 records out of order in 9 cases (the sweep alone,
-       ``+test=commit_order``)
-     - the run fails at R3-1, before the sweep
-   * - release 2.2
-     - none out of order, 114 packets decided against a fold
-     - none out of order, 112 packets decided against a fold
-
-On release 2.1's RTL the scoreboard's order check fails the
-``design_review`` run of both benches at R3-1's copy at ``L`` = 1, whose
-record came a cycle after the commit's, before the sweep.
+At ``NUM_COLUMNS`` 4 the sweep decides 114 packets against a fold, and
+112 in the two-column trial. How the sweep, the order check, the write-back
+streams and the reset points fail on the RTL of release 2.1 is in
+``runs/release_2_2.rst``.
 
 Mutants
 -------
