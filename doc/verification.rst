@@ -976,9 +976,9 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level, with its own seed, and each level's own bench must
-catch them. The figures below are from the runs ``signoff run CONFIG
---only design,bench,gatesim,coverage,mutants`` on the release 2.0 RTL
-and benches, into ``build/so_func_slice`` and ``build/so_func_top``.
+catch them. The draw follows the RTL, so it changed with release 2.2. The
+figures below are those of the release run R24 (commit 871b966); the CI
+run of the same commit (``make ci``) drew and caught the same.
 
 .. list-table:: Mutants caught (sign-off's draw)
    :header-rows: 1
@@ -987,19 +987,16 @@ and benches, into ``build/so_func_slice`` and ``build/so_func_top``.
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
    * - ``eca_top``
-     - 27
-     - 19
+     - 28
+     - 17
    * - ``eca_slice``, by the slice bench
-     - 27
+     - 26
      - 15
 
-The draw of release 2.0 first left survivor 2 of the slice, a collar's run
-start inverted, which the slice bench then caught once it checked the
-``bist_done`` and ``bist_failed`` pins after every run. It also left
-survivor 92, which the test of a fold behind its own stripe's queued
-passes does not catch (below). Every remaining survivor was traced from
-its place in the RTL to the ports. None can change a port value under any
-sequence that the interface allows, so each stays as a survivor.
+Each survivor below was traced from its place in the RTL to the ports,
+except where the last column says otherwise. A traced survivor can't
+change a port value under any sequence that the interface allows, so it
+stays as a survivor.
 
 .. list-table:: Survivors of the slice
    :header-rows: 1
@@ -1015,17 +1012,26 @@ sequence that the interface allows, so each stays as a survivor.
      - The fold lane, a replay beat and the MBIST compare each take the
        macro's read data exactly three cycles after their own read, and
        never in a cycle after an extra read.
-   * - 23, 28, 98
+   * - 17
+     - all
+     - ``rtl/eca_order.sv:478``: configuration packets held by the fold
+       hold as well
+     - A configuration packet whose header bits 7:0 equal the folding
+       stripe's tag waits for the finish. A write needs the engine idle,
+       which it is not while a fold runs, so its status does not change;
+       a ``WINDOW_ENTRY`` read around a finish may return either value
+       (interface document, Ordering).
+   * - 24, 28, 98
      - all, all, control
-     - ``rtl/eca_order.sv:945`` and ``:960``: the due bit of slot 1, the
-       folding bit of slot 14 and the busy places of a slot not cleared
-       when a version allocates the slot
+     - ``rtl/eca_order.sv:970`` and ``:985``: the due bit, the folding bit
+       and the busy places of a slot not cleared when a version allocates
+       the slot
      - A slot is freed only by a fold finish with no busy place, which
        leaves its due, folding and busy bits clear, and a reset clears
        them all, so the clear writes the value that the bit holds.
    * - 90
      - control
-     - ``rtl/eca_order.sv:243``: the finish's age rule left out of a
+     - ``rtl/eca_order.sv:247``: the finish's age rule left out of a
        replay's take
      - During a replay only its first beat (a decision) and its last (a
        finish) hold a waiting finish back, so the finish is taken within
@@ -1033,21 +1039,20 @@ sequence that the interface allows, so each stays as a survivor.
        folding stripe becomes due only at that stripe's own finish.
    * - 91
      - control
-     - ``rtl/eca_accum.sv:283``: a fold pass's beat end read at bit 2 of
-       the pass mask in place of bit 3, or 0 in place of 1
-     - For every pass mask that the slice makes, those bit pairs are equal
-       whenever the last fragment is 1 or 3.
+     - ``rtl/eca_accum.sv:287``: a fold pass's beat end read at bit 2 of
+       the pass mask in place of bit 3, or bit 0 in place of bit 1
+     - At four columns every fold pass holds all ``L`` fragments, so both
+       bits are set whenever the last fragment is 1 or 3.
    * - 92
      - control
-     - ``rtl/eca_order.sv:1097``: a queue entry that leaves in this cycle
+     - ``rtl/eca_order.sv:1122``: a queue entry that leaves in this cycle
        counted as staying, and the others not, in the fold's own-stripe
        wait
-     - A plain update's passes are the last entries pushed before its
-       commit, so they are at the head of the queue when the fold becomes
-       ready, and the fold still waits for them. The mutant differs only
-       for a rejected packet's record of the folding stripe behind another
-       stripe's entry, whose order against the commit's record the
-       interface leaves free.
+     - Not traced to a sequence that no port shows. A rejected packet's
+       record of the folding stripe queued behind another stripe's entry
+       while the fold's last pass is ready would let the commit's record
+       go first, against the interface's order. The bench has no such
+       case yet (open).
    * - 105
      - control
      - ``rtl/eca_sram_256x64.sv:48``: the window macro's read register
@@ -1069,21 +1074,26 @@ sequence that the interface allows, so each stays as a survivor.
      - Its done bit then follows the last operation during the run and
        ends on the same value; ingress is held off during a run, so
        ``MBIST_RESULT`` is read only after it.
-   * - 6
+   * - 7
      - all
      - bit 29 of the read register of hold buffer bank 1 in slice 3
        cleared in cycles without a read
      - Every reader takes the register three cycles after its own read,
        in the cycle after it was loaded.
-   * - 29
-     - all
-     - the expected version of a slot in slice 3 written on every D2
-       decision, configuration packets included
-     - A configuration packet is neither applied nor allocated, so the
-       value written is the slot's own.
    * - 90
      - control
      - accumulator 7 of slice 3 tested without its select bit
      - Every accumulator line is zero while the engine is idle, the March
        of the unselected macro ends with the zero walk, and the collar's
        result is armed only by the select at the run's start.
+   * - 96
+     - control
+     - ``rtl/eca_accum.sv:287``: every fold pass of slice 3 taken as its
+       beat's end
+     - At four columns every fold pass is its beat's only pass.
+   * - 103
+     - control
+     - ``rtl/eca_bist_collar.sv:74``: the compare pipeline of accumulator
+       3's collar in slice 3 never reset
+     - Not traced (open).
+
