@@ -82,18 +82,19 @@ and whether ``mem_ar_ready``, ``mem_r_valid``, ``mem_w_ready`` and
 
 Within a cycle the model takes, in this order: the record handshake, the
 write handshake, the write-out of one fragment sum, the read handshake, the
-read issue, A2, the D2 decision, the A0 arbitration and D2's issue into
-the apply queue, the finish register,
-the fold lane's hold buffer read, the window read of D1, the stage moves
-and the S0 entry. The finish is decided from the slot table as it stood
-at the start of the cycle, and the last fold pass and the A0 arbitration
-see the finish register as it stood then.
+read issue, A2, the readiness of the fold lane's pass, the D2 decision,
+the A0 arbitration and D2's issue into the apply queue, the finish
+register, the fold lane's hold buffer read, the window read of D1, the
+stage moves and the S0 entry. The finish is decided from the slot table as
+it stood at the start of the cycle, and the fold lane, the D2 decision and
+the A0 arbitration see the finish register as it stood then.
 
 The other state is the slot table with expected versions, hold places and a
 due, replaying and folding bit per slot, the hold buffer as one word per
 slot, place and beat, the window macro, the replay entry, the accumulator
 lines, the fold queue, the delta buffer, the sum buffer and the finish
-register with its age, the read FIFO, the top's per-stripe bit of DR3, its
+register with its age, the register of a rejected packet that still owes
+its record, the read FIFO, the top's per-stripe bit of DR3, its
 outstanding reads and its counter of folds whose last write was accepted,
 and the credits for the write queue and the completion queue.
 
@@ -112,14 +113,35 @@ and the fold lane takes no pass, the operation goes to A0 straight. A0
 takes the fold lane's pass, else the queue's head. The fold lane goes first
 except in two cases. While a finish waits, it takes A0 only when the queue
 is empty and D2 has no operation with its credit. In every cycle, a fold
-pass waits while the queue or D2 holds a pass of the fold's own slot, also
-when D2's pass still waits for its completion credit.
+pass waits while the queue or D2 holds a pass or a record of the fold's
+stripe, also when D2's operation still waits for its completion credit
+(the own slot wait). Stripes are compared, as in the RTL, so a rejected
+packet's record, which has no slot, is covered too.
+
+The last pass carries the commit's record. A packet of the stripe that is
+decided before the fold's finish must return its record ahead of the
+commit's, and one decided after must return it behind (decision 15). Two
+rules keep this. The last pass also waits while a rejected packet of its
+stripe owes its record, which is from the decision until the packet's last
+beat leaves D2, and while D2 decides a first beat of the stripe. A last
+pass that is ready, taken or not, claims its stripe, and D2 then keeps an
+ingress first beat of that stripe undecided until the finish has been
+applied. A beat kept so is no operation of D2 for the own slot wait. A
+packet of the stripe is therefore decided either before the last pass is
+ready, and its record goes first, or after the finish, and its record
+follows.
+
+The wait for a first beat in D2 never stops a pass in the model, because
+a ready last pass has already claimed that beat. The RTL takes a pass in
+the cycle after it decides to, and needs the wait for the cycle between.
 
 The finish is applied in a cycle in which D2 takes no decision, finishes
-no version and requests no fold, no first beat of the stripe waits
-undecided in D2, and D1 holds no first beat that has already read the
-window (decision 10). A finish counts the cycles it waits, and from
-``FINISH_AGE`` on it keeps the beat in S0 from moving into D1.
+no version and requests no fold (decision 10). A finish counts the cycles
+it waits, and from ``FINISH_AGE`` on it keeps the beat in S0 from moving
+into D1. When the finish closes a slot, a first beat of its stripe that
+has read the window in D1, or waits undecided in D2, takes the entry that
+the close writes. D2 compares tags against the table as it stands, so the
+closed slot no longer matches.
 
 The top issues the head request's reads, one per cycle, while fewer than
 the limit are outstanding, and a fold's first read waits while its stripe's
@@ -183,12 +205,24 @@ waits one cycle.
      - 1 for each applied version and beat, modulo 4
    * - states explored
      - 6.9 million
-     - 13.4 million, 108,000 and 246,000 in the liveness runs, and 18.2
+     - 13.3 million, 107,000 and 245,000 in the liveness runs, and 19.1
        million in the age run
    * - time on 4 threads
-     - 127 to 163 s, most of it the liveness check
-     - 205 to 212 s, 7 s and 17 s in the liveness runs, and 276 s in the
-       age run
+     - 266 s, most of it the liveness check
+     - 395 to 425 s, 15 s and 35 s in the liveness runs, and 539 to
+       587 s in the age run
+
+The states and times are from ``make -f formal/model.mk model MODEL_JOBS=1
+MODEL_THREADS=4`` and ``make -f formal/model.mk model-faults
+MODEL_THREADS=4`` on this model, while other jobs kept the machine at a
+load of 10 to 14 on its 15 cores. Under that load the full pipeline run
+passed a limit of 300 s at 10.2 million states, and in one of two tries
+the age run passed a limit of 600 s at 18.7 million states, so the runs
+were made with ``MODEL_TIMEOUT=900`` and 1,200 s for the age run, which
+``formal/model.mk`` now sets. The model before decision 15, run alone at
+the same load, explored 13.4 million states in 356 s at full size and 18.2
+million in 504 s in the age run, so the longer times come mostly from the
+load.
 
 The host's versions lie between the start value minus one and plus four in
 the message model, and plus five in the pipeline model, which reaches the
@@ -205,8 +239,11 @@ shows the same 11.1 million states as without the queue.
 A finish waits behind decisions, and three packets of two beats keep it
 from D2 for at most three cycles, with or without the age rule. The age
 run therefore sends a fourth packet and keeps the host to two versions and
-two stripes. It takes about 280 s on 4 threads, so it is part of
-``model-faults`` and not of ``model``.
+two stripes. Since the finish no longer waits for a first beat in D1
+(decision 10), the fourth packet does not keep it back either. The age
+run now reaches a first beat that waits in D1 across a close, which the
+full run does not. It takes about 10 minutes on 4 threads, so it is part
+of ``model-faults`` and not of ``model``.
 
 The liveness check of the full pipeline model runs far beyond the time
 limit (about 430 s for the check alone with one slot and two stripes, and
@@ -254,6 +291,15 @@ Properties
      - pipeline model: every record of an applied version, a commit's at
        its fold's last pass, is checked in A2 against a ghost next version
        per stripe
+   * - a packet decided before its stripe's fold finishes returns its
+       record ahead of the commit's, and one decided after returns it
+       behind
+     - pipeline model: a ghost count per stripe of fold finishes less
+       commit records seen in A2. A packet takes it at its decision (a
+       held version at its replay, a commit when it is parked) as the
+       number of commit records that must pass A2 ahead of its own. Every
+       commit record of the stripe counts it down, and it must be zero
+       when the packet's record reaches A2
    * - a ready fold pass enters A0 within its bound
      - pipeline model: a ghost count of the cycles in which the pass is
        ready (delta, room for its sums, and for the last pass a completion
@@ -261,7 +307,8 @@ Properties
        below ``APPLY_DEPTH + 1 + FINISH_AGE + FINISH_DRAIN`` (8, and 7 in
        the age run). The
        count starts again after a cycle in which D2 waits for a completion
-       credit
+       credit and after a cycle in which the last pass waits for a
+       rejected packet's record
    * - a waiting finish is taken within its bound
      - pipeline model: the finish's age may reach ``FINISH_AGE +
        FINISH_DRAIN`` (5, and 4 in the age run) but must not pass it.
@@ -300,7 +347,10 @@ version held while its stripe folds, a held commit parked after a D2 finish
 and after a fold, a held update due after a fold, the fold lane taking A0
 ahead of the apply queue, the queue and D2 going first while a finish
 waits, a full apply queue and D2 waiting for its room, a fold pass waiting
-for its slot's pass in the queue and for the version before it in D2, the
+for its slot's pass in the queue and for the version before it in D2, a
+last fold pass waiting for a rejected packet's record, a first beat kept
+in D2 behind its fold's last pass and behind its fold's finish, a first
+beat in D2 taking the window entry of a close, the
 finish waiting in its register, an aged finish stopping S0, a fold
 read waiting for its beat to be written and losing its bank, a replay read
 waiting for its beat to be written, for a hold write and for a fold read, a
@@ -340,9 +390,11 @@ given here, and the ordering RTL must follow it.
 #. A commit that D2 parks after applying the version before it is not
    passed to A0 while that version's last beat is still in D2, also while
    the beat waits for its completion credit and while a finish waits.
-#. The finish waits while D1 holds a first beat that has already read the
-   window, instead of waiting until D1 is empty or moves to D2. A first
-   beat in its first D1 cycle then waits one cycle for the window port.
+#. The finish waits neither for D1 nor for an undecided first beat in D2.
+   A first beat of the stripe that has read the window in D1, or waits
+   undecided in D2, when the finish closes the slot takes the entry that
+   the close writes. A first beat in its first D1 cycle waits one cycle
+   for the window port when a close takes it.
 #. The top's fold request queue holds one entry per slot plus one.
 #. D2 issues into the apply queue only when the queue had room at the
    start of the cycle, and not into the entry that A0 frees in the same
@@ -353,6 +405,11 @@ given here, and the ordering RTL must follow it.
 #. Held and parked beats leave D2 without credits. A held plain version's
    record is returned by its replay, and a commit's by its fold's last
    pass.
+#. A fold's last pass waits while a rejected packet of its stripe owes its
+   record and while D2 decides a first beat of its stripe. Once that pass
+   is ready or taken, and while the fold's finish waits in its register,
+   D2 keeps an ingress first beat of the stripe undecided. The wait for
+   the owed record does not count towards the bound of a ready fold pass.
 
 Findings
 --------
@@ -360,11 +417,15 @@ Findings
 The specification's finish condition "D1 is empty or moves to D2" is
 wrong in two ways. A first beat that has read the window in an earlier
 cycle and moves to D2 in the finish cycle is decided the next cycle from a
-window entry that the finish has just rewritten (fault 9, "decision took a
-stale window entry"). A first beat that waits in D2 for a folding slot
-keeps its packet's next beat in D1, so D1 neither empties nor moves, the
-finish never comes and the slot never closes (fault 9 in ``live1``,
-deadlock). Decision 10 removes both.
+window entry that the finish has just rewritten. A first beat that waits
+in D2 for a folding slot keeps its packet's next beat in D1, so D1 neither
+empties nor moves, the finish never comes and the slot never closes. A
+first beat that decision 15 keeps in D2 for its fold's finish does the
+same (fault 9, a deadlock that the runs report as a finish that waited
+beyond its bound). Decision 10 removes both. The finish does not wait for D1, and a
+first beat that has read the window before a close of its stripe takes the
+entry that the close writes, in D2 (fault 22) and in D1 (fault 23, age
+run).
 
 No rule keeps the fold lane and the replay from reading a hold buffer word
 before D2 has written it. The fold lane reads ahead of need, so it reaches
@@ -398,9 +459,28 @@ with a read FIFO entry and a write credit. In the Folds section those gate
 the write-out, and the pass needs room in the sum buffer. The models follow
 the Folds section.
 
-The finish condition "no first beat of the same stripe waits undecided in
-D2" never holds back a finish. A first beat waits only when its stripe has
-no slot, and the finishing stripe has one. The model keeps the condition.
+Under the earlier rules a stripe's records did not keep the interface
+document's order against its commit. While a stripe folds, every first
+beat of it is rejected (stale, beyond window or duplicate) or held. A
+rejected packet decided before the last pass whose record was still to
+leave D2 was overtaken by the commit's record (fault 21). A packet decided
+after the last pass and before the finish, against the old expected
+version, returned its record behind the commit's (fault 20). Both fail the
+record order property ("record on the wrong side of its stripe's commit").
+Decision 15 removes both.
+
+With decision 15 a D2 decision in the finish cycle is of another stripe,
+since a first beat of the finishing stripe is kept undecided, and it
+changes no state that the finish reads. Putting back the old fault 6
+(the finish applied in a cycle with a D2 decision) therefore fails no
+check of the full run. The RTL keeps the condition, and so does the
+model.
+
+The own slot wait now compares stripes and covers records, as the RTL
+does. The record half is not reached at this size: with it removed, the
+full run and the age run find no error. A rejected record reaches the
+apply queue only when A0 is taken, and the last pass is then short of a
+completion credit or of room for its sums.
 
 The two exceptions to the fold lane's priority in Sharing A0 must hold
 together. A fold whose first pass is ready while another fold's finish
@@ -430,14 +510,15 @@ a ninth, the last beat of the version before the commit, so the bound
 holds only because the fold lane reads its first delta three cycles after
 the park, by which time the queue has moved on. The model, whose hold
 buffer read takes no cycle, uses ``APPLY_DEPTH + 1`` for this part. In the
-runs the largest wait of a ready fold pass was 1 cycle and the largest age
-of a finish 3 cycles, well within the bounds of 8 and 5.
+full run the largest wait of a ready fold pass is 1 cycle and the largest
+age of a finish 3 cycles, well within the bounds of 8 and 5 (the full run
+with the bounds set to 1 and 3 finds no error).
 
 The last fold pass waiting for a full finish register is still not
 exercised: putting back that wait fails no check of these runs, and it is
-not a listed fault. A first beat in D1 holding back a finish is no longer
-reached in the full run, since D2 now moves on into the queue. The age run
-reaches it (see the trace of fault 18).
+not a listed fault. A first beat in D1 across a close is not reached in
+the full run, since D2 moves on into the queue. The age run reaches it
+(see the trace of fault 23).
 
 Fault runs
 ----------
@@ -446,8 +527,9 @@ The constant ``FAULT`` in each model puts back one fault. Each trace below
 is written as a testbench case. Versions are those of the model (3 bits,
 every stripe at expected version 6 at the start and 0 after a reset). A
 testbench at full size uses 8 beats and ``E = 6`` for the same order.
-Faults 8 and 9 of the pipeline model also run in ``live1``, and fault 18
-runs in the age run. ``model-faults`` took 23 minutes on 4 threads.
+Faults 8 and 9 of the pipeline model also run in ``live1``, and fault 23
+runs in the age run. ``model-faults`` took 48 minutes on 4 threads
+with ``MODEL_TIMEOUT=1200``.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +570,7 @@ runs in the age run. ``model-faults`` took 23 minutes on 4 threads.
      - replay read of a hold beat that was never written
    * - pipeline
      - 6: the finish is applied in a cycle with a D2 decision
-     - a busy place holds a version of its place
+     - none since decision 15, so it is no longer run (see Findings)
    * - pipeline
      - 7: the top ignores the DR3 bit
      - fold read before the earlier fold's writes were accepted
@@ -496,7 +578,7 @@ runs in the age run. ``model-faults`` took 23 minutes on 4 threads.
      - 8: a first beat waits for a slot with no folding-only slot
      - liveness "all accepted work completes"
    * - pipeline
-     - 9: the finish waits only until D1 is empty or moves to D2
+     - 9: the finish also waits until D1 is empty or moves to D2
      - fold finish waited longer than its bound, also in ``live1``
    * - pipeline
      - 10: the fold lane reads a beat before D2 has written it
@@ -525,11 +607,24 @@ runs in the age run. ``model-faults`` took 23 minutes on 4 threads.
      - accumulated out of version order
    * - pipeline (age run)
      - 18: no age rule, so a finish never stops S0
-     - fold finish waited longer than its bound
+     - none since decision 10, so it is no longer run (see the trace)
    * - pipeline
      - 19: the own slot wait ignores a pass in D2 that waits for its
        completion credit
      - accumulated out of version order
+   * - pipeline
+     - 20: D2 decides a first beat of a stripe whose last fold pass is
+       claimed or whose finish waits in its register
+     - record on the wrong side of its stripe's commit
+   * - pipeline
+     - 21: the last fold pass does not wait for a rejected packet's record
+     - record on the wrong side of its stripe's commit
+   * - pipeline
+     - 22: a first beat in D2 keeps the window entry it read across a close
+     - decision took a stale window entry
+   * - pipeline (age run)
+     - 23: a first beat in D1 keeps the window entry it read across a close
+     - decision took a stale window entry
 
 Message fault 1, repeated held version:
 
@@ -606,15 +701,17 @@ Pipeline fault 5, replay in the middle of an ingress packet:
    entered completely. With the fault it starts, keeps the second beat out
    of S0 and reads that beat's unwritten word.
 
-Pipeline fault 6, a decision in the finish cycle:
+Pipeline fault 6, a decision in the finish cycle (no longer run):
 
 #. Send commit version 6 of stripe A. It is parked.
 #. Send update version 0 of stripe A (distance 2) so that its first beat
-   is decided in D2 in the cycle after the fold's last pass.
-#. The finish must wait for that cycle, and version 0 stays held in the
-   open slot. With the fault the finish is applied in the same cycle from
-   the old table, finds nothing held and closes the slot while version 0
-   is held in it.
+   reaches D2 in the cycle after the fold's last pass.
+#. Under the earlier rules the beat was decided there and held, and the
+   finish had to wait for that cycle. With the fault the finish was
+   applied in the same cycle from the old table, found nothing held and
+   closed the slot while version 0 was held in it. Now the beat waits
+   undecided until the finish has closed the slot, takes version 7 from
+   the close and is held in a new slot.
 
 Pipeline fault 15, the earlier draft's park:
 
@@ -623,25 +720,16 @@ Pipeline fault 15, the earlier draft's park:
    version is already 7, and version 2 is held at distance 3 in the place
    that the parked commit still holds.
 
-Pipeline fault 9, a first beat in D1 against a finish:
+Pipeline fault 9, a finish that waits for D1:
 
 #. Send commit version 6 of stripe A. It is parked.
-#. Send commit version 3 of stripe A (beyond window), then update version
-   0 of stripe A, with no gap.
-#. The last beat of version 3 waits in D2 while the fold lane takes the
-   last pass of 6, and the first beat of version 0 reads the window in D1
-   (6, stale while the slot is open).
-#. In the next cycle D2 moves on and so does D1. The finish must wait for
-   the first beat of version 0. With the fault it closes the slot and
-   writes version 7 to the window, and version 0 is decided from the stale
-   6. The full run no longer reaches this case, since D2 now waits only
-   for a completion credit or for room in the apply queue. A bench can
-   still try it with ``cpl_ready`` low.
-#. In the full run and in ``live1``: send commit version 7 of stripe A
-   (held), commit version 6 of stripe B (parked) and a version of stripe C,
-   with both slots open. C's first beat waits in D2 for B's folding slot,
-   and with the fault its second beat in D1 holds back the finish for
-   ever.
+#. Send update version 7 of stripe A so that its first beat reaches D2 in
+   the cycle after the fold's last pass has entered A0.
+#. The first beat waits undecided in D2 for the finish, and its second
+   beat waits in D1. The finish must be taken. With the fault it waits
+   for D1 to empty or move, which D1 never does, and passes its bound.
+   Under the earlier rules the same deadlock came from a first beat of a
+   third stripe that waited in D2 for a folding slot.
 
 Pipeline fault 10, a parked commit still entering:
 
@@ -715,7 +803,8 @@ size it is this case:
    version 6 has entered A0. Without the wait it goes first, and the fold
    misses that beat.
 
-Pipeline fault 18, a finish behind a run of decisions (age run):
+Pipeline fault 18, a finish behind a run of decisions (age run, no longer
+run):
 
 #. Send commit version 6 of stripe A, then commit version 7 of stripe A
    (held while 6 folds), then update version 6 of stripe A (stale once 6
@@ -724,11 +813,13 @@ Pipeline fault 18, a finish behind a run of decisions (age run):
 #. The finish of 6 parks 7. The last pass of 7 loads the finish while the
    duplicate's last beat waits in D2 for a completion credit and B's first
    beat, which has read the window, waits in D1.
-#. Raise ``cpl_ready``. Once D2 has its credit, the finish must be taken
-   within ``FINISH_AGE + 3`` cycles, because S0 keeps B's second beat back.
-   Without the age rule that beat follows, and the finish also waits for
-   the decision of B's last beat. At full size the wait is reached with
-   one-beat packets streaming behind the commit.
+#. Raise ``cpl_ready``. Under the earlier rules the finish waited for B's
+   first beat in D1, and without the age rule B's second beat followed and
+   the finish passed its bound. The finish no longer waits for D1, and
+   packets of two beats leave it a cycle without a decision in time. The
+   age run finds no error without the age rule, even with the bound cut to
+   ``FINISH_AGE + 2``. At full size the wait is still reached with one-beat
+   packets streaming behind the commit, so the age rule stays.
 
 Pipeline, own slot wait while a finish waits (found in the age run while
 the model was written):
@@ -742,6 +833,51 @@ the model was written):
 #. The first pass of A's fold must wait for that beat. With the queue
    empty and D2 unable to issue, a fold lane that applies only the finish
    exception goes first.
+
+Pipeline fault 20, a packet decided between the commit's record and the
+finish:
+
+#. Send commit version 6 of stripe A. It is parked.
+#. Send update version 2 of stripe A so that its first beat reaches D2 in
+   the cycle after the fold's last pass has entered A0.
+#. The first beat must wait undecided while the finish waits in its
+   register. It is then decided stale against version 7 and its record
+   follows the commit's. With the fault it is decided stale against
+   version 6 while the finish waits, and its record still follows the
+   commit's.
+
+Pipeline fault 21, a rejected record still on its way:
+
+#. Send commit version 6 of stripe A, then commit version 5 of stripe A
+   with a gap of one cycle between its beats.
+#. The first beat of version 5 is decided stale in the cycle in which the
+   fold's first pass enters A0. In the next cycle the last pass is ready
+   and the last beat of version 5 reaches D2.
+#. The last pass must wait until that beat has left D2 with its record.
+   With the fault it goes first, and the record of version 5 follows the
+   commit's.
+
+Pipeline fault 22, a first beat in D2 across a close:
+
+#. Send commit version 6 of stripe A, then update version 0 of stripe A
+   with a gap after its first beat.
+#. The first beat reads 6 from the window in D1 while A's slot is open and
+   reaches D2 in the cycle the last pass of 6 enters A0. It waits there
+   while the finish closes the slot and writes 7.
+#. The beat must be decided against 7 and held at distance 1. With the
+   fault it keeps 6.
+
+Pipeline fault 23, a first beat in D1 across a close (age run):
+
+#. Send commit version 7 of stripe B (held), update version 6 of stripe B,
+   update version 6 of stripe A and update version 6 of stripe B again,
+   with ``cpl_ready`` low.
+#. B's version 6 parks B's 7. The last pass of B's fold takes the last
+   completion credit, so the last beat of A's version 6 waits in D2 for a
+   credit, and the first beat of B's copy reads 6 from the window in D1.
+#. Raise ``cpl_ready``. The copy moves to D2 in the cycle in which the
+   finish closes B's slot and writes 0. It must be decided against 0 and
+   be stale. With the fault it keeps 6.
 
 What the models leave out
 -------------------------
@@ -772,7 +908,13 @@ What the models leave out
    * - a finish register held while the next fold is ready
      - not reached, see Findings
    * - the own slot wait on the apply queue
-     - not reached with a sum buffer of one fold, see Findings
+     - not reached with a sum buffer of one fold, see Findings. Nor is
+       its wait for a rejected packet's record in the queue
+   * - a fold pass taken one cycle after the lane decides to take it
+     - the model decides and takes a pass in one cycle, so the last
+       pass's wait for an undecided first beat in D2 never stops it
+   * - the record order against a commit in the message model
+     - checked in the pipeline model only
    * - liveness at full pipeline model size
      - checked with two packets and two stripes only
    * - the three-cycle hold buffer read latency

@@ -1,7 +1,7 @@
 MODEL_DIR ?= build/model
 MODEL_THREADS ?= 4
 MODEL_JOBS ?= 2
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 900
 MODELS := eca_messages eca_pipeline eca_pipeline_live1 eca_pipeline_live2
 RUMUR ?= rumur
 MODEL_CC ?= cc
@@ -33,6 +33,7 @@ $(MODEL_DIR)/eca_pipeline_live%.m: formal/murphi/eca_pipeline.m
 
 # the age run of model-faults: four packets of two stripes at the start
 # version or the next, so that a finish can wait behind a run of decisions
+# and a first beat can wait in D1 across a close
 AGE_SIZES := -e 's/^  BUDGET: 3;/  BUDGET: 4;/' -e 's/^  STRIPE_COUNT: 3;/  STRIPE_COUNT: 2;/' \
   -e 's/^  HOST_AHEAD: 5;/  HOST_AHEAD: 1;/' -e 's/^  FINISH_AGE: 2;/  FINISH_AGE: 1;/' -e '/cover "/d'
 
@@ -40,7 +41,7 @@ $(MODEL_DIR)/eca_pipeline_age.m: formal/murphi/eca_pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	sed $(AGE_SIZES) $< > $@
 
-$(MODEL_DIR)/eca_pipeline_age.log: MODEL_TIMEOUT = 600
+$(MODEL_DIR)/eca_pipeline_age.log: MODEL_TIMEOUT = 1200
 
 $(MODEL_DIR)/eca_pipeline_%.c: $(MODEL_DIR)/eca_pipeline_%.m
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
@@ -56,9 +57,9 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 
 # every fault run must fail; see doc/ordering_model.rst
 MESSAGE_FAULTS := 1 3 4 5 6 7
-PIPELINE_FAULTS := 2 3 4 5 6 7 9 10 11 12 13 14 15 16 17 19
+PIPELINE_FAULTS := 2 3 4 5 7 9 10 11 12 13 14 15 16 17 19 20 21 22
 PIPELINE_LIVE_FAULTS := 8 9
-PIPELINE_AGE_FAULTS := 18
+PIPELINE_AGE_FAULTS := 23
 
 # the age run is checked without a fault first, since make model leaves it
 # out for time

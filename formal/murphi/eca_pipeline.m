@@ -160,6 +160,8 @@ var
   window: array [stripe_t] of version_t;
   hold: array [slot_t] of array [place_t] of array [beat_t] of id_t;
   replay: replay_t;
+  record_owed: boolean;
+  owed_id: id_t;
 
   -- fold lane
   fold_queue: array [0..SLOT_COUNT-1] of id_t;
@@ -210,6 +212,11 @@ var
   writes_left: array [id_t] of 0..WRITES;
   recorded_next: array [stripe_t] of version_t;
   fold_wait: 0..FOLD_WAIT_LIMIT;
+
+  -- fold finishes less commit records in A2, per stripe, and the commit
+  -- records that a decided packet must still see before its own
+  finish_lead: array [stripe_t] of -1..2;
+  commits_due: array [id_t] of -1..2;
 
 -- helpers
 
@@ -350,6 +357,7 @@ begin
   endif;
   context[id].outcome := PARK;
   context[id].slot := k;
+  commits_due[id] := finish_lead[s];
   if FAULT = 15 then
     slot[k].expected := next_version(packet[id].version);
   endif;
@@ -441,6 +449,8 @@ begin
   undefine hold;
   undefine replay;
   replay.active := false;
+  record_owed := false;
+  undefine owed_id;
 
   undefine fold_queue;
   fold_count := 0;
@@ -461,6 +471,7 @@ begin
     expected_reference[s] := START_VERSION;
     accumulated_next[s] := START_VERSION;
     recorded_next[s] := START_VERSION;
+    finish_lead[s] := 0;
     decided[s] := 0;
     stripe_writing[s] := false;
     for b: beat_t do
@@ -473,6 +484,7 @@ begin
   undefine fold_version;
   undefine reference;
   undefine writes_left;
+  undefine commits_due;
 
   undefine request_queue;
   request_count := 0;
@@ -578,6 +590,13 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     needs_record: boolean;
     fold_ready: boolean;
     fold_pass: boolean;
+    fold_stripe: stripe_t;
+    claim: boolean;
+    held_back: boolean;
+    undecided_own: boolean;
+    owed_wait: boolean;
+    record_wait: boolean;
+    rejected: boolean;
     finish_was_pending: boolean;
     finishing: boolean;
     finish_loaded: boolean;
@@ -805,6 +824,26 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
           endif;
           recorded_next[s] := next_version(packet[a2.id].version);
         endif;
+
+        -- a record comes after exactly the commit records of its stripe
+        -- whose folds had finished when it was decided
+        if commits_due[a2.id] != 0 then
+          error "record on the wrong side of its stripe's commit";
+        endif;
+        undefine commits_due[a2.id];
+        if a2.op = OP_FOLD then
+          for i: id_t do
+            if !isundefined(commits_due[i]) then
+              if packet[i].stripe = s then
+                if commits_due[i] = -1 then
+                  error "record on the wrong side of its stripe's commit";
+                endif;
+                commits_due[i] := commits_due[i] - 1;
+              endif;
+            endif;
+          endfor;
+          finish_lead[s] := finish_lead[s] - 1;
+        endif;
         assert record_count < RECORD_CREDITS "completion queue overrun";
         records[record_count].id := a2.id;
         records[record_count].commit := a2.op = OP_FOLD;
@@ -812,6 +851,25 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         undefine context[a2.id];
         context[a2.id].live := false;
       endif;
+    endif;
+
+    -- fold lane pass: ready with its delta, room for its sums, and for the
+    -- last pass a completion credit and a free finish register
+    if FAULT = 13 then
+      finishing := lane_passed = 0;
+    else
+      finishing := lane_passed = BEATS - 1;
+    endif;
+    fold_ready := fold_count > 0 & lane_read > lane_passed
+                & sum_count + sum_reserved < SUM_BEATS
+                & (lane_passed != BEATS - 1 | record_credit > 0)
+                & (!finishing | !finish_was_pending);
+
+    -- a last pass that is ready, taken or not, claims its stripe, and D2
+    -- keeps a first beat of the stripe undecided until the fold's finish
+    claim := fold_ready & lane_passed = BEATS - 1;
+    if fold_count > 0 then
+      fold_stripe := packet[fold_queue[0]].stripe;
     endif;
 
     -- D2: acts once, in the first cycle of a beat, then waits for what it
@@ -827,6 +885,18 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     d2_op := false;
     d2_leaves := false;
     needs_record := false;
+    rejected := false;
+    held_back := false;
+    undecided_own := false;
+    if d2.valid & !d2.replay & d2.beat = 0 & !d2.acted then
+      s := packet[d2.id].stripe;
+      held_back := (claim & fold_stripe = s)
+                 | (finish_was_pending & packet[finish_id].stripe = s);
+      if FAULT = 20 then
+        held_back := false;
+      endif;
+      undecided_own := !held_back & fold_count > 0 & fold_stripe = s;
+    endif;
     if d2.valid then
       id := d2.id;
       s := packet[id].stripe;
@@ -854,6 +924,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
             apply_version(k, id);
             decided[s] := (decided[s] + 1) % DATA_COUNT;
             slot[k].replaying := false;
+            commits_due[id] := finish_lead[s];
           endif;
         elsif first then
           -- tags compared against the table as left by every earlier decision
@@ -881,7 +952,14 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
           endif;
           d := distance(packet[id].version, e);
           p := packet[id].version % PLACE_COUNT;
-          if d >= HALF | d > DEPTH then
+          if held_back then
+            if claim then
+              cover "first beat waits behind its fold's last pass" true;
+            else
+              cover "first beat waits for its fold's finish" true;
+            endif;
+            waits := true;
+          elsif d >= HALF | d > DEPTH then
             context[id].outcome := REJECT;
           elsif found & slot[k].place[p].busy & packet[slot[k].place[p].id].version = packet[id].version then
             cover "copy of a held version" true;
@@ -935,6 +1013,10 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
           if !waits then
             context[id].live := true;
             d2_decided := true;
+            if context[id].outcome = APPLY | context[id].outcome = REJECT then
+              commits_due[id] := finish_lead[s];
+            endif;
+            rejected := context[id].outcome = REJECT;
           endif;
         endif;
 
@@ -978,36 +1060,40 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       endif;
     endif;
 
-    -- fold lane pass: ready with its delta, room for its sums, and for the
-    -- last pass a completion credit and a free finish register
-    if FAULT = 13 then
-      finishing := lane_passed = 0;
-    else
-      finishing := lane_passed = BEATS - 1;
-    endif;
-    fold_ready := fold_count > 0 & lane_read > lane_passed
-                & sum_count + sum_reserved < SUM_BEATS
-                & (lane_passed != BEATS - 1 | record_credit > 0)
-                & (!finishing | !finish_was_pending);
-
-    -- own slot wait: passes of the fold's slot that D2 issued before the
-    -- commit, in the apply queue or still in D2
+    -- own slot wait: passes and records of the fold's stripe that D2
+    -- issued before the commit, in the apply queue or still in D2
     own_queued := false;
     own_d2 := false;
+    owed_wait := false;
+    record_wait := false;
     if fold_count > 0 then
-      k := context[fold_queue[0]].slot;
+      fold_stripe := packet[fold_queue[0]].stripe;
       for i: 0..APPLY_DEPTH-1 do
         if i < apply_count then
-          if apply_queue[i].op = OP_ACCUMULATE & apply_queue[i].slot = k then
+          if packet[apply_queue[i].id].stripe = fold_stripe then
             own_queued := true;
           endif;
         endif;
       endfor;
       if d2_op then
-        if context[d2.id].outcome = APPLY & context[d2.id].slot = k
+        if packet[d2.id].stripe = fold_stripe
            & (FAULT != 19 | !needs_record | record_credit > 0) then
           own_d2 := true;
         endif;
+      endif;
+
+      -- the last pass carries the commit's record, so it also waits while
+      -- a rejected packet of its stripe has its record still to leave D2,
+      -- and while D2 decides a first beat of its stripe. The second wait
+      -- never stops a pass here, because a ready last pass has already
+      -- claimed that beat. The RTL takes a pass one cycle after it decides
+      -- to, and needs the wait for that cycle.
+      if lane_passed = BEATS - 1 then
+        owed_wait := record_owed & FAULT != 21;
+        if owed_wait then
+          owed_wait := packet[owed_id].stripe = fold_stripe;
+        endif;
+        record_wait := owed_wait | undecided_own;
       endif;
     endif;
     if FAULT = 16 | FAULT = 17 then
@@ -1022,6 +1108,9 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     if fold_ready & own_d2 then
       cover "fold pass waits for the version before it in D2" true;
     endif;
+    if fold_ready & owed_wait then
+      cover "last fold pass waits for a rejected packet's record" true;
+    endif;
 
     -- A0 takes the fold lane's pass, else the queue head, else D2's
     -- operation straight; the queue and D2 go first while a finish waits
@@ -1029,12 +1118,14 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     if finish_was_pending then
       -- the own slot wait holds here too: a pass of the slot that waits in
       -- D2 for its credit leaves the queue empty and D2 with nothing to issue
-      fold_pass := fold_ready & apply_count = 0 & !d2_credit & !own_d2;
+      fold_pass := fold_ready & apply_count = 0 & !d2_credit & !own_d2
+                 & !record_wait;
       if fold_ready & !fold_pass then
         cover "apply queue and D2 go first while a finish waits" true;
       endif;
     else
-      fold_pass := fold_ready & !own_queued & !own_d2;
+      fold_pass := fold_ready & !own_queued & !own_d2
+                 & !record_wait;
       if fold_pass & (apply_count > 0 | d2_credit) then
         cover "fold lane takes A0 ahead of the apply queue" true;
       endif;
@@ -1116,6 +1207,16 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       cover "D2 waits for room in the apply queue" true;
     endif;
     credit_wait := d2_op & !d2_leaves & needs_record & record_credit = 0;
+
+    -- a rejected packet owes its record from its decision until the record
+    -- leaves D2 with its last beat
+    if d2_leaves & needs_record then
+      record_owed := false;
+      undefine owed_id;
+    elsif rejected then
+      record_owed := true;
+      owed_id := d2.id;
+    endif;
     if d2_leaves then
       if d2.beat = BEATS - 1 & context[d2.id].outcome = HOLD then
         undefine context[d2.id];
@@ -1124,9 +1225,10 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     endif;
 
     -- ghost: cycles that a ready fold pass has waited for A0, counted
-    -- again after D2 has waited for a completion credit
+    -- again after D2 has waited for a completion credit or while a
+    -- rejected packet of the stripe owes its record
     if fold_ready & !fold_pass then
-      if credit_wait then
+      if credit_wait | owed_wait then
         fold_wait := 0;
       elsif fold_wait = FOLD_WAIT_LIMIT then
         error "ready fold pass waited too long for A0";
@@ -1138,23 +1240,14 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     endif;
 
     -- fold finish: applied from its register in a cycle where D2 takes no
-    -- decision, finishes no version and requests no fold, no first beat
-    -- of the stripe waits undecided in D2, and D1 holds no first beat that
-    -- has already read the window
+    -- decision, finishes no version and requests no fold
     finish_stop := finish_pending & finish_age >= FINISH_AGE & FAULT != 18;
     if finish_pending then
       k := finish_slot;
+      finish_allowed := !d2_decided & !d2_finished & !d2_requested;
       if FAULT = 9 then
         d1_clear := !d1.valid | d2_leaves | !d2.valid;
-      else
-        d1_clear := !(d1.valid & !d1.replay & d1.beat = 0 & d1.window_read);
-      endif;
-      finish_allowed := !d2_decided & !d2_finished & !d2_requested
-                      & !(d2.valid & !d2.replay & d2.beat = 0 & !d2.acted
-                          & packet[d2.id].stripe = slot[k].stripe)
-                      & d1_clear;
-      if FAULT = 6 then
-        finish_allowed := !d2_finished & !d2_requested & d1_clear;
+        finish_allowed := finish_allowed & d1_clear;
       endif;
       if !finish_allowed then
         cover "fold finish waits in its register" true;
@@ -1171,6 +1264,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         -- decided from the slot as it stood at the start of the cycle
         s := slot_before[k].stripe;
         apply_version(k, finish_id);
+        finish_lead[s] := finish_lead[s] + 1;
         slot[k].folding := false;
         finish_pending := false;
         undefine finish_slot;
@@ -1197,6 +1291,20 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
           window[s] := e;
           window_written := true;
           close_slot(k);
+
+          -- a first beat of the stripe that has read the window in D1, or
+          -- waits undecided in D2, takes the entry that the close writes
+          if d1.valid & !d1.replay & d1.beat = 0 & d1.window_read & FAULT != 23 then
+            if packet[d1.id].stripe = s then
+              d1.window_value := e;
+            endif;
+          endif;
+          if d2.valid & !d2.replay & d2.beat = 0 & !d2.acted & FAULT != 22 then
+            if packet[d2.id].stripe = s then
+              cover "first beat in D2 takes the window entry of a close" true;
+              d2.window_value := e;
+            endif;
+          endif;
         endif;
       endif;
     endif;
