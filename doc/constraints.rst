@@ -145,7 +145,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, routed top of release run R23 (make signoff at commit 07b0a8c from a clean clone), every mode and corner, ps (R22 in brackets)
+.. list-table:: Least room at the slice boundary, routed top of release run R24 (make signoff at commit 871b966 from a clean clone), every mode and corner, ps (R23 in brackets)
    :header-rows: 1
 
    * - side
@@ -157,35 +157,36 @@ uncertainty and the credit for the shared clock path out.
      - ``rst_n``
      - ``scan_*``
    * - input
-     - 23.8 (42.3)
-     - 18.6 (43.8)
-     - 29.9 (49.2)
-     - 42.1 (60.5)
+     - 25.7 (23.8)
+     - 12.6 (18.6)
+     - 27.2 (29.9)
+     - 30.3 (42.1)
      -
-     - 46.9 (63.5)
-     - 21.7 (24.4)
+     - 51.0 (46.9)
+     - 19.9 (21.7)
    * - output
-     - 7.5 (-9.3)
-     - -32.2 (-60.0)
-     - -9.4 (-29.6)
-     - -40.3 (-54.2)
-     - 2.7 (-13.6)
+     - 7.1 (7.5)
+     - -25.7 (-32.2)
+     - -8.2 (-9.4)
+     - -37.8 (-40.3)
+     - 13.2 (2.7)
      -
-     - 21.8 (21.1)
+     - 16.7 (21.8)
 
 The inputs take 20 ps, set on the routed top of the first whole sign-off,
 whose earliest memory input arrived at 26.4 ps. Release 2.1's top clocks
 the slices' registers at the mean arrival of its own, where release 2.0
 left them about 30 ps ahead, so that the top's data now reaches the
 slices that much earlier against the slices' own clock: in release run
-R23 the earliest input is a ``mem_r_data`` bit at 18.6 ps, 1.4 ps inside
-the 20 ps that the slice assumes, and the other groups keep 1.7 ps and
-more. Flat timing, which times those paths into the slices' registers,
-keeps 29.0 ps of hold at FF on every path through a slice port, so the
-shortfall is against the slice's budget, not against hold; it is listed
-as open. ``scan_in`` feeds only the first flop of
-each chain and keeps 0. At the outputs the top's hold paths are up to 40
-ps shorter than the slice's own clock to output (60 ps in R22). The top closes them
+R24 the earliest input is a ``mem_r_data`` bit of ``u_slice2`` at 12.6 ps
+at FF, 7.4 ps inside the 20 ps that the slice assumes, and the other
+groups but ``scan_in`` keep 5.7 ps and more. Flat timing,
+which times those paths into the slices' registers, keeps 24.2 ps of hold
+at FF on every path through a slice port, so the shortfall is against
+the slice's budget, not against hold; it is listed as open. ``scan_in``
+feeds only the first flop of each chain and keeps 0. At the outputs the
+top's hold paths are up to 38 ps shorter than the slice's own clock to
+output. The top closes them
 itself on the slice's timing views, which carry that clock to output, so
 the outputs keep 0, and a negative least delay would only move the top's
 hold buffers into each of the four slices. The least input delay is also

@@ -341,6 +341,13 @@ Design review cases
        followed by a commit of it, over read latencies 4 and 16 (12 cases
        in each bench); a fold that overtook the queued passes writes wrong
        data
+   * - R5-1
+     - ``copy_behind_queued_passes``: at one fragment and a read latency of
+       32, two commits ahead keep the fold lane in A0, then a commit of a
+       stripe, one to three plain updates of other stripes and a copy of
+       the commit after 0 to 6 idle cycles (12 cases in each bench); the
+       copy's record, queued behind the plain updates' passes, must come
+       before the commit's if it is a duplicate and after it if stale
    * - R4-4, R4-8
      - the slice bench checks ``bist_done`` and ``bist_failed`` against a
        model of the collars after every MBIST run, each run with its own
@@ -991,7 +998,7 @@ run of the same commit (``make ci``) drew and caught the same.
      - 17
    * - ``eca_slice``, by the slice bench
      - 26
-     - 15
+     - 15 (16 from commit 26dd5df on, survivor 92 caught)
 
 Each survivor below was traced from its place in the RTL to the ports,
 except where the last column says otherwise. A traced survivor can't
@@ -1048,11 +1055,12 @@ stays as a survivor.
      - ``rtl/eca_order.sv:1122``: a queue entry that leaves in this cycle
        counted as staying, and the others not, in the fold's own-stripe
        wait
-     - Not traced to a sequence that no port shows. A rejected packet's
-       record of the folding stripe queued behind another stripe's entry
-       while the fold's last pass is ready would let the commit's record
-       go first, against the interface's order. The bench has no such
-       case yet (open).
+     - None: a rejected packet's record of the folding stripe queued
+       behind another stripe's entry while the fold's last pass is ready
+       lets the commit's record go first, against the interface's order.
+       The case ``copy_behind_queued_passes`` of ``design_review``, added
+       after R24 (commit 26dd5df), shows it at the ports of both benches,
+       so the mutant is caught from that commit on.
    * - 105
      - control
      - ``rtl/eca_sram_256x64.sv:48``: the window macro's read register
