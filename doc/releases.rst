@@ -12,9 +12,12 @@ Release 1.1 froze the RTL with the fold lane at commit 8fa1c49. Release
 1.2 changed the top only, as an ECO on release 1.1's routed top, through
 patches that stayed outside ``rtl/``. Release 2.0 froze the RTL at commit
 2f81f07 and changed it once after, at commit 7558dbc, for a failing bench
-run (the fold lane's own slot wait, ``runs/release_2_0.rst``), the last
-commit that changes ``rtl/``. Later RTL changes need a reason from a
-report, a review or a failing test, written in the commit message.
+run (the fold lane's own slot wait, ``runs/release_2_0.rst``). Release
+2.1 kept that RTL. Release 2.2 changes it in commits 7d670a5, 238f9aa and
+cd9b2a1, for three faults shown at the ports of ``eca_top``, each with a
+test that fails on release 2.1's RTL; cd9b2a1 is the last commit that
+changes ``rtl/``. Later RTL changes need a reason from a report, a review
+or a failing test, written in the commit message.
 
 Release 1.0
 -----------
@@ -238,3 +241,48 @@ and from 479.79 to 477.19 mW, and the top's clock skew from 29.8 to 16.0
 ps. Later commits change documents and records only. To build release
 2.1, check out commit 07b0a8c and run ``make signoff SIGNOFF_RELEASE=1``,
 then ``make handoff``.
+
+
+Release 2.2
+-----------
+
+Release 2.2 repairs three faults of release 2.1's RTL and lays both levels
+out again with release 2.1's flow, outlines and constraints
+(``runs/release_2_2.rst``). The testbench files are no longer part of the
+lock; the bench's cases in ``tests/cases/`` and ``tb/pending`` are. Since
+release 2.1:
+
+- Records of a stripe leave in the order in which the engine settles their
+  packets, the commit at its fold's finish (interface document, Ordering).
+  The fold's last pass waits for a rejected packet's record that D2 still
+  owes, and from the cycle in which that pass is ready until the finish a
+  first beat of the stripe waits undecided in D2. The finish no longer
+  waits for such a beat or for one in D1, which take a close's window
+  entry instead. The bound of 19 cycles on a ready fold pass stands
+  (specification, Sharing A0).
+- A fold pass's sums are ready for the write-out as soon as it has written
+  them, so write-back keeps one beat per cycle at ``NUM_COLUMNS`` below
+  ``L``, where it ran at 0.890.
+- Both edges of ``rst_n`` pass the synchronizer, whose flops have no clear,
+  so the port handshakes fall at the second rising edge after ``rst_n``
+  falls and are timed as ordinary outputs. The SDC bounds ``rst_n`` to the
+  first stage within one period.
+- The top bench checks every update record against the commits of its
+  stripe and ends ``design_review`` with a sweep around a commit,
+  ``workload`` with write-back streams at every ``L``, and ``resets`` with
+  ``rst_n`` falling between clock edges. The two-column trial builds
+  again and runs them. The planted faults ``own_slot_d2`` and
+  ``finish_ignored`` follow the changed RTL.
+- The Murphi pipeline model states the record order rule as built
+  (``doc/ordering_model.rst``).
+- ``runs/signoff.csv`` holds the figures of the new layouts, by
+  ``--record`` runs of the checks whose figures moved.
+
+Release 2.2 is signed off by the release run R24, ``make signoff
+SIGNOFF_RELEASE=1`` from a clean clone at commit 871b966, with the RTL of
+commit cd9b2a1. Its results are in ``runs/release_2_2.rst``. Later
+commits change documents and records, and add one case to the benches'
+``design_review`` run (commit 26dd5df) that catches a mutant which survived
+R24's draw. To build release 2.2, check out
+commit 871b966 and run ``make signoff SIGNOFF_RELEASE=1``, then ``make
+handoff``.

@@ -5,8 +5,8 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release 2.1 run R23 (``make signoff SIGNOFF_RELEASE=1`` at
-commit 07b0a8c from a clean clone, with the RTL frozen at commit 7558dbc),
+from the release 2.2 run R24 (``make signoff SIGNOFF_RELEASE=1`` at
+commit 871b966 from a clean clone, with the RTL of commit cd9b2a1),
 whose own checks (**M**, ``make checks``) ran them on its layouts.
 
 MBIST
@@ -99,7 +99,8 @@ states before the edge follow from the pattern and the chain order, which
 is traced through the netlist, inverters included. Each scan flop's D is
 then evaluated in three-valued logic from the cells' Liberty functions,
 with the ports as held (``rst_n`` high, every other input 0), macro and
-slice outputs unknown, the reset synchronizer settled, and a clock gate's
+slice outputs unknown, the reset synchronizer's two plain flops settled to
+their D inputs, and a clock gate's
 enable deciding whether its flops capture or hold. Every flop with a known
 value must show it at ``scan_out`` after the right number of shifts.
 Flops fed from a macro or a slice, or from an unknown register, are not
@@ -117,12 +118,12 @@ their model at the top holds its chains in the capture cycle.
    * - ``eca_slice``
      - 26
      - 549 to 550
-     - 1,711
+     - 1,693
      - 0
    * - ``eca_top``
      - 20 own, 104 of the slices
      - 534 to 535 own, slices 549 to 550
-     - 8,456
+     - 8,384
      - 0
 
 Both shifts ran 614 cycles at 10 ns.
@@ -136,14 +137,14 @@ Both shifts ran 614 cycles at 10 ns.
      - of them captured a new value
      - wrong
    * - ``eca_slice``
-     - 14,279
-     - 10,564
-     - 2,229
+     - 14,297
+     - 10,395
+     - 2,241
      - 0
    * - ``eca_top``
      - 10,688
-     - 5,574
-     - 1,553
+     - 5,615
+     - 1,718
      - 0
 
 ``u_slice0`` to ``u_slice3`` take scan ports 20 to 45, 46 to 71, 72 to 97
@@ -155,7 +156,7 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. In R23 every planted
+with the faults that the own checks document lists. In R24 every planted
 fault turned its check or the bench from pass to fail (5 of 5 at the
 slice, 18 of 18 at the top, among them the stuck accumulator bit and the
 collar that never starts in the top's final netlist), and ``make
@@ -167,8 +168,9 @@ wait behind a finish) failed at both levels on the RTL frozen at commit
 2f81f07, in its round at one fragment of the ``ordering`` run with seed 1,
 where A's commit record left ahead of a stale copy's record that the
 specification has it wait for. The RTL was corrected for it at commit
-7558dbc. In R22 and R23, ``own_slot_d2``, which puts the old wait back, failed
-the ``ordering`` run at both levels, and ``finish_ignored`` failed the
+7558dbc. In R24, ``own_slot_d2``, which puts the old wait back together
+with the last pass's blindness to a record that D2 owes, failed the
+``ordering`` run at both levels, and ``finish_ignored`` failed the
 ``design_review`` run of both wrapper benches.
 
 Runs
@@ -183,10 +185,9 @@ Runs
      - commit
    * - MBIST with and without planted faults, the collar that never
        starts, scan of both levels
-     - ``make checks`` in R23 (M)
-     - 2026-12-26
-     - 07b0a8c
+     - ``make checks`` in R24 (M)
+     - 2026-12-27
+     - 871b966
 
-In R23 an MBIST run took about 3 s in the simulator. In R22 the scan check
-took about four and a half minutes for the slice and two and a half for
-the top, most of it for building the simulation; R23's were not timed.
+In R24 an MBIST run took 5 to 7 s in the simulator; the scan checks were
+not timed.
