@@ -334,7 +334,7 @@ operation waiting in D2``.
 Results
 -------
 
-.. list-table:: Own checks of the release 2.1 run R23 (make signoff SIGNOFF_RELEASE=1 at commit 07b0a8c from a clean clone)
+.. list-table:: Own checks on release 2.2's layouts (make checks in the working build, whose layouts equal those of release run R24)
    :header-rows: 1
 
    * - target
@@ -342,14 +342,14 @@ Results
      - figures
    * - ``scan-sim``, slice
      - pass
-     - 26 chains of 549 to 550 flops, 1,711 bits compared, none wrong;
-       capture 10,564 of 14,279 flops compared, 2,229 of them with a new
+     - 26 chains of 549 to 550 flops, 1,693 bits compared, none wrong;
+       capture 10,395 of 14,297 flops compared, 2,241 of them with a new
        value, none wrong
    * - ``scan-sim``, top
      - pass
-     - 124 chains of 534 to 550 flops, 8,456 bits compared, none wrong,
-       slices on ports 20 to 123 straight and in order; capture 5,574 of
-       10,688 flops compared, 1,553 with a new value, none wrong
+     - 124 chains of 534 to 550 flops, 8,384 bits compared, none wrong,
+       slices on ports 20 to 123 straight and in order; capture 5,615 of
+       10,688 flops compared, 1,718 with a new value, none wrong
    * - ``mbist-sim``
      - pass
      - 44 macros done without a fail in 2,859 cycles; each planted bit
@@ -358,21 +358,20 @@ Results
        failed
    * - ``sram-slack``
      - pass
-     - worst 450.3 ps, none below 30 ps
+     - worst 537.1 ps, none below 30 ps
    * - ``slvt-share``
      - pass
-     - slice 2.55% (1,382 of 54,299 cells), top 6.93% (2,807 of 40,514)
+     - slice 1.81% (991 of 54,668 cells), top 8.34% (3,383 of 40,551)
    * - ``floor-geometry``
      - pass
      - channels 9.984, 7.954 and 9.872 um, slice 2:3 exactly, die
        0.7321 (2.38% under 3:4)
    * - ``ir-share``
      - pass
-     - slice 0.508% and top 1.301%, 1.809% of 3%; the top's report counts
-       each slice with the 114.0 mW of its own run
+     - not run: it reads both levels' sign-off reports, and R24 was
+       stopped before the top's was written
 
-Planted faults of the same run: 5 of 5 at the slice and 18 of 18 at the
-top turned their check or the bench from pass to fail, and ``make
-checks-fail-unplanted`` saw the capture check and ``ir-share`` fail on
-their broken inputs, the latter also on a top whose power check does not
-count the slices.
+Planted faults of R24: 5 of 5 at the slice turned their check or the
+bench from pass to fail. R24 was stopped before the top's 18 and before
+``make checks-fail-unplanted``; release 2.1's run R23 showed all of them
+failing.

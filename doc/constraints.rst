@@ -145,7 +145,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, routed top of release run R24 (make signoff at commit 871b966 from a clean clone), every mode and corner, ps (R23 in brackets)
+.. list-table:: Least room at the slice boundary, release 2.2's routed top (flat timing in the working build; the layouts equal release run R24's), every mode and corner, ps (R23 in brackets)
    :header-rows: 1
 
    * - side
@@ -177,8 +177,8 @@ The inputs take 20 ps, set on the routed top of the first whole sign-off,
 whose earliest memory input arrived at 26.4 ps. Release 2.1's top clocks
 the slices' registers at the mean arrival of its own, where release 2.0
 left them about 30 ps ahead, so that the top's data now reaches the
-slices that much earlier against the slices' own clock: in release run
-R24 the earliest input is a ``mem_r_data`` bit of ``u_slice2`` at 12.6 ps
+slices that much earlier against the slices' own clock: on release 2.2's
+layouts the earliest input is a ``mem_r_data`` bit of ``u_slice2`` at 12.6 ps
 at FF, 7.4 ps inside the 20 ps that the slice assumes, and the other
 groups but ``scan_in`` keep 5.7 ps and more. Flat timing,
 which times those paths into the slices' registers, keeps 24.2 ps of hold

@@ -686,8 +686,9 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-The figures are those of the release run R23, ``make signoff
-SIGNOFF_RELEASE=1`` at commit 07b0a8c from a clean clone, on the slice at
+The figures are those of the release run R24, ``make signoff
+SIGNOFF_RELEASE=1`` at commit 871b966 from a clean clone (flat timing from
+the working build, whose layouts equal R24's), on the slice at
 135.54 x 203.31 um and the top at 318.06 x 434.43 um. The stage figures
 are the flow's reports of the run's layouts, printed by
 ``tools/stage_tables.py``.
@@ -704,46 +705,46 @@ are the flow's reports of the run's layouts, printed by
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 88.4
-     - 88.4
-     - 5,112.5
+     - 100.6
+     - 100.6
+     - 5,056.8
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 88.4
-     - 88.4
-     - 5,112.6
+     - 100.6
+     - 100.6
+     - 5,056.8
      -
      -
    * - clock tree, repaired
      - placement
-     - 45.4
-     - 45.4
-     - 5,019.9
-     - 272.8
-     - 272.8
+     - 38.2
+     - 38.2
+     - 5,005.3
+     - 267.5
+     - 267.5
    * - global route, before repair
      - global routes
-     - 19.4
-     - 19.4
-     - 5,012.3
-     - 282.0
-     - 283.3
+     - 12.6
+     - 12.6
+     - 4,998.2
+     - 262.0
+     - 262.0
    * - global route, repaired
      - global routes
-     - 28.1
-     - 28.1
-     - 5,012.3
-     - 282.0
-     - 283.3
+     - 67.7
+     - 67.7
+     - 5,039.0
+     - 292.6
+     - 292.6
    * - final
      - extracted
-     - 42.0
-     - 42.0
-     - 5,020.4
-     - 284.6
-     - 288.0
+     - 84.1
+     - 84.1
+     - 5,055.3
+     - 297.2
+     - 297.2
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -752,50 +753,51 @@ are the flow's reports of the run's layouts, printed by
      - SS
      - FF
    * - clock tree, before repair
-     - -57.4 (-4,791.5)
-     - -40.5 (-1,565.7)
+     - -64.9 (-3,816.3)
+     - -41.5 (-666.0)
    * - clock tree, repaired
-     - 21.1
-     - 15.0
+     - 16.5
+     - 14.6
    * - global route, before repair
-     - 15.8
-     - 5.3
+     - 17.3
+     - 7.3
    * - global route, repaired
      - 24.1
-     - 15.0
+     - 14.9
    * - final
-     - 21.3
-     - 9.6
+     - 17.9
+     - 10.2
 
-The slice's tree has 522 clock buffers, 11 of them at the macros, and its
-final netlist 595 hold buffers (2,626 in release 2.0): 274 ahead of flop
-data pins, 191 ahead of scan inputs and 130 ahead of macro inputs
-(``scripts/hold_buffers.py``); 502 of them come from the repair after the
-tree and 93 from the repair on the global routes. Global routing ends
-without overflow (24.6% of the tracks in use), and detailed routing
-without violations. The slice is placed at 55.0% and routed at 55.3%.
+The slice's tree has 630 clock buffers, 11 of them at the macros, and its
+final netlist 504 hold buffers (595 in release 2.1): 227 ahead of flop
+data pins, 167 ahead of scan inputs and 110 ahead of macro inputs, 13 of
+them behind logic (``scripts/hold_buffers.py``); 439 of them come from the
+repair after the tree and 65 from the repair on the global routes. Global
+routing ends without overflow (25.2% of the tracks in use), and detailed
+routing without violations. The slice is placed at 55.1% and routed at
+55.6%.
 
-.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R23)
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R24)
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - +60.1 and +60.1 ps
+     - +95.5 and +95.5 ps
    * - setup slack at SS (``shift``)
-     - +5,028.8 ps
+     - +5,059.1 ps
    * - hold slack at FF, TT and SS
-     - +7.4, +18.3 and +23.6 ps
+     - +8.4, +13.1 and +16.8 ps
    * - clock latency at SS, skew
-     - 255.7 ps, 27.8 ps
+     - 254.4 ps, 45.3 ps
    * - skew of the port registers from the mean
-     - 13.8 ps
+     - 24.5 ps
    * - clock slew at TT
-     - 41.7 ps
+     - 43.3 ps
    * - static drop, VDD and VSS
      - 0.508% and 0.507%
    * - power, ``workload`` at TT
-     - 114.0 mW
+     - 114.1 mW
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -809,60 +811,60 @@ without violations. The slice is placed at 55.0% and routed at 55.3%.
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - -40.1 (-176.6)
-     - -40.1 (-176.6)
-     - 5,359.9
+     - -37.8 (-238.8)
+     - -37.8 (-238.8)
+     - 5,362.2
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 31.7
-     - 31.7
-     - 5,440.4
+     - 42.3
+     - 42.3
+     - 5,442.3
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - 44.3
-     - 44.3
-     - 5,444.3
+     - 41.7
+     - 41.7
+     - 5,448.9
      -
      -
    * - clock tree, before repair
      - placement
-     - -13.1 (-48.2)
-     - -13.1 (-48.2)
-     - 5,386.9
-     - 179.5
-     - 179.5
+     - -38.7 (-164.7)
+     - -38.7 (-164.7)
+     - 5,363.8
+     - 160.5
+     - 160.5
    * - clock tree, repaired
      - placement
-     - -10.2 (-18.3)
-     - -10.2 (-18.3)
-     - 5,389.8
-     - 182.2
-     - 182.2
+     - -16.3 (-31.8)
+     - -16.3 (-31.8)
+     - 5,383.7
+     - 198.7
+     - 198.7
    * - global route, before repair
      - global routes
-     - -27.8 (-362.7)
-     - -27.5 (-208.6)
-     - 5,372.5
-     - 163.0
-     - 171.6
+     - 4.1
+     - 6.5
+     - 5,406.5
+     - 186.8
+     - 184.7
    * - global route, repaired
      - global routes
-     - 48.5
-     - 48.5
-     - 5,453.5
-     - 195.5
-     - 195.5
+     - 15.8
+     - 15.8
+     - 5,415.8
+     - 198.6
+     - 198.6
    * - final
      - extracted
-     - 38.6
-     - 39.7
-     - 5,439.7
-     - 192.5
-     - 197.2
+     - 49.2
+     - 49.5
+     - 5,449.5
+     - 212.8
+     - 217.3
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -871,32 +873,31 @@ without violations. The slice is placed at 55.0% and routed at 55.3%.
      - SS
      - FF
    * - clock tree, before repair
-     - -52.2 (-291.1)
-     - -40.3 (-580.6)
+     - -33.5 (-245.3)
+     - -26.1 (-406.4)
    * - clock tree, repaired
-     - 25.6
+     - 20.3
      - 15.0
    * - global route, before repair
-     - 0.7
-     - -4.5 (-4.6)
+     - 9.0
+     - 2.8
    * - global route, repaired
-     - 29.9
+     - 28.1
      - 15.0
    * - final
-     - 28.4
-     - 11.6
+     - 17.4
+     - 2.2
 
-The top's tree has 464 clock buffers, and 4 more stand ahead of the
-slices' ``clk`` pins. Its final netlist has 2,224 hold buffers (5,661 in
-release 2.0): 1,674 are the input ports' own, a ``BUFx2`` and mostly one
-``HB4xp67`` each, and 37 the slices' outputs' own, placed on the global
-routes; repair added 228 after the tree and 285 on the global routes. By
-what their chains end on, 1,973 stand ahead of flop data pins (1,692 of
-them behind the ingress multiplexer) and 251 ahead of scan inputs. The
-first global routes were 2,290 tracks short, and the congestion report
-ends without overflow (14.1% of the tracks in use). Detailed routing left
-no marker for the mending step. The routed top fills 24.0% of the spine
-and channels.
+The top's tree has 433 clock buffers, and 4 more stand ahead of the
+slices' ``clk`` pins. Its final netlist has 2,243 hold buffers (2,224 in
+release 2.1): 1,607 are the input ports' own, a ``BUFx2`` and mostly one
+``HB4xp67`` each; repair added 464 after the tree and 169 on the global
+routes. By what their chains end on, 1,954 stand ahead of flop data pins
+(1,615 of them behind logic, mostly the ingress multiplexer) and 288 ahead
+of scan inputs. The first global routes were 3,027 tracks short, and the
+congestion report ends without overflow (14.2% of the tracks in use).
+Detailed routing left no marker for the mending step. The routed top
+fills 24.0% of the spine and channels.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -907,30 +908,33 @@ and channels.
      - setup FF
      - hold FF
    * - ``func``
-     - 42.0
-     - 28.4
-     - 205.3
-     - 9.6
+     - 39.0
+     - 26.9
+     - 222.2
+     - 10.2
    * - ``mbist``
-     - 36.8
-     - 28.4
-     - 197.9
-     - 9.6
+     - 38.9
+     - 27.4
+     - 221.0
+     - 10.2
    * - ``shift``
-     - 5,446.3
-     - 28.4
-     - 5,663.1
-     - 9.6
+     - 5,437.1
+     - 25.5
+     - 5,659.6
+     - 10.2
 
-The worst flat setup path at SS runs inside a slice, in ``u_order``
-(func), and from the memory stage's ``mem_ar_addr`` registers to their
-output ports (mbist); the worst hold path at FF runs inside a slice, into
-the window macro's address, at 9.6 ps. Paths through a slice port keep
-at least 46.3 ps of setup at SS and 29.0 ps of hold at FF. The flat clock
-arrivals are in ``runs/release_2_1.rst``.
+The worst flat setup figure at SS is that of ``rst_n`` into the
+synchronizer's first flop under its bound of one period (39.0 ps); the
+worst clocked path runs from ``scan_in[94]`` into a scan input of
+``u_slice2`` at 53.8 ps (func and mbist). The worst hold path at FF runs
+inside a slice, into the write data of a hold buffer bank, at 10.2 ps.
+Paths through a slice port keep at least 53.8 ps of setup at SS and 24.2
+ps of hold at FF. The flat clock arrivals are in
+``runs/release_2_2.rst``.
 
-At sign-off the top's setup slack at SS is +49.3 ps and its hold slack
-at FF +13.0 ps. Its clock skew is 16.0 ps (29.8 in R22), the skew of its
-port registers from the mean 9.6 ps and its clock slew at TT 36.8 ps. Its
-drop, with every slice at the 114.0 mW of the slice's own run, is 1.294%
-on VDD and 1.301% on VSS.
+At sign-off the top's setup slack at SS is +38.2 ps, on ``rst_n`` into the
+synchronizer's first flop under its bound of one period, and +55.9 ps on
+clocked paths; its hold slack at FF is +1.9 ps. Its clocks check passed;
+R24 was stopped before it wrote the figures of the top's report. Its
+drop, with every slice at the 114.1 mW of the slice's own run, is 1.30% on
+VDD and on VSS.

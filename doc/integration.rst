@@ -12,18 +12,19 @@ Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
 and how it was made. Figures below name the run they come from. All of
-them belong to the release 2.1 run R23, ``make signoff
-SIGNOFF_RELEASE=1`` at commit 07b0a8c from a clean clone with the RTL
-frozen at commit 7558dbc: **H** is the ``make handoff`` that it runs
-before sign-off, whose manifest lists 34 files with no fault, **M** its
-own checks (``make checks``), **F** its flat timing (``make
-flat-timing``), and **S** and **T** its whole sign-off runs of the slice
-and the top under the release bars.
+them belong to release 2.2's layouts: **S** and **T** are the sign-off
+runs of the slice and the top under the release bars in the release run
+R24, ``make signoff SIGNOFF_RELEASE=1`` at commit 871b966 from a clean
+clone with the RTL of commit cd9b2a1 (T stopped before its DRC verdict,
+planted faults and record); **H** is the hand-off that R24 writes before
+sign-off (34 files, no fault), and **M** and **F** are the own checks and
+flat timing on the working build, whose layouts equal R24's.
 
-Release 2.1 is signed off by R23: S and T both end in ``SIGNOFF PASS``
-under the release bars, and T's levels check reads S as passed. Release
-2.0, the release before it, is built from its commit d27723c (Releases,
-Release 2.0); release 2.1 moved the top's north and south pins (Pins).
+S ends in ``SIGNOFF PASS``; T gave no verdict, since the run was stopped
+with the session's time after every check that had reported had passed. Release
+2.1, the release before it, is built from its commit 07b0a8c (Releases,
+Release 2.1). Release 2.2 keeps its pins and outlines and changes the
+port handshakes' behaviour at reset (Reset).
 
 Clock
 -----
@@ -44,33 +45,33 @@ the top's have one mean arrival at SS.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 477.1 ps
-     - 214.4 to 215.2 ps
-     - 265.8 ps (252.2 to 280.0)
-     - +3.1 to +3.9 ps
+     - 468.8 ps
+     - 211.9 to 217.5 ps
+     - 264.0 ps (236.9 to 289.2)
+     - +7.1 to +12.7 ps
    * - TT
-     - 354.2 ps
-     - 162.9 to 164.9 ps
-     - 197.4 ps (185.3 to 209.4)
-     - +6.1 to +8.1 ps
+     - 349.5 ps
+     - 161.5 to 167.0 ps
+     - 195.2 ps (175.0 to 214.9)
+     - +7.2 to +12.7 ps
    * - FF
-     - 284.0 ps
-     - 133.2 to 136.0 ps
-     - 159.3 ps (146.5 to 171.3)
-     - +8.5 to +11.3 ps
+     - 281.0 ps
+     - 132.6 to 137.9 ps
+     - 156.2 ps (139.3 to 173.0)
+     - +7.8 to +13.1 ps
 
-The slices' registers see the clock 3.1 to 11.3 ps after the top's, least
-at SS, where the top balances them (release 2.0: 11.4 to 32.2 ps ahead).
-The southern pair's ``clk`` pins are reached 0.6 to 0.8 ps later than the
-northern pair's at SS, and 2.6 to 2.8 ps later at FF.
+The slices' registers see the clock 7.1 to 13.1 ps after the top's. The
+top balances them at SS against the mean that the slice's view reports,
+and the southern pair's ``clk`` pins are reached up to 5.6 ps later than
+the northern pair's.
 
-Clock skew at sign-off is 27.8 ps in the slice (S) and 16.0 ps in
-the top (T); the tree builder is set to 30 ps at both levels. The port
-registers stand within 13.8 ps and 9.6 ps of their level's mean
-arrival at SS. The timing views carry the insertion delay in their arcs:
+Clock skew at sign-off is 45.3 ps in the slice (S), and the slice's port
+registers stand within 24.5 ps of its mean arrival at SS. The top's clocks
+check passed in T, whose figures were not read before the run stopped;
+the tree builder is set to 30 ps at both levels. The timing views carry the insertion delay in their arcs:
 the first entries of ``eca_top``'s clock-to-output tables (the smallest
-input slew and load) range from 563.3 to 912.4 ps at SS and from 322.7 to
-544.1 ps at FF (H). A chip tree that is balanced against the macro's
+input slew and load) range from 550.6 to 895.9 ps at SS and from 327.6 to
+521.5 ps at FF (H). A chip tree that is balanced against the macro's
 registers must allow for the top's mean arrival of the table.
 
 Reset
@@ -197,9 +198,10 @@ corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.508% on ``VDD`` and 0.507% on ``VSS`` at its own
-sign-off (S), at the 114.0 mW of its own workload. The top read 1.294% on ``VDD`` and 1.301% on ``VSS``
-at its sign-off (T), with every slice at those 114.0 mW, so the levels add
-up to 1.81% of the 3% (``make ir-share``, M). The flow's own analysis of the top in its final stage,
+sign-off (S), at the 114.1 mW of its own workload. The top read 1.30% on
+``VDD`` and on ``VSS`` at its sign-off (T), with every slice at those
+114.1 mW, so the levels add up to about 1.81% of the 3%; ``make ir-share``
+did not run in R24. The flow's own analysis of the top in its final stage,
 with every slice at 114.5 mW, reads 0.45% on ``VDD`` and 0.60% on
 ``VSS``.
 
@@ -270,14 +272,18 @@ driver should read it well within 65,535 rejected updates.
 Open items
 ----------
 
-- The slice's hold slack at FF is 7.4 ps (S; 11.6 in release 2.0). Flat
-  timing of both levels reads 9.6 ps of hold at FF in every mode (F),
-  inside a slice on the window macro's address, against 1.5 ps in
-  release 2.0.
+- The top's hold slack at FF is 1.9 ps at its sign-off (T; 13.0 in
+  release 2.1), on ``mem_w_ready`` into the memory stage's write valid,
+  whose budget counts from the top's mean register. Flat timing of both
+  levels reads 10.2 ps of hold at FF in every mode (F), inside a slice on
+  a hold buffer bank's write data.
+- The slice's clock skew at sign-off is 45.3 ps (S; 27.8 in release 2.1):
+  a group of leaves near the slice's middle (x 70 um, y 130 um) is
+  clocked 20 to 25 ps after the mean.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
   of a level are one extraction.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 10,564 of 14,279 in the slice
-  and 5,574 of 10,688 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 10,395 of 14,297 in the slice
+  and 5,615 of 10,688 in the top (M). Capture is not checked at speed.

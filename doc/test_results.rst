@@ -5,9 +5,10 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the release 2.2 run R24 (``make signoff SIGNOFF_RELEASE=1`` at
-commit 871b966 from a clean clone, with the RTL of commit cd9b2a1),
-whose own checks (**M**, ``make checks``) ran them on its layouts.
+from the own checks (**M**, ``make checks``) on release 2.2's layouts in
+the working build, which equal those of the release run R24 (``make
+signoff SIGNOFF_RELEASE=1`` at commit 871b966 from a clean clone, with the
+RTL of commit cd9b2a1); R24 was stopped before its own checks.
 
 MBIST
 -----
@@ -156,9 +157,10 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. In R24 every planted
-fault turned its check or the bench from pass to fail (5 of 5 at the
-slice, 18 of 18 at the top, among them the stuck accumulator bit and the
+with the faults that the own checks document lists. In R24 the slice's 5
+planted faults each turned their check or the bench from pass to fail; the
+run was stopped before the top's 18. In release 2.1's run R23 every
+planted fault did (5 of 5 at the slice, 18 of 18 at the top, among them the stuck accumulator bit and the
 collar that never starts in the top's final netlist), and ``make
 checks-fail-unplanted`` showed the capture check failing on a broken cell
 model.
@@ -168,10 +170,11 @@ wait behind a finish) failed at both levels on the RTL frozen at commit
 2f81f07, in its round at one fragment of the ``ordering`` run with seed 1,
 where A's commit record left ahead of a stale copy's record that the
 specification has it wait for. The RTL was corrected for it at commit
-7558dbc. In R24, ``own_slot_d2``, which puts the old wait back together
-with the last pass's blindness to a record that D2 owes, failed the
-``ordering`` run at both levels, and ``finish_ignored`` failed the
-``design_review`` run of both wrapper benches.
+7558dbc. ``own_slot_d2``, which puts the old wait back together with the
+last pass's blindness to a record that D2 owes, failed the slice's bench in
+R24 and the ``ordering`` and ``design_review`` runs of the top bench when
+tried by hand, and ``finish_ignored`` failed the ``design_review`` run of
+the slice's wrapper bench in R24 and of the top's by hand.
 
 Runs
 ----
@@ -185,9 +188,9 @@ Runs
      - commit
    * - MBIST with and without planted faults, the collar that never
        starts, scan of both levels
-     - ``make checks`` in R24 (M)
+     - ``make checks`` in the working build (M)
      - 2026-12-27
-     - 871b966
+     - 3998e6a (layouts equal R24's)
 
-In R24 an MBIST run took 5 to 7 s in the simulator; the scan checks were
-not timed.
+An MBIST run took 5 to 7 s in the simulator; the scan checks were not
+timed.

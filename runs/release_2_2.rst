@@ -316,3 +316,33 @@ the mutant the slice bench failed at cycle 16,405 and the top bench at
 cycle 18,194, each with the copy's record a cycle after the commit's; 7 and
 8 of the 12 cases catch it. At four fragments the lane leaves A0 free
 often enough that the queue empties, and 360 cases found nothing there.
+
+R24's verdicts
+~~~~~~~~~~~~~~
+
+R24 started at 11:55 and was stopped at about 15:25 with the session's
+time. Its log up to then:
+
+.. code-block:: text
+
+   SIGNOFF PASS eca_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       5 of 5 items passed, 936 s
+   PASS  record       21 of 21 items passed, 0 s
+   manifest build/handoff/manifest.csv: 34 files listed, 0 faults
+   eca_top, under --release: lock, size, structure, design, equiv,
+   placement, crossings, bench, rtl, coverage, power, parasitics,
+   electrical, slack, corners, lvs, grid, macros, ir, gatesim, routing,
+   exceptions, clocks, constrained, sdc and mutants (28 of 30, 17 of 20)
+   passed; drc had run 171 of its 282 windows
+
+The top's DRC verdict, its 18 planted faults, its levels and record checks,
+and the steps after the top (flat timing, own checks, their failure
+demonstrations, ``make handoff``) did not run in R24. The working build's
+layouts are byte for byte those of R24 (final DEF and netlist of both
+levels), and there flat timing passed (above), the own checks passed
+(scan shift and capture of both levels, MBIST with its planted faults,
+SRAM path slack 537.1 ps, SLVT 1.81% and 8.34%, floor geometry), and its
+top sign-off passed every check it reached before it was stopped to free
+the machine for R24 (the same list up to ``ir``). ``make ir-share`` ran in
+neither. CI (``.ci/run`` with an empty HOME) passed at commit 871b966 in
+45 minutes on a loaded machine.
