@@ -15,8 +15,8 @@ and how it was made. Figures below name the run they come from. All of
 them belong to release 2.2's layouts: **S** and **T** are the sign-off
 runs of the slice and the top under the release bars in the release run
 R24, ``make signoff SIGNOFF_RELEASE=1`` at commit 871b966 from a clean
-clone with the RTL of commit cd9b2a1 (T stopped before its DRC verdict,
-planted faults and record); **H** is the hand-off that R24 writes before
+clone with the RTL of commit cd9b2a1 (T stopped in its planted faults,
+before its record check); **H** is the hand-off that R24 writes before
 sign-off (34 files, no fault), and **M** and **F** are the own checks and
 flat timing on the working build, whose layouts equal R24's.
 

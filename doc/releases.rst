@@ -281,8 +281,8 @@ release 2.1:
 Release 2.2's release run R24, ``make signoff SIGNOFF_RELEASE=1`` from a
 clean clone at commit 871b966 with the RTL of commit cd9b2a1, gave SIGNOFF
 PASS at ``eca_slice``. At ``eca_top`` every check that reported passed, but
-the run was stopped before the top's DRC verdict, planted faults, levels
-and record checks, flat timing and own checks, so release 2.2 is not yet
+the run was stopped in the top's planted faults, before its record check,
+flat timing and own checks, so release 2.2 is not yet
 signed off at the top. Its results are in ``runs/release_2_2.rst``. Later
 commits change documents and records, and add one case to the benches'
 ``design_review`` run (commit 26dd5df) that catches a mutant which survived

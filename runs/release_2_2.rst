@@ -320,8 +320,8 @@ often enough that the queue empties, and 360 cases found nothing there.
 R24's verdicts
 ~~~~~~~~~~~~~~
 
-R24 started at 11:55 and was stopped at about 15:25 with the session's
-time. Its log up to then:
+R24 started at 11:55 and was stopped with the session's time while the
+top's planted faults ran. Its log up to then:
 
 .. code-block:: text
 
@@ -332,11 +332,11 @@ time. Its log up to then:
    eca_top, under --release: lock, size, structure, design, equiv,
    placement, crossings, bench, rtl, coverage, power, parasitics,
    electrical, slack, corners, lvs, grid, macros, ir, gatesim, routing,
-   exceptions, clocks, constrained, sdc and mutants (28 of 30, 17 of 20)
-   passed; drc had run 171 of its 282 windows
+   exceptions, clocks, constrained, sdc, mutants (28 of 30, 17 of 20),
+   drc (282 windows), levels and goals passed
 
-The top's DRC verdict, its 18 planted faults, its levels and record checks,
-and the steps after the top (flat timing, own checks, their failure
+The top's 18 planted faults and its record check, and the steps after the
+top (flat timing, own checks, their failure
 demonstrations, ``make handoff``) did not run in R24. The working build's
 layouts are byte for byte those of R24 (final DEF and netlist of both
 levels), and there flat timing passed (above), the own checks passed
