@@ -934,7 +934,7 @@ ps of hold at FF. The flat clock arrivals are in
 
 At sign-off the top's setup slack at SS is +38.2 ps, on ``rst_n`` into the
 synchronizer's first flop under its bound of one period, and +55.9 ps on
-clocked paths; its hold slack at FF is +1.9 ps. Its clocks check passed;
-R24 was stopped before it wrote the figures of the top's report. Its
-drop, with every slice at the 114.1 mW of the slice's own run, is 1.30% on
-VDD and on VSS.
+clocked paths; its hold slack at FF is +1.9 ps. Its clock skew is 26.2 ps
+(16.0 in R23), the skew of its port registers from the mean 15.7 ps and
+its clock slew at TT 41.9 ps. Its drop, with every slice at the 114.1 mW
+of the slice's own run, is 1.295% on VDD and 1.302% on VSS.

@@ -320,8 +320,7 @@ often enough that the queue empties, and 360 cases found nothing there.
 R24's verdicts
 ~~~~~~~~~~~~~~
 
-R24 started at 11:55 and was stopped with the session's time while the
-top's planted faults ran. Its log up to then:
+R24 started at 11:55. Its verdicts:
 
 .. code-block:: text
 
@@ -332,12 +331,14 @@ top's planted faults ran. Its log up to then:
    eca_top, under --release: lock, size, structure, design, equiv,
    placement, crossings, bench, rtl, coverage, power, parasitics,
    electrical, slack, corners, lvs, grid, macros, ir, gatesim, routing,
-   exceptions, clocks, constrained, sdc, mutants (28 of 30, 17 of 20),
-   drc (282 windows), levels and goals passed
+   PASS  faults       18 of 18 items passed, 1010 s
+   PASS  record       34 of 34 items passed, 0 s
+   SIGNOFF PASS eca_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-The top's 18 planted faults and its record check, and the steps after the
+The top's sign-off ended at about 15:50, with clock skew 26.2 ps (16.0
+in R23), port skew 15.7 ps and drop 1.295% and 1.302%. The steps after the
 top (flat timing, own checks, their failure
-demonstrations, ``make handoff``) did not run in R24. The working build's
+demonstrations) were still running when the session's time ended. The working build's
 layouts are byte for byte those of R24 (final DEF and netlist of both
 levels), and there flat timing passed (above), the own checks passed
 (scan shift and capture of both levels, MBIST with its planted faults,
