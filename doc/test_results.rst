@@ -157,13 +157,13 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. In R24 the slice's 5
-planted faults each turned their check or the bench from pass to fail; the
-run was stopped before the top's 18. In release 2.1's run R23 every
-planted fault did (5 of 5 at the slice, 18 of 18 at the top, among them the stuck accumulator bit and the
-collar that never starts in the top's final netlist), and ``make
-checks-fail-unplanted`` showed the capture check failing on a broken cell
-model.
+with the faults that the own checks document lists. In R24 every planted
+fault turned its check or the bench from pass to fail (5 of 5 at the
+slice, 18 of 18 at the top, among them the stuck accumulator bit and the
+collar that never starts in the top's final netlist). ``make
+checks-fail-unplanted``, which showed the capture check failing on a broken
+cell model in release 2.1's run R23, was still running in R24 when the
+session's time ended.
 
 The test of the own slot wait behind a finish (Verification, Own slot
 wait behind a finish) failed at both levels on the RTL frozen at commit
@@ -171,10 +171,9 @@ wait behind a finish) failed at both levels on the RTL frozen at commit
 where A's commit record left ahead of a stale copy's record that the
 specification has it wait for. The RTL was corrected for it at commit
 7558dbc. ``own_slot_d2``, which puts the old wait back together with the
-last pass's blindness to a record that D2 owes, failed the slice's bench in
-R24 and the ``ordering`` and ``design_review`` runs of the top bench when
-tried by hand, and ``finish_ignored`` failed the ``design_review`` run of
-the slice's wrapper bench in R24 and of the top's by hand.
+last pass's blindness to a record that D2 owes, failed both benches in R24,
+and ``finish_ignored`` failed the ``design_review`` run of
+both wrapper benches in R24.
 
 Runs
 ----
