@@ -282,8 +282,8 @@ Release 2.2 is signed off by the release run R24, ``make signoff
 SIGNOFF_RELEASE=1`` from a clean clone at commit 871b966 with the RTL of
 commit cd9b2a1: SIGNOFF PASS at ``eca_slice`` (30 checks, faults 5 of 5)
 and ``eca_top`` (31 checks, faults 18 of 18) under the release bars. Its
-flat timing and own checks were still running when the session's time
-ended; the same layouts passed both in the working build. Its results are
+flat timing passed; its own checks were still running when the session's
+time ended, and the same layouts passed them in the working build. Its results are
 in ``runs/release_2_2.rst``. Later
 commits change documents and records, and add one case to the benches'
 ``design_review`` run (commit 26dd5df) that catches a mutant which survived
