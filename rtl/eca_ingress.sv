@@ -31,6 +31,7 @@ module eca_ingress
   typedef struct packed {
     logic last;
     logic bad;
+    logic cut;
     logic config_packet;
     logic table_write;
     logic [63:0] header;
@@ -62,6 +63,8 @@ module eca_ingress
   logic head_send;
   logic bad_take;
   logic bad_sent;
+  logic cut_send;
+  logic cut_sent;
 
   // packet checks at the pins
   assign accept = in_valid && in_ready;
@@ -76,12 +79,14 @@ module eca_ingress
       incoming.config_packet = in_config;
       incoming.table_write = in_header[63:60] == OP_CFG_WRITE && in_header[55:40] == REG_COEF_TABLE;
       incoming.bad = in_update ? in_last : !(in_config && in_last);
+      incoming.cut = 1'b0;
     end else begin
       incoming.header = packet_header;
       incoming.last = beat_count == 3'd7;
       incoming.config_packet = 1'b0;
       incoming.table_write = 1'b0;
       incoming.bad = in_last != (beat_count == 3'd7);
+      incoming.cut = 1'b1;
     end
   end
 
@@ -143,10 +148,13 @@ module eca_ingress
     end
   end
 
-  // slice beats against input credits
+  // slice beats against input credits; a malformed beat after a packet's
+  // first goes once to the slices as a cut beat that ends their packet, and
+  // stays at the head
   assign sub_last = !head.table_write || table_beat == 2'd3;
-  assign head_send = head_valid && !head.bad && credits != 4'd0;
-  assign head_pop = head_send && sub_last;
+  assign cut_send = head.bad && head.cut && !cut_sent;
+  assign head_send = head_valid && (!head.bad || cut_send) && credits != 4'd0;
+  assign head_pop = head_send && sub_last && !head.bad;
 
   // A malformed beat stays at the head until reset, where its header
   // serves the record.
@@ -157,8 +165,10 @@ module eca_ingress
       credits <= 4'd0;
       table_beat <= 2'd0;
       bad_sent <= 1'b0;
+      cut_sent <= 1'b0;
     end else begin
       bad_sent <= bad_sent || bad_take;
+      cut_sent <= cut_sent || (head_send && head.bad);
       credits <= credits + {3'd0, slice_credit} - {3'd0, head_send};
       if (head_send && head.table_write) begin
         table_beat <= table_beat + 2'd1;
@@ -167,8 +177,8 @@ module eca_ingress
   end
 
   assign slice_valid = head_send;
-  assign slice_last = head.last && sub_last;
-  assign slice_header = head.header;
+  assign slice_last = (head.last || head.bad) && sub_last;
+  assign slice_header = head.bad ? {OP_CUT, head.header[59:0]} : head.header;
 
   // configuration goes to every lane, the coefficient table as four beats
   always_comb begin

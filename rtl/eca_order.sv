@@ -248,10 +248,16 @@ module eca_order #(
   assign take_ingress = ~replay_read_q & head_valid & ingress_open & window_ok & d1_accept & ~finish_late;
   assign head_take = take_ingress;
 
+  // a cut beat ends the ingress packet in D2 only: S0 stays inside the
+  // packet until reset, so that no replay starts after it
+  logic head_cut;
+
+  assign head_cut = mid_packet & (head_opcode == OP_CUT);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_beat <= '0;
-    end else if (take_ingress) begin
+    end else if (take_ingress && !head_cut) begin
       in_beat <= head_last ? 3'd0 : in_beat + 3'd1;
     end
   end
@@ -268,6 +274,7 @@ module eca_order #(
   logic        d2_cfg_write;
   logic        d2_cfg_read;
   logic        d2_config;
+  logic        d2_cut;
   logic [15:0] d2_window_value;
   logic [127:0] d2_data_value;
 
@@ -282,6 +289,7 @@ module eca_order #(
   assign d2_cfg_write = d2_opcode == OP_CFG_WRITE;
   assign d2_cfg_read = d2_opcode == OP_CFG_READ;
   assign d2_config = d2_cfg_write | d2_cfg_read;
+  assign d2_cut = ~d2_replay & ~d2_first & (d2_opcode == OP_CUT);
   assign d2_window_value = ((d2_late == LATE_IN_REG) & ~d2_replay) ? window_rd[15:0] : d2_window;
   assign d2_data_value = ((d2_late == LATE_IN_REG) & d2_replay) ? hold_read_data : d2_data;
 
@@ -450,14 +458,17 @@ module eca_order #(
   assign last_pass = ~double_beat | d2_pass;
 
   assign hold_pass = d2_update & ~d2_replay & ((action == ACT_HOLD) | (action == ACT_PARK)) & ~d2_pass;
-  assign record_pass = d2_last & last_pass
+  // a cut beat carries no pass and no record: it only leaves D2
+  assign record_pass = d2_last & last_pass & ~d2_cut
                        & (~d2_update | d2_replay | (action == ACT_APPLY) | (action == ACT_REJECT));
-  assign record_reserve = d2_last & last_pass
+  assign record_reserve = d2_last & last_pass & ~d2_cut
                           & (~d2_update | d2_replay | d2_first
                              | (context_action == ACT_APPLY) | (context_action == ACT_REJECT));
 
   always_comb begin
-    if (d2_replay || !d2_update) begin
+    if (d2_cut) begin
+      needs_a0 = 1'b0;
+    end else if (d2_replay || !d2_update) begin
       needs_a0 = 1'b1;
     end else if (decide_now) begin
       needs_a0 = ~d2_commit | d2_last;
@@ -925,16 +936,29 @@ module eca_order #(
   end
 
   // ingress packet being written to the hold buffer; the fold lane reads a
-  // beat of its slot only after D2 has written it
+  // beat of its version only after D2 has written it. A packet cut short
+  // stays open until reset, so no fold reads its missing beats, and a
+  // version held at another place of the slot never stops a fold's reads.
+  logic       hold_writing;
+  logic [1:0] hold_place;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_open <= 1'b0;
-    end else if (issue && d2_last) begin
-      hold_open <= 1'b0;
+      hold_writing <= 1'b0;
+    end else if (issue && d2_last && !d2_cut) begin
+      hold_writing <= 1'b0;
     end else if (act && hold_pass) begin
-      hold_open <= 1'b1;
+      hold_writing <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (act && hold_pass) begin
+      hold_place <= d2_place;
+    end
+  end
+
+  assign hold_open = hold_writing & (hold_place == lane_read_place);
 
   always_ff @(posedge clk) begin
     if (hold_write_valid) begin
@@ -1173,14 +1197,15 @@ module eca_order #(
 
   // the record of a rejected packet leaves D2 with its last beat, so the
   // fold's last pass waits for it, and for a first beat of its stripe that
-  // D2 may decide in this cycle
+  // D2 may decide in this cycle. A packet cut short owes no record (the
+  // top's malformed record stands for it), and its cut beat ends the wait.
   logic       owed_valid;
   logic [7:0] owed_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_valid <= 1'b0;
-    end else if (issue && record_pass) begin
+    end else if (issue && (record_pass || d2_cut)) begin
       owed_valid <= 1'b0;
     end else if (act && !d2_replay && !d2_config && (decide_action == ACT_REJECT)) begin
       owed_valid <= 1'b1;

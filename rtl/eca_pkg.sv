@@ -30,6 +30,10 @@ package eca_pkg;
   localparam logic [3:0] OP_COMMIT = 4'h2;
   localparam logic [3:0] OP_CFG_WRITE = 4'h4;
   localparam logic [3:0] OP_CFG_READ = 4'h5;
+  // on the slice ports only, on a beat after a packet's first: the top's
+  // ingress ends a packet that in_last cut short, so that the slices wait
+  // for no beat of it
+  localparam logic [3:0] OP_CUT = 4'hF;
 
   // completion status, record bits 63:60
   localparam logic [3:0] ST_APPLIED = 4'h0;
