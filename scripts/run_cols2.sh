@@ -1,6 +1,6 @@
 #!/bin/bash
-# Trial build of eca_top with NUM_COLUMNS = 2 (design review DR7): the ordering, workload and
-# design review runs. A plain update at more fragments than columns takes A0 twice and misses the
+# Trial build of eca_top with NUM_COLUMNS = 2 (design review DR7): the ordering, workload,
+# design review and cut-behind-commit runs. A plain update at more fragments than columns takes A0 twice and misses the
 # latency limit, so the workload's rates are only reported, but its write-back is held to one write
 # per cycle at every fragment count, and the design review run keeps its record order checks.
 set -euo pipefail
@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     --top-module eca_tb -Mdir "$out/obj" -f "$out/files.f" > "$out/build.log" 2>&1
 
 status=0
-for run in "+test=ordering +seed=1" "+test=ordering +seed=2" "+test=workload +seed=1" "+test=design_review +seed=1"; do
+for run in "+test=ordering +seed=1" "+test=ordering +seed=2" "+test=workload +seed=1" "+test=design_review +seed=1" "+test=cut_behind_commit +seed=1"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     # shellcheck disable=SC2086
     "$out/obj/Veca_tb" $run +period_ns=1 > "$out/$name.log" 2>&1 || true
