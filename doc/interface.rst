@@ -141,7 +141,9 @@ is sticky because beats of the packet may already have been applied. A
 commit cut short may already have written back the fold of the beats
 before the malformed one. For a missing ``in_last`` the eighth beat (or
 the first, for a configuration packet) ends the packet, and the beats that
-follow are never accepted.
+follow are never accepted. A commit accepted whole before the malformed
+packet that was parked or folding when it came still writes back every
+beat and returns its record, which may follow the malformed record.
 
 Completion records
 ------------------

@@ -294,6 +294,18 @@ except ``COEF_TABLE``, which goes as a four-beat slice packet whose beat
 ``4q+3`` (``in_data`` bits ``128q+127:128q``) in every lane. Every slice
 so holds the whole table.
 
+An update that ``in_last`` cuts short at the host (a malformed beat after
+its first, see the interface document) ends at the slices with a cut beat:
+after the packet's beats ahead of the malformed one, the top sends one more
+beat, against an input credit, with ``in_last`` high and opcode 0xF in
+``in_header`` bits 63:60 (bits 59:0 are the packet's), and then nothing
+until reset. A malformed first beat sends nothing. The cut beat leaves D2
+without a pass, a record or a hold buffer write. The top's malformed record
+stands for the packet, so the cut beat ends a fold's wait for the packet's
+record (see Sharing A0). S0 stays inside the packet until reset, so no
+replay starts after it, and a held or parked version that it cut keeps its
+hold buffer write open, so no fold reads its missing beats.
+
 Slice pipeline
 --------------
 
@@ -379,7 +391,9 @@ folding (no held version), since that slot closes when its fold finishes.
 It is rejected as table full only when no such slot exists.
 
 The fold lane serves the fold queue in order. It reads the head commit's
-beats from the hold buffer into a delta buffer, ahead of need, and passes
+beats from the hold buffer into a delta buffer, ahead of need, a beat of a
+commit that D2 is still writing only once D2 has written it (a version that
+D2 writes at another place of the slot does not hold the reads), and passes
 each beat once through A0, or twice when ``NUM_COLUMNS`` is below ``L``,
 like a plain beat: the pass reads the stripe's ``L`` accumulator lines of
 that beat, adds the products of all ``L`` columns and writes zero back. The
@@ -464,7 +478,8 @@ The fold lane goes first, with two exceptions, which both apply at once:
    finishes, except a rejected one, so this only delays a fold's first
    pass, or a pass that meets a rejected packet's record. The last pass,
    which carries the commit's record, also waits while a rejected packet
-   of the stripe that D2 has decided still has its last beat to come, and
+   of the stripe that D2 has decided still has its last beat or its cut
+   beat to come, and
    while D2 holds an undecided first beat of the stripe that the fold does
    not hold back (see Folds).
 
@@ -481,8 +496,8 @@ entry per cycle while it waits) and for at most 11 cycles while a finish
 waits, so it enters A0 within 19 cycles under any traffic while completion
 credits come back (``cpl_ready`` high and no commit record waiting for its
 last write). The cycles in which a last pass waits for a rejected packet
-of its stripe to bring its last beat to D2 follow the ingress and are not
-counted. At most one packet can hold a last pass so, since the first beat
+of its stripe to bring its last beat or its cut beat to D2 follow the
+ingress and are not counted. At most one packet can hold a last pass so, since the first beat
 of the next one waits for the fold, and that packet's record then counts
 among the 8 queue entries. An undecided first beat of the stripe that the
 fold does not hold back meets only a last pass that was not ready at the

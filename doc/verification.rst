@@ -139,7 +139,9 @@ never include a version decided after it.
        high from the 16th to the 240th of them, and only records and writes
        of packets sent after it
    * - malformed packet
-     - its record, then no beat taken until reset
+     - its record, then no beat taken until reset; the folds decided
+       before it still read, write and return their records as checked
+       above
    * - MBIST
      - no beat taken from the second cycle after the start packet until
        its record
@@ -226,7 +228,8 @@ its own limit.
    * - ``+test=malformed +seed=1``
      - early ``in_last`` on beats 1, 4 and 7, a missing ``in_last``, two
        bad opcodes and a configuration packet of two beats, each followed by
-       a reset and normal service
+       a reset and normal service, then 13 cases of a packet cut short
+       behind a commit (below)
    * - ``+test=model_cases +seed=1``
      - the three case files, with moderate backpressure, compared with the
        Python model's records and writes
@@ -550,8 +553,10 @@ Rules taken where the documents are open
 * The bench also accepts a malformed configuration packet's record in the
   configuration layout.
 * The bench sets no bits above a register's field.
-* After a malformed packet the memory port is not checked until reset,
-  because beats of that packet may already have been applied.
+* After a malformed packet only the folds decided before it are checked
+  until reset (their reads, writes and records). Beats of the malformed
+  packet may already have been applied, and a commit cut short may fold
+  the beats that it brought, so its reads and writes are not checked.
 * ``in_ready`` is a registered output, so one beat in the cycle after an
   ``MBIST_START`` packet may be taken. It waits for the record.
 * A record whose status is the same on both sides of a commit of its
@@ -566,14 +571,40 @@ Trial build with two columns
 ----------------------------
 
 ``scripts/run_cols2.sh`` builds the bench against a copy of the package
-with ``NUM_COLUMNS`` set to 2, and runs the ordering, workload
-and design review runs. With ``NUM_COLUMNS`` below ``L`` a plain update
+with ``NUM_COLUMNS`` set to 2, and runs the ordering, workload, design
+review and cut-behind-commit runs. With ``NUM_COLUMNS`` below ``L`` a plain update
 misses the latency limit (specification, Levels and units) and the
 workload runs at half rate, so the workload's rates are reported only, and
 the design review run judges the latency limit and the records behind a
 commit up to two fragments. Every other check holds, the write-back
 streams at one write per cycle and the record order around a commit
 among them.
+
+Packet cut short behind a commit
+--------------------------------
+
+A commit accepted whole is followed at once by a packet that ``in_last``
+cuts short, as the interface's malformed packets allow. The second packet
+is a copy of the commit (duplicate), a version beyond the window, a stale
+version, an update outside the window whose tag bits 7:0 are the commit's
+(the packets rejected at their first beat), or the commit's next version as
+an update or a commit (held). ``in_last`` comes on one of beats 2 to 7, or
+is missing on the eighth. The bench waits for every record owed, the
+commit's and the malformed one, for at most 1,000 cycles, and counts the
+commit's writes, which must be 8 x ``L``. Nothing more may come until the
+reset that follows.
+
+* The malformed run ends with 13 cases: the case as first reported
+  (``L`` = 1, depth 1, read latency 32, ``WINDOW_BASE`` 0xE765DE9C, tag bits
+  7:0 0x18, an outside-window update cut on its third beat), then each of
+  the six kinds at ``L`` = 1 and 4, with the cut beat and the read latency
+  (1, 32 or 64) varied.
+* ``+test=cut_behind_commit`` runs 37 cases: each kind at ``L`` = 1 and 4 at
+  three cut beats, and read latencies 1, 32 and 64. It is not in the
+  sign-off's list of runs; the two-column trial runs it.
+* Not covered: the slice bench sends no cut beat (at the slice a packet
+  ends with ``in_last``, and only the top bench makes the top send a cut
+  beat), and the pipeline model has no packet cut short.
 
 Slice bench
 -----------
