@@ -294,3 +294,17 @@ covers it.
      - ``resets``: ``rst_n`` falling at seven points of a cycle while
        ``mem_w`` transfers
 
+   * - R6-1
+     - The last pass's wait for a record that D2 owes its stripe ended only
+       with the owing packet's last beat. A packet cut short by ``in_last``
+       never brought that beat to the slices, so a commit ahead of it never
+       wrote its last beat or returned its record. The fold's hold buffer
+       reads also waited for a packet of the fold's slot that D2 was
+       writing at another place, so a held next version cut short stopped
+       them too.
+     - high
+     - The top ends a packet cut short at the slices with a cut beat,
+       which ends the wait and writes nothing. The fold's reads wait only
+       for D2's write of the fold's own version.
+     - ``malformed``: 13 cases of a packet cut short behind a commit, and
+       ``+test=cut_behind_commit`` with 37

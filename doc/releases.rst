@@ -15,9 +15,12 @@ patches that stayed outside ``rtl/``. Release 2.0 froze the RTL at commit
 run (the fold lane's own slot wait, ``runs/release_2_0.rst``). Release
 2.1 kept that RTL. Release 2.2 changes it in commits 7d670a5, 238f9aa and
 cd9b2a1, for three faults shown at the ports of ``eca_top``, each with a
-test that fails on release 2.1's RTL; cd9b2a1 is the last commit that
-changes ``rtl/``. Later RTL changes need a reason from a report, a review
-or a failing test, written in the commit message.
+test that fails on release 2.1's RTL. Release 2.3 changes it in commit
+7ced18c, for a fault shown at the ports of ``eca_top`` (a commit that
+never finished behind a packet cut short), with a test that fails on
+release 2.2's RTL; 7ced18c is the last commit that changes ``rtl/``. Later
+RTL changes need a reason from a report, a review or a failing test,
+written in the commit message.
 
 Release 1.0
 -----------
