@@ -79,6 +79,11 @@ read issue, write queue and completion queue. The rule ``clock`` is one
 cycle, in which the environment chooses whether an ingress beat is offered
 and whether ``mem_ar_ready``, ``mem_r_valid``, ``mem_w_ready`` and
 ``cpl_ready`` are high. The host chooses the next packet between cycles.
+Once in a run it may cut the entering packet short after its first beat
+(``CUT``, 1 in every pipeline run but the age run): the packet's next beat
+is then a cut beat, as the top's ingress sends for a malformed beat, the
+host takes the top's malformed record as the packet's, and nothing enters
+after it.
 
 Within a cycle the model takes, in this order: the record handshake, the
 write handshake, the write-out of one fragment sum, the read handshake, the
@@ -205,17 +210,21 @@ waits one cycle.
      - 1 for each applied version and beat, modulo 4
    * - states explored
      - 6.9 million
-     - 13.3 million, 107,000 and 245,000 in the liveness runs, and 19.1
-       million in the age run
+     - 22.2 million, 181,000 and 396,000 in the liveness runs (with a cut),
+       and 19.1 million in the age run (without one)
    * - time on 4 threads
-     - 266 s, most of it the liveness check
-     - 395 to 425 s, 15 s and 35 s in the liveness runs, and 539 to
-       587 s in the age run
+     - 180 s, most of it the liveness check
+     - 491 s, 13 s and 29 s in the liveness runs, and 539 to 587 s in
+       the age run
 
-The states and times are from ``make -f formal/model.mk model MODEL_JOBS=1
-MODEL_THREADS=4`` and ``make -f formal/model.mk model-faults
-MODEL_THREADS=4`` on this model, while other jobs kept the machine at a
-load of 10 to 14 on its 15 cores. Under that load the full pipeline run
+The states and times of ``make -f formal/model.mk model MODEL_JOBS=1
+MODEL_THREADS=4`` are from the model with the cut, while two sign-off runs
+of 4 jobs each shared the machine. Before the cut the full run explored
+13.3 million states in 395 to 425 s and the liveness runs 107,000 and
+245,000. The age run's figures and those below are from ``make -f
+formal/model.mk model-faults MODEL_THREADS=4`` on the model before the
+cut, while other jobs kept the machine at a load of 10 to 14 on its 15
+cores. Under that load the full pipeline run
 passed a limit of 300 s at 10.2 million states, and in one of two tries
 the age run passed a limit of 600 s at 18.7 million states, so the runs
 were made with ``MODEL_TIMEOUT=900`` and 1,200 s for the age run, which
@@ -330,10 +339,16 @@ Properties
        lost
      - liveness: from every state the engine can reach a state with every
        stage, queue and buffer empty, no slot folding, the finish register
-       empty and a record returned for every packet that is not held
+       empty and a record returned for every packet that is not held.
+       After a cut, a state with a record returned for every packet but
+       the cut one and the versions held when or after the cut came
+       (interface, Completion records)
    * - held versions drain
-     - liveness: from every state a state with no held version and no
-       outstanding packet is reachable
+     - liveness: from every state with no cut, a state with no held
+       version and no outstanding packet is reachable
+   * - a packet cut short returns no record of its own
+     - the host holds no outstanding record for it, so a record of it is
+       an error
 
 Rumur checks a liveness property as reachability from every explored
 state. The memory and the host take their handshakes in some cycle but may
@@ -348,7 +363,8 @@ and after a fold, a held update due after a fold, the fold lane taking A0
 ahead of the apply queue, the queue and D2 going first while a finish
 waits, a full apply queue and D2 waiting for its room, a fold pass waiting
 for its slot's pass in the queue and for the version before it in D2, a
-last fold pass waiting for a rejected packet's record, a first beat kept
+last fold pass waiting for a rejected packet's record, a cut beat ending
+that wait, a first beat kept
 in D2 behind its fold's last pass and behind its fold's finish, a first
 beat in D2 taking the window entry of a close, the
 finish waiting in its register, an aged finish stopping S0, a fold
@@ -410,6 +426,11 @@ given here, and the ordering RTL must follow it.
    is ready or taken, and while the fold's finish waits in its register,
    D2 keeps an ingress first beat of the stripe undecided. The wait for
    the owed record does not count towards the bound of a ready fold pass.
+#. A cut beat leaves D2 at once with no pass, record or hold write. It ends
+   the wait for its packet's record, and a held or parked version that it
+   cut keeps its hold write open. S0 stays inside the cut packet until
+   reset, so no replay starts. The fold lane reads a beat of its commit
+   once D2 has written it, whatever else D2 writes in the same slot.
 
 Findings
 --------
@@ -520,6 +541,15 @@ not a listed fault. A first beat in D1 across a close is not reached in
 the full run, since D2 moves on into the queue. The age run reaches it
 (see the trace of fault 23).
 
+A packet cut short after its first beat never brings its last beat to
+D2. Before the cut beat, a rejected packet's owed record was cleared only
+by that last beat, so a commit of its stripe whose last pass waited for it
+never finished (fault 24). The model's fold lane always waited for the
+beats of its own commit only; the RTL's waited for any packet of the slot
+that D2 was writing, so a held next version cut short stopped the
+commit's reads (fault 25). Both fail the liveness property with the cut,
+and neither fails it without one.
+
 Fault runs
 ----------
 
@@ -527,8 +557,8 @@ The constant ``FAULT`` in each model puts back one fault. Each trace below
 is written as a testbench case. Versions are those of the model (3 bits,
 every stripe at expected version 6 at the start and 0 after a reset). A
 testbench at full size uses 8 beats and ``E = 6`` for the same order.
-Faults 8 and 9 of the pipeline model also run in ``live1``, and fault 23
-runs in the age run. ``model-faults`` took 48 minutes on 4 threads
+Faults 8, 9, 24 and 25 of the pipeline model also run in ``live1``
+(8, 24 and 25 only there), and fault 23 runs in the age run. ``model-faults`` took 48 minutes on 4 threads
 with ``MODEL_TIMEOUT=1200``.
 
 .. list-table::
@@ -625,6 +655,13 @@ with ``MODEL_TIMEOUT=1200``.
    * - pipeline (age run)
      - 23: a first beat in D1 keeps the window entry it read across a close
      - decision took a stale window entry
+   * - pipeline (``live1``)
+     - 24: a cut beat leaves the wait for its packet's record in place
+     - liveness "all accepted work completes"
+   * - pipeline (``live1``)
+     - 25: the fold lane's read waits for any packet of its slot that D2 is
+       writing, at any place
+     - liveness "all accepted work completes"
 
 Message fault 1, repeated held version:
 
@@ -879,6 +916,24 @@ Pipeline fault 23, a first beat in D1 across a close (age run):
    finish closes B's slot and writes 0. It must be decided against 0 and
    be stale. With the fault it keeps 6.
 
+Pipeline fault 24, a rejected packet cut short behind a commit
+(``live1``):
+
+#. Send commit version 6 of stripe A, then update version 5 of stripe A,
+   cut short after its first beat.
+#. Version 5 is decided stale while the commit is parked, and owes its
+   record. Its cut beat must end that wait, and the commit's fold must
+   finish and return its record. With the fault the last pass waits for
+   ever.
+
+Pipeline fault 25, a held version cut short behind a commit (``live1``):
+
+#. Send commit version 6 of stripe A, then update version 1 of stripe A
+   (distance 3, held), cut short after its first beat.
+#. The held version's hold write stays open. The commit's fold must still
+   read its own last beat. With the fault it waits for the held version's
+   second beat, which never comes.
+
 What the models leave out
 -------------------------
 
@@ -931,7 +986,8 @@ What the models leave out
    * - credit loop delays, top registers, the input FIFO
      - credits return in the cycle they are freed, and ingress is a beat
        offered or not in every cycle
-   * - malformed packets and the outside-window check
+   * - malformed packets other than a cut after the first beat, and the
+       outside-window check
      - neither changes ordering state
    * - lockstep of slices 1 to 3 in the pipeline model
      - every slice takes the same decision, so one is modelled

@@ -33,9 +33,10 @@ $(MODEL_DIR)/eca_pipeline_live%.m: formal/murphi/eca_pipeline.m
 
 # the age run of model-faults: four packets of two stripes at the start
 # version or the next, so that a finish can wait behind a run of decisions
-# and a first beat can wait in D1 across a close
+# and a first beat can wait in D1 across a close; no packet is cut short
 AGE_SIZES := -e 's/^  BUDGET: 3;/  BUDGET: 4;/' -e 's/^  STRIPE_COUNT: 3;/  STRIPE_COUNT: 2;/' \
-  -e 's/^  HOST_AHEAD: 5;/  HOST_AHEAD: 1;/' -e 's/^  FINISH_AGE: 2;/  FINISH_AGE: 1;/' -e '/cover "/d'
+  -e 's/^  HOST_AHEAD: 5;/  HOST_AHEAD: 1;/' -e 's/^  FINISH_AGE: 2;/  FINISH_AGE: 1;/' -e 's/^  CUT: 1;/  CUT: 0;/' \
+  -e '/cover "/d'
 
 $(MODEL_DIR)/eca_pipeline_age.m: formal/murphi/eca_pipeline.m
 	@mkdir -p $(MODEL_DIR)
@@ -58,7 +59,7 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 # every fault run must fail; see doc/ordering_model.rst
 MESSAGE_FAULTS := 1 3 4 5 6 7
 PIPELINE_FAULTS := 2 3 4 5 7 9 10 11 12 13 14 15 16 17 19 20 21 22
-PIPELINE_LIVE_FAULTS := 8 9
+PIPELINE_LIVE_FAULTS := 8 9 24 25
 PIPELINE_AGE_FAULTS := 23
 
 # the age run is checked without a fault first, since make model leaves it

@@ -40,6 +40,10 @@ const
   -- 1 checks the liveness properties, which only a smaller run can afford
   CHECK_LIVENESS: 0;
 
+  -- 1 lets the host cut one packet short after its first beat, as in_last
+  -- does at the host
+  CUT: 1;
+
   -- 0 is the specified pipeline, others put back one known fault
   FAULT: 0;
 
@@ -71,6 +75,7 @@ type
     window_read: boolean;
     window_value: version_t;
     acted: boolean;
+    cut: boolean;
   end;
 
   context_t: record
@@ -145,6 +150,10 @@ var
   input_valid: boolean;
   input_id: id_t;
   input_beat: beat_t;
+  -- the entering packet's next beat is a cut beat, which the top's ingress
+  -- sends for a malformed beat after the first; nothing enters after it
+  input_cut: boolean;
+  cut_done: boolean;
 
   -- ordering pipeline
   s0: stage_t;
@@ -218,6 +227,11 @@ var
   finish_lead: array [stripe_t] of -1..2;
   commits_due: array [id_t] of -1..2;
 
+  -- packets that a cut lets stay unfinished until reset: the cut packet,
+  -- whose record is the top's malformed record, and the versions held when
+  -- or after it came
+  excused: array [id_t] of boolean;
+
 -- helpers
 
 function distance(version: version_t; expected: version_t): distance_t;
@@ -282,6 +296,22 @@ end;
 function beat_written(id: id_t; b: beat_t): boolean;
 begin
   return !context[id].live | context[id].outcome = APPLY | context[id].written > b;
+end;
+
+-- FAULT 25 puts back release 2.2's fold read wait: for any packet of the
+-- slot that D2 is still writing into the hold buffer, at any place
+function slot_writing(k: slot_t; b: beat_t): boolean;
+begin
+  for i: id_t do
+    if context[i].live then
+      if (context[i].outcome = HOLD | context[i].outcome = PARK) & context[i].slot = k then
+        if context[i].written < BEATS & context[i].written <= b then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- a packet id that the host may give to a new packet
@@ -420,6 +450,11 @@ begin
   input_valid := false;
   undefine input_id;
   undefine input_beat;
+  input_cut := false;
+  cut_done := false;
+  for i: id_t do
+    excused[i] := false;
+  endfor;
 
   clear_stage(s0);
   clear_stage(d1);
@@ -506,7 +541,7 @@ end;
 
 ruleset s: stripe_t; v: version_t; commit: boolean; i: id_t do
   rule "host offers a packet"
-    !input_valid & sent < BUDGET & id_free(i)
+    !input_valid & !cut_done & sent < BUDGET & id_free(i)
     & (forall j: id_t do j >= i | !id_free(j) endforall)
     & (distance(v, START_VERSION) <= HOST_AHEAD
        | distance(v, START_VERSION) = VERSION_COUNT - 1 & HOST_AHEAD = 5)
@@ -520,14 +555,23 @@ ruleset s: stripe_t; v: version_t; commit: boolean; i: id_t do
     input_valid := true;
     input_id := i;
     input_beat := 0;
+    input_cut := false;
   end;
 endruleset;
+
+-- the host cuts the entering packet short after its first beat
+rule "host cuts the packet short"
+  CUT = 1 & input_valid & input_beat != 0 & !input_cut & !cut_done
+==>
+begin
+  input_cut := true;
+end;
 
 -- once the budget is spent, the host sends the version that a stripe with
 -- held versions waits for, as a commit, whenever the engine is empty
 ruleset k: slot_t; i: id_t do
   rule "host offers the missing version"
-    sent = BUDGET & drained() & slot[k].open
+    !cut_done & sent = BUDGET & drained() & slot[k].open
     & (exists p: place_t do slot[k].place[p].busy endexists)
     & id_free(i) & (forall j: id_t do j >= i | !id_free(j) endforall)
   ==>
@@ -539,6 +583,7 @@ ruleset k: slot_t; i: id_t do
     input_valid := true;
     input_id := i;
     input_beat := 0;
+    input_cut := false;
   end;
 endruleset;
 
@@ -897,7 +942,25 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       endif;
       undecided_own := !held_back & fold_count > 0 & fold_stripe = s;
     endif;
-    if d2.valid then
+    if d2.valid & d2.cut then
+      -- a cut beat leaves at once with no pass, record or hold write. The
+      -- top's malformed record stands for its packet, so it ends a wait
+      -- for that packet's record; a held or parked version that it cut
+      -- keeps its hold write open
+      id := d2.id;
+      if record_owed & FAULT != 24 then
+        if owed_id = id then
+          if fold_count > 0 & lane_passed = BEATS - 1 then
+            cover "cut beat ends a last pass's wait for a record" true;
+          endif;
+          record_owed := false;
+          undefine owed_id;
+        endif;
+      endif;
+      undefine commits_due[id];
+      d2.acted := true;
+      d2_leaves := true;
+    elsif d2.valid then
       id := d2.id;
       s := packet[id].stripe;
       first := d2.beat = 0;
@@ -1007,6 +1070,9 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
                   cover "version held while its stripe folds" true;
                 endif;
                 context[id].outcome := HOLD;
+                if cut_done then
+                  excused[id] := true;
+                endif;
               endif;
             endif;
           endif;
@@ -1217,7 +1283,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       record_owed := true;
       owed_id := d2.id;
     endif;
-    if d2_leaves then
+    if d2_leaves & !d2.cut then
       if d2.beat = BEATS - 1 & context[d2.id].outcome = HOLD then
         undefine context[d2.id];
         context[d2.id].live := false;
@@ -1324,7 +1390,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
       k := context[id].slot;
       p := packet[id].version % PLACE_COUNT;
       b := lane_read;
-      if !beat_written(id, b) & FAULT != 10 then
+      if (!beat_written(id, b) | FAULT = 25 & slot_writing(k, b)) & FAULT != 10 then
         cover "fold read waits for the commit's hold write" true;
       elsif bank_written & written_bank = b % 2 then
         cover "fold read loses its bank to a D2 write" true;
@@ -1393,7 +1459,8 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
     -- a replay waits for the ingress packet that has begun to enter, so
     -- that a packet held behind the replayed version has all its beats
     -- written before its own replay can read them
-    mid_packet := input_valid & input_beat != 0 & FAULT != 5;
+    -- after a cut S0 stays inside the cut packet until reset
+    mid_packet := (input_valid & input_beat != 0 | cut_done) & FAULT != 5;
     if s0_leaves | !s0.valid then
       clear_stage(s0);
       if !replay.active & !mid_packet then
@@ -1451,6 +1518,7 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
           s0.beat := b;
           s0.acted := false;
           s0.window_read := false;
+          s0.cut := false;
           if b = 0 then
             slot[k].replaying := true;
           endif;
@@ -1469,7 +1537,30 @@ ruleset in_offer: boolean; ar_ready: boolean; r_valid: boolean;
         s0.beat := input_beat;
         s0.acted := false;
         s0.window_read := false;
-        if input_beat = BEATS - 1 then
+        s0.cut := input_cut;
+        if input_cut then
+          -- the host has the malformed record; the versions held now
+          -- may stay unfinished
+          cut_done := true;
+          outstanding[input_id] := false;
+          excused[input_id] := true;
+          for k2: slot_t do
+            for p2: place_t do
+              if slot[k2].place[p2].busy then
+                id := slot[k2].place[p2].id;
+                if !context[id].live then
+                  excused[id] := true;
+                elsif context[id].outcome = HOLD then
+                  excused[id] := true;
+                endif;
+              endif;
+            endfor;
+          endfor;
+          input_valid := false;
+          input_cut := false;
+          undefine input_id;
+          undefine input_beat;
+        elsif input_beat = BEATS - 1 then
           input_valid := false;
           undefine input_id;
           undefine input_beat;
@@ -1496,7 +1587,9 @@ invariant "a busy place holds a version of its place"
   endforall endforall;
 
 liveness "all accepted work completes"
-  CHECK_LIVENESS = 0 | drained() & outstanding_count() = held_count();
+  CHECK_LIVENESS = 0 | !cut_done & drained() & outstanding_count() = held_count()
+  | cut_done & forall i: id_t do !outstanding[i] | excused[i] endforall;
 
+-- after a cut the missing version never arrives
 liveness "held versions drain once the missing version arrives"
-  CHECK_LIVENESS = 0 | drained() & held_count() = 0 & outstanding_count() = 0;
+  CHECK_LIVENESS = 0 | cut_done | drained() & held_count() = 0 & outstanding_count() = 0;
