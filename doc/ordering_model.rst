@@ -214,17 +214,16 @@ waits one cycle.
        and 19.1 million in the age run (without one)
    * - time on 4 threads
      - 180 s, most of it the liveness check
-     - 491 s, 13 s and 29 s in the liveness runs, and 539 to 587 s in
-       the age run
+     - 491 s, 13 s and 29 s in the liveness runs, and 385 s in the age
+       run
 
-The states and times of ``make -f formal/model.mk model MODEL_JOBS=1
-MODEL_THREADS=4`` are from the model with the cut, while two sign-off runs
-of 4 jobs each shared the machine. Before the cut the full run explored
-13.3 million states in 395 to 425 s and the liveness runs 107,000 and
-245,000. The age run's figures and those below are from ``make -f
-formal/model.mk model-faults MODEL_THREADS=4`` on the model before the
-cut, while other jobs kept the machine at a load of 10 to 14 on its 15
-cores. Under that load the full pipeline run
+The states and times are from ``make -f formal/model.mk model
+MODEL_JOBS=1 MODEL_THREADS=4`` and ``make -f formal/model.mk model-faults
+MODEL_THREADS=4`` on the model with the cut, while sign-off runs shared the
+machine. Before the cut the full run explored 13.3 million states in 395
+to 425 s and the liveness runs 107,000 and 245,000, while other jobs kept
+the machine at a load of 10 to 14 on its 15 cores. Under that load the
+full pipeline run
 passed a limit of 300 s at 10.2 million states, and in one of two tries
 the age run passed a limit of 600 s at 18.7 million states, so the runs
 were made with ``MODEL_TIMEOUT=900`` and 1,200 s for the age run, which
@@ -558,8 +557,10 @@ is written as a testbench case. Versions are those of the model (3 bits,
 every stripe at expected version 6 at the start and 0 after a reset). A
 testbench at full size uses 8 beats and ``E = 6`` for the same order.
 Faults 8, 9, 24 and 25 of the pipeline model also run in ``live1``
-(8, 24 and 25 only there), and fault 23 runs in the age run. ``model-faults`` took 48 minutes on 4 threads
-with ``MODEL_TIMEOUT=1200``.
+(8, 24 and 25 only there), and fault 23 runs in the age run. On the model
+with the cut, ``model-faults`` caught every listed fault in 2,113 s on 4
+threads with ``MODEL_TIMEOUT=1200``, while a sign-off run shared the
+machine; the age run explored 19.1 million states in 385 s.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +622,8 @@ with ``MODEL_TIMEOUT=1200``.
      - version applied out of order
    * - pipeline
      - 13: a fold finishes when its first pass enters A0
-     - hold place taken by another version
+     - accumulated out of version order (hold place taken by another
+       version before the cut)
    * - pipeline
      - 14: the top's fold request queue has one entry per slot
      - fold request queue of one entry per slot overrun
