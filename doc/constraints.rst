@@ -145,7 +145,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, release 2.2's routed top (flat timing in the working build; the layouts equal release run R24's), every mode and corner, ps (R23 in brackets)
+.. list-table:: Least room at the slice boundary, release 2.3's routed top (flat timing in the working build; the layouts equal release run R26's), every mode and corner, ps (R24 in brackets)
    :header-rows: 1
 
    * - side
@@ -157,31 +157,31 @@ uncertainty and the credit for the shared clock path out.
      - ``rst_n``
      - ``scan_*``
    * - input
-     - 25.7 (23.8)
-     - 12.6 (18.6)
-     - 27.2 (29.9)
-     - 30.3 (42.1)
+     - 26.5 (25.7)
+     - 19.8 (12.6)
+     - 33.6 (27.2)
+     - 38.9 (30.3)
      -
-     - 51.0 (46.9)
-     - 19.9 (21.7)
+     - 44.4 (51.0)
+     - 19.2 (19.9)
    * - output
-     - 7.1 (7.5)
-     - -25.7 (-32.2)
-     - -8.2 (-9.4)
-     - -37.8 (-40.3)
-     - 13.2 (2.7)
+     - 6.3 (7.1)
+     - -31.3 (-25.7)
+     - -9.1 (-8.2)
+     - -37.6 (-37.8)
+     - -0.2 (13.2)
      -
-     - 16.7 (21.8)
+     - 18.8 (16.7)
 
 The inputs take 20 ps, set on the routed top of the first whole sign-off,
 whose earliest memory input arrived at 26.4 ps. Release 2.1's top clocks
 the slices' registers at the mean arrival of its own, where release 2.0
 left them about 30 ps ahead, so that the top's data now reaches the
-slices that much earlier against the slices' own clock: on release 2.2's
-layouts the earliest input is a ``mem_r_data`` bit of ``u_slice2`` at 12.6 ps
-at FF, 7.4 ps inside the 20 ps that the slice assumes, and the other
-groups but ``scan_in`` keep 5.7 ps and more. Flat timing,
-which times those paths into the slices' registers, keeps 24.2 ps of hold
+slices that much earlier against the slices' own clock: on release 2.3's
+layouts the earliest input is a ``mem_r_data`` bit of ``u_slice2`` at 19.8 ps
+at FF, 0.2 ps inside the 20 ps that the slice assumes (7.4 ps on release
+2.2's), and the other groups but ``scan_in`` keep 6.5 ps and more. Flat timing,
+which times those paths into the slices' registers, keeps 22.3 ps of hold
 at FF on every path through a slice port, so the shortfall is against
 the slice's budget, not against hold; it is listed as open. ``scan_in``
 feeds only the first flop of each chain and keeps 0. At the outputs the

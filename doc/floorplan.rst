@@ -686,12 +686,16 @@ that differs from ``ceil(flops / 550)`` is reported but is not a fault.
 Results
 -------
 
-The figures are those of the release run R24, ``make signoff
-SIGNOFF_RELEASE=1`` at commit 871b966 from a clean clone (flat timing from
-the working build, whose layouts equal R24's), on the slice at
-135.54 x 203.31 um and the top at 318.06 x 434.43 um. The stage figures
-are the flow's reports of the run's layouts, printed by
-``tools/stage_tables.py``.
+The figures are those of release 2.3's release run R26, ``make signoff
+SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562 from a clean clone
+(flat timing from the working build, whose layouts equal R26's), on the
+slice at 135.54 x 203.31 um and the top at 318.06 x 434.43 um. The stage
+figures are the flow's reports of the run's layouts, printed by
+``tools/stage_tables.py``. R26's sign-off has not reported yet, so the
+sign-off figures are still release 2.2's, of its release run R24 at
+commit 871b966. On R26's layouts the ``--record`` runs of commit 630f562
+read +66.2 ps of setup at SS and +10.4 ps of hold at FF in the slice, and
++51.4 and +9.4 ps in the top.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -705,46 +709,46 @@ are the flow's reports of the run's layouts, printed by
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - 100.6
-     - 100.6
-     - 5,056.8
+     - 76.5
+     - 76.5
+     - 5,054.3
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 100.6
-     - 100.6
-     - 5,056.8
+     - 78.8
+     - 87.0
+     - 5,062.6
      -
      -
    * - clock tree, repaired
      - placement
-     - 38.2
-     - 38.2
-     - 5,005.3
-     - 267.5
-     - 267.5
+     - 42.0
+     - 42.0
+     - 5,042.7
+     - 285.8
+     - 285.8
    * - global route, before repair
      - global routes
-     - 12.6
-     - 12.6
-     - 4,998.2
-     - 262.0
-     - 262.0
+     - 13.5
+     - 13.5
+     - 5,023.6
+     - 281.1
+     - 281.1
    * - global route, repaired
      - global routes
-     - 67.7
-     - 67.7
-     - 5,039.0
-     - 292.6
-     - 292.6
+     - 28.1
+     - 28.1
+     - 4,997.9
+     - 283.3
+     - 286.6
    * - final
      - extracted
-     - 84.1
-     - 84.1
-     - 5,055.3
-     - 297.2
-     - 297.2
+     - 50.9
+     - 50.9
+     - 5,013.9
+     - 288.7
+     - 288.7
 
 .. list-table:: Slice hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -753,29 +757,29 @@ are the flow's reports of the run's layouts, printed by
      - SS
      - FF
    * - clock tree, before repair
-     - -64.9 (-3,816.3)
-     - -41.5 (-666.0)
+     - -36.8 (-2,190.0)
+     - -23.7 (-1,143.7)
    * - clock tree, repaired
-     - 16.5
-     - 14.6
+     - 18.4
+     - 15.0
    * - global route, before repair
-     - 17.3
-     - 7.3
+     - 9.0
+     - 6.6
    * - global route, repaired
-     - 24.1
-     - 14.9
+     - 22.6
+     - 15.0
    * - final
-     - 17.9
-     - 10.2
+     - 20.3
+     - 11.9
 
-The slice's tree has 630 clock buffers, 11 of them at the macros, and its
-final netlist 504 hold buffers (595 in release 2.1): 227 ahead of flop
-data pins, 167 ahead of scan inputs and 110 ahead of macro inputs, 13 of
-them behind logic (``scripts/hold_buffers.py``); 439 of them come from the
-repair after the tree and 65 from the repair on the global routes. Global
-routing ends without overflow (25.2% of the tracks in use), and detailed
-routing without violations. The slice is placed at 55.1% and routed at
-55.6%.
+The slice's tree has 577 clock buffers, 11 of them at the macros, and its
+final netlist 538 hold buffers (504 in release 2.2): 287 ahead of flop
+data pins, 136 ahead of scan inputs and 115 ahead of macro inputs, 15 of
+them behind logic (``scripts/hold_buffers.py``); 472 of them come from the
+repair after the tree and 66 from the repair on the global routes. Global
+routing ends without overflow (25.4% of the tracks in use), and detailed
+routing without violations. The slice is placed at 55.2% and routed at
+55.8%.
 
 .. list-table:: Slice at sign-off, extracted, each mode and corner alone (R24)
    :header-rows: 1
@@ -811,60 +815,60 @@ routing without violations. The slice is placed at 55.1% and routed at
      - ``mbist`` FF
    * - global placement
      - placement, ideal clock
-     - -37.8 (-238.8)
-     - -37.8 (-238.8)
-     - 5,362.2
+     - -36.6 (-109.6)
+     - -36.6 (-109.6)
+     - 5,363.4
      -
      -
    * - placement repair
      - placement, ideal clock
-     - 42.3
-     - 42.3
-     - 5,442.3
+     - 30.7
+     - 30.7
+     - 5,430.7
      -
      -
    * - detailed placement
      - placement, ideal clock
-     - 41.7
-     - 41.7
-     - 5,448.9
+     - 35.3
+     - 35.3
+     - 5,435.3
      -
      -
    * - clock tree, before repair
      - placement
-     - -38.7 (-164.7)
-     - -38.7 (-164.7)
-     - 5,363.8
-     - 160.5
-     - 160.5
+     - -28.2 (-52.1)
+     - -28.2 (-52.1)
+     - 5,371.8
+     - 179.7
+     - 179.7
    * - clock tree, repaired
      - placement
-     - -16.3 (-31.8)
-     - -16.3 (-31.8)
-     - 5,383.7
-     - 198.7
-     - 198.7
+     - -28.2 (-41.5)
+     - -28.2 (-41.5)
+     - 5,371.8
+     - 185.6
+     - 185.6
    * - global route, before repair
      - global routes
-     - 4.1
-     - 6.5
-     - 5,406.5
-     - 186.8
-     - 184.7
+     - -9.0 (-9.0)
+     - -9.1 (-10.1)
+     - 5,399.0
+     - 169.8
+     - 171.7
    * - global route, repaired
      - global routes
-     - 15.8
-     - 15.8
-     - 5,415.8
-     - 198.6
-     - 198.6
+     - 38.0
+     - 38.0
+     - 5,439.7
+     - 197.1
+     - 197.1
    * - final
      - extracted
-     - 49.2
-     - 49.5
-     - 5,449.5
-     - 212.8
-     - 217.3
+     - 43.0
+     - 40.4
+     - 5,440.4
+     - 204.6
+     - 205.7
 
 .. list-table:: Top hold slack by stage, WNS in ps, TNS 0 after repair
    :header-rows: 1
@@ -873,31 +877,31 @@ routing without violations. The slice is placed at 55.1% and routed at
      - SS
      - FF
    * - clock tree, before repair
-     - -33.5 (-245.3)
-     - -26.1 (-406.4)
+     - -34.5 (-358.2)
+     - -30.5 (-540.1)
    * - clock tree, repaired
-     - 20.3
+     - 29.5
      - 15.0
    * - global route, before repair
-     - 9.0
-     - 2.8
+     - 16.5
+     - 0.2
    * - global route, repaired
-     - 28.1
-     - 15.0
+     - 26.7
+     - 15.1
    * - final
-     - 17.4
-     - 2.2
+     - 21.1
+     - 11.4
 
-The top's tree has 433 clock buffers, and 4 more stand ahead of the
-slices' ``clk`` pins. Its final netlist has 2,243 hold buffers (2,224 in
-release 2.1): 1,607 are the input ports' own, a ``BUFx2`` and mostly one
-``HB4xp67`` each; repair added 464 after the tree and 169 on the global
-routes. By what their chains end on, 1,954 stand ahead of flop data pins
-(1,615 of them behind logic, mostly the ingress multiplexer) and 288 ahead
-of scan inputs. The first global routes were 3,027 tracks short, and the
-congestion report ends without overflow (14.2% of the tracks in use).
+The top's tree has 502 clock buffers, and 4 more stand ahead of the
+slices' ``clk`` pins. Its final netlist has 1,888 hold buffers (2,243 in
+release 2.2): 1,595 are the input ports' own, a ``BUFx2`` and mostly one
+``HB4xp67`` each; repair added 173 after the tree and 110 on the global
+routes. By what their chains end on, 1,733 stand ahead of flop data pins
+(1,604 of them behind logic, mostly the ingress multiplexer) and 155 ahead
+of scan inputs. The first global routes were 3,707 tracks short, and the
+congestion report ends without overflow (14.3% of the tracks in use).
 Detailed routing left no marker for the mending step. The routed top
-fills 24.0% of the spine and channels.
+fills 23.9% of the spine and channels.
 
 .. list-table:: Flat timing of both levels, extracted, WNS in ps, TNS 0
    :header-rows: 1
@@ -908,33 +912,33 @@ fills 24.0% of the spine and channels.
      - setup FF
      - hold FF
    * - ``func``
-     - 39.0
-     - 26.9
-     - 222.2
-     - 10.2
+     - 42.2
+     - 26.1
+     - 206.4
+     - 12.7
    * - ``mbist``
-     - 38.9
-     - 27.4
-     - 221.0
-     - 10.2
+     - 42.4
+     - 26.2
+     - 206.5
+     - 12.7
    * - ``shift``
-     - 5,437.1
-     - 25.5
-     - 5,659.6
-     - 10.2
+     - 5,458.1
+     - 27.0
+     - 5,673.9
+     - 12.7
 
-The worst flat setup figure at SS is that of ``rst_n`` into the
-synchronizer's first flop under its bound of one period (39.0 ps); the
-worst clocked path runs from ``scan_in[94]`` into a scan input of
-``u_slice2`` at 53.8 ps (func and mbist). The worst hold path at FF runs
-inside a slice, into the write data of a hold buffer bank, at 10.2 ps.
-Paths through a slice port keep at least 53.8 ps of setup at SS and 24.2
-ps of hold at FF. The flat clock arrivals are in
-``runs/release_2_2.rst``.
+The worst flat setup path at SS runs from the memory stage's
+``mem_ar_addr`` registers to their output ports (func and mbist); ``rst_n``
+keeps 73.3 ps under its bound of one period. The worst hold path at FF
+runs inside a slice, into the write address of an accumulator macro, at
+12.7 ps. Paths through a slice port keep at least 45.7 ps of
+setup at SS and 22.3 ps of hold at FF. The flat clock arrivals are in
+``runs/release_2_3.rst``.
 
-At sign-off the top's setup slack at SS is +38.2 ps, on ``rst_n`` into the
-synchronizer's first flop under its bound of one period, and +55.9 ps on
-clocked paths; its hold slack at FF is +1.9 ps. Its clock skew is 26.2 ps
-(16.0 in R23), the skew of its port registers from the mean 15.7 ps and
-its clock slew at TT 41.9 ps. Its drop, with every slice at the 114.1 mW
-of the slice's own run, is 1.295% on VDD and 1.302% on VSS.
+At R24's sign-off of release 2.2's layouts the top's setup slack at SS
+is +38.2 ps, on ``rst_n`` into the synchronizer's first flop under its
+bound of one period, and +55.9 ps on clocked paths; its hold slack at FF
+is +1.9 ps. Its clock skew is 26.2 ps (16.0 in R23), the skew of its port
+registers from the mean 15.7 ps and its clock slew at TT 41.9 ps. Its
+drop, with every slice at the 114.1 mW of the slice's own run, is 1.295%
+on VDD and 1.302% on VSS.

@@ -11,19 +11,23 @@ the interface document.
 Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
-and how it was made. Figures below name the run they come from. All of
-them belong to release 2.2's layouts: **S** and **T** are the sign-off
-runs of the slice and the top under the release bars in the release run
-R24, ``make signoff SIGNOFF_RELEASE=1`` at commit 871b966 from a clean
-clone with the RTL of commit cd9b2a1; **H** is the hand-off that R24 writes before
-sign-off (34 files, no fault), and **M** and **F** are the own checks and
-flat timing on the working build, whose layouts equal R24's.
+and how it was made. Figures below name the run they come from. **H** is
+the hand-off of release 2.3's release run R26, ``make signoff
+SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562 from a clean clone
+with the RTL of commit 7ced18c, which R26 writes before sign-off (34
+files, no fault), and **F** is flat timing on the working build, whose
+layouts equal R26's. R26's sign-off has not reported yet, so **S** and
+**T**, the sign-off runs of the slice and the top under the release bars,
+and **M**, the own checks, are still release 2.2's: S and T of its release
+run R24 at commit 871b966 with the RTL of commit cd9b2a1, and M on the
+working build when its layouts equalled R24's.
 
 S and T both end in ``SIGNOFF PASS`` under the release bars, and T's
-levels check reads S as passed. Release
-2.1, the release before it, is built from its commit 07b0a8c (Releases,
-Release 2.1). Release 2.2 keeps its pins and outlines and changes the
-port handshakes' behaviour at reset (Reset).
+levels check reads S as passed. Release 2.2, the release before it, is
+built from its commit 871b966 (Releases, Release 2.2). Release 2.3 keeps
+its pins and outlines; a commit accepted whole ahead of a packet that
+``in_last`` cuts short now writes back every beat and returns its record
+(interface document, Packets).
 
 Clock
 -----
@@ -44,33 +48,33 @@ the top's have one mean arrival at SS.
      - slice registers, mean, from the slice pin
      - slice registers against the top's mean
    * - SS
-     - 468.8 ps
-     - 211.9 to 217.5 ps
-     - 264.0 ps (236.9 to 289.2)
-     - +7.1 to +12.7 ps
+     - 476.0 ps
+     - 212.3 to 213.3 ps
+     - 268.5 ps (255.1 to 291.5)
+     - +4.8 to +5.8 ps
    * - TT
-     - 349.5 ps
-     - 161.5 to 167.0 ps
-     - 195.2 ps (175.0 to 214.9)
-     - +7.2 to +12.7 ps
+     - 353.6 ps
+     - 162.4 to 162.6 ps
+     - 198.4 ps (188.9 to 212.8)
+     - +7.2 to +7.4 ps
    * - FF
-     - 281.0 ps
-     - 132.6 to 137.9 ps
-     - 156.2 ps (139.3 to 173.0)
-     - +7.8 to +13.1 ps
+     - 283.5 ps
+     - 133.1 to 133.9 ps
+     - 158.7 ps (150.3 to 170.0)
+     - +8.3 to +9.1 ps
 
-The slices' registers see the clock 7.1 to 13.1 ps after the top's. The
+The slices' registers see the clock 4.8 to 9.1 ps after the top's. The
 top balances them at SS against the mean that the slice's view reports,
-and the southern pair's ``clk`` pins are reached up to 5.6 ps later than
-the northern pair's.
+and the four slices' ``clk`` pins are reached within 1.0 ps of each other
+at every corner.
 
 Clock skew at sign-off is 45.3 ps in the slice (S), and the slice's port
 registers stand within 24.5 ps of its mean arrival at SS; the top's skew
 is 26.2 ps and its port registers stand within 15.7 ps (T). The tree
 builder is set to 30 ps at both levels. The timing views carry the insertion delay in their arcs:
 the first entries of ``eca_top``'s clock-to-output tables (the smallest
-input slew and load) range from 550.6 to 895.9 ps at SS and from 327.6 to
-521.5 ps at FF (H). A chip tree that is balanced against the macro's
+input slew and load) range from 586.3 to 905.8 ps at SS and from 333.0 to
+516.6 ps at FF (H). A chip tree that is balanced against the macro's
 registers must allow for the top's mean arrival of the table.
 
 Reset
@@ -273,9 +277,11 @@ Open items
 
 - The top's hold slack at FF is 1.9 ps at its sign-off (T; 13.0 in
   release 2.1), on ``mem_w_ready`` into the memory stage's write valid,
-  whose budget counts from the top's mean register. Flat timing of both
-  levels reads 10.2 ps of hold at FF in every mode (F), inside a slice on
-  a hold buffer bank's write data.
+  whose budget counts from the top's mean register. On release 2.3's
+  layouts the ``--record`` run of commit 630f562 reads 9.4 ps, on
+  ``cpl_ready`` into the completion unit's own valid. Flat timing of both
+  levels reads 12.7 ps of hold at FF in every mode (F), inside a slice on
+  an accumulator macro's write address.
 - The slice's clock skew at sign-off is 45.3 ps (S; 27.8 in release 2.1):
   a group of leaves near the slice's middle (x 70 um, y 130 um) is
   clocked 20 to 25 ps after the mean.
