@@ -334,7 +334,7 @@ operation waiting in D2``.
 Results
 -------
 
-.. list-table:: Own checks on release 2.2's layouts (make checks in the working build, whose layouts equal those of release run R24)
+.. list-table:: Own checks on release 2.3's layouts (make checks inside the release run R26)
    :header-rows: 1
 
    * - target
@@ -342,14 +342,14 @@ Results
      - figures
    * - ``scan-sim``, slice
      - pass
-     - 26 chains of 549 to 550 flops, 1,693 bits compared, none wrong;
-       capture 10,395 of 14,297 flops compared, 2,241 of them with a new
+     - 26 chains of 549 to 550 flops, 1,691 bits compared, none wrong;
+       capture 10,268 of 14,299 flops compared, 2,026 of them with a new
        value, none wrong
    * - ``scan-sim``, top
      - pass
-     - 124 chains of 534 to 550 flops, 8,384 bits compared, none wrong,
+     - 124 chains of 534 to 550 flops, 8,373 bits compared, none wrong,
        slices on ports 20 to 123 straight and in order; capture 5,615 of
-       10,688 flops compared, 1,718 with a new value, none wrong
+       10,691 flops compared, 1,697 with a new value, none wrong
    * - ``mbist-sim``
      - pass
      - 44 macros done without a fail in 2,859 cycles; each planted bit
@@ -358,21 +358,21 @@ Results
        failed
    * - ``sram-slack``
      - pass
-     - worst 537.1 ps, none below 30 ps
+     - worst 418.2 ps, none below 30 ps
    * - ``slvt-share``
      - pass
-     - slice 1.81% (991 of 54,668 cells), top 8.34% (3,383 of 40,551)
+     - slice 1.35% (751 of 55,476 cells), top 6.89% (2,766 of 40,146)
    * - ``floor-geometry``
      - pass
      - channels 9.984, 7.954 and 9.872 um, slice 2:3 exactly, die
        0.7321 (2.38% under 3:4)
    * - ``ir-share``
      - pass
-     - not run in the working build, whose top sign-off was stopped; R24's
-       sign-off reports give slice 0.508% and top 1.302%, which add to
-       1.810% of 3%
+     - slice 0.508% and top 1.303%, which add to 1.811% of 3%
 
-Planted faults of R24: 5 of 5 at the slice and 18 of 18 at the top turned
+Planted faults of R26: 5 of 5 at the slice and 18 of 18 at the top turned
 their check or the bench from pass to fail. ``make checks-fail-unplanted``
-was still running in R24 when the session's time ended; release 2.1's run
-R23 showed it failing on its broken inputs.
+in R26 showed the capture check failing on the broken cell model (889 of
+the slice's 10,268 compared bits wrong) and the drop shares failing on
+both broken inputs (a slice over its share with the levels over 3%, and a
+top whose power leaves its slices out).

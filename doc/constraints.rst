@@ -145,7 +145,7 @@ clock against its late one, so the report takes the top's part of the
 clock late for the inputs and early for the outputs, and leaves the hold
 uncertainty and the credit for the shared clock path out.
 
-.. list-table:: Least room at the slice boundary, release 2.3's routed top (flat timing in the working build; the layouts equal release run R26's), every mode and corner, ps (R24 in brackets)
+.. list-table:: Least room at the slice boundary, release 2.3's routed top (flat timing of the release run R26), every mode and corner, ps (R24 in brackets)
    :header-rows: 1
 
    * - side

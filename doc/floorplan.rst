@@ -687,15 +687,10 @@ Results
 -------
 
 The figures are those of release 2.3's release run R26, ``make signoff
-SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562 from a clean clone
-(flat timing from the working build, whose layouts equal R26's), on the
-slice at 135.54 x 203.31 um and the top at 318.06 x 434.43 um. The stage
-figures are the flow's reports of the run's layouts, printed by
-``tools/stage_tables.py``. R26's sign-off has not reported yet, so the
-sign-off figures are still release 2.2's, of its release run R24 at
-commit 871b966. On R26's layouts the ``--record`` runs of commit 630f562
-read +66.2 ps of setup at SS and +10.4 ps of hold at FF in the slice, and
-+51.4 and +9.4 ps in the top.
+SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562 from a clean clone,
+on the slice at 135.54 x 203.31 um and the top at 318.06 x 434.43 um. The
+stage figures are the flow's reports of the run's layouts, printed by
+``tools/stage_tables.py``.
 
 .. list-table:: Slice setup slack by stage, WNS in ps, TNS 0 throughout
    :header-rows: 1
@@ -781,27 +776,27 @@ routing ends without overflow (25.4% of the tracks in use), and detailed
 routing without violations. The slice is placed at 55.2% and routed at
 55.8%.
 
-.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R24)
+.. list-table:: Slice at sign-off, extracted, each mode and corner alone (R26)
    :header-rows: 1
 
    * - figure
      - value
    * - setup slack at SS (``func``, ``mbist``)
-     - +95.5 and +95.5 ps
+     - +66.2 and +66.8 ps
    * - setup slack at SS (``shift``)
-     - +5,059.1 ps
+     - +5,016.2 ps
    * - hold slack at FF, TT and SS
-     - +8.4, +13.1 and +16.8 ps
+     - +10.4, +14.7 and +20.4 ps
    * - clock latency at SS, skew
-     - 254.4 ps, 45.3 ps
+     - 260.0 ps, 28.3 ps
    * - skew of the port registers from the mean
-     - 24.5 ps
+     - 17.8 ps
    * - clock slew at TT
-     - 43.3 ps
+     - 42.7 ps
    * - static drop, VDD and VSS
      - 0.508% and 0.507%
    * - power, ``workload`` at TT
-     - 114.1 mW
+     - 114.2 mW
 
 .. list-table:: Top setup slack by stage, WNS in ps, TNS in brackets where not 0
    :header-rows: 1
@@ -935,10 +930,10 @@ runs inside a slice, into the write address of an accumulator macro, at
 setup at SS and 22.3 ps of hold at FF. The flat clock arrivals are in
 ``runs/release_2_3.rst``.
 
-At R24's sign-off of release 2.2's layouts the top's setup slack at SS
-is +38.2 ps, on ``rst_n`` into the synchronizer's first flop under its
-bound of one period, and +55.9 ps on clocked paths; its hold slack at FF
-is +1.9 ps. Its clock skew is 26.2 ps (16.0 in R23), the skew of its port
-registers from the mean 15.7 ps and its clock slew at TT 41.9 ps. Its
-drop, with every slice at the 114.1 mW of the slice's own run, is 1.295%
-on VDD and 1.302% on VSS.
+At sign-off the top's setup slack at SS is +51.4 ps, on ``mem_r_valid``
+into the memory stage's outstanding-read count, and its hold slack at FF
+is +9.4 ps, on ``cpl_ready`` into the completion unit's own valid. Its
+clock skew is 15.8 ps (26.2 in R24), the skew of its port registers from
+the mean 7.7 ps and its clock slew at TT 34.1 ps. Its drop, with every
+slice at the 114.2 mW of the slice's own run, is 1.296% on VDD and 1.303%
+on VSS.

@@ -11,16 +11,13 @@ the interface document.
 Liberty at SS, TT and FF, the final netlist, parasitics for each corner, a
 stand-alone SDC for each mode, the clock arrival at each corner, the pin
 order and ``manifest.csv``, which lists every file with its corner or mode
-and how it was made. Figures below name the run they come from. **H** is
-the hand-off of release 2.3's release run R26, ``make signoff
-SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562 from a clean clone
-with the RTL of commit 7ced18c, which R26 writes before sign-off (34
-files, no fault), and **F** is flat timing on the working build, whose
-layouts equal R26's. R26's sign-off has not reported yet, so **S** and
-**T**, the sign-off runs of the slice and the top under the release bars,
-and **M**, the own checks, are still release 2.2's: S and T of its release
-run R24 at commit 871b966 with the RTL of commit cd9b2a1, and M on the
-working build when its layouts equalled R24's.
+and how it was made. Figures below name the run they come from. All of
+them belong to release 2.3's layouts: **S** and **T** are the sign-off
+runs of the slice and the top under the release bars in the release run
+R26, ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562
+from a clean clone with the RTL of commit 7ced18c; **H** is the hand-off
+that R26 writes before sign-off (34 files, no fault), and **M** and **F**
+are R26's own checks and flat timing.
 
 S and T both end in ``SIGNOFF PASS`` under the release bars, and T's
 levels check reads S as passed. Release 2.2, the release before it, is
@@ -68,9 +65,9 @@ top balances them at SS against the mean that the slice's view reports,
 and the four slices' ``clk`` pins are reached within 1.0 ps of each other
 at every corner.
 
-Clock skew at sign-off is 45.3 ps in the slice (S), and the slice's port
-registers stand within 24.5 ps of its mean arrival at SS; the top's skew
-is 26.2 ps and its port registers stand within 15.7 ps (T). The tree
+Clock skew at sign-off is 28.3 ps in the slice (S), and the slice's port
+registers stand within 17.8 ps of its mean arrival at SS; the top's skew
+is 15.8 ps and its port registers stand within 7.7 ps (T). The tree
 builder is set to 30 ps at both levels. The timing views carry the insertion delay in their arcs:
 the first entries of ``eca_top``'s clock-to-output tables (the smallest
 input slew and load) range from 586.3 to 905.8 ps at SS and from 333.0 to
@@ -95,7 +92,7 @@ logic behind them is reset, and stay low until the second rising edge after
 end of each stream at that edge. After release the engine zeroes every
 accumulator line and window entry in an initialisation walk of 256 cycles.
 The first packet can be sent once ``in_ready`` is high, which was 267
-cycles after the release in the gate-level run (M). Configuration writes
+cycles after the release in the gate-level run of release 2.2's layouts. Configuration writes
 are carried out only while the engine is idle, so the coefficient table,
 the window and the fragment bases are written before the first update.
 
@@ -201,10 +198,10 @@ corner.
 
 The static drop limit of 3% is shared as 2% in the top and 1% in each
 slice. The slice read 0.508% on ``VDD`` and 0.507% on ``VSS`` at its own
-sign-off (S), at the 114.1 mW of its own workload. The top read 1.295% on
-``VDD`` and 1.302% on ``VSS`` at its sign-off (T), with every slice at those
-114.1 mW, so the levels add up to about 1.81% of the 3%; ``make ir-share``
-did not run in R24. The flow's own analysis of the top in its final stage,
+sign-off (S), at the 114.2 mW of its own workload. The top read 1.296% on
+``VDD`` and 1.303% on ``VSS`` at its sign-off (T), with every slice at those
+114.2 mW, so the levels add up to 1.811% of the 3% (M, ``make
+ir-share``). The flow's own analysis of the top in its final stage,
 with every slice at 114.5 mW, reads 0.45% on ``VDD`` and 0.60% on
 ``VSS``.
 
@@ -275,20 +272,10 @@ driver should read it well within 65,535 rejected updates.
 Open items
 ----------
 
-- The top's hold slack at FF is 1.9 ps at its sign-off (T; 13.0 in
-  release 2.1), on ``mem_w_ready`` into the memory stage's write valid,
-  whose budget counts from the top's mean register. On release 2.3's
-  layouts the ``--record`` run of commit 630f562 reads 9.4 ps, on
-  ``cpl_ready`` into the completion unit's own valid. Flat timing of both
-  levels reads 12.7 ps of hold at FF in every mode (F), inside a slice on
-  an accumulator macro's write address.
-- The slice's clock skew at sign-off is 45.3 ps (S; 27.8 in release 2.1):
-  a group of leaves near the slice's middle (x 70 um, y 130 um) is
-  clocked 20 to 25 ps after the mean.
 - The macros' Liberty views are typical only and are derated by 10%, so
   timing through them is an estimate.
 - The kit has one set of extraction rules, so the three parasitics files
   of a level are one extraction.
 - The scan capture check compares the flops whose value follows from the
-  netlist with macros and slices unknown: 10,395 of 14,297 in the slice
-  and 5,615 of 10,688 in the top (M). Capture is not checked at speed.
+  netlist with macros and slices unknown: 10,268 of 14,299 in the slice
+  and 5,615 of 10,691 in the top (M). Capture is not checked at speed.

@@ -293,3 +293,40 @@ commits change documents and records, and add one case to the benches'
 R24's draw. To build release 2.2, check out
 commit 871b966 and run ``make signoff SIGNOFF_RELEASE=1``, then ``make
 handoff``.
+
+Release 2.3
+-----------
+
+Release 2.3 repairs one fault of release 2.2's RTL and lays both levels
+out again with release 2.2's flow, outlines and constraints
+(``runs/release_2_3.rst``). Since release 2.2:
+
+- A commit accepted whole ahead of a packet that ``in_last`` cuts short
+  writes every beat and returns its record (interface document, Packets).
+  The top ends such a packet at the slices with a cut beat, which leaves
+  D2 with no pass, record or hold write and ends the last fold pass's wait
+  for the packet's record (specification, Slice interface). The fold
+  lane's hold buffer reads wait only for D2's write of the fold's own
+  version.
+- The malformed run of the top bench ends with 13 cases of a packet cut
+  short behind a commit, and ``+test=cut_behind_commit`` runs 37, in the
+  two-column trial too. After a malformed packet the scoreboard still
+  checks the folds decided before it.
+- The Murphi pipeline model lets the host cut a packet short, and its
+  liveness property asks for the work that a cut must still finish
+  (``doc/ordering_model.rst``, faults 24 and 25).
+- ``runs/signoff.csv`` holds the figures of the new layouts, by
+  ``--record`` runs of the checks whose figures moved.
+
+Release 2.3 is signed off by the release run R26, ``make signoff
+SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` from a clean clone at commit 630f562
+with the RTL of commit 7ced18c: SIGNOFF PASS at ``eca_slice`` (30 checks,
+faults 5 of 5, record 21 of 21) and ``eca_top`` (31 checks, faults 18 of
+18, record 34 of 34) under the release bars, and its flat timing and own
+checks passed. Its results are in ``runs/release_2_3.rst``. Release run
+R25 at commit 0dd610c built the same layouts and was stopped before its
+sign-off, since they moved a recorded figure. Later commits change
+documents and records, and widen one case of the slice bench's
+``design_review`` run (commit 09c6bdb) that catches a mutant which survived
+R26's draw. To build release 2.3, check out commit 630f562 and run ``make
+signoff SIGNOFF_RELEASE=1``, then ``make handoff``.

@@ -5,10 +5,9 @@ Feodosia-ECA is tested after manufacture by MBIST over its 44 SRAM macros
 and by scan over 124 chains, 20 of the top's own and 26 for each slice.
 Both are run here on the final netlists of both levels, as routed, with
 the kit's cell models and the macros' own models. The figures below come
-from the own checks (**M**, ``make checks``) on release 2.2's layouts in
-the working build, which equal those of the release run R24 (``make
-signoff SIGNOFF_RELEASE=1`` at commit 871b966 from a clean clone, with the
-RTL of commit cd9b2a1); R24 was stopped before its own checks.
+from the own checks (**M**, ``make checks``) of release 2.3's release run
+R26 (``make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10`` at commit 630f562
+from a clean clone, with the RTL of commit 7ced18c).
 
 MBIST
 -----
@@ -20,7 +19,7 @@ the start packet's record (status applied, failure count), the cycles from
 the start packet's handshake to its record against the limit of 4,000,
 and for every macro the done bit, the fail bit and, for a failing macro,
 the first failing word. The slices run in parallel, so every macro shares
-the run's cycle count. ``in_ready`` rose 267 cycles after ``rst_n`` was
+the run's cycle count. In release 2.2's gate-level run ``in_ready`` rose 267 cycles after ``rst_n`` was
 released.
 
 .. list-table:: All 44 macros, no fault planted (M)
@@ -119,12 +118,12 @@ their model at the top holds its chains in the capture cycle.
    * - ``eca_slice``
      - 26
      - 549 to 550
-     - 1,693
+     - 1,691
      - 0
    * - ``eca_top``
      - 20 own, 104 of the slices
      - 534 to 535 own, slices 549 to 550
-     - 8,384
+     - 8,373
      - 0
 
 Both shifts ran 614 cycles at 10 ns.
@@ -138,14 +137,14 @@ Both shifts ran 614 cycles at 10 ns.
      - of them captured a new value
      - wrong
    * - ``eca_slice``
-     - 14,297
-     - 10,395
-     - 2,241
+     - 14,299
+     - 10,268
+     - 2,026
      - 0
    * - ``eca_top``
-     - 10,688
+     - 10,691
      - 5,615
-     - 1,718
+     - 1,697
      - 0
 
 ``u_slice0`` to ``u_slice3`` take scan ports 20 to 45, 46 to 71, 72 to 97
@@ -157,13 +156,12 @@ Failure demonstrations
 ----------------------
 
 A release run shows each check failing once on a copy of its own build,
-with the faults that the own checks document lists. In R24 every planted
+with the faults that the own checks document lists. In R26 every planted
 fault turned its check or the bench from pass to fail (5 of 5 at the
 slice, 18 of 18 at the top, among them the stuck accumulator bit and the
 collar that never starts in the top's final netlist). ``make
-checks-fail-unplanted``, which showed the capture check failing on a broken
-cell model in release 2.1's run R23, was still running in R24 when the
-session's time ended.
+checks-fail-unplanted`` showed the capture check failing on a broken cell
+model, with 889 of the slice's 10,268 compared bits wrong.
 
 The test of the own slot wait behind a finish (Verification, Own slot
 wait behind a finish) failed at both levels on the RTL frozen at commit
@@ -171,9 +169,9 @@ wait behind a finish) failed at both levels on the RTL frozen at commit
 where A's commit record left ahead of a stale copy's record that the
 specification has it wait for. The RTL was corrected for it at commit
 7558dbc. ``own_slot_d2``, which puts the old wait back together with the
-last pass's blindness to a record that D2 owes, failed both benches in R24,
+last pass's blindness to a record that D2 owes, failed both benches in R26,
 and ``finish_ignored`` failed the ``design_review`` run of
-both wrapper benches in R24.
+both wrapper benches in R26.
 
 Runs
 ----
@@ -187,9 +185,9 @@ Runs
      - commit
    * - MBIST with and without planted faults, the collar that never
        starts, scan of both levels
-     - ``make checks`` in the working build (M)
+     - ``make checks`` inside the release run R26 (M)
      - 2026-12-27
-     - 3998e6a (layouts equal R24's)
+     - 630f562
 
-An MBIST run took 5 to 7 s in the simulator; the scan checks were not
+An MBIST run took 2 to 3 s in the simulator; the scan checks were not
 timed.

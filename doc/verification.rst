@@ -1014,9 +1014,9 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level, with its own seed, and each level's own bench must
-catch them. The draw follows the RTL, so it changed with release 2.2. The
-figures below are those of the release run R24 (commit 871b966); the CI
-run of the same commit (``make ci``) drew and caught the same.
+catch them. The draw follows the RTL. The figures below are those of the
+release run R26 (commit 630f562), whose survivors are, by number and
+change, those of release 2.2's run R24.
 
 .. list-table:: Mutants caught (sign-off's draw)
    :header-rows: 1
@@ -1029,7 +1029,8 @@ run of the same commit (``make ci``) drew and caught the same.
      - 17
    * - ``eca_slice``, by the slice bench
      - 26
-     - 15 (16 from commit 26dd5df on, survivor 92 caught)
+     - 15 (survivor 92 is caught from commit 09c6bdb on, shown on an
+       RTL copy of the mutant)
 
 Each survivor below was traced from its place in the RTL to the ports,
 except where the last column says otherwise. A traced survivor can't
@@ -1052,7 +1053,7 @@ stays as a survivor.
        never in a cycle after an extra read.
    * - 17
      - all
-     - ``rtl/eca_order.sv:478``: configuration packets held by the fold
+     - ``rtl/eca_order.sv:489``: configuration packets held by the fold
        hold as well
      - A configuration packet whose header bits 7:0 equal the folding
        stripe's tag waits for the finish. A write needs the engine idle,
@@ -1061,9 +1062,9 @@ stays as a survivor.
        (interface document, Ordering).
    * - 24, 28, 98
      - all, all, control
-     - ``rtl/eca_order.sv:970`` and ``:985``: the due bit, the folding bit
-       and the busy places of a slot not cleared when a version allocates
-       the slot
+     - ``rtl/eca_order.sv:994`` and ``:1009``: the due bit, the folding
+       bit and the busy places of a slot not cleared when a version
+       allocates the slot
      - A slot is freed only by a fold finish with no busy place, which
        leaves its due, folding and busy bits clear, and a reset clears
        them all, so the clear writes the value that the bit holds.
@@ -1083,15 +1084,15 @@ stays as a survivor.
        bits are set whenever the last fragment is 1 or 3.
    * - 92
      - control
-     - ``rtl/eca_order.sv:1122``: a queue entry that leaves in this cycle
-       counted as staying, and the others not, in the fold's own-stripe
-       wait
-     - None: a rejected packet's record of the folding stripe queued
-       behind another stripe's entry while the fold's last pass is ready
-       lets the commit's record go first, against the interface's order.
-       The case ``copy_behind_queued_passes`` of ``design_review``, added
-       after R24 (commit 26dd5df), shows it at the ports of both benches,
-       so the mutant is caught from that commit on.
+     - ``rtl/eca_order.sv:1146``: apply queue entry 0 counted as staying
+       only in the cycle in which it leaves, in the fold's own-stripe wait
+     - None: a rejected packet's record of the folding stripe that waits
+       in entry 0 while the fold's last pass is ready lets the commit's
+       record go first, against the interface's order. The case
+       ``copy_behind_queued_passes`` of the slice bench's
+       ``design_review`` now steps the copy's record through every queue
+       entry (commit 09c6bdb, after R26) and fails with the mutant at each
+       entry, with and without random register start values.
    * - 105
      - control
      - ``rtl/eca_sram_256x64.sv:48``: the window macro's read register

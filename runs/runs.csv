@@ -56,3 +56,7 @@ release-2.1-R23,both,flat timing (make flat-timing),SS/FF,42.0,0,36.8,0,5446.3,9
 layout-2.2-T1,both,working build (make signoff on 3998e6a; its layouts equal R24's) with make flat-timing and make checks,SS/FF,39.0,0,38.9,0,5437.1,10.2 (FF; every mode),,,,504 / 2243,flat and own checks passed; record renewed from it before R24,release_2_2.rst
 release-2.2-R24,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at 871b966),SS/FF,95.5,0,95.5,0,5059.1,8.4 (FF),0,0 (59 of 294 windows),48983,504,135.54 x 203.31 um; SIGNOFF PASS (30 passed); faults 5/5; clock skew 45.3 ps; IR 0.508%; power 114.11 mW,release_2_2.rst
 release-2.2-R24,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 from a clean clone at 871b966),SS/FF,38.2,0,38.2,0,5438.2,1.9 (FF),0,0 (282 windows),27040,2243,die 318.06 x 434.43 um; SIGNOFF PASS (31 passed); faults 18/18; clock skew 26.2 ps; IR 1.302%; power 477.79 mW,release_2_2.rst
+release-2.3-R25,both,layouts and hand-off (make signoff SIGNOFF_RELEASE=1 from a clean clone at 0dd610c; stopped at the start of the slice's sign-off),SS/FF,50.9,0,50.9,0,5013.9,11.9 (FF; slice stage report),,,49309 / 27055,,slice setup below the record's 2%; its layouts gave the --record figures of 630f562,release_2_3.rst
+release-2.3-R26,eca_slice,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10 from a clean clone at 630f562),SS/FF,66.2,0,66.8,0,5016.2,10.4 (FF),0,0 (59 of 294 windows),49309,538,135.54 x 203.31 um; SIGNOFF PASS (30 passed); faults 5/5; clock skew 28.3 ps; IR 0.508%; power 114.15 mW,release_2_3.rst
+release-2.3-R26,eca_top,sign-off --release (whole; make signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=10 from a clean clone at 630f562),SS/FF,51.4,0,51.4,0,5467.9,9.4 (FF),0,0 (282 of 1408 windows),27055,1888,die 318.06 x 434.43 um; SIGNOFF PASS (31 passed); faults 18/18; clock skew 15.8 ps; IR 1.303%; power 478.08 mW,release_2_3.rst
+release-2.3-R26,both,flat timing (make flat-timing),SS/FF,42.2,0,42.4,0,5458.1,12.7 (FF; every mode),,,,,in the release run R26; hold at SS 26.1,release_2_3.rst
