@@ -1029,8 +1029,8 @@ change, those of release 2.2's run R24.
      - 17
    * - ``eca_slice``, by the slice bench
      - 26
-     - 15 (survivor 92 is caught from commit 09c6bdb on, shown on an
-       RTL copy of the mutant)
+     - 15 (16 from commit 09c6bdb on, survivor 92 caught: the CI run of
+       commit 31f8c9f drew the same and caught 16)
 
 Each survivor below was traced from its place in the RTL to the ports,
 except where the last column says otherwise. A traced survivor can't

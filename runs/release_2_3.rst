@@ -336,4 +336,6 @@ the same case catches it. The sign-off's mutant bench, run by hand with
 of 0 to 4 cycles eight times over, so the copy's record steps through
 every entry (commit 09c6bdb). A copy of the RTL with the term inverted at
 each of the eight entries in turn fails ``design_review`` at every entry,
-with and without random start values.
+with and without random start values, and the sign-off command's mutant
+check in the CI run of commit 31f8c9f (``make ci``) caught 92 with the
+rest of R26's draw: 26 of 30 and 16 of 20 at the slice.
