@@ -165,9 +165,11 @@ equiv-top-units: $(SYNTH_DIR)/eca_top/synth.v $(EQ_UNIT_NETLIST)
 		*) echo "$$module: a module of the netlist that no job proves"; status=1 ;; esac; \
 	done; exit $$status
 
+# the placed slice takes synthesis's hints too: without them release 2.3's
+# slice ended with no answer after 14 minutes, with them it is proved in 20 s
 equiv-slice-placed:
 	test -n "$(PLACED_NETLIST)" || { echo "give PLACED_NETLIST=path"; exit 2; }
-	$(call equiv,eca_slice,$(PLACED_NETLIST),eq_placed,,$(SLICE_MACRO_LIBS),,on)
+	$(call equiv,eca_slice,$(PLACED_NETLIST),eq_placed,,$(SLICE_MACRO_LIBS),$(SYNTH_DIR)/eca_slice/stages,on)
 
 # timing of the synthesized netlist, ideal clocks and no wires
 TIMING_MODE ?= func
