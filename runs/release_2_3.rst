@@ -339,3 +339,24 @@ each of the eight entries in turn fails ``design_review`` at every entry,
 with and without random start values, and the sign-off command's mutant
 check in the CI run of commit 31f8c9f (``make ci``) caught 92 with the
 rest of R26's draw: 26 of 30 and 16 of 20 at the slice.
+
+After R26
+---------
+
+CI (``.ci/run`` on a clean clone with an empty HOME) at commit 31f8c9f
+passed the function checks of both levels, the slice's mutants among them
+(26 of 30 and 16 of 20, survivor 92 caught), but failed at ``ci-equiv``:
+the placed slice against the RTL ended with no answer after 14 minutes.
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The job had never taken synthesis's stages as hints, which the
+equivalence of the synthesized slice takes. With them the same placed
+netlist is proved in 20 s (commit 51abd70, in ``tools/``); a trial that
+named the reset instead was still searching after 13 minutes and was
+stopped. CI at commit 51abd70 then passed in 1,443 s: the function checks,
+the placed slice and the top proved equivalent to the RTL (the top whole
+and each of its seven units), both early sign-offs, the wrapper benches
+and every bench run in four-state simulation.
