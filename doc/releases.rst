@@ -326,7 +326,8 @@ faults 5 of 5, record 21 of 21) and ``eca_top`` (31 checks, faults 18 of
 checks passed. Its results are in ``runs/release_2_3.rst``. Release run
 R25 at commit 0dd610c built the same layouts and was stopped before its
 sign-off, since they moved a recorded figure. Later commits change
-documents and records, and widen one case of the slice bench's
+documents and records, widen one case of the slice bench's
 ``design_review`` run (commit 09c6bdb) that catches a mutant which survived
-R26's draw. To build release 2.3, check out commit 630f562 and run ``make
+R26's draw, and give the placed slice's equivalence job in CI the
+synthesis hints that it needs on this RTL (commit 51abd70). To build release 2.3, check out commit 630f562 and run ``make
 signoff SIGNOFF_RELEASE=1``, then ``make handoff``.
